@@ -1,0 +1,203 @@
+==========================
+Hermippe-ASE design review
+==========================
+
+Before design work began, the plan of Hermippe-ASE was reviewed against the
+requirements by reviewers who had no part in it. They worked concrete cases
+through the plan by reading and small calculations, and no flow was run.
+Every finding was shown with a failing case, and the specification was
+changed as the table states (R1 to R11). A second pass over the revised
+specification found four more cases (S1 to S4), which were fixed in the
+same way.
+
+The last column names the bench run, check or report that covers each
+finding. An item marked planned does not exist yet or has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A strobe at cycle 1,000 of a 3,920-cycle frame period froze the
+       group only from the boundary after the next frame. That frame,
+       which carries the most artifact, left with no blank flag and no
+       subtraction while the servo integrated the artifact into 32 DAC
+       codes. Most strobes fall between frames.
+     - high
+     - FREEZE is treated like BLANK from the first frozen sample (blank
+       flag set, servo word held, no template update). The frame in which
+       the group is frozen is phase 0, BLANK covers phases 1 to B and
+       RESUME covers phases B + 1 to 63.
+     - Bench run tracker, with strobes between frames, in mid-frame and
+       during BLANK at B = 0 and B = 2, checking the flags and that the
+       servo words stay unchanged (planned).
+   * - R2
+     - A step change from 2 to 6 that reached the core between two samples
+       of one group moved the template by about 23 LSB, depending on the
+       phase of the link clock, so no model could match the trace.
+     - medium
+     - Writes land in shadow registers, which each lane copies to its
+       active set at its frame boundary. A write that reaches the core near
+       the copy edge applies at that boundary or the next, within the
+       window that the Hermippe-ASE interface gives in its section Where
+       requests meet.
+     - Bench run config, with the same traffic at 17 link clock phases
+       giving identical traces that equal the model (planned).
+   * - R3
+     - After an odd number of packets, a core reset alone made the core see
+       the request toggle again and rewrite the last value. A link reset
+       alone made the core write the held register, and a packet that
+       completed during a core reset was lost while it was reported as
+       delivered.
+     - high
+     - The bridge is one reset domain. Each reset clears its own half and
+       is released in each clock through that clock's synchronizer, and
+       the parser takes no byte until both halves are out of reset, so a
+       packet in flight at either reset is dropped.
+     - Bench run resets, with each reset alone after one and after two
+       packets, and a packet ending in each link cycle from three before to
+       three after each reset edge, also from random start states
+       (planned).
+   * - R4
+     - The bit-exact loop never forms d = x - t, so four outlier guards
+       with their own 17-bit subtractors came to about 440 cells against
+       the ECO's limit of 300 cells added or moved.
+     - high
+     - The base RTL forms d in its own module (``template_error``) in P2
+       and rounds the corrected sample from it. The guard taps d, k is
+       carried as four bits, and the guard is counted at the first
+       synthesis. A trial ECO runs on the first routed database.
+     - The ECO bench at k = 0, 4 and 15 with raw samples 0, 1, 4094 and
+       4095, and the ECO's frozen figures cells_added + cells_moved <= 300
+       (both planned).
+   * - R5
+     - The servo's two-port SRAM has no conflict handling. A frame start at
+       position 2 made port A read the word that port B wrote in the same
+       cycle.
+     - medium
+     - A burst that breaks the gap rule is rejected, and its samples never
+       access the servo SRAM. For processed samples the gap rule keeps each
+       channel's next read at least 30 cycles after its write. The servo
+       wrapper asserts that the two ports never address one word at one
+       edge.
+     - Bench run frames, with frame starts at positions 1, 2, 3 and 200 and
+       gaps of 0, 31 and 32 cycles, and the servo wrapper's port assertion,
+       armed on RTL and netlists (planned).
+   * - R6
+     - With the reset synchronizers in the scan chains, a 0 that reached
+       the second stage reset the core for one shift cycle, so an
+       alternating pattern failed every chain.
+     - medium
+     - The output of each reset synchronizer is forced released while
+       ``scan_en`` is 1, and this bypass is listed among the clock-domain
+       crossings of the scan shift mode.
+     - The scan shift simulation through every chain with alternating and
+       walking patterns (planned).
+   * - R7
+     - A packet whose data bytes equal the sync and destination codes let
+       the sync-byte framing lock onto its data after a link reset in
+       mid-packet. It then swallowed the next packet, and in one case wrote
+       a false value.
+     - medium
+     - The parser tests a six-byte window at every byte position, and the
+       check byte is a CRC-8 over the packet.
+     - Bench run parser, with ``link_rst_n`` released at each byte position
+       of such a packet, followed back to back by packets to the same and
+       to other addresses, each applied exactly once (planned).
+   * - R8
+     - Two template pairs of 784.48 um and the 90 um corner gap filled the
+       1,660 um edge under the notch exactly, with no halo and lane 3 flush
+       with the outline. With 40 um halos the row was 79 um too long.
+     - high
+     - The floorplan counts halos of 40 um, and the macros under the notch
+       stand in two columns with streets between them.
+     - The floorplan check script, which places the macros with their
+       halos, and a macro-only global route with no overflow (planned).
+   * - R9
+     - No signal layer crosses a macro, so lane 3's SRAM channel, closed at
+       the outline, routed west through lane 2's channel. That is about
+       2.9 mm for a 0.56 mm drop, with nearly every track of the channel
+       used.
+     - high
+     - Every pair channel opens at both ends onto a street at least 60 um
+       wide that leads to its own lane's logic.
+     - The floorplan check script and a macro-only global route, with no
+       overflow in the streets and no SRAM net of lanes 2 and 3 over 1 mm
+       (planned).
+   * - R10
+     - The outline was sized without the 15 to 20% that the tree and repair
+       add. The macro inputs need 1.05 ns of hold (data and bit mask) and
+       0.85 ns (address) at the slow corner, which a register at the pins
+       misses by about 0.76 ns on 1,720 pins.
+     - medium
+     - The outline is sized from the projected final area. Each macro's
+       clock pins are fed from a branch of the tree about 1 ns earlier than
+       its interface registers, and the hold that is left is repaired with
+       delay cells that are counted in the area.
+     - Hold at the macro pins at the slow and fast corners after the tree,
+       and the utilization over the L that the floorplan check script
+       reports on the final layout (planned).
+   * - R11
+     - The plan registered the freeze decision once more near each lane,
+       which added a cycle between the tracker and the loop's write. The
+       direct path from the tracker to lane 3's write enable is about
+       4.7 ns with derates and uncertainty, so that register was not
+       needed.
+     - medium
+     - The group's RESUME bit goes from the tracker's state register
+       straight into the loop's write enable, and the tracker is placed at
+       the inner corner so that its path to every lane closes.
+     - Bench run tracker, with a strobe in the middle of a same-group run
+       of a RESUME group compared with the model cycle by cycle, and the
+       slow-corner report of the tracker-to-loop paths (planned).
+   * - S1
+     - A link reset alone cleared the bridge's core half asynchronously.
+       If it fell just before a ``clk`` edge at which the bridge wrote a
+       register, some bits could take the new value and others not, and a
+       clock gate could emit a runt pulse. The register then held a value
+       that nobody sent and that the CRC cannot catch.
+     - high
+     - Each reset reaches the other half of the bridge only through that
+       half's clock synchronizer, so that half is cleared at an edge. The
+       held address and data have no reset, the request synchronizer has
+       one stage more than the reset synchronizer, and the write enable is
+       gated by the synchronized reset.
+     - Bench run resets, with ``link_rst_n`` asserted in each cycle of a
+       write (planned). Simulation shows only the outcome at each edge, so
+       the synchronizer structure rests on the crossings check of sign-off
+       (planned).
+   * - S2
+     - Packet 1 carries the data 0xA53C with check byte c, and packet 2
+       has the address byte b = CRC-8(A5, 3C, c, A5, 3C). The window made
+       of the last three bytes of packet 1 and the first three of packet 2
+       passed as a packet that wrote 0xA53C to register c, and the real
+       packet 2 then found the bridge busy.
+     - medium
+     - After any window that passes the check, whatever its destination,
+       the parser discards its six bytes before it tests again.
+     - Bench run parser, with that pair of packets (planned).
+   * - S3
+     - The subtraction and update of a group in IDLE were not defined. A
+       group that left RESUME with a template other than 0 kept
+       subtracting it and learning in IDLE.
+     - high
+     - At each tracker update every group that is not in RESUME afterwards
+       has its running template loaded with 0, and the loop's write enable
+       requires RESUME.
+     - Bench run tracker, with groups leaving RESUME for IDLE and for
+       FREEZE, checking that IDLE samples leave as s - 2048 (planned).
+   * - S4
+     - A short or rejected frame had no defined end, so a group's phase
+       could slip against the frame period or the lane could stop.
+     - high
+     - A burst ends at its 256th sample, at its fourth empty cycle or at
+       the next frame start. Every owning burst, rejected or not, runs the
+       boundary sequence and advances the phase, and each start is judged
+       only by its own gap.
+     - Bench run frames, with short and rejected frames and frame starts in
+       mid-frame, checking the phase of the following frames (planned).

@@ -1,0 +1,503 @@
+=========================
+Hermippe-ASE specification
+=========================
+
+Hermippe-ASE removes stimulation artifacts from the 1,024 recording channels
+of the neural interface chip and tracks the amplifier offset of every channel.
+It is one flat block in IHP SG13G2. The core runs on ``clk`` at 117.6 MHz
+(8.5 ns) and the command path on ``link_clk`` at 20 MHz. This document is the
+plan that the RTL, the reference model and the testbench are written from.
+The port-level behaviour is restated for verification in the interface
+description.
+
+The block has ``LANES`` = 4 identical lanes. Each lane owns 256 channels in
+eight electrode groups of 32, takes one 12-bit sample per cycle from its ADC
+port, subtracts a per-group artifact template, and returns a 14-bit corrected
+sample and an 8-bit offset-DAC code for every channel. One shared stimulus
+tracker decides for each of the 32 groups whether its samples are frozen,
+blanked or corrected. Configuration arrives as packets on the downlink command
+stream.
+
+Units
+=====
+
+======================  ==========================================  ===========================================================
+Unit                    Modules                                     Job
+======================  ==========================================  ===========================================================
+Sample ingest           ``sample_ingest``                           port registers, frame and burst rules, scan-order table, x
+Stimulus tracker        ``stimulus_tracker``, ``group_sequencer``   strobe decode, 32 group state machines and phase counters
+Template engine         ``template_engine``, ``template_error``     eight running templates, the one-cycle loop, d = x - t
+Template store          ``template_store``                          two 512x64 SRAMs, write-back and load, clear after reset
+Offset servo            ``offset_servo``                            one 256x32 two-port SRAM, integrator, DAC code
+Output stage            ``sample_output``, ``dac_output``           transport and port registers
+Command path            ``command_parser``, ``config_bridge``,      packet framing and CRC, clock crossing, register file
+                        ``config_registers``
+Wrappers                ``sram_512x64``, ``sram_256x32``,           every macro, clock gate and synchronizer
+                        ``sram_512x32``, ``clock_gate``,
+                        ``sync_bits``, ``reset_sync``
+======================  ==========================================  ===========================================================
+
+The template engine, template store, offset servo and output stage are
+instantiated once per lane. ``sram_512x32`` serves the servo of a two-lane
+build (512 channels per lane) and is not instantiated at four lanes.
+
+Number formats
+==============
+
+A raw sample ``s`` is 12-bit offset binary (0 to 4095, mid-scale 2048). Every
+quantity of the loop is in Q12.4, two's complement.
+
+=========  ==========  =============================================================
+Quantity   Width       Definition
+=========  ==========  =============================================================
+x          16 signed   ``(s - 2048) * 16``, range -32768 to 32752
+t          16 signed   running template of the sample's group
+d          17 signed   ``x - t``, range -65520 to 65520
+c          14 signed   corrected sample ``(d + 8) >>> 4``, range -4095 to 4095
+t'         16 signed   updated template ``t + (d >>> n)``, n = the group's step
+=========  ==========  =============================================================
+
+``>>>`` is an arithmetic shift, so it rounds toward minus infinity. The update
+always lies between t and x, so t stays within the range of x and never
+overflows. The loop computes t' in the reassociated form
+
+    t' = t - (t >>> n) + (x >>> n) - b,  with b = 1 when x mod 2^n < t mod 2^n,
+
+which equals ``t + ((x - t) >>> n)`` for every input. The corrected sample of a
+sample that is not processed (see Frames and bursts) is ``s - 2048``, which is
+also the value that the formula gives with t = 0.
+
+Scan order
+==========
+
+The front end delivers the 256 channels of a lane in a fixed order. Position
+``p`` (0 to 255) of a frame is split into a round ``r = p div 32`` and a slot
+``q = p mod 32``. Channel ``n`` of a lane belongs to group ``n div 32``, and its
+index in the group is ``n mod 32``.
+
+* For q = 0 to 3, the group is g = r and the index is 4r + q.
+* For q = 4 to 31, let m = q - 4, u = m mod 7 and v = m div 7. The group is
+  g = (r + 1 + u) mod 8 and the index is 4r + v.
+
+The channel is ``n = 32 g + index``. Every round therefore opens with a run of
+four consecutive samples of one group, which is the case that forces the
+template loop to close in one cycle, and then visits the other seven groups in
+turn. The first round reads as follows (group and index of each position):
+
+======  ========  ======  ========  ======  ========  ======  ========
+p       g, index  p       g, index  p       g, index  p       g, index
+======  ========  ======  ========  ======  ========  ======  ========
+0       0, 0      8       5, 0      16      6, 1      24      7, 2
+1       0, 1      9       6, 0      17      7, 1      25      1, 3
+2       0, 2      10      7, 0      18      1, 2      26      2, 3
+3       0, 3      11      1, 1      19      2, 2      27      3, 3
+4       1, 0      12      2, 1      20      3, 2      28      4, 3
+5       2, 0      13      3, 1      21      4, 2      29      5, 3
+6       3, 0      14      4, 1      22      5, 2      30      6, 3
+7       4, 0      15      5, 1      23      6, 2      31      7, 3
+======  ========  ======  ========  ======  ========  ======  ========
+
+The full table is generated by ``model/scan_order.py`` and used by the RTL
+through ``rtl/scan_order_table.svh``, which that script writes.
+
+Electrode group numbering
+-------------------------
+
+The stimulator names a site by a global group number ``stim_site`` (0 to 31).
+Global group G is local group ``G mod 8`` of lane ``G div 8``, so its channels
+are ``32 (G mod 8)`` to ``32 (G mod 8) + 31`` of that lane.
+
+Pipeline
+========
+
+Stages count from the clock edge that samples the ADC port. A sample taken at
+edge e is in stage Pn during the cycle after edge e + n.
+
+=====  ===============================================  ==================================================
+Stage  Corrected-sample path                            Servo path
+=====  ===============================================  ==================================================
+P0     ADC port registers                               
+P1     position, burst state, channel and group, x,     servo read address registered
+       the group's step, one-hot group
+P2     the loop: select t, update, d = x - t            servo SRAM read on port A
+P3     corrected sample and blank flag registered       read data registered at the SRAM pins
+P4     transport toward the west edge                   integrator update, DAC code, write on port B
+P5     corrected-sample port registers                  DAC code transport
+P6                                                      DAC port registers
+=====  ===============================================  ==================================================
+
+A sample taken at edge e leaves on the corrected-sample port at edge e + 5 and
+its DAC code at edge e + 6. The latency is 5 cycles against a limit of 7. A
+frame of 256 samples occupies 256 consecutive cycles at every lane, so the four
+lanes return 1,024 corrected samples in 256 cycles, and the last DAC code of a
+frame leaves 261 cycles (2,218.5 ns) after the first sample, against the limit
+of 6 us.
+
+The loop
+--------
+
+The loop holds the eight running templates of the lane in registers. In P2 it
+selects the template of the sample's group by the one-hot group from P1,
+forms t' in the reassociated form, and writes t' back when the write enable is
+set. The terms ``x >>> n`` and ``x mod 2^n`` are formed in P1. The write enable
+is the AND of the sample's ``process`` flag (an accepted frame) and the
+group's RESUME bit, which comes straight from the tracker's state register
+without a register between them. In the same cycle ``template_error`` forms
+d = x - t from the selected t, and P3 registers c and the blank flag.
+
+The template registers take a multiplexer enable, not a clock gate, because
+the enable arrives late in the cycle.
+
+Frames and bursts
+=================
+
+Each lane judges its ADC port on its own. A sample is a cycle with
+``adcL_valid`` = 1. A sample with ``adcL_frame_start`` = 1 starts a burst.
+
+* A burst continues while samples keep arriving with gaps of at most three
+  cycles. Positions count the burst's samples from 0.
+* A burst ends at its 256th sample, at the fourth consecutive cycle without a
+  sample, or at the next frame start. The edge at which it ends is called F:
+  the edge of the 256th sample, the edge of the fourth empty cycle, or the edge
+  of the next frame start.
+* A burst is accepted as a frame when at least 32 consecutive cycles without a
+  sample precede its first sample (the gap rule) and the lane has finished its
+  SRAM clear. A frame that ends before 256 samples is a short frame. Its samples
+  were processed normally.
+* A burst that breaks the gap rule is rejected. Its samples are not processed.
+* A sample that belongs to no burst is a stray sample, and is not processed.
+* Samples that arrive while the lane clears its SRAMs after reset are ignored
+  and produce no output.
+
+A processed sample updates its group's template and its channel's servo word
+as described below and produces a DAC code. The output ports are registers.
+``correctedL_valid``, ``correctedL_frame_start`` and ``dacL_valid`` are 1 only
+in a cycle that carries an output, and the other output bits hold their last
+values between outputs (all zero after reset). A sample that is not processed
+leaves the corrected-sample port with ``c = s - 2048`` and the blank flag set,
+reads and writes no SRAM, and produces no DAC code. Every sample that is not
+ignored produces exactly one corrected sample, and ``correctedL_frame_start``
+repeats the input's frame start.
+
+Boundary sequence
+-----------------
+
+After a burst ends, the lane runs its boundary sequence. It copies the
+lane's shadow configuration to its active set, advances the tracker for the
+lane's eight groups, writes back the running templates of the frame and loads
+the templates of the next frame. The sequence occupies the edges F + 1 to
+F + 24, and its observable edges are fixed:
+
+==========  ==================================================================
+Edge        Action
+==========  ==================================================================
+F + 5       the lane's active configuration takes the shadow values held
+            before this edge
+F + 6       the tracker update of the lane's groups; the set of groups to be
+            loaded and their addresses are fixed here
+F + 24      the latest edge at which the sequence ends
+==========  ==================================================================
+
+A burst that starts at an edge S with S <= F + 24 of the previous burst that
+owns a sequence, including a start that ends the burst in progress, is merged
+with that sequence: it is rejected and gets no sequence of its own. Every
+other burst owns a sequence, rejected or not, so that the artifact phase
+advances once for each frame period and a lane recovers at its next good
+frame with the correct phase. An accepted frame always owns its sequence,
+because the gap rule puts its start after F + 28 of the previous burst. The
+copy edge comes after the last sample of a frame has left P4, where the servo
+reads the gain, so every sample of a frame sees one set of values.
+
+A burst that owns a sequence is called an owning burst.
+
+Stimulus tracker
+================
+
+The tracker holds for each of the 32 groups a state, a phase (0 to 63), the
+slot of the sequence in progress, a newly latched slot and a ``seen`` flag.
+``stim_strobe``, ``stim_site`` and ``stim_slot`` are sampled in port registers.
+A strobe sampled at edge n takes effect at edge n + 2: the group enters FREEZE
+with phase 0, latches ``stim_slot`` as its new slot and clears ``seen``.
+Samples of that group taken at edge n or later are therefore frozen, and the
+freeze decision gates the loop's write enable in the same cycle.
+
+``seen`` is set at the end of every cycle in which a sample of an owning burst
+of the group's lane is in P2 while the group is in FREEZE. A strobe that takes
+effect at the same edge clears it, so the strobe wins. So a frame is the
+group's phase 0 when a strobe is sampled no later than the frame's last
+sample. A strobe that falls between frames makes the next frame phase 0.
+
+At its lane's tracker update (edge F + 6) each group that takes no strobe at
+that edge moves as follows. B is the group's active blank length.
+
+=======================  ================================  ==================
+State before             Condition                         State after, phase
+=======================  ================================  ==================
+IDLE                     (always)                          IDLE, 0
+FREEZE                   ``seen`` = 0                      FREEZE, 0
+FREEZE                   ``seen`` = 1, B >= 1              BLANK, 1
+FREEZE                   ``seen`` = 1, B = 0               RESUME, 1
+BLANK, phase p           p + 1 <= B                        BLANK, p + 1
+BLANK, phase p           p + 1 > B, p + 1 <= 63            RESUME, p + 1
+BLANK, phase p           p = 63                            IDLE, 0
+RESUME, phase p          p <= 62                           RESUME, p + 1
+RESUME, phase p          p = 63                            IDLE, 0
+=======================  ================================  ==================
+
+When the group leaves FREEZE, its slot takes the latched new slot. A strobe
+that takes effect at the tracker update edge wins over the update. A second
+strobe for the same group restarts the sequence with its own slot, so of two
+strobes on consecutive cycles the later one counts.
+
+Legal transitions
+-----------------
+
+A transition is the pair of states before and after a strobe's effect edge or
+a tracker update edge. The twelve legal pairs are listed below; the testbench
+covers one bin for each, and the other four (IDLE to BLANK, IDLE to RESUME,
+FREEZE to IDLE, RESUME to BLANK) are illegal.
+
+===  ================  =================================================
+Bin  Transition        Cause
+===  ================  =================================================
+1    IDLE to IDLE      tracker update
+2    IDLE to FREEZE    strobe
+3    FREEZE to FREEZE  strobe, or tracker update with ``seen`` = 0
+4    FREEZE to BLANK   tracker update, ``seen`` = 1, B >= 1
+5    FREEZE to RESUME  tracker update, ``seen`` = 1, B = 0
+6    BLANK to BLANK    tracker update, phase + 1 <= B
+7    BLANK to RESUME   tracker update, phase + 1 > B, phase < 63
+8    BLANK to IDLE     tracker update, phase 63 (B = 63)
+9    BLANK to FREEZE   strobe
+10   RESUME to RESUME  tracker update, phase <= 62
+11   RESUME to IDLE    tracker update, phase 63
+12   RESUME to FREEZE  strobe
+===  ================  =================================================
+
+Treatment of samples by state
+-----------------------------
+
+Samples of a group in FREEZE or BLANK leave with the blank flag set, do not
+update the template and hold the servo word. Their corrected value is still
+``(x - t + 8) >>> 4`` with the group's running template. Samples of a group in IDLE or
+RESUME leave with the blank flag clear and update the servo word. Only a group
+in RESUME updates its template. The running template of every group that is
+not in RESUME after the tracker update is loaded with zero, so an IDLE group's
+output is ``s - 2048``. A group frozen in the middle of a RESUME frame keeps
+the template that it had reached.
+
+Template store
+==============
+
+Each lane keeps a template for every group, slot (8) and phase (64) in two
+512x64 single-port SRAMs. Template (group, slot, phase) lies in macro
+``group[2]``, at word ``{group[1:0], slot, phase[5:2]}``, in the 16-bit field
+``phase[1:0]`` (bits 16 f + 15 to 16 f). Writes use the bit mask to change one
+field.
+
+At the tracker update each group that enters or stays in RESUME is marked for
+loading, with the address of its new slot and phase. The sequence then writes
+back the running template of every group that was loaded for the frame that
+just ended, to the address that it was loaded from, and loads the marked
+groups. A strobe during the sequence changes the group's state but neither the
+write-back nor the load, so the write-back always uses the slot and phase that
+the frame was processed with.
+
+Offset servo
+============
+
+Each channel has a 32-bit servo word, the integrator ``a`` in two's
+complement, at address ``channel`` of the lane's 256x32 two-port SRAM. The
+word is read on port A in P2 and written on port B in P4. For a processed
+sample whose blank flag is clear,
+
+    a' = clamp(a + c * 2^gain, -2^31, 2^31 - 1)
+
+with ``gain`` the lane's active servo gain (0 to 15), and ``a'`` is written
+back. A processed sample with the blank flag set writes nothing. The DAC code
+of a processed sample is ``{~a'[31], a'[30:24]}`` where ``a'`` is the word
+after this sample (the stored word when nothing is written), so a cleared word
+gives code 128. ``dacL_channel`` carries the channel and ``dacL_valid`` is set
+for each processed sample.
+
+A channel's word is read once a frame and written two cycles later. The gap
+rule keeps the next read of any channel at least 30 cycles after its write,
+and a sample that is not processed does not access the SRAM, so the two ports
+never address one word in the same cycle. The wrapper asserts this.
+
+Configuration
+=============
+
+Register map
+------------
+
+Writes carry an 8-bit address and 16 data bits. Fields not listed are ignored.
+
+=============  ==================  ==========================  ===========
+Address        Register            Field                       Reset
+=============  ==================  ==========================  ===========
+0x00 to 0x1F   group G = address   step, data[2:0]             4
+                                   blank length, data[13:8]    2
+0x20 to 0x23   lane L = addr-0x20  servo gain, data[3:0]       4
+0x24           outlier threshold   k, data[3:0] (ECO only)     15
+=============  ==================  ==========================  ===========
+
+Other addresses are ignored. A reset of the core returns the shadow registers
+and every lane's active set to the reset values, so the first frame after a
+reset runs on them. In the base revision address 0x24 is reserved:
+a write to it is accepted and has no effect.
+
+Writes land in the shadow registers. At its copy edge (F + 5) each lane copies
+the shadow fields of its eight groups and its own gain to its active set, so a
+write takes effect at a frame boundary and never between two samples of a
+frame. The copy takes the shadow values that the register file held before the
+copy edge. A write whose CRC byte is sampled on ``link_clk`` more than 250 ns
+before a lane's copy edge is applied at that boundary. A write whose CRC byte
+is sampled after the copy edge is applied at the next one. In between it may
+apply at either.
+
+Packets
+-------
+
+A packet is six bytes on ``cmd_data``, each taken at a ``link_clk`` edge at
+which ``cmd_valid`` = 1:
+
+====  ===========  ============================
+Byte  Field        Value
+====  ===========  ============================
+0     sync         0xA5
+1     destination  0x3C for this block
+2     address      register address
+3     data high    data[15:8]
+4     data low     data[7:0]
+5     check        CRC-8 over bytes 0 to 4
+====  ===========  ============================
+
+The CRC-8 uses the polynomial x^8 + x^2 + x + 1 (0x07), an initial value of
+0, no reflection and no final inversion. Over the bytes A5 3C 00 02 04 it is
+0x69.
+
+The parser keeps the last six bytes and a count of the bytes taken since its
+reset or since its last valid packet. When the count reaches six, and at every
+byte after that, it tests the window: byte 0 equals the sync byte and byte 5
+equals the CRC of bytes 0 to 4. A window that passes is a valid packet
+whatever its destination, and the count returns to zero, so none of its six
+bytes can be part of a later packet. A valid packet for this block is handed
+to the bridge; one for another destination is dropped. The sliding test at
+every byte position means that a false lock on data cannot hold the parser
+beyond one window, and the discard after a valid packet means that two valid
+packets cannot overlap.
+
+One hazard remains by design. When the parser starts in the middle of a packet,
+after a link reset, the tail of the cut packet and the head of the next packet
+form windows that start with a sync byte whenever the cut packet's data carry
+one. Such a window passes the CRC by chance, with a probability of 1 in 256, and
+is then applied as a write that was never sent, and the next packet is lost.
+You avoid it by sending at least six bytes that are not 0xA5 (for example
+0x00) after a link reset before the first packet. The parser cannot tell a
+chance match from a packet without reserved codes in the stream.
+
+Clock crossing
+--------------
+
+``config_bridge`` carries a write from ``link_clk`` to ``clk`` as a toggle
+request with held data. The core half synchronizes the request through three
+stages, writes the shadow register on the toggle and returns the toggle as an
+acknowledge, which the link half synchronizes through two stages. The round
+trip takes at most five ``link_clk`` cycles, less than the six bytes of the
+next valid packet, so no packet finds the bridge busy. A packet that did would
+be dropped.
+
+Clocks and resets
+=================
+
+``clk`` and ``link_clk`` are asynchronous. ``rst_n`` and ``link_rst_n`` are
+active low, asserted asynchronously and released through a two-stage
+``reset_sync`` of their own clock. Each ``reset_sync`` output is forced
+released while ``scan_en`` = 1, so that shifting through its flip-flops cannot
+reset a domain.
+
+=====================  =================================  =================================
+Reset                  Clears                             Leaves
+=====================  =================================  =================================
+``rst_n`` alone        the whole core domain: ports,      the parser's own state until the
+                       pipelines, tracker, register file  bridge's link half is reset
+                       (to reset values), the bridge's    through its synchronizer
+                       core half; then the SRAM clear
+``link_rst_n`` alone   the parser and the bridge's link   the register file, the tracker
+                       half; the bridge's core half       and every lane
+                       through a ``clk`` synchronizer
+both                   everything above
+=====================  =================================  =================================
+
+Both clocks must run while either reset is asserted.
+
+The bridge is one reset domain. Each reset clears its own half of the bridge
+asynchronously and reaches the other half only through that half's clock
+synchronizer, so the other half is cleared at a clock edge and never between
+two edges. The request synchronizer in the core half has one more stage than
+the reset synchronizer, so a request toggle that a link reset causes can never
+reach the register file before the synchronized reset blocks it. The held
+address and data have no reset and stay stable while a write completes. The
+parser takes no byte until both halves are out of reset, so a packet in flight
+at either reset is dropped and never applied later, and the register file
+holds either its old value or the value that was sent.
+
+Minimum reset lengths
+---------------------
+
+=================  ==============  ======================================================
+Reset              Minimum low     What it must clear
+=================  ==============  ======================================================
+``rst_n``          200 ns          the bridge's link half through its two-stage
+                                   synchronizer (up to three ``link_clk`` edges) with one
+                                   edge of margin; the core domain clears at once
+``link_rst_n``     100 ns          two ``link_clk`` edges; the bridge's core half through
+                                   its ``clk`` synchronizer needs three ``clk`` edges
+=================  ==============  ======================================================
+
+Release
+-------
+
+When ``rst_n`` rises at least a setup time before a ``clk`` edge, the
+synchronizer's stages take the rise at that edge and the next one, and the
+third edge after the rise, called R, is the first that samples the ports and
+the first at which the core's registers change. Strobes are accepted from edge
+R. The lanes then clear every SRAM word to zero, which takes 512 cycles. ADC
+samples taken at edges R to R + 519 are ignored and produce no output, and the
+first sample that is judged by the frame rules is taken at edge R + 520. The
+gap rule counts from edge R, and an ignored sample restarts the count like any
+other sample. On the link side, let T be the later of the two rises. A byte sampled at the
+fifth ``link_clk`` edge after T or later is taken by the parser, a byte sampled
+at the first or second edge after T never is, and bytes in between may or may
+not be taken.
+
+Scan
+====
+
+``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` stand in the RTL, with the
+outputs tied low until the layout flow stitches the chains. Eight chains are
+stitched by location after the first global placement: seven on ``clk`` and
+one on ``link_clk``. Chains 0 to 6 (``scan_in[0]`` to ``scan_in[6]``) shift on
+``clk`` and chain 7 on ``link_clk``. No chain ends on a synchronizer's first
+stage. In mode ``scan_shift`` both clocks run at 25 MHz and ``scan_en`` is 1,
+and in mode ``func`` it is 0, so ``scan_en`` has no timing budget of its own.
+
+Clock gating
+============
+
+Clock gates with a test enable (``sg13g2_slgcp_1``, behind ``clock_gate``) stop
+the lane's P1 to P5 registers and SRAM interface registers while the lane has
+no sample in flight and no sequence running, and gate the register banks of the
+configuration. The template registers use enable multiplexers.
+
+ECO revision: outlier guard
+===========================
+
+The ECO revision skips the template update of a sample whose raw value is 0
+or 4095, or whose error magnitude ``|d|`` is at least ``2^k``. The threshold k
+is one 4-bit register at address 0x24 (reset 15), which has no shadow copy
+because the revision is limited to four new flip-flops. A write to it
+therefore takes effect when it reaches the core, within 250 ns of its CRC
+byte, so you should write it while no frame is in flight. Everything else is unchanged. The patch lies in
+``eco/`` and is applied to a copy of the RTL.
