@@ -1,0 +1,355 @@
+// Hermippe-ASE top
+
+module hermippe #(
+    parameter int LANES = 4
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        link_clk,
+    input  logic        link_rst_n,
+    input  logic [11:0] adc0_sample,
+    input  logic        adc0_valid,
+    input  logic        adc0_frame_start,
+    input  logic [11:0] adc1_sample,
+    input  logic        adc1_valid,
+    input  logic        adc1_frame_start,
+    input  logic [11:0] adc2_sample,
+    input  logic        adc2_valid,
+    input  logic        adc2_frame_start,
+    input  logic [11:0] adc3_sample,
+    input  logic        adc3_valid,
+    input  logic        adc3_frame_start,
+    output logic [7:0]  dac0_code,
+    output logic [7:0]  dac0_channel,
+    output logic        dac0_valid,
+    output logic [7:0]  dac1_code,
+    output logic [7:0]  dac1_channel,
+    output logic        dac1_valid,
+    output logic [7:0]  dac2_code,
+    output logic [7:0]  dac2_channel,
+    output logic        dac2_valid,
+    output logic [7:0]  dac3_code,
+    output logic [7:0]  dac3_channel,
+    output logic        dac3_valid,
+    input  logic        stim_strobe,
+    input  logic [4:0]  stim_site,
+    input  logic [2:0]  stim_slot,
+    output logic [13:0] corrected0_sample,
+    output logic        corrected0_blank,
+    output logic        corrected0_valid,
+    output logic        corrected0_frame_start,
+    output logic [13:0] corrected1_sample,
+    output logic        corrected1_blank,
+    output logic        corrected1_valid,
+    output logic        corrected1_frame_start,
+    output logic [13:0] corrected2_sample,
+    output logic        corrected2_blank,
+    output logic        corrected2_valid,
+    output logic        corrected2_frame_start,
+    output logic [13:0] corrected3_sample,
+    output logic        corrected3_blank,
+    output logic        corrected3_valid,
+    output logic        corrected3_frame_start,
+    input  logic [7:0]  cmd_data,
+    input  logic        cmd_valid,
+    input  logic        scan_en,
+    input  logic [7:0]  scan_in,
+    output logic [7:0]  scan_out
+);
+
+    logic                core_reset_n;
+    logic                link_reset_n;
+    logic                parser_reset_n;
+
+    logic                packet_valid;
+    logic [7:0]          packet_address;
+    logic [15:0]         packet_data;
+    logic                write_enable;
+    logic [7:0]          write_address;
+    logic [15:0]         write_data;
+
+    logic [LANES-1:0]    lane_copy;
+    logic [LANES-1:0]    lane_update;
+    logic [LANES-1:0]    lane_seen;
+    logic [32*3-1:0]     active_step;
+    logic [32*6-1:0]     active_blank;
+    logic [LANES*4-1:0]  active_gain;
+
+    logic [31:0]         group_freeze;
+    logic [31:0]         group_resume;
+    logic [32*3-1:0]     group_slot;
+    logic [32*6-1:0]     group_phase;
+
+    logic [LANES*12-1:0] adc_sample;
+    logic [LANES-1:0]    adc_valid;
+    logic [LANES-1:0]    adc_frame_start;
+    logic [LANES*14-1:0] corrected_sample;
+    logic [LANES-1:0]    corrected_blank;
+    logic [LANES-1:0]    corrected_valid;
+    logic [LANES-1:0]    corrected_frame_start;
+    logic [LANES*8-1:0]  dac_code;
+    logic [LANES*8-1:0]  dac_channel;
+    logic [LANES-1:0]    dac_valid;
+
+    logic [7:0]          scan_in_unused;
+
+    // Synchronize resets
+    reset_sync u_core_reset (
+        .clk(clk),
+        .reset_n_in(rst_n),
+        .scan_en(scan_en),
+        .reset_n_out(core_reset_n)
+    );
+
+    reset_sync u_link_reset (
+        .clk(link_clk),
+        .reset_n_in(link_rst_n),
+        .scan_en(scan_en),
+        .reset_n_out(link_reset_n)
+    );
+
+    // Command path
+    command_parser u_parser (
+        .link_clk(link_clk),
+        .reset_n(parser_reset_n),
+        .cmd_data(cmd_data),
+        .cmd_valid(cmd_valid),
+        .packet_valid(packet_valid),
+        .packet_address(packet_address),
+        .packet_data(packet_data)
+    );
+
+    config_bridge u_bridge (
+        .clk(clk),
+        .core_reset_n(core_reset_n),
+        .link_clk(link_clk),
+        .link_reset_n(link_reset_n),
+        .scan_en(scan_en),
+        .packet_valid(packet_valid),
+        .packet_address(packet_address),
+        .packet_data(packet_data),
+        .parser_reset_n(parser_reset_n),
+        .write_enable(write_enable),
+        .write_address(write_address),
+        .write_data(write_data)
+    );
+
+    config_registers #(
+        .LANES(LANES)
+    ) u_config (
+        .clk(clk),
+        .reset_n(core_reset_n),
+        .scan_en(scan_en),
+        .write_enable(write_enable),
+        .write_address(write_address),
+        .write_data(write_data),
+        .lane_copy(lane_copy),
+        .active_step(active_step),
+        .active_blank(active_blank),
+        .active_gain(active_gain)
+    );
+
+    // Stimulus tracker
+    stimulus_tracker #(
+        .LANES(LANES)
+    ) u_tracker (
+        .clk(clk),
+        .reset_n(core_reset_n),
+        .stim_strobe(stim_strobe),
+        .stim_site(stim_site),
+        .stim_slot(stim_slot),
+        .lane_update(lane_update),
+        .lane_seen(lane_seen),
+        .blank_length(active_blank),
+        .group_freeze(group_freeze),
+        .group_resume(group_resume),
+        .group_slot(group_slot),
+        .group_phase(group_phase)
+    );
+
+    // Gather lane ports
+    assign adc_sample = {adc3_sample, adc2_sample, adc1_sample, adc0_sample};
+    assign adc_valid = {adc3_valid, adc2_valid, adc1_valid, adc0_valid};
+    assign adc_frame_start = {adc3_frame_start, adc2_frame_start, adc1_frame_start, adc0_frame_start};
+
+    // Lanes
+    for (genvar L = 0; L < LANES; L++) begin : lane
+        logic [4:0]   sequence_step;
+        logic         clear_active;
+        logic [8:0]   clear_address;
+        logic         clear_done;
+        logic         p1_process;
+        logic [7:0]   p1_channel;
+        logic         p2_valid;
+        logic         p2_frame_start;
+        logic         p2_process;
+        logic [7:0]   p2_group_select;
+        logic [2:0]   p2_step;
+        logic [15:0]  p2_term;
+        logic [15:0]  p2_term_shifted;
+        logic [6:0]   p2_term_low;
+        logic [7:0]   p2_channel;
+        logic [7:0]   load_enable;
+        logic [31:0]  load_value;
+        logic [127:0] template_values;
+        logic         p3_valid;
+        logic         p3_frame_start;
+        logic         p3_process;
+        logic         p3_blank;
+        logic [13:0]  p3_corrected;
+        logic [7:0]   p3_channel;
+        logic         servo_valid;
+        logic [7:0]   servo_channel;
+        logic [7:0]   servo_code;
+
+        sample_ingest u_ingest (
+            .clk(clk),
+            .reset_n(core_reset_n),
+            .scan_en(scan_en),
+            .adc_sample(adc_sample[12 * L +: 12]),
+            .adc_valid(adc_valid[L]),
+            .adc_frame_start(adc_frame_start[L]),
+            .clear_done(clear_done),
+            .active_step(active_step[24 * L +: 24]),
+            .lane_copy(lane_copy[L]),
+            .lane_update(lane_update[L]),
+            .lane_seen(lane_seen[L]),
+            .sequence_step(sequence_step),
+            .p1_process(p1_process),
+            .p1_channel(p1_channel),
+            .p2_valid(p2_valid),
+            .p2_frame_start(p2_frame_start),
+            .p2_process(p2_process),
+            .p2_group_select(p2_group_select),
+            .p2_step(p2_step),
+            .p2_term(p2_term),
+            .p2_term_shifted(p2_term_shifted),
+            .p2_term_low(p2_term_low),
+            .p2_channel(p2_channel)
+        );
+
+        template_engine u_engine (
+            .clk(clk),
+            .reset_n(core_reset_n),
+            .scan_en(scan_en),
+            .p2_valid(p2_valid),
+            .p2_frame_start(p2_frame_start),
+            .p2_process(p2_process),
+            .p2_group_select(p2_group_select),
+            .p2_step(p2_step),
+            .p2_term(p2_term),
+            .p2_term_shifted(p2_term_shifted),
+            .p2_term_low(p2_term_low),
+            .p2_channel(p2_channel),
+            .group_freeze(group_freeze[8 * L +: 8]),
+            .group_resume(group_resume[8 * L +: 8]),
+            .load_enable(load_enable),
+            .load_value(load_value),
+            .template_values(template_values),
+            .p3_valid(p3_valid),
+            .p3_frame_start(p3_frame_start),
+            .p3_process(p3_process),
+            .p3_blank(p3_blank),
+            .p3_corrected(p3_corrected),
+            .p3_channel(p3_channel)
+        );
+
+        template_store u_store (
+            .clk(clk),
+            .reset_n(core_reset_n),
+            .scan_en(scan_en),
+            .sequence_step(sequence_step),
+            .group_resume(group_resume[8 * L +: 8]),
+            .group_slot(group_slot[24 * L +: 24]),
+            .group_phase(group_phase[48 * L +: 48]),
+            .template_values(template_values),
+            .load_enable(load_enable),
+            .load_value(load_value),
+            .clear_active(clear_active),
+            .clear_address(clear_address),
+            .clear_done(clear_done)
+        );
+
+        offset_servo u_servo (
+            .clk(clk),
+            .reset_n(core_reset_n),
+            .scan_en(scan_en),
+            .p1_process(p1_process),
+            .p1_channel(p1_channel),
+            .p3_process(p3_process),
+            .p3_blank(p3_blank),
+            .p3_corrected(p3_corrected),
+            .p3_channel(p3_channel),
+            .gain(active_gain[4 * L +: 4]),
+            .clear_active(clear_active),
+            .clear_address(clear_address),
+            .dac_valid(servo_valid),
+            .dac_channel(servo_channel),
+            .dac_code(servo_code)
+        );
+
+        sample_output u_output (
+            .clk(clk),
+            .reset_n(core_reset_n),
+            .scan_en(scan_en),
+            .p3_valid(p3_valid),
+            .p3_frame_start(p3_frame_start),
+            .p3_blank(p3_blank),
+            .p3_corrected(p3_corrected),
+            .valid(corrected_valid[L]),
+            .frame_start(corrected_frame_start[L]),
+            .blank(corrected_blank[L]),
+            .sample(corrected_sample[14 * L +: 14])
+        );
+
+        dac_output u_dac (
+            .clk(clk),
+            .reset_n(core_reset_n),
+            .scan_en(scan_en),
+            .dac_valid_in(servo_valid),
+            .dac_channel_in(servo_channel),
+            .dac_code_in(servo_code),
+            .valid(dac_valid[L]),
+            .channel(dac_channel[8 * L +: 8]),
+            .code(dac_code[8 * L +: 8])
+        );
+    end
+
+    // Drive lane ports
+    assign corrected0_sample = corrected_sample[0 +: 14];
+    assign corrected0_blank = corrected_blank[0];
+    assign corrected0_valid = corrected_valid[0];
+    assign corrected0_frame_start = corrected_frame_start[0];
+    assign dac0_code = dac_code[0 +: 8];
+    assign dac0_channel = dac_channel[0 +: 8];
+    assign dac0_valid = dac_valid[0];
+
+    assign corrected1_sample = corrected_sample[14 +: 14];
+    assign corrected1_blank = corrected_blank[1];
+    assign corrected1_valid = corrected_valid[1];
+    assign corrected1_frame_start = corrected_frame_start[1];
+    assign dac1_code = dac_code[8 +: 8];
+    assign dac1_channel = dac_channel[8 +: 8];
+    assign dac1_valid = dac_valid[1];
+
+    assign corrected2_sample = corrected_sample[28 +: 14];
+    assign corrected2_blank = corrected_blank[2];
+    assign corrected2_valid = corrected_valid[2];
+    assign corrected2_frame_start = corrected_frame_start[2];
+    assign dac2_code = dac_code[16 +: 8];
+    assign dac2_channel = dac_channel[16 +: 8];
+    assign dac2_valid = dac_valid[2];
+
+    assign corrected3_sample = corrected_sample[42 +: 14];
+    assign corrected3_blank = corrected_blank[3];
+    assign corrected3_valid = corrected_valid[3];
+    assign corrected3_frame_start = corrected_frame_start[3];
+    assign dac3_code = dac_code[24 +: 8];
+    assign dac3_channel = dac_channel[24 +: 8];
+    assign dac3_valid = dac_valid[3];
+
+    // Tie scan outputs low until the chains are stitched
+    assign scan_out = 8'd0;
+    assign scan_in_unused = scan_in;
+
+endmodule
