@@ -1,0 +1,783 @@
+# Test case list
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+import casegen
+from casegen import LANES, SCAN_ORDER, Case, CaseError, check_case
+from model.hermippe_model import DESTINATION, SYNC_BYTE, HermippeModel, Inputs, crc8
+
+CASES = Path(__file__).resolve().parent / "cases"
+RESET_CYCLES = 30
+FIRST_FRAME = 700
+
+
+def smoke():
+    case = Case("smoke", seed=1, link_phases=2, description="""
+        Both resets for 30 cycles, the SRAM clear, then three full frames on all four lanes with gaps of 40
+        cycles and the default configuration. Group 10 (lane 1) is strobed with slot 3 before the first frame,
+        so that frame is its phase 0 and the next two are BLANK phases 1 and 2. No packets are sent.""")
+    case.reset(RESET_CYCLES)
+    case.strobe(site=10, slot=3, cycle=580)
+    case.advance_to(600)
+    case.frame()
+    for _ in range(2):
+        case.idle(40)
+        case.frame()
+    case.finish(tail=40)
+    return case
+
+
+def workload():
+    case = Case("workload", seed=2, link_phases=2, description="""
+        Eight full frames on all four lanes at 30 kS/s (frame periods of 3,921 and 3,922 cycles, the lanes in
+        step as the front end delivers them). Strobes on groups 5, 8, 13, 19, 22,
+        27 and 30 with several slots: between frames, in mid-frame inside a same-group run, at the last sample,
+        one cycle after it, at the tracker update edge, inside the boundary sequence, twice on consecutive
+        cycles, and during BLANK. Writes land in mid-frame: group 5 step 3 and blank 0, lane 0 gain 7, group 13
+        step 1 and blank 1, group 30 step 6, lane 2 gain 15 and the reserved address 0x24; a packet for another
+        destination and one with a wrong check byte are dropped. This run gives the power activity.""")
+    case.reset(RESET_CYCLES)
+    offsets = {0: 0, 1: 0, 2: 0, 3: 0}
+    starts = []
+    spans = []
+    start = FIRST_FRAME
+    for frame in range(8):
+        starts.append(start)
+        start += 3921 if frame % 2 == 0 else 3922
+
+    # Place the frames
+    for frame, start in enumerate(starts):
+        case.advance_to(start)
+        spans.append(case.frame(offsets=offsets))
+
+    def last(frame, lane):
+        return spans[frame][lane][1]
+
+    # Place the strobes
+    case.strobe(site=5, slot=1, cycle=starts[0] - 200)
+    case.strobe(site=13, slot=2, cycle=starts[0] + 100)
+    case.strobe(site=22, slot=3, cycle=starts[1] + 2000)
+    case.strobe(site=22, slot=6, cycle=starts[1] + 2001)
+    case.strobe(site=13, slot=4, cycle=starts[2] + 50)
+    case.strobe(site=30, slot=7, cycle=starts[2] + 3000)
+    case.strobe(site=5, slot=1, cycle=starts[3] + offsets[0] + 161)
+    case.strobe(site=19, slot=5, cycle=last(4, 2))
+    case.strobe(site=8, slot=0, cycle=last(4, 1) + 3)
+    case.strobe(site=5, slot=2, cycle=last(5, 0) + 12)
+    case.strobe(site=27, slot=0, cycle=last(5, 3) + 1)
+
+    # Send the packets
+    case.command(0x05, 0x0003, cycle=starts[0] + 128)
+    case.command(0x20, 0x0007, cycle=starts[2] + 128)
+    case.command(0x0D, 0x0101, cycle=starts[3] + 128)
+    case.command(0x1E, 0x0206, cycle=starts[4] + 128)
+    case.command(0x24, 0x0007, cycle=starts[5] + 128)
+    case.command(0x22, 0x000F, cycle=starts[5] + 200)
+    case.command(0x00, 0x3F07, cycle=starts[6] + 100, destination=0x3D)
+    case.command(0x01, 0x3F07, cycle=starts[6] + 180, corrupt=True)
+
+    case.finish(tail=60)
+    return case
+
+
+
+def data_word(step=4, blank=2):
+    return (blank & 0x3F) << 8 | (step & 7)
+
+
+def short_frames(case, count, samples=8, period=44):
+    spans = []
+    for _ in range(count):
+        start = case.cursor
+        spans.append(case.frame(samples=samples))
+        case.advance_to(start + period)
+    return spans
+
+
+def tracker():
+    case = Case("tracker", seed=11, description="""
+        Every legal tracker transition on 65 owning frames (four full frames, 59 short frames of eight samples and
+        two full frames). Lanes are offset by 0, 1, 3 and 6 cycles. Groups 1, 9 and 17 have B = 0, group 3 has B = 63,
+        group 10 has B = 1 and the others keep B = 2; lanes 0 and 1 run gains 15 and 13 so that held servo words
+        show in the DAC codes. Strobes fall in the gap before the first frame, in mid-frame, during BLANK (group 2),
+        in the middle of group 1's same-group run while it is in RESUME, twice on consecutive cycles (group 11),
+        at the last sample of a lane (seen) and one cycle after it (not seen), at the tracker update edge of an
+        IDLE group and of a RESUME group, and inside the write-back and load. Group 3 runs BLANK to phase 63 and
+        then IDLE, group 17 runs RESUME to phase 63 on a full frame and then IDLE, where its output must be
+        s - 2048 again.""")
+    case.reset(RESET_CYCLES)
+    offsets = {0: 0, 1: 1, 2: 3, 3: 6}
+
+    # Configure before the first frame
+    case.command(0x01, data_word(step=2, blank=0), cycle=160)
+    case.command(0x03, data_word(step=3, blank=63), cycle=200)
+    case.command(0x09, data_word(step=1, blank=0), cycle=240)
+    case.command(0x11, data_word(step=5, blank=0), cycle=280)
+    case.command(0x0A, data_word(step=4, blank=1), cycle=320)
+    case.command(0x20, 15, cycle=360)
+    case.command(0x21, 13, cycle=400)
+
+    # Strobe in the gap
+    for cycle, site, slot in ((560, 1, 1), (562, 2, 2), (564, 3, 3), (566, 4, 4), (568, 17, 5), (570, 25, 6)):
+        case.strobe(site=site, slot=slot, cycle=cycle)
+
+    # First frame with mid-frame strobes
+    first = case.advance_to(FIRST_FRAME)
+    spans = [case.frame(offsets=offsets)]
+    case.strobe(site=9, slot=6, cycle=first + 100)
+    case.strobe(site=10, slot=7, cycle=first + 150)
+    case.strobe(site=26, slot=0, cycle=first + 200)
+
+    # Strobe at the update edges and in the write-back
+    last = {lane: spans[0][lane][1] for lane in range(LANES)}
+    case.strobe(site=6, slot=1, cycle=last[0] + 3)
+    case.strobe(site=12, slot=2, cycle=last[1] + 3)
+    case.strobe(site=20, slot=3, cycle=last[2] + 3)
+    case.strobe(site=7, slot=4, cycle=last[0] + 8)
+    case.strobe(site=5, slot=5, cycle=last[0] + 20)
+    case.strobe(site=28, slot=6, cycle=last[3] + 12)
+
+    # Second frame: RESUME run, BLANK, consecutive strobes, last-sample strobes
+    second = case.advance_to(case.cursor + 60)
+    spans.append(case.frame(offsets=offsets))
+    case.strobe(site=1, slot=2, cycle=second + 33)
+    case.strobe(site=2, slot=3, cycle=second + 120)
+    case.strobe(site=11, slot=2, cycle=second + 160)
+    case.strobe(site=11, slot=6, cycle=second + 161)
+    last = {lane: spans[1][lane][1] for lane in range(LANES)}
+    case.strobe(site=21, slot=1, cycle=last[2])
+    case.strobe(site=27, slot=4, cycle=last[3] + 1)
+    case.strobe(site=9, slot=7, cycle=last[1] + 3)
+
+    # Two more full frames
+    for _ in range(2):
+        case.advance_to(case.cursor + 60)
+        spans.append(case.frame(offsets=offsets))
+
+    # Run out the phases on short frames
+    case.advance_to(case.cursor + 60)
+    short_frames(case, 59)
+
+    # Phase 63 and the IDLE frame after it
+    for _ in range(2):
+        case.advance_to(case.cursor + 60)
+        case.frame(offsets=offsets)
+    case.finish(tail=60)
+    return case
+
+
+def frames():
+    case = Case("frames", seed=12, description="""
+        Frame and burst rules on all four lanes. A burst starts during the SRAM clear and runs past its end, so its
+        first samples are ignored and the rest are stray. Groups 0, 8, 16 and 24 (B = 0) and 5, 13, 21 and 29
+        (B = 2) are strobed before the first frame so that the phase shows. Frame starts come at positions 1, 2, 3
+        and 200 of accepted frames, each followed by a full merged burst; bursts follow accepted frames after gaps
+        of 0, 31 and 32 empty cycles; a frame loses one valid pulse (255 samples, a short frame) and is followed by
+        a normal frame; a frame start arrives in mid-frame (position 128); stray samples follow a frame after its
+        256th sample and after its fourth empty cycle.""")
+    case.reset(RESET_CYCLES)
+    case.command(0x00, data_word(step=2, blank=0), cycle=160)
+    case.command(0x08, data_word(step=3, blank=0), cycle=200)
+    case.command(0x10, data_word(step=1, blank=0), cycle=240)
+    case.command(0x18, data_word(step=0, blank=0), cycle=280)
+    case.command(0x22, 14, cycle=320)
+
+    # Burst across the end of the clear
+    case.advance_to(430)
+    case.frame()
+
+    # Strobe before the first frame
+    for index, site in enumerate((0, 8, 16, 24, 5, 13, 21, 29)):
+        case.strobe(site=site, slot=index % 8, cycle=case.cursor + 5 + 2 * index)
+    case.advance_to(case.cursor + 60)
+    case.frame()
+
+    # Frame starts at positions 1, 2, 3 and 200
+    for position in (1, 2, 3, 200):
+        case.advance_to(case.cursor + 40)
+        case.frame(samples=position)
+        case.frame()
+
+    # Gaps of 0, 31 and 32 empty cycles
+    for gap in (0, 31, 32):
+        case.advance_to(case.cursor + 40)
+        case.frame()
+        case.advance_to(case.cursor + gap)
+        case.frame()
+
+    # A lost valid pulse, then a normal frame
+    case.advance_to(case.cursor + 40)
+    case.frame(samples=255, gaps={(lane, 100): 1 for lane in range(LANES)})
+    case.advance_to(case.cursor + 40)
+    case.frame()
+
+    # A start in mid-frame
+    case.advance_to(case.cursor + 40)
+    case.frame(samples=128)
+    case.frame()
+
+    # Stray samples after the 256th sample and after the fourth empty cycle
+    for lane in range(LANES):
+        case.sample(lane, case.cursor + 2)
+        case.sample(lane, case.cursor + 3)
+        case.sample(lane, case.cursor + 12)
+    case.advance_to(case.cursor + 60)
+    case.frame()
+    case.finish(tail=60)
+    return case
+
+
+def numerics():
+    case = Case("numerics", seed=13, description="""
+        Loop and servo arithmetic. Lanes 0 to 2 put their 24 groups into RESUME with B = 0 and steps 0 to 7 (group
+        G has step G mod 8), and run full frames whose same-group runs alternate raw samples 0 and 4095, with
+        other positions at 0, 1, 2047, 2048, 4094, 4095 or the waveform, so that errors reach the ends of their
+        range at every step. Their gains step through 0 to 15 over the frames. Lane 3 keeps its groups IDLE at
+        gain 15 and runs short frames of raw 4095 on positions 0 to 3 and raw 0 on positions 4 to 7 until the
+        integrators saturate at both ends, and its DAC codes reach 0 and 255.""")
+    case.reset(RESET_CYCLES)
+    levels = (0, 1, 2047, 2048, 4094, 4095)
+
+    # Configure steps, blank lengths and the first gains
+    cycle = 140
+    for group in range(24):
+        case.command(group, data_word(step=group % 8, blank=0), cycle=cycle)
+        cycle += 40
+    for lane, gain in ((0, 0), (1, 1), (2, 2), (3, 15)):
+        case.command(0x20 + lane, gain, cycle=cycle)
+        cycle += 40
+
+    # Strobe the groups of lanes 0 to 2
+    case.advance_to(max(cycle, 1400))
+    for group in range(24):
+        case.strobe(site=group, slot=group % 8, cycle=case.cursor + group)
+    case.advance_to(case.cursor + 40)
+
+    # Full frames with extreme samples on lanes 0 to 2
+    noise = random.Random(13)
+    for frame in range(8):
+        start = case.cursor
+        for lane in range(3):
+            for position in range(256):
+                slot = position % 32
+                if slot < 4:
+                    value = 4095 if (slot + frame + lane) % 2 else 0
+                elif (position + frame) % 5 == 0:
+                    value = None
+                else:
+                    value = noise.choice(levels)
+                case.sample(lane, start + position, value=value, frame_start=int(position == 0),
+                            channel=SCAN_ORDER[position])
+        last = start + 255
+
+        # Step the gains through 0 to 15
+        if frame < 5:
+            for lane in range(3):
+                case.command(0x20 + lane, (3 * (frame + 1) + lane) % 16, cycle=start + 40 + 45 * lane)
+        case.advance_to(last + 60)
+
+    # Saturate lane 3 at both ends
+    for frame in range(40):
+        start = case.cursor
+        for position in range(8):
+            case.sample(3, start + position, value=4095 if position < 4 else 0, frame_start=int(position == 0),
+                        channel=SCAN_ORDER[position])
+        case.advance_to(start + 44)
+    case.finish(tail=60)
+    return case
+
+
+def config():
+    case = Case("config", seed=14, link_phases=17, description="""
+        Configuration writes of steps, blank lengths and gains around frame boundaries, run at 17 link phase
+        offsets. Lanes are offset by 0, 1, 3 and 6 cycles. Every write's check byte lies at least 250 ns clear of
+        every copy edge at every phase: some land just before a boundary and take effect at it, others land just
+        after a copy edge and wait for the next boundary, and some land in mid-frame. Groups 2, 10, 18 and 26 run
+        in RESUME so that step changes show, groups 4, 12, 20 and 28 are strobed after blank-length changes, and
+        gains change with large values so that the DAC codes move. Every phase must give the same trace, equal to
+        the model.""")
+    case.reset(RESET_CYCLES)
+    offsets = {0: 0, 1: 1, 2: 3, 3: 6}
+    case.command(0x02, data_word(step=1, blank=0), cycle=160)
+    case.command(0x0A, data_word(step=6, blank=0), cycle=200)
+    case.command(0x12, data_word(step=3, blank=0), cycle=240)
+    case.command(0x1A, data_word(step=0, blank=0), cycle=280)
+    case.command(0x20, 12, cycle=320)
+    case.command(0x23, 14, cycle=360)
+    for index, site in enumerate((2, 10, 18, 26)):
+        case.strobe(site=site, slot=index + 1, cycle=560 + index)
+
+    # Writes around each boundary
+    plan = [
+        [(0x02, data_word(step=5, blank=0), -48), (0x21, 15, 40), (0x04, data_word(step=4, blank=0), 120)],
+        [(0x0A, data_word(step=2, blank=0), -48), (0x0C, data_word(step=4, blank=5), 40), (0x22, 13, 120)],
+        [(0x12, data_word(step=7, blank=0), -48), (0x14, data_word(step=4, blank=1), 40), (0x20, 0, 120)],
+        [(0x1A, data_word(step=4, blank=0), -48), (0x1C, data_word(step=4, blank=3), 40), (0x23, 9, 120)],
+        [(0x02, data_word(step=0, blank=0), -48), (0x21, 5, 40), (0x0A, data_word(step=7, blank=0), 120)],
+        [(0x12, data_word(step=2, blank=0), -48), (0x20, 15, 40), (0x22, 11, 120)],
+    ]
+    case.advance_to(FIRST_FRAME)
+    for writes in plan:
+        start = case.cursor
+        spans = case.frame(offsets=offsets)
+        copy_edge = spans[0][1] + 4
+        for address, data, offset in writes:
+            case.command(address, data, cycle=copy_edge + offset if offset > 0 else copy_edge + offset)
+        case.advance_to(max(case.cursor + 40, start + 330))
+
+    # Strobe after the blank-length changes
+    for index, site in enumerate((4, 12, 20, 28)):
+        case.strobe(site=site, slot=index, cycle=FIRST_FRAME + 330 * (index + 1) + 290)
+    for _ in range(3):
+        start = case.cursor
+        case.frame(offsets=offsets)
+        case.advance_to(max(case.cursor + 40, start + 330))
+    case.finish(tail=60)
+    return case
+
+
+
+# Packets at resets
+
+LINK_ENABLE_EDGE = 3
+LINK_ENABLE_CHOICES = (2, 3, 4)
+CORE_ENABLE_CHOICES = (2, 3, 4, 5)
+EDGE_CLEARANCE_NS = 6.0
+REGISTER_DEFAULTS = {"step": 4, "blank": 2, "gain": 4}
+
+
+def first_link_edge_after(time_ns):
+    return math.floor(time_ns / casegen.LINK_PERIOD_NS)
+
+
+def register_fields(address, data):
+    if address < 0x20:
+        return ("group", address), (data & 7, data >> 8 & 0x3F)
+    if address < 0x24:
+        return ("lane", address - 0x20), (data & 0xF,)
+    return None, None
+
+
+class ResetCase(Case):
+    """A case whose packets may end next to a reset, modelled from the reset rules of the specification."""
+
+    def __init__(self, *arguments, **keywords):
+        super().__init__(*arguments, **keywords)
+        self.pinned = set()
+        self.either = set()
+
+    def set_reset(self, start, end, core=True, link=True):
+        if core:
+            self.core_resets.append((start, end))
+        if link:
+            self.link_resets.append((start, end))
+
+    def packet_at(self, crc_link_cycle, address, data, destination=DESTINATION, pinned=False, either=False):
+        self.send(crc_link_cycle - 5, casegen.packet_bytes(address, data, destination))
+        if pinned:
+            self.pinned.add(crc_link_cycle)
+        if either:
+            self.either.add(crc_link_cycle)
+        return crc_link_cycle
+
+    def reset_windows(self, stimulus, core_enable, link_enable):
+        period = self.period_ns
+        windows = []
+        for bit, enable in ((65, core_enable), (66, link_enable)):
+            for start, end in casegen.reset_intervals(stimulus, bit):
+                fall, rise = start * period, end * period
+
+                # Keep both readings of the drive time clear of link edges
+                for time_ns in ((fall, rise) if start > 0 else (rise,)):
+                    edge = first_link_edge_after(time_ns - EDGE_CLEARANCE_NS)
+                    edge_time = casegen.link_edge_time(edge, 0.0)
+                    if time_ns - EDGE_CLEARANCE_NS < edge_time < time_ns + period / 2 + EDGE_CLEARANCE_NS:
+                        raise CaseError(f"{self.name}: reset edge at {time_ns:.1f} ns lies next to link edge {edge}")
+                fall_edge = first_link_edge_after(fall + period / 2)
+                enable_edge = first_link_edge_after(rise + period / 2) + enable - 1
+                windows.append((bit, fall, fall_edge, enable_edge))
+        return windows
+
+    def parse(self, stimulus, core_enable, link_enable):
+        windows = self.reset_windows(stimulus, core_enable, link_enable)
+        window, count, previous, packets = [], 0, -1, []
+        for link_cycle in sorted(self.link_bytes):
+            if any(previous < fall_edge <= link_cycle for _, _, fall_edge, _ in windows):
+                window, count = [], 0
+            previous = link_cycle
+            if any(fall_edge <= link_cycle < enable_edge for _, _, fall_edge, enable_edge in windows):
+                continue
+            window = (window + [self.link_bytes[link_cycle]])[-6:]
+            count += 1
+            if count >= 6 and window[0] == SYNC_BYTE and window[5] == crc8(window[:5]):
+                packets.append((link_cycle, window[1], window[2], window[3] << 8 | window[4]))
+                window, count = [], 0
+
+        # Sort the packets by outcome
+        outcomes = []
+        for link_cycle, destination, address, data in packets:
+            crc_time = casegen.link_edge_time(link_cycle, 0.0)
+            in_flight = [bit for bit, fall, _, _ in windows if crc_time < fall <= crc_time + casegen.BRIDGE_LATENCY_NS]
+            if destination != DESTINATION:
+                outcome = "other destination"
+            elif 65 in in_flight:
+                outcome = "cleared by the core reset"
+            elif 66 in in_flight:
+                outcome = "either"
+            else:
+                outcome = "applied"
+            outcomes.append((link_cycle, address, data, crc_time, outcome))
+        return outcomes
+
+    def run_model(self, stimulus, writes):
+        model = HermippeModel()
+        by_cycle = {}
+        for cycle, address, data in writes:
+            by_cycle.setdefault(cycle, []).append((address, data))
+        expect = []
+        for cycle, word in enumerate(stimulus):
+            for address, data in by_cycle.get(cycle, ()):
+                model.write(address, data)
+            expect.append(model.step(Inputs.from_word(word)).word())
+        return model, expect
+
+    def build(self):
+        period = self.period_ns
+        print(f"{self.name}: rendering {self.length or self.finish()} cycles")
+        stimulus = self.stimulus()
+        outcomes = self.parse(stimulus, LINK_ENABLE_EDGE, LINK_ENABLE_EDGE)
+
+        # Check that the outcome does not hang on an unstated enable edge
+        def settled(result):
+            return {entry for entry in result if entry[0] not in self.pinned}
+        for core_enable in CORE_ENABLE_CHOICES:
+            for link_enable in LINK_ENABLE_CHOICES:
+                other = self.parse(stimulus, core_enable, link_enable)
+                if settled(other) != settled(outcomes):
+                    raise CaseError(f"{self.name}: the outcome changes with the parser's enable edge "
+                                    f"({core_enable} after rst_n, {link_enable} after link_rst_n): "
+                                    f"{sorted(settled(other) ^ settled(outcomes))}")
+
+        # Follow the shadow registers and find the writes whose landing the specification leaves open
+        shadow = {}
+        core_starts = [start for start, _ in casegen.reset_intervals(stimulus, 65)]
+        sure, open_writes = [], []
+        for link_cycle, address, data, crc_time, outcome in outcomes:
+            cycle = casegen.landing_cycle(crc_time, period)
+            key, fields = register_fields(address, data)
+            last_reset = max([start for start in core_starts if start <= cycle], default=None)
+            present = shadow.get(key)
+            if present is not None and present[1] is not None and last_reset is not None and present[1] < last_reset:
+                present = None
+            if outcome == "applied":
+                sure.append((cycle, address, data))
+                if key is not None:
+                    shadow[key] = (fields, cycle)
+            elif outcome == "either":
+                default = None
+                if key is not None and key[0] == "group":
+                    default = (REGISTER_DEFAULTS["step"], REGISTER_DEFAULTS["blank"])
+                elif key is not None:
+                    default = (REGISTER_DEFAULTS["gain"],)
+                held = present[0] if present else default
+                if key is not None and fields != held:
+                    if link_cycle not in self.either:
+                        raise CaseError(f"{self.name}: packet ending at link cycle {link_cycle} may land or not and "
+                                        f"changes register 0x{address:02X}; mark it either=True")
+                    open_writes.append((cycle, address, data))
+            print(f"{self.name}:   packet 0x{address:02X} = 0x{data:04X} ending at link cycle {link_cycle} "
+                  f"({crc_time:.0f} ns): {outcome}")
+        if len(open_writes) > 1:
+            raise CaseError(f"{self.name}: {len(open_writes)} writes may land or not, the format holds one")
+
+        # Run the model for each outcome
+        model, expect = self.run_model(stimulus, sure + open_writes)
+        variants = [expect]
+        if open_writes:
+            variants.append(self.run_model(stimulus, sure)[1])
+            if variants[1] == variants[0]:
+                raise CaseError(f"{self.name}: the open write does not show in the trace")
+
+        # Keep every write clear of every copy edge
+        copy_times = [casegen.clock_edge_time(edge, period) for edge, _ in model.copy_log]
+        for link_cycle, address, data, crc_time, outcome in outcomes:
+            if outcome in ("applied", "either"):
+                for copy_time in copy_times:
+                    if abs(copy_time - crc_time) <= casegen.COPY_MARGIN_NS:
+                        raise CaseError(f"{self.name}: write to 0x{address:02X} ending at {crc_time:.1f} ns lies "
+                                        f"within {casegen.COPY_MARGIN_NS:.0f} ns of the copy edge at {copy_time:.1f} ns")
+        return stimulus, model, variants, outcomes
+
+    def save(self, folder):
+        folder = Path(folder)
+        stimulus, model, variants, outcomes = self.build()
+        folder.mkdir(parents=True, exist_ok=True)
+        for stale in folder.glob("expect_alt.mem"):
+            stale.unlink()
+
+        # Write the files
+        casegen.write_mem(folder / "stim.mem", casegen.change_lines(stimulus, 68, casegen.STIM_DIGITS))
+        casegen.write_mem(folder / "cmd.mem", casegen.command_lines(self.link_bytes))
+        for name, expect in zip(("expect.mem", "expect_alt.mem"), variants):
+            casegen.write_mem(folder / name, casegen.change_lines(expect, 136, casegen.EXPECT_DIGITS))
+        casegen.write_mem(folder / "transitions.mem", [
+            f"{casegen.transition_word(*entry[1:]):0{casegen.TRANSITION_DIGITS}x}" for entry in model.transitions])
+        casegen.write_case_text(folder / "case.txt", len(stimulus), self.link_phases, len(variants), self.description)
+
+        # Read the files back
+        length = casegen.read_case_text(folder / "case.txt")["cycles"]
+        if casegen.expand(casegen.read_mem(folder / "stim.mem", casegen.STIM_DIGITS), 68, length, "stim.mem") != stimulus:
+            raise CaseError(f"{self.name}: stim.mem does not read back")
+        for name, expect in zip(("expect.mem", "expect_alt.mem"), variants):
+            if casegen.expand(casegen.read_mem(folder / name, casegen.EXPECT_DIGITS), 136, length, name) != expect:
+                raise CaseError(f"{self.name}: {name} does not read back")
+        names = {number: f"{casegen.STATE_NAMES[pair[0]]} to {casegen.STATE_NAMES[pair[1]]}"
+                 for pair, number in casegen.LEGAL_TRANSITIONS.items()}
+        applied = sum(1 for entry in outcomes if entry[4] == "applied")
+        print(f"{self.name}: {length} cycles, {applied} write(s) applied, {len(variants)} expectation(s), "
+              f"{len(model.copy_log)} copy edges, bins "
+              + ", ".join(f"{number}:{model.bins[number]}" for number in sorted(names)))
+        for path in sorted(folder.iterdir()):
+            if path.stat().st_size > casegen.MAX_FILE_BYTES:
+                raise CaseError(f"{self.name}: {path.name} has {path.stat().st_size} bytes")
+
+
+def link_cycle_before(cycle, period_ns=casegen.PERIOD_NS):
+    return first_link_edge_after(cycle * period_ns) - 1
+
+
+def quiet_cycle(cycle, period_ns=casegen.PERIOD_NS):
+    """The first cycle from `cycle` on whose edge both drive readings keep clear of link edges."""
+    while True:
+        time_ns = cycle * period_ns
+        edge_time = casegen.link_edge_time(first_link_edge_after(time_ns - EDGE_CLEARANCE_NS), 0.0)
+        if not time_ns - EDGE_CLEARANCE_NS < edge_time < time_ns + period_ns / 2 + EDGE_CLEARANCE_NS:
+            return cycle
+        cycle += 1
+
+
+def cycle_of_link_edge(link_cycle, period_ns=casegen.PERIOD_NS):
+    return math.ceil(casegen.link_edge_time(link_cycle, 0.0) / period_ns)
+
+
+def phantom_address():
+    for first in range(256):
+        check = crc8([SYNC_BYTE, DESTINATION, first, SYNC_BYTE, DESTINATION])
+        second = crc8([SYNC_BYTE, DESTINATION, check, SYNC_BYTE, DESTINATION])
+        if first >= 0x25 and check < 0x20 and check % 8 == 0 and check not in (0, 8) and second >= 0x25:
+            return first, check, second
+    raise CaseError("no address gives a phantom packet on an observed group")
+
+
+def parser():
+    first, phantom, second = phantom_address()
+    case = ResetCase("parser", seed=15, description=f"""
+        Packet framing. Groups 0 and 8 run in RESUME (B = 0) so that their steps show in short frames of eight
+        samples. The link reset alone is released six times so that the parser's first byte is each byte
+        position of a packet to group 0 whose data bytes equal the sync and destination codes; each is followed
+        back to back by a packet to group 0 and one to group 8 with new steps, which must land exactly once. Then
+        the phantom packet: a packet to address 0x{first:02X} with data 0xA53C and check byte 0x{phantom:02X},
+        followed by a packet to address 0x{second:02X}, so that the window across the two reads as a valid packet
+        to group {phantom} with step 4, which must not land (group {phantom} runs in RESUME at step 1). A packet
+        to destination 0x3D and one with a wrong check byte, both to group 0, are dropped.""")
+    case.reset(quiet_cycle(RESET_CYCLES))
+
+    # Configure and strobe the observed groups
+    case.command(0x00, data_word(step=1, blank=0), cycle=160)
+    case.command(0x08, data_word(step=2, blank=0), cycle=200)
+    case.command(phantom, data_word(step=1, blank=0), cycle=240)
+    for index, site in enumerate((0, 8, phantom)):
+        case.strobe(site=site, slot=index + 1, cycle=560 + index)
+    case.advance_to(FIRST_FRAME)
+    case.frame()
+    case.advance_to(case.cursor + 40)
+    short_frames(case, 1)
+
+    # Release the link reset at each byte position of a packet with sync and destination codes as data
+    steps = [(3, 5), (6, 0), (2, 7), (5, 1), (0, 4), (7, 6)]
+    for position, (step_zero, step_eight) in enumerate(steps):
+        base = link_cycle_before(case.cursor) + 4
+        tricky_start = base + 8
+        enable_edge = tricky_start + position
+        rise_link = enable_edge - LINK_ENABLE_EDGE + 1
+        fall_cycle = quiet_cycle(cycle_of_link_edge(base) + 1)
+        rise_cycle = quiet_cycle(cycle_of_link_edge(rise_link - 1) + 1)
+        case.set_reset(fall_cycle, rise_cycle, core=False)
+        case.packet_at(tricky_start + 5, 0x00, 0xA53C, pinned=True)
+        case.packet_at(tricky_start + 11, 0x00, data_word(step=step_zero, blank=0))
+        case.packet_at(tricky_start + 17, 0x08, data_word(step=step_eight, blank=0))
+        case.advance_to(cycle_of_link_edge(tricky_start + 17) + 50)
+        short_frames(case, 1)
+        case.advance_to(case.cursor + 10)
+
+    # Phantom packet across two valid packets
+    base = link_cycle_before(case.cursor) + 2
+    case.packet_at(base + 5, first, 0xA53C)
+    case.packet_at(base + 11, second, 0x0102)
+    case.advance_to(cycle_of_link_edge(base + 11) + 50)
+    case.frame()
+
+    # Other destination and a wrong check byte
+    case.advance_to(case.cursor + 40)
+    base = link_cycle_before(case.cursor) + 2
+    case.packet_at(base + 5, 0x00, data_word(step=7, blank=0), destination=0x3D)
+    case.send(base + 6, casegen.packet_bytes(0x00, data_word(step=6, blank=0), corrupt=True))
+    case.packet_at(base + 17, 0x08, data_word(step=3, blank=0))
+    case.advance_to(cycle_of_link_edge(base + 17) + 50)
+    case.frame()
+    case.advance_to(case.cursor + 40)
+    short_frames(case, 1)
+    case.finish(tail=60)
+    return case
+
+
+
+def resets():
+    case = ResetCase("resets", seed=16, description="""
+        Resets in mid-traffic. Part one resets the link alone 14 times for 600 ns while groups 0 and 8 run in
+        RESUME: a packet to group 0 ends in each link cycle from 3 before to 3 after the falling edge, after one
+        packet (to group 8) and after two, and a packet to group 8 ends in each link cycle from 3 before to 3 after
+        the rising edge; a packet to group 0 follows and must land exactly once. A packet that ends before the
+        falling edge may land or be dropped, so those packets write the value the register already holds, except
+        the one that ends one link cycle before the first falling edge, which writes a new step: expect.mem has
+        it landed and expect_alt.mem has it dropped. Packets that end after the falling edge or near the rising
+        edge write new values and must be dropped. Part two does the same with the core reset alone, which clears
+        the register file, so nothing written before it may reappear: the packets before it set B = 0 for groups
+        0 and 8, those near its rising edge set B = 0 for group 16, and after the SRAM clear groups 0, 8 and 16 are
+        strobed and two short frames show whether each is in BLANK or RESUME. Part three resets the link alone for
+        100 ns, the core alone for 200 ns and both together for 200 ns in mid-frame; the strobe at edge R and a
+        packet whose first byte falls on the third link edge after the rising edge must both take effect. After
+        the core reset alone the link half of the bridge takes up to three link edges to leave reset, so that
+        packet starts on the fourth edge.""")
+    case.reset(quiet_cycle(RESET_CYCLES))
+    period = case.period_ns
+    state = {"zero": 1, "eight": 2}
+
+    def next_step(key):
+        state[key] = (state[key] + 3) % 8
+        return state[key]
+
+    def reset_around(fall_edge, length_edges, core, link):
+        fall_cycle = quiet_cycle(cycle_of_link_edge(fall_edge - 1) + 1)
+        rise_cycle = quiet_cycle(cycle_of_link_edge(fall_edge + length_edges - 1) + 1)
+        if first_link_edge_after(fall_cycle * period + period / 2) != fall_edge:
+            raise CaseError(f"resets: no quiet cycle before link edge {fall_edge}")
+        case.set_reset(fall_cycle, rise_cycle, core=core, link=link)
+        return fall_cycle, rise_cycle, first_link_edge_after(rise_cycle * period + period / 2)
+
+    def observe_short(count=1):
+        case.advance_to(case.cursor + 10)
+        short_frames(case, count)
+
+    # Configure, strobe and start the observed groups
+    case.command(0x00, data_word(step=1, blank=0), cycle=160)
+    case.command(0x08, data_word(step=2, blank=0), cycle=200)
+    case.strobe(site=0, slot=1, cycle=560)
+    case.strobe(site=8, slot=2, cycle=561)
+    case.advance_to(FIRST_FRAME)
+    case.frame()
+    case.advance_to(case.cursor + 40)
+    short_frames(case, 1)
+
+    # Part one: link reset alone
+    for offset in range(-3, 4):
+        for packets in (1, 2):
+            base = link_cycle_before(case.cursor) + 2
+            fall_edge = base + 14
+            if packets == 2:
+                case.packet_at(base + 5, 0x08, data_word(step=next_step("eight"), blank=0))
+            if offset < 0 and not (offset == -1 and packets == 1):
+                data = data_word(step=state["zero"], blank=0)
+                either = False
+            else:
+                data = data_word(step=next_step("zero"), blank=0)
+                either = offset < 0
+            case.packet_at(fall_edge + offset, 0x00, data, either=either)
+            _, _, rise_edge = reset_around(fall_edge, 12, core=False, link=True)
+            case.packet_at(rise_edge + offset, 0x08, data_word(step=(state["eight"] + 5) % 8, blank=0))
+
+            # Show the state after the reset, then send one more packet
+            case.advance_to(cycle_of_link_edge(rise_edge + offset) + 40)
+            observe_short()
+            after = link_cycle_before(case.cursor) + 2
+            case.packet_at(after + 5, 0x00, data_word(step=next_step("zero"), blank=0))
+            case.advance_to(cycle_of_link_edge(after + 5) + 40)
+            observe_short()
+
+    # Part two: core reset alone
+    for offset in range(-3, 4):
+        for packets in (1, 2):
+            case.advance_to(case.cursor + 20)
+            base = link_cycle_before(case.cursor) + 2
+            fall_edge = base + 14
+            if packets == 2:
+                case.packet_at(base + 5, 0x08, data_word(step=3, blank=0))
+            case.packet_at(fall_edge + offset, 0x00, data_word(step=5, blank=0))
+            _, rise_cycle, rise_edge = reset_around(fall_edge, 12, core=True, link=False)
+            case.packet_at(rise_edge + offset, 0x10, data_word(step=6, blank=0))
+            release = rise_cycle + 2
+            for index, site in enumerate((0, 8, 16)):
+                case.strobe(site=site, slot=(offset + index) % 8, cycle=release + index)
+            case.advance_to(release + 560)
+            short_frames(case, 2)
+
+    # Part three: minimum lengths in mid-frame, with an access right after each release
+    for core, link, length_ns in ((False, True, 100.0), (True, False, 200.0), (True, True, 200.0)):
+        case.advance_to(case.cursor + 40)
+        start = case.cursor
+        case.frame()
+        fall_cycle = quiet_cycle(start + 100)
+        rise_cycle = quiet_cycle(fall_cycle + math.ceil(length_ns / period))
+        case.set_reset(fall_cycle, rise_cycle, core=core, link=link)
+        rise_edge = first_link_edge_after(rise_cycle * period + period / 2)
+        first_byte = rise_edge + LINK_ENABLE_EDGE - 1 + (1 if core and not link else 0)
+        if core:
+            release = rise_cycle + 2
+            case.strobe(site=0, slot=5, cycle=release)
+            case.packet_at(first_byte + 5, 0x00, data_word(step=2, blank=0), pinned=True)
+            case.advance_to(release + 560)
+            short_frames(case, 2)
+        else:
+            case.packet_at(first_byte + 5, 0x00, data_word(step=next_step("zero"), blank=0), pinned=True)
+            case.advance_to(max(case.cursor, cycle_of_link_edge(first_byte + 5) + 50))
+            observe_short()
+    case.finish(tail=60)
+    return case
+
+
+BUILDERS = {
+    "smoke": smoke,
+    "workload": workload,
+    "tracker": tracker,
+    "frames": frames,
+    "numerics": numerics,
+    "config": config,
+    "parser": parser,
+    "resets": resets,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases under tests/cases")
+    parser.add_argument("names", nargs="*", help=f"cases to write (default: all of {', '.join(BUILDERS)})")
+    arguments = parser.parse_args()
+    names = arguments.names or list(BUILDERS)
+    unknown = [name for name in names if name not in BUILDERS]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+    for name in names:
+        print(f"{name}: building")
+        case = BUILDERS[name]()
+        case.save(CASES / name)
+        if not isinstance(case, ResetCase):
+            check_case(CASES / name)
+    print(f"wrote {len(names)} case(s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
