@@ -1,0 +1,31 @@
+# Scan shift mode
+
+# Core clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Link clock
+create_clock -name link_clk -period 40.0 [get_ports link_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks link_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks link_clk]
+
+# Hold scan_en high, so that the chains shift, the clock gates stay open and
+# the reset synchronizers keep both domains released.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Scan chains on clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_edge -max 8.0 $core_scan_in
+set_input_delay {*}$core_edge -min 0.0 $core_scan_in
+set_output_delay {*}$core_edge -max 8.0 $core_scan_out
+set_output_delay {*}$core_edge -min 0.0 $core_scan_out
+
+# Scan chain on link_clk
+set_input_delay {*}$link_edge -max 8.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$link_edge -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$link_edge -max 8.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$link_edge -min 0.0 [get_ports {scan_out[7]}]
