@@ -8,7 +8,8 @@ from pathlib import Path
 
 import casegen
 from casegen import LANES, SCAN_ORDER, Case, CaseError, check_case
-from model.hermippe_model import DESTINATION, SYNC_BYTE, HermippeModel, Inputs, crc8
+from model.hermippe_model import (DESTINATION, GROUP_CHANNELS, SYNC_BYTE, HermippeModel, Inputs, crc8, raw_to_x,
+                                  update_direct)
 
 CASES = Path(__file__).resolve().parent / "cases"
 RESET_CYCLES = 30
@@ -108,7 +109,11 @@ def tracker():
         at the last sample of a lane (seen) and one cycle after it (not seen), at the tracker update edge of an
         IDLE group and of a RESUME group, and inside the write-back and load. Group 3 runs BLANK to phase 63 and
         then IDLE, group 17 runs RESUME to phase 63 on a full frame and then IDLE, where its output must be
-        s - 2048 again.""")
+        s - 2048 again. A last part on frames of twelve samples, the lanes in step, gives every group B = 4 to 7
+        and steps 1 to 3 and strobes seven groups in each window between a lane's last sample and its tracker
+        update, so that all 32 are found unseen once. After BLANK and two RESUME phases each group is restarted on
+        another slot with B changed in bit 0, strobed in the gap so that no update finds it unseen, and then on
+        its first slot again, so that every group of every lane reloads distinct templates that it wrote back.""")
     case.reset(RESET_CYCLES)
     offsets = {0: 0, 1: 1, 2: 3, 3: 6}
 
@@ -166,8 +171,69 @@ def tracker():
     for _ in range(2):
         case.advance_to(case.cursor + 60)
         case.frame(offsets=offsets)
+    template_sequences(case)
     case.finish(tail=60)
     return case
+
+
+def template_level(lane, channel, position, frame):
+    group = channel // GROUP_CHANNELS
+    sign = 1 if (group + lane) % 2 else -1
+    return 2048 + sign * (300 + 60 * group + 25 * lane) + 7 * ((position + frame) % 5) - 14
+
+
+def level_frame(case, samples, level):
+    start = case.cursor
+    for lane in range(LANES):
+        for position in range(samples):
+            channel = SCAN_ORDER[position]
+            case.sample(lane, start + position, value=level(lane, channel, position), frame_start=int(position == 0),
+                        channel=channel)
+    case.advance_to(start + samples)
+    return start + samples - 1
+
+
+def template_sequences(case):
+    first_slot = {group: (3 * group + 1) % 8 for group in range(32)}
+    second_slot = {group: (first_slot[group] + 4) % 8 for group in range(32)}
+    count = 0
+
+    def frame():
+        nonlocal count
+        start = case.cursor
+        number = count
+        last = level_frame(case, 12, lambda lane, channel, position: template_level(lane, channel, position, number))
+        count += 1
+        case.advance_to(start + 60)
+        return last
+
+    def configure(blank):
+        cycle = case.advance_to(case.cursor + 60)
+        for group in range(32):
+            case.command(group, data_word(step=1 + group % 3, blank=blank(group)), cycle=cycle)
+            cycle += 40
+        case.advance_to(cycle + 40)
+
+    # Set blank lengths 4 to 7 and steps 1 to 3 on every group
+    configure(lambda group: 4 + group % 4)
+
+    # Strobe seven groups after each frame's last sample, so one tracker update finds them unseen
+    for batch in range(0, 32, 7):
+        last = frame()
+        for offset, group in enumerate(range(batch, min(batch + 7, 32))):
+            case.strobe(site=group, slot=first_slot[group], cycle=last + 1 + offset)
+    for _ in range(11):
+        frame()
+
+    # Restart every group on another slot with blank lengths 5, 4, 7 and 6
+    configure(lambda group: (4 + group % 4) ^ 1)
+    for slots in (second_slot, first_slot):
+        start = case.cursor
+        for group in range(32):
+            case.strobe(site=group, slot=slots[group], cycle=start + group)
+        case.advance_to(start + 40)
+        for _ in range(10):
+            frame()
 
 
 def frames():
@@ -749,6 +815,240 @@ def resets():
     return case
 
 
+# Outlier guard of the ECO revision
+
+GUARD_TARGETS = (0, 1, -1, -32752, -32751, 32736, 32735, -32737, -32736, 32721, 32720)
+WIDE_PROBES = ((1, -32752), (1, -32767), (1, -32768), (4094, 32736), (4094, 32767), (4094, 32768), (0, -32668),
+               (0, -32768), (4095, 32652), (4095, 32768))
+ZERO_PROBES = {
+    0: ((2048, 0),), 1: ((2048, -1),), -1: ((2048, 1),), -32752: ((1, 0), (0, -16)), -32751: ((1, -1),),
+    32736: ((4094, 0), (4095, 16)), 32735: ((4094, 1),), -32737: ((1, -15),), -32736: ((1, -16),),
+    32721: ((4094, 15),), 32720: ((4094, 16),),
+}
+NARROW_PROBES = {
+    0: ((2049, 16), (2047, -16), (2048, 0)), 1: ((2047, -17), (2049, 15)), -1: ((2049, 17), (2047, -15)),
+    -32752: ((0, -16), (2, 16), (1, 0)), -32751: ((0, -17), (1, -1)), 32736: ((4095, 16), (4093, -16), (4094, 0)),
+    32735: ((4095, 17), (4094, 1)), -32737: ((1, -15),), -32736: ((1, -16), (2, 0)), 32721: ((4095, 31), (4094, 15)),
+    32720: ((4094, 16), (4093, 0)),
+}
+GUARD = HermippeModel(eco=True)
+
+
+class GuardLog(HermippeModel):
+    def __init__(self):
+        super().__init__(eco=True)
+        self.decisions = []
+
+    def guard_passes(self, sample, difference):
+        verdict = super().guard_passes(sample, difference)
+        self.decisions.append((sample, difference, self.threshold, verdict))
+        return verdict
+
+
+class GuardProgram:
+    def __init__(self, template, step, threshold):
+        self.template = template
+        self.step = step
+        self.threshold = threshold
+        self.samples = []
+        self.probes = []
+
+    def take(self, raw):
+        GUARD.threshold = self.threshold
+        difference = raw_to_x(raw) - self.template
+        passed = GUARD.guard_passes(raw, difference)
+        if passed:
+            self.template = update_direct(self.template, raw_to_x(raw), self.step)
+        self.samples.append(raw)
+        return difference, passed
+
+    def probe(self, raw, difference):
+        got, passed = self.take(raw)
+        if got != difference:
+            raise CaseError(f"eco: probe of raw {raw} meets d = {got}, not {difference} (k = {self.threshold})")
+        self.probes.append((raw, difference, self.threshold, passed))
+
+    def steer(self, target, length=None):
+        # Close in on the target, then search the last few samples, taking exactly length samples in all if given
+        low, high = raw_to_x(1), raw_to_x(4094)
+        reach = (1 << self.threshold) - 1
+        start_count = len(self.samples)
+        while abs(self.template - target) > 64:
+            ideal = self.template + (target - self.template) * (1 << self.step)
+            floor = math.ceil(max(low, self.template - reach) / 16)
+            ceiling = math.floor(min(high, self.template + reach) / 16)
+            before = self.template
+            self.take(min(ceiling, max(floor, round(ideal / 16))) + 2048)
+            if self.template == before:
+                raise CaseError(f"eco: cannot move the template from {before} toward {target}")
+        remaining = None if length is None else length - (len(self.samples) - start_count)
+        frontier = {self.template: []}
+        for depth in range(9):
+            if target in frontier and remaining in (None, depth):
+                for raw in frontier[target]:
+                    self.take(raw)
+                return
+            following = {}
+            for start, path in frontier.items():
+                centre = round((start + (target - start) * (1 << self.step)) / 16)
+                for multiple in range(centre - 12, centre + 13):
+                    raw = multiple + 2048
+                    difference = raw_to_x(raw) - start
+                    if not 1 <= raw <= 4094 or abs(difference) > reach:
+                        continue
+                    after = update_direct(start, raw_to_x(raw), self.step)
+                    if abs(after - target) <= 64 and after not in following:
+                        following[after] = path + [raw]
+            frontier = following
+        raise CaseError(f"eco: no path from {self.template} to {target} at step {self.step}")
+
+    def fill(self, count):
+        for index in range(count):
+            self.take(2048 + (1 if index % 2 else -1) * (100 + 13 * index))
+
+
+def guard_frame(case, programs):
+    start = case.cursor
+    for lane in range(LANES):
+        taken = [0] * 8
+        for position in range(256):
+            channel = SCAN_ORDER[position]
+            local = channel // GROUP_CHANNELS
+            samples = programs[lane * 8 + local].samples
+            case.sample(lane, start + position, value=samples[taken[local]], frame_start=int(position == 0),
+                        channel=channel)
+            taken[local] += 1
+    case.advance_to(start + 256)
+    return start + 255
+
+
+def eco():
+    case = Case("eco", seed=17, eco=True, description="""
+        Outlier guard of the ECO revision, for the patched RTL only. All 32 groups run with B = 0 and steps 0 to 2,
+        and each is strobed before every odd frame, so that every even frame is RESUME phase 1 and reloads the
+        template that the previous one wrote back. Frame 2 runs at the reset threshold k = 15 and steers each
+        template to a value next to 0 or a rail. Then k = 0, 4 and 15 are written between frames, each landing
+        while no sample is in flight. At k = 15 raw 1 and 4094 meet errors of 32767 and 32768 of either sign and
+        raw 0 and 4095 meet errors below 2^15; at k = 4 errors of 15 and 16 of either sign meet raw 0, 1, 2, 2047,
+        2049, 4093, 4094 and 4095; at k = 0 errors of 0 and 1 of either sign meet raw 0, 1, 2048, 4094 and 4095.
+        Other samples of the k = 0 and k = 4 frames lie far from the template, so only the guard keeps it.""")
+    case.reset(RESET_CYCLES)
+    target = {group: GUARD_TARGETS[group % len(GUARD_TARGETS)] for group in range(32)}
+
+    # Step 1 never climbs to the top rail, so that target takes step 0
+    step = {group: 0 if target[group] == 32736 else 2 if target[group] in (0, 1, -1) else 1 for group in range(32)}
+    stored = {group: 0 for group in range(32)}
+    probes = []
+
+    # Configure every group
+    cycle = 140
+    for group in range(32):
+        case.command(group, data_word(step=step[group], blank=0), cycle=cycle)
+        cycle += 40
+    case.advance_to(cycle + 40)
+
+    def restart(gap):
+        start = case.cursor
+        for group in range(32):
+            case.strobe(site=group, slot=group % 8, cycle=start + group)
+        case.advance_to(start + gap)
+        case.frame()
+        case.advance_to(case.cursor + 60)
+
+    def resume(threshold, build):
+        programs = []
+        for group in range(32):
+            program = build(group, threshold)
+            if len(program.samples) != 32:
+                raise CaseError(f"eco: group {group} has {len(program.samples)} samples, not 32")
+            stored[group] = program.template
+            probes.extend(program.probes)
+            programs.append(program)
+        guard_frame(case, programs)
+        case.advance_to(case.cursor + 30)
+
+    def set_threshold(value):
+        case.command(0x24, value, cycle=case.cursor)
+        case.advance_to(case.cursor + 90)
+
+    # Steer every template at k = 15, with as many other samples ahead as fit
+    def wide(group, threshold):
+        probe = WIDE_PROBES[group // 3 % len(WIDE_PROBES)] if group % 3 == 0 else None
+        for count in range(32, -1, -1):
+            program = GuardProgram(stored[group], step[group], threshold)
+            program.fill(count)
+            if probe:
+                program.steer(raw_to_x(probe[0]) - probe[1])
+                program.probe(*probe)
+            try:
+                program.steer(target[group], length=32 - len(program.samples))
+                return program
+            except CaseError:
+                continue
+        raise CaseError(f"eco: group {group} cannot reach {target[group]} in one frame")
+    restart(40)
+    resume(15, wide)
+
+    # Probe at k = 0 and k = 4
+    def narrow(table):
+        def build(group, threshold):
+            program = GuardProgram(stored[group], step[group], threshold)
+            for probe in table[target[group]]:
+                program.probe(*probe)
+            program.fill(32 - len(program.samples))
+            return program
+        return build
+    for threshold, table in ((0, ZERO_PROBES), (4, NARROW_PROBES)):
+        restart(40)
+        set_threshold(threshold)
+        resume(threshold, narrow(table))
+
+    # Probe again at k = 15 from the templates that k = 4 left
+    def final(group, threshold):
+        program = GuardProgram(stored[group], step[group], threshold)
+        if group % 3 == 1:
+            probe = WIDE_PROBES[group // 3 % len(WIDE_PROBES)]
+            program.steer(raw_to_x(probe[0]) - probe[1])
+            program.probe(*probe)
+        program.fill(32 - len(program.samples))
+        return program
+    restart(40)
+    set_threshold(15)
+    resume(15, final)
+    case.finish(tail=60)
+    case.probes = probes
+    return case
+
+
+def check_probes(case, result):
+    length = casegen.read_case_text(CASES / case.name / "case.txt")["cycles"]
+    stimulus = casegen.expand(casegen.read_mem(CASES / case.name / "stim.mem", casegen.STIM_DIGITS), 68, length,
+                              "stim.mem")
+    by_cycle = {}
+    for write in result.writes:
+        by_cycle.setdefault(write.cycle, []).append(write.packet)
+
+    # Replay the case and log every guard decision
+    model = GuardLog()
+    for cycle, word in enumerate(stimulus):
+        for packet in by_cycle.get(cycle, ()):
+            model.write(packet.address, packet.data)
+        model.step(Inputs.from_word(word))
+
+    # Match the planned probes
+    missing = list(case.probes)
+    for decision in model.decisions:
+        if decision in missing:
+            missing.remove(decision)
+    if missing:
+        raise CaseError(f"{case.name}: {len(missing)} planned probes are not in the model's decisions, first "
+                        f"{missing[0]}")
+    for threshold in (0, 4, 15):
+        chosen = [probe for probe in case.probes if probe[2] == threshold]
+        skipped = sum(1 for probe in chosen if not probe[3])
+        print(f"{case.name}: k = {threshold}: {len(chosen)} probes found in the model, {skipped} skip the update")
+
+
 BUILDERS = {
     "smoke": smoke,
     "workload": workload,
@@ -758,6 +1058,7 @@ BUILDERS = {
     "config": config,
     "parser": parser,
     "resets": resets,
+    "eco": eco,
 }
 
 
@@ -772,9 +1073,11 @@ def main():
     for name in names:
         print(f"{name}: building")
         case = BUILDERS[name]()
-        case.save(CASES / name)
+        result = case.save(CASES / name)
         if not isinstance(case, ResetCase):
-            check_case(CASES / name)
+            check_case(CASES / name, eco=case.eco)
+        if case.eco:
+            check_probes(case, result)
     print(f"wrote {len(names)} case(s)")
     return 0
 
