@@ -32,3 +32,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# Functional ports keep their budgets while the chains shift
+[[timing.port]]
+name = "adc*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "dac*"
+modes = ["scan_shift"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "stim*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "corrected*"
+modes = ["scan_shift"]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = "cmd*"
+modes = ["scan_shift"]
+input_ns = [0.0, 25.0]
+
+# Scan ports are idle in functional mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
