@@ -41,7 +41,15 @@ foreach folder [lsort -unique [lmap file $rtl_files { file dirname $file }]] {
 read_rtl -top $top $rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages -removed $out_dir/removed.txt
+# Aim the mapping at a shorter period than the clock's. At the real 8.5 ns the
+# estimate of the layout counted the slow adders of the loop and the servo
+# as met, and they missed by up to 1 ns before repair; at 7.0 ns the same
+# cell count meets 8.5 ns. The reports still time against the SDC.
+set aim_period 7.0
+if {[info exists ::env(SYNTH_AIM_PERIOD)]} {
+    set aim_period $::env(SYNTH_AIM_PERIOD)
+}
+synthesize -period $aim_period -stages $out_dir/stages -removed $out_dir/removed.txt
 write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
 
