@@ -1,0 +1,93 @@
+# Hermippe-ASE build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := hermippe
+BUILD ?= build
+THREADS := 4
+NETLIST ?= $(SYNTH_NETLIST)
+SDC ?= constraints/func.sdc
+OPENROAD ?= openroad
+export BUILD THREADS NETLIST SDC
+
+LAYOUT_STAGES := floorplan scan_swap pins pdn global_place scan_stitch detail_place
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+.PHONY: all synth layout $(LAYOUT_STAGES) picture congestion check-layout check-layout-selftest clean-layout FORCE
+
+all: layout
+
+# Write a checksum file of some inputs, touched only when a checksum changes,
+# so that a stage restarts on changed content and never on a date alone
+define checksum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@D) changed"; fi
+endef
+
+# Synthesize
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) design.json
+	$(call checksum,$(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) design.json)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_COMMAND) 2>&1 | tee $(SYNTH_LOG)
+
+# Run each layout stage from the database of the one before
+floorplan_inputs := $(NETLIST) $(CONSTRAINTS)
+scan_swap_inputs := $(BUILD)/floorplan/$(DESIGN).odb
+pins_inputs := $(BUILD)/scan_swap/$(DESIGN).odb
+pdn_inputs := $(BUILD)/pins/$(DESIGN).odb
+global_place_inputs := $(BUILD)/pdn/$(DESIGN).odb
+scan_stitch_inputs := $(BUILD)/global_place/$(DESIGN).odb
+detail_place_inputs := $(BUILD)/scan_stitch/$(DESIGN).odb
+
+define layout_stage
+$(1): $(BUILD)/$(1)/$(DESIGN).odb
+
+$(BUILD)/$(1)/inputs.sha256: FORCE flow/settings.tcl flow/$(1).tcl $$($(1)_inputs)
+	$$(call checksum,flow/settings.tcl flow/$(1).tcl $$($(1)_inputs))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
+	@echo "Running $(1)"
+	$$(PNR) $$(PNR_OPTIONS) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+layout: detail_place picture
+
+# Draw the placed design
+picture: $(BUILD)/detail_place/$(DESIGN).png
+
+$(BUILD)/detail_place/$(DESIGN).png: $(BUILD)/detail_place/$(DESIGN).odb flow/picture.tcl
+	STAGE=detail_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+
+# Estimate global routes on the placed design, for a report only
+congestion: $(BUILD)/detail_place/$(DESIGN).odb
+	$(PNR) $(PNR_OPTIONS) flow/congestion.tcl 2>&1 | tee $(BUILD)/detail_place/congestion.log
+
+# Check the placed design against the floorplan and scan targets
+check-layout: $(BUILD)/detail_place/$(DESIGN).odb
+	LAYOUT_DEF=$(BUILD)/detail_place/$(DESIGN).def $(PNR) $(PNR_OPTIONS) scripts/check_layout.tcl
+
+# Show that the check rejects a placed design with one macro turned R180
+check-layout-selftest: $(BUILD)/detail_place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/check_layout
+	awk '!done && /RM_IHPSG13_1P_512x64_c2_bm_bist/ && / FS ;$$/ {sub(/ FS ;$$/, " S ;"); done = 1} {print}' \
+		$(BUILD)/detail_place/$(DESIGN).def > $(BUILD)/check_layout/turned_macro.def
+	@if LAYOUT_DEF=$(BUILD)/check_layout/turned_macro.def $(PNR) $(PNR_OPTIONS) scripts/check_layout.tcl \
+			> $(BUILD)/check_layout/turned_macro.log 2>&1; then \
+		echo "FAIL: the check passed a macro turned R180"; exit 1; \
+	fi
+	@grep -q "^FAIL orientation" $(BUILD)/check_layout/turned_macro.log || \
+		{ echo "FAIL: the check did not name the turned macro"; tail -20 $(BUILD)/check_layout/turned_macro.log; exit 1; }
+	@grep "^FAIL" $(BUILD)/check_layout/turned_macro.log
+	@echo "PASS: the check rejects a macro turned R180"
+
+clean-layout:
+	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) check_layout)

@@ -1,0 +1,30 @@
+# Layout picture
+
+source flow/settings.tcl
+set stage $::env(STAGE)
+
+# Read the stage's DEF
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_def $build/$stage/$design.def
+
+# Draw cells, macros, blockages, pins and the top supply straps
+# The display controls only exist inside the GUI, so the view runs there.
+set image [file normalize $build/$stage/$design.png]
+set view [list \
+    {gui::set_display_controls "*" visible false} \
+    {gui::set_display_controls "Layers/*" visible true} \
+    {gui::set_display_controls "Nets/*" visible true} \
+    {gui::set_display_controls "Nets/Power" visible false} \
+    {gui::set_display_controls "Nets/Ground" visible false} \
+    {gui::set_display_controls "Shape Types/*" visible true} \
+    {gui::set_display_controls "Instances/*" visible true} \
+    {gui::set_display_controls "Misc/Instances/Pins" visible true} \
+    {gui::set_display_controls "Misc/Instances/Blockages" visible true} \
+    {gui::set_display_controls "Misc/Scale bar" visible true} \
+    "save_image -width 1600 $image"]
+gui::show [join $view "\n"] false
+puts "Wrote $image"
+exit
