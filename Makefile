@@ -91,3 +91,44 @@ check-layout-selftest: $(BUILD)/detail_place/$(DESIGN).odb
 
 clean-layout:
 	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) check_layout)
+
+# Netlist of the placed design, scan chains included
+$(BUILD)/detail_place/$(DESIGN).v: $(BUILD)/detail_place/$(DESIGN).odb flow/netlist.tcl
+	NETLIST_STAGE=detail_place $(PNR) $(PNR_OPTIONS) flow/netlist.tcl 2>&1 | tail -3
+
+# Hold the placed design to its constraints, macros and supplies
+check-placed: $(BUILD)/detail_place/$(DESIGN).odb
+	CHECK_STAGE=detail_place $(PNR) $(PNR_OPTIONS) flow/ci_checks.tcl 2>&1 | tee $(BUILD)/detail_place/checks.log | grep -E "^(FAIL|CHECKS|Checked)"
+
+# Show that the checks reject a constraint that matches nothing
+check-placed-selftest: $(BUILD)/detail_place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/check_placed
+	sed 's#\[file join \[file dirname \[info script\]\] common.tcl\]#constraints/common.tcl#' $(SDC) > $(BUILD)/check_placed/unmatched.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(BUILD)/check_placed/unmatched.sdc
+	@if CHECK_STAGE=detail_place SDC=$(BUILD)/check_placed/unmatched.sdc $(PNR) $(PNR_OPTIONS) flow/ci_checks.tcl \
+			> $(BUILD)/check_placed/unmatched.log 2>&1; then \
+		echo "FAIL: the checks passed a constraint that matches nothing"; exit 1; \
+	fi
+	@grep -q "^FAIL constraint.*no_such_port" $(BUILD)/check_placed/unmatched.log || \
+		{ echo "FAIL: the checks did not name the unmatched constraint"; exit 1; }
+	@echo "PASS: the checks reject a constraint that matches nothing"
+
+# Prove the placed netlist equal to the RTL
+equiv-placed: EQUIV_NETLIST = $(BUILD)/detail_place/$(DESIGN).v
+equiv-placed: EQUIV_DIR = $(BUILD)/equiv_placed
+equiv-placed: $(BUILD)/detail_place/$(DESIGN).v $(SYNTH_NETLIST)
+	$(EQUIV_COMMAND)
+
+# Judge the placed design's constraints and taps in every mode
+early: $(BUILD)/detail_place/$(DESIGN).odb
+	signoff run signoff/hermippe.toml --early $(BUILD)/detail_place/$(DESIGN).def
+
+# Bench, coverage and mutants on the RTL
+signoff-function:
+	signoff run signoff/hermippe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# Everything that runs on each landing
+ci: signoff-function layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest
+	@echo "ci: all checks passed"
+
+.PHONY: check-placed check-placed-selftest equiv-placed early signoff-function ci
