@@ -30,3 +30,12 @@ EQUIV_OPTIONS ?= --top $(SYNTH_TOP) --clock clk --clock link_clk --constant scan
 	$(addprefix --include ,$(RTL_INCLUDE)) --budget 3600 --gatesyn $(SYNTH) --eqcheck $(EQUIV)
 EQUIV_COMMAND = python3 tools/equiv.py $(EQUIV_OPTIONS) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages \
 	--work $(EQUIV_DIR) --run $(RTL_FILES)
+
+# Check that every tool above is installed
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+		command -v $$tool >/dev/null 2>&1 || { echo "$$tool is missing"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH) $(PNR) $(SIM) $(EQUIV) found"
+
+.PHONY: check-tools
