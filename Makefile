@@ -128,7 +128,7 @@ signoff-function:
 	signoff run signoff/hermippe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Everything that runs on each landing
-ci: signoff-function layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest
+ci: check-tools signoff-function layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest
 	@echo "ci: all checks passed"
 
 .PHONY: check-placed check-placed-selftest equiv-placed early signoff-function ci
