@@ -491,6 +491,93 @@ the lane's P1 to P5 registers and SRAM interface registers while the lane has
 no sample in flight and no sequence running, and gate the register banks of the
 configuration. The template registers use enable multiplexers.
 
+Size
+====
+
+``LANES`` is 4, the largest value in its range, and the first synthesis
+(run r01 of the runs record) gave 15,266 cells, 14,555 without buffers and
+ties, of which 3,923 are flip-flops, against the 31,000 estimated before any
+synthesis. A two-lane build would be smaller still, so the planned size is
+corrected here to about 15,300 cells at synthesis. The largest units are the
+tracker (about 2,860 cells, of which 524 flip-flops), each lane's template
+engine (about 1,000), template store (770), offset servo (525) and sample
+ingest (450), and the register file (684). Scan, the clock tree and timing
+repair add to this in the layout, as the floorplan below allows for.
+
+Floorplan
+=========
+
+The outline is an L. The stimulator's current DACs fill a notch at the
+north-east corner, and the block's pins for the stimulator strobes lie on
+the notch edges at the inner corner. The die is drawn as a polygon, with rows
+only in the L, and every figure below is counted over the L.
+
+The twelve macros stand in facing pairs around the notch, one R0 above one MX
+with their pin edges facing a 50 um channel that holds their interface
+registers. Every pair keeps 40 um from the other pairs, from the outline and
+from the notch, and every channel opens at both ends onto a 60 um street that
+leads to its lane's logic. No signal layer crosses a macro, so a channel with
+one exit would carry all of its lane's SRAM nets out one end.
+
+==========  ================================================  =======================
+Place       Pairs, from the notch outward                     Lanes served
+==========  ================================================  =======================
+west        template pair of lane 1 above that of lane 0      0 and 1
+column A    template pair of lane 2 above servo pair 0 and 1  2 (templates), 0 and 1
+column B    template pair of lane 3 above servo pair 2 and 3  3 (templates), 2 and 3
+==========  ================================================  =======================
+
+Lanes 0 and 1, the tracker and the register file are placed in the south-west
+block below the west column. Lanes 2 and 3 are placed in the band between the
+servo pairs and the south edge, lane 2 under column A and lane 3 under column
+B. Each lane's ADC and DAC pins lie on the south edge below its logic, lane 0
+furthest west. The corrected-sample pins, the command stream and the scan ports
+lie on the west edge. ``clk`` and ``rst_n`` enter the south edge at the elbow.
+
+The outline is sized for 53% utilization (cells and macros over the L-shaped
+core) from the projected final cell area, which is the placed area times 1.2
+for the clock tree and repair, plus the counted hold cells. The logic bands
+are scaled together until that figure is reached, and the ring is then laid
+out around them. Run r03 gives:
+
+==============================  ===========================================
+Figure                          Value
+==============================  ===========================================
+die polygon (um)                (0, 0), (0, 2082.78), (1027.20, 2082.78),
+                                (1027.20, 1043.28), (2776.80, 1043.28),
+                                (2776.80, 0)
+bounding box                    2,776.80 x 2,082.78 um (5.783 mm2)
+notch                           1,749.60 x 1,039.50 um (31% of the box)
+L-shaped die / core             3.965 mm2 / 3.891 mm2
+macros                          1.586 mm2
+placed cells, scan included     0.393 mm2
+projected final cells           0.472 mm2
+utilization now / projected     50.9% / 52.9%
+==============================  ===========================================
+
+Signal routing uses Metal1 to Metal5. The grid uses Metal1 rails,
+horizontal Metal5 straps that also cross every macro and its Metal4 supply
+pins, and vertical TopMetal1 straps, which are the block's supply pins.
+TopMetal2 belongs to the chip and carries nothing of the block.
+
+Clocking
+========
+
+``clk`` enters at the elbow of the south edge and ``link_clk`` on the west
+edge. The fanout limit of 8 of the kit's library holds on the trees too. The
+leaves near the register file carry at most six sinks, so that the ECO's new
+flip-flops can join existing leaves.
+
+Each SRAM's clock pin is fed from a branch of the tree about 1 ns earlier
+than its interface registers. The macros' inputs need 1.05 ns of hold on data
+and mask and 0.85 ns on address at the slow corner, which a register next to
+the pins misses by about 0.76 ns, and the early clock meets that while it adds
+the same time to the read path, the worst path of the placed design. Hold
+that is left is repaired with delay cells, which count in the area.
+
+The port registers arrive within sign-off's port skew of the mean clock
+arrival, because the port budgets count from that arrival.
+
 ECO revision: outlier guard
 ===========================
 
