@@ -11,7 +11,9 @@ specification found four more cases (S1 to S4), which were fixed in the
 same way.
 
 The last column names the bench run, check or report that covers each
-finding. An item marked planned does not exist yet or has not been run.
+finding. An item marked planned does not exist yet or has not been run. An
+item marked passes has passed in sign-off's bench check on the RTL of the
+commit that marked it.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ finding. An item marked planned does not exist yet or has not been run.
        RESUME covers phases B + 1 to 63.
      - Bench run tracker, with strobes between frames, in mid-frame and
        during BLANK at B = 0 and B = 2, checking the flags and that the
-       servo words stay unchanged (planned).
+       servo words stay unchanged (passes).
    * - R2
      - A step change from 2 to 6 that reached the core between two samples
        of one group moved the template by about 23 LSB, depending on the
@@ -47,7 +49,7 @@ finding. An item marked planned does not exist yet or has not been run.
        window that the Hermippe-ASE interface gives in its section Where
        requests meet.
      - Bench run config, with the same traffic at 17 link clock phases
-       giving identical traces that equal the model (planned).
+       giving identical traces that equal the model (passes).
    * - R3
      - After an odd number of packets, a core reset alone made the core see
        the request toggle again and rewrite the last value. A link reset
@@ -61,8 +63,8 @@ finding. An item marked planned does not exist yet or has not been run.
        packet in flight at either reset is dropped.
      - Bench run resets, with each reset alone after one and after two
        packets, and a packet ending in each link cycle from three before to
-       three after each reset edge, also from random start states
-       (planned).
+       three after each reset edge (passes). The same from random start
+       states is planned.
    * - R4
      - The bit-exact loop never forms d = x - t, so four outlier guards
        with their own 17-bit subtractors came to about 440 cells against
@@ -73,8 +75,8 @@ finding. An item marked planned does not exist yet or has not been run.
        carried as four bits, and the guard is counted at the first
        synthesis. A trial ECO runs on the first routed database.
      - The ECO bench at k = 0, 4 and 15 with raw samples 0, 1, 4094 and
-       4095, and the ECO's frozen figures cells_added + cells_moved <= 300
-       (both planned).
+       4095 (passes on the patched RTL and fails on the base RTL), and the
+       ECO's frozen figures cells_added + cells_moved <= 300 (planned).
    * - R5
      - The servo's two-port SRAM has no conflict handling. A frame start at
        position 2 made port A read the word that port B wrote in the same
@@ -86,8 +88,8 @@ finding. An item marked planned does not exist yet or has not been run.
        wrapper asserts that the two ports never address one word at one
        edge.
      - Bench run frames, with frame starts at positions 1, 2, 3 and 200 and
-       gaps of 0, 31 and 32 cycles, and the servo wrapper's port assertion,
-       armed on RTL and netlists (planned).
+       gaps of 0, 31 and 32 cycles, with the servo wrapper's port assertion
+       armed (passes on RTL). The same on netlists is planned.
    * - R6
      - With the reset synchronizers in the scan chains, a 0 that reached
        the second stage reset the core for one shift cycle, so an
@@ -108,7 +110,8 @@ finding. An item marked planned does not exist yet or has not been run.
        check byte is a CRC-8 over the packet.
      - Bench run parser, with ``link_rst_n`` released at each byte position
        of such a packet, followed back to back by packets to the same and
-       to other addresses, each applied exactly once (planned).
+       to other addresses, each applied exactly once (passes). See the
+       limitation below.
    * - R8
      - Two template pairs of 784.48 um and the 90 um corner gap filled the
        1,660 um edge under the notch exactly, with no halo and lane 3 flush
@@ -154,7 +157,8 @@ finding. An item marked planned does not exist yet or has not been run.
        the inner corner so that its path to every lane closes.
      - Bench run tracker, with a strobe in the middle of a same-group run
        of a RESUME group compared with the model cycle by cycle, and the
-       slow-corner report of the tracker-to-loop paths (planned).
+       slow-corner report of the tracker-to-loop paths (bench run passes,
+       report planned).
    * - S1
      - A link reset alone cleared the bridge's core half asynchronously.
        If it fell just before a ``clk`` edge at which the bridge wrote a
@@ -168,7 +172,7 @@ finding. An item marked planned does not exist yet or has not been run.
        one stage more than the reset synchronizer, and the write enable is
        gated by the synchronized reset.
      - Bench run resets, with ``link_rst_n`` asserted in each cycle of a
-       write (planned). Simulation shows only the outcome at each edge, so
+       write (passes). Simulation shows only the outcome at each edge, so
        the synchronizer structure rests on the crossings check of sign-off
        (planned).
    * - S2
@@ -180,7 +184,7 @@ finding. An item marked planned does not exist yet or has not been run.
      - medium
      - After any window that passes the check, whatever its destination,
        the parser discards its six bytes before it tests again.
-     - Bench run parser, with that pair of packets (planned).
+     - Bench run parser, with that pair of packets (passes).
    * - S3
      - The subtraction and update of a group in IDLE were not defined. A
        group that left RESUME with a template other than 0 kept
@@ -190,7 +194,7 @@ finding. An item marked planned does not exist yet or has not been run.
        has its running template loaded with 0, and the loop's write enable
        requires RESUME.
      - Bench run tracker, with groups leaving RESUME for IDLE and for
-       FREEZE, checking that IDLE samples leave as s - 2048 (planned).
+       FREEZE, checking that IDLE samples leave as s - 2048 (passes).
    * - S4
      - A short or rejected frame had no defined end, so a group's phase
        could slip against the frame period or the lane could stop.
@@ -200,4 +204,18 @@ finding. An item marked planned does not exist yet or has not been run.
        boundary sequence and advances the phase, and each start is judged
        only by its own gap.
      - Bench run frames, with short and rejected frames and frame starts in
-       mid-frame, checking the phase of the following frames (planned).
+       mid-frame, checking the phase of the following frames (passes).
+
+Known limitations
+=================
+
+One hazard of the command stream remains by design and has no test that
+passes for every value. After a link reset in mid-packet the parser sees the
+tail of the cut packet. When that tail holds 0xA5 at the right place, the
+window made of the tail and the head of the next packet passes the CRC-8 by
+chance for 1 in 256 values of the next packet's address, and is then applied
+as a write that was never sent while the next packet is lost. The parser
+cannot tell such a window from a packet without codes reserved in the
+stream. The specification therefore asks for six bytes other than 0xA5 after
+a link reset. The bench run parser follows the specification's rule and its
+cases happen to avoid a chance match, so it does not show the hazard.
