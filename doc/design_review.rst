@@ -217,5 +217,5 @@ chance for 1 in 256 values of the next packet's address, and is then applied
 as a write that was never sent while the next packet is lost. The parser
 cannot tell such a window from a packet without codes reserved in the
 stream. The specification therefore asks for six bytes other than 0xA5 after
-a link reset. The bench run parser follows the specification's rule and its
-cases happen to avoid a chance match, so it does not show the hazard.
+a link reset. The bench run parser checks the specification's rule, not the
+absence of such a match, so it does not show the hazard.
