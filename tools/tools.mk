@@ -39,3 +39,6 @@ check-tools:
 	@echo "tools: $(SYNTH) $(PNR) $(SIM) $(EQUIV) found"
 
 .PHONY: check-tools
+
+# Settings of the place-and-route tool that the flow scripts source
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
