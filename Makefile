@@ -1,6 +1,7 @@
 # Hermippe-ASE build
 
 include tools/tools.mk
+include scripts/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -15,9 +16,11 @@ OPENROAD ?= openroad
 export BUILD THREADS NETLIST SDC
 
 LAYOUT_STAGES := floorplan scan_swap pins pdn global_place scan_stitch detail_place
+ROUTE_STAGES := cts global_route detail_route
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: all synth layout $(LAYOUT_STAGES) picture congestion check-layout check-layout-selftest clean-layout FORCE
+.PHONY: all synth layout $(LAYOUT_STAGES) $(ROUTE_STAGES) route gds handoff signoff picture congestion check-layout \
+	check-layout-selftest clean-layout FORCE
 
 all: layout
 
@@ -46,6 +49,9 @@ pdn_inputs := $(BUILD)/pins/$(DESIGN).odb
 global_place_inputs := $(BUILD)/pdn/$(DESIGN).odb
 scan_stitch_inputs := $(BUILD)/global_place/$(DESIGN).odb
 detail_place_inputs := $(BUILD)/scan_stitch/$(DESIGN).odb
+cts_inputs := $(BUILD)/detail_place/$(DESIGN).odb flow/reports.tcl
+global_route_inputs := $(BUILD)/cts/$(DESIGN).odb flow/reports.tcl
+detail_route_inputs := $(BUILD)/global_route/$(DESIGN).odb flow/reports.tcl
 
 define layout_stage
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
@@ -57,7 +63,7 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 	@echo "Running $(1)"
 	$$(PNR) $$(PNR_OPTIONS) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
 endef
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+$(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES),$(eval $(call layout_stage,$(stage))))
 
 layout: detail_place picture
 
@@ -72,8 +78,9 @@ congestion: $(BUILD)/detail_place/$(DESIGN).odb
 	$(PNR) $(PNR_OPTIONS) flow/congestion.tcl 2>&1 | tee $(BUILD)/detail_place/congestion.log
 
 # Check the placed design against the floorplan and scan targets
-check-layout: $(BUILD)/detail_place/$(DESIGN).odb
-	LAYOUT_DEF=$(BUILD)/detail_place/$(DESIGN).def $(PNR) $(PNR_OPTIONS) scripts/check_layout.tcl
+LAYOUT_STAGE ?= detail_place
+check-layout: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb
+	LAYOUT_DEF=$(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).def $(PNR) $(PNR_OPTIONS) scripts/check_layout.tcl
 
 # Show that the check rejects a placed design with one macro turned R180
 check-layout-selftest: $(BUILD)/detail_place/$(DESIGN).odb
@@ -90,7 +97,80 @@ check-layout-selftest: $(BUILD)/detail_place/$(DESIGN).odb
 	@echo "PASS: the check rejects a macro turned R180"
 
 clean-layout:
-	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) check_layout)
+	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) $(ROUTE_STAGES) gds base/handoff check_layout)
+
+# Route the placed design, and print each stage's summary line
+route: $(BUILD)/detail_route/$(DESIGN).odb
+	@cat $(addsuffix /summary.txt,$(addprefix $(BUILD)/,$(ROUTE_STAGES)))
+
+# Merge the routed DEF with the cells' layouts into one GDS
+# KLayout runs in the DEF's folder, where the layer map and LEF paths are
+# resolved, so that no via is lost.
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+gds: $(BUILD)/gds/$(DESIGN).gds
+
+$(BUILD)/gds/inputs.sha256: FORCE scripts/merge_gds.py $(BUILD)/detail_route/$(DESIGN).def
+	$(call checksum,scripts/merge_gds.py $(BUILD)/detail_route/$(DESIGN).def)
+
+$(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
+	cd $(BUILD)/detail_route && klayout -zz -r $(abspath scripts/merge_gds.py) \
+		-rd design=$(DESIGN) -rd def_file=$(DESIGN).def -rd out=$(abspath $@) \
+		-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(abspath $(BUILD))/gds/merge.log
+
+# Copy the files that sign-off reads
+base: $(BUILD)/base/$(DESIGN).synth.v $(BUILD)/base/$(DESIGN).def $(BUILD)/base/$(DESIGN).gds \
+	$(BUILD)/base/power_sources.toml
+
+$(BUILD)/base/$(DESIGN).synth.v: $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/base/$(DESIGN).def: $(BUILD)/detail_route/$(DESIGN).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/detail_route/$(DESIGN).def $@
+
+$(BUILD)/base/$(DESIGN).gds: $(BUILD)/gds/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Write the supply feed points where the chip's straps will cross the block's
+$(BUILD)/base/power_sources.toml: $(BUILD)/detail_route/$(DESIGN).odb scripts/power_sources.tcl
+	$(PNR) $(PNR_OPTIONS) scripts/power_sources.tcl 2>&1 | tail -1
+
+# Write the block's views for the chip: abstract, netlist, constraints, and
+# Liberty and SPEF at each corner, each corner in a session of its own
+HANDOFF := $(BUILD)/base/handoff
+handoff: $(HANDOFF)/$(DESIGN).slow.lib $(HANDOFF)/$(DESIGN).fast.lib base
+
+$(HANDOFF)/sdc/func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	for file in $(CONSTRAINTS); do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+
+$(HANDOFF)/$(DESIGN).%.lib: $(BUILD)/detail_route/$(DESIGN).odb $(HANDOFF)/sdc/func.sdc flow/handoff.tcl
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF)/sdc/func.sdc $(PNR) $(PNR_OPTIONS) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/$*.log
+
+# The routed netlist comes with the routed database
+$(BUILD)/detail_route/$(DESIGN).v: $(BUILD)/detail_route/$(DESIGN).odb
+	@test -f $@
+
+# Hold the routed design to the project's own checks
+final-checks: $(BUILD)/detail_route/$(DESIGN).v
+	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/detail_route/$(DESIGN).v CHECK_DATABASE=$(BUILD)/detail_route/$(DESIGN).odb
+	$(MAKE) check-layout LAYOUT_STAGE=detail_route
+
+# Build everything from a clean checkout, then run sign-off and the project's
+# checks; a failing sign-off still lets the checks run, and make fails after
+signoff:
+	$(MAKE) route base handoff
+	status=0; signoff run signoff/hermippe.toml || status=$$?; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
 
 # Netlist of the placed design, scan chains included
 $(BUILD)/detail_place/$(DESIGN).v: $(BUILD)/detail_place/$(DESIGN).odb flow/netlist.tcl
@@ -131,4 +211,10 @@ signoff-function:
 ci: check-tools signoff-function layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest
 	@echo "ci: all checks passed"
 
-.PHONY: check-placed check-placed-selftest equiv-placed early signoff-function ci
+.PHONY: check-placed check-placed-selftest equiv-placed early signoff-function ci final-checks base
+
+# Refresh the committed feed points of the sign-off configuration
+power-sources: $(BUILD)/base/power_sources.toml
+	cp $< signoff/hermippe.power.toml
+
+.PHONY: power-sources

@@ -39,15 +39,14 @@ puts [format "Netlist: %.0f um2 of cells, %.0f um2 more with scan, %.0f um2 of m
     $cell_area $scan_growth $macro_area]
 
 # Project the final cell area
-# The placed area is measured after detailed placement (cells without macros,
-# as the layout check reports it) and written here. Left empty, the netlist
-# with its scan flip-flops stands in for it.
-set placed_area 393108
-set hold_area 0.0
-if {$placed_area eq {}} {
-    set placed_area [expr {$cell_area + $scan_growth}]
+# The final area is the routed design's cell area with its clock tree, repair
+# and hold cells (run r05, as the layout check reports it on the final DEF).
+# Left empty, 1.2 times the netlist with its scan flip-flops stands in for it.
+set final_area 413342
+if {$final_area eq {}} {
+    set final_area [expr {1.2 * ($cell_area + $scan_growth)}]
 }
-set projected_area [expr {1.2 * $placed_area + $hold_area}]
+set projected_area $final_area
 set target_utilization 0.53
 set target_core_area [expr {($macro_area + $projected_area) / $target_utilization}]
 

@@ -13,9 +13,11 @@ set macro_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach macro $macro_cells {
     lappend cell_lefs $kit/sg13g2_sram/lef/$macro.lef
     lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 
 # Time with the functional constraints, which hold the 5% derates and the locked uncertainty
@@ -36,10 +38,20 @@ set scan_twins {
 
 set_thread_count $::env(THREADS)
 
-# Open the database of a stage with its libraries and constraints
-proc open_stage {stage} {
-    foreach lib $::slow_libs {
-        read_liberty $lib
+# Open the database of a stage with its libraries and constraints, at the
+# slow corner alone or at the slow and fast corners
+proc open_stage {stage {corners slow}} {
+    if {[llength $corners] == 1} {
+        foreach lib $::slow_libs {
+            read_liberty $lib
+        }
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [set ::${corner}_libs] {
+                read_liberty -corner $corner $lib
+            }
+        }
     }
     read_db $::build/$stage/$::design.odb
     read_sdc $::sdc_file

@@ -220,6 +220,8 @@ foreach intruder [lrange $intruders 0 9] {
 }
 
 # Check that each interface has its pins on its edge
+# Pins on the notch edges may stand up to 0.25 um inside, because the notch
+# is an obstruction and a pin flush with it counts as a short.
 proc edge {bterm} {
     global notch_x notch_y
     set pin [lindex [$bterm getBPins] 0]
@@ -230,9 +232,9 @@ proc edge {bterm} {
         return [list south $x]
     } elseif {$x0 <= 0.001} {
         return [list west $y]
-    } elseif {abs($x1 - $notch_x) < 0.001 && $y0 >= $notch_y} {
+    } elseif {$x1 <= $notch_x && $notch_x - $x1 < 0.25 && $y0 >= $notch_y} {
         return [list notch_west [expr {$y - $notch_y}]]
-    } elseif {abs($y1 - $notch_y) < 0.001 && $x0 >= $notch_x} {
+    } elseif {$y1 <= $notch_y && $notch_y - $y1 < 0.25 && $x0 >= $notch_x} {
         return [list notch_south [expr {$x - $notch_x}]]
     }
     return [list other $x]

@@ -1,4 +1,4 @@
-include = "signoff/hermippe.limits.toml"
+include = ["signoff/hermippe.limits.toml", "signoff/hermippe.power.toml"]
 name = "hermippe-$variant"
 design = "design.json"
 

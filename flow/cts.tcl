@@ -1,0 +1,289 @@
+# Clock tree
+
+source flow/settings.tcl
+source flow/reports.tcl
+open_stage detail_place {slow fast}
+
+# Estimate wires as the extraction rules will find them
+source $platform/setRC.tcl
+source $::env(LAYOUT_HOOKS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find each SRAM's interface registers while its clock pins are still on clk
+# These are the registers that launch into its inputs or capture its outputs.
+set clock_net [$block findNet clk]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set cell [get_cells [$inst getName]]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set registers [concat \
+        [get_fanin -to $inputs -startpoints_only -only_cells] \
+        [get_fanout -from $outputs -endpoints_only -only_cells]]
+    set clock_pins {}
+    foreach register $registers {
+        if {[get_full_name $register] ne {} && ![get_property $register is_macro]
+            && [string match sg13g2_*df* [get_property [get_lib_cells -of_objects $register] name]]} {
+            lappend clock_pins {*}[get_pins -of_objects $register -filter "is_clock"]
+        }
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $clock_net} {
+            lappend pins $iterm
+        }
+    }
+    dict set macros $inst registers $clock_pins
+    dict set macros $inst pins $pins
+    puts "[$inst getName]: [llength $clock_pins] interface registers, clock pins\
+        [lmap iterm [dict get $macros $inst pins] {[$iterm getMTerm] getName}]"
+}
+
+# Take the SRAM clock pins off clk, so that the tree is built for the registers alone
+dict for {inst fields} $macros {
+    foreach iterm [dict get $fields pins] {
+        $iterm disconnect
+    }
+}
+
+# Build the trees for clk and link_clk
+# Liberty's fanout limit of 8 binds the tree too. Leaves of six sinks at most
+# leave room for the ECO's new flops beside the register file, and elsewhere.
+set cluster_size 6
+clock_tree_synthesis -sink_clustering_size $cluster_size -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the late arrival at a pin at the slow corner
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# List the tree nets above a register, root first, that no clock gate lies under
+# Each entry is the net and the arrival at its driver's output.
+proc tree_above {clock_pin} {
+    set chain {}
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    set gated 1
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq {}} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set name "[$inst getName]/[[$driver getMTerm] getName]"
+        if {!$gated} {
+            set chain [linsert $chain 0 [list $net [arrival $name]]]
+        }
+        if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+            set gated 0
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set gated 0
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    return $chain
+}
+
+# Hang each SRAM on a branch about 1 ns earlier than its interface registers
+# The early clock meets the SRAM inputs' hold and adds the same to the read
+# path. Each SRAM gets its own buffer, fed from the tree net whose arrival
+# plus the branch's delay is nearest that target. The buffer stands beside
+# that net's driver, so that the long wire to the SRAM loads no register's
+# branch. The earliest net of the tree with room for a load sets the lead
+# that a macro can get, and hold repair pads what is left.
+set macro_lead 1.0
+set macro_buffer sg13g2_buf_16
+set buffer_delay 0.3
+set buffer_master [[ord::get_db] findMaster $macro_buffer]
+proc fanout {net} {
+    return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+proc feed_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+}
+proc pick_net {chain target} {
+    set best {}
+    foreach entry $chain {
+        lassign $entry net time
+        if {[fanout $net] >= 8} {
+            continue
+        }
+        if {$best eq {} || abs($time - $target) < abs([lindex $best 1] - $target)} {
+            set best $entry
+        }
+    }
+    return $best
+}
+set count 0
+dict for {inst fields} $macros {
+    set registers [dict get $fields registers]
+    set times [lmap pin $registers {arrival [get_full_name $pin]}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set target [expr {$mean - $macro_lead}]
+
+    # Take the tree above the interface register nearest the clock pins
+    lassign [[lindex [dict get $fields pins] 0] getAvgXY] found pin_x pin_y
+    set nearest {}
+    foreach pin $registers {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $pin]
+        }
+    }
+    set chain [tree_above [lindex $nearest 1]]
+    lassign [pick_net $chain [expr {$target - $buffer_delay}]] feed feed_time
+
+    # Place the buffer beside the feed's driver
+    set name macro_clock_buffer_$count
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation {*}[[feed_driver $feed] getLocation]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block macro_clock_$count]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $branch
+    foreach iterm [dict get $fields pins] {
+        $iterm connect $branch
+    }
+    dict set macros $inst buffer $buffer
+    dict set macros $inst chain $chain
+    dict set macros $inst target $target
+    dict set macros $inst mean $mean
+    incr count
+}
+global_connect
+
+# Move each feed once, now that the buffers' delays are known
+estimate_parasitics -placement
+dict for {inst fields} $macros {
+    set buffer [dict get $fields buffer]
+    set pin "[$inst getName]/[[[lindex [dict get $fields pins] 0] getMTerm] getName]"
+    set feed [[$buffer findITerm A] getNet]
+    set feed_time [arrival "[$buffer getName]/A"]
+    set delay [expr {[arrival $pin] - $feed_time}]
+    set better [lindex [pick_net [dict get $fields chain] [expr {[dict get $fields target] - $delay}]] 0]
+    if {$better ne {} && $better ne $feed} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $better
+        $buffer setLocation {*}[[feed_driver $better] getLocation]
+    }
+}
+estimate_parasitics -placement
+dict for {inst fields} $macros {
+    set pin "[$inst getName]/[[[lindex [dict get $fields pins] 0] getMTerm] getName]"
+    puts [format "%s: clock %.3f ns, interface registers %.3f ns on average, lead %.3f ns" \
+        [$inst getName] [arrival $pin] [dict get $fields mean] [expr {[dict get $fields mean] - [arrival $pin]}]]
+}
+
+# Time the port budgets against the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Put a buffer between each port and the logic behind it
+# Earlier repairs took some port buffers out or put logic beside them. The
+# clock ports are left to their trees' root buffers, and antenna diodes and
+# delay cells count as buffers.
+proc is_buffer {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]
+        || [string match sg13g2_antenna* [$master getName]]}]
+}
+set port_master [[ord::get_db] findMaster sg13g2_buf_2]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk link_clk} || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$bterm getIoType] eq "INPUT" ? ![is_buffer $iterm] : ![$iterm isOutputSignal] || ![is_buffer $iterm]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set name port_buffer_[llength $port_buffers]
+    set buffer [odb::dbInst_create $block $port_master $name]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
+    }
+    lappend port_buffers $name
+}
+global_connect
+if {[llength $port_buffers] > 0} {
+    set_dont_touch [get_cells $port_buffers]
+}
+puts "Buffered [llength $port_buffers] ports"
+
+# Buffer every net over the limits
+# The resets and scan_en got their trees with the placement, and the stage
+# reports the largest fanout left.
+repair_design
+estimate_parasitics -placement
+
+# Repair setup, then hold with a margin for the SRAM inputs, at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Find the largest leaf beside the register file, where the ECO's flops will join
+set config_leaf 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [fanout $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match u_config* [[$iterm getInst] getName]]
+            && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+            set config_leaf [expr {max($config_leaf, $loads)}]
+        }
+    }
+}
+
+# Report the tree and timing
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_stage cts {slow fast} [list config_leaf_sinks $config_leaf]
+
+save_stage cts
+exit

@@ -1,0 +1,90 @@
+# Global route
+
+source flow/settings.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+open_stage cts {slow fast}
+
+# Estimate wires as the extraction rules will find them
+source $platform/setRC.tcl
+source $::env(LAYOUT_HOOKS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Hold back track capacity for the detailed router
+# Crowded Metal2 and Metal3 slow detailed routing most, so they give up more.
+set_global_routing_layer_adjustment Metal1 0.5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Route, and stop on any overflow
+# The congestion report lists the gcell edges that use the tracks held back
+# above, which the detailed router may still take.
+global_route -congestion_report_file $build/global_route/congestion.rpt
+set crowded 0
+if {[file exists $build/global_route/congestion.rpt]} {
+    set congestion [open $build/global_route/congestion.rpt]
+    foreach text [split [read $congestion] \n] {
+        if {[string match "violation type:*" $text]} {
+            incr crowded
+        }
+    }
+    close $congestion
+}
+puts "Global route has no overflow, and $crowded gcell edges use tracks held back"
+
+# Repair timing on the global routes, with the same hold margin as after the tree
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Report the length of every SRAM net of lanes 2 and 3 from its guides
+# A guide is one gcell wide across its direction, so its length beyond that
+# counts. The SRAM clock branches are long by design and are listed, not counted.
+set length_report [open $build/global_route/sram_nets.rpt w]
+puts $length_report "net macro_pin length_um"
+set longest 0.0
+set longest_net {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^lane\\\[[23]\\\]} [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set length 0.0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set length [expr {$length + (max([$box dx], [$box dy]) - min([$box dx], [$box dy])) / double($dbu)}]
+        }
+        puts $length_report [format "%s %s/%s %.1f" [$net getName] [$inst getName] [[$iterm getMTerm] getName] $length]
+        if {[$net getSigType] eq "SIGNAL" && $length > $longest} {
+            set longest $length
+            set longest_net [$net getName]
+        }
+    }
+}
+close $length_report
+puts [format "Longest SRAM signal net of lanes 2 and 3: %s, %.0f um" $longest_net $longest]
+
+# Repair antennas with diodes, keeping a margin under the allowed ratios
+repair_antennas sg13g2_antennanp -ratio_margin 20
+global_connect
+check_placement -verbose
+set antennas [check_antennas -report_file $build/global_route/antenna.rpt]
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+report_stage global_route {slow fast} [list overflow 0 crowded_edges $crowded longest_sram_net_um [format %.0f $longest] \
+    antenna_nets $antennas]
+
+save_stage global_route
+exit

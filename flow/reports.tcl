@@ -1,0 +1,191 @@
+# Stage reports
+
+# Return the worst slack and the total negative slack at one corner
+proc corner_slack {delay corner} {
+    set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.0]
+    set total 0.0
+    foreach end $ends {
+        set total [expr {$total + [get_property $end slack]}]
+    }
+    set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
+    return [list [get_property $worst slack] $total]
+}
+
+# Return the worst slack of the paths between two sets of pins at one corner
+proc worst_between {delay corner from to} {
+    set options [list -path_delay $delay -scenes $corner]
+    if {$from ne {}} {
+        lappend options -from $from
+    }
+    set path [lindex [find_timing_paths {*}$options -to $to -sort_by_slack] 0]
+    if {$path eq {}} {
+        return NA
+    }
+    return [format %.3f [get_property $path slack]]
+}
+
+# Report timing, the tree, the SRAM pins, area and utilization of a stage
+# Extra lines of the stage (overflow, router markers) come in as name and value.
+proc report_stage {stage corners extra} {
+    set folder $::build/$stage
+    file mkdir $folder
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set report [open $folder/summary.rpt w]
+    set line "$stage"
+
+    # Report setup and hold at each corner
+    foreach corner $corners {
+        lassign [corner_slack max $corner] setup_wns setup_tns
+        lassign [corner_slack min $corner] hold_wns hold_tns
+        puts $report [format "%-5s setup WNS %7.3f ns TNS %9.3f ns   hold WNS %7.3f ns TNS %9.3f ns" \
+            $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+        append line [format " | %s setup %.3f/%.3f hold %.3f/%.3f" $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+    }
+
+    # Report the loop and the tracker-to-loop paths of each lane at the slow corner
+    set tracker [get_pins -hierarchical u_tracker.group*.u_sequencer.resume*/CLK]
+    puts $report "lane  loop setup slack  tracker-to-loop setup slack (ns, slow)"
+    set loops {}
+    foreach lane {0 1 2 3} {
+        set templates [get_pins -hierarchical "lane\\\[$lane\\\].u_engine.templates*/D"]
+        set loop [worst_between max [lindex $corners 0] {} $templates]
+        set freeze [worst_between max [lindex $corners 0] $tracker $templates]
+        puts $report [format "%4d  %17s  %28s" $lane $loop $freeze]
+        lappend loops "$loop/$freeze"
+    }
+    append line " | loop/tracker [join $loops { }]"
+
+    # Report hold at every SRAM input pin, the worst per macro in the summary
+    set macros [lsort [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]]
+    set pin_report [open $folder/sram_hold.rpt w]
+    puts $pin_report "pin corner hold_slack_ns"
+    set sram_worst {}
+    foreach corner $corners {
+        set worst 1e9
+        foreach macro $macros {
+            set pins [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+            set ends [find_timing_paths -path_delay min -scenes $corner -to $pins \
+                -group_path_count 10000 -endpoint_path_count 1]
+            foreach end $ends {
+                set slack [get_property $end slack]
+                puts $pin_report "[get_full_name [get_property $end endpoint]] $corner [format %.3f $slack]"
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+        puts $report [format "%-5s SRAM pin hold worst %.3f ns over %d macros" $corner $worst [llength $macros]]
+        lappend sram_worst [format "%s %.3f" $corner $worst]
+    }
+    close $pin_report
+    append line " | SRAM hold [join $sram_worst { }]"
+
+    # Report the clock of the core: insertion at the flip-flops and at the macros, and skew
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[string match sg13g2_*df* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $arrivals] > 0} {
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts $report [format "clk   register insertion %.3f to %.3f ns, mean %.3f, spread %.3f ns (late, worst corner)" \
+            $low $high $mean [expr {$high - $low}]]
+        append line [format " | clk insertion %.3f-%.3f" $low $high]
+    }
+    foreach macro $macros {
+        foreach pin [get_pins -of_objects [get_cells $macro] -filter "name =~ *_CLK"] {
+            if {[string match *BIST* [get_full_name $pin]]} {
+                continue
+            }
+            puts $report [format "clk   %s arrival %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+        }
+    }
+    puts $report [string trim [with_output_to_variable text {report_clock_skew -clock clk -digits 3}; set text]]
+
+    # Report the port registers' distance from the mean arrival, at each corner
+    set inputs [get_ports {adc* stim* cmd* scan_in*}]
+    set outputs [get_ports {dac* corrected* scan_out*}]
+    set port_cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to $outputs -startpoints_only -only_cells]]
+    set port_names [lsort -unique [lmap cell $port_cells {get_full_name $cell}]]
+    foreach clock {clk link_clk} {
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            set mean [::clock_arrival::mean $pins]
+            set worst 0.0
+            dict for {pin time} $pins {
+                if {[get_full_name [get_cells -of_objects $pin]] in $port_names} {
+                    set worst [expr {max($worst, abs($time - $mean))}]
+                }
+            }
+            puts $report [format "%-5s %s port registers within %.3f ns of the mean arrival %.3f ns" \
+                $corner $clock $worst $mean]
+            append line [format " | %s %s port skew %.3f" $corner $clock $worst]
+        }
+    }
+
+    # Report the largest fanout of a signal net, which the kit limits to 8,
+    # so that scan_en and the resets are seen to stand on buffer trees
+    set widest 0
+    set widest_net {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {$loads > $widest} {
+            set widest $loads
+            set widest_net [$net getName]
+        }
+    }
+    puts $report "largest signal fanout $widest ($widest_net)"
+    append line " | fanout $widest"
+
+    # Report the stage's own figures
+    foreach {name value} $extra {
+        puts $report "$name $value"
+        append line " | $name $value"
+    }
+
+    # Report cell area and utilization over the L, as the layout check counts them
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set margin_x [expr {[$core xMin] / $dbu}]
+    set margin_y [expr {[$core yMin] / $dbu}]
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        lassign $point x y
+        if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+            set notch [expr {([$die xMax] - $x) * ([$die yMax] - $y) / ($dbu * $dbu)}]
+        }
+    }
+    set core_area [expr {([$die dx] / $dbu - 2 * $margin_x) * ([$die dy] / $dbu - 2 * $margin_y) - $notch}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+    puts $report [format "cells %d, cell area %.0f um2, utilization %.1f %% over the L" $cells $cell_area $utilization]
+    append line [format " | cells %d area %.0f util %.1f%%" $cells $cell_area $utilization]
+    close $report
+
+    # Keep one line for the runs table
+    set summary [open $folder/summary.txt w]
+    puts $summary $line
+    close $summary
+    set report [open $folder/summary.rpt]
+    puts [read $report]
+    close $report
+    puts $line
+}
