@@ -218,3 +218,8 @@ power-sources: $(BUILD)/base/power_sources.toml
 	cp $< signoff/hermippe.power.toml
 
 .PHONY: power-sources
+
+# Draw the routed design for the README
+doc/layout.png: $(BUILD)/detail_route/$(DESIGN).odb flow/picture.tcl
+	STAGE=detail_route IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+	cp $(BUILD)/detail_route/$(DESIGN).png $@

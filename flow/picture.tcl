@@ -2,6 +2,10 @@
 
 source flow/settings.tcl
 set stage $::env(STAGE)
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
 
 # Read the stage's DEF
 read_lef $tech_lef
@@ -24,7 +28,7 @@ set view [list \
     {gui::set_display_controls "Misc/Instances/Pins" visible true} \
     {gui::set_display_controls "Misc/Instances/Blockages" visible true} \
     {gui::set_display_controls "Misc/Scale bar" visible true} \
-    "save_image -width 1600 $image"]
+    "save_image -width $width $image"]
 gui::show [join $view "\n"] false
 puts "Wrote $image"
 exit
