@@ -39,7 +39,12 @@ foreach folder [lsort -unique [lmap file $rtl_files { file dirname $file }]] {
     read_rtl -include $folder
 }
 read_rtl -top $top $rtl_files
+
+# Keep the error module whole, so that d = x - t stays as nets in the
+# netlist and the layout, where the ECO revision's outlier guard taps it.
+set_keep_hierarchy template_error
 read_sdc -read_dir /opt/signoff $sdc
+
 
 # Aim the mapping at a shorter period than the clock's. At the real 8.5 ns the
 # estimate of the layout counted the slow adders of the loop and the servo
