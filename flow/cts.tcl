@@ -232,15 +232,21 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    set port_net [odb::dbNet_create $block ${name}_net]
-    $bterm disconnect
-    $bterm connect $port_net
+
+    # Move the logic to a new inner net and keep the port on its own net
+    # A reader that joins a port to the net of its name would otherwise see
+    # the buffer's input open and two drivers on the port's net.
+    set inner_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm X] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $port_net
+        [$buffer findITerm X] connect $inner_net
+    } else {
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm X] connect $net
     }
     lappend port_buffers $name
 }
@@ -257,8 +263,11 @@ repair_design
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for the SRAM inputs, at both corners
+# The margin is 0.2 ns because sign-off times the fast corner with minimum RC,
+# which the flow's one extraction model does not give, and found SRAM address
+# pins 0.10 ns short where the flow read 0.05 ns to spare.
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.2
 
 # Legalize
 detailed_placement

@@ -40,9 +40,9 @@ puts [format "Netlist: %.0f um2 of cells, %.0f um2 more with scan, %.0f um2 of m
 
 # Project the final cell area
 # The final area is the routed design's cell area with its clock tree, repair
-# and hold cells (run r05, as the layout check reports it on the final DEF).
+# and hold cells (run r06, as the layout check reports it on the final DEF).
 # Left empty, 1.2 times the netlist with its scan flip-flops stands in for it.
-set final_area 413342
+set final_area 443004
 if {$final_area eq {}} {
     set final_area [expr {1.2 * ($cell_area + $scan_growth)}]
 }

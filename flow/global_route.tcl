@@ -39,7 +39,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.2
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

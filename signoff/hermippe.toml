@@ -69,3 +69,44 @@ input_ns = [0.0, 1.0]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.0]
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through the two stages of u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+modes = ["func"]
+reason = "link reset, asserted asynchronously and released through the two stages of u_link_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bridge.core_ready", "u_link_reset.second_stage"]
+modes = ["func"]
+reason = "each half of the bridge takes the other domain's reset through a two-stage synchronizer of its own clock, so it is cleared at an edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "link_rst_n"]
+modes = ["scan_shift"]
+reason = "scan_en forces both reset synchronizers released while the chains shift, so neither reset acts in this mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request"]
+stages = 3
+reason = "request toggle of the bridge into the core half, one stage longer than the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge"]
+reason = "acknowledge toggle of the bridge into the link half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_address", "u_bridge.held_data"]
+reason = "held from before the request toggles until it is acknowledged, and written only when the synchronized request toggles"
