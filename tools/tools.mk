@@ -42,3 +42,6 @@ check-tools:
 
 # Settings of the place-and-route tool that the flow scripts source
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# Netlist update of the ECO, which the ECO flow script sources
+export ECO_HOOKS := tools/eco_hooks.tcl
