@@ -223,3 +223,65 @@ power-sources: $(BUILD)/base/power_sources.toml
 doc/layout.png: $(BUILD)/detail_route/$(DESIGN).odb flow/picture.tcl
 	STAGE=detail_route IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
 	cp $(BUILD)/detail_route/$(DESIGN).png $@
+
+# Outlier guard ECO, on a copy of the RTL and of the routed base database
+ECO_DIR := $(BUILD)/eco
+ECO_DESIGN := designs/hermippe-eco.json
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_SCAN_ANCHOR := u_config.gain_shadow[0].gain[3]$$_DFF_PP0_
+export ECO_DIR
+
+.PHONY: eco-rtl eco-synth eco eco-check eco-gds
+
+# Patch a copy of the RTL
+eco-rtl: $(ECO_DIR)/rtl/outlier_guard.sv
+
+$(ECO_DIR)/rtl/outlier_guard.sv: eco/outlier_guard.patch $(wildcard rtl/*)
+	rm -rf $(ECO_DIR)/rtl
+	@mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	patch -p1 -d $(ECO_DIR) < eco/outlier_guard.patch
+
+# Synthesize the patched RTL with the base's script
+eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
+
+$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/rtl/outlier_guard.sv $(SYNTH_SCRIPT) $(CONSTRAINTS) $(ECO_DESIGN)
+	$(MAKE) --no-print-directory $@ SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
+		SYNTH_NETLIST=$@ -o $(ECO_DIR)/synth/inputs.sha256
+	cp $@ $(ECO_DIR)/$(DESIGN).synth.v
+
+# List the base chains and scan masters, then build the patched scan netlist in their order
+$(ECO_DIR)/chains.txt: $(BUILD)/detail_route/$(DESIGN).v scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $< --order $@ --arguments $(ECO_DIR)/lengths.f | tail -1
+
+$(ECO_DIR)/scan_masters.txt: $(BUILD)/detail_route/$(DESIGN).odb
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $(BUILD)/detail_route/$(DESIGN).def | \
+		awk '$$1 == "-" && $$3 ~ /sg13g2_sdfrbp/ {gsub(/\\/, "", $$2); print $$2, $$3}' > $@
+
+$(ECO_DIR)/netlist/$(DESIGN).v: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_DIR)/chains.txt $(ECO_DIR)/scan_masters.txt flow/eco_netlist.tcl
+	@mkdir -p $(@D)
+	ECO_CHAINS=$(ECO_DIR)/chains.txt ECO_MASTERS=$(ECO_DIR)/scan_masters.txt ECO_SCAN_ANCHOR='$(ECO_SCAN_ANCHOR)' \
+		$(PNR) $(PNR_OPTIONS) flow/eco_netlist.tcl 2>&1 | tee $(@D)/eco_netlist.log
+
+# Bring the patch into a copy of the routed base, route it and merge its GDS
+eco: $(ECO_DIR)/$(DESIGN).gds
+
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/netlist/$(DESIGN).v $(BUILD)/detail_route/$(DESIGN).odb flow/eco.tcl flow/reports.tcl $(ECO_HOOKS)
+	ECO_SCAN_ANCHOR='$(ECO_SCAN_ANCHOR)' $(PNR) $(PNR_OPTIONS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb scripts/merge_gds.py
+	cd $(ECO_DIR) && klayout -zz -r $(abspath scripts/merge_gds.py) \
+		-rd design=$(DESIGN) -rd def_file=$(DESIGN).def -rd out=$(abspath $@) \
+		-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(abspath $(ECO_DIR))/merge.log
+
+# Run the ECO bench, prove the routed ECO netlist equal to the patched RTL, and
+# print the cell counts
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+eco-check: $(ECO_DIR)/$(DESIGN).odb
+	signoff run signoff/hermippe.toml -D variant=eco --only design,bench --out $(ECO_BENCH_DIR)
+	$(MAKE) --no-print-directory equiv-placed EQUIV_NETLIST=$(ECO_DIR)/$(DESIGN).v EQUIV_DIR=$(ECO_DIR)/equiv \
+		SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDE=$(ECO_DIR)/rtl \
+		-o $(BUILD)/detail_place/$(DESIGN).v -o $(SYNTH_NETLIST)
+	grep -E "^cells_" $(ECO_DIR)/summary.rpt

@@ -1,6 +1,5 @@
-include = ["signoff/hermippe.limits.toml", "signoff/hermippe.power.toml"]
+include = ["signoff/hermippe.limits.toml", "signoff/hermippe.power.toml", "signoff/$variant.toml"]
 name = "hermippe-$variant"
-design = "design.json"
 
 [vars]
 variant = "base"

@@ -1,0 +1,2 @@
+# Base revision
+design = "design.json"
