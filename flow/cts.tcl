@@ -109,7 +109,7 @@ proc tree_above {clock_pin} {
 # that a macro can get, and hold repair pads what is left.
 set macro_lead 1.0
 set macro_buffer sg13g2_buf_16
-set buffer_delay 0.3
+set buffer_delay 0.45
 set buffer_master [[ord::get_db] findMaster $macro_buffer]
 proc fanout {net} {
     return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
@@ -162,7 +162,18 @@ dict for {inst fields} $macros {
     set branch [odb::dbNet_create $block macro_clock_$count]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $branch
+
+    # Drive the SRAM's clock pins from a second buffer beside them
+    # With one buffer at the feed, the long wire left 0.66 ns of slew at a
+    # far macro's clock pin, over its limit of 0.60 ns at the slow corner.
+    set repeater [odb::dbInst_create $block $buffer_master macro_clock_repeater_$count]
+    $repeater setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $repeater setPlacementStatus PLACED
+    set wire [odb::dbNet_create $block macro_clock_wire_$count]
+    $wire setSigType CLOCK
+    [$buffer findITerm X] connect $wire
+    [$repeater findITerm A] connect $wire
+    [$repeater findITerm X] connect $branch
     foreach iterm [dict get $fields pins] {
         $iterm connect $branch
     }

@@ -211,15 +211,16 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Make rows again in each pin channel, but not in its mouths
 # The mouths stay free for the wires that leave the channel, and each row
-# keeps clear of the macro edges, so that no rail lies on a macro.
+# keeps 2.5 um clear of the macro edges: at 1 um the rows' n-well stood
+# 0.8 um from the macros' own and broke the kit's n-well spacing (NW.b1).
 set site [[lindex [$block getRows] 0] getSite]
 proc channel_rows {name x0 y0 x1 y1} {
     global block site dbu margin_x margin_y site_width row_height
-    set first [snap [expr {$y0 + 1}] $row_height $margin_y up]
+    set first [snap [expr {$y0 + 2.5}] $row_height $margin_y up]
     set left [snap $x0 $site_width $margin_x up]
     set sites [expr {int(floor(($x1 - $left) / $site_width + 1e-6))}]
     set count 0
-    for {set y $first} {$y + $row_height <= $y1 - 1 + 1e-6} {set y [expr {$y + $row_height}]} {
+    for {set y $first} {$y + $row_height <= $y1 - 2.5 + 1e-6} {set y [expr {$y + $row_height}]} {
         set orientation [expr {round(($y - $margin_y) / $row_height) % 2 ? "MX" : "R0"}]
         odb::dbRow_create $block ${name}_$count $site [expr {round($left * $dbu)}] [expr {round($y * $dbu)}] \
             $orientation HORIZONTAL $sites [expr {round($site_width * $dbu)}]

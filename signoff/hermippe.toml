@@ -17,6 +17,11 @@ sdc = ["constraints/func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+# Run the kit's main DRC rules; the extra rules run on one core and took
+# over 20 minutes on this die, and a release leaves them out above 10,000 cells
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
