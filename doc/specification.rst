@@ -576,7 +576,11 @@ the same time to the read path, the worst path of the placed design. Hold
 that is left is repaired with delay cells, which count in the area.
 
 The port registers arrive within sign-off's port skew of the mean clock
-arrival, because the port budgets count from that arrival.
+arrival, because the port budgets count from that arrival. Over all
+registers the skew of ``clk`` stays within 5% of the period (0.425 ns), the
+share that the setup uncertainty of 3% and the early and late derates leave
+to the tree, and each SRAM's clock pin leads its interface registers by
+0.5 to 1.2 ns.
 
 ECO revision: outlier guard
 ===========================
