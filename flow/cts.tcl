@@ -267,10 +267,12 @@ if {[llength $port_buffers] > 0} {
 }
 puts "Buffered [llength $port_buffers] ports"
 
-# Buffer every net over the limits
+# Buffer every net over the limits, with margins
 # The resets and scan_en got their trees with the placement, and the stage
-# reports the largest fanout left.
-repair_design
+# reports the largest fanout left. The margins cover the extracted wires,
+# which loaded an SRAM data output 25% over its limit where the estimate
+# kept it under.
+repair_design -cap_margin 30 -slew_margin 15
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for the SRAM inputs, at both corners

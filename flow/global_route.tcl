@@ -37,7 +37,7 @@ puts "Global route has no overflow, and $crowded gcell edges use tracks held bac
 # Repair timing on the global routes, with the same hold margin as after the tree
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin 30 -slew_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin 0.2
 detailed_placement
@@ -76,7 +76,9 @@ close $length_report
 puts [format "Longest SRAM signal net of lanes 2 and 3: %s, %.0f um" $longest_net $longest]
 
 # Repair antennas with diodes, keeping a margin under the allowed ratios
-repair_antennas sg13g2_antennanp -ratio_margin 20
+# At a margin of 20% an SRAM address net still read 217 against 200 once
+# routed, so the margin is 40%.
+repair_antennas sg13g2_antennanp -ratio_margin 40
 global_connect
 check_placement -verbose
 set antennas [check_antennas -report_file $build/global_route/antenna.rpt]
