@@ -270,9 +270,9 @@ puts "Buffered [llength $port_buffers] ports"
 # Buffer every net over the limits, with margins
 # The resets and scan_en got their trees with the placement, and the stage
 # reports the largest fanout left. The margins cover the extracted wires,
-# which loaded an SRAM data output 25% over its limit where the estimate
-# kept it under.
-repair_design -cap_margin 30 -slew_margin 15
+# which loaded SRAM data outputs up to 25% over their limit of 64 fF where
+# the estimate kept them well under; a 30% margin still left one at 68.5 fF.
+repair_design -cap_margin 50 -slew_margin 15
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for the SRAM inputs, at both corners

@@ -37,7 +37,7 @@ puts "Global route has no overflow, and $crowded gcell edges use tracks held bac
 # Repair timing on the global routes, with the same hold margin as after the tree
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -cap_margin 30 -slew_margin 15
+repair_design -cap_margin 50 -slew_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin 0.2
 detailed_placement
