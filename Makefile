@@ -227,9 +227,15 @@ doc/layout.png: $(BUILD)/detail_route/$(DESIGN).odb flow/picture.tcl
 # Outlier guard ECO, on a copy of the RTL and of the routed base database
 ECO_DIR := $(BUILD)/eco
 ECO_DESIGN := designs/hermippe-eco.json
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_RTL_FILES = $(patsubst build/eco/%,$(ECO_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
 ECO_SCAN_ANCHOR := u_config.gain_shadow[0].gain[3]$$_DFF_PP0_
 export ECO_DIR
+
+# The routed base is read as it stands and never rebuilt here
+ECO_BASE := $(BUILD)/detail_route/$(DESIGN)
+define eco_base_check
+	@test -f $(ECO_BASE).odb -a -f $(ECO_BASE).def -a -f $(ECO_BASE).v || { echo "No routed base in $(BUILD)/detail_route"; exit 1; }
+endef
 
 .PHONY: eco-rtl eco-synth eco eco-check eco-gds
 
@@ -245,18 +251,22 @@ $(ECO_DIR)/rtl/outlier_guard.sv: eco/outlier_guard.patch $(wildcard rtl/*)
 # Synthesize the patched RTL with the base's script
 eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
 
+$(ECO_DIR)/synth/$(DESIGN).v: SYNTH_DIR = $(ECO_DIR)/synth
+$(ECO_DIR)/synth/$(DESIGN).v: RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/rtl/outlier_guard.sv $(SYNTH_SCRIPT) $(CONSTRAINTS) $(ECO_DESIGN)
-	$(MAKE) --no-print-directory $@ SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
-		SYNTH_NETLIST=$@ -o $(ECO_DIR)/synth/inputs.sha256
+	@mkdir -p $(@D)
+	$(SYNTH_COMMAND) 2>&1 | tee $(@D)/synth.log
 	cp $@ $(ECO_DIR)/$(DESIGN).synth.v
 
 # List the base chains and scan masters, then build the patched scan netlist in their order
-$(ECO_DIR)/chains.txt: $(BUILD)/detail_route/$(DESIGN).v scripts/scan_chains.py
+$(ECO_DIR)/chains.txt: scripts/scan_chains.py
+	$(eco_base_check)
 	@mkdir -p $(@D)
-	python3 scripts/scan_chains.py $< --order $@ --arguments $(ECO_DIR)/lengths.f | tail -1
+	python3 scripts/scan_chains.py $(ECO_BASE).v --order $@ --arguments $(ECO_DIR)/lengths.f | tail -1
 
-$(ECO_DIR)/scan_masters.txt: $(BUILD)/detail_route/$(DESIGN).odb
-	awk '/^COMPONENTS/,/^END COMPONENTS/' $(BUILD)/detail_route/$(DESIGN).def | \
+$(ECO_DIR)/scan_masters.txt:
+	$(eco_base_check)
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $(ECO_BASE).def | \
 		awk '$$1 == "-" && $$3 ~ /sg13g2_sdfrbp/ {gsub(/\\/, "", $$2); print $$2, $$3}' > $@
 
 $(ECO_DIR)/netlist/$(DESIGN).v: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_DIR)/chains.txt $(ECO_DIR)/scan_masters.txt flow/eco_netlist.tcl
@@ -267,7 +277,8 @@ $(ECO_DIR)/netlist/$(DESIGN).v: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_DIR)/chains.t
 # Bring the patch into a copy of the routed base, route it and merge its GDS
 eco: $(ECO_DIR)/$(DESIGN).gds
 
-$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/netlist/$(DESIGN).v $(BUILD)/detail_route/$(DESIGN).odb flow/eco.tcl flow/reports.tcl $(ECO_HOOKS)
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/netlist/$(DESIGN).v flow/eco.tcl flow/reports.tcl $(ECO_HOOKS)
+	$(eco_base_check)
 	ECO_SCAN_ANCHOR='$(ECO_SCAN_ANCHOR)' $(PNR) $(PNR_OPTIONS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 
 $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb scripts/merge_gds.py
@@ -279,9 +290,12 @@ $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb scripts/merge_gds.py
 # Run the ECO bench, prove the routed ECO netlist equal to the patched RTL, and
 # print the cell counts
 ECO_BENCH_DIR := $(ECO_DIR)/bench
+# The bench reads the patched RTL from build/eco/rtl, where the revision's
+# design file names it, so a copy in another build folder must match it first.
 eco-check: $(ECO_DIR)/$(DESIGN).odb
+	diff -r build/eco/rtl $(ECO_DIR)/rtl
 	signoff run signoff/hermippe.toml -D variant=eco --only design,bench --out $(ECO_BENCH_DIR)
 	$(MAKE) --no-print-directory equiv-placed EQUIV_NETLIST=$(ECO_DIR)/$(DESIGN).v EQUIV_DIR=$(ECO_DIR)/equiv \
 		SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDE=$(ECO_DIR)/rtl \
-		-o $(BUILD)/detail_place/$(DESIGN).v -o $(SYNTH_NETLIST)
+		-o $(BUILD)/detail_place/$(DESIGN).v -o $(ECO_DIR)/synth/$(DESIGN).v
 	grep -E "^cells_" $(ECO_DIR)/summary.rpt

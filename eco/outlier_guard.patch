@@ -1,3 +1,4 @@
+diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
 --- a/rtl/config_registers.sv
 +++ b/rtl/config_registers.sv
 @@ -12,7 +12,8 @@
@@ -6,7 +7,7 @@
      output logic [32*6-1:0]      active_blank,
 -    output logic [LANES*4-1:0]   active_gain
 +    output logic [LANES*4-1:0]   active_gain,
-+    output logic [15:0]          threshold_mask
++    output logic [3:0]           outlier_threshold
  );
  
      localparam int GROUPS = 32;
@@ -19,15 +20,7 @@
  
      logic [GROUPS-1:0] group_write;
      logic [LANES-1:0] gain_write;
-@@ -29,6 +32,7 @@
-     logic [GROUPS*6-1:0] shadow_blank;
-     logic [LANES*4-1:0] shadow_gain;
-     logic [5:0] unused_data;
-+    logic [3:0] outlier_threshold;
- 
-     // Bits outside every field
-     assign unused_data = {write_data[15:14], write_data[7:4]};
-@@ -95,6 +99,20 @@
+@@ -95,6 +98,17 @@
          assign shadow_gain[4*lane +: 4] = gain;
      end
  
@@ -42,19 +35,17 @@
 +        end
 +    end
 +
-+    // Decode k into the mask of bits at or above it, once for all lanes
-+    assign threshold_mask = ~((16'd1 << outlier_threshold) - 16'd1);
-+
      // Active sets
      for (genvar lane = 0; lane < LANES; lane++) begin : lane_active
          logic copy_clk;
+diff -ruN a/rtl/hermippe.sv b/rtl/hermippe.sv
 --- a/rtl/hermippe.sv
 +++ b/rtl/hermippe.sv
 @@ -74,6 +74,7 @@
      logic [32*3-1:0]     active_step;
      logic [32*6-1:0]     active_blank;
      logic [LANES*4-1:0]  active_gain;
-+    logic [15:0]         threshold_mask;
++    logic [3:0]          outlier_threshold;
  
      logic [31:0]         group_freeze;
      logic [31:0]         group_resume;
@@ -64,7 +55,7 @@
          .active_blank(active_blank),
 -        .active_gain(active_gain)
 +        .active_gain(active_gain),
-+        .threshold_mask(threshold_mask)
++        .outlier_threshold(outlier_threshold)
      );
  
      // Stimulus tracker
@@ -72,47 +63,128 @@
              .group_resume(group_resume[8 * L +: 8]),
              .load_enable(load_enable),
              .load_value(load_value),
-+            .threshold_mask(threshold_mask),
++            .outlier_threshold(outlier_threshold),
              .template_values(template_values),
              .p3_valid(p3_valid),
              .p3_frame_start(p3_frame_start),
+diff -ruN a/rtl/outlier_guard.sv b/rtl/outlier_guard.sv
 --- a/rtl/outlier_guard.sv
 +++ b/rtl/outlier_guard.sv
-@@ -0,0 +1,27 @@
+@@ -0,0 +1,106 @@
 +// Outlier guard
 +
++// Kept whole, so that each lane's guard stays its own and the ECO can place it
++// beside that lane's subtractor
++(* keep_hierarchy *)
 +module outlier_guard (
-+    input  logic [15:0] term,
-+    input  logic [16:0] error,
-+    input  logic [15:0] threshold_mask,
++    input  logic [15:4] term,
++    input  logic [16:3] error_high,
++    input  logic [2:0]  template_low,
++    input  logic [3:0]  threshold,
 +    output logic        outlier
 +);
 +
++    logic [16:0] error;
++    logic [1:0]  nibble_select;
++    logic [1:0]  bit_select;
++    logic [3:0]  nibbles [4];
++    logic [3:0]  ones;
++    logic [3:0]  zeros;
++    logic [3:0]  chosen;
++    logic        ones_above;
++    logic        zeros_above;
++    logic        zero_below;
++    logic        chosen_ones_above;
++    logic        chosen_zeros_above;
++    logic        chosen_zero_below;
++    logic        positive_outlier;
++    logic        negative_outlier;
 +    logic        at_rail;
-+    logic [15:0] magnitude;
-+    logic        above;
-+    logic        reaches;
++
++    // Rebuild d
++    assign error = {error_high, 3'(-template_low)};
++
++    // Split k into a nibble and a bit within it
++    assign nibble_select = threshold[3:2];
++    assign bit_select = threshold[1:0];
++
++    // Flag each nibble of d that holds a one, or a zero
++    for (genvar n = 0; n < 4; n++) begin : nibble
++        assign nibbles[n] = error[4*n +: 4];
++        assign ones[n] = |nibbles[n];
++        assign zeros[n] = !(&nibbles[n]);
++    end
++
++    // Look for ones and zeros at or above k, and for ones below it
++    assign chosen = nibbles[nibble_select];
++    always_comb begin
++        case (nibble_select)
++            2'd0: begin
++                ones_above = |ones[3:1];
++                zeros_above = |zeros[3:1];
++                zero_below = 1'b1;
++            end
++            2'd1: begin
++                ones_above = |ones[3:2];
++                zeros_above = |zeros[3:2];
++                zero_below = !ones[0];
++            end
++            2'd2: begin
++                ones_above = ones[3];
++                zeros_above = zeros[3];
++                zero_below = !(|ones[1:0]);
++            end
++            default: begin
++                ones_above = 1'b0;
++                zeros_above = 1'b0;
++                zero_below = !(|ones[2:0]);
++            end
++        endcase
++        case (bit_select)
++            2'd0: begin
++                chosen_ones_above = |chosen;
++                chosen_zeros_above = !(&chosen);
++                chosen_zero_below = 1'b1;
++            end
++            2'd1: begin
++                chosen_ones_above = |chosen[3:1];
++                chosen_zeros_above = !(&chosen[3:1]);
++                chosen_zero_below = !chosen[0];
++            end
++            2'd2: begin
++                chosen_ones_above = |chosen[3:2];
++                chosen_zeros_above = !(&chosen[3:2]);
++                chosen_zero_below = !(|chosen[1:0]);
++            end
++            default: begin
++                chosen_ones_above = chosen[3];
++                chosen_zeros_above = !chosen[3];
++                chosen_zero_below = !(|chosen[2:0]);
++            end
++        endcase
++    end
++
++    // Compare |d| with 2^k for either sign
++    // A positive d reaches 2^k with a one at or above k. A negative d reaches
++    // it with a zero at or above k, or as -2^k with every bit below k clear.
++    // The sign comes last out of the subtractor, so it selects at the end.
++    assign positive_outlier = ones_above || chosen_ones_above;
++    assign negative_outlier = zeros_above || chosen_zeros_above || (zero_below && chosen_zero_below);
 +
 +    // Flag raw samples 0 and 4095
-+    assign at_rail = term[15:4] == 12'h800 || term[15:4] == 12'h7FF;
++    assign at_rail = term == 12'h800 || term == 12'h7FF;
 +
-+    // Compare |d| with 2^k
-+    // The ones' complement of a negative d is |d| - 1, so |d| reaches 2^k
-+    // when a bit at or above k is set, or when every bit below k is set.
-+    assign magnitude = error[15:0] ^ {16{error[16]}};
-+    assign above = |(magnitude & threshold_mask);
-+    assign reaches = error[16] && &(magnitude | threshold_mask);
-+
-+    assign outlier = at_rail || above || reaches;
++    assign outlier = at_rail || (error[16] ? negative_outlier : positive_outlier);
 +
 +endmodule
+diff -ruN a/rtl/template_engine.sv b/rtl/template_engine.sv
 --- a/rtl/template_engine.sv
 +++ b/rtl/template_engine.sv
 @@ -17,6 +17,7 @@
      input  logic [7:0]   group_resume,
      input  logic [7:0]   load_enable,
      input  logic [31:0]  load_value,
-+    input  logic [15:0]  threshold_mask,
++    input  logic [3:0]   outlier_threshold,
      output logic [127:0] template_values,
      output logic         p3_valid,
      output logic         p3_frame_start,
@@ -124,15 +196,18 @@
  
      logic [16:0] error;
      logic [13:0] corrected;
-@@ -73,8 +75,16 @@
+@@ -73,8 +75,19 @@
      assign resume_selected = |(p2_group_select & group_resume);
      assign freeze_selected = |(p2_group_select & group_freeze);
  
 +    // Skip updates on outliers
++    // The guard reads d = x - t from the error module above bit 2. Bits 2:0
++    // of x are zero, so those of d are the low bits of -t.
 +    outlier_guard u_guard (
-+        .term(p2_term),
-+        .error(error),
-+        .threshold_mask(threshold_mask),
++        .term(p2_term[15:4]),
++        .error_high(error[16:3]),
++        .template_low(selected[2:0]),
++        .threshold(outlier_threshold),
 +        .outlier(outlier)
 +    );
 +

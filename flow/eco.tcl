@@ -95,21 +95,49 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         [sinks $net] [$neighbour getName] [expr {$distance / double($dbu)}]]
 }
 
-# Legalize the new cells in the whitespace, with every base cell locked
+# Put each lane's guard on the mean place of that lane's subtractor, whose
+# outputs it reads, so that legalization packs it into the whitespace there
+set centres {}
 foreach inst [$block getInsts] {
-    if {[dict exists $base [$inst getName]]} {
+    if {[regexp {^(.*\.u_engine)\.u_error/} [$inst getName] -> engine]} {
+        lassign [$inst getLocation] x y
+        dict lappend centres $engine [list $x $y]
+    }
+}
+foreach inst $added {
+    if {[regexp {^(.*\.u_engine)\.u_guard/} [$inst getName] -> engine] && [dict exists $centres $engine]} {
+        set places [dict get $centres $engine]
+        set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+        $inst setLocation $x $y
+    }
+}
+
+# Legalize the new cells in the whitespace, with every base cell locked
+# A new cell can take the name of a base cell of another master: it is placed anew.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base $name] && [lindex [dict get $base $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
 
-# Repair slew, setup and hold of the new logic, whose mask nets cross the die
-# to all four lanes, and legalize what the repair adds
+# Hold every base cell dont_touch, so that the repair sizes and buffers only
+# the new logic and leaves the routed base as it stands
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch [dict exists $base [$inst getName]]
+}
+
+# Repair slew, setup and hold of the new logic, and legalize what the repair adds
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
     if {[dict exists $base [$inst getName]] && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
