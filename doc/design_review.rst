@@ -63,8 +63,9 @@ commit that marked it.
        packet in flight at either reset is dropped.
      - Bench run resets, with each reset alone after one and after two
        packets, and a packet ending in each link cycle from three before to
-       three after each reset edge (passes). The same from random start
-       states is planned.
+       three after each reset edge (passes). Sign-off's gate-level runs of
+       the same case from three random start states and from all ones pass
+       on the synthesized and the routed netlist (run r07).
    * - R4
      - The bit-exact loop never forms d = x - t, so four outlier guards
        with their own 17-bit subtractors came to about 440 cells against
@@ -76,7 +77,8 @@ commit that marked it.
        synthesis. A trial ECO runs on the first routed database.
      - The ECO bench at k = 0, 4 and 15 with raw samples 0, 1, 4094 and
        4095 (passes on the patched RTL and fails on the base RTL), and the
-       ECO's frozen figures cells_added + cells_moved <= 300 (planned).
+       ECO's frozen figures cells_added + cells_moved <= 300, which the
+       trial ECO misses with 1,471 cells added (run r08, open).
    * - R5
      - The servo's two-port SRAM has no conflict handling. A frame start at
        position 2 made port A read the word that port B wrote in the same
@@ -89,7 +91,8 @@ commit that marked it.
        edge.
      - Bench run frames, with frame starts at positions 1, 2, 3 and 200 and
        gaps of 0, 31 and 32 cycles, with the servo wrapper's port assertion
-       armed (passes on RTL). The same on netlists is planned.
+       armed (passes on RTL). In the netlists the wrapper is flattened and the
+       assertion is gone, so gate-level runs check only the traces.
    * - R6
      - With the reset synchronizers in the scan chains, a 0 that reached
        the second stage reset the core for one shift cycle, so an
@@ -99,7 +102,7 @@ commit that marked it.
        ``scan_en`` is 1, and this bypass is listed among the clock-domain
        crossings of the scan shift mode.
      - The scan shift simulation through every chain with alternating and
-       walking patterns (planned).
+       walking patterns (passes on the routed netlist, run r07).
    * - R7
      - A packet whose data bytes equal the sync and destination codes let
        the sync-byte framing lock onto its data after a link reset in
@@ -119,8 +122,9 @@ commit that marked it.
      - high
      - The floorplan counts halos of 40 um, and the macros under the notch
        stand in two columns with streets between them.
-     - The floorplan check script, which places the macros with their
-       halos, and a macro-only global route with no overflow (planned).
+     - The floorplan check script, which holds the macros, halos and streets
+       (passes), and the global route of the whole design with no overflow
+       (run r07). A route of the macros alone was not run.
    * - R9
      - No signal layer crosses a macro, so lane 3's SRAM channel, closed at
        the outline, routed west through lane 2's channel. That is about
@@ -129,9 +133,9 @@ commit that marked it.
      - high
      - Every pair channel opens at both ends onto a street at least 60 um
        wide that leads to its own lane's logic.
-     - The floorplan check script and a macro-only global route, with no
-       overflow in the streets and no SRAM net of lanes 2 and 3 over 1 mm
-       (planned).
+     - The floorplan check script (passes) and the global route of the whole
+       design, with no overflow anywhere and the longest SRAM net of lanes 2
+       and 3 at 738 um (run r07).
    * - R10
      - The outline was sized without the 15 to 20% that the tree and repair
        add. The macro inputs need 1.05 ns of hold (data and bit mask) and
@@ -142,9 +146,10 @@ commit that marked it.
        clock pins are fed from a branch of the tree about 1 ns earlier than
        its interface registers, and the hold that is left is repaired with
        delay cells that are counted in the area.
-     - Hold at the macro pins at the slow and fast corners after the tree,
-       and the utilization over the L that the floorplan check script
-       reports on the final layout (planned).
+     - Hold at the macro pins after the tree, +0.367 ns at the slow corner
+       and +0.181 ns at the fast one, with sign-off's hold met at every
+       corner, the macro clocks 0.77 to 1.09 ns ahead of their interface
+       registers, and 52.8% over the L on the final layout (run r07).
    * - R11
      - The plan registered the freeze decision once more near each lane,
        which added a cycle between the tracker and the loop's write. The
@@ -157,8 +162,8 @@ commit that marked it.
        the inner corner so that its path to every lane closes.
      - Bench run tracker, with a strobe in the middle of a same-group run
        of a RESUME group compared with the model cycle by cycle, and the
-       slow-corner report of the tracker-to-loop paths (bench run passes,
-       report planned).
+       slow-corner report of the tracker-to-loop paths, whose worst slack is
+       +3.263 ns in lane 3 (run r07).
    * - S1
      - A link reset alone cleared the bridge's core half asynchronously.
        If it fell just before a ``clk`` edge at which the bridge wrote a
@@ -173,8 +178,8 @@ commit that marked it.
        gated by the synchronized reset.
      - Bench run resets, with ``link_rst_n`` asserted in each cycle of a
        write (passes). Simulation shows only the outcome at each edge, so
-       the synchronizer structure rests on the crossings check of sign-off
-       (planned).
+       the synchronizer structure rests on the crossings check of sign-off,
+       which passes (run r07).
    * - S2
      - Packet 1 carries the data 0xA53C with check byte c, and packet 2
        has the address byte b = CRC-8(A5, 3C, c, A5, 3C). The window made

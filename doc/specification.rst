@@ -535,24 +535,25 @@ furthest west. The corrected-sample pins, the command stream and the scan ports
 lie on the west edge. ``clk`` and ``rst_n`` enter the south edge at the elbow.
 
 The outline is sized for 53% utilization (cells and macros over the L-shaped
-core) from the projected final cell area, which is the placed area times 1.2
-for the clock tree and repair, plus the counted hold cells. The logic bands
-are scaled together until that figure is reached, and the ring is then laid
-out around them. Run r03 gives:
+core) from the final cell area, which is the routed design's cell area with
+its clock tree, repair and hold cells. The first outline took 1.2 times the
+placed area for that, which overestimated the growth, so the outline is now
+sized from the routed area of run r06 (443,004 um2). The logic bands are
+scaled together until that figure is reached, and the ring is then laid out
+around them. The outline below is the one frozen with the RTL (run r07):
 
 ==============================  ===========================================
 Figure                          Value
 ==============================  ===========================================
-die polygon (um)                (0, 0), (0, 2082.78), (1027.20, 2082.78),
-                                (1027.20, 1043.28), (2776.80, 1043.28),
-                                (2776.80, 0)
-bounding box                    2,776.80 x 2,082.78 um (5.783 mm2)
-notch                           1,749.60 x 1,039.50 um (31% of the box)
-L-shaped die / core             3.965 mm2 / 3.891 mm2
-macros                          1.586 mm2
-placed cells, scan included     0.393 mm2
-projected final cells           0.472 mm2
-utilization now / projected     50.9% / 52.9%
+die polygon (um)                (0, 0), (0, 2067.66), (1017.12, 2067.66),
+                                (1017.12, 1028.16), (2766.72, 1028.16),
+                                (2766.72, 0)
+bounding box                    2,766.72 x 2,067.66 um (5,720,618 um2)
+notch                           1,749.60 x 1,039.50 um (32% of the box)
+L-shaped die / core             3,901,927 um2 / 3,828,567 um2
+macros                          1,585,886 um2
+final cells (24,664)            437,425 um2
+utilization over the L          52.8%
 ==============================  ===========================================
 
 Signal routing uses Metal1 to Metal5. The grid uses Metal1 rails,
@@ -581,6 +582,15 @@ registers the skew of ``clk`` stays within 5% of the period (0.425 ns), the
 share that the setup uncertainty of 3% and the early and late derates leave
 to the tree, and each SRAM's clock pin leads its interface registers by
 0.5 to 1.2 ns.
+
+RTL freeze
+==========
+
+The RTL and the outline are frozen at commit cf66928. The RTL has not
+changed since it was first committed at full size (commit aea2f50), which
+every run of the runs record used. From here on every RTL change needs a
+reason from a report, a review or a failing test, and changes after freeze
+are made as ECOs on the routed database.
 
 ECO revision: outlier guard
 ===========================

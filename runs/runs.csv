@@ -2,3 +2,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 r01,8e50660,synthesis,-1.048,-162.609,,,,295762,,first synthesis at the real 8.5 ns period; 15266 cells; slack by ideal clocks and fan-out wires before repair
 r02,815231b,synthesis,0.000,0.000,,,,296143,,synthesis aimed at 7.0 ns; 15241 cells
 r03,f238895,detail_place,0.545,0.000,-0.697,516,,393092,50.9,slow corner with ideal clocks; overflow is a global-route estimate with 30% of each layer held back
+r04,pre-ea81ffd,detail_route,0.882,0.000,0.097,0,0,413342,51.4,first route on the first outline; hold is the fast corner; the flow's figures on SPEF
+r05,ea81ffd,detail_route,1.348,0.000,0.050,0,0,418252,53.1,outline sized from the routed area; whole sign-off stopped in the extra DRC rules: structure equiv rtl crossings electrical slack and drc failed
+r06,b70aaca,detail_route,1.201,0.000,0.171,0,0,436253,52.8,port nets kept on their ports; hold margin 0.2 ns; SRAM clock repeaters; channel rows 2.5 um from macros
+r07,cf66928,signoff,0.862,0.000,0.157,0,0,437425,52.8,whole sign-off: SIGNOFF PASS hermippe-base; figures from sign-off (flow read +0.884 and +0.173)
+r08,9a0ae70,eco,-0.183,-10.686,0.149,0,0,450686,53.2,ECO on the r07 base: 1471 cells added and 31 removed against the limit of 300 added or moved; flow figures on SPEF
