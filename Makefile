@@ -164,12 +164,15 @@ final-checks: $(BUILD)/detail_route/$(DESIGN).v
 	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/detail_route/$(DESIGN).v CHECK_DATABASE=$(BUILD)/detail_route/$(DESIGN).odb
 	$(MAKE) check-layout LAYOUT_STAGE=detail_route
 
-# Build everything from a clean checkout, then run sign-off and the project's
-# checks; a failing sign-off still lets the checks run, and make fails after
+# Build both revisions from a clean checkout, then run sign-off on each and
+# the project's checks on the base; a failing run lets the others go on, and
+# make fails after
 signoff:
 	$(MAKE) route base handoff
+	$(MAKE) eco-rtl eco-synth eco
 	status=0; signoff run signoff/hermippe.toml || status=$$?; \
 	$(MAKE) final-checks || status=1; \
+	signoff run signoff/hermippe.toml -D variant=eco || status=$$?; \
 	exit $$status
 
 # Netlist of the placed design, scan chains included

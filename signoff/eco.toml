@@ -10,5 +10,6 @@ reason = "the four flip-flops of the threshold register join existing leaves of 
 
 # The patch may add or move at most 300 cells
 [[goal]]
+figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
