@@ -600,5 +600,12 @@ or 4095, or whose error magnitude ``|d|`` is at least ``2^k``. The threshold k
 is one 4-bit register at address 0x24 (reset 15), which has no shadow copy
 because the revision is limited to four new flip-flops. A write to it
 therefore takes effect when it reaches the core, within 250 ns of its CRC
-byte, so you should write it while no frame is in flight. Everything else is unchanged. The patch lies in
-``eco/`` and is applied to a copy of the RTL.
+byte, so you should write it while no frame is in flight. Everything else
+is unchanged. The patch lies in ``eco/`` and is applied to a copy of the RTL.
+
+The guard reads d from the kept outputs of ``template_error``, takes d[2:0]
+from the low bits of t (the low four bits of x are zero) and decodes k in
+each lane. It synthesizes to about 65 cells a lane alone and 74 in the full
+design, so four guards, the register and its decode come to about 315 cells
+before any buffer, against the 300 cells that the ECO may add or move. The
+trial ECOs on the routed base are recorded in the runs record (ECO trials).
