@@ -24,9 +24,13 @@ moved and left -3.3 ns.
 
 Third, each lane's guard was kept whole and placed on its own lane's
 subtractor before repair. On the r06 base this left -0.280 ns with 1,854
-cells added; on the signed-off r07 base (run r08) it leaves -0.183 ns with
-1,471 cells added, 31 removed and none moved, with no router marker and no
-antenna. The routed ECO netlist is proved equal to the patched RTL.
+cells added; on the signed-off r07 base (run r08) it leaves -0.183 ns by the
+flow's figures with 1,471 cells added, 31 removed and none moved, with no
+router marker and no antenna. The whole sign-off run of the revision (commit
+6715d51) ends in SIGNOFF OPEN with 28 checks passed, among them frozen (no
+change to the clock tree, pins, pin order or outline but the four listed new
+sinks), equiv and rtl against the patched RTL, drc and lvs; open are slack
+(-0.1007 ns, 16 endpoints in lane 3's loop) and the cell goal (1,471).
 
 =====================================  =======  ========  ===========
 Attempt                                added    moved     slow setup
@@ -34,7 +38,7 @@ Attempt                                added    moved     slow setup
 flattened base, netlist update         1,211    0         met
 kept d, repair of new cells            1,152    1         -0.696 ns
 kept d, sizing only                    398      279       -3.325 ns
-kept d, guard on its subtractor (r08)  1,471    0         -0.183 ns
+kept d, guard on its subtractor (r08)  1,471    0         -0.101 ns
 =====================================  =======  ========  ===========
 
 What limits it: the guard's own function maps to about 74 cells a lane, so

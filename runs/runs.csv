@@ -6,4 +6,4 @@ r04,pre-ea81ffd,detail_route,0.882,0.000,0.097,0,0,413342,51.4,first route on th
 r05,ea81ffd,detail_route,1.348,0.000,0.050,0,0,418252,53.1,outline sized from the routed area; whole sign-off stopped in the extra DRC rules: structure equiv rtl crossings electrical slack and drc failed
 r06,b70aaca,detail_route,1.201,0.000,0.171,0,0,436253,52.8,port nets kept on their ports; hold margin 0.2 ns; SRAM clock repeaters; channel rows 2.5 um from macros
 r07,cf66928,signoff,0.862,0.000,0.157,0,0,437425,52.8,whole sign-off: SIGNOFF PASS hermippe-base; figures from sign-off (flow read +0.884 and +0.173)
-r08,9a0ae70,eco,-0.183,-10.686,0.149,0,0,450686,53.2,ECO on the r07 base: 1471 cells added and 31 removed against the limit of 300 added or moved; flow figures on SPEF
+r08,9a0ae70,eco,-0.101,,0.141,0,0,450686,53.2,ECO on the r07 base: 1471 cells added and 31 removed against the limit of 300 added or moved; whole sign-off at 6715d51: SIGNOFF OPEN hermippe-eco (slack and goals open); the flow read -0.183 ns

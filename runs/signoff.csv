@@ -23,6 +23,7 @@ hermippe-eco,bench_latency_cycles,5
 hermippe-eco,cell_area_um2,450686
 hermippe-eco,core_area_um2,5.64728e+06
 hermippe-eco,die_area_um2,5.72064e+06
+hermippe-eco,eco_cells,1471
 hermippe-eco,excepted_endpoints,1406
 hermippe-eco,exceptions,10
 hermippe-eco,hold_slack_ns,0.140722
