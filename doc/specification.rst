@@ -1,6 +1,6 @@
-=========================
+==========================
 Hermippe-ASE specification
-=========================
+==========================
 
 Hermippe-ASE removes stimulation artifacts from the 1,024 recording channels
 of the neural interface chip and tracks the amplifier offset of every channel.

@@ -7,13 +7,13 @@ the clock as met with 0.009 ns to spare, so it built the adders of the template
 loop and the servo for area. Its timing report with ideal clocks and fan-out
 wires, before any repair, showed 270 failing endpoints in three groups:
 
-======================================================  =========  ==========
-Path                                                    Endpoints  Worst (ns)
-======================================================  =========  ==========
-servo ``stored_word`` to add and clamp to ``write_data``  128        -1.048
-servo ``stored_word`` to ``dac_code``                    32         -1.019
-template loop, ``p2_group_select`` to ``templates``      110        -0.683
-======================================================  =========  ==========
+==========================================================  =========  ==========
+Path                                                        Endpoints  Worst (ns)
+==========================================================  =========  ==========
+servo ``stored_word`` to add and clamp to ``write_data``    128        -1.048
+servo ``stored_word`` to ``dac_code``                       32         -1.019
+template loop, ``p2_group_select`` to ``templates``         110        -0.683
+==========================================================  =========  ==========
 
 The loop's path showed the cause: after the select and the shift, the 16-bit
 carry chain ran from 3.9 ns to 8.2 ns through 14 gates, a ripple structure.

@@ -29,7 +29,7 @@ clk skew / port skew (ns)           0.220 /     0.210 /
                                     0.121       0.102
 power on the workload (mW)          10.52       10.53
 static IR drop, worst rail          0.103%      0.110%
-DRC markers (main rules), LVS       0, pass    0, pass
+DRC markers (main rules), LVS       0, pass     0, pass
 cells / cell area (um2)             24,440 /    24,664 /
                                     436,253     437,425
 ==================================  ==========  ==========
