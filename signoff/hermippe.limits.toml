@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+# Twice the planned size of 15,300 cells at synthesis (specification, Size)
+cells = 31000
 
 [limits]
 ir_drop_pct = 3
@@ -99,3 +100,12 @@ max = 7
 [[goal]]
 figure = "bench_dac_return_ns"
 max = 6000
+
+# Outline fixed at RTL freeze: the L of the specification's Floorplan, whose
+# bounding box is 2,766.72 x 2,067.66 um (5,720,636 um2) at 52.8% utilization
+# over the L. The bounds admit that box and no box one site or row larger or
+# smaller.
+[[goal]]
+figure = "die_area_um2"
+min = 5720000
+max = 5721000
