@@ -38,12 +38,29 @@ set_design_rules -same_polarity
 foreach folder [lsort -unique [lmap file $rtl_files { file dirname $file }]] {
     read_rtl -include $folder
 }
-read_rtl -top $top $rtl_files
+# Take the parts that were built alone as given netlists
+set given {}
+if {[info exists ::env(SYNTH_GIVEN)]} {
+    set given $::env(SYNTH_GIVEN)
+}
+if {[llength $given]} {
+    read_rtl -top $top -library_file $given $rtl_files
+} else {
+    read_rtl -top $top $rtl_files
+}
 
 # Keep the error module whole, so that d = x - t stays as nets in the
 # netlist and the layout, where the ECO revision's outlier guard taps it.
 set_keep_hierarchy template_error
 read_sdc -read_dir /opt/signoff $sdc
+
+# Keep as named nets what the ECO revision's outlier guard and threshold
+# register read and gate: d, the low bits of t, the root of each lane's
+# template write enable, and the register file's write strobe
+set_dont_touch [get_nets [lmap bit {3 4 5 6 7 8 9 10 11 12 13 14 15 16} {format {lane[*].u_engine.error[%d]} $bit}]]
+set_dont_touch [get_nets {lane[*].u_engine.selected[0] lane[*].u_engine.selected[1] lane[*].u_engine.selected[2]}]
+set_dont_touch [get_nets {lane[*].u_engine.update_enable}]
+set_dont_touch [get_nets write_enable]
 
 
 # Aim the mapping at a shorter period than the clock's. At the real 8.5 ns the

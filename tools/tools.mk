@@ -11,7 +11,23 @@ SYNTH_SDC ?= constraints/func.sdc
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_LOG ?= $(SYNTH_DIR)/synth.log
-SYNTH_COMMAND = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_TOP) $(SYNTH_SDC) $(SYNTH_DIR) $(RTL_FILES)
+SYNTH_PART_SCRIPT ?= tools/synth_part.tcl
+
+# Build the error module alone, for speed, with a budget of 1.2 ns from its
+# inputs to its outputs; the whole design then takes its netlist as given
+SYNTH_PART_DIR := build/synth/parts
+SYNTH_PART_NETLISTS := $(SYNTH_PART_DIR)/template_error.v
+SYNTH_PART_BUDGET := 1.2
+SYNTH_COMMAND = SYNTH_GIVEN="$(SYNTH_PART_NETLISTS)" $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_TOP) $(SYNTH_SDC) $(SYNTH_DIR) \
+	$(filter-out %/template_error.sv,$(RTL_FILES))
+
+$(SYNTH_PART_DIR)/template_error.v: rtl/template_error.sv $(SYNTH_PART_SCRIPT)
+	@mkdir -p $(@D)
+	$(SYNTH) $(SYNTH_PART_SCRIPT) template_error $(SYNTH_PART_BUDGET) $(@D) $< 2>&1 | tee $(@D)/template_error.log
+
+# Build one module alone with the same budget: PART names it, PART_RTL is its
+# source and PART_DIR the output folder
+SYNTH_PART_COMMAND = $(SYNTH) $(SYNTH_PART_SCRIPT) $(PART) $(SYNTH_PART_BUDGET) $(PART_DIR) $(PART_RTL)
 
 # Place and route
 PNR ?= laypnr
@@ -42,6 +58,3 @@ check-tools:
 
 # Settings of the place-and-route tool that the flow scripts source
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
-
-# Netlist update of the ECO, which the ECO flow script sources
-export ECO_HOOKS := tools/eco_hooks.tcl
