@@ -269,20 +269,19 @@ puts "Buffered [llength $port_buffers] ports"
 
 # Buffer every net over the limits, with margins
 # The resets and scan_en got their trees with the placement, and the stage
-# reports the largest fanout left. The margins cover the extracted wires,
-# which loaded SRAM data outputs up to 25% over their limit of 64 fF where
-# the estimate kept them well under; a 30% margin still left one at 68.5 fF.
-repair_design -cap_margin 50 -slew_margin 15
+# reports the largest fanout left.
+repair_design -cap_margin $cap_margin -slew_margin 15
 estimate_parasitics -placement
 
-# Repair setup, then hold with a margin for the SRAM inputs, at both corners
-# The margin is 0.2 ns because sign-off times the fast corner with minimum RC,
-# which the flow's one extraction model does not give, and found SRAM address
-# pins 0.10 ns short where the flow read 0.05 ns to spare.
+# Repair setup, then hold with a margin, at both corners
+enable_budget add
 repair_timing -setup
-repair_timing -hold -hold_margin 0.2
+enable_budget remove
+add_sram_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # Legalize
+keep_eco_room
 detailed_placement
 optimize_mirroring
 check_placement -verbose

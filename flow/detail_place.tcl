@@ -3,12 +3,141 @@
 source flow/settings.tcl
 open_stage scan_stitch
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Return the mean place of some instances
+proc centre {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Hold the split ties dont_touch, so that repair leaves them as they are
+foreach inst [$block getInsts] {
+    if {[string match tie_split_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+
+# Put a buffer at each SRAM data output whose net is long
+# The field multiplexers that read a data output lie along the macro, and
+# the extracted wire loaded some outputs over their limit of 64 fF where the
+# estimate kept them under it. A buffer at the pin leaves the macro one short
+# wire and drives the rest. From 150 um of half-perimeter, at about 0.17 fF
+# a micron on Metal2 and Metal3, the wire alone can reach half the limit.
+set sram_reach [expr {150 * $dbu}]
+proc half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set sram_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [half_perimeter $net] < $sram_reach} {
+            continue
+        }
+        set name sram_out_buffer_$sram_buffers
+        set buffer [odb::dbInst_create $block $sram_buffer $name]
+        set pin_net [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm A] connect $pin_net
+        [$buffer findITerm X] connect $net
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr sram_buffers
+    }
+}
+puts "Buffered $sram_buffers SRAM data outputs"
+
+# Place spare gates beside each lane's subtractor, inputs tied low
+# They serve the ECO revision's outlier guard, which reads d and gates the
+# lane's write enable, and repair and legalization leave them where they are.
+set spare_kinds {
+    sg13g2_a22oi_1 16 sg13g2_nor2_1 12 sg13g2_inv_1 12 sg13g2_nand2_1 8 sg13g2_o21ai_1 8
+    sg13g2_nand4_1 6 sg13g2_nor4_1 4 sg13g2_a21oi_1 4 sg13g2_nand3_1 4 sg13g2_or2_1 4
+    sg13g2_nor3_1 2 sg13g2_and2_1 2 sg13g2_xnor2_1 2
+}
+set tie_low [[ord::get_db] findMaster sg13g2_tielo]
+set spares {}
+set spare_ties 0
+proc tie_input {iterm x y} {
+    global block tie_low spare_ties spare_tie_net spare_tie_loads
+    if {![info exists spare_tie_net] || $spare_tie_loads >= 8} {
+        set tie [odb::dbInst_create $block $tie_low spare_tie_$spare_ties]
+        set spare_tie_net [odb::dbNet_create $block spare_tie_${spare_ties}_net]
+        [$tie findITerm L_LO] connect $spare_tie_net
+        lappend ::spares $tie
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        set spare_tie_loads 0
+        incr spare_ties
+    }
+    $iterm connect $spare_tie_net
+    incr spare_tie_loads
+}
+foreach lane {0 1 2 3} {
+    lassign [centre [insts_with_prefix "lane\\\[$lane\\\].u_engine.u_error/"]] x y
+    set count 0
+    foreach {kind number} $spare_kinds {
+        set master [[ord::get_db] findMaster $kind]
+        for {set i 0} {$i < $number} {incr i} {
+            set inst [odb::dbInst_create $block $master spare_lane${lane}_$count]
+            set offset [expr {($count % 8 - 4) * 6 * $dbu}]
+            set row [expr {($count / 8 - 4) * 4 * $dbu}]
+            $inst setLocation [expr {$x + $offset}] [expr {$y + $row}]
+            $inst setPlacementStatus PLACED
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    tie_input $iterm [expr {$x + $offset}] [expr {$y + $row}]
+                }
+            }
+            lappend spares $inst
+            incr count
+        }
+    }
+}
+global_connect
+set_dont_touch [get_cells [lmap inst $spares {$inst getName}]]
+puts "Placed [llength $spares] spare gates with $spare_ties ties"
+
 # Buffer the chains, repair slew, load and fanout, then setup with ideal clocks
 estimate_parasitics -placement
 repair_design
+enable_budget add
 repair_timing -setup
+enable_budget remove
 
 # Legalize and improve
+keep_eco_room
 detailed_placement
 improve_placement
 optimize_mirroring

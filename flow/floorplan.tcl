@@ -258,5 +258,32 @@ set report [open $build/floorplan/floorplan.rpt]
 puts [read $report]
 close $report
 
+# Hold each lane's subtractor, d and the other nets that the ECO revision
+# taps as synthesis left them, so that no repair rebuilds them under new names
+set held_cells 0
+set held_nets 0
+foreach lane {0 1 2 3} {
+    foreach inst [insts_with_prefix "lane\\\[$lane\\\].u_engine.u_error/"] {
+        $inst setDoNotTouch 1
+        incr held_cells
+    }
+    set names [list "lane\\\[$lane\\\].u_engine.update_enable"]
+    for {set i 3} {$i < 17} {incr i} {
+        lappend names "lane\\\[$lane\\\].u_engine.error\\\[$i\\\]"
+    }
+    for {set i 0} {$i < 3} {incr i} {
+        lappend names "lane\\\[$lane\\\].u_engine.selected\\\[$i\\\]"
+    }
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "the netlist has no net $name"
+        }
+        $net setDoNotTouch 1
+        incr held_nets
+    }
+}
+puts "Held $held_cells subtractor cells and $held_nets nets"
+
 save_stage floorplan
 exit

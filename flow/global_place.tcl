@@ -25,7 +25,70 @@ foreach channel [array names channel_rows] {
         -region [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]]
 }
 
-# Place for timing at the slow corner, with room for routes
+# Split each tie net into ties of eight pins at most, beside their pins
+# Synthesis gives one tie of each level to the whole design. Repair would
+# otherwise buffer them and later give each SRAM pin a tie of its own, over
+# 2,000 cells, while the library's fanout limit of 8 needs one tie for every
+# eight pins. The pins of each macro are grouped along its edge, and those
+# of standard cells by name, which keeps the bits of a register together.
+set tie_count 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set groups {}
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$load getLocation] x y
+        }
+        set key [expr {[[$load getMaster] isBlock] ? [$load getName] : "cells"}]
+        dict lappend groups $key [list [$load getName] $x $y $iterm]
+    }
+    set master [$inst getMaster]
+    set tie_pin [[$output getMTerm] getName]
+    dict for {key members} $groups {
+        if {$key eq "cells"} {
+            set members [lsort -dictionary -index 0 $members]
+        } else {
+            set members [lsort -integer -index 1 [lsort -integer -index 2 $members]]
+        }
+        for {set first 0} {$first < [llength $members]} {incr first 8} {
+            set group [lrange $members $first [expr {$first + 7}]]
+            set tie [odb::dbInst_create $block $master tie_split_$tie_count]
+            set tie_net [odb::dbNet_create $block tie_split_${tie_count}_net]
+            [$tie findITerm $tie_pin] connect $tie_net
+            set xs {}
+            set ys {}
+            foreach entry $group {
+                lassign $entry name x y iterm
+                $iterm disconnect
+                $iterm connect $tie_net
+                lappend xs $x
+                lappend ys $y
+            }
+            $tie setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $tie setPlacementStatus PLACED
+            incr tie_count
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "Split the tie nets over $tie_count ties"
+
+# Place for timing at the slow corner, with room for routes and for the ECO
+keep_eco_room
 global_placement -timing_driven -routability_driven -density 0.6
 
 # Lift the caps again

@@ -37,9 +37,13 @@ puts "Global route has no overflow, and $crowded gcell edges use tracks held bac
 # Repair timing on the global routes, with the same hold margin as after the tree
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -cap_margin 50 -slew_margin 15
+repair_design -cap_margin $cap_margin -slew_margin 15
+enable_budget add
 repair_timing -setup
-repair_timing -hold -hold_margin 0.2
+enable_budget remove
+add_sram_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+keep_eco_room
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -46,16 +46,19 @@ proc report_stage {stage corners extra} {
 
     # Report the loop and the tracker-to-loop paths of each lane at the slow corner
     set tracker [get_pins -hierarchical u_tracker.group*.u_sequencer.resume*/CLK]
-    puts $report "lane  loop setup slack  tracker-to-loop setup slack (ns, slow)"
+    puts $report "lane  loop setup slack  tracker-to-loop setup slack  d settles after launch  d arrival (ns, slow)"
     set loops {}
+    set settles {}
     foreach lane {0 1 2 3} {
         set templates [get_pins -hierarchical "lane\\\[$lane\\\].u_engine.templates*/D"]
         set loop [worst_between max [lindex $corners 0] {} $templates]
         set freeze [worst_between max [lindex $corners 0] $tracker $templates]
-        puts $report [format "%4d  %17s  %28s" $lane $loop $freeze]
+        lassign [error_arrival $lane [lindex $corners 0]] settle arrival
+        puts $report [format "%4d  %17s  %28s  %22.3f  %9.3f" $lane $loop $freeze $settle $arrival]
         lappend loops "$loop/$freeze"
+        lappend settles [format %.3f $settle]
     }
-    append line " | loop/tracker [join $loops { }]"
+    append line " | loop/tracker [join $loops { }] | d settles [join $settles { }]"
 
     # Report hold at every SRAM input pin, the worst per macro in the summary
     set macros [lsort [lmap inst [$block getInsts] {
@@ -188,4 +191,48 @@ proc report_stage {stage corners extra} {
     puts [read $report]
     close $report
     puts $line
+}
+
+# Return when the latest bit of a lane's d settles at the slow corner, as
+# the time after the clock edge at the register that launches it and as the
+# arrival that includes that register's clock latency
+# The bits of d are the nets that leave the lane's kept subtractor.
+proc error_arrival {lane corner} {
+    set prefix "lane\\\[$lane\\\].u_engine.u_error/"
+    set length [string length $prefix]
+    set worst {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver {}
+        set outside 0
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {![string equal -length $length $prefix $name]} {
+                set outside 1
+            }
+        }
+        if {$driver eq {} || !$outside || ![string equal -length $length $prefix [[$driver getInst] getName]]} {
+            continue
+        }
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set path [lindex [find_timing_paths -path_delay max -through $pin -scenes $corner -sort_by_slack] 0]
+        if {$path eq {}} {
+            continue
+        }
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        set start [get_property $path startpoint]
+        set launch [get_property $start arrival_max_rise]
+        if {$launch eq {}} {
+            set launch 0.0
+        }
+        set settle [expr {$arrival - $launch}]
+        if {$worst eq {} || $settle > [lindex $worst 0]} {
+            set worst [list $settle $arrival [get_full_name $pin]]
+        }
+    }
+    if {$worst eq {}} {
+        error "no bit of d found for lane $lane"
+    }
+    return $worst
 }

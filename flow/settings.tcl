@@ -66,3 +66,95 @@ proc save_stage {stage} {
     write_def $::build/$stage/$::design.def
     puts "Wrote $::build/$stage/$::design.odb and .def"
 }
+
+# Return the instances whose names begin with a prefix, such as lane\[0\].u_engine.u_error/
+proc insts_with_prefix {prefix} {
+    set length [string length $prefix]
+    return [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string equal -length $length $prefix [$inst getName]] ? $inst : [continue]}}]
+}
+
+# Return the cells that drive or read a net
+proc net_insts {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name"
+    }
+    return [lmap iterm [$net getITerms] {$iterm getInst}]
+}
+
+# Keep room for the ECO revision around the cells that its outlier guard
+# reads and gates: each lane's subtractor, its write-enable root and the
+# root's readers, and the register file's flip-flops beside the scan anchor
+# of the new threshold register. Every stage that legalizes sets it again,
+# and the ECO stage leaves it out, so that its new cells can take the room.
+set eco_room_sites 2
+proc keep_eco_room {} {
+    set names {}
+    foreach lane {0 1 2 3} {
+        foreach inst [insts_with_prefix "lane\\\[$lane\\\].u_engine.u_error/"] {
+            lappend names [$inst getName]
+        }
+        foreach inst [net_insts "lane\\\[$lane\\\].u_engine.update_enable"] {
+            lappend names [$inst getName]
+        }
+    }
+    foreach inst [insts_with_prefix "u_config.gain_shadow\\\[0\\\]."] {
+        lappend names [$inst getName]
+    }
+    set names [lsort -unique $names]
+    set_placement_padding -left $::eco_room_sites -right $::eco_room_sites -instances [get_cells $names]
+    puts "Kept ECO room beside [llength $names] cells"
+}
+
+# Hold margins of the repairs
+# Sign-off times the fast corner with minimum RC, which the flow's one
+# extraction model does not give, and found SRAM address pins 0.10 ns short
+# where the flow read 0.05 ns to spare. The SRAM inputs therefore get a
+# margin of 0.2 ns, by a hold uncertainty on the macros' clock pins for the
+# repair alone, and every other endpoint 0.1 ns.
+set hold_margin 0.1
+proc add_sram_hold_margin {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[string match *_CLK [[$iterm getMTerm] getName]]} {
+                    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    set_clock_uncertainty -hold [expr {0.05 + 0.2 - $::hold_margin}] [get_pins [lsort -unique $pins]]
+    puts "Hold margin 0.2 ns at [llength [lsort -unique $pins]] SRAM clock pins, $::hold_margin ns elsewhere"
+}
+
+# Capacitance margin of the repairs
+# The SRAM data outputs are buffered at their pins, so the margin covers the
+# extraction's spread over the flow's estimate on other nets.
+set cap_margin 20
+
+# Time each lane's template write-enable tree, from its root to the template
+# registers, against a budget of its own while the repairs run
+# In the base the root settles early, so the repairs would build the tree of
+# 128 enables for area. The ECO revision's guard gates the root late in the
+# cycle and leaves the tree about 2.2 ns.
+set enable_budget 2.2
+proc enable_budget {action} {
+    foreach lane {0 1 2 3} {
+        set net [[ord::get_db_block] findNet "lane\\\[$lane\\\].u_engine.update_enable"]
+        set root {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set root [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        set templates [get_pins -hierarchical "lane\\\[$lane\\\].u_engine.templates*/D"]
+        if {$action eq "add"} {
+            set_max_delay $::enable_budget -from $root -to $templates -ignore_clock_latency
+        } else {
+            unset_path_exceptions -from $root -to $templates
+        }
+    }
+    puts "Enable budget of $::enable_budget ns: $action"
+}

@@ -13,14 +13,18 @@ CLOCK_SKEW_LIMIT ?= 0.425
 CLOCK_SRAM_SKEW_LIMIT ?=
 CLOCK_MACRO_LEAD ?= 0.5
 
-SCAN_CHECK_DIR := $(BUILD)/check_scan
-XRESET_CHECK_DIR := $(BUILD)/check_xreset
-CLOCK_CHECK_DIR := $(BUILD)/check_clock
+CHECK_DIR ?= $(BUILD)
+SCAN_CHECK_DIR = $(CHECK_DIR)/check_scan
+XRESET_CHECK_DIR = $(CHECK_DIR)/check_xreset
+CLOCK_CHECK_DIR = $(CHECK_DIR)/check_clock
+ERROR_CHECK_DIR = $(CHECK_DIR)/check_error
+ERROR_STAGE ?= detail_route
 
 SIM_SETTINGS = SIMULATE="$(SIM_MODEL_COMMAND)" TOP_OPTION="$(SIM_TOP_OPTION)" FILE_OPTION="$(SIM_FILE_OPTION)"
 RTL_SIM_FILES = $(addprefix $(SIM_INCLUDE_OPTION),$(RTL_INCLUDE)) $(RTL_FILES)
 
-.PHONY: own-checks check-scan check-scan-selftest check-xreset check-xreset-selftest check-clock check-clock-selftest
+.PHONY: own-checks check-scan check-scan-selftest check-xreset check-xreset-selftest check-clock check-clock-selftest \
+	check-error-arrival check-error-arrival-selftest
 
 own-checks: check-scan check-scan-selftest check-xreset check-xreset-selftest check-clock check-clock-selftest
 	@echo "own-checks: all checks passed"
@@ -94,3 +98,22 @@ check-clock-selftest: $(CHECK_DATABASE)
 		{ echo "FAIL: the clock report did not name the register skew"; exit 1; }
 	@grep "^FAIL" $(CLOCK_CHECK_DIR)/zero_bound.rpt
 	@echo "PASS: the clock report rejects a skew bound of zero"
+
+# Hold the latest bit of each lane's d to its budget
+check-error-arrival: $(BUILD)/$(ERROR_STAGE)/$(DESIGN).odb
+	@mkdir -p $(ERROR_CHECK_DIR)
+	CHECK_STAGE=$(ERROR_STAGE) $(PNR) $(PNR_OPTIONS) scripts/check_error_arrival.tcl 2>&1 | \
+		tee $(ERROR_CHECK_DIR)/$(ERROR_STAGE).rpt | grep -E "^(PASS|FAIL|Timing)"
+	@grep -q "^PASS the error arrival check" $(ERROR_CHECK_DIR)/$(ERROR_STAGE).rpt
+
+# Show that the check fails on a budget of 2 ns
+check-error-arrival-selftest: $(BUILD)/$(ERROR_STAGE)/$(DESIGN).odb
+	@mkdir -p $(ERROR_CHECK_DIR)
+	@if CHECK_STAGE=$(ERROR_STAGE) ERROR_BUDGET=2.0 $(PNR) $(PNR_OPTIONS) scripts/check_error_arrival.tcl \
+			> $(ERROR_CHECK_DIR)/short_budget.rpt 2>&1; then \
+		echo "FAIL: the error arrival check passed a budget of 2 ns"; exit 1; \
+	fi
+	@grep -q "^FAIL lane 3" $(ERROR_CHECK_DIR)/short_budget.rpt || \
+		{ echo "FAIL: the error arrival check did not name lane 3"; exit 1; }
+	@grep "^FAIL" $(ERROR_CHECK_DIR)/short_budget.rpt
+	@echo "PASS: the error arrival check rejects a budget of 2 ns"
