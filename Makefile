@@ -35,10 +35,10 @@ endef
 # Synthesize
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: FORCE $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) design.json
-	$(call checksum,$(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) design.json)
+$(SYNTH_DIR)/inputs.sha256: FORCE $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_PART_NETLISTS) $(CONSTRAINTS) design.json
+	$(call checksum,$(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_PART_NETLISTS) $(CONSTRAINTS) design.json)
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_PART_NETLISTS)
 	$(SYNTH_COMMAND) 2>&1 | tee $(SYNTH_LOG)
 
 # Run each layout stage from the database of the one before
@@ -163,6 +163,14 @@ $(BUILD)/detail_route/$(DESIGN).v: $(BUILD)/detail_route/$(DESIGN).odb
 final-checks: $(BUILD)/detail_route/$(DESIGN).v
 	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/detail_route/$(DESIGN).v CHECK_DATABASE=$(BUILD)/detail_route/$(DESIGN).odb
 	$(MAKE) check-layout LAYOUT_STAGE=detail_route
+	$(MAKE) check-error-arrival check-error-arrival-selftest ERROR_STAGE=detail_route
+
+# Hold the ECO revision to the same checks; its scan reference is its own
+# layout, whose chains carry the four new flip-flops
+eco-final-checks: $(ECO_DIR)/$(DESIGN).odb
+	$(MAKE) own-checks CHECK_NETLIST=$(ECO_DIR)/$(DESIGN).v CHECK_DATABASE=$(ECO_DIR)/$(DESIGN).odb \
+		SCAN_REFERENCE=$(ECO_DIR)/$(DESIGN).def CHECK_DIR=$(ECO_DIR)/checks
+	$(MAKE) check-layout LAYOUT_STAGE=eco
 
 # Build both revisions from a clean checkout, then run sign-off on each and
 # the project's checks on the base; a failing run lets the others go on, and
@@ -173,6 +181,7 @@ signoff:
 	status=0; signoff run signoff/hermippe.toml || status=$$?; \
 	$(MAKE) final-checks || status=1; \
 	signoff run signoff/hermippe.toml -D variant=eco || status=$$?; \
+	$(MAKE) eco-final-checks || status=1; \
 	exit $$status
 
 # Netlist of the placed design, scan chains included
@@ -214,7 +223,7 @@ signoff-function:
 ci: check-tools signoff-function layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest
 	@echo "ci: all checks passed"
 
-.PHONY: check-placed check-placed-selftest equiv-placed early signoff-function ci final-checks base
+.PHONY: check-placed check-placed-selftest equiv-placed early signoff-function ci final-checks eco-final-checks base
 
 # Refresh the committed feed points of the sign-off configuration
 power-sources: $(BUILD)/base/power_sources.toml
@@ -234,7 +243,7 @@ ECO_RTL_FILES = $(patsubst build/eco/%,$(ECO_DIR)/%,$(shell python3 -c 'import j
 ECO_SCAN_ANCHOR := u_config.gain_shadow[0].gain[3]$$_DFF_PP0_
 export ECO_DIR
 
-# The routed base is read as it stands and never rebuilt here
+# The ECO starts from the routed base
 ECO_BASE := $(BUILD)/detail_route/$(DESIGN)
 define eco_base_check
 	@test -f $(ECO_BASE).odb -a -f $(ECO_BASE).def -a -f $(ECO_BASE).v || { echo "No routed base in $(BUILD)/detail_route"; exit 1; }
@@ -256,31 +265,29 @@ eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
 
 $(ECO_DIR)/synth/$(DESIGN).v: SYNTH_DIR = $(ECO_DIR)/synth
 $(ECO_DIR)/synth/$(DESIGN).v: RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/rtl/outlier_guard.sv $(SYNTH_SCRIPT) $(CONSTRAINTS) $(ECO_DESIGN)
+$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/rtl/outlier_guard.sv $(SYNTH_SCRIPT) $(SYNTH_PART_NETLISTS) $(CONSTRAINTS) $(ECO_DESIGN)
 	@mkdir -p $(@D)
 	$(SYNTH_COMMAND) 2>&1 | tee $(@D)/synth.log
 	cp $@ $(ECO_DIR)/$(DESIGN).synth.v
 
-# List the base chains and scan masters, then build the patched scan netlist in their order
-$(ECO_DIR)/chains.txt: scripts/scan_chains.py
-	$(eco_base_check)
-	@mkdir -p $(@D)
-	python3 scripts/scan_chains.py $(ECO_BASE).v --order $@ --arguments $(ECO_DIR)/lengths.f | tail -1
+# Build each new module of the patch alone, and list its cells for the ECO script
+ECO_PARTS := threshold_register threshold_mask outlier_guard
+ECO_PART_CELLS := $(addprefix $(ECO_DIR)/parts/,$(addsuffix .cells,$(ECO_PARTS)))
 
-$(ECO_DIR)/scan_masters.txt:
-	$(eco_base_check)
-	awk '/^COMPONENTS/,/^END COMPONENTS/' $(ECO_BASE).def | \
-		awk '$$1 == "-" && $$3 ~ /sg13g2_sdfrbp/ {gsub(/\\/, "", $$2); print $$2, $$3}' > $@
-
-$(ECO_DIR)/netlist/$(DESIGN).v: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_DIR)/chains.txt $(ECO_DIR)/scan_masters.txt flow/eco_netlist.tcl
+$(ECO_DIR)/parts/%.v: $(ECO_DIR)/rtl/outlier_guard.sv $(SYNTH_PART_SCRIPT)
 	@mkdir -p $(@D)
-	ECO_CHAINS=$(ECO_DIR)/chains.txt ECO_MASTERS=$(ECO_DIR)/scan_masters.txt ECO_SCAN_ANCHOR='$(ECO_SCAN_ANCHOR)' \
-		$(PNR) $(PNR_OPTIONS) flow/eco_netlist.tcl 2>&1 | tee $(@D)/eco_netlist.log
+	$(SYNTH_PART_COMMAND) 2>&1 | tee $(@D)/$*.log
+$(ECO_DIR)/parts/%.v: PART = $*
+$(ECO_DIR)/parts/%.v: PART_DIR = $(@D)
+$(ECO_DIR)/parts/%.v: PART_RTL = $(ECO_DIR)/rtl/$*.sv
+
+$(ECO_DIR)/parts/%.cells: $(ECO_DIR)/parts/%.v scripts/part_cells.py
+	python3 scripts/part_cells.py $< $@
 
 # Bring the patch into a copy of the routed base, route it and merge its GDS
 eco: $(ECO_DIR)/$(DESIGN).gds
 
-$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/netlist/$(DESIGN).v flow/eco.tcl flow/reports.tcl $(ECO_HOOKS)
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_BASE).odb $(ECO_PART_CELLS) $(ECO_DIR)/synth/$(DESIGN).v flow/eco.tcl flow/reports.tcl
 	$(eco_base_check)
 	ECO_SCAN_ANCHOR='$(ECO_SCAN_ANCHOR)' $(PNR) $(PNR_OPTIONS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 

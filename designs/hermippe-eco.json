@@ -10,10 +10,12 @@
     "build/eco/rtl/command_parser.sv",
     "build/eco/rtl/config_bridge.sv",
     "build/eco/rtl/config_registers.sv",
+    "build/eco/rtl/threshold_register.sv",
     "build/eco/rtl/group_sequencer.sv",
     "build/eco/rtl/stimulus_tracker.sv",
     "build/eco/rtl/sample_ingest.sv",
     "build/eco/rtl/template_error.sv",
+    "build/eco/rtl/threshold_mask.sv",
     "build/eco/rtl/outlier_guard.sv",
     "build/eco/rtl/template_engine.sv",
     "build/eco/rtl/template_store.sv",

@@ -596,16 +596,69 @@ ECO revision: outlier guard
 ===========================
 
 The ECO revision skips the template update of a sample whose raw value is 0
-or 4095, or whose error magnitude ``|d|`` is at least ``2^k``. The threshold k
-is one 4-bit register at address 0x24 (reset 15), which has no shadow copy
-because the revision is limited to four new flip-flops. A write to it
-therefore takes effect when it reaches the core, within 250 ns of its CRC
-byte, so you should write it while no frame is in flight. Everything else
-is unchanged. The patch lies in ``eco/`` and is applied to a copy of the RTL.
+or 4095, or whose error magnitude ``|d|`` is at least ``2^k``. Here d = x - t
+is the 17-bit error from which the corrected sample is rounded, and the test
+is exact: a positive d is an outlier when one of d[15:k] is 1, and a negative
+d when one of d[15:k] is 0 or when d[k-1:0] is all 0, so d = -2^k is an
+outlier and d = -(2^k - 1) is not. A skipped update leaves the group's
+running template as it was. The corrected sample, the blank flag and the
+servo are unchanged. The patch lies in ``eco/`` and is applied to a copy of
+the RTL.
 
-The guard reads d from the kept outputs of ``template_error``, takes d[2:0]
-from the low bits of t (the low four bits of x are zero) and decodes k in
-each lane. It synthesizes to about 65 cells a lane alone and 74 in the full
-design, so four guards, the register and its decode come to about 315 cells
-before any buffer, against the 300 cells that the ECO may add or move. The
-trial ECOs on the routed base are recorded in the runs record (ECO trials).
+The threshold k is one 4-bit register at address 0x24 (reset 15). It has no
+shadow copy, because the revision may add only four flip-flops, so k applies
+from the sample at which it lands, not from a frame boundary:
+
+* The CRC byte of the write is sampled at a ``link_clk`` edge at time T. The
+  bridge launches the request at the next ``link_clk`` edge, T + 50 ns, and
+  its core half writes the register at the fourth ``clk`` edge after that
+  in simulation. In silicon the first synchronizer stage may take the
+  toggle one edge later, so k lands at the fourth or fifth ``clk`` edge after
+  T + 50 ns, within 100 ns of T.
+* The new k guards the update of every sample whose P2 stage begins at or
+  after the landing edge, and the old k every sample before it.
+
+k is a start-up setting. If you change it while frames run, the samples in
+the landing window of two ``clk`` cycles may take either value.
+
+What the base provides
+----------------------
+
+The guard must decide within the loop's one-cycle write enable, and the ECO
+may add or move at most 300 cells. The base is therefore built to take it:
+
+* ``template_error`` is synthesized on its own for speed, with a budget of
+  1.2 ns from its inputs to its outputs, and the whole design takes its
+  netlist as given. Its cells and the nets of d are held through the layout,
+  so no repair renames them. The latest bit of d must settle within 4.0 ns
+  of the clock edge at the registers that launch it, at the slow corner in
+  every lane. A check of the routed base fails when it does not, and every
+  stage reports the figure with the loop's worst slack in each lane.
+* Each lane's template write enable has one root net, ``update_enable``
+  (P2 valid and the group in RESUME), held through synthesis and layout,
+  which feeds the eight group enables. The guard gates that net once, not
+  the 128 register enables below it.
+* Each lane's subtractor, its enable root and the root's readers, and the
+  register-file flip-flops beside the scan anchor of the new register keep
+  two sites of room on each side through every legalization of the base.
+* Each lane has 84 spare gates (16 a22oi, 12 nor2, 12 inv, 8 nand2, 8 o21ai,
+  6 nand4, 4 nor4, 4 a21oi, 4 nand3, 4 or2, 2 nor3, 2 and2 and 2 xnor2)
+  placed around its subtractor after global placement, with their inputs on
+  tie cells of eight pins each. A new gate of the same function takes a free
+  spare nearest its nets in place of a new cell.
+* The clock leaves near the register file carry at most six sinks, so the
+  four new flip-flops join existing leaves.
+
+The guard reads d[16:3] from the held nets and takes d[2:0] from the low
+bits of t, since the low four bits of x are zero. It is built from three
+masked reductions: a one of d at or above k, a zero of d at or above k, and a
+one of d below k. k travels as four bits to each pair of lanes, where a
+decoder turns it into the two masks, at or above k and below k. Synthesized
+on their own, the register and its address decode take 17 cells, each
+pair's decoder 39 and each lane's guard with its gate 64.
+
+The ECO script copies these cells into the routed base, takes free spares for
+the gates it can, places the rest in the room beside their lane, hangs the
+new flip-flops on existing leaves and splices them into the scan chain after
+the anchor, repairs only the new cells and the nets they touch, and routes
+the nets whose pins changed.

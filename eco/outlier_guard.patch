@@ -11,29 +11,19 @@ diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
  );
  
      localparam int GROUPS = 32;
-@@ -22,6 +23,8 @@
-     localparam logic [2:0] STEP_RESET = 3'd4;
-     localparam logic [5:0] BLANK_RESET = 6'd2;
-     localparam logic [3:0] GAIN_RESET = 4'd4;
-+    localparam logic [7:0] THRESHOLD_ADDRESS = 8'h24;
-+    localparam logic [3:0] THRESHOLD_RESET = 4'd15;
- 
-     logic [GROUPS-1:0] group_write;
-     logic [LANES-1:0] gain_write;
-@@ -95,6 +98,17 @@
+@@ -95,6 +96,16 @@
          assign shadow_gain[4*lane +: 4] = gain;
      end
  
 +    // Outlier threshold
-+    // It has no shadow copy, because the revision may add only four
-+    // flip-flops, so a write takes effect as it lands.
-+    always_ff @(posedge clk or negedge reset_n) begin
-+        if (!reset_n) begin
-+            outlier_threshold <= THRESHOLD_RESET;
-+        end else if (write_enable && write_address == THRESHOLD_ADDRESS) begin
-+            outlier_threshold <= write_data[3:0];
-+        end
-+    end
++    threshold_register u_threshold (
++        .clk(clk),
++        .reset_n(reset_n),
++        .write_enable(write_enable),
++        .write_address(write_address),
++        .write_data(write_data[3:0]),
++        .threshold(outlier_threshold)
++    );
 +
      // Active sets
      for (genvar lane = 0; lane < LANES; lane++) begin : lane_active
@@ -59,161 +49,168 @@ diff -ruN a/rtl/hermippe.sv b/rtl/hermippe.sv
      );
  
      // Stimulus tracker
-@@ -245,6 +247,7 @@
+@@ -173,6 +175,18 @@
+     assign adc_frame_start = {adc3_frame_start, adc2_frame_start, adc1_frame_start, adc0_frame_start};
+ 
+     // Lanes
++    // Outlier threshold masks, one decoder for each pair of lanes
++    logic [15:0] threshold_mask [LANES / 2];
++    logic [15:0] threshold_below [LANES / 2];
++
++    for (genvar P = 0; P < LANES / 2; P++) begin : lane_pair
++        threshold_mask u_mask (
++            .threshold(outlier_threshold),
++            .at_or_above(threshold_mask[P]),
++            .below(threshold_below[P])
++        );
++    end
++
+     for (genvar L = 0; L < LANES; L++) begin : lane
+         logic [4:0]   sequence_step;
+         logic         clear_active;
+@@ -245,6 +259,8 @@
              .group_resume(group_resume[8 * L +: 8]),
              .load_enable(load_enable),
              .load_value(load_value),
-+            .outlier_threshold(outlier_threshold),
++            .threshold_mask(threshold_mask[L / 2]),
++            .threshold_below(threshold_below[L / 2]),
              .template_values(template_values),
              .p3_valid(p3_valid),
              .p3_frame_start(p3_frame_start),
 diff -ruN a/rtl/outlier_guard.sv b/rtl/outlier_guard.sv
 --- a/rtl/outlier_guard.sv
 +++ b/rtl/outlier_guard.sv
-@@ -0,0 +1,106 @@
+@@ -0,0 +1,41 @@
 +// Outlier guard
 +
-+// Kept whole, so that each lane's guard stays its own and the ECO can place it
-+// beside that lane's subtractor
 +(* keep_hierarchy *)
 +module outlier_guard (
 +    input  logic [15:4] term,
 +    input  logic [16:3] error_high,
 +    input  logic [2:0]  template_low,
-+    input  logic [3:0]  threshold,
-+    output logic        outlier
++    input  logic [15:0] at_or_above,
++    input  logic [15:0] below,
++    input  logic        enable,
++    output logic        gated_enable
 +);
 +
 +    logic [16:0] error;
-+    logic [1:0]  nibble_select;
-+    logic [1:0]  bit_select;
-+    logic [3:0]  nibbles [4];
-+    logic [3:0]  ones;
-+    logic [3:0]  zeros;
-+    logic [3:0]  chosen;
-+    logic        ones_above;
-+    logic        zeros_above;
-+    logic        zero_below;
-+    logic        chosen_ones_above;
-+    logic        chosen_zeros_above;
-+    logic        chosen_zero_below;
-+    logic        positive_outlier;
-+    logic        negative_outlier;
++    logic        one_above;
++    logic        zero_above;
++    logic        one_below;
 +    logic        at_rail;
++    logic        outlier;
 +
 +    // Rebuild d
++    // The low four bits of x are zero, so those of d are the low bits of -t.
 +    assign error = {error_high, 3'(-template_low)};
 +
-+    // Split k into a nibble and a bit within it
-+    assign nibble_select = threshold[3:2];
-+    assign bit_select = threshold[1:0];
-+
-+    // Flag each nibble of d that holds a one, or a zero
-+    for (genvar n = 0; n < 4; n++) begin : nibble
-+        assign nibbles[n] = error[4*n +: 4];
-+        assign ones[n] = |nibbles[n];
-+        assign zeros[n] = !(&nibbles[n]);
-+    end
-+
-+    // Look for ones and zeros at or above k, and for ones below it
-+    assign chosen = nibbles[nibble_select];
-+    always_comb begin
-+        case (nibble_select)
-+            2'd0: begin
-+                ones_above = |ones[3:1];
-+                zeros_above = |zeros[3:1];
-+                zero_below = 1'b1;
-+            end
-+            2'd1: begin
-+                ones_above = |ones[3:2];
-+                zeros_above = |zeros[3:2];
-+                zero_below = !ones[0];
-+            end
-+            2'd2: begin
-+                ones_above = ones[3];
-+                zeros_above = zeros[3];
-+                zero_below = !(|ones[1:0]);
-+            end
-+            default: begin
-+                ones_above = 1'b0;
-+                zeros_above = 1'b0;
-+                zero_below = !(|ones[2:0]);
-+            end
-+        endcase
-+        case (bit_select)
-+            2'd0: begin
-+                chosen_ones_above = |chosen;
-+                chosen_zeros_above = !(&chosen);
-+                chosen_zero_below = 1'b1;
-+            end
-+            2'd1: begin
-+                chosen_ones_above = |chosen[3:1];
-+                chosen_zeros_above = !(&chosen[3:1]);
-+                chosen_zero_below = !chosen[0];
-+            end
-+            2'd2: begin
-+                chosen_ones_above = |chosen[3:2];
-+                chosen_zeros_above = !(&chosen[3:2]);
-+                chosen_zero_below = !(|chosen[1:0]);
-+            end
-+            default: begin
-+                chosen_ones_above = chosen[3];
-+                chosen_zeros_above = !chosen[3];
-+                chosen_zero_below = !(|chosen[2:0]);
-+            end
-+        endcase
-+    end
-+
-+    // Compare |d| with 2^k for either sign
-+    // A positive d reaches 2^k with a one at or above k. A negative d reaches
-+    // it with a zero at or above k, or as -2^k with every bit below k clear.
-+    // The sign comes last out of the subtractor, so it selects at the end.
-+    assign positive_outlier = ones_above || chosen_ones_above;
-+    assign negative_outlier = zeros_above || chosen_zeros_above || (zero_below && chosen_zero_below);
++    // Look for ones and zeros of d at or above k, and for ones below it
++    assign one_above = |(error[15:0] & at_or_above);
++    assign zero_above = !(&(error[15:0] | below));
++    assign one_below = |(error[15:0] & below);
 +
 +    // Flag raw samples 0 and 4095
 +    assign at_rail = term == 12'h800 || term == 12'h7FF;
 +
-+    assign outlier = at_rail || (error[16] ? negative_outlier : positive_outlier);
++    // Compare |d| with 2^k
++    // A positive d reaches 2^k with a one at or above k. A negative d reaches
++    // it with a zero at or above k, or as -2^k with no one below k.
++    assign outlier = at_rail || (error[16] ? zero_above || !one_below : one_above);
++
++    // Gate the template write
++    assign gated_enable = enable && !outlier;
 +
 +endmodule
 diff -ruN a/rtl/template_engine.sv b/rtl/template_engine.sv
 --- a/rtl/template_engine.sv
 +++ b/rtl/template_engine.sv
-@@ -17,6 +17,7 @@
+@@ -17,6 +17,8 @@
      input  logic [7:0]   group_resume,
      input  logic [7:0]   load_enable,
      input  logic [31:0]  load_value,
-+    input  logic [3:0]   outlier_threshold,
++    input  logic [15:0]  threshold_mask,
++    input  logic [15:0]  threshold_below,
      output logic [127:0] template_values,
      output logic         p3_valid,
      output logic         p3_frame_start,
-@@ -39,6 +40,7 @@
+@@ -38,6 +40,7 @@
+     logic [15:0] updated;
      logic        resume_selected;
      logic        freeze_selected;
++    logic        update_request;
      logic        update_enable;
-+    logic        outlier;
  
      logic [16:0] error;
-     logic [13:0] corrected;
-@@ -73,8 +75,19 @@
+@@ -73,8 +76,18 @@
      assign resume_selected = |(p2_group_select & group_resume);
      assign freeze_selected = |(p2_group_select & group_freeze);
  
-+    // Skip updates on outliers
-+    // The guard reads d = x - t from the error module above bit 2. Bits 2:0
-+    // of x are zero, so those of d are the low bits of -t.
+-    // Enable the template write
+-    assign update_enable = p2_process && resume_selected;
++    // Enable the template write, but for outliers
++    assign update_request = p2_process && resume_selected;
++
 +    outlier_guard u_guard (
 +        .term(p2_term[15:4]),
 +        .error_high(error[16:3]),
 +        .template_low(selected[2:0]),
-+        .threshold(outlier_threshold),
-+        .outlier(outlier)
++        .at_or_above(threshold_mask),
++        .below(threshold_below),
++        .enable(update_request),
++        .gated_enable(update_enable)
 +    );
-+
-     // Enable the template write
--    assign update_enable = p2_process && resume_selected;
-+    assign update_enable = p2_process && resume_selected && !outlier;
  
      // Hold the running templates behind enable multiplexers. The write enable
      // arrives late in the cycle, too late for a clock gate.
+diff -ruN a/rtl/threshold_mask.sv b/rtl/threshold_mask.sv
+--- a/rtl/threshold_mask.sv
++++ b/rtl/threshold_mask.sv
+@@ -0,0 +1,16 @@
++// Threshold mask
++
++(* keep_hierarchy *)
++module threshold_mask (
++    input  logic [3:0]  threshold,
++    output logic [15:0] at_or_above,
++    output logic [15:0] below
++);
++
++    // Mark the bits of d at and above k, and those below it
++    for (genvar i = 0; i < 16; i++) begin : position
++        assign at_or_above[i] = 4'(i) >= threshold;
++        assign below[i] = 4'(i) < threshold;
++    end
++
++endmodule
+diff -ruN a/rtl/threshold_register.sv b/rtl/threshold_register.sv
+--- a/rtl/threshold_register.sv
++++ b/rtl/threshold_register.sv
+@@ -0,0 +1,27 @@
++// Outlier threshold register
++
++(* keep_hierarchy *)
++module threshold_register (
++    input  logic       clk,
++    input  logic       reset_n,
++    input  logic       write_enable,
++    input  logic [7:0] write_address,
++    input  logic [3:0] write_data,
++    output logic [3:0] threshold
++);
++
++    localparam logic [7:0] THRESHOLD_ADDRESS = 8'h24;
++    localparam logic [3:0] THRESHOLD_RESET = 4'd15;
++
++    // Hold k
++    // It has no shadow copy, because the revision may add only four
++    // flip-flops, so a write applies from the sample at which it lands.
++    always_ff @(posedge clk or negedge reset_n) begin
++        if (!reset_n) begin
++            threshold <= THRESHOLD_RESET;
++        end else if (write_enable && write_address == THRESHOLD_ADDRESS) begin
++            threshold <= write_data;
++        end
++    end
++
++endmodule
