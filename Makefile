@@ -165,12 +165,6 @@ final-checks: $(BUILD)/detail_route/$(DESIGN).v
 	$(MAKE) check-layout LAYOUT_STAGE=detail_route
 	$(MAKE) check-error-arrival check-error-arrival-selftest ERROR_STAGE=detail_route
 
-# Hold the ECO revision to the same checks; its scan reference is its own
-# layout, whose chains carry the four new flip-flops
-eco-final-checks: $(ECO_DIR)/$(DESIGN).odb
-	$(MAKE) own-checks CHECK_NETLIST=$(ECO_DIR)/$(DESIGN).v CHECK_DATABASE=$(ECO_DIR)/$(DESIGN).odb \
-		SCAN_REFERENCE=$(ECO_DIR)/$(DESIGN).def CHECK_DIR=$(ECO_DIR)/checks
-	$(MAKE) check-layout LAYOUT_STAGE=eco
 
 # Build both revisions from a clean checkout, then run sign-off on each and
 # the project's checks on the base; a failing run lets the others go on, and
@@ -296,6 +290,13 @@ $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb scripts/merge_gds.py
 		-rd design=$(DESIGN) -rd def_file=$(DESIGN).def -rd out=$(abspath $@) \
 		-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(abspath $(ECO_DIR))/merge.log
+
+# Hold the ECO revision to the same checks; its scan reference is its own
+# layout, whose chains carry the four new flip-flops
+eco-final-checks: $(ECO_DIR)/$(DESIGN).odb
+	$(MAKE) own-checks CHECK_NETLIST=$(ECO_DIR)/$(DESIGN).v CHECK_DATABASE=$(ECO_DIR)/$(DESIGN).odb \
+		SCAN_REFERENCE=$(ECO_DIR)/$(DESIGN).def CHECK_DIR=$(ECO_DIR)/checks
+	$(MAKE) check-layout LAYOUT_STAGE=eco
 
 # Run the ECO bench, prove the routed ECO netlist equal to the patched RTL, and
 # print the cell counts

@@ -43,6 +43,13 @@ proc base_net {name} {
     return $net
 }
 
+# Return a name with its brackets escaped, as the layout writes bus bits
+# An unescaped bracket reads as a bus index in the DEF and the parasitics,
+# and would part the name from the netlist's.
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 # Copy the cells of one part into the layout under a prefix
 # The part's ports map to nets by the dictionary ports (bit name to net);
 # its inner nets take the prefix. Scan twins replace its flip-flops.
@@ -58,12 +65,12 @@ proc insert_part {cells_file prefix ports} {
         if {[dict exists $::scan_twins $master]} {
             set master [dict get $::scan_twins $master]
         }
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "$prefix$name"]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "$prefix[escaped $name]"]
         foreach {pin net} $pins {
             if {[dict exists $ports $net]} {
                 set target [dict get $ports $net]
             } else {
-                set target [named_net "$prefix$net"]
+                set target [named_net "$prefix[escaped $net]"]
             }
             [$inst findITerm $pin] connect $target
         }

@@ -33,11 +33,12 @@ set cell_classes {
     clock_gate     "clock gates"
     clock_tree     "clock tree"
     port_buffer    "port buffers"
+    sram_buffer    "SRAM output buffers"
     repair_buffer  "repair buffers"
     hold           "hold cells"
     tie            "tie cells"
     antenna        "antenna diodes"
-    spare          "spares"
+    spare          "spares and their ties"
     other          "other"
 }
 set physical_classes {
@@ -98,6 +99,8 @@ proc classify {inst} {
             return clock_tree
         } elseif {[string match port_buffer_* $name]} {
             return port_buffer
+        } elseif {[string match sram_out_buffer_* $name]} {
+            return sram_buffer
         } elseif {[regexp {^hold[0-9]+$} $name]} {
             return hold
         } elseif {[regexp $repair_names $name]} {
