@@ -658,7 +658,9 @@ on their own, the register and its address decode take 17 cells, each
 pair's decoder 39 and each lane's guard with its gate 64.
 
 The ECO script copies these cells into the routed base, takes free spares for
-the gates it can, places the rest in the room beside their lane, hangs the
-new flip-flops on existing leaves and splices them into the scan chain after
-the anchor, repairs only the new cells and the nets they touch, and routes
-the nets whose pins changed.
+the gates it can, places the rest in the room beside their lane, and hangs
+the new flip-flops on existing leaves near the scan anchor. It splices each
+new flip-flop into the shortest core chain, after the flip-flop of that
+chain nearest to it, so the core chains stay within one flip-flop of each
+other. It then repairs only the new cells and the nets they touch, and
+routes the nets whose pins changed.

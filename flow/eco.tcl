@@ -227,9 +227,8 @@ foreach flop $flops {
         [sinks $net] [$neighbour getName] [expr {$distance / double($dbu)}]]
 }
 
-# Splice the new flip-flops into the anchor's chain, after the anchor
-# The chain runs from the anchor's Q, through any hold buffers, to the next
-# flip-flop's scan input, which then takes the last new flip-flop's Q.
+# Return the scan input that follows a net, through any hold buffers and
+# inverter pairs
 proc next_scan_input {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -240,8 +239,9 @@ proc next_scan_input {net} {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             return $iterm
         }
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-            set output [[$inst findITerm X] getNet]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]
+                || [string match sg13g2_inv_* $master]} {
+            set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
             if {$output ne "NULL"} {
                 set found [next_scan_input $output]
                 if {$found ne {}} {
@@ -252,19 +252,56 @@ proc next_scan_input {net} {
     }
     return {}
 }
-set next_input [next_scan_input [[$anchor findITerm Q] getNet]]
-if {$next_input eq {}} {
-    error "no scan input follows the anchor [$anchor getName]"
+
+# Trace the core chains of the base from their scan inputs
+set chain_of {}
+set chain_length {}
+for {set chain 0} {$chain < 7} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {[set input [next_scan_input $net]] ne {}} {
+        set flop [$input getInst]
+        dict set chain_of $flop $chain
+        incr length
+        set net [[$flop findITerm Q] getNet]
+    }
+    dict set chain_length $chain $length
 }
-set previous [$next_input getNet]
-$next_input disconnect
+puts "Core chains of the base: [dict values $chain_length] flip-flops"
+
+# Splice each new flip-flop into the shortest core chain, after the base
+# flip-flop of that chain nearest to it, so that the chains stay within one
+# flip-flop of each other and the scan wires stay short
 foreach flop $flops {
+    set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
+    lassign [$flop getLocation] x y
+    set best {}
+    dict for {base_flop chain} $chain_of {
+        if {[dict get $chain_length $chain] != $shortest} {
+            continue
+        }
+        lassign [$base_flop getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $base_flop $chain]
+        }
+    }
+    lassign $best distance after chain
+    set next_input [next_scan_input [[$after findITerm Q] getNet]]
     [$flop findITerm SCD] disconnect
+    if {$next_input eq {}} {
+        error "[$after getName] ends chain $chain, which this script does not extend"
+    }
+    set previous [$next_input getNet]
+    $next_input disconnect
     [$flop findITerm SCD] connect $previous
-    set previous [[$flop findITerm Q] getNet]
+    $next_input connect [[$flop findITerm Q] getNet]
+    dict set chain_of $flop $chain
+    dict incr chain_length $chain
+    puts [format "Spliced %s into chain %d after %s, %.0f um away" [$flop getName] $chain [$after getName] \
+        [expr {$distance / double($dbu)}]]
 }
-$next_input connect $previous
-puts "Spliced [llength $flops] flip-flops after [$anchor getName], before [[$next_input getInst] getName]"
+puts "Core chains of the revision: [dict values $chain_length] flip-flops"
 
 # Check that no new cell is left on a port's net
 foreach inst $added {
