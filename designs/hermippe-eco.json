@@ -66,6 +66,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=eco",
+      "+case=eco_landing +link_phases=6",
+      "+case=eco_raise +link_phases=6",
+      "+case=eco_guard",
       "+case=smoke +link_phases=2",
       "+case=tracker",
       "+case=frames",

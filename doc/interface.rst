@@ -407,7 +407,7 @@ list are ignored.
      - 15
      - a sample whose raw value is 0 or 4095, or whose error x - t has a
        magnitude of at least 2^k, does not update the template
-     - at the ``clk`` edge at which the write reaches the register file
+     - from the sample at which the write lands (see below)
    * - 0x25 to 0xFF
      - none
      -
@@ -522,8 +522,12 @@ must accept both outcomes.
        is applied at either. Each shadow register belongs to one lane, so
        only that lane's copy edge counts.
    * - A write to the ECO's threshold during a frame
-     - Either value of k may apply to the samples of that frame. Write it
-       while no frame is in flight.
+     - k lands at the fourth or fifth ``clk`` edge strictly after the
+       ``link_clk`` edge that follows the one after the check byte (T +
+       100 ns for a check byte taken at T). With the landing edge L, every
+       sample taken at the ADC port at edge L - 2 or later is guarded with
+       the new k, and every earlier one with the old k. Only the samples of
+       the two ``clk`` cycles of that window may take either value.
    * - Both ports of a lane's servo SRAM on one word
      - Cannot occur. Only processed samples access the servo SRAM, and the
        gap rule keeps a channel's next read at least 30 cycles after its

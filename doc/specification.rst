@@ -610,11 +610,12 @@ shadow copy, because the revision may add only four flip-flops, so k applies
 from the sample at which it lands, not from a frame boundary:
 
 * The CRC byte of the write is sampled at a ``link_clk`` edge at time T. The
-  bridge launches the request at the next ``link_clk`` edge, T + 50 ns, and
-  its core half writes the register at the fourth ``clk`` edge after that
+  parser tests the window at the next ``link_clk`` edge, and the bridge
+  launches the request at the edge after that, T + 100 ns. Its core half
+  writes the register at the fourth ``clk`` edge strictly after the launch
   in simulation. In silicon the first synchronizer stage may take the
-  toggle one edge later, so k lands at the fourth or fifth ``clk`` edge after
-  T + 50 ns, within 100 ns of T.
+  toggle one edge later, so k lands at the fourth or fifth ``clk`` edge
+  after T + 100 ns, within 150 ns of T.
 * The new k guards the update of every sample whose P2 stage begins at or
   after the landing edge, and the old k every sample before it.
 

@@ -5,6 +5,9 @@ module hermippe_tb;
 
   localparam int LANES = 4;
   localparam int DEPTH = 1 << 17;
+  localparam int EXPECT_DEPTH = 1 << 18;
+  localparam int VARIANTS = 16;
+  localparam int PHASES = 256;
   localparam int FRAMES = 512;
   localparam int QUEUE = 64;
   localparam int FRAME_SAMPLES = 256;
@@ -91,13 +94,13 @@ module hermippe_tb;
 
   logic [91:0] stim_lines [DEPTH];
   logic [33:0] cmd_lines [DEPTH];
-  logic [159:0] expect_lines [DEPTH];
-  logic [159:0] alternative_lines [DEPTH];
+  logic [159:0] expect_lines [EXPECT_DEPTH];
   logic [15:0] transition_lines [DEPTH];
+  logic [VARIANTS-1:0] candidate_masks [PHASES];
   int stim_count;
   int cmd_count;
-  int expect_count;
-  int alternative_count;
+  int variant_first [VARIANTS];
+  int variant_count [VARIANTS];
   int transition_count;
 
   // Run state
@@ -110,11 +113,11 @@ module hermippe_tb;
   int link_cycle;
   int stim_next;
   int cmd_next;
-  int expect_next;
-  int alternative_next;
-  logic [135:0] expected [2];
-  int mismatch_cycles [2];
-  int first_mismatch [2];
+  int variant_next [VARIANTS];
+  logic [135:0] expected [VARIANTS];
+  int mismatch_cycles [VARIANTS];
+  logic [VARIANTS-1:0] candidates;
+  int shown_variant;
   int shown_cycles;
 
   // Measurements
@@ -202,38 +205,62 @@ module hermippe_tb;
     fields += $fscanf(descriptor, "link_phases %d\n", file_phases);
     fields += $fscanf(descriptor, "expectations %d\n", variants);
     $fclose(descriptor);
-    if (fields != 3 || length <= 0 || variants < 1 || variants > 2) refuse({"cannot read the header of ", path});
+    if (fields != 3 || length <= 0 || variants < 1 || variants > VARIANTS) refuse({"cannot read the header of ", path});
     if (!$value$plusargs("link_phases=%d", link_phases)) link_phases = file_phases;
     if (link_phases < 1) refuse("link_phases must be at least 1");
   endtask
 
+  function automatic string variant_name(int variant);
+    if (variant == 0) return "expect.mem";
+    if (variant == 1) return "expect_alt.mem";
+    return $sformatf("expect_alt%0d.mem", variant);
+  endfunction
+
   task automatic load_case();
-    string required [4];
-    required = '{"stim.mem", "cmd.mem", "expect.mem", "transitions.mem"};
+    string required [3];
+    int first;
+    required = '{"stim.mem", "cmd.mem", "transitions.mem"};
     foreach (required[index]) begin
       if (!readable({folder, "/", required[index]})) refuse({"cannot open ", folder, "/", required[index]});
     end
+    for (int variant = 0; variant < variants; variant++) begin
+      if (!readable({folder, "/", variant_name(variant)}))
+        refuse($sformatf("case.txt names %0d expectations but %s is missing", variants, variant_name(variant)));
+    end
+    if (variants < VARIANTS && readable({folder, "/", variant_name(variants)}))
+      refuse($sformatf("%s is present but case.txt names %0d expectation(s)", variant_name(variants), variants));
 
     // Mark unused lines
     for (int index = 0; index < DEPTH; index++) begin
       stim_lines[index] = '1;
       cmd_lines[index] = '1;
-      expect_lines[index] = '1;
-      alternative_lines[index] = '1;
       transition_lines[index] = '1;
     end
+    for (int index = 0; index < EXPECT_DEPTH; index++) expect_lines[index] = '1;
 
     // Read the files
     $readmemh({folder, "/stim.mem"}, stim_lines);
     $readmemh({folder, "/cmd.mem"}, cmd_lines);
-    $readmemh({folder, "/expect.mem"}, expect_lines);
     $readmemh({folder, "/transitions.mem"}, transition_lines);
-    if (variants == 2) begin
-      if (!readable({folder, "/expect_alt.mem"})) refuse("case.txt names two expectations but expect_alt.mem is missing");
-      $readmemh({folder, "/expect_alt.mem"}, alternative_lines);
-    end else if (readable({folder, "/expect_alt.mem"})) begin
-      refuse("expect_alt.mem is present but case.txt names one expectation");
+
+    // Stack the expectations in one array, one unused line after each
+    first = 0;
+    for (int variant = 0; variant < variants; variant++) begin
+      $readmemh({folder, "/", variant_name(variant)}, expect_lines, first);
+      variant_first[variant] = first;
+      variant_count[variant] = 0;
+      while (first + variant_count[variant] < EXPECT_DEPTH &&
+             expect_lines[first + variant_count[variant]][159:136] !== NO_LINE) begin
+        check_line(variant_name(variant), variant_count[variant],
+                   int'(expect_lines[first + variant_count[variant]][159:136]),
+                   variant_count[variant] > 0 ? int'(expect_lines[first + variant_count[variant] - 1][159:136]) : -1);
+        variant_count[variant]++;
+      end
+      if (variant_count[variant] == 0) refuse($sformatf("%s has no lines", variant_name(variant)));
+      first += variant_count[variant] + 1;
+      if (first >= EXPECT_DEPTH) refuse("the expectations have more lines than the testbench holds");
     end
+    read_candidates();
 
     // Count and check the lines
     stim_count = 0;
@@ -243,20 +270,6 @@ module hermippe_tb;
       stim_count++;
     end
     check_count("stim.mem", stim_count);
-    expect_count = 0;
-    while (expect_count < DEPTH && expect_lines[expect_count][159:136] !== NO_LINE) begin
-      check_line("expect.mem", expect_count, int'(expect_lines[expect_count][159:136]),
-                 expect_count > 0 ? int'(expect_lines[expect_count - 1][159:136]) : -1);
-      expect_count++;
-    end
-    check_count("expect.mem", expect_count);
-    alternative_count = 0;
-    while (variants == 2 && alternative_count < DEPTH && alternative_lines[alternative_count][159:136] !== NO_LINE) begin
-      check_line("expect_alt.mem", alternative_count, int'(alternative_lines[alternative_count][159:136]),
-                 alternative_count > 0 ? int'(alternative_lines[alternative_count - 1][159:136]) : -1);
-      alternative_count++;
-    end
-    if (variants == 2) check_count("expect_alt.mem", alternative_count);
     cmd_count = 0;
     while (cmd_count < DEPTH && cmd_lines[cmd_count][33:10] !== NO_LINE) begin
       if (cmd_count > 0 && cmd_lines[cmd_count][33:10] <= cmd_lines[cmd_count - 1][33:10])
@@ -268,6 +281,33 @@ module hermippe_tb;
     while (transition_count < DEPTH && transition_lines[transition_count] !== NO_TRANSITION) transition_count++;
     $display("case %s: %0d cycles, %0d stimulus lines, %0d command lines, %0d expectation variant(s), %0d transitions",
              case_name, length, stim_count, cmd_count, variants, transition_count);
+  endtask
+
+  // Candidate expectations for each link phase, all of them when the case gives no list
+  task automatic read_candidates();
+    string path;
+    string line;
+    int descriptor;
+    int count;
+    logic [VARIANTS-1:0] mask;
+    path = {folder, "/candidates.mem"};
+    if (link_phases > PHASES) refuse($sformatf("the testbench runs at most %0d link phases", PHASES));
+    for (int phase = 0; phase < PHASES; phase++) candidate_masks[phase] = (VARIANTS'(1) << variants) - 1;
+    if (!readable(path)) return;
+    descriptor = $fopen(path, "r");
+    count = 0;
+    while ($fgets(line, descriptor)) begin
+      if (line.len() <= 1 || (line.len() >= 2 && line.substr(0, 1) == "//")) continue;
+      if ($sscanf(line, "%h", mask) != 1) refuse({"candidates.mem holds a line that is not a hex word: ", line});
+      if (count < PHASES) candidate_masks[count] = mask;
+      if (mask == 0 || (mask >> variants) != 0)
+        refuse($sformatf("candidates.mem line for phase %0d names no expectation or one beyond %0d", count + 1,
+                         variants));
+      count++;
+    end
+    $fclose(descriptor);
+    if (count != link_phases)
+      refuse($sformatf("candidates.mem lists %0d link phases, the run asks for %0d", count, link_phases));
   endtask
 
   task automatic check_line(string name, int line, int line_cycle, int previous_cycle);
@@ -370,45 +410,51 @@ module hermippe_tb;
   endtask
 
   // Comparison
+  // Each repetition starts with its phase's candidate expectations and drops every one that misses a cycle; the run
+  // fails when none is left.
   task automatic compare_outputs();
-    bit every_failed;
-    string name;
-    if (expect_next < expect_count && int'(expect_lines[expect_next][159:136]) == cycle) begin
-      expected[0] = expect_lines[expect_next][135:0];
-      expect_next++;
-    end
-    if (alternative_next < alternative_count && int'(alternative_lines[alternative_next][159:136]) == cycle) begin
-      expected[1] = alternative_lines[alternative_next][135:0];
-      alternative_next++;
+    logic [VARIANTS-1:0] dropped;
+    for (int variant = 0; variant < variants; variant++) begin
+      if (variant_next[variant] < variant_count[variant] &&
+          int'(expect_lines[variant_first[variant] + variant_next[variant]][159:136]) == cycle) begin
+        expected[variant] = expect_lines[variant_first[variant] + variant_next[variant]][135:0];
+        variant_next[variant]++;
+      end
     end
 
-    // Check each variant
-    every_failed = 1'b1;
-    for (int variant = 0; variant < variants; variant++) begin
-      name = variant == 0 ? "expect.mem" : "expect_alt.mem";
-      if (observed !== expected[variant]) begin
-        mismatch_cycles[variant]++;
-        if (first_mismatch[variant] < 0) begin
-          first_mismatch[variant] = cycle;
-          show_mismatch(name, expected[variant], observed);
-          if (variant == 0) shown_cycles++;
+    // Show the last candidate's mismatches after every candidate has left, and stop after a few
+    if (candidates == '0) begin
+      if (observed !== expected[shown_variant]) begin
+        mismatch_cycles[shown_variant]++;
+        if (shown_cycles < SHOWN_CYCLES) show_mismatch(variant_name(shown_variant), expected[shown_variant], observed);
+        shown_cycles++;
+        if (shown_cycles >= SHOWN_CYCLES) begin
+          $display("case %s: stopped at cycle %0d of repetition %0d", case_name, cycle, repetition + 1);
+          finish_run();
         end
       end
-      if (mismatch_cycles[variant] == 0) every_failed = 1'b0;
+      return;
     end
 
-    // Stop after a few failing cycles
-    if (every_failed) begin
-      failed = 1'b1;
-      if (observed !== expected[0] && first_mismatch[0] != cycle) begin
-        if (shown_cycles < SHOWN_CYCLES) show_mismatch("expect.mem", expected[0], observed);
-        shown_cycles++;
-      end
-      if (shown_cycles >= SHOWN_CYCLES) begin
-        $display("case %s: stopped at cycle %0d of repetition %0d", case_name, cycle, repetition + 1);
-        finish_run();
+    // Check each remaining candidate
+    dropped = '0;
+    for (int variant = 0; variant < variants; variant++) begin
+      if (candidates[variant] && observed !== expected[variant]) begin
+        mismatch_cycles[variant]++;
+        dropped[variant] = 1'b1;
       end
     end
+    if (dropped == '0) return;
+    if ((candidates & ~dropped) == '0) begin
+      failed = 1'b1;
+      for (int variant = variants - 1; variant >= 0; variant--) if (dropped[variant]) shown_variant = variant;
+      show_mismatch(variant_name(shown_variant), expected[shown_variant], observed);
+      shown_cycles = 1;
+    end else begin
+      for (int variant = 0; variant < variants; variant++)
+        if (dropped[variant]) $display("repetition %0d: %s left at cycle %0d", repetition + 1, variant_name(variant), cycle);
+    end
+    candidates &= ~dropped;
   endtask
 
   // Figures
@@ -579,20 +625,26 @@ module hermippe_tb;
     link_cycle = -1;
     stim_next = 1;
     cmd_next = 1;
-    expect_next = 0;
-    alternative_next = 0;
-    expected[0] = '0;
-    expected[1] = '0;
-    mismatch_cycles[0] = 0;
-    mismatch_cycles[1] = 0;
-    first_mismatch[0] = -1;
-    first_mismatch[1] = -1;
+    for (int variant = 0; variant < VARIANTS; variant++) begin
+      variant_next[variant] = 0;
+      expected[variant] = '0;
+      mismatch_cycles[variant] = 0;
+    end
+    candidates = candidate_masks[repetition];
+    shown_variant = -1;
     shown_cycles = 0;
     core_inputs = stim_lines[0][67:0];
     link_inputs = cmd_lines[0][8:0];
     #5;
     $display("repetition %0d of %0d: link phase %0.3f ns, clock period %0.3f ns, %0d cycles", repetition + 1,
              link_phases, link_phase_ns, period_ns, length);
+    if (variants > 1) begin
+      string listing;
+      listing = "";
+      for (int variant = 0; variant < variants; variant++)
+        if (candidates[variant]) listing = {listing, " ", variant_name(variant)};
+      $display("repetition %0d: candidates%s", repetition + 1, listing);
+    end
 
     // Run both clocks
     running = 1'b1;
@@ -616,14 +668,10 @@ module hermippe_tb;
 
     // Judge the repetition
     close_measurements();
-    if (variants == 2)
-      $display("repetition %0d: %0d mismatching cycles against expect.mem, %0d against expect_alt.mem",
-               repetition + 1, mismatch_cycles[0], mismatch_cycles[1]);
-    else
-      $display("repetition %0d: %0d mismatching cycles", repetition + 1, mismatch_cycles[0]);
-    if (mismatch_cycles[0] > 0 && (variants == 1 || mismatch_cycles[1] > 0)) failed = 1'b1;
-    if (variants == 2 && mismatch_cycles[0] == 0) $display("repetition %0d follows expect.mem", repetition + 1);
-    if (variants == 2 && mismatch_cycles[1] == 0) $display("repetition %0d follows expect_alt.mem", repetition + 1);
+    if (variants == 1) $display("repetition %0d: %0d mismatching cycles", repetition + 1, mismatch_cycles[0]);
+    if (candidates == '0) failed = 1'b1;
+    for (int variant = 0; variant < variants; variant++)
+      if (variants > 1 && candidates[variant]) $display("repetition %0d follows %s", repetition + 1, variant_name(variant));
   endtask
 
   // Main sequence

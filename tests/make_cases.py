@@ -1,6 +1,7 @@
 # Test case list
 
 import argparse
+import copy
 import math
 import random
 import sys
@@ -8,8 +9,8 @@ from pathlib import Path
 
 import casegen
 from casegen import LANES, SCAN_ORDER, Case, CaseError, check_case
-from model.hermippe_model import (DESTINATION, GROUP_CHANNELS, SYNC_BYTE, HermippeModel, Inputs, crc8, raw_to_x,
-                                  update_direct)
+from model.hermippe_model import (DESTINATION, GROUP_CHANNELS, RESUME, STATE_NAMES, SYNC_BYTE, HermippeModel, Inputs,
+                                  crc8, raw_to_x, update_direct)
 
 CASES = Path(__file__).resolve().parent / "cases"
 RESET_CYCLES = 30
@@ -923,7 +924,7 @@ def guard_frame(case, programs):
 
 
 def eco():
-    case = Case("eco", seed=17, eco=True, description="""
+    case = Case("eco", seed=17, eco=True, landing="hidden", description="""
         Outlier guard of the ECO revision, for the patched RTL only. All 32 groups run with B = 0 and steps 0 to 2,
         and each is strobed before every odd frame, so that every even frame is RESUME phase 1 and reloads the
         template that the previous one wrote back. Frame 2 runs at the reset threshold k = 15 and steers each
@@ -1020,6 +1021,683 @@ def eco():
     return case
 
 
+# Threshold written in mid-frame
+
+LANDING_POSITION = 120
+LANDING_PHASES = 6
+
+
+def threshold_link_cycle(earliest, period_ns, coincident):
+    # The first check byte whose earliest landing edge is at or after `earliest`, with or without a launch on a clk edge
+    link_cycle = 5
+    while True:
+        launch = casegen.link_edge_ps(link_cycle + casegen.THRESHOLD_LAUNCH_EDGES, 0.0)
+        on_edge = launch % round(period_ns * 1000) == 0
+        if casegen.threshold_landings(link_cycle, 0.0, period_ns)[0] >= earliest and on_edge == coincident:
+            return link_cycle
+        link_cycle += 1
+
+
+def landing_case(name, seed, before, after, levels, coincident, description):
+    case = Case(name, seed=seed, eco=True, link_phases=LANDING_PHASES, landing="shows", description=description)
+    case.reset(RESET_CYCLES)
+    case.command(casegen.THRESHOLD_ADDRESS, before, cycle=200)
+
+    # Take every group through FREEZE and two BLANK phases (B = 2) on short frames
+    for group in range(32):
+        case.strobe(site=group, slot=group % 8, cycle=560 + group)
+    case.advance_to(FIRST_FRAME)
+    short_frames(case, 3)
+
+    # Time the frame so that the landing window of phase 0 falls at its position 120
+    earliest = case.cursor + 40 + LANDING_POSITION + 2
+    link_cycle = threshold_link_cycle(earliest, case.period_ns, coincident)
+    landing = casegen.threshold_landings(link_cycle, 0.0, case.period_ns)[0]
+    start = case.advance_to(landing - 2 - LANDING_POSITION)
+    case.send(link_cycle - 5, casegen.packet_bytes(casegen.THRESHOLD_ADDRESS, after))
+
+    # Alternate the sign of each group's samples so that every error stays between the two thresholds
+    low, high = levels
+    visits = {}
+    for lane in range(LANES):
+        for position in range(256):
+            channel = SCAN_ORDER[position]
+            group = channel // GROUP_CHANNELS
+            count = visits.get((lane, group), 0)
+            visits[lane, group] = count + 1
+            sign = 1 if (count + lane + group) % 2 == 0 else -1
+            level = low + (high - low) * ((7 * channel + 5 * lane) % 17) // 16
+            case.sample(lane, start + position, value=2048 + sign * level, frame_start=int(position == 0),
+                        channel=channel)
+    case.advance_to(start + 256)
+    case.finish(tail=60)
+    case.landing_guard = (before, after, levels)
+    return case
+
+
+def eco_landing():
+    return landing_case("eco_landing", seed=18, before=11, after=10, levels=(72, 96), coincident=True, description="""
+        Threshold lowered in mid-frame, for the patched RTL only, at six link phases. Every group is strobed and
+        runs FREEZE and BLANK phases 1 and 2 on short frames, and the full frame that follows is its RESUME phase 3
+        (default step 4). k = 11 is written before the frames and k = 10 in mid-frame, so that its landing window
+        falls near position 120. Each group's samples alternate in sign at 72 to 96 codes from mid-scale, so every
+        error lies between 2^10 and 2^11 whatever the landing: the k = 11 samples update the template and the
+        k = 10 samples do not, and the landing edge decides the one sample in between. At link phase 0 the bridge
+        launches the request on a clk edge, which must not count toward the four edges. Each phase must follow
+        the model with k landing at the 4th or the 5th clk edge after the launch, and the two traces differ at
+        every phase.""")
+
+
+def eco_raise():
+    return landing_case("eco_raise", seed=19, before=12, after=13, levels=(300, 400), coincident=False,
+                        description="""
+        Threshold raised in mid-frame, for the patched RTL only, at six link phases. The groups are prepared as in
+        eco_landing and run their RESUME phase 3 on one full frame. k = 12 is written before the frames and k = 13
+        in mid-frame, landing near position 120. Each group's samples alternate in sign at 300 to 400 codes from
+        mid-scale, so every error lies between 2^12 and 2^13: no template moves before the landing and every
+        sample updates after it. Each phase must follow the model with k landing at the 4th or the 5th clk edge
+        after the launch, and the two traces differ at every phase.""")
+
+
+def replay(model, stimulus, writes, choice=None):
+    # Apply each write at its landing, the threshold writes at the given edges or else at their first candidate
+    threshold = [write for write in writes if write.packet.address == casegen.THRESHOLD_ADDRESS]
+    edges = dict(zip(map(id, threshold), choice or [write.cycle for write in threshold]))
+    by_cycle = {}
+    for write in writes:
+        by_cycle.setdefault(edges.get(id(write), write.cycle), []).append(write.packet)
+    for cycle, word in enumerate(stimulus):
+        for packet in by_cycle.get(cycle, ()):
+            model.write(packet.address, packet.data)
+        model.step(Inputs.from_word(word))
+    return model
+
+
+def check_landing_guard(case, result):
+    # Every processed sample of the frame must meet an error between the two thresholds in each landing
+    before, after = case.landing_guard[:2]
+    low, high = sorted((before, after))
+    stimulus = case.stimulus()
+    for phase_ns, choice in (entry for entries in result.landings for entry in entries):
+        model = GuardLog()
+        replay(model, stimulus, result.writes, choice)
+        outside = [entry for entry in model.decisions if not (1 << low) <= abs(entry[1]) < (1 << high)]
+        if outside:
+            raise CaseError(f"{case.name}: at link phase {phase_ns:.2f} ns a sample meets d = {outside[0][1]}, "
+                            f"not between 2^{low} and 2^{high}")
+        if len(model.decisions) != 1024:
+            raise CaseError(f"{case.name}: {len(model.decisions)} guarded samples, not 1024")
+    print(f"{case.name}: every sample of the frame meets 2^{low} <= |d| < 2^{high} in every landing")
+
+
+# Directed guard probes
+
+STEER_END = 128
+REVEAL_START = 192
+REVEAL_THRESHOLD = 9
+NEUTRAL_SAMPLES = 12
+STATE_THRESHOLD = 8
+LOWEST_X, HIGHEST_X = raw_to_x(1), raw_to_x(4094)
+GROUP_POSITIONS = [[position for position in range(256) if SCAN_ORDER[position] // GROUP_CHANNELS == local]
+                   for local in range(8)]
+PROBE_ROLES = ("d = 2^k", "d = 2^k - 1", "d = -2^k", "d = -2^k + 1")
+
+
+def probe_differences(threshold):
+    return (1 << threshold), (1 << threshold) - 1, -(1 << threshold), 1 - (1 << threshold)
+
+
+def guard_passes(raw, difference, threshold):
+    return raw not in (0, 4095) and abs(difference) < (1 << threshold)
+
+
+def raw_of(x):
+    if x % 16 or not LOWEST_X <= x <= HIGHEST_X:
+        return None
+    return x // 16 + 2048
+
+
+def near_raw(template, offset):
+    return raw_of(max(LOWEST_X, min(HIGHEST_X, (template // 16 + offset) * 16)))
+
+
+def shows(first, second):
+    # Two templates give different corrected samples for every x exactly when they straddle a rounding step
+    return (8 - first) >> 4 != (8 - second) >> 4
+
+
+class GroupPlan:
+    """The samples of one group in one frame, with the template that the model holds and the one it would hold if
+    the last probe had gone the other way."""
+
+    def __init__(self, lane, local, step, thresholds, neutral=frozenset()):
+        self.lane = lane
+        self.local = local
+        self.step = step
+        self.thresholds = thresholds
+        self.neutral = neutral
+        self.template = 0
+        self.other = None
+        self.frozen_from = 32
+        self.state = "RESUME"
+        self.samples = []
+        self.probes = []
+        self.rail_toggle = lane % 2
+
+    def clone(self):
+        twin = GroupPlan(self.lane, self.local, self.step, self.thresholds, self.neutral)
+        twin.__dict__.update({key: list(value) if isinstance(value, list) else value
+                              for key, value in self.__dict__.items()})
+        return twin
+
+    def full(self):
+        return len(self.samples) == 32
+
+    def position(self):
+        return GROUP_POSITIONS[self.local][len(self.samples)]
+
+    def threshold(self):
+        return self.thresholds(self.position())
+
+    def is_neutral(self):
+        return self.position() in self.neutral
+
+    def take(self, raw, role=None):
+        threshold = self.threshold()
+        x = raw_to_x(raw)
+        difference = x - self.template
+        frozen = len(self.samples) >= self.frozen_from
+        passes = guard_passes(raw, difference, threshold)
+
+        # Nothing reads the template after a group's last sample of the frame, so that sample probes nothing
+        if role is not None and len(self.samples) < 31:
+            self.probes.append((len(self.samples), raw, difference, threshold, self.state if frozen else "RESUME",
+                                passes, role))
+        if not frozen:
+            if self.other is not None and guard_passes(raw, x - self.other, threshold):
+                self.other = update_direct(self.other, x, self.step)
+            if passes:
+                self.template = update_direct(self.template, x, self.step)
+        self.samples.append(raw)
+        return difference, passes
+
+    def rail(self, role=None):
+        self.rail_toggle ^= 1
+        return self.take(4095 if self.rail_toggle else 0, role)
+
+    def neutral_rails(self):
+        while not self.full() and self.is_neutral():
+            self.rail()
+
+    def rails_until(self, end):
+        while not self.full() and self.position() < end:
+            self.rail()
+
+    def fill_until(self, end, offsets, count=None):
+        # Take samples around the template, and rails where k may change
+        taken = 0
+        while not self.full() and self.position() < end and (count is None or taken < count):
+            if self.is_neutral():
+                self.rail()
+                continue
+            self.take(near_raw(self.template, offsets[(len(self.samples) + taken) % len(offsets)]))
+            taken += 1
+
+    def slots_before(self, end):
+        return [position for position in GROUP_POSITIONS[self.local][len(self.samples):]
+                if position < end and position not in self.neutral]
+
+
+def steer_path(start, target, length, step, threshold):
+    # A path of exactly `length` updating samples from start to target
+    frontier = {start: []}
+    for depth in range(length):
+        following = {}
+        remaining = length - depth - 1
+        for template, path in frontier.items():
+            ideal = template + (target - template) * (1 << step)
+            for centre in {round(ideal / 16), round(target / 16), round(template / 16)}:
+                for offset in range(-6, 7):
+                    raw = raw_of((centre + offset) * 16)
+                    if raw is None or not guard_passes(raw, raw_to_x(raw) - template, threshold):
+                        continue
+                    after = update_direct(template, raw_to_x(raw), step)
+                    if abs(after - target) <= 64 << remaining and after not in following:
+                        following[after] = path + [raw]
+        if len(following) > 3000:
+            following = dict(sorted(following.items(), key=lambda item: abs(item[0] - target))[:3000])
+        frontier = following
+    return frontier.get(target)
+
+
+def steer(plan, target, offsets):
+    # Fill the first samples of the steering rounds, then reach the target with the last ones
+    slots = len(plan.slots_before(STEER_END))
+    for length in range(min(6, slots), slots + 1):
+        trial = plan.clone()
+        trial.fill_until(STEER_END, offsets, count=slots - length)
+        path = steer_path(trial.template, target, length, trial.step, 15)
+        if path is None:
+            continue
+        for raw in path:
+            trial.neutral_rails()
+            trial.take(raw)
+        trial.neutral_rails()
+        plan.__dict__.update(trial.__dict__)
+        return
+    raise CaseError(f"eco_guard: lane {plan.lane} group {plan.local} cannot reach template {target}")
+
+
+def reveal_path(first, second, step, threshold, depth):
+    # Samples after which the two templates give different corrected samples
+    frontier = {(first, second): []}
+    span = max(1, (1 << threshold) >> 4)
+    offsets = set(range(-8, 9)) | {sign * span + extra for sign in (-1, 1) for extra in range(-2, 3)}
+    for level in range(depth + 1):
+        following = {}
+        for (one, two), path in frontier.items():
+            if shows(one, two):
+                return path
+            if level == depth:
+                continue
+            for offset in offsets:
+                raw = raw_of((min(one, two) // 16 + offset) * 16)
+                if raw is None:
+                    continue
+                x = raw_to_x(raw)
+                after = tuple(update_direct(value, x, step) if guard_passes(raw, x - value, threshold) else value
+                              for value in (one, two))
+                if after[0] != after[1] and after not in following:
+                    following[after] = path + [raw]
+        frontier = following
+    return None
+
+
+def probe_target(difference, lane):
+    residue = -difference % 16
+    choices = [residue + 16 * count for count in range(-8, 8) if raw_of(residue + 16 * count + difference)]
+    return min(choices, key=lambda value: (abs(value - 24 * (lane - 1.5)), value))
+
+
+def boundary_differences(template, threshold, passes):
+    # Errors that the template allows, nearest the threshold first
+    limit = 1 << threshold
+    edges = (limit - 1, 1 - limit) if passes else (limit, -limit)
+    found = set()
+    for edge in edges:
+        inward = -1 if (edge > 0) == passes else 1
+        first = edge + inward * ((inward * -(edge + template)) % 16)
+        for count in range(4):
+            difference = first + inward * 16 * count
+            if (abs(difference) < limit) == passes and raw_of(template + difference) is not None:
+                found.add(difference)
+    return sorted(found, key=lambda difference: (abs(abs(difference) - limit), difference))
+
+
+def run_choice(template, threshold, passes, step):
+    # Prefer an error whose update, done or wrongly done, shows in the next corrected sample
+    choices = boundary_differences(template, threshold, passes)
+    moving = [difference for difference in choices if update_direct(template, template + difference, step) != template]
+    visible = [difference for difference in moving
+               if shows(template, update_direct(template, template + difference, step))]
+    return (visible or moving or choices)[0]
+
+
+def plan_run(template, threshold, order, step):
+    moves = 0
+    for passes in order:
+        if not boundary_differences(template, threshold, passes):
+            return -1
+        difference = run_choice(template, threshold, passes, step)
+        after = update_direct(template, template + difference, step) if passes else template
+        moves += after != template
+        template = after
+    return moves
+
+
+def role_probe(plan, threshold, offsets):
+    if plan.local < 4:
+        # One boundary error with rails after it, then samples that show the update or its absence
+        difference = probe_differences(threshold)[plan.local]
+        target = probe_target(difference, plan.lane)
+        steer(plan, target, offsets)
+        _, passes = plan.take(raw_of(target + difference), role=PROBE_ROLES[plan.local])
+        plan.other = target if passes else update_direct(target, target + difference, plan.step)
+        plan.rails_until(REVEAL_START)
+        if not shows(plan.template, plan.other):
+            path = reveal_path(plan.template, plan.other, plan.step, plan.threshold(),
+                               len(plan.slots_before(256)) - 1)
+            for raw in path or ():
+                plan.take(raw)
+        plan.fill_until(256, offsets)
+    elif plan.local < 6:
+        # A same-group run at k, guarded first in group 4 and second in group 5
+        order = (False, True, False, True) if plan.local == 4 else (True, False, True, False)
+        targets = [value + 16 * count + 24 * (plan.lane - 1.5) // 16 * 16 for value in range(16) for count in
+                   range(-3, 3)] + [value - 48 for value in range(16)] + [value + 32 for value in range(16)]
+        target = max(targets, key=lambda value: (plan_run(int(value), threshold, order, plan.step), -abs(value)))
+        steer(plan, int(target), offsets)
+        run = GROUP_POSITIONS[plan.local][16 if plan.local == 4 else 20]
+        plan.rails_until(run)
+        for passes in order:
+            difference = run_choice(plan.template, plan.threshold(), passes, plan.step)
+            plan.take(raw_of(plan.template + difference), role="run, updated" if passes else "run, guarded")
+        plan.rails_until(REVEAL_START)
+        plan.fill_until(256, offsets)
+    else:
+        # Hold the template next to a rail, then alternate the rail with updates next to it
+        low = plan.local == 6
+        rail = 0 if low else 4095
+        near = (1, 2) if low else (4094, 4093)
+        run = range(192, 196) if low else range(224, 228)
+        slots = len(plan.slots_before(STEER_END))
+        for index in range(slots - 1):
+            plan.neutral_rails()
+            plan.take(2048 + (-1 if low else 1) * (50 + 37 * index))
+        plan.neutral_rails()
+        plan.take(near[0])
+        plan.neutral_rails()
+        count = 0
+        while not plan.full():
+            if plan.is_neutral():
+                plan.rail()
+                continue
+            inside = plan.position() in run
+            if count % 2 == (0 if low else 1):
+                plan.take(rail, role="rail, in a run" if inside else "rail")
+            else:
+                plan.take(near[count // 2 % 2], role="run, updated" if inside else None)
+            count += 1
+
+
+def guard_plans(threshold, reveal_threshold, generator):
+    sections = [(0, 15), (STEER_END, threshold), (REVEAL_START, reveal_threshold)]
+    neutral = set()
+    for (_, before), (first, after) in zip(sections, sections[1:]):
+        if before != after:
+            neutral.update(range(first - NEUTRAL_SAMPLES, first))
+
+    def thresholds(position):
+        return [value for first, value in sections if first <= position][-1]
+
+    plans = {}
+    for lane in range(LANES):
+        for local in range(8):
+            plan = GroupPlan(lane, local, 0 if local >= 6 else 1, thresholds, frozenset(neutral))
+            offsets = [generator.choice((-1, 1)) * generator.randint(2, 40) for _ in range(16)]
+            role_probe(plan, threshold, offsets)
+            if not plan.full():
+                raise CaseError(f"eco_guard: lane {lane} group {local} has {len(plan.samples)} samples")
+            plans[lane, local] = plan
+    return plans, sections
+
+
+def queue_write(case, packets, address, data, cycle):
+    link_cycle = max(packets["next"], first_link_edge_after(case.clock_time(cycle)) + 5)
+    case.send(link_cycle - 5, casegen.packet_bytes(address, data))
+    packets["next"] = link_cycle + 6
+    return link_cycle
+
+
+def render_guard_frame(case, plans, sections, packets):
+    # Lay the samples out, delaying the stretch before each change of k so that k lands inside it
+    switches = [(first, value) for (first, value), (_, before) in zip(sections[1:], sections) if value != before]
+    cycles = []
+    cycle = case.cursor
+    carry = 0
+    for position in range(256):
+        if switches and position == switches[0][0] - NEUTRAL_SAMPLES:
+            _, value = switches.pop(0)
+            link_cycle = packets["next"]
+            while casegen.threshold_landings(link_cycle, 0.0, case.period_ns)[0] - 4 < cycle:
+                link_cycle += 1
+            shift = casegen.threshold_landings(link_cycle, 0.0, case.period_ns)[0] - 4 - cycle
+            if shift > 6:
+                raise CaseError(f"eco_guard: the write of k = {value} would need a gap of {shift} cycles")
+            case.send(link_cycle - 5, casegen.packet_bytes(casegen.THRESHOLD_ADDRESS, value))
+            packets["next"] = link_cycle + 6
+            cycle += min(shift, 3)
+            carry = shift - min(shift, 3)
+        elif carry:
+            cycle += carry
+            carry = 0
+        cycles.append(cycle)
+        cycle += 1
+
+    # Drive the samples
+    taken = {}
+    for position, cycle in enumerate(cycles):
+        channel = SCAN_ORDER[position]
+        local = channel // GROUP_CHANNELS
+        for lane in range(LANES):
+            index = taken.get((lane, local), 0)
+            taken[lane, local] = index + 1
+            case.sample(lane, cycle, value=plans[lane, local].samples[index], frame_start=int(position == 0),
+                        channel=channel)
+    case.advance_to(cycles[-1] + 1)
+    return cycles
+
+
+def write_threshold_between(case, packets, value, last_cycle):
+    # Land k after the last sample's P2 and well before the next frame
+    link_cycle = packets["next"]
+    while casegen.threshold_landings(link_cycle, 0.0, case.period_ns)[0] < last_cycle + 4:
+        link_cycle += 1
+    case.send(link_cycle - 5, casegen.packet_bytes(casegen.THRESHOLD_ADDRESS, value))
+    packets["next"] = link_cycle + 6
+    landing = casegen.threshold_landings(link_cycle, 0.0, case.period_ns)[0]
+    case.advance_to(max(case.cursor + 40, landing + 16))
+
+
+def state_group(plan, stage):
+    # Alternate guarded errors with unguarded ones that would visibly move a template that may not move
+    for index in range(32):
+        if index < plan.frozen_from and stage == "FREEZE":
+            plan.take(near_raw(plan.template, (5, -7, 9, -3)[index % 4]))
+            continue
+        guarded = index % 2 == 0
+        sign = 1 if index % 4 < 2 else -1
+        choices = [difference for difference in boundary_differences(plan.template, STATE_THRESHOLD, not guarded)
+                   if (difference > 0) == (sign > 0) and abs(difference) >= 48]
+        role = f"{stage}, {'guarded' if guarded else 'unguarded'}"
+        plan.take(raw_of(plan.template + choices[index // 4 % len(choices)]), role=role)
+
+
+def state_frames(case, generator, packets):
+    write_threshold_between(case, packets, STATE_THRESHOLD, case.cursor)
+    sections = [(0, STATE_THRESHOLD)]
+
+    def thresholds(position):
+        return STATE_THRESHOLD
+
+    freeze_index = 12
+    for stage in ("FREEZE", "BLANK", "RESUME"):
+        plans = {}
+        for lane in range(LANES):
+            for local in range(8):
+                plan = GroupPlan(lane, local, 0 if local >= 6 else 1, thresholds)
+                if local == 1:
+                    plan.state = stage
+                    plan.frozen_from = {"FREEZE": freeze_index, "BLANK": 0, "RESUME": 32}[stage]
+                    state_group(plan, stage)
+                else:
+                    plan.fill_until(256, [generator.choice((-1, 1)) * generator.randint(2, 12) for _ in range(16)])
+                plans[lane, local] = plan
+        start = case.cursor
+        if stage == "FREEZE":
+            # Freeze group 1 of every lane from its 13th sample on, and give it B = 1 for the next update
+            first_frozen = start + GROUP_POSITIONS[1][freeze_index]
+            for lane in range(LANES):
+                case.strobe(site=8 * lane + 1, slot=(lane + 3) % 8, cycle=first_frozen - LANES + lane)
+                queue_write(case, packets, 8 * lane + 1, data_word(step=1, blank=1), start + 20)
+        cycles = render_guard_frame(case, plans, sections, packets)
+        case.guard_frames.append((f"{stage} at k = {STATE_THRESHOLD}", plans, cycles))
+        case.advance_to(case.cursor + 60)
+
+
+SNAPSHOT_CYCLES = 32
+
+
+def expected_hidden(role, difference, threshold):
+    # Step 1 moves a template by at most 2 inside one 16-code step for small positive errors, and same-group runs
+    # at small k only allow small updates, so these decisions cannot show in the corrected samples
+    if role in PROBE_ROLES:
+        return threshold <= 3 and difference > 0
+    return role.startswith("run") and threshold <= 5
+
+
+class ProbeModel(HermippeModel):
+    """The model with a log of every processed sample and one guard decision that can be reversed."""
+
+    def __init__(self):
+        super().__init__(eco=True)
+        self.log = {}
+        self.reverse = None
+        self.current = None
+
+    def loop(self, lane, record, state_before):
+        self.current = (lane.index, record.edge)
+        forced = None
+        if record.processed:
+            local = record.channel // GROUP_CHANNELS
+            state = state_before[lane.index * 8 + local]
+            template = lane.running[local]
+            difference = raw_to_x(record.sample) - template
+            self.log[self.current] = (record.sample, difference, self.threshold, STATE_NAMES[state])
+            if self.current == self.reverse and state != RESUME:
+                forced = (local, update_direct(template, raw_to_x(record.sample), record.step))
+        super().loop(lane, record, state_before)
+        if forced:
+            lane.running[forced[0]] = forced[1]
+
+    def guard_passes(self, sample, difference):
+        verdict = super().guard_passes(sample, difference)
+        return not verdict if self.current == self.reverse else verdict
+
+
+def check_guard(case, result):
+    stimulus = case.stimulus()
+    threshold = [write for write in result.writes if write.packet.address == casegen.THRESHOLD_ADDRESS]
+    landings = dict(zip(map(id, threshold), [write.cycle for write in threshold]))
+    by_cycle = {}
+    for write in result.writes:
+        by_cycle.setdefault(landings.get(id(write), write.cycle), []).append(write.packet)
+
+    # Run the model once, keeping its state every 32 cycles
+    model = ProbeModel()
+    snapshots = {}
+    reference = []
+    for cycle, word in enumerate(stimulus):
+        if cycle % SNAPSHOT_CYCLES == 0:
+            snapshots[cycle] = copy.deepcopy(model, {id(model.log): {}})
+        for packet in by_cycle.get(cycle, ()):
+            model.write(packet.address, packet.data)
+        reference.append(model.step(Inputs.from_word(word)).word())
+
+    # Hold every planned decision to the model's d, k and state
+    lines = []
+    hidden = []
+    for label, plans, cycles in case.guard_frames:
+        counts = {}
+        for (lane, local), plan in sorted(plans.items()):
+            for index, raw, difference, threshold_value, state, passes, role in plan.probes:
+                edge = cycles[GROUP_POSITIONS[local][index]]
+                seen = model.log.get((lane, edge))
+                if seen != (raw, difference, threshold_value, state):
+                    raise CaseError(f"eco_guard: {label}, lane {lane} group {local} sample {index} ({role}): the model "
+                                    f"meets {seen}, the plan (raw, d, k, state) = "
+                                    f"{(raw, difference, threshold_value, state)}")
+
+                # Reverse the decision and look for a changed trace
+                start = edge // SNAPSHOT_CYCLES * SNAPSHOT_CYCLES
+                trial = copy.deepcopy(snapshots[start], {id(snapshots[start].log): {}})
+                trial.reverse = (lane, edge)
+                changed = False
+                for cycle in range(start, min(len(stimulus), cycles[-1] + 12)):
+                    for packet in by_cycle.get(cycle, ()):
+                        trial.write(packet.address, packet.data)
+                    if trial.step(Inputs.from_word(stimulus[cycle])).word() != reference[cycle]:
+                        changed = True
+                        break
+                x = raw_to_x(raw)
+                moves = update_direct(x - difference, x, plan.step) != x - difference
+                key = (role, "skip" if state == "RESUME" and not passes else "update" if state == "RESUME" else "hold")
+                total, shown = counts.get(key, (0, 0))
+                counts[key] = (total + 1, shown + changed)
+                if not changed and (moves or state != "RESUME"):
+                    hidden.append((label, lane, local, role, difference, threshold_value, state))
+                    if not expected_hidden(role, difference, threshold_value):
+                        raise CaseError(f"eco_guard: {label}, lane {lane} group {local} sample {index} ({role}, "
+                                        f"d = {difference}): reversing the decision leaves the trace unchanged")
+        summary = "; ".join(f"{role} {verdict} {shown}/{total}" for (role, verdict), (total, shown) in sorted(counts.items()))
+        lines.append(f"eco_guard: {label}: decisions shown by the trace: {summary}")
+    for line in lines:
+        print(line)
+    print(f"eco_guard: every planned sample meets the planned d, k and state in the model")
+    for label, lane, local, role, difference, threshold_value, state in hidden:
+        print(f"eco_guard: not shown: {label}, lane {lane} group {local}, {role}, d = {difference}, {state}")
+    return hidden
+
+
+def check_landing_margin(case, result, shifts=range(-1, 9)):
+    # Move every threshold write by the same number of edges and require the same trace
+    stimulus = case.stimulus()
+    for shift in shifts:
+        writes = [(write.cycle + (shift if write.packet.address == casegen.THRESHOLD_ADDRESS else 0), write.packet)
+                  for write in result.writes]
+        if casegen.run_model(stimulus, sorted(writes, key=lambda entry: entry[0]), True)[1] != result.expect:
+            raise CaseError(f"{case.name}: the trace changes when every k lands {shift} edge(s) after the 4th")
+    print(f"{case.name}: the trace holds with k landing {shifts[0]} to {shifts[-1]} edges after the 4th clk edge")
+
+
+def eco_guard():
+    case = Case("eco_guard", seed=20, eco=True, landing="hidden", description="""
+        Directed probes of the outlier guard, for the patched RTL only. Groups 0 to 5 of each lane run step 1 and
+        groups 6 and 7 step 0, all with B = 0 and in RESUME from the second frame on, so that every frame loads a
+        cleared template. Each of 16 frames probes one threshold k = 0 to 15. Its first four rounds run at
+        k = 15 and steer the templates, and k is written in mid-frame to land inside a stretch of twelve rail
+        samples before round 4. Rounds 4 and 5 run at k, and rounds 6 and 7 at k = 9 for k below 5 and at k
+        otherwise, the change again inside a stretch of rails. In round 4 groups 0 to 3 of every lane meet d = 2^k,
+        2^k - 1, -2^k and -2^k + 1, followed by rail samples, which never update, and then by samples chosen so
+        that the update or its absence shows in the corrected samples. Group 4 runs guarded, updated, guarded,
+        updated on four consecutive cycles at k and group 5 the other order. Group 6 holds its template at raw 1
+        and meets raw 0, and group 7 holds raw 4094 and meets raw 4095, so that |d| is 16 or 32, far below 2^k from
+        k = 9 on; their same-group runs in rounds 6 and 7 alternate the rail with updates. A last part runs three
+        frames at k = 8 on group 1 of every lane: strobed in the first, so that its samples from the 13th on are in
+        FREEZE, in BLANK phase 1 (B = 1) in the second and in RESUME phase 2 in the third, with guarded and
+        unguarded errors in each state. The generator checks that the model meets every planned d, k and state,
+        and that reversing each planned guard decision, or updating a FREEZE or BLANK sample, changes the
+        trace.""")
+    generator = random.Random(20)
+    case.reset(RESET_CYCLES)
+    packets = {"next": 0}
+
+    # Configure steps and blank lengths, strobe every group and run one frame in FREEZE
+    for group in range(32):
+        queue_write(case, packets, group, data_word(step=0 if group % 8 >= 6 else 1, blank=0), 140 + 36 * group)
+    first = max(case.cursor, 140 + 36 * 32, 560)
+    for group in range(32):
+        case.strobe(site=group, slot=group % 8, cycle=first + group)
+    case.advance_to(first + 80)
+    short_frames(case, 1)
+    case.advance_to(case.cursor + 20)
+
+    # One frame for each threshold
+    case.guard_frames = []
+    for threshold in range(16):
+        reveal = REVEAL_THRESHOLD if threshold < 5 else threshold
+        plans, sections = guard_plans(threshold, reveal, generator)
+        cycles = render_guard_frame(case, plans, sections, packets)
+        case.guard_frames.append((f"k = {threshold}", plans, cycles))
+        if reveal != 15:
+            write_threshold_between(case, packets, 15, cycles[-1])
+        else:
+            case.advance_to(case.cursor + 40)
+    state_frames(case, generator, packets)
+    case.finish(tail=60)
+    return case
+
+
 def check_probes(case, result):
     length = casegen.read_case_text(CASES / case.name / "case.txt")["cycles"]
     stimulus = casegen.expand(casegen.read_mem(CASES / case.name / "stim.mem", casegen.STIM_DIGITS), 68, length,
@@ -1059,6 +1737,9 @@ BUILDERS = {
     "parser": parser,
     "resets": resets,
     "eco": eco,
+    "eco_landing": eco_landing,
+    "eco_raise": eco_raise,
+    "eco_guard": eco_guard,
 }
 
 
@@ -1076,8 +1757,13 @@ def main():
         result = case.save(CASES / name)
         if not isinstance(case, ResetCase):
             check_case(CASES / name, eco=case.eco)
-        if case.eco:
+        if hasattr(case, "probes"):
             check_probes(case, result)
+        if hasattr(case, "landing_guard"):
+            check_landing_guard(case, result)
+        if hasattr(case, "guard_frames"):
+            check_guard(case, result)
+            check_landing_margin(case, result)
     print(f"wrote {len(names)} case(s)")
     return 0
 
