@@ -65,6 +65,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+case=workload_eco +link_phases=2",
       "+case=eco",
       "+case=eco_landing +link_phases=6",
       "+case=eco_raise +link_phases=6",

@@ -33,15 +33,15 @@ def smoke():
     return case
 
 
-def workload():
-    case = Case("workload", seed=2, link_phases=2, description="""
+def workload(name="workload", eco=False, note="This run gives the power activity."):
+    case = Case(name, seed=2, link_phases=2, eco=eco, description=f"""
         Eight full frames on all four lanes at 30 kS/s (frame periods of 3,921 and 3,922 cycles, the lanes in
         step as the front end delivers them). Strobes on groups 5, 8, 13, 19, 22,
         27 and 30 with several slots: between frames, in mid-frame inside a same-group run, at the last sample,
         one cycle after it, at the tracker update edge, inside the boundary sequence, twice on consecutive
         cycles, and during BLANK. Writes land in mid-frame: group 5 step 3 and blank 0, lane 0 gain 7, group 13
         step 1 and blank 1, group 30 step 6, lane 2 gain 15 and the reserved address 0x24; a packet for another
-        destination and one with a wrong check byte are dropped. This run gives the power activity.""")
+        destination and one with a wrong check byte are dropped. {note}""")
     case.reset(RESET_CYCLES)
     offsets = {0: 0, 1: 0, 2: 0, 3: 0}
     starts = []
@@ -85,6 +85,10 @@ def workload():
     case.finish(tail=60)
     return case
 
+
+def workload_eco():
+    return workload("workload_eco", eco=True, note="""The ECO revision runs the same stimulus, where the write to
+        0x24 sets k = 7 in mid-frame, and this run gives its power activity.""")
 
 
 def data_word(step=4, blank=2):
@@ -1740,6 +1744,7 @@ BUILDERS = {
     "eco_landing": eco_landing,
     "eco_raise": eco_raise,
     "eco_guard": eco_guard,
+    "workload_eco": workload_eco,
 }
 
 
