@@ -2,13 +2,13 @@
 Hermippe-ASE design review
 ==========================
 
-Before design work began, the plan of Hermippe-ASE was reviewed against the
-requirements by reviewers who had no part in it. They worked concrete cases
-through the plan by reading and small calculations, and no flow was run.
-Every finding was shown with a failing case, and the specification was
-changed as the table states (R1 to R11). A second pass over the revised
-specification found four more cases (S1 to S4), which were fixed in the
-same way.
+The plan of Hermippe-ASE was reviewed against the requirements before design
+work began, by working concrete cases through it by reading and small
+calculations, with no flow run. Every finding was shown with a failing
+case, and the specification was changed as the table states (R1 to R11). A
+second pass over the revised specification found four more cases (S1 to
+S4). After the first trial of the ECO revision, its plan was reviewed in the
+same way (E1 to E8), together with what the runs record showed of the base.
 
 The last column names the bench run, check or report that covers each
 finding. An item marked planned does not exist yet or has not been run. An
@@ -210,6 +210,90 @@ commit that marked it.
        only by its own gap.
      - Bench run frames, with short and rejected frames and frame starts in
        mid-frame, checking the phase of the following frames (passes).
+   * - E1
+     - The threshold register has no shadow copy, so a write of k takes
+       effect as it lands while every other field waits for a frame
+       boundary, and some lane is in a frame 6.5% to 26% of the time. The
+       specification only asked you to write k between frames.
+     - medium
+     - k keeps its four flip-flops, since it is a start-up setting. The
+       specification states that k applies from the sample at which it
+       lands, and the window of two ``clk`` edges in which a write lands,
+       and the model follows it.
+     - ECO bench runs eco_landing and eco_raise, which lower and raise k
+       in mid-frame at six ``link_clk`` phases; each trace must equal the
+       model's for a landing edge inside the window (passes). Their first
+       runs showed k landing one link period later than the first rule
+       said, since the parser tests the window one edge after the check
+       byte, and the rule was corrected to T + 100 ns.
+   * - E2
+     - The trial guard tested |d| >= 2^k with a decode that missed
+       d = -2^k, which has all bits below k at zero and ones above.
+     - medium
+     - The specification and the model define the test bit by bit, and the
+       guard uses three masked reductions, one of them for no one below k.
+     - ECO bench run eco_guard, with d = 2^k, 2^k - 1, -2^k and -2^k + 1 at
+       all 16 values of k, each rail, one group guarded and updated on
+       consecutive cycles, and guarded samples in FREEZE, BLANK and RESUME
+       (passes). The guard with > in place of >= fails it.
+   * - E3
+     - The budget for the guard was set on the sign of d, but the guard
+       reads every bit. In the area-built subtractor of run r08 the latest
+       bit settled about 5.5 ns after its launch edge, and the guarded
+       enable missed by 0.10 ns.
+     - high
+     - The subtractor is synthesized alone for speed and held through the
+       layout. The latest bit of d must settle within 4.0 ns of its launch
+       edge at the slow corner in every lane, and the enable tree below the
+       root is repaired against 2.2 ns.
+     - Error arrival check on the routed base, seen to fail at a budget of
+       2 ns. Every stage reports the figure and the loop's slack by lane.
+   * - E4
+     - The ECO had nowhere to put its cells: the base offered no room and
+       no spares, so legalizing the guard would move base cells, and each
+       gate of the guard counted against the 300 cells.
+     - high
+     - The base keeps two sites of room beside each subtractor, enable
+       root and anchor flip-flop, and 84 spare gates a lane. The ECO takes
+       spares where their function matches and locks every base cell while
+       its own cells are legalized.
+     - ``[frozen]`` placement and the ``eco_cells`` goal of the ECO
+       revision's sign-off.
+   * - E5
+     - The ECO revision's ``[frozen]`` table kept the clock tree, pins and
+       outline but not the placement, so a macro moved by one site would
+       have passed.
+     - medium
+     - ``[frozen]`` also keeps the placement: no base cell, macro or
+       standard cell, may move or go. The four new flip-flops are the
+       only listed exception, for the clock tree.
+     - ``frozen`` check of the ECO revision's sign-off.
+   * - E6
+     - The base's repair kept 50% of capacitance in hand on every net to
+       cover one class, the SRAM data outputs whose readers lie along the
+       macro. It cost setup slack and cells everywhere.
+     - low
+     - Each SRAM data output whose net spans 150 um or more gets a buffer
+       at its pin, and the margin falls to 20%.
+     - Sign-off's electrical check on the routed base, and the runs
+       record's figures before and after.
+   * - E7
+     - The routed base had 24,664 cells against 15,215 at synthesis, and
+       some kinds had no cause: a tie cell for each tied SRAM pin (2,160)
+       and hold cells on most scan inputs under a margin meant for the
+       SRAM inputs (2,920 in all).
+     - low
+     - Ties are split to eight pins each before placement and held. The
+       hold margin is 0.2 ns at the SRAM inputs and 0.1 ns elsewhere.
+     - Cell breakdown by kind of the routed base, in the runs record.
+   * - E8
+     - A guard gating each of the 128 template register enables would
+       need 128 gates or a new buffer tree in each lane.
+     - medium
+     - Each lane's enable has one root net, ``update_enable``, held through
+       synthesis and layout, which the guard gates once.
+     - ECO script, which fails when a root net is missing, and the
+       ``eco_cells`` goal.
 
 Known limitations
 =================
@@ -224,3 +308,10 @@ cannot tell such a window from a packet without codes reserved in the
 stream. The specification therefore asks for six bytes other than 0xA5 after
 a link reset. The bench run parser checks the specification's rule, not the
 absence of such a match, so it does not show the hazard.
+
+The ECO bench cannot show every decision of the guard. At a step of 1 the
+template moves by one or two codes, within one rounding step of the
+corrected sample, so the decisions for d = 2, 3, 4 and 7 at k = 1 to 3, and
+some at k up to 5, leave no trace at the outputs. At k = 0 and 1, d = 1, and
+at k = 0, d = 0, are no-ops at a step of 1. The case generator lists each such
+probe by name and fails on any other decision that the outputs do not show.

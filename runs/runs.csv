@@ -7,3 +7,9 @@ r05,ea81ffd,detail_route,1.348,0.000,0.050,0,0,418252,53.1,outline sized from th
 r06,b70aaca,detail_route,1.201,0.000,0.171,0,0,436253,52.8,port nets kept on their ports; hold margin 0.2 ns; SRAM clock repeaters; channel rows 2.5 um from macros
 r07,cf66928,signoff,0.862,0.000,0.157,0,0,437425,52.8,whole sign-off: SIGNOFF PASS hermippe-base; figures from sign-off (flow read +0.884 and +0.173)
 r08,9a0ae70,eco,-0.101,,0.141,0,0,450686,53.2,ECO on the r07 base: 1471 cells added and 31 removed against the limit of 300 added or moved; whole sign-off at 6715d51: SIGNOFF OPEN hermippe-eco (slack and goals open); the flow read -0.183 ns
+r09,8397317,signoff,0.188,0.000,0.096,0,0,402038,51.9,reworked base for the ECO: subtractor built alone for speed; enable budget; room and 336 spares; ties of eight pins; hold margin 0.1 ns but 0.2 at SRAM inputs; capacitance margin 20%; whole sign-off failed only record (figures moved)
+r10,8397317,signoff,0.179,0.000,0.096,0,0,403944,52.0,ECO on the reworked base: 198 cells added and none moved or removed; whole sign-off failed parasitics power and ir (unescaped names of the new flip-flops) and the stale pending rows
+r11,2410cd8,signoff,0.188,0.000,0.096,0,0,402038,51.9,whole sign-off: SIGNOFF PASS hermippe-base; same figures as r13
+r12,2410cd8,signoff,0.180,0.000,0.099,0,0,403953,52.0,whole sign-off: SIGNOFF PASS hermippe-eco; 197 cells added none moved; power taken from the eco case (19.88 mW) for want of a workload run
+r13,2b77bfd,signoff,0.188,0.000,0.096,0,0,402038,51.9,whole sign-off with --record: SIGNOFF PASS hermippe-base
+r14,2b77bfd,signoff,0.180,0.000,0.099,0,0,403953,52.0,whole sign-off with --record: SIGNOFF PASS hermippe-eco; 197 cells added and none moved or removed; power 10.35 mW on the workload
