@@ -502,7 +502,9 @@ corrected here to about 15,300 cells at synthesis. The largest units are the
 tracker (about 2,860 cells, of which 524 flip-flops), each lane's template
 engine (about 1,000), template store (770), offset servo (525) and sample
 ingest (450), and the register file (684). Scan, the clock tree and timing
-repair add to this in the layout, as the floorplan below allows for.
+repair add to this in the layout, as the floorplan below allows for. With the
+subtractor built alone for speed (see ECO revision), synthesis gives 15,303
+cells.
 
 Floorplan
 =========
@@ -590,7 +592,11 @@ The RTL and the outline are frozen at commit cf66928. The RTL has not
 changed since it was first committed at full size (commit aea2f50), which
 every run of the runs record used. From here on every RTL change needs a
 reason from a report, a review or a failing test, and changes after freeze
-are made as ECOs on the routed database.
+are made as ECOs on the routed database. The base was later prepared for the
+ECO in synthesis and layout alone, with the RTL and the outline unchanged.
+The routed base then holds 402,038 um2 of cells, 51.9% over the L with the
+macros, since cells with no cause were removed (runs record, runs r09 to
+r14).
 
 ECO revision: outlier guard
 ===========================
