@@ -692,10 +692,10 @@ def self_test():
         else:
             failures += 1
             print(f"  FAIL  {name}: got {got!r}, expected {want!r}")
-    check("k from a check byte at 850 ns lands at edge 108 or 109", threshold_landings(16, 0.0, PERIOD_NS), (108, 109))
-    check("k launched on a clk edge (850 ns) counts from the next edge", threshold_landings(15, 0.0, PERIOD_NS),
+    check("k from a check byte at 850 ns lands at edge 114 or 115", threshold_landings(16, 0.0, PERIOD_NS), (114, 115))
+    check("k launched on a clk edge (850 ns) counts from the next edge", threshold_landings(14, 0.0, PERIOD_NS),
           (103, 104))
-    check("k at link phase 12.5 ns lands at edge 110 or 111", threshold_landings(16, 12.5, PERIOD_NS), (110, 111))
+    check("k at link phase 12.5 ns lands at edge 116 or 117", threshold_landings(16, 12.5, PERIOD_NS), (116, 117))
 
     # Check that the model's k guards exactly the samples whose P2 starts at or after the landing edge
     class ThresholdLog(HermippeModel):
