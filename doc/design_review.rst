@@ -227,7 +227,7 @@ commit that marked it.
        said, since the parser tests the window one edge after the check
        byte, and the rule was corrected to T + 100 ns.
    * - E2
-     - The trial guard tested |d| >= 2^k with a decode that missed
+     - The trial guard tested ``|d| >= 2^k`` with a decode that missed
        d = -2^k, which has all bits below k at zero and ones above.
      - medium
      - The specification and the model define the test bit by bit, and the
