@@ -134,6 +134,34 @@ initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] \
     -core_area [list $margin_x $margin_y $right $margin_y $right $inner_y $inner_x $inner_y $inner_x $top $margin_x $top]
 
+# Step the notch's routing obstructions back from its inner edges
+# The floorplan obstructs the notch on every layer, flush with the outline,
+# and the router takes a pin that touches an obstruction for a short. On the
+# signal layers and their cuts the obstruction therefore starts 0.24 um inside
+# the notch, more than the metal spacing, so that the stimulator pins can
+# touch the outline.
+set notch_setback 0.24
+set stepped_layers {Cont Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
+set stepped 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni $stepped_layers} {
+        continue
+    }
+    set x0 [expr {[$box xMin] + round($notch_setback * $dbu)}]
+    set y0 [expr {[$box yMin] + round($notch_setback * $dbu)}]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create [ord::get_db_block] $layer $x0 $y0 $x1 $y1
+    incr stepped
+}
+if {$stepped != [llength $stepped_layers]} {
+    error "stepped back $stepped notch obstructions, expected [llength $stepped_layers]"
+}
+puts "Stepped $stepped notch obstructions back by $notch_setback um"
+
 # Make the routing tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42

@@ -57,19 +57,18 @@ set_io_pin_constraint -pin_names [get_ports {scan_en scan_in* scan_out*}] \
 # Put the stimulator pins on the notch edges at the inner corner
 # Strobe and slot go on the notch's south edge over street A, site on its
 # west edge in the gap below the west column, each pin centred on a track.
-# Each stands 0.24 um inside the edge, more than the metal spacing, because
-# the router takes the notch for an obstruction and a flush pin for a short.
+# Each touches the notch edge, whose obstructions the floorplan steps back.
 set pitch 8.0
 set offset 12.0
 foreach port {stim_strobe stim_slot[0] stim_slot[1] stim_slot[2]} {
     set x [expr {round(($notch_x + $offset) / 0.48) * 0.48}]
-    place_pin -pin_name $port -layer Metal2 -location [list $x [expr {$notch_y - 0.60}]] -pin_size {0.2 0.72}
+    place_pin -pin_name $port -layer Metal2 -location [list $x [expr {$notch_y - 0.36}]] -pin_size {0.2 0.72}
     set offset [expr {$offset + $pitch}]
 }
 set offset 12.0
 foreach port {stim_site[0] stim_site[1] stim_site[2] stim_site[3] stim_site[4]} {
     set y [expr {round(($notch_y + $offset) / 0.42) * 0.42}]
-    place_pin -pin_name $port -layer Metal3 -location [list [expr {$notch_x - 0.60}] $y] -pin_size {0.72 0.2}
+    place_pin -pin_name $port -layer Metal3 -location [list [expr {$notch_x - 0.36}] $y] -pin_size {0.72 0.2}
     set offset [expr {$offset + $pitch}]
 }
 
