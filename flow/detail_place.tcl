@@ -51,6 +51,52 @@ proc half_perimeter {net} {
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
+# Fix a buffer on the free row site nearest a pin
+# Legalization moved one buffer 254 um from its pin where the channel was
+# full, so each buffer is fixed on a site before the other cells are legalized
+# around it.
+set farthest_buffer 0
+proc place_at_pin {buffer x y} {
+    global block taken_sites farthest_buffer
+    set width [[$buffer getMaster] getWidth]
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        if {$x < [$box xMin] || $x > [$box xMax] - $width} {
+            continue
+        }
+        set step [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq {} || $step < [lindex $best 0]} {
+            set best [list $step $row]
+        }
+    }
+    if {$best eq {}} {
+        error "no row reaches x = $x for [$buffer getName]"
+    }
+    set row [lindex $best 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set first [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($site)) * $site}]
+    for {set shift 0} {$shift < 200} {incr shift} {
+        set left [expr {$first + ($shift % 2 ? 1 : -1) * (($shift + 1) / 2) * $site}]
+        set free [expr {$left >= [$box xMin] && $left + $width <= [$box xMax]}]
+        foreach {low high} [expr {[info exists taken_sites($row)] ? $taken_sites($row) : {}}] {
+            if {$left < $high && $left + $width > $low} {
+                set free 0
+            }
+        }
+        if {$free} {
+            break
+        }
+    }
+    lappend taken_sites($row) $left [expr {$left + $width}]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $left [$box yMin]
+    $buffer setPlacementStatus FIRM
+    set farthest_buffer [expr {max($farthest_buffer, abs($left + $width / 2 - $x) + abs([$box yMin] - $y))}]
+}
+
 set sram_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set sram_buffers 0
 foreach inst [$block getInsts] {
@@ -71,12 +117,11 @@ foreach inst [$block getInsts] {
         [$buffer findITerm A] connect $pin_net
         [$buffer findITerm X] connect $net
         lassign [$iterm getAvgXY] found x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        place_at_pin $buffer $x $y
         incr sram_buffers
     }
 }
-puts "Buffered $sram_buffers SRAM data outputs"
+puts "Buffered $sram_buffers SRAM data outputs, the farthest [format %.1f [expr {$farthest_buffer / double($dbu)}]] um from its pin"
 
 # Place spare gates beside each lane's subtractor, inputs tied low
 # They serve the ECO revision's outlier guard, which reads d and gates the
