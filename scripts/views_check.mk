@@ -1,0 +1,98 @@
+# Hand-off view checks
+
+DESIGN ?= hermippe
+BUILD ?= build
+
+# Take the committed views of each revision, and the routed DEF beside its built views
+CHECK_VIEWS ?= views
+CHECK_VIEWS_DEF_DIR ?= $(BUILD)/views
+CHECK_VIEWS_REVISIONS ?= base eco
+ifeq ($(origin REV),command line)
+CHECK_VIEWS_REVISIONS := $(REV)
+endif
+CHECK_VIEWS_CORNERS := slow typ fast
+CHECK_VIEWS_MODES := func scan_shift
+CHECK_VIEWS_WORK = $(BUILD)/check_views
+CHECK_VIEWS_SELFTEST = $(CHECK_VIEWS_WORK)/selftest
+CHECK_VIEWS_TOOL_NAMES = $(notdir $(SYNTH) $(PNR) $(SIM) $(EQUIV)) openroad opensta yosys klayout signoff
+
+# Run the SDC check: $(1) folder of the views, $(2) SDC, $(3) mode, $(4) corner, $(5) work folder
+check_views_sdc = VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_LIB=$(1)/$(DESIGN).$(4).lib VIEW_LEF=$(1)/$(DESIGN).lef \
+	VIEW_SDC=$(2) VIEW_DIR=$(5) VIEW_TOOL_NAMES="$(CHECK_VIEWS_TOOL_NAMES)" \
+	$(PNR) $(PNR_OPTIONS) scripts/check_integration_sdc.tcl
+
+CHECK_VIEWS_ABSTRACT := $(addprefix check-views-abstract-,$(CHECK_VIEWS_REVISIONS))
+CHECK_VIEWS_SDC := $(addprefix check-views-sdc-,$(CHECK_VIEWS_REVISIONS))
+.PHONY: check-views check-views-selftest $(CHECK_VIEWS_ABSTRACT) $(CHECK_VIEWS_SDC)
+
+check-views: $(CHECK_VIEWS_ABSTRACT) $(CHECK_VIEWS_SDC)
+	@echo "check-views: all checks passed for $(CHECK_VIEWS_REVISIONS)"
+
+# Hold each abstract to the routed DEF of its revision
+$(CHECK_VIEWS_ABSTRACT): check-views-abstract-%:
+	@mkdir -p $(CHECK_VIEWS_WORK)/$*
+	python3 scripts/check_abstract.py $(CHECK_VIEWS)/$*/$(DESIGN).lef $(CHECK_VIEWS_DEF_DIR)/$*/$(DESIGN).def 2>&1 | \
+		tee $(CHECK_VIEWS_WORK)/$*/abstract.log
+
+# Read, link and time each mode's SDC with each corner's model
+# Every run goes on after a failure, so that all slacks are printed, and
+# make fails after.
+$(CHECK_VIEWS_SDC): check-views-sdc-%:
+	@mkdir -p $(CHECK_VIEWS_WORK)/$*
+	@status=0; \
+	for mode in $(CHECK_VIEWS_MODES); do \
+		for corner in $(CHECK_VIEWS_CORNERS); do \
+			report=$(CHECK_VIEWS_WORK)/$*/sdc.$$mode.$$corner.rpt; \
+			echo "Checking $(CHECK_VIEWS)/$*/$(DESIGN).$$mode.sdc at $$corner"; \
+			$(call check_views_sdc,$(CHECK_VIEWS)/$*,$(CHECK_VIEWS)/$*/$(DESIGN).$$mode.sdc,$$mode,$$corner,$(CHECK_VIEWS_WORK)/$*) \
+				> $$report 2>&1 || status=1; \
+			grep -q "^PASS integration SDC" $$report || status=1; \
+			awk '/^FAIL/ && ++count > 20 {next} /^(FAIL|PASS|Slack|Integration)/' $$report; \
+		done; \
+	done; \
+	exit $$status
+
+# Show that the checks reject faulty copies of the base's views
+CHECK_VIEWS_GOOD = $(CHECK_VIEWS)/base
+check_views_abstract = python3 scripts/check_abstract.py $(CHECK_VIEWS_SELFTEST)/$(1).lef $(CHECK_VIEWS_DEF_DIR)/base/$(DESIGN).def
+check_views_faulty_sdc = $(call check_views_sdc,$(CHECK_VIEWS_GOOD),$(CHECK_VIEWS_SELFTEST)/$(1).sdc,$(1),slow,$(CHECK_VIEWS_SELFTEST))
+
+# Require a check to fail on a faulty copy and to print the expected line:
+# $(1) copy, $(2) check command, $(3) expected line, $(4) fault in words
+define check_views_rejects
+	@if $(2) > $(CHECK_VIEWS_SELFTEST)/$(1).log 2>&1; then \
+		echo "FAIL: the check passed $(4)"; exit 1; \
+	fi
+	@grep -m 1 -E "$(3)" $(CHECK_VIEWS_SELFTEST)/$(1).log || \
+		{ echo "FAIL: the check did not name $(4)"; tail -20 $(CHECK_VIEWS_SELFTEST)/$(1).log; exit 1; }
+	@echo "PASS: the check rejects $(4)"
+endef
+
+check-views-selftest:
+	@mkdir -p $(CHECK_VIEWS_SELFTEST)
+	python3 scripts/check_views_mutant.py $(CHECK_VIEWS_GOOD)/$(DESIGN).lef $(CHECK_VIEWS_SELFTEST)/obstructed.lef \
+		--obstruct Metal2 TopMetal2
+	python3 scripts/check_views_mutant.py $(CHECK_VIEWS_GOOD)/$(DESIGN).lef $(CHECK_VIEWS_SELFTEST)/inset_pin.lef \
+		--pin stim_strobe --move 0 -0.24
+	python3 scripts/check_views_mutant.py $(CHECK_VIEWS_GOOD)/$(DESIGN).lef $(CHECK_VIEWS_SELFTEST)/no_antenna.lef \
+		--pin adc0_valid --drop ANTENNAGATEAREA
+	python3 scripts/check_views_mutant.py $(CHECK_VIEWS_GOOD)/$(DESIGN).lef $(CHECK_VIEWS_SELFTEST)/moved_pin.lef \
+		--pin dac0_valid --move 1 0
+	{ cat $(CHECK_VIEWS_GOOD)/$(DESIGN).func.sdc; \
+		echo 'set_input_delay 1.0 -clock clk [get_pins lane[0].u_engine.x/D]'; } > $(CHECK_VIEWS_SELFTEST)/inner_pin.sdc
+	{ cat $(CHECK_VIEWS_GOOD)/$(DESIGN).func.sdc; \
+		echo 'set_input_delay 1.0 -clock clk -reference_pin [get_pins {lane[3].u_store.x/CLK}] [get_ports adc0_valid]'; \
+		} > $(CHECK_VIEWS_SELFTEST)/reference_pin.sdc
+	{ cat $(CHECK_VIEWS_GOOD)/$(DESIGN).func.sdc; echo 'source /opt/signoff/sdc.tcl'; } \
+		> $(CHECK_VIEWS_SELFTEST)/machine_path.sdc
+	$(call check_views_rejects,obstructed,$(call check_views_abstract,obstructed),^FAIL notch OBS Metal2,a Metal2 obstruction over the notch)
+	@grep -m 1 "^FAIL chip_layer OBS TopMetal2" $(CHECK_VIEWS_SELFTEST)/obstructed.log || \
+		{ echo "FAIL: the check did not name the TopMetal2 obstruction"; exit 1; }
+	@echo "PASS: the check rejects a TopMetal2 obstruction"
+	$(call check_views_rejects,inset_pin,$(call check_views_abstract,inset_pin),^FAIL touch stim_strobe:,a notch pin 0.24 um inside the outline)
+	$(call check_views_rejects,no_antenna,$(call check_views_abstract,no_antenna),^FAIL antenna adc0_valid:,an input pin without its gate area)
+	$(call check_views_rejects,moved_pin,$(call check_views_abstract,moved_pin),^FAIL pins dac0_valid:,a pin 1 um away from the DEF's)
+	$(call check_views_rejects,inner_pin,$(call check_views_faulty_sdc,inner_pin),^FAIL object inner_pin line [0-9]+: 'get_pins',an inner pin in the SDC)
+	$(call check_views_rejects,reference_pin,$(call check_views_faulty_sdc,reference_pin),^FAIL object reference_pin line [0-9]+: '-reference_pin',a reference pin in the SDC)
+	$(call check_views_rejects,machine_path,$(call check_views_faulty_sdc,machine_path),^FAIL path machine_path line [0-9]+: holds /opt/signoff/sdc.tcl,a path of the build machine in the SDC)
+	@echo "check-views-selftest: the checks reject every faulty copy"
