@@ -4,10 +4,10 @@ source flow/settings.tcl
 read_db $build/detail_route/$design.odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set output $build/base/power_sources.toml
+set output $::env(POWER_SOURCES)
 
 # Place the chip's TopMetal2 straps, horizontal, VDD and VSS in turn
-set chip_pitch 100.0
+set chip_pitch $::env(CHIP_STRAP_PITCH)
 set chip_first 50.0
 set chip_width 10.0
 set die_top [expr {[[$block getDieArea] yMax] / $dbu}]

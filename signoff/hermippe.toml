@@ -1,8 +1,10 @@
-include = ["signoff/hermippe.limits.toml", "signoff/hermippe.power.toml", "signoff/$variant.toml"]
+include = ["signoff/hermippe.limits.toml", "signoff/$power.toml", "signoff/$variant.toml", "signoff/$decks.toml"]
 name = "hermippe-$variant"
 
 [vars]
 variant = "base"
+power = "hermippe.power"
+decks = "main_rules"
 
 [files]
 synth = "build/$variant/hermippe.synth.v"
@@ -16,11 +18,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
-
-# Run the kit's main DRC rules; the extra rules run on one core and took
-# over 20 minutes on this die, and a release leaves them out above 10,000 cells
-[decks]
-extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
