@@ -13,10 +13,12 @@ set macro_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set typ_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach macro $macro_cells {
     lappend cell_lefs $kit/sg13g2_sram/lef/$macro.lef
     lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    lappend typ_libs $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
     lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 

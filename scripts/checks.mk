@@ -23,7 +23,7 @@ ERROR_STAGE ?= detail_route
 SIM_SETTINGS = SIMULATE="$(SIM_MODEL_COMMAND)" TOP_OPTION="$(SIM_TOP_OPTION)" FILE_OPTION="$(SIM_FILE_OPTION)"
 RTL_SIM_FILES = $(addprefix $(SIM_INCLUDE_OPTION),$(RTL_INCLUDE)) $(RTL_FILES)
 
-.PHONY: own-checks check-scan check-scan-selftest check-xreset check-xreset-selftest check-clock check-clock-selftest \
+.PHONY: clock-corners own-checks check-scan check-scan-selftest check-xreset check-xreset-selftest check-clock check-clock-selftest \
 	check-error-arrival check-error-arrival-selftest
 
 own-checks: check-scan check-scan-selftest check-xreset check-xreset-selftest check-clock check-clock-selftest
@@ -86,6 +86,19 @@ check-clock: $(CHECK_DATABASE)
 		CLOCK_MACRO_LEAD=$(CLOCK_MACRO_LEAD) $(PNR) $(PNR_OPTIONS) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_CHECK_DIR)/clock.rpt | \
 		grep -E "^(Section|FAIL|CLOCK|  port)|clock pins, insertion|_CLK  "
 	@grep -q "^CLOCK REPORT PASSED" $(CLOCK_CHECK_DIR)/clock.rpt
+
+# Report both clocks of each routed revision at every corner, on the views' parasitics
+clock-corners: $(foreach revision,base eco,$(foreach corner,slow typ fast,$(BUILD)/views/$(revision)/clock.$(corner).rpt))
+
+$(BUILD)/views/base/clock.%.rpt: $(BUILD)/views/base/$(DESIGN).%.spef scripts/clock_report.tcl
+	CLOCK_DATABASE=$(BUILD)/detail_route/$(DESIGN).odb CLOCK_CORNER=$* CLOCK_SPEF=$< CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		$(PNR) $(PNR_OPTIONS) scripts/clock_report.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
+	@grep -E "^Read|clock pins, insertion" $@
+
+$(BUILD)/views/eco/clock.%.rpt: $(BUILD)/views/eco/$(DESIGN).%.spef scripts/clock_report.tcl
+	CLOCK_DATABASE=$(BUILD)/eco/$(DESIGN).odb CLOCK_CORNER=$* CLOCK_SPEF=$< CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		$(PNR) $(PNR_OPTIONS) scripts/clock_report.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
+	@grep -E "^Read|clock pins, insertion" $@
 
 # Show that the report fails on a skew bound of zero
 check-clock-selftest: $(CHECK_DATABASE)

@@ -6,15 +6,26 @@ set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set sram_skew_limit [expr {[info exists ::env(CLOCK_SRAM_SKEW_LIMIT)] ? $::env(CLOCK_SRAM_SKEW_LIMIT) : ""}]
 set lead_limit [expr {[info exists ::env(CLOCK_MACRO_LEAD)] ? $::env(CLOCK_MACRO_LEAD) : ""}]
 
-# Read the design
-foreach lib $slow_libs {
+set corner slow
+if {[info exists ::env(CLOCK_CORNER)]} {
+    set corner $::env(CLOCK_CORNER)
+}
+
+# Read the design at one corner, with extracted wires where a SPEF is given
+foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
 read_db $database
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "Read $database with propagated clocks"
+if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
+    set wires "wires from $::env(CLOCK_SPEF)"
+} else {
+    estimate_parasitics -placement
+    set wires "estimated wires"
+}
+puts "Read $database at the $corner corner with propagated clocks and $wires"
 
 # Record a verdict
 set failures 0
@@ -79,6 +90,21 @@ puts [format "  %d clock pins, insertion delay %.3f to %.3f ns (mean %.3f), skew
 verdict [expr {$count > 0}] registers "$count register clock pins on clk"
 verdict [expr {[llength $unreached] == 0}] registers "[llength $unreached] register clock pins without an arrival [lrange $unreached 0 2]"
 verdict [expr {$high - $low <= $skew_limit}] registers [format "skew %.3f ns against %.3f ns" [expr {$high - $low}] $skew_limit]
+
+# Report the registers on link_clk
+set link_arrivals {}
+foreach pin [all_registers -clock link_clk -clock_pins] {
+    set value [arrival $pin]
+    if {$value ne ""} {
+        lappend link_arrivals $value
+    }
+}
+puts "\nSection registers on link_clk"
+lassign [spread $link_arrivals] count low mean high
+puts [format "  %d clock pins, insertion delay %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
+    $count $low $high $mean [expr {$high - $low}]]
+verdict [expr {$count > 0 && $count == [llength [all_registers -clock link_clk -clock_pins]]}] link_registers \
+    "$count register clock pins on link_clk reached"
 
 # Report the SRAM clock pins
 puts "\nSection SRAM clock pins"
