@@ -14,9 +14,32 @@ foreach lef $cell_lefs {
 }
 read_def $build/$stage/$design.def
 
+# Mark the cells that a change list names, added cells and taken spares in two colours
+# The wires are hidden then, so that the marks show.
+proc marked_cells {} {
+    if {![info exists ::env(MARK_CELLS)]} {
+        return {}
+    }
+    set commands {{gui::set_display_controls "Nets/*" visible false}}
+    set list [open $::env(MARK_CELLS)]
+    foreach line [split [read $list] \n] {
+        if {![regexp {^(\S+)\s+(\S+)} $line -> kind name]} {
+            continue
+        }
+        set group [dict get {added 1 spare 3} $kind]
+        lappend commands [list gui::highlight_inst $name $group]
+    }
+    close $list
+    puts "Marked [expr {[llength $commands] - 1}] cells from $::env(MARK_CELLS)"
+    return $commands
+}
+
 # Draw cells, macros, blockages, pins and the top supply straps
 # The display controls only exist inside the GUI, so the view runs there.
 set image [file normalize $build/$stage/$design.png]
+if {[info exists ::env(IMAGE_FILE)]} {
+    set image [file normalize $::env(IMAGE_FILE)]
+}
 set view [list \
     {gui::set_display_controls "*" visible false} \
     {gui::set_display_controls "Layers/*" visible true} \
@@ -28,6 +51,7 @@ set view [list \
     {gui::set_display_controls "Misc/Instances/Pins" visible true} \
     {gui::set_display_controls "Misc/Instances/Blockages" visible true} \
     {gui::set_display_controls "Misc/Scale bar" visible true} \
+    {*}[marked_cells] \
     "save_image -width $width $image"]
 gui::show [join $view "\n"] false
 puts "Wrote $image"
