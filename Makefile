@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/views_check.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -19,7 +20,7 @@ LAYOUT_STAGES := floorplan scan_swap pins pdn global_place scan_stitch detail_pl
 ROUTE_STAGES := cts global_route detail_route
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: all synth layout $(LAYOUT_STAGES) $(ROUTE_STAGES) route gds handoff signoff picture congestion check-layout \
+.PHONY: all synth layout $(LAYOUT_STAGES) $(ROUTE_STAGES) route gds signoff picture congestion check-layout \
 	check-layout-selftest clean-layout FORCE
 
 all: layout
@@ -97,7 +98,7 @@ check-layout-selftest: $(BUILD)/detail_place/$(DESIGN).odb
 	@echo "PASS: the check rejects a macro turned R180"
 
 clean-layout:
-	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) $(ROUTE_STAGES) gds base/handoff check_layout)
+	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) $(ROUTE_STAGES) gds base views check_layout)
 
 # Route the placed design, and print each stage's summary line
 route: $(BUILD)/detail_route/$(DESIGN).odb
@@ -141,19 +142,11 @@ $(BUILD)/base/$(DESIGN).gds: $(BUILD)/gds/$(DESIGN).gds
 
 # Write the supply feed points where the chip's straps will cross the block's
 $(BUILD)/base/power_sources.toml: $(BUILD)/detail_route/$(DESIGN).odb scripts/power_sources.tcl
-	$(PNR) $(PNR_OPTIONS) scripts/power_sources.tcl 2>&1 | tail -1
+	CHIP_STRAP_PITCH=100 POWER_SOURCES=$@ $(PNR) $(PNR_OPTIONS) scripts/power_sources.tcl 2>&1 | tail -1
 
-# Write the block's views for the chip: abstract, netlist, constraints, and
-# Liberty and SPEF at each corner, each corner in a session of its own
-HANDOFF := $(BUILD)/base/handoff
-handoff: $(HANDOFF)/$(DESIGN).slow.lib $(HANDOFF)/$(DESIGN).fast.lib base
-
-$(HANDOFF)/sdc/func.sdc: $(CONSTRAINTS)
-	@mkdir -p $(@D)
-	for file in $(CONSTRAINTS); do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
-
-$(HANDOFF)/$(DESIGN).%.lib: $(BUILD)/detail_route/$(DESIGN).odb $(HANDOFF)/sdc/func.sdc flow/handoff.tcl
-	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF)/sdc/func.sdc $(PNR) $(PNR_OPTIONS) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/$*.log
+# Write the feed points of straps twice as far apart, for the drop at that pitch
+$(BUILD)/base/power_sources_200um.toml: $(BUILD)/detail_route/$(DESIGN).odb scripts/power_sources.tcl
+	CHIP_STRAP_PITCH=200 POWER_SOURCES=$@ $(PNR) $(PNR_OPTIONS) scripts/power_sources.tcl 2>&1 | tail -1
 
 # The routed netlist comes with the routed database
 $(BUILD)/detail_route/$(DESIGN).v: $(BUILD)/detail_route/$(DESIGN).odb
@@ -169,14 +162,31 @@ final-checks: $(BUILD)/detail_route/$(DESIGN).v
 # Build both revisions from a clean checkout, then run sign-off on each and
 # the project's checks on the base; a failing run lets the others go on, and
 # make fails after
+SIGNOFF_OPTIONS ?=
 signoff:
-	$(MAKE) route base handoff
-	$(MAKE) eco-rtl eco-synth eco
-	status=0; signoff run signoff/hermippe.toml || status=$$?; \
+	$(MAKE) route base views-base released-base
+	$(MAKE) eco-rtl eco-synth eco views-eco
+	status=0; signoff run signoff/hermippe.toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) final-checks || status=1; \
-	signoff run signoff/hermippe.toml -D variant=eco || status=$$?; \
+	signoff run signoff/hermippe.toml -D variant=eco $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) eco-final-checks || status=1; \
+	$(MAKE) check-views check-views-selftest || status=1; \
 	exit $$status
+
+# Hold the base just built to the released one, whose views' checksums are committed
+released-base: $(BUILD)/views/base/views.sha256
+	@test -f views/base/views.sha256 || { echo "FAIL: no committed views/base/views.sha256"; exit 1; }
+	@diff views/base/views.sha256 $< || { echo "FAIL: the base differs from the released base"; exit 1; }
+	@echo "PASS: the base equals the released base ($$(wc -l < $<) views)"
+
+# Copy the views that the repository keeps into views/, after a change of the layout
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN).slow.lib $(DESIGN).typ.lib $(DESIGN).fast.lib \
+	$(DESIGN).func.sdc $(DESIGN).scan_shift.sdc views.sha256
+update-views: views-base views-eco
+	for revision in base eco; do \
+		mkdir -p views/$$revision; \
+		for file in $(COMMITTED_VIEWS); do cp $(BUILD)/views/$$revision/$$file views/$$revision/; done; \
+	done
 
 # Netlist of the placed design, scan chains included
 $(BUILD)/detail_place/$(DESIGN).v: $(BUILD)/detail_place/$(DESIGN).odb flow/netlist.tcl
@@ -217,18 +227,24 @@ signoff-function:
 ci: check-tools signoff-function layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest
 	@echo "ci: all checks passed"
 
-.PHONY: check-placed check-placed-selftest equiv-placed early signoff-function ci final-checks eco-final-checks base
+.PHONY: check-placed check-placed-selftest equiv-placed early signoff-function ci final-checks eco-final-checks base \
+	released-base update-views
 
 # Refresh the committed feed points of the sign-off configuration
-power-sources: $(BUILD)/base/power_sources.toml
+power-sources: $(BUILD)/base/power_sources.toml $(BUILD)/base/power_sources_200um.toml
 	cp $< signoff/hermippe.power.toml
+	cp $(BUILD)/base/power_sources_200um.toml signoff/hermippe.power_200um.toml
 
-.PHONY: power-sources
+# Judge the static drop with the chip's straps twice as far apart
+ir-200um:
+	signoff run signoff/hermippe.toml -D power=hermippe.power_200um --only ir --out $(BUILD)/signoff/ir_200um
 
-# Draw the routed design for the README
-doc/layout.png: $(BUILD)/detail_route/$(DESIGN).odb flow/picture.tcl
-	STAGE=detail_route IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
-	cp $(BUILD)/detail_route/$(DESIGN).png $@
+# Run the kit's extra DRC rules on each revision, each in a folder of its own
+extra-drc:
+	signoff run signoff/hermippe.toml -D decks=extra_rules --only drc --out $(BUILD)/signoff/extra_rules_base
+	signoff run signoff/hermippe.toml -D variant=eco -D decks=extra_rules --only drc --out $(BUILD)/signoff/extra_rules_eco
+
+.PHONY: power-sources ir-200um extra-drc
 
 # Outlier guard ECO, on a copy of the RTL and of the routed base database
 ECO_DIR := $(BUILD)/eco
@@ -237,10 +253,11 @@ ECO_RTL_FILES = $(patsubst build/eco/%,$(ECO_DIR)/%,$(shell python3 -c 'import j
 ECO_SCAN_ANCHOR := u_config.gain_shadow[0].gain[3]$$_DFF_PP0_
 export ECO_DIR
 
-# The ECO starts from the routed base
+# The ECO starts from the routed base, once its views equal the released ones
 ECO_BASE := $(BUILD)/detail_route/$(DESIGN)
 define eco_base_check
 	@test -f $(ECO_BASE).odb -a -f $(ECO_BASE).def -a -f $(ECO_BASE).v || { echo "No routed base in $(BUILD)/detail_route"; exit 1; }
+	$(MAKE) --no-print-directory released-base
 endef
 
 .PHONY: eco-rtl eco-synth eco eco-check eco-gds
@@ -310,3 +327,20 @@ eco-check: $(ECO_DIR)/$(DESIGN).odb
 		SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDE=$(ECO_DIR)/rtl \
 		-o $(BUILD)/detail_place/$(DESIGN).v -o $(ECO_DIR)/synth/$(DESIGN).v
 	grep -E "^cells_" $(ECO_DIR)/summary.rpt
+
+# Draw each routed revision, and the ECO revision with its added cells and taken spares marked
+pictures: doc/layout.png doc/layout_eco.png doc/layout_eco_changes.png
+
+doc/layout.png: $(BUILD)/detail_route/$(DESIGN).odb flow/picture.tcl
+	STAGE=detail_route IMAGE_WIDTH=900 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+
+doc/layout_eco.png: $(ECO_DIR)/$(DESIGN).odb flow/picture.tcl
+	STAGE=eco IMAGE_WIDTH=900 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+
+doc/layout_eco_changes.png: $(ECO_DIR)/$(DESIGN).odb flow/picture.tcl
+	STAGE=eco IMAGE_WIDTH=900 IMAGE_FILE=$@ MARK_CELLS=$(ECO_DIR)/changed_cells.txt QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit flow/picture.tcl
+
+.PHONY: pictures
+
+include scripts/views.mk

@@ -1,0 +1,36 @@
+# Block views at one corner
+
+source flow/settings.tcl
+set corner $::env(VIEWS_CORNER)
+set work $::env(VIEWS_WORK)
+
+# Read the routed block at this corner alone
+# A session with several corners writes slow delays into the fast model, so
+# every corner has a session of its own.
+foreach lib [set ${corner}_libs] {
+    read_liberty $lib
+}
+read_db $::env(VIEWS_DATABASE)
+set ::clock_tree_built 1
+
+# Extract the wires and time with them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $work/$design.$corner.spef
+read_spef $work/$design.$corner.spef
+puts "Wrote $work/$design.$corner.spef"
+
+# Write the timing model
+# The functional constraints are read without set_driving_cell, which would
+# otherwise count into every arc of the model.
+read_sdc $work/sdc/func.sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${design}_$corner $work/$design.$corner.lib
+puts "Wrote $work/$design.$corner.lib"
+
+# Write the netlists and the abstract's pins once
+if {$corner eq "slow"} {
+    write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $work/$design.v
+    write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_* sg13g2_decap_*} $work/$design.pg.v
+    write_abstract_lef -bloat_occupied_layers $work/$design.pins.lef
+    puts "Wrote $work/$design.v, .pg.v and .pins.lef"
+}
