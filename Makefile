@@ -343,4 +343,8 @@ doc/layout_eco_changes.png: $(ECO_DIR)/$(DESIGN).odb flow/picture.tcl
 
 .PHONY: pictures
 
+# Tabulate the pins of the base abstract for the integration notes
+doc/pins.rst: views/base/$(DESIGN).lef scripts/pin_table.py scripts/check_abstract.py $(CONSTRAINTS)
+	python3 scripts/pin_table.py $< --sdc constraints/func.sdc constraints/scan_shift.sdc --output $@
+
 include scripts/views.mk
