@@ -9,6 +9,8 @@ case, and the specification was changed as the table states (R1 to R11). A
 second pass over the revised specification found four more cases (S1 to
 S4). After the first trial of the ECO revision, its plan was reviewed in the
 same way (E1 to E8), together with what the runs record showed of the base.
+Before release 1.0, the first version of the integration notes and the
+closure runs were read as the chip team would read the hand-off (H1 to H6).
 
 The last column names the bench run, check or report that covers each
 finding. An item marked planned does not exist yet or has not been run. An
@@ -294,6 +296,67 @@ commit that marked it.
        synthesis and layout, which the guard gates once.
      - ECO script, which fails when a root net is missing, and the
        ``eco_cells`` goal.
+   * - H1
+     - The LEF abstract gave one obstruction over the bounding box on every
+       layer, the notch and TopMetal2 included, and the notes told the
+       chip team to edit it. Read as delivered, it closed the notch to the
+       stimulator and kept the chip's straps off the block.
+     - high
+     - The abstract gives the L as a polygon on the overlap layer and
+       obstructs only the two legs, on GatPoly to TopMetal1 and their cuts,
+       with an opening around each signal pin on its own layer. The notch,
+       TopVia2 and TopMetal2 are free.
+     - Abstract check (``make check-views``) on both revisions, seen to fail
+       on the earlier abstract with 253 faults, and its self-test.
+   * - H2
+     - The nine stimulator pins stood 0.24 um inside the notch edges,
+       because the router took a flush pin for a short with the notch. The
+       chip's wires would have had to cross the outline to reach them.
+     - medium
+     - The floorplan obstructs the notch flush with the outline on every
+       layer, and the router counts a pin touching an obstruction as a
+       short. The obstructions on Metal1 to Metal5 and their cuts now start
+       0.24 um inside the notch, and the pins touch the outline.
+     - The abstract check's rule that every pin touches the outline, and
+       the router's marker count on the routed base (0).
+   * - H3
+     - The abstract's pins carried no antenna figures that the notes
+       explained, so the chip's router could not judge the nets crossing
+       the edge.
+     - medium
+     - Each input pin carries its gate area and each output its diffusion
+       area, with the partial metal areas, written from the routed
+       database. The integration notes say how they were derived.
+     - Abstract check (a pin without its figure fails), and sign-off's
+       antenna check on both revisions.
+   * - H4
+     - The ECO revision had no abstract or timing model, and the base's
+       views lacked the typical corner, the DEF, a database that OpenROAD
+       reads and the netlist with supply pins.
+     - high
+     - ``make views-base`` and ``make views-eco`` write the full set for
+       each revision, each corner in a session of its own, with identical
+       bytes on a rebuild. The LEF, Liberty and SDC views are committed and
+       the rest is pinned by checksum.
+     - Sign-off's ``rebuilt`` check on both revisions, and the integration
+       SDC check with each corner's model.
+   * - H5
+     - The ECO started from whatever base the build folder held, so the
+       frozen check could pass against a base that differed from the one
+       delivered.
+     - medium
+     - The ECO starts only once the base's view checksums equal the
+       committed ones (``make released-base``), and its frozen check
+       starts from that base's DEF.
+     - ``released-base`` in ``make signoff``, and sign-off's ``frozen``
+       check of the ECO revision.
+   * - H6
+     - The kit's extra DRC rules had never run on this die, and the chip's
+       DRC will run them.
+     - medium
+     - Both revisions' GDS are checked with the extra rules in runs of
+       their own (``make extra-drc``).
+     - Runs r18 and r19 in the runs record.
 
 Known limitations
 =================

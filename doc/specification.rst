@@ -594,9 +594,12 @@ every run of the runs record used. From here on every RTL change needs a
 reason from a report, a review or a failing test, and changes after freeze
 are made as ECOs on the routed database. The base was later prepared for the
 ECO in synthesis and layout alone, with the RTL and the outline unchanged.
-The routed base then holds 402,038 um2 of cells, 51.9% over the L with the
+The routed base then held 402,038 um2 of cells, 51.9% over the L with the
 macros, since cells with no cause were removed (runs record, runs r09 to
-r14).
+r14). For release 1.0 the stimulator pins were moved flush with the notch
+edges and each SRAM output buffer was fixed beside its pin, again without an
+RTL change. The released base holds 20,718 cells and 403,036 um2 of cells,
+51.9% over the L (run r16).
 
 ECO revision: outlier guard
 ===========================
