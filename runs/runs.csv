@@ -13,3 +13,10 @@ r11,2410cd8,signoff,0.188,0.000,0.096,0,0,402038,51.9,whole sign-off: SIGNOFF PA
 r12,2410cd8,signoff,0.180,0.000,0.099,0,0,403953,52.0,whole sign-off: SIGNOFF PASS hermippe-eco; 197 cells added none moved; power taken from the eco case (19.88 mW) for want of a workload run
 r13,2b77bfd,signoff,0.188,0.000,0.096,0,0,402038,51.9,whole sign-off with --record: SIGNOFF PASS hermippe-base
 r14,2b77bfd,signoff,0.180,0.000,0.099,0,0,403953,52.0,whole sign-off with --record: SIGNOFF PASS hermippe-eco; 197 cells added and none moved or removed; power 10.35 mW on the workload
+r15,289d115,signoff,0.814,0.000,0.076,0,0,404150,52.0,stimulator pins flush with the notch edges (obstructions stepped back 0.24 um); whole sign-off failed electrical (lane 0 servo A_DOUT[22] 69.31 fF against 64; its buffer legalized 235 um from the pin) and record
+r16,4f562bb,signoff,0.393,0.000,0.095,0,0,403036,51.9,SRAM output buffers fixed on the free site nearest their pins (385 kept); whole sign-off failed only record (figures moved)
+r17,aa73a54,signoff,0.390,0.000,0.096,0,0,405097,52.0,whole sign-off with --record: SIGNOFF PASS hermippe-eco; views compared; 214 cells added and none moved or removed
+r18,4f562bb,drc,,,,,0,,,kit's main and extra DRC rules on the base GDS (--only drc): 862 rules and 0 markers in 780 s
+r19,aa73a54,drc,,,,,0,,,kit's main and extra DRC rules on the ECO GDS (--only drc): 862 rules and 0 markers in 797 s
+r20,46548dc,ir,,,,,,,,static drop with the chip's straps at twice the pitch (--only ir): 0.097% against 0.093% at 100 um
+r21,46548dc,signoff,0.393,0.000,0.095,0,0,403036,51.9,whole sign-off with --record: SIGNOFF PASS hermippe-base; views compared
