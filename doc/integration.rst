@@ -13,8 +13,9 @@ The block comes in two revisions. The base (``hermippe-base``) is the
 released one. The ECO revision (``hermippe-eco``) adds the outlier guard to
 it without moving a base cell, so both share the outline, the pins, the
 clock tree and the placement of every base cell. Base figures in this guide
-come from the whole sign-off of run r16 and ECO figures from that of run
-r17, unless another source is named with them. The behaviour at the ports is
+come from the release sign-off run r22 and ECO figures from the release run
+r23, both on commit ff9f7fa, unless another source is named with them. Both
+ended in SIGNOFF PASS. The behaviour at the ports is
 given in the Hermippe-ASE interface, and the plan behind it in the
 Hermippe-ASE specification.
 
@@ -187,16 +188,16 @@ rail:
 =====================================  ==================  ==================  =======================================
 Case                                   VDD                 VSS                 Worst point, um
 =====================================  ==================  ==================  =======================================
-base, 100 um pitch (run r16)           0.969 mV, 0.090%    1.00 mV, 0.093%     VDD ``macro_clock_buffer_2``
+base, 100 um pitch (run r22)           0.969 mV, 0.090%    1.00 mV, 0.093%     VDD ``macro_clock_buffer_2``
                                                                                (1030.8, 18.39), VSS ``clkbuf_0_clk``
                                                                                (1018.74, 14.81)
-ECO, 100 um pitch (run r17)            0.976 mV, 0.090%    1.02 mV, 0.094%     the same cells
+ECO, 100 um pitch (run r23)            0.976 mV, 0.090%    1.02 mV, 0.094%     the same cells
 base, 200 um pitch (run r20)           0.969 mV, 0.090%    1.05 mV, 0.097%     the same cells
 =====================================  ==================  ==================  =======================================
 
 At the 200 um pitch (``make ir-200um``) each net has a chip strap every
 400 um, with 297 feed points for VDD and 227 for VSS. The base draws
-10.23 mW on the workload (run r16) and the ECO revision 10.27 mW (run r17).
+10.23 mW on the workload (run r22) and the ECO revision 10.27 mW (run r23).
 
 Clocks
 ======
@@ -228,7 +229,7 @@ against a limit of 0.5 ns for ``clk`` and 1.5 ns for ``link_clk`` in mode
 
 ============  =========  ==============  ==============  ===============  ===============
 Clock         Corner     Port registers  Mean arrival,   Port skew, ns,   Port skew, ns,
-                                         ns, base (r16)  base (r16)       ECO (r17)
+                                         ns, base (r22)  base (r22)       ECO (r23)
 ============  =========  ==============  ==============  ===============  ===============
 ``clk``       slow       214             2.010           0.110            0.111
 ``clk``       typical    214             1.282           0.063            0.064
@@ -239,7 +240,7 @@ Clock         Corner     Port registers  Mean arrival,   Port skew, ns,   Port s
 ============  =========  ==============  ==============  ===============  ===============
 
 The worst clock transition inside the block is 94.7 ps at the typical
-corner, against sign-off's 150 ps (runs r16 and r17).
+corner, against sign-off's 150 ps (runs r22 and r23).
 
 Sign-off drives every input, ``clk`` and ``link_clk`` included, with an
 ``sg13g2_buf_2``, so drive each clock pin at least as hard as that cell. The
@@ -292,7 +293,7 @@ earlier than the slow corner's (0.770 ns against 1.775 ns at the reference
 register), so the same check with the slow corner's own arrival would have
 the 1.005 ns difference more, 0.332 ns to spare. Sign-off meets hold at every
 corner (0.348 ns at the slow corner, 0.194 ns at the typical corner and
-0.095 ns at the fast corner, run r16). Read hold from the models at the fast
+0.095 ns at the fast corner, run r22). Read hold from the models at the fast
 corner only.
 
 The output slacks read lower with the models than in sign-off, because a
@@ -362,7 +363,7 @@ In mode ``scan_shift`` both clocks run at 25 MHz (40 ns) and ``scan_en`` is
 path from it is timed. Change ``scan_en`` only while ``clk`` and
 ``link_clk`` are stopped, because the delay through its buffer tree is not
 reported. Sign-off's setup slack in scan shift at the slow corner is
-4.529 ns in the base (run r16) and 3.785 ns in the ECO revision (run r17).
+4.529 ns in the base (run r22) and 3.785 ns in the ECO revision (run r23).
 
 Registers
 =========
@@ -409,22 +410,22 @@ template update                       every processed sample in RESUME    skippe
                                                                           4095, or for an error ``|d|`` of
                                                                           2^k or more
 address 0x24                          reserved                            threshold k, reset 15
-flip-flops                            3,923 (run r16)                     3,927 (run r17)
+flip-flops                            3,923 (run r22)                     3,927 (run r23)
 scan chains 0 to 3                    548 each                            549 each
-cells after synthesis                 15,303 (run r16)                    15,838 (run r17)
-placed cells                          20,718 (run r16)                    20,932 (run r17)
+cells after synthesis                 15,303 (run r22)                    15,838 (run r23)
+placed cells                          20,718 (run r22)                    20,932 (run r23)
 cells added by the ECO                                                    214 added, 0 moved or removed,
                                                                           240 spare gates taken (limit 300
                                                                           added or moved)
 outline, pins, clock tree, placement  as released                         the base's, 0 changes in
-                                                                          sign-off's frozen check (run r17)
-setup slack, slow corner              +0.393 ns (run r16)                 +0.390 ns (run r17)
-hold slack, fast corner               +0.095 ns (run r16)                 +0.096 ns (run r17)
-power on the workload                 10.23 mW (run r16)                  10.27 mW (run r17)
+                                                                          sign-off's frozen check (run r23)
+setup slack, slow corner              +0.393 ns (run r22)                 +0.390 ns (run r23)
+hold slack, fast corner               +0.095 ns (run r22)                 +0.096 ns (run r23)
+power on the workload                 10.23 mW (run r22)                  10.27 mW (run r23)
 ====================================  ==================================  ==================================
 
 Slacks come from sign-off with extracted wires and 5% derates. Sign-off of
-run r17 counts the same 214 cells against the limit of 300.
+run r23 counts the same 214 cells against the limit of 300.
 
 Known limitations
 =================
@@ -438,8 +439,8 @@ Known limitations
   stream. You must therefore send at least six bytes other than 0xA5 after
   a link reset, before the first packet, as the Hermippe-ASE specification
   asks in its section Packets.
-* Sign-off runs the kit's main DRC rules only (0 markers in runs r16 and
-  r17), because it leaves the kit's extra rules out in a design of over
+* Sign-off runs the kit's main DRC rules only (0 markers in runs r22 and
+  r23), because it leaves the kit's extra rules out in a design of over
   10,000 cells. Density is not checked either. ``make extra-drc``
   runs the extra rules on each revision.
 
@@ -463,4 +464,4 @@ Known limitations
   k = 0. The case generator lists each such probe by name and fails on any
   other decision that the outputs do not show (Hermippe-ASE design review,
   section Known limitations). The ECO's runs reach 99.70% of its lines and
-  99.75% of its branches (run r17).
+  99.75% of its branches (run r23).

@@ -20,3 +20,5 @@ r18,4f562bb,drc,,,,,0,,,kit's main and extra DRC rules on the base GDS (--only d
 r19,aa73a54,drc,,,,,0,,,kit's main and extra DRC rules on the ECO GDS (--only drc): 862 rules and 0 markers in 797 s
 r20,46548dc,ir,,,,,,,,static drop with the chip's straps at twice the pitch (--only ir): 0.097% against 0.093% at 100 um
 r21,46548dc,signoff,0.393,0.000,0.095,0,0,403036,51.9,whole sign-off with --record: SIGNOFF PASS hermippe-base; views compared
+r22,ff9f7fa,signoff,0.393,0.000,0.095,0,0,403036,51.9,release run (make signoff SIGNOFF_OPTIONS=--release in a clean clone with an empty build folder): SIGNOFF PASS hermippe-base; views rebuilt equal; record met
+r23,ff9f7fa,signoff,0.390,0.000,0.096,0,0,405097,52.0,release run in the same clone: SIGNOFF PASS hermippe-eco; 214 cells added and none moved or removed; frozen against the released base's DEF
