@@ -54,9 +54,13 @@ of the GDS by name from the kit's standard cells and SRAM macros.
 
 ``make views-base`` and ``make views-eco`` write every view of a revision
 into ``build/views/REV/``, the committed ones included, and reject a view
-that names a tool or a path of the build machine. Sign-off compares every
-committed view and the checksum file with the ones just built, so a view
-that no longer matches the layout fails sign-off.
+that names a tool or a path of the build machine. No view carries a time
+stamp or a tool's header line, since the GDS is written without time stamps
+and the header lines of the other views are replaced by one that names the
+make target. Sign-off therefore compares the abstract, the SDC files and the
+checksum file byte for byte with the ones just built, and the Liberty files
+within its tolerance of 1% or 0.5 ps, so a view that no longer matches the
+layout fails sign-off.
 
 To build the base and its views, run::
 
