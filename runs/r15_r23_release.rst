@@ -113,5 +113,21 @@ placed cells                         20,832      20,718      20,932
 ECO cells added / moved              none        none        214 / 0
 ===================================  ==========  ==========  ==========
 
+The released layouts, drawn by ``make pictures`` from the routed DEFs: the
+base, the ECO revision, and the ECO revision without wires, its 214 added
+cells in yellow and the 240 spare gates that it takes in magenta.
+
+.. image:: ../doc/layout.png
+   :alt: Routed base revision
+   :width: 600
+
+.. image:: ../doc/layout_eco.png
+   :alt: Routed ECO revision
+   :width: 600
+
+.. image:: ../doc/layout_eco_changes.png
+   :alt: ECO revision with its added cells and taken spares marked
+   :width: 600
+
 Not run: the kit's density rules (the block has no metal fill). The
 chip's straps are assumed.
