@@ -180,8 +180,7 @@ released-base: $(BUILD)/views/base/views.sha256
 	@echo "PASS: the base equals the released base ($$(wc -l < $<) views)"
 
 # Copy the views that the repository keeps into views/, after a change of the layout
-COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN).slow.lib $(DESIGN).typ.lib $(DESIGN).fast.lib \
-	$(DESIGN).func.sdc $(DESIGN).scan_shift.sdc views.sha256
+COMMITTED_VIEWS = $(DESIGN).lef $(DESIGN).slow.lib $(DESIGN).typ.lib $(DESIGN).fast.lib $(VIEWS_SDC) views.sha256
 update-views: views-base views-eco
 	for revision in base eco; do \
 		mkdir -p views/$$revision; \

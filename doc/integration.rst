@@ -37,7 +37,7 @@ File                         Content                                          Co
 ``hermippe.lef``             abstract with the outline, the pins and their    yes
                              antenna figures, and the obstructions
 ``hermippe.CORNER.lib``      timing model at each corner                      yes
-``hermippe.MODE.sdc``        integration constraints of each mode             yes
+``hermippe.MODE.CORNER.sdc`` integration constraints of each mode and corner  yes
 ``views.sha256``             checksums of the large views                     yes
 ``hermippe.gds``             layout, with the library and SRAM cells left     checksum
                              as empty references for the chip's merge
@@ -257,16 +257,17 @@ tables of the transition at the pin.
 Integration constraints
 =======================
 
-The integration SDC of each mode gives the block's constraints with plain
-numbers in place of the sign-off procedure that finds the mean clock
-arrival, and it names only ports and clocks. Every input and output delay
-counts from the clock port, not from the port registers. A ``-max`` value
-counts the budget from the slow corner's clock arrival at a reference
-register near the mean, and a ``-min`` value from the fast corner's. Setup
-is therefore read at the slow corner and hold at the fast corner. For example, ``adc*`` has a ``-max`` input delay
-of 5.461 ns, which is its budget of 3.4 ns plus the slow corner's late
-arrival of 2.061 ns, and a ``-min`` input delay of 0.770 ns, which is the
-fast corner's early arrival.
+Each mode has one integration SDC for each corner. It gives the block's
+constraints with plain numbers in place of the sign-off procedure that finds
+the mean clock arrival, and it names only ports and clocks. Every input and
+output delay counts from the clock port, not from the port registers, with
+that corner's clock arrival at a reference register near the mean. Read each
+corner's SDC with the timing model of the same corner, so that your
+multi-corner timing of the chip gives each corner its own file. For example,
+``hermippe.func.slow.sdc`` gives ``adc*`` a ``-max`` input delay of 5.461 ns,
+which is the budget of 3.4 ns plus the slow corner's late arrival of
+2.061 ns, and a ``-min`` input delay of 1.775 ns, which is the slow corner's
+early arrival. At the fast corner the same delays are 4.306 ns and 0.770 ns.
 
 The clocks are propagated, so the timer takes the block's clock latency from
 the models. Each reset gets an input delay of 0 ns on its own clock, so that
@@ -276,33 +277,30 @@ limit. The file keeps sign-off's drivers and loads at the ports
 block in place.
 
 The integration check (``make check-views``) reads each SDC with the model
-of each corner and times it without a warning:
+of its corner, times it without a warning, and fails on a negative setup or
+hold slack. Run r24 gave these worst slacks:
 
 ========  ========  ===============  ===============  ===============  ===============
 Revision  Corner    ``func`` setup   ``func`` hold    ``scan_shift``   ``scan_shift``
                     slack, ns        slack, ns        setup slack, ns  hold slack, ns
 ========  ========  ===============  ===============  ===============  ===============
-base      slow      1.609            -0.673           8.650            -0.673
-base      typical   2.977            -0.199           8.606            -0.199
-base      fast      3.079            0.022            8.578            0.022
-ECO       slow      1.610            -0.673           8.650            -0.673
-ECO       typical   2.980            -0.197           8.606            -0.197
-ECO       fast      3.078            0.041            8.578            0.041
+base      slow      1.609            0.164            8.650            0.164
+base      typical   2.347            0.070            8.606            0.070
+base      fast      2.799            0.022            8.578            0.022
+ECO       slow      1.610            0.194            8.650            0.194
+ECO       typical   2.347            0.095            8.606            0.095
+ECO       fast      2.801            0.041            8.578            0.041
 ========  ========  ===============  ===============  ===============  ===============
 
-The negative hold slacks at the slow and typical corners, on
-``stim_site[0]``, are an artefact of one number for all corners. The
-``-min`` delay carries the fast corner's clock arrival, which is much
-earlier than the slow corner's (0.770 ns against 1.775 ns at the reference
-register), so the same check with the slow corner's own arrival would have
-the 1.005 ns difference more, 0.332 ns to spare. Sign-off meets hold at every
-corner (0.348 ns at the slow corner, 0.194 ns at the typical corner and
-0.095 ns at the fast corner, run r22). Read hold from the models at the fast
-corner only.
+Release 1.0 gave each delay one number for all corners, the ``-max`` from
+the slow corner's arrival and the ``-min`` from the fast corner's. Read with
+the slow model, that file misses hold by 0.673 ns on ``stim_site[0]``, which
+sign-off meets at every corner. The check's self-test writes such a file and
+requires the check to fail on it.
 
-The output slacks read lower with the models than in sign-off, because a
-model gives no credit for the clock path common to launch and capture. The
-error is on the safe side.
+The slacks read lower with the models than in sign-off (hold 0.095 ns at the
+fast corner, run r22), because a model gives no credit for the clock path
+common to launch and capture. The error is on the safe side.
 
 Resets
 ======
@@ -456,10 +454,10 @@ Known limitations
   grid is not known yet. The feed points, the IR drop and the TopMetal2
   spacing to the block rest on that assumption. If your grid differs, the
   feed points must be written again for it and the drop judged again.
-* The integration constraints carry one number for all corners, so the
-  models read hold short at the slow and typical corners and output slacks
-  low at the slow corner (see Integration constraints). Sign-off, not the
-  models, is the reference for the block's own timing.
+* The timing models give no credit for the clock path common to launch and
+  capture, so their slacks read lower than sign-off's (see Integration
+  constraints). Sign-off, not the models, is the reference for the block's
+  own timing.
 * The ECO bench cannot show every decision of the guard. At a step of 1 the
   template moves by one or two codes, which stays within one rounding step
   of the corrected sample, so the decisions for d = 2, 3, 4 and 7 at k = 1

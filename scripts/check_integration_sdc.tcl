@@ -150,14 +150,21 @@ if {!$failed} {
     close $stream
 }
 
-# Report the worst slacks
-# A negative slack is recorded, not failed, because the budgets at the
-# ports are the chip's to meet.
+# Judge the worst slacks
+# Each corner's SDC is read with that corner's model, so a miss here is one
+# that the chip's timing would report.
 if {!$failed} {
     if {abs($setup) > 1e20 || abs($hold) > 1e20} {
         fail timing "$mode $corner" "no constrained path for setup or hold"
     } else {
         puts [format "Slack %s %s: setup %.3f ns, hold %.3f ns" $mode $corner $setup $hold]
+        foreach check {setup hold} delay {max min} {
+            if {[set $check] < 0} {
+                set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
+                set endpoint [get_full_name [get_property $path endpoint]]
+                fail slack "$mode $corner" [format "%s slack %.3f ns at %s" $check [set $check] $endpoint]
+            }
+        }
     }
 }
 

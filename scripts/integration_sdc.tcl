@@ -1,22 +1,24 @@
 # Integration constraints of one mode
 
 # Read the arguments
-if {[llength $argv] < 5} {
-    puts stderr "usage: integration_sdc.tcl MODE_SDC SLOW_ARRIVALS FAST_ARRIVALS OUTPUT REVISION \[RESET=CLOCK ..\]"
+# Each corner's file takes both sides from that corner's arrivals. Other
+# corners for -max and -min are only for the view check's self-test.
+if {[llength $argv] < 7} {
+    puts stderr "usage: integration_sdc.tcl MODE_SDC OUTPUT REVISION MAX_CORNER MAX_ARRIVALS MIN_CORNER MIN_ARRIVALS \[RESET=CLOCK ..\]"
     exit 2
 }
-lassign $argv sdc_file slow_file fast_file output revision
-set reset_clocks [lrange $argv 5 end]
+lassign $argv sdc_file output revision max_corner max_file min_corner min_file
+set reset_clocks [lrange $argv 7 end]
 set own_script [file normalize [info script]]
 set sdc_folder [file dirname [file normalize $sdc_file]]
 
-# Read the reference pins' arrivals of each corner
-foreach corner {slow fast} arrivals [list $slow_file $fast_file] {
+# Read the reference pins' arrivals for each side
+foreach side {max min} arrivals [list $max_file $min_file] {
     set reader [interp create]
     $reader eval [list source $arrivals]
     foreach kind {reference early late} {
         foreach {clock value} [$reader eval [list array get $kind]] {
-            set ${kind}($clock,$corner) $value
+            set ${kind}($clock,$side) $value
         }
     }
     interp delete $reader
@@ -133,10 +135,9 @@ proc port_delay {name words} {
         if {$side eq ""} {
             error "$name with a reference pin needs -max or -min: $words"
         }
-        set corner [expr {$side eq "-max" ? "slow" : "fast"}]
         set launch [expr {$name eq "set_input_delay"}]
         set edge [expr {($side eq "-max") == $launch ? "late" : "early"}]
-        set arrival [set ::${edge}($clock,$corner)]
+        set arrival [set ::${edge}($clock,[string range $side 1 end])]
         set delay [expr {$launch ? $delay + $arrival : $delay - $arrival}]
     }
     set delay [format %.3f $delay]
@@ -164,8 +165,8 @@ proc source {file} {
     }
 }
 proc at_mean_arrival {clock} {
-    if {![info exists ::reference($clock,slow)] || ![info exists ::reference($clock,fast)]} {
-        error "no reference pin of $clock at both corners"
+    if {![info exists ::reference($clock,max)] || ![info exists ::reference($clock,min)]} {
+        error "no reference pin of $clock for both sides"
     }
     return [list -clock $clock -reference_pin $clock]
 }
@@ -181,7 +182,7 @@ lappend lines "" "# Clock the resets and propagate the clocks" \
     "# latency from the models' clock tree arcs."
 foreach pair $reset_clocks {
     lassign [split $pair =] port clock
-    if {![info exists reference($clock,slow)]} {
+    if {![info exists reference($clock,max)]} {
         error "reset $port names $clock, which has no reference pin"
     }
     lappend lines "set_input_delay -clock $clock 0.000 \[get_ports $port\]"
@@ -191,9 +192,15 @@ lappend lines "set_propagated_clock \[all_clocks\]"
 # Write the constraints
 set mode [file rootname [file tail $sdc_file]]
 set channel [open $output w]
-puts $channel "# Mode $mode, written by make views-$revision from the routed database"
-puts $channel "# Input and output delays count from the clock ports. The block's clock"
-puts $channel "# latency at each corner lies in its timing models."
+if {$max_corner eq $min_corner} {
+    puts $channel "# Mode $mode at the $max_corner corner, written by make views-$revision from the routed database"
+    puts $channel "# Input and output delays count from the clock ports with this corner's"
+    puts $channel "# clock arrivals. Time it with the block's $max_corner timing model."
+} else {
+    puts $channel "# Mode $mode, written by make views-$revision from the routed database"
+    puts $channel "# Input and output delays count from the clock ports, -max with the"
+    puts $channel "# $max_corner corner's clock arrivals and -min with the $min_corner corner's."
+}
 puts $channel [join $lines \n]
 close $channel
 puts "Wrote $output"

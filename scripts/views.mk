@@ -17,8 +17,8 @@ VIEWS_OBSTRUCT := GatPoly Cont Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 M
 VIEWS_TEXT := $(DESIGN).v $(DESIGN).pg.v $(foreach corner,$(VIEWS_CORNERS),$(DESIGN).$(corner).lib $(DESIGN).$(corner).spef)
 VIEWS_LARGE := $(sort $(DESIGN).gds $(DESIGN).def $(DESIGN).odb $(DESIGN).v $(DESIGN).pg.v \
 	$(foreach corner,$(VIEWS_CORNERS),$(DESIGN).$(corner).spef))
-VIEWS_FILES := $(VIEWS_LARGE) $(DESIGN).lef $(foreach corner,$(VIEWS_CORNERS),$(DESIGN).$(corner).lib) \
-	$(foreach mode,$(VIEWS_MODES),$(DESIGN).$(mode).sdc)
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(DESIGN).$(mode).$(corner).sdc))
+VIEWS_FILES := $(VIEWS_LARGE) $(DESIGN).lef $(foreach corner,$(VIEWS_CORNERS),$(DESIGN).$(corner).lib) $(VIEWS_SDC)
 
 # Give each reset the clock of its synchronizer in the integration constraints
 VIEWS_RESET_CLOCKS := rst_n=clk link_rst_n=link_clk
@@ -35,7 +35,7 @@ views-$(1): $(VIEWS_DIR)/views/$(1)/views.sha256
 
 # Keep the sessions' files, which pattern rules would otherwise delete
 .SECONDARY: $(addprefix $(VIEWS_DIR)/views/work/$(1)/,$(VIEWS_TEXT) $(DESIGN).pins.lef \
-	$(foreach mode,$(VIEWS_MODES),latency.$(mode).slow.tcl latency.$(mode).fast.tcl) \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),latency.$(mode).$(corner).tcl)) \
 	$(foreach corner,$(VIEWS_CORNERS),$(DESIGN).$(corner).lib))
 
 # Restart on a change of the routed revision's content
@@ -61,9 +61,9 @@ $(VIEWS_DIR)/views/work/$(1)/$(DESIGN).%.spef: $(VIEWS_DIR)/views/work/$(1)/$(DE
 $(addprefix $(VIEWS_DIR)/views/work/$(1)/$(DESIGN),.v .pg.v .pins.lef): $(VIEWS_DIR)/views/work/$(1)/$(DESIGN).slow.lib
 	@test -f $$@
 
-# Find the reference pins' arrivals of each mode at the slow and fast corners
-$(VIEWS_DIR)/views/work/$(1)/latency.%.tcl: $(VIEWS_DIR)/views/work/$(1)/$(DESIGN).slow.lib \
-		$(VIEWS_DIR)/views/work/$(1)/$(DESIGN).fast.lib $(CONSTRAINTS) flow/views_latency.tcl flow/settings.tcl
+# Find the reference pins' arrivals of each mode at each corner
+$(VIEWS_DIR)/views/work/$(1)/latency.%.tcl: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/views/work/$(1)/$(DESIGN).$(corner).lib) \
+		$(CONSTRAINTS) flow/views_latency.tcl flow/settings.tcl
 	VIEWS_MODE=$$(basename $$*) VIEWS_CORNER=$$(subst .,,$$(suffix $$*)) VIEWS_WORK=$$(@D) VIEWS_DATABASE=$(2).odb \
 		$$(PNR) $$(PNR_OPTIONS) flow/views_latency.tcl 2>&1 | tee $$(@D)/latency.$$*.log
 
@@ -92,11 +92,12 @@ $(VIEWS_DIR)/views/$(1)/$(DESIGN).lef: $(VIEWS_DIR)/views/work/$(1)/$(DESIGN).pi
 	python3 scripts/abstract_lef.py --def $(VIEWS_DIR)/views/$(1)/$(DESIGN).def --pins $$< \
 		--tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --obstruct "$(VIEWS_OBSTRUCT)" --revision $(1) $$@
 
-# Write each mode's integration constraints with the budgets counted from the clock ports
-$(VIEWS_DIR)/views/$(1)/$(DESIGN).%.sdc: $(VIEWS_DIR)/views/work/$(1)/latency.%.slow.tcl \
-		$(VIEWS_DIR)/views/work/$(1)/latency.%.fast.tcl $(CONSTRAINTS) scripts/integration_sdc.tcl
+# Write the integration constraints of each mode and corner, with the budgets
+# counted from the clock ports at that corner's clock arrivals
+$(VIEWS_DIR)/views/$(1)/$(DESIGN).%.sdc: $(VIEWS_DIR)/views/work/$(1)/latency.%.tcl $(CONSTRAINTS) scripts/integration_sdc.tcl
 	@mkdir -p $$(@D)
-	tclsh scripts/integration_sdc.tcl constraints/$$*.sdc $$(word 1,$$^) $$(word 2,$$^) $$@ $(1) $(VIEWS_RESET_CLOCKS)
+	tclsh scripts/integration_sdc.tcl constraints/$$(basename $$*).sdc $$@ $(1) \
+		$$(subst .,,$$(suffix $$*)) $$< $$(subst .,,$$(suffix $$*)) $$< $(VIEWS_RESET_CLOCKS)
 
 # Check every view for tool names and paths, and pin the large ones by their checksums
 $(VIEWS_DIR)/views/$(1)/views.sha256: $(addprefix $(VIEWS_DIR)/views/$(1)/,$(VIEWS_FILES)) scripts/clean_view.py

@@ -34,7 +34,7 @@ $(CHECK_VIEWS_ABSTRACT): check-views-abstract-%:
 	python3 scripts/check_abstract.py $(CHECK_VIEWS)/$*/$(DESIGN).lef $(CHECK_VIEWS_DEF_DIR)/$*/$(DESIGN).def 2>&1 | \
 		tee $(CHECK_VIEWS_WORK)/$*/abstract.log
 
-# Read, link and time each mode's SDC with each corner's model
+# Read, link and time each mode's SDC of each corner with that corner's model
 # Every run goes on after a failure, so that all slacks are printed, and
 # make fails after.
 $(CHECK_VIEWS_SDC): check-views-sdc-%:
@@ -43,8 +43,8 @@ $(CHECK_VIEWS_SDC): check-views-sdc-%:
 	for mode in $(CHECK_VIEWS_MODES); do \
 		for corner in $(CHECK_VIEWS_CORNERS); do \
 			report=$(CHECK_VIEWS_WORK)/$*/sdc.$$mode.$$corner.rpt; \
-			echo "Checking $(CHECK_VIEWS)/$*/$(DESIGN).$$mode.sdc at $$corner"; \
-			$(call check_views_sdc,$(CHECK_VIEWS)/$*,$(CHECK_VIEWS)/$*/$(DESIGN).$$mode.sdc,$$mode,$$corner,$(CHECK_VIEWS_WORK)/$*) \
+			echo "Checking $(CHECK_VIEWS)/$*/$(DESIGN).$$mode.$$corner.sdc"; \
+			$(call check_views_sdc,$(CHECK_VIEWS)/$*,$(CHECK_VIEWS)/$*/$(DESIGN).$$mode.$$corner.sdc,$$mode,$$corner,$(CHECK_VIEWS_WORK)/$*) \
 				> $$report 2>&1 || status=1; \
 			grep -q "^PASS integration SDC" $$report || status=1; \
 			awk '/^FAIL/ && ++count > 20 {next} /^(FAIL|PASS|Slack|Integration)/' $$report; \
@@ -78,13 +78,16 @@ check-views-selftest:
 		--pin adc0_valid --drop ANTENNAGATEAREA
 	python3 scripts/check_views_mutant.py $(CHECK_VIEWS_GOOD)/$(DESIGN).lef $(CHECK_VIEWS_SELFTEST)/moved_pin.lef \
 		--pin dac0_valid --move 1 0
-	{ cat $(CHECK_VIEWS_GOOD)/$(DESIGN).func.sdc; \
+	{ cat $(CHECK_VIEWS_GOOD)/$(DESIGN).func.slow.sdc; \
 		echo 'set_input_delay 1.0 -clock clk [get_pins lane[0].u_engine.x/D]'; } > $(CHECK_VIEWS_SELFTEST)/inner_pin.sdc
-	{ cat $(CHECK_VIEWS_GOOD)/$(DESIGN).func.sdc; \
+	{ cat $(CHECK_VIEWS_GOOD)/$(DESIGN).func.slow.sdc; \
 		echo 'set_input_delay 1.0 -clock clk -reference_pin [get_pins {lane[3].u_store.x/CLK}] [get_ports adc0_valid]'; \
 		} > $(CHECK_VIEWS_SELFTEST)/reference_pin.sdc
-	{ cat $(CHECK_VIEWS_GOOD)/$(DESIGN).func.sdc; echo 'source /opt/signoff/sdc.tcl'; } \
+	{ cat $(CHECK_VIEWS_GOOD)/$(DESIGN).func.slow.sdc; echo 'source /opt/signoff/sdc.tcl'; } \
 		> $(CHECK_VIEWS_SELFTEST)/machine_path.sdc
+	tclsh scripts/integration_sdc.tcl constraints/func.sdc $(CHECK_VIEWS_SELFTEST)/single_number.sdc base \
+		slow $(CHECK_VIEWS_DEF_DIR)/work/base/latency.func.slow.tcl fast $(CHECK_VIEWS_DEF_DIR)/work/base/latency.func.fast.tcl \
+		$(VIEWS_RESET_CLOCKS) > $(CHECK_VIEWS_SELFTEST)/single_number.write.log
 	$(call check_views_rejects,obstructed,$(call check_views_abstract,obstructed),^FAIL notch OBS Metal2,a Metal2 obstruction over the notch)
 	@grep -m 1 "^FAIL chip_layer OBS TopMetal2" $(CHECK_VIEWS_SELFTEST)/obstructed.log || \
 		{ echo "FAIL: the check did not name the TopMetal2 obstruction"; exit 1; }
@@ -95,4 +98,5 @@ check-views-selftest:
 	$(call check_views_rejects,inner_pin,$(call check_views_faulty_sdc,inner_pin),^FAIL object inner_pin line [0-9]+: 'get_pins',an inner pin in the SDC)
 	$(call check_views_rejects,reference_pin,$(call check_views_faulty_sdc,reference_pin),^FAIL object reference_pin line [0-9]+: '-reference_pin',a reference pin in the SDC)
 	$(call check_views_rejects,machine_path,$(call check_views_faulty_sdc,machine_path),^FAIL path machine_path line [0-9]+: holds /opt/signoff/sdc.tcl,a path of the build machine in the SDC)
+	$(call check_views_rejects,single_number,$(call check_views_faulty_sdc,single_number),^FAIL slack single_number slow: hold slack -[0-9.]+ ns,an SDC with the fast corner's arrivals in its -min delays read at the slow corner)
 	@echo "check-views-selftest: the checks reject every faulty copy"

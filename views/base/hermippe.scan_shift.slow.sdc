@@ -1,20 +1,20 @@
-# Mode func, written by make views-base from the routed database
-# Input and output delays count from the clock ports. The block's clock
-# latency at each corner lies in its timing models.
+# Mode scan_shift at the slow corner, written by make views-base from the routed database
+# Input and output delays count from the clock ports with this corner's
+# clock arrivals. Time it with the block's slow timing model.
 
 # Core clock
-create_clock -name clk -period 8.5 [get_ports clk]
-set_clock_uncertainty -setup 0.255 [get_clocks clk]
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Link clock
-create_clock -name link_clk -period 50.0 [get_ports link_clk]
-set_clock_uncertainty -setup 1.5 [get_clocks link_clk]
+create_clock -name link_clk -period 40.0 [get_ports link_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks link_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks link_clk]
 
-# Hold scan_en low, so that the reset synchronizers drive the resets and the
-# clock gates follow their enables as in operation.
-set_case_analysis 0 [get_ports scan_en]
+# Hold scan_en high, so that the chains shift, the clock gates stay open and
+# the reset synchronizers keep both domains released.
+set_case_analysis 1 [get_ports scan_en]
 
 # Derate cells and nets
 set_timing_derate -early -cell_delay 0.95
@@ -28,21 +28,21 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 
 # Front end, south edge
 set_input_delay -clock clk -max 5.461 [get_ports adc*]
-set_input_delay -clock clk -min 0.770 [get_ports adc*]
+set_input_delay -clock clk -min 1.775 [get_ports adc*]
 set_output_delay -clock clk -max 2.025 [get_ports dac*]
-set_output_delay -clock clk -min -0.906 [get_ports dac*]
+set_output_delay -clock clk -min -2.061 [get_ports dac*]
 
 # Stimulator
 set_input_delay -clock clk -max 5.061 [get_ports stim*]
-set_input_delay -clock clk -min 0.770 [get_ports stim*]
+set_input_delay -clock clk -min 1.775 [get_ports stim*]
 
 # Compression block, west edge
 set_output_delay -clock clk -max 2.825 [get_ports corrected*]
-set_output_delay -clock clk -min -0.906 [get_ports corrected*]
+set_output_delay -clock clk -min -2.061 [get_ports corrected*]
 
 # Downlink command stream
 set_input_delay -clock link_clk -max 25.595 [get_ports cmd*]
-set_input_delay -clock link_clk -min 0.228 [get_ports cmd*]
+set_input_delay -clock link_clk -min 0.523 [get_ports cmd*]
 
 # Both resets assert asynchronously and are released by their own reset_sync,
 # so only the wire to the synchronizer is bounded and its hold check is dropped.
@@ -60,19 +60,17 @@ set_max_delay 8.5 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
 
-# Scan chains on clk. Nothing drives or samples the scan ports in this mode,
-# so a budget of 1 ns keeps their paths timed without taking time from the
-# chains' last flip-flops, which also serve the function.
-set_input_delay -clock clk -max 3.061 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 0.770 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max -0.775 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -0.906 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Scan chains on clk
+set_input_delay -clock clk -max 10.061 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 1.775 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 6.225 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -2.061 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Scan chain on link_clk
-set_input_delay -clock link_clk -max 1.595 [get_ports {scan_in[7]}]
-set_input_delay -clock link_clk -min 0.228 [get_ports {scan_in[7]}]
-set_output_delay -clock link_clk -max 0.477 [get_ports {scan_out[7]}]
-set_output_delay -clock link_clk -min -0.261 [get_ports {scan_out[7]}]
+set_input_delay -clock link_clk -max 8.595 [get_ports {scan_in[7]}]
+set_input_delay -clock link_clk -min 0.523 [get_ports {scan_in[7]}]
+set_output_delay -clock link_clk -max 7.477 [get_ports {scan_out[7]}]
+set_output_delay -clock link_clk -min -0.595 [get_ports {scan_out[7]}]
 
 # Clock the resets and propagate the clocks
 # A reset with no clock leaves the model's check on its pin untimed, so each
