@@ -13,6 +13,7 @@ module hermippe_tb;
   localparam int FRAME_SAMPLES = 256;
   localparam int SHOWN_CYCLES = 4;
   localparam int SHOWN_FIELDS = 8;
+  localparam int PORTS = 2 * LANES;
   localparam int RELEASE_EDGES = 2;
   localparam int CLEAR_EDGES = 520;
   localparam real LINK_PERIOD_NS = 50.0;
@@ -143,6 +144,10 @@ module hermippe_tb;
 
   // Transition coverage
   int transition_hits [4][4];
+
+  // Ports held at 0 by the core reset, corrected samples of lanes 0 to 3 first
+  logic [PORTS-1:0] quiet_ports = '1;
+  int reset_assertions;
 
   function automatic string state_name(int state);
     case (state)
@@ -457,6 +462,44 @@ module hermippe_tb;
     candidates &= ~dropped;
   endtask
 
+  // Core reset
+  // Each port is 17 bits wide with its valid flag on top, so port P lies at bit 17 * P of observed.
+  task automatic check_quiet_ports(bit at_assertion);
+    int found;
+    string name;
+    string moment;
+    found = 0;
+    if (!at_assertion) moment = $sformatf("at edge %0d after a core reset", cycle);
+    else if (running) moment = $sformatf("%0.3f ns after rst_n fell behind edge %0d", period_ns / 4.0, cycle);
+    else moment = $sformatf("%0.3f ns after rst_n fell with the clocks stopped", period_ns / 4.0);
+    for (int port = 0; port < PORTS; port++) begin
+      if (!quiet_ports[port]) continue;
+      if (!at_assertion && observed[17 * port + 16] === 1'b1) begin
+        quiet_ports[port] = 1'b0;
+      end else if (observed[17 * port +: 17] !== '0) begin
+        if (port < LANES) name = "corrected-sample";
+        else name = "DAC";
+        $display("case %s: %s port of lane %0d reads 0x%h %s, expected 0 until its first output", case_name,
+                 name, port % LANES, observed[17 * port +: 17], moment);
+        found++;
+      end
+    end
+    if (found > 0) begin
+      failed = 1'b1;
+      finish_run();
+    end
+  endtask
+
+  // Check the ports between the falling rst_n and the next clk edge, as the reset clears them at once
+  always @(negedge core_inputs[65]) begin
+    quiet_ports = '1;
+    if (!finished) begin
+      #(period_ns / 4.0);
+      check_quiet_ports(1'b1);
+      reset_assertions++;
+    end
+  end
+
   // Figures
   task automatic clear_measurements();
     core_in_reset = 1'b1;
@@ -586,6 +629,7 @@ module hermippe_tb;
       cycle = cycle + 1;
       take_samples();
       compare_outputs();
+      check_quiet_ports(1'b0);
       measure_outputs();
 
       // Drive the next cycle's inputs
@@ -686,6 +730,7 @@ module hermippe_tb;
     worst_input_cycles = -1;
     worst_dac_ns = -1.0;
     complete_frames = 0;
+    reset_assertions = 0;
     foreach (transition_hits[source, target]) transition_hits[source][target] = 0;
     repetition = 0;
     link_phase_ns = 0.0;
@@ -721,6 +766,8 @@ module hermippe_tb;
     end
 
     print_figures();
+    $display("rst_n fell %0d time(s); every port read 0 before the next clk edge and until its first output",
+             reset_assertions);
     $display("FIGURE cycles %0d", length * link_phases);
     finish_run();
   end

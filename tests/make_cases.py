@@ -9,8 +9,8 @@ from pathlib import Path
 
 import casegen
 from casegen import LANES, SCAN_ORDER, Case, CaseError, check_case
-from model.hermippe_model import (DESTINATION, GROUP_CHANNELS, RESUME, STATE_NAMES, SYNC_BYTE, HermippeModel, Inputs,
-                                  crc8, raw_to_x, update_direct)
+from model.hermippe_model import (DAC_DELAY, DESTINATION, GAP_CYCLES, GROUP_CHANNELS, RESUME, STATE_NAMES, SYNC_BYTE,
+                                  HermippeModel, Inputs, crc8, raw_to_x, update_direct)
 
 CASES = Path(__file__).resolve().parent / "cases"
 RESET_CYCLES = 30
@@ -247,7 +247,8 @@ def frames():
         first samples are ignored and the rest are stray. Groups 0, 8, 16 and 24 (B = 0) and 5, 13, 21 and 29
         (B = 2) are strobed before the first frame so that the phase shows. Frame starts come at positions 1, 2, 3
         and 200 of accepted frames, each followed by a full merged burst; bursts follow accepted frames after gaps
-        of 0, 31 and 32 empty cycles; a frame loses one valid pulse (255 samples, a short frame) and is followed by
+        of 0, 16, 24, 25, 31 and 32 empty cycles, of which only the last is accepted and those of 0 and 16
+        start by edge F + 24; a frame loses one valid pulse (255 samples, a short frame) and is followed by
         a normal frame; a frame start arrives in mid-frame (position 128); stray samples follow a frame after its
         256th sample and after its fourth empty cycle.""")
     case.reset(RESET_CYCLES)
@@ -273,12 +274,14 @@ def frames():
         case.frame(samples=position)
         case.frame()
 
-    # Gaps of 0, 31 and 32 empty cycles
-    for gap in (0, 31, 32):
+    # Gaps around the rule of 32 empty cycles and the merge window of 24
+    case.gap_starts = {}
+    for gap in (0, 16, 24, 25, 31, 32):
         case.advance_to(case.cursor + 40)
         case.frame()
         case.advance_to(case.cursor + gap)
-        case.frame()
+        spans = case.frame()
+        case.gap_starts[gap] = {lane: first for lane, (first, _) in spans.items()}
 
     # A lost valid pulse, then a normal frame
     case.advance_to(case.cursor + 40)
@@ -797,6 +800,7 @@ def resets():
             short_frames(case, 2)
 
     # Part three: minimum lengths in mid-frame, with an access right after each release
+    case.busy_resets = 2
     for core, link, length_ns in ((False, True, 100.0), (True, False, 200.0), (True, True, 200.0)):
         case.advance_to(case.cursor + 40)
         start = case.cursor
@@ -1702,6 +1706,53 @@ def eco_guard():
     return case
 
 
+def read_expectations(name):
+    folder = CASES / name
+    fields = casegen.read_case_text(folder / "case.txt")
+    length = fields["cycles"]
+    stimulus = casegen.expand(casegen.read_mem(folder / "stim.mem", casegen.STIM_DIGITS), 68, length, "stim.mem")
+    expects = []
+    for index in range(fields["expectations"]):
+        file = casegen.variant_name(index)
+        expects.append(casegen.expand(casegen.read_mem(folder / file, casegen.EXPECT_DIGITS), 136, length, file))
+    return stimulus, expects
+
+
+def port_words(word, lane):
+    return word >> 17 * lane & 0x1FFFF, word >> 68 + 17 * lane & 0x1FFFF
+
+
+def check_gap_starts(case):
+    # The DAC port shows whether a burst was processed, so each start's verdict must be visible there
+    _, expects = read_expectations(case.name)
+    for gap, starts in case.gap_starts.items():
+        for lane, start in starts.items():
+            for expect in expects:
+                processed = bool(port_words(expect[start + DAC_DELAY], lane)[1] >> 16)
+                if processed != (gap >= GAP_CYCLES):
+                    raise CaseError(f"{case.name}: the start after {gap} empty cycles on lane {lane} (cycle {start}) "
+                                    f"is {'processed' if processed else 'rejected'}")
+    print(f"{case.name}: starts after gaps of {', '.join(map(str, case.gap_starts))} empty cycles are processed "
+          f"only from {GAP_CYCLES} on, on every lane")
+
+
+def check_busy_resets(case):
+    # A core reset must find every port of every lane carrying non-zero values, or its clearing does not show
+    stimulus, expects = read_expectations(case.name)
+    starts = [start for start, _ in casegen.reset_intervals(stimulus, 65) if start > 0]
+    for expect in expects:
+        busy = []
+        for start in starts:
+            ports = [port_words(expect[start - 1], lane) for lane in range(LANES)]
+            if all(corrected >> 16 and corrected & 0x3FFF and dac >> 16 and dac >> 8 & 0xFF and dac & 0xFF
+                   for corrected, dac in ports):
+                busy.append(start)
+        if len(busy) < case.busy_resets:
+            raise CaseError(f"{case.name}: {len(busy)} core reset(s) find every port busy, "
+                            f"{case.busy_resets} are needed")
+    print(f"{case.name}: core resets at cycles {', '.join(map(str, busy))} fall while every port carries an output")
+
+
 def check_probes(case, result):
     length = casegen.read_case_text(CASES / case.name / "case.txt")["cycles"]
     stimulus = casegen.expand(casegen.read_mem(CASES / case.name / "stim.mem", casegen.STIM_DIGITS), 68, length,
@@ -1766,6 +1817,10 @@ def main():
             check_probes(case, result)
         if hasattr(case, "landing_guard"):
             check_landing_guard(case, result)
+        if hasattr(case, "gap_starts"):
+            check_gap_starts(case)
+        if hasattr(case, "busy_resets"):
+            check_busy_resets(case)
         if hasattr(case, "guard_frames"):
             check_guard(case, result)
             check_landing_margin(case, result)
