@@ -11,6 +11,8 @@ S4). After the first trial of the ECO revision, its plan was reviewed in the
 same way (E1 to E8), together with what the runs record showed of the base.
 Before release 1.0, the first version of the integration notes and the
 closure runs were read as the chip team would read the hand-off (H1 to H6).
+Release 1.0 was then read again as a chip team reads a hand-off before it
+accepts it (V1 to V3).
 
 The last column names the bench run, check or report that covers each
 finding. An item marked planned does not exist yet or has not been run. An
@@ -357,6 +359,40 @@ commit that marked it.
      - Both revisions' GDS are checked with the extra rules in runs of
        their own (``make extra-drc``).
      - Runs r18 and r19 in the runs record.
+   * - V1
+     - Sign-off's mutant check left survivors that were neither answered nor
+       listed: lane 0's DAC channel and corrected-sample valid without
+       their reset, bit 4 of lane 0's gap count inverted, and the bridge's
+       held data loaded at every ``link_clk`` edge. No run looked at the
+       ports between an asynchronous core reset and the next ``clk`` edge.
+     - medium
+     - The bench checks every corrected-sample and DAC port a quarter
+       period after ``rst_n`` falls, and in each cycle until the port's
+       first output after it. The resets case holds two core resets that
+       find every port carrying an output, and the frames case starts
+       bursts after gaps of 16, 24, 25 and 31 empty cycles. The gap-count
+       and bridge mutants cannot be shown (Known limitations).
+     - Bench runs smoke and resets, which catch the reset mutants of both
+       draws (runs r25 and r26), and the mutants' own command files.
+   * - V2
+     - The integration SDC gave each port delay one number, the maximum from
+       the slow corner's clock arrival and the minimum from the fast
+       corner's. Read with the models, it missed hold by 0.673 ns at the
+       slow corner and 0.199 ns at the typical corner, where sign-off meets
+       hold, so a chip team could add hold buffers for misses that do not
+       exist.
+     - medium
+     - Each mode has an SDC for each corner, with every delay from that
+       corner's own clock arrival.
+     - The view check (``make check-views``), which fails on a negative
+       slack and passes on both revisions at every corner (run r24), and its
+       self-test, which rejects release 1.0's kind of file.
+   * - V3
+     - Release 1.0's runs read the lock check as not applicable, because
+       their clone had no lock folder beside it.
+     - low
+     - Release 1.0.1 runs in a clean clone placed beside the lock folder.
+     - Release runs r27 and r28, with the lock check passing.
 
 Known limitations
 =================
@@ -378,3 +414,42 @@ corrected sample, so the decisions for d = 2, 3, 4 and 7 at k = 1 to 3, and
 some at k up to 5, leave no trace at the outputs. At k = 0 and 1, d = 1, and
 at k = 0, d = 0, are no-ops at a step of 1. The case generator lists each such
 probe by name and fails on any other decision that the outputs do not show.
+
+Two mutants of sign-off's draw change nothing that a legal input sequence
+can show at the ports. The first is number 31 of the base's draw:
+
+.. code-block:: text
+
+   rtl/sample_ingest.sv:115: lane[0].u_ingest.gap_count[4] inverted
+   (Yosys's $aldff, pin Q, bit 4 of 6)
+
+Every reader of the count, the counter's own increment included, then sees
+bit 4 inverted. Let c be the true count of empty cycles. The mutant's count
+reads c with bit 4 inverted when c is even and c itself when c is odd. This
+holds after a reset or a sample (c = 0, which reads 16), and each step keeps
+it, because adding 1 to an even number changes only bit 0. Both counts stop
+when bit 5 is set, at c = 32. Bit 5 is the only bit that the gap rule reads,
+and it is the same in both designs in every cycle, so no output differs.
+Sign-off's proof did not decide this within its time limit. The frames case
+still starts bursts after gaps of 0, 16, 24, 25, 31 and 32 empty cycles, and
+the case generator refuses the case unless only the last is processed.
+
+The second is number 107 in the control draw of both revisions:
+
+.. code-block:: text
+
+   rtl/config_bridge.sv:85: u_bridge.launch stuck at 1 as the condition of
+   'if (launch) begin', in the logic of u_bridge.held_data
+
+With it, the held data of the bridge loads the parser's data word at every
+``link_clk`` edge, not only at the edge that launches a write. The held data
+is read only by the configuration registers, at the ``clk`` edge that takes the
+write. That edge is the fourth ``clk`` edge after the launch, or the fifth
+when the first synchronizer stage takes the toggle one edge late, so it
+comes at most 5 x 8.5 = 42.5 ns after the launch edge. The earliest edge at
+which the mutant can load another word is the next ``link_clk`` edge, 50 ns
+after the launch at the specified 20 MHz. Both designs therefore write the
+same word. In simulation the write takes the fourth edge, so a bench could
+show the mutant only with a link clock period under 34 ns (above 29 MHz) or
+a core clock period over 12.5 ns (below 80 MHz). Both are outside the
+specification, so the mutant is argued here and the RTL is left as it is.

@@ -31,23 +31,23 @@ instead, where ``REV`` is ``base`` or ``eco``, and you build them into
 The files below are named for the base. ``CORNER`` is ``slow``, ``typ`` or
 ``fast``, and ``MODE`` is ``func`` or ``scan_shift``.
 
-===========================  ===============================================  =========
-File                         Content                                          Committed
-===========================  ===============================================  =========
-``hermippe.lef``             abstract with the outline, the pins and their    yes
-                             antenna figures, and the obstructions
-``hermippe.CORNER.lib``      timing model at each corner                      yes
-``hermippe.MODE.CORNER.sdc`` integration constraints of each mode and corner  yes
-``views.sha256``             checksums of the large views                     yes
-``hermippe.gds``             layout, with the library and SRAM cells left     checksum
-                             as empty references for the chip's merge
-``hermippe.def``             routed DEF, with the L as its die area           checksum
-``hermippe.odb``             the routed DEF in a database that OpenROAD       checksum
-                             reads
-``hermippe.v``               netlist without supply pins                      checksum
-``hermippe.pg.v``            netlist with supply pins                         checksum
-``hermippe.CORNER.spef``     extracted parasitics at each corner              checksum
-===========================  ===============================================  =========
+============================  ===============================================  =========
+File                          Content                                          Committed
+============================  ===============================================  =========
+``hermippe.lef``              abstract with the outline, the pins and their    yes
+                              antenna figures, and the obstructions
+``hermippe.CORNER.lib``       timing model at each corner                      yes
+``hermippe.MODE.CORNER.sdc``  integration constraints of each mode and corner  yes
+``views.sha256``              checksums of the large views                     yes
+``hermippe.gds``              layout, with the library and SRAM cells left     checksum
+                              as empty references for the chip's merge
+``hermippe.def``              routed DEF, with the L as its die area           checksum
+``hermippe.odb``              the routed DEF in a database that OpenROAD       checksum
+                              reads
+``hermippe.v``                netlist without supply pins                      checksum
+``hermippe.pg.v``             netlist with supply pins                         checksum
+``hermippe.CORNER.spef``      extracted parasitics at each corner              checksum
+============================  ===============================================  =========
 
 Neither netlist holds fill or decap cells. Your merge fills the empty cells
 of the GDS by name from the kit's standard cells and SRAM macros.

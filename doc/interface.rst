@@ -210,7 +210,10 @@ returns its last DAC code 261 cycles after its first sample.
 only in a cycle that carries an output. ``correctedL_sample``,
 ``correctedL_blank``, ``dacL_code`` and ``dacL_channel`` hold their last
 values between outputs. Every output is 0 from the assertion of ``rst_n``
-until the port's first output after it.
+until the port's first output after it. The reset clears the port registers
+as soon as ``rst_n`` falls, without waiting for a ``clk`` edge, so a reset
+asserted in mid-frame takes the ports to 0 at once, and they stay at 0
+while it is asserted and after its release until their first output.
 
 Frames and bursts
 -----------------

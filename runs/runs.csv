@@ -22,3 +22,6 @@ r20,46548dc,ir,,,,,,,,static drop with the chip's straps at twice the pitch (--o
 r21,46548dc,signoff,0.393,0.000,0.095,0,0,403036,51.9,whole sign-off with --record: SIGNOFF PASS hermippe-base; views compared
 r22,ff9f7fa,signoff,0.393,0.000,0.095,0,0,403036,51.9,release run (make signoff SIGNOFF_OPTIONS=--release in a clean clone with an empty build folder): SIGNOFF PASS hermippe-base; views rebuilt equal; record met
 r23,ff9f7fa,signoff,0.390,0.000,0.096,0,0,405097,52.0,release run in the same clone: SIGNOFF PASS hermippe-eco; 214 cells added and none moved or removed; frozen against the released base's DEF
+r24,9b428b3,views,,,,,,,,view checks (make check-views check-views-selftest): per-corner integration SDC of both revisions meets setup and hold at every corner with the models; release 1.0's func SDC fails hold by 0.673 ns at slow; rebuilt 11 of 11 on each revision
+r25,e1ed848,function,,,,,,,,"sign-off function checks of the base (--only lock,design,bench,coverage,mutants): mutants 29 of 30 and 19 of 20; survivors 31 (equivalent) and 107 (not observable at 20 MHz)"
+r26,e1ed848,function,,,,,,,,"sign-off function checks of the ECO (--only design,bench,coverage,mutants): mutants 30 of 30 and 19 of 20; survivor 107"
