@@ -107,3 +107,46 @@ The ECO's case files eco and eco_guard are regenerated. They had not been
 written again after the generator's landing edges moved to the launch at
 T + 100 ns, and the ECO bench passes on them. Every committed case now
 equals the generator's output.
+
+Release runs (runs r27 and r28)
+-------------------------------
+
+Release 1.0's runs read the lock check as not applicable, because their
+clone had no lock folder beside it. Release 1.0.1 was cloned from commit
+6c9613a into a folder beside the lock folder, with an empty build folder,
+and ``make signoff SIGNOFF_OPTIONS=--release`` rebuilt both revisions from
+the RTL, compared the rebuilt base with the released one (8 views equal),
+ran the whole sign-off of each revision and the project's own checks. It
+exited 0 after 1,023 s (``runs/signoff_r27.txt`` and
+``runs/signoff_r28.txt``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    SIGNOFF PASS hermippe-base: 31 passed; not applicable: frozen, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 119 s
+    SIGNOFF PASS hermippe-eco: 32 passed; not applicable: levels, faults
+
+Every figure equals release 1.0's but the mutant scores:
+
+==========================  ====================  ====================
+Figure                      r22 / r23 (1.0)       r27 / r28 (1.0.1)
+==========================  ====================  ====================
+setup slack, ns             +0.393 / +0.390       +0.393 / +0.390
+hold slack, ns              +0.095 / +0.096       +0.095 / +0.096
+power, mW                   10.23 / 10.27         10.23 / 10.27
+placed cells                20,718 / 20,932       20,718 / 20,932
+ECO cells added             214                   214
+mutants, all draw           90.0% / 93.3%         96.7% / 100%
+mutants, control draw       95% / 95%             95% / 95%
+lock check                  not applicable        passes
+==========================  ====================  ====================
+
+The project's own checks passed on both revisions in the same run: the
+scan shift, the four-state reset, the clock report, the floorplan and scan
+check, the base's arrival of d, and the view checks with their self-test,
+whose new case rejects the single-number SDC at the slow corner with hold
+-0.673 ns. CI passed on commit 6c9613a in 149 s. Not run again for this
+release: the extra DRC rules (runs r18 and r19 judged the same GDS, whose
+checksum is unchanged) and the drop at twice the strap pitch (run r20).

@@ -25,3 +25,5 @@ r23,ff9f7fa,signoff,0.390,0.000,0.096,0,0,405097,52.0,release run in the same cl
 r24,9b428b3,views,,,,,,,,view checks (make check-views check-views-selftest): per-corner integration SDC of both revisions meets setup and hold at every corner with the models; release 1.0's func SDC fails hold by 0.673 ns at slow; rebuilt 11 of 11 on each revision
 r25,e1ed848,function,,,,,,,,"sign-off function checks of the base (--only lock,design,bench,coverage,mutants): mutants 29 of 30 and 19 of 20; survivors 31 (equivalent) and 107 (not observable at 20 MHz)"
 r26,e1ed848,function,,,,,,,,"sign-off function checks of the ECO (--only design,bench,coverage,mutants): mutants 30 of 30 and 19 of 20; survivor 107"
+r27,6c9613a,signoff,0.393,0.000,0.095,0,0,403036,51.9,release 1.0.1 run (make signoff SIGNOFF_OPTIONS=--release in a clean clone beside the lock folder with an empty build folder): SIGNOFF PASS hermippe-base with lock passing; views rebuilt equal; record met
+r28,6c9613a,signoff,0.390,0.000,0.096,0,0,405097,52.0,release 1.0.1 run in the same clone: SIGNOFF PASS hermippe-eco with lock passing; 214 cells added and none moved or removed; 1023 s for both revisions and the own checks
