@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 FIGURES = [
@@ -28,6 +29,9 @@ def main():
     lines = [line.rstrip("\n") for line in open(arguments.log)]
     kept = [line for line in lines if line[:6] in ("PASS  ", "FAIL  ", "N/A   ", "ERROR ")
             or line.startswith("        fail ") or line.startswith("SIGNOFF ")]
+
+    # Name the lock folder without its place on the build machine
+    kept = [re.sub(r"there is no \S+/lock\b", "there is no lock folder beside the project", line) for line in kept]
     if not any(line.startswith("SIGNOFF ") for line in kept):
         sys.exit("signoff_excerpt: the log has no verdict line")
     print(f"Excerpt of the whole sign-off run {arguments.run} of {report['name']} on commit {arguments.commit},")
