@@ -13,3 +13,6 @@ SIM_MODEL_COMMAND = $(SIM) $(SIM_OPTIONS) $(SIM_GATE_OPTIONS) $(SIM_KIT_MODELS)
 SIM_TOP_OPTION ?= --top
 SIM_FILE_OPTION ?= -f
 SIM_INCLUDE_OPTION ?= -I
+
+# Dump every net of a run to a VCD file named after the option
+SIM_VCD_OPTION ?= -vcd
