@@ -347,3 +347,4 @@ doc/pins.rst: views/base/$(DESIGN).lef scripts/pin_table.py scripts/check_abstra
 	python3 scripts/pin_table.py $< --sdc constraints/func.sdc constraints/scan_shift.sdc --output $@
 
 include scripts/views.mk
+include scripts/power.mk
