@@ -486,10 +486,80 @@ and in mode ``func`` it is 0, so ``scan_en`` has no timing budget of its own.
 Clock gating
 ============
 
-Clock gates with a test enable (``sg13g2_slgcp_1``, behind ``clock_gate``) stop
-the lane's P1 to P5 registers and SRAM interface registers while the lane has
-no sample in flight and no sequence running, and gate the register banks of the
-configuration. The template registers use enable multiplexers.
+Release 1.0 drew 10.23 mW on the workload, of which 3.73 mW went to the clock
+tree and 6.05 mW to the flip-flops, nearly all of it on their clock pins
+(runs record, run r29). Every lane is busy 2,048 of the workload's 28,466
+cycles, yet the running templates, the tracker's sequencers and the lanes'
+flags were clocked every cycle. Release 1.1 therefore stops the clock of
+every bank that has nothing to do. Each gate is ``clock_gate``
+(``sg13g2_slgcp_1``) with its test enable on ``scan_en``, so that every
+flip-flop shifts in scan mode. Each enable is a register output or a decode of
+register outputs one or two levels deep, never a port, the loop's write enable
+or the freeze decision, so it settles early in the cycle before the edge that
+it opens. A gate is open during reset, so that every flip-flop behind it takes
+its reset value at a clock edge even where the reset has been low since power-up.
+
+A flag may sit behind a gate only if that gate is also open while the flag is
+1, because a flag behind a closed gate would hold its last 1 and replay the
+last sample through the gap. The lane's flag gate is open while any of its
+flags is 1 or the ADC port register holds a sample, so every flag falls back
+to 0 in the cycle after its predecessor does.
+
+================================  =========  ===============================================  =========
+Gate                              Flops      Enable, one cycle ahead of the edge it opens     Behind
+================================  =========  ===============================================  =========
+lane gate (``u_lane_gate``)       gates      lane flags busy, or the clear or the boundary    ``clk``
+                                             sequence under way (``~clear_done`` or a
+                                             non-zero ``sequence_step``)
+lane flags (``u_flag_gate``)      19         ``p0_valid``, ``p1_valid``, ``p2_valid``,         lane gate
+                                             ``p3_valid``, the servo's ``sample_valid`` and
+                                             ``dac_valid``, the transport and port valids
+running templates                 128        a sample in P2 (``p2_valid``) or a load from      lane gate
+(``u_template_gate``)                        the store (boundary steps 10 to 13)
+P1, P2, P3 data                   31, 58,    the previous stage's valid                        lane gate
+                                  23
+store interface                   178        the clear or the boundary sequence                lane gate
+clear count (``u_clear_gate``)    10         ``~clear_done``                                   lane gate
+servo read, sample, code, write   8, 70,     the request of each register                      lane gate
+                                  16, 40
+transport and port data           15, 15,    the previous register's valid                     lane gate
+                                  16
+SRAM clock (three per lane)       macros     the macro's own request (``sram_enable``, or      ``clk``
+                                             the servo's read or write enable)
+tracker groups, one per lane      120        a decoded strobe of one of the lane's groups,     ``clk``
+(``lane_gate[L]``)                           the lane's seen and update pulses
+strobe decode (``u_decode_gate``) 35         the registered strobe or any set bit of the       ``clk``
+                                             decode register itself, so that a bit clears
+                                             in the cycle after its strobe
+register file (``u_file_gate``)   gates      a write from the bridge or any lane's copy       ``clk``
+                                             pulse
+register file banks               9, 4, 76   the bank's write or the lane's copy pulse         file gate
+================================  =========  ===============================================  =========
+
+The counts are per gate and per lane, from the routed base. The running
+templates keep their enable multiplexers behind the coarse gate, so the
+loop's write enable and its freeze qualification are as in release 1.0 and
+the loop stays one cycle. A group's freeze still changes at the edge after
+its strobe, because the decode register and the tracker gate both open at
+that edge.
+
+The following registers stay on the free-running clock, 206 flip-flops in
+all:
+
+* each lane's ADC port registers (sample, valid and frame start) and the
+  gap count, which watch the port in every cycle and time the gap rule;
+* the burst tracking (``in_burst``, its process and owning flags, the
+  position and the empty-cycle count), the boundary sequence and the copy and
+  update pulses that it decodes, which time the frame rules;
+* the store's SRAM requests and ``clear_done``, and the servo's write
+  request, which the clear drives as well as the samples;
+* the stimulator port registers;
+* the reset synchronizers and the bridge's core half, which take their inputs
+  from another clock or from an asynchronous reset.
+
+The macros keep their early clock branches (see Clocking), with each SRAM's
+gate at the head of its branch, so that the long wire to the macro also stops
+while the macro is idle.
 
 Size
 ====
