@@ -29,6 +29,7 @@ module config_registers #(
     logic [GROUPS*6-1:0] shadow_blank;
     logic [LANES*4-1:0] shadow_gain;
     logic [5:0] unused_data;
+    logic file_clk;
 
     // Bits outside every field
     assign unused_data = {write_data[15:14], write_data[7:4]};
@@ -45,6 +46,14 @@ module config_registers #(
         end
     end
 
+    // Gate the clock of the register file's gates between writes and copies
+    clock_gate u_file_gate (
+        .clk(clk),
+        .enable(write_enable | (|lane_copy) | ~reset_n),
+        .test_enable(scan_en),
+        .gated_clk(file_clk)
+    );
+
     // Shadow group registers
     for (genvar group = 0; group < GROUPS; group++) begin : group_shadow
         logic group_clk;
@@ -52,7 +61,7 @@ module config_registers #(
         logic [5:0] blank;
 
         clock_gate u_gate (
-            .clk(clk),
+            .clk(file_clk),
             .enable(group_write[group]),
             .test_enable(scan_en),
             .gated_clk(group_clk)
@@ -78,7 +87,7 @@ module config_registers #(
         logic [3:0] gain;
 
         clock_gate u_gate (
-            .clk(clk),
+            .clk(file_clk),
             .enable(gain_write[lane]),
             .test_enable(scan_en),
             .gated_clk(gain_clk)
@@ -103,7 +112,7 @@ module config_registers #(
         logic [3:0] gain;
 
         clock_gate u_gate (
-            .clk(clk),
+            .clk(file_clk),
             .enable(lane_copy[lane] | ~reset_n),
             .test_enable(scan_en),
             .gated_clk(copy_clk)

@@ -2,8 +2,10 @@
 
 module dac_output (
     input  logic       clk,
+    input  logic       lane_clk,
     input  logic       reset_n,
     input  logic       scan_en,
+    input  logic       flag_clk,
     input  logic       dac_valid_in,
     input  logic [7:0] dac_channel_in,
     input  logic [7:0] dac_code_in,
@@ -18,13 +20,13 @@ module dac_output (
     // The gate also opens in reset, so the reset values load at a clock edge
     // even where the reset is held from power-up without an edge.
     clock_gate u_port_gate (
-        .clk(clk),
+        .clk(lane_clk),
         .enable(dac_valid_in | ~reset_n),
         .test_enable(scan_en),
         .gated_clk(port_clk)
     );
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge flag_clk or negedge reset_n) begin
         if (!reset_n) begin
             valid <= 1'b0;
         end else begin

@@ -155,6 +155,7 @@ module hermippe #(
     ) u_tracker (
         .clk(clk),
         .reset_n(core_reset_n),
+        .scan_en(scan_en),
         .stim_strobe(stim_strobe),
         .stim_site(stim_site),
         .stim_slot(stim_slot),
@@ -201,11 +202,39 @@ module hermippe #(
         logic         servo_valid;
         logic [7:0]   servo_channel;
         logic [7:0]   servo_code;
+        logic         lane_clk;
+        logic         flag_clk;
+        logic         flags_enable;
+        logic         ingest_busy;
+        logic         servo_busy;
+        logic         output_busy;
+        logic         store_busy;
+
+        // Gate the clock of the lane's gates while no sample, clear or boundary sequence is under way
+        clock_gate u_lane_gate (
+            .clk(clk),
+            .enable(flags_enable | store_busy),
+            .test_enable(scan_en),
+            .gated_clk(lane_clk)
+        );
+
+        // Gate the lane's valid and process flags while they are all 0
+        // The gate stays open while any flag is 1, so every flag falls back to 0.
+        assign flags_enable = ingest_busy | p3_valid | servo_busy | output_busy | dac_valid[L] | ~core_reset_n;
+
+        clock_gate u_flag_gate (
+            .clk(lane_clk),
+            .enable(flags_enable),
+            .test_enable(scan_en),
+            .gated_clk(flag_clk)
+        );
 
         sample_ingest u_ingest (
             .clk(clk),
+            .lane_clk(lane_clk),
             .reset_n(core_reset_n),
             .scan_en(scan_en),
+            .flag_clk(flag_clk),
             .adc_sample(adc_sample[12 * L +: 12]),
             .adc_valid(adc_valid[L]),
             .adc_frame_start(adc_frame_start[L]),
@@ -225,13 +254,16 @@ module hermippe #(
             .p2_term(p2_term),
             .p2_term_shifted(p2_term_shifted),
             .p2_term_low(p2_term_low),
-            .p2_channel(p2_channel)
+            .p2_channel(p2_channel),
+            .flags_busy(ingest_busy)
         );
 
         template_engine u_engine (
             .clk(clk),
+            .lane_clk(lane_clk),
             .reset_n(core_reset_n),
             .scan_en(scan_en),
+            .flag_clk(flag_clk),
             .p2_valid(p2_valid),
             .p2_frame_start(p2_frame_start),
             .p2_process(p2_process),
@@ -256,6 +288,7 @@ module hermippe #(
 
         template_store u_store (
             .clk(clk),
+            .lane_clk(lane_clk),
             .reset_n(core_reset_n),
             .scan_en(scan_en),
             .sequence_step(sequence_step),
@@ -267,13 +300,16 @@ module hermippe #(
             .load_value(load_value),
             .clear_active(clear_active),
             .clear_address(clear_address),
-            .clear_done(clear_done)
+            .clear_done(clear_done),
+            .busy(store_busy)
         );
 
         offset_servo u_servo (
             .clk(clk),
+            .lane_clk(lane_clk),
             .reset_n(core_reset_n),
             .scan_en(scan_en),
+            .flag_clk(flag_clk),
             .p1_process(p1_process),
             .p1_channel(p1_channel),
             .p3_process(p3_process),
@@ -285,13 +321,16 @@ module hermippe #(
             .clear_address(clear_address),
             .dac_valid(servo_valid),
             .dac_channel(servo_channel),
-            .dac_code(servo_code)
+            .dac_code(servo_code),
+            .flags_busy(servo_busy)
         );
 
         sample_output u_output (
             .clk(clk),
+            .lane_clk(lane_clk),
             .reset_n(core_reset_n),
             .scan_en(scan_en),
+            .flag_clk(flag_clk),
             .p3_valid(p3_valid),
             .p3_frame_start(p3_frame_start),
             .p3_blank(p3_blank),
@@ -299,13 +338,16 @@ module hermippe #(
             .valid(corrected_valid[L]),
             .frame_start(corrected_frame_start[L]),
             .blank(corrected_blank[L]),
-            .sample(corrected_sample[14 * L +: 14])
+            .sample(corrected_sample[14 * L +: 14]),
+            .flags_busy(output_busy)
         );
 
         dac_output u_dac (
             .clk(clk),
+            .lane_clk(lane_clk),
             .reset_n(core_reset_n),
             .scan_en(scan_en),
+            .flag_clk(flag_clk),
             .dac_valid_in(servo_valid),
             .dac_channel_in(servo_channel),
             .dac_code_in(servo_code),

@@ -2,8 +2,10 @@
 
 module offset_servo (
     input  logic        clk,
+    input  logic        lane_clk,
     input  logic        reset_n,
     input  logic        scan_en,
+    input  logic        flag_clk,
     input  logic        p1_process,
     input  logic [7:0]  p1_channel,
     input  logic        p3_process,
@@ -15,7 +17,8 @@ module offset_servo (
     input  logic [8:0]  clear_address,
     output logic        dac_valid,
     output logic [7:0]  dac_channel,
-    output logic [7:0]  dac_code
+    output logic [7:0]  dac_code,
+    output logic        flags_busy
 );
 
     logic read_clk;
@@ -41,13 +44,13 @@ module offset_servo (
 
     // Read port registers
     clock_gate u_read_gate (
-        .clk(clk),
+        .clk(lane_clk),
         .enable(p1_process),
         .test_enable(scan_en),
         .gated_clk(read_clk)
     );
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge flag_clk or negedge reset_n) begin
         if (!reset_n) begin
             read_enable <= 1'b0;
         end else begin
@@ -62,6 +65,7 @@ module offset_servo (
     // Integrator words
     sram_256x32 u_sram (
         .clk(clk),
+        .scan_en(scan_en),
         .read_enable(read_enable),
         .read_address(read_address),
         .read_data(read_data),
@@ -74,13 +78,13 @@ module offset_servo (
     // This gate and the code gate also open in reset, so the reset values
     // load at a clock edge even where the reset is held from power-up.
     clock_gate u_sample_gate (
-        .clk(clk),
+        .clk(lane_clk),
         .enable(p3_process | ~reset_n),
         .test_enable(scan_en),
         .gated_clk(sample_clk)
     );
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge flag_clk or negedge reset_n) begin
         if (!reset_n) begin
             sample_valid <= 1'b0;
         end else begin
@@ -120,13 +124,13 @@ module offset_servo (
 
     // DAC code registers
     clock_gate u_code_gate (
-        .clk(clk),
+        .clk(lane_clk),
         .enable(sample_valid | ~reset_n),
         .test_enable(scan_en),
         .gated_clk(code_clk)
     );
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge flag_clk or negedge reset_n) begin
         if (!reset_n) begin
             dac_valid <= 1'b0;
         end else begin
@@ -144,12 +148,16 @@ module offset_servo (
         end
     end
 
+    // Hold the flag gate open while a flag is set
+    // The read request follows a P1 sample, which the ingest's term covers.
+    assign flags_busy = sample_valid | dac_valid;
+
     // Write port registers
     assign clear_write = clear_active & ~clear_address[8];
     assign next_write = clear_write | (sample_valid & sample_update);
 
     clock_gate u_write_gate (
-        .clk(clk),
+        .clk(lane_clk),
         .enable(next_write),
         .test_enable(scan_en),
         .gated_clk(write_clk)

@@ -2,8 +2,10 @@
 
 module sample_ingest (
     input  logic        clk,
+    input  logic        lane_clk,
     input  logic        reset_n,
     input  logic        scan_en,
+    input  logic        flag_clk,
     input  logic [11:0] adc_sample,
     input  logic        adc_valid,
     input  logic        adc_frame_start,
@@ -23,7 +25,8 @@ module sample_ingest (
     output logic [15:0] p2_term,
     output logic [15:0] p2_term_shifted,
     output logic [6:0]  p2_term_low,
-    output logic [7:0]  p2_channel
+    output logic [7:0]  p2_channel,
+    output logic        flags_busy
 );
 
     `include "scan_order_table.svh"
@@ -172,14 +175,14 @@ module sample_ingest (
 
     // Gate P1 data with a P0 sample
     clock_gate u_p1_gate (
-        .clk(clk),
+        .clk(lane_clk),
         .enable(p0_valid),
         .test_enable(scan_en),
         .gated_clk(p1_clock)
     );
 
     // Register P1 flags
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge flag_clk or negedge reset_n) begin
         if (!reset_n) begin
             p1_valid <= 1'b0;
             p1_frame_start <= 1'b0;
@@ -214,14 +217,14 @@ module sample_ingest (
 
     // Gate P2 data with a P1 sample
     clock_gate u_p2_gate (
-        .clk(clk),
+        .clk(lane_clk),
         .enable(p1_valid),
         .test_enable(scan_en),
         .gated_clk(p2_clock)
     );
 
     // Register P2 flags
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge flag_clk or negedge reset_n) begin
         if (!reset_n) begin
             p2_valid <= 1'b0;
             p2_frame_start <= 1'b0;
@@ -255,5 +258,8 @@ module sample_ingest (
     end
 
     assign lane_seen = p2_owning;
+
+    // Hold the flag gate open while a sample is on its way or a flag is set
+    assign flags_busy = p0_valid | p1_valid | p2_valid;
 
 endmodule

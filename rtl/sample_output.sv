@@ -2,8 +2,10 @@
 
 module sample_output (
     input  logic        clk,
+    input  logic        lane_clk,
     input  logic        reset_n,
     input  logic        scan_en,
+    input  logic        flag_clk,
     input  logic        p3_valid,
     input  logic        p3_frame_start,
     input  logic        p3_blank,
@@ -11,7 +13,8 @@ module sample_output (
     output logic        valid,
     output logic        frame_start,
     output logic        blank,
-    output logic [13:0] sample
+    output logic [13:0] sample,
+    output logic        flags_busy
 );
 
     logic transport_clk;
@@ -25,13 +28,13 @@ module sample_output (
     // The gates also open in reset, so the reset values load at a clock edge
     // even where the reset is held from power-up without an edge.
     clock_gate u_transport_gate (
-        .clk(clk),
+        .clk(lane_clk),
         .enable(p3_valid | ~reset_n),
         .test_enable(scan_en),
         .gated_clk(transport_clk)
     );
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge flag_clk or negedge reset_n) begin
         if (!reset_n) begin
             transport_valid <= 1'b0;
             transport_frame_start <= 1'b0;
@@ -51,15 +54,18 @@ module sample_output (
         end
     end
 
+    // Hold the flag gate open while a flag is set
+    assign flags_busy = transport_valid | valid;
+
     // Port register
     clock_gate u_port_gate (
-        .clk(clk),
+        .clk(lane_clk),
         .enable(transport_valid | ~reset_n),
         .test_enable(scan_en),
         .gated_clk(port_clk)
     );
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge flag_clk or negedge reset_n) begin
         if (!reset_n) begin
             valid <= 1'b0;
             frame_start <= 1'b0;

@@ -2,6 +2,7 @@
 
 module sram_256x32 (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        read_enable,
     input  logic [7:0]  read_address,
     output logic [31:0] read_data,
@@ -11,9 +12,18 @@ module sram_256x32 (
 );
 
     logic [31:0] unused_write_port_data;
+    logic        macro_clk;
+
+    // Stop both ports' clock in cycles without a read or a write
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(read_enable | write_enable),
+        .test_enable(scan_en),
+        .gated_clk(macro_clk)
+    );
 
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-        .A_CLK(clk),
+        .A_CLK(macro_clk),
         .A_MEN(read_enable),
         .A_WEN(1'b0),
         .A_REN(read_enable),
@@ -30,7 +40,7 @@ module sram_256x32 (
         .A_BIST_ADDR(8'd0),
         .A_BIST_DIN(32'd0),
         .A_BIST_BM(32'd0),
-        .B_CLK(clk),
+        .B_CLK(macro_clk),
         .B_MEN(write_enable),
         .B_WEN(write_enable),
         .B_REN(1'b0),

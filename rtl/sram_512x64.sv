@@ -2,6 +2,7 @@
 
 module sram_512x64 (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        enable,
     input  logic        write,
     input  logic [8:0]  address,
@@ -10,8 +11,18 @@ module sram_512x64 (
     output logic [63:0] read_data
 );
 
+    logic macro_clk;
+
+    // Stop the macro's clock in cycles without an access
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(scan_en),
+        .gated_clk(macro_clk)
+    );
+
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
-        .A_CLK(clk),
+        .A_CLK(macro_clk),
         .A_MEN(enable),
         .A_WEN(write),
         .A_REN(enable & ~write),

@@ -5,6 +5,7 @@ module stimulus_tracker #(
 ) (
     input  logic             clk,
     input  logic             reset_n,
+    input  logic             scan_en,
     input  logic             stim_strobe,
     input  logic [4:0]       stim_site,
     input  logic [2:0]       stim_slot,
@@ -24,6 +25,8 @@ module stimulus_tracker #(
     logic [2:0]  slot_port;
     logic [31:0] group_strobe;
     logic [2:0]  strobe_slot;
+    logic        decode_clock;
+    logic [LANES-1:0] lane_clock;
 
     // Sample stimulus ports
     always_ff @(posedge clk or negedge reset_n) begin
@@ -38,8 +41,17 @@ module stimulus_tracker #(
         end
     end
 
+    // Gate the decode register while no strobe is in it or on its way
+    // A gate enabled by the registered strobe alone would never clear a set bit.
+    clock_gate u_decode_gate (
+        .clk(clk),
+        .enable(strobe_port | (|group_strobe) | ~reset_n),
+        .test_enable(scan_en),
+        .gated_clk(decode_clock)
+    );
+
     // Decode target group
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge decode_clock or negedge reset_n) begin
         if (!reset_n) begin
             group_strobe <= 32'd0;
             strobe_slot <= 3'd0;
@@ -49,10 +61,21 @@ module stimulus_tracker #(
         end
     end
 
+    // Gate each lane's groups until a strobe, a seen sample or an update reaches them
+    for (genvar lane = 0; lane < LANES; lane++) begin : lane_gate
+        clock_gate u_gate (
+            .clk(clk),
+            .enable((|group_strobe[GROUPS_PER_LANE * lane +: GROUPS_PER_LANE]) | lane_seen[lane]
+                    | lane_update[lane] | ~reset_n),
+            .test_enable(scan_en),
+            .gated_clk(lane_clock[lane])
+        );
+    end
+
     // Group state machines
     for (genvar g = 0; g < 32; g++) begin : group
         group_sequencer u_sequencer (
-            .clk(clk),
+            .clk(lane_clock[g / GROUPS_PER_LANE]),
             .reset_n(reset_n),
             .strobe(group_strobe[g]),
             .strobe_slot(strobe_slot),

@@ -2,8 +2,10 @@
 
 module template_engine (
     input  logic         clk,
+    input  logic         lane_clk,
     input  logic         reset_n,
     input  logic         scan_en,
+    input  logic         flag_clk,
     input  logic         p2_valid,
     input  logic         p2_frame_start,
     input  logic         p2_process,
@@ -43,6 +45,8 @@ module template_engine (
     logic [16:0] error;
     logic [13:0] corrected;
 
+    logic        template_enable;
+    logic        template_clock;
     logic        p3_clock;
 
     // Select the group's template
@@ -76,10 +80,20 @@ module template_engine (
     // Enable the template write
     assign update_enable = p2_process && resume_selected;
 
-    // Hold the running templates behind enable multiplexers. The write enable
-    // arrives late in the cycle, too late for a clock gate.
+    // Gate the running templates while no sample is in P2 and no load is due
+    // The write enable arrives late in the cycle, too late for a clock gate, so
+    // the templates keep their enable multiplexers behind this coarse gate.
+    assign template_enable = p2_valid | (|load_enable) | ~reset_n;
+
+    clock_gate u_template_gate (
+        .clk(lane_clk),
+        .enable(template_enable),
+        .test_enable(scan_en),
+        .gated_clk(template_clock)
+    );
+
     for (genvar j = 0; j < 8; j++) begin : bank
-        always_ff @(posedge clk or negedge reset_n) begin
+        always_ff @(posedge template_clock or negedge reset_n) begin
             if (!reset_n) begin
                 templates[j] <= 16'd0;
             end else if (update_enable && p2_group_select[j]) begin
@@ -104,14 +118,14 @@ module template_engine (
 
     // Gate P3 data with a P2 sample
     clock_gate u_p3_gate (
-        .clk(clk),
+        .clk(lane_clk),
         .enable(p2_valid),
         .test_enable(scan_en),
         .gated_clk(p3_clock)
     );
 
     // Register P3 flags
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge flag_clk or negedge reset_n) begin
         if (!reset_n) begin
             p3_valid <= 1'b0;
             p3_frame_start <= 1'b0;

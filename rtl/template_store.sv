@@ -2,6 +2,7 @@
 
 module template_store (
     input  logic         clk,
+    input  logic         lane_clk,
     input  logic         reset_n,
     input  logic         scan_en,
     input  logic [4:0]   sequence_step,
@@ -13,7 +14,8 @@ module template_store (
     output logic [31:0]  load_value,
     output logic         clear_active,
     output logic [8:0]   clear_address,
-    output logic         clear_done
+    output logic         clear_done,
+    output logic         busy
 );
 
     logic [9:0]  clear_count;
@@ -30,9 +32,18 @@ module template_store (
     logic [47:0] loaded_phase;
 
     logic        store_clock;
+    logic        clear_clock;
+
+    // Gate the clear count once the clear is done
+    clock_gate u_clear_gate (
+        .clk(lane_clk),
+        .enable(~clear_done | ~reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clear_clock)
+    );
 
     // Count the clear from edge R
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge clear_clock or negedge reset_n) begin
         if (!reset_n) begin
             clear_count <= 10'd0;
         end else if (!clear_done) begin
@@ -52,6 +63,9 @@ module template_store (
     assign clear_active = !clear_count[9];
     assign clear_address = clear_count[8:0];
 
+    // Hold the lane's gates open through the clear and the boundary sequence
+    assign busy = ~clear_done | (sequence_step != 5'd0);
+
     // Decode the boundary steps
     assign writeback_issue = sequence_step >= 5'd3 && sequence_step <= 5'd6;
     assign capture = sequence_step == 5'd6;
@@ -62,7 +76,7 @@ module template_store (
 
     // Gate interface registers outside clear and sequence
     clock_gate u_store_gate (
-        .clk(clk),
+        .clk(lane_clk),
         .enable(clear_active || sequence_step != 5'd0),
         .test_enable(scan_en),
         .gated_clk(store_clock)
@@ -135,6 +149,7 @@ module template_store (
 
         sram_512x64 u_sram (
             .clk(clk),
+            .scan_en(scan_en),
             .enable(sram_enable),
             .write(sram_write),
             .address(sram_address),
