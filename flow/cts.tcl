@@ -32,23 +32,35 @@ foreach inst [$block getInsts] {
             lappend clock_pins {*}[get_pins -of_objects $register -filter "is_clock"]
         }
     }
+
+    # Find the clock gate in front of the SRAM's clock pins
     set pins {}
+    set gate {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq $clock_net} {
+        if {[string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"
+                && ![string match *BIST* [[$iterm getMTerm] getName]]} {
             lappend pins $iterm
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal]} {
+                    set gate [$driver getInst]
+                }
+            }
         }
+    }
+    if {$gate eq {} || ![string match sg13g2_slgcp* [[$gate getMaster] getName]]
+            || [[$gate findITerm CLK] getNet] ne $clock_net} {
+        error "[$inst getName]: no clock gate on clk drives its clock pins"
     }
     dict set macros $inst registers $clock_pins
     dict set macros $inst pins $pins
+    dict set macros $inst gate $gate
     puts "[$inst getName]: [llength $clock_pins] interface registers, clock pins\
-        [lmap iterm [dict get $macros $inst pins] {[$iterm getMTerm] getName}]"
+        [lmap iterm $pins {[$iterm getMTerm] getName}] behind [$gate getName]"
 }
 
-# Take the SRAM clock pins off clk, so that the tree is built for the registers alone
+# Take the SRAM clock gates off clk, so that the tree is built for the registers alone
 dict for {inst fields} $macros {
-    foreach iterm [dict get $fields pins] {
-        $iterm disconnect
-    }
+    [[dict get $fields gate] findITerm CLK] disconnect
 }
 
 # Build the trees for clk and link_clk
@@ -102,14 +114,15 @@ proc tree_above {clock_pin} {
 
 # Hang each SRAM on a branch about 1 ns earlier than its interface registers
 # The early clock meets the SRAM inputs' hold and adds the same to the read
-# path. Each SRAM gets its own buffer, fed from the tree net whose arrival
-# plus the branch's delay is nearest that target. The buffer stands beside
-# that net's driver, so that the long wire to the SRAM loads no register's
-# branch. The earliest net of the tree with room for a load sets the lead
-# that a macro can get, and hold repair pads what is left.
+# path. Each SRAM's clock gate is fed from the tree net whose arrival plus
+# the branch's delay is nearest that target. The gate and the buffer behind
+# it stand beside that net's driver, so that the long wire to the SRAM loads
+# no register's branch and stops with the gate. The earliest net of the tree
+# with room for a load sets the lead that a macro can get, and hold repair
+# pads what is left.
 set macro_lead 1.0
 set macro_buffer sg13g2_buf_16
-set buffer_delay 0.45
+set buffer_delay 0.65
 set buffer_master [[ord::get_db] findMaster $macro_buffer]
 proc fanout {net} {
     return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
@@ -154,14 +167,22 @@ dict for {inst fields} $macros {
     set chain [tree_above [lindex $nearest 1]]
     lassign [pick_net $chain [expr {$target - $buffer_delay}]] feed feed_time
 
-    # Place the buffer beside the feed's driver
+    # Place the gate and a buffer behind it beside the feed's driver
+    set gate [dict get $fields gate]
+    set gated [[$gate findITerm GCLK] getNet]
+    $gate setLocation {*}[[feed_driver $feed] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $feed
     set name macro_clock_buffer_$count
     set buffer [odb::dbInst_create $block $buffer_master $name]
     $buffer setLocation {*}[[feed_driver $feed] getLocation]
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block macro_clock_$count]
     $branch setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    foreach iterm [dict get $fields pins] {
+        $iterm disconnect
+    }
+    [$buffer findITerm A] connect $gated
 
     # Drive the SRAM's clock pins from a second buffer beside them
     # With one buffer at the feed, the long wire left 0.66 ns of slew at a
@@ -178,6 +199,7 @@ dict for {inst fields} $macros {
         $iterm connect $branch
     }
     dict set macros $inst buffer $buffer
+    dict set macros $inst gate $gate
     dict set macros $inst chain $chain
     dict set macros $inst target $target
     dict set macros $inst mean $mean
@@ -189,14 +211,16 @@ global_connect
 estimate_parasitics -placement
 dict for {inst fields} $macros {
     set buffer [dict get $fields buffer]
+    set gate [dict get $fields gate]
     set pin "[$inst getName]/[[[lindex [dict get $fields pins] 0] getMTerm] getName]"
-    set feed [[$buffer findITerm A] getNet]
-    set feed_time [arrival "[$buffer getName]/A"]
+    set feed [[$gate findITerm CLK] getNet]
+    set feed_time [arrival "[$gate getName]/CLK"]
     set delay [expr {[arrival $pin] - $feed_time}]
     set better [lindex [pick_net [dict get $fields chain] [expr {[dict get $fields target] - $delay}]] 0]
     if {$better ne {} && $better ne $feed} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $better
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $better
+        $gate setLocation {*}[[feed_driver $better] getLocation]
         $buffer setLocation {*}[[feed_driver $better] getLocation]
     }
 }

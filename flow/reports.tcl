@@ -147,6 +147,11 @@ proc report_stage {stage corners extra} {
     puts $report "largest signal fanout $widest ($widest_net)"
     append line " | fanout $widest"
 
+    # Report the clock gates and the sinks that run free
+    lassign [report_gates $folder/gates.rpt] gates free_flops eco_leaf
+    puts $report "clock gates $gates, free-running flip-flops $free_flops, free leaf for the ECO $eco_leaf"
+    append line " | gates $gates free_flops $free_flops eco_leaf $eco_leaf"
+
     # Report the stage's own figures
     foreach {name value} $extra {
         puts $report "$name $value"
@@ -235,4 +240,105 @@ proc error_arrival {lane corner} {
         error "no bit of d found for lane $lane"
     }
     return $worst
+}
+
+# Return the cells that a clock net reaches through buffers and inverters,
+# stopping at clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[clock_sinks [$output getNet]]
+                }
+            }
+        } else {
+            lappend sinks $inst
+        }
+    }
+    return $sinks
+}
+
+# Write each clock gate with the sinks behind it, and return the number of
+# gates, the flip-flops on clk that no gate stops, and the free leaf nearest
+# the register file with room for the ECO's flip-flops
+proc report_gates {file} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set out [open $file w]
+    puts $out "gate enable_driver flops gates macros x_um y_um"
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr gates
+        set counts {flops 0 gates 0 macros 0}
+        foreach sink [clock_sinks [[$inst findITerm GCLK] getNet]] {
+            set master [$sink getMaster]
+            if {[$master isBlock]} {
+                dict incr counts macros
+            } elseif {[string match sg13g2_slgcp* [$master getName]]} {
+                dict incr counts gates
+            } else {
+                dict incr counts flops
+            }
+        }
+        set driver "-"
+        foreach iterm [[[$inst findITerm GATE] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]
+            }
+        }
+        lassign [$inst getLocation] x y
+        puts $out [format "%s %s %d %d %d %.1f %.1f" [$inst getName] $driver \
+            [dict get $counts flops] [dict get $counts gates] [dict get $counts macros] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+
+    # Count the flip-flops on the free part of clk
+    set free 0
+    foreach sink [clock_sinks [$block findNet clk]] {
+        if {[string match sg13g2_*df* [[$sink getMaster] getName]]} {
+            incr free
+        }
+    }
+
+    # Find the free leaf of six sinks at most nearest the ECO's scan anchor
+    set anchor [$block findInst {u_config.gain_shadow[0].gain[3]$_DFF_PP0_}]
+    set nearest none
+    if {$anchor ne "NULL"} {
+        lassign [$anchor getLocation] anchor_x anchor_y
+        foreach net [$block getNets] {
+            if {![string match clknet_leaf_*_clk [$net getName]]} {
+                continue
+            }
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+            if {[llength $loads] > 6} {
+                continue
+            }
+            foreach load $loads {
+                if {[string match sg13g2_*df* [[$load getMaster] getName]]} {
+                    lassign [$load getLocation] x y
+                    set distance [expr {(abs($x - $anchor_x) + abs($y - $anchor_y)) / $dbu}]
+                    if {$nearest eq "none" || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance [$net getName] [llength $loads]]
+                    }
+                }
+            }
+        }
+    }
+    if {$nearest ne "none"} {
+        puts $out [format "free leaf for the ECO: %s with %d sinks, %.0f um from the scan anchor" \
+            [lindex $nearest 1] [lindex $nearest 2] [lindex $nearest 0]]
+        set nearest [format "%.0fum/%d" [lindex $nearest 0] [lindex $nearest 2]]
+    }
+    puts $out "gates $gates free_flops $free"
+    close $out
+    return [list $gates $free $nearest]
 }
