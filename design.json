@@ -69,7 +69,8 @@
       "+case=numerics",
       "+case=config +link_phases=17",
       "+case=parser",
-      "+case=resets"
+      "+case=resets",
+      "+case=gating"
     ]
   },
   "spec": "doc/specification.rst",

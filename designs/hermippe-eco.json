@@ -75,7 +75,8 @@
       "+case=frames",
       "+case=config +link_phases=17",
       "+case=parser",
-      "+case=resets"
+      "+case=resets",
+      "+case=gating"
     ]
   },
   "spec": "doc/specification.rst",

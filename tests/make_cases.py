@@ -1,6 +1,7 @@
 # Test case list
 
 import argparse
+import bisect
 import copy
 import math
 import random
@@ -9,8 +10,9 @@ from pathlib import Path
 
 import casegen
 from casegen import LANES, SCAN_ORDER, Case, CaseError, check_case
-from model.hermippe_model import (DAC_DELAY, DESTINATION, GAP_CYCLES, GROUP_CHANNELS, RESUME, STATE_NAMES, SYNC_BYTE,
-                                  HermippeModel, Inputs, crc8, raw_to_x, update_direct)
+from model.hermippe_model import (BLANK, CLEAR_CYCLES, DAC_DELAY, DESTINATION, FRAME_SAMPLES, FREEZE, GAP_CYCLES,
+                                  GROUP_CHANNELS, IDLE, LANE_GROUPS, PHASES, RESUME, STATE_NAMES, SYNC_BYTE,
+                                  HermippeModel, Inputs, crc8, raw_to_x, round_corrected, update_direct)
 
 CASES = Path(__file__).resolve().parent / "cases"
 RESET_CYCLES = 30
@@ -1706,6 +1708,218 @@ def eco_guard():
     return case
 
 
+# Clock gating
+
+GATING_GAP = 2000
+GAP_MARGIN = 40
+QUIET_FRAMES = 4
+WALK_SAMPLES = 12
+WALK_SITES = ((13, 1), (2, 2), (27, 5), (20, 3))
+
+
+class StateLog(HermippeModel):
+    """The model with the channel, group state, error and step of every processed sample."""
+
+    def __init__(self, eco=False):
+        super().__init__(eco=eco)
+        self.log = {}
+
+    def loop(self, lane, record, state_before):
+        if record.processed:
+            local = record.channel // GROUP_CHANNELS
+            self.log[lane.index, record.edge] = (record.channel, state_before[lane.index * LANE_GROUPS + local],
+                                                 raw_to_x(record.sample) - lane.running[local], record.step)
+        super().loop(lane, record, state_before)
+
+
+def gating():
+    case = Case("gating", seed=21, description="""
+        Hazards of the clock gates, on all four lanes in step. Groups 13, 2, 27 and 20 (one on each lane, B = 1, 2, 5
+        and 3) are each strobed once in a gap and then run 68 frames of twelve samples with no strobe to any site,
+        so each walks FREEZE, BLANK and RESUME to IDLE and stays IDLE for four frames. A strobe decode that keeps
+        its last bit holds the group in FREEZE instead. Group 6 of every lane (B = 0, steps 1 to 4, gains 9 to 12)
+        then runs phase 0 and a RESUME frame whose last sample (channel 223) is its own, followed by 2,000 idle
+        cycles and a frame in which it is still in RESUME. A P1 valid or process flag that holds its value through
+        the gap would replay that sample into the template, the servo word and the ports. In the gap, writes set
+        step 6 for group 14 and gain 15 for lane 2, and group 3 is strobed while every lane is idle. In the next
+        frame group 11 is strobed at the first sample and group 19 at the last sample. A core reset alone is then
+        asserted for 30 cycles in the gap after one more frame, and after the SRAM clear group 6 of every lane is
+        strobed with its earlier slot and runs phase 0 and phase 1 again, which loads a cleared template. The
+        generator checks that each walk, the RESUME sample before the gap and the quiet reset are in place, that
+        every strobe and write of the gap and the burst edges changes the trace, and that the ECO revision's model
+        gives the same trace, so both revisions run this case.""")
+    case.reset(RESET_CYCLES)
+    plan = {"strobes": {}, "walks": []}
+
+    # Configure the walks, group 6 of every lane with B = 0, and the gains
+    cycle = 160
+    for site, blank in WALK_SITES:
+        case.command(site, data_word(blank=blank), cycle=cycle)
+        cycle += 40
+    for lane in range(LANES):
+        case.command(8 * lane + 6, data_word(step=lane + 1, blank=0), cycle=cycle)
+        case.command(0x20 + lane, 9 + lane, cycle=cycle + 40)
+        cycle += 80
+
+    # Walk each group from a single strobe to IDLE with no other strobe
+    case.advance_to(FIRST_FRAME)
+    for site, _ in WALK_SITES:
+        strobe_cycle = case.cursor - 10
+        case.strobe(site=site, slot=site % 8, cycle=strobe_cycle)
+        plan["walks"].append((site, strobe_cycle))
+        short_frames(case, PHASES + QUIET_FRAMES, samples=WALK_SAMPLES)
+
+    # Strobe group 6 of every lane and run its phase 0
+    def restart_sixes():
+        for lane in range(LANES):
+            case.strobe(site=8 * lane + 6, slot=lane + 2, cycle=case.cursor + 2 * lane)
+        case.advance_to(case.cursor + 60)
+        case.frame()
+        case.advance_to(case.cursor + 60)
+    restart_sixes()
+
+    # End a full frame on group 6 in RESUME, then leave every lane idle
+    plan["resume_frame"] = case.frame()
+    gap_start = case.cursor
+
+    # Write and strobe in the gap
+    plan["writes"] = [(0x0E, data_word(step=6, blank=0)), (0x22, 15)]
+    for index, (address, data) in enumerate(plan["writes"]):
+        case.command(address, data, cycle=gap_start + (index + 1) * GATING_GAP // 4)
+    plan["strobes"]["gap"] = gap_start + 3 * GATING_GAP // 4
+    case.strobe(site=3, slot=5, cycle=plan["strobes"]["gap"])
+
+    # Strobe at the first and the last sample of a frame
+    case.advance_to(gap_start + GATING_GAP)
+    spans = case.frame()
+    plan["strobes"]["first"] = spans[1][0]
+    plan["strobes"]["last"] = spans[2][1]
+    case.strobe(site=11, slot=1, cycle=spans[1][0])
+    case.strobe(site=19, slot=4, cycle=spans[2][1])
+    case.advance_to(case.cursor + 60)
+    case.frame()
+
+    # Reset the core alone in the gap, then reload phase 1 of group 6 after the clear
+    fall = case.advance_to(case.cursor + 200)
+    plan["reset"] = (fall, case.reset(RESET_CYCLES, link=False))
+    case.advance_to(case.cursor + 560)
+    restart_sixes()
+    case.frame()
+    case.finish(tail=60)
+    case.gating = plan
+    return case
+
+
+def busy_near(case, cycle, before, after):
+    return any((lane, other) in case.samples for lane in range(LANES) for other in range(cycle - before, cycle + after))
+
+
+def check_gating(case, result):
+    plan = case.gating
+    stimulus = case.stimulus()
+    model = replay(StateLog(case.eco), stimulus, result.writes)
+    writes = [(write.cycle, write.packet) for write in result.writes]
+    samples = {lane: sorted(cycle for sample_lane, cycle in case.samples if sample_lane == lane) for lane in range(LANES)}
+    starts = {lane: sorted(first for start_lane, first in case.frame_starts if start_lane == lane)
+              for lane in range(LANES)}
+
+    # Hold the last sample before the long gap to RESUME on every lane
+    for lane, (_, last) in plan["resume_frame"].items():
+        entry = model.log.get((lane, last))
+        if entry is None or entry[1] != RESUME:
+            raise CaseError(f"gating: the last sample of lane {lane} before the gap (cycle {last}) is not processed "
+                            f"in RESUME")
+        channel, _, difference, step = entry
+        if round_corrected(difference) == 0 or difference >> step == 0:
+            raise CaseError(f"gating: a replay of lane {lane}'s last sample (d = {difference}) would move neither "
+                            f"the servo word nor the template")
+        resume = samples[lane][bisect.bisect_right(samples[lane], last)]
+        if resume - last - 1 < GATING_GAP:
+            raise CaseError(f"gating: lane {lane} is idle for {resume - last - 1} cycles after cycle {last}, "
+                            f"not {GATING_GAP}")
+        shown = [model.log.get((lane, cycle)) for cycle in range(resume, resume + FRAME_SAMPLES)]
+        if not any(entry and entry[0] == channel for entry in shown) or \
+                not any(entry and entry[1] == RESUME and entry[0] // GROUP_CHANNELS == channel // GROUP_CHANNELS
+                        for entry in shown):
+            raise CaseError(f"gating: the frame after the gap on lane {lane} does not show channel {channel} and "
+                            f"its group in RESUME")
+    print(f"gating: every lane ends a frame in RESUME, idles {GATING_GAP} cycles and shows the group and channel "
+          f"again")
+
+    # Follow each walk through every state with no other strobe
+    if sorted(site // LANE_GROUPS for site, _ in plan["walks"]) != list(range(LANES)):
+        raise CaseError("gating: the walks do not take one group of every lane")
+    strobe_cycles = sorted(case.strobes)
+    for site, strobe_cycle in plan["walks"]:
+        lane, local = divmod(site, LANE_GROUPS)
+        end = next((cycle for cycle in strobe_cycles if cycle > strobe_cycle), len(stimulus))
+        states, idle_frames = [], set()
+        for cycle in samples[lane]:
+            entry = model.log.get((lane, cycle))
+            if not strobe_cycle < cycle < end or entry is None or entry[0] // GROUP_CHANNELS != local:
+                continue
+            if not states or states[-1] != entry[1]:
+                states.append(entry[1])
+            if entry[1] == IDLE:
+                idle_frames.add(bisect.bisect_right(starts[lane], cycle))
+        if states != [FREEZE, BLANK, RESUME, IDLE] or len(idle_frames) < QUIET_FRAMES:
+            walk = ", ".join(STATE_NAMES[state] for state in states)
+            raise CaseError(f"gating: group {site} strobed at cycle {strobe_cycle} walks {walk} with "
+                            f"{len(idle_frames)} IDLE frame(s) before the next strobe, not FREEZE, BLANK, RESUME, "
+                            f"IDLE with {QUIET_FRAMES}")
+        print(f"gating: group {site} walks FREEZE, BLANK, RESUME and IDLE after one strobe and stays IDLE for "
+              f"{len(idle_frames)} frames with no strobe")
+
+    # Place the strobes at the burst edges and in the gap, and see each in the trace
+    if sorted(plan["strobes"]) != ["first", "gap", "last"]:
+        raise CaseError(f"gating: strobes for {', '.join(sorted(plan['strobes']))}, not first, gap and last")
+    for role, cycle in plan["strobes"].items():
+        lane = case.strobes[cycle][0] // LANE_GROUPS
+        placed = {"first": cycle in starts[lane],
+                  "last": (lane, cycle) in case.samples and (lane, cycle + 1) not in case.samples,
+                  "gap": not busy_near(case, cycle, GAP_MARGIN, GAP_MARGIN)}[role]
+        if not placed:
+            raise CaseError(f"gating: the {role} strobe at cycle {cycle} is not placed as its role says")
+        altered = list(stimulus)
+        altered[cycle] &= ~(1 << 56)
+        if casegen.run_model(altered, writes, case.eco)[1] == result.expect:
+            raise CaseError(f"gating: the {role} strobe at cycle {cycle} leaves no trace")
+    print(f"gating: strobes at a burst's first and last sample and in the gap each change the trace")
+
+    # Land the writes in the gap, and see each in the trace
+    if not plan["writes"]:
+        raise CaseError("gating: no write in the gap")
+    for address, data in plan["writes"]:
+        landings = [cycle for cycle, packet in writes if (packet.address, packet.data) == (address, data)]
+        if len(landings) != 1:
+            raise CaseError(f"gating: {len(landings)} writes of 0x{data:04X} to 0x{address:02X} land, not one")
+        landing = landings[0]
+        if busy_near(case, landing, GAP_MARGIN, GAP_MARGIN):
+            raise CaseError(f"gating: the write to 0x{address:02X} lands at cycle {landing}, next to a sample")
+        others = [entry for entry in writes if (entry[1].address, entry[1].data) != (address, data)]
+        if casegen.run_model(stimulus, others, case.eco)[1] == result.expect:
+            raise CaseError(f"gating: the write to 0x{address:02X} leaves no trace")
+    print(f"gating: writes land in the gap at least {GAP_MARGIN} cycles from any sample and each changes the trace")
+
+    # Find the core reset in a gap and processed samples after the SRAM clear
+    fall, rise = plan["reset"]
+    release = min(edge for edge in model.release_log if edge >= rise)
+    if any(start < rise and end > fall for start, end in case.link_resets) or \
+            busy_near(case, fall, GAP_MARGIN, release + CLEAR_CYCLES + GAP_CYCLES - fall):
+        raise CaseError(f"gating: the core reset at cycles {fall} to {rise} does not fall in a quiet gap of the "
+                        f"core alone")
+    processed = min((cycle for _, cycle in model.log if cycle > release), default=None)
+    if processed is None:
+        raise CaseError(f"gating: no sample is processed after the core reset at cycle {fall}")
+    print(f"gating: the core reset at cycles {fall} to {rise} falls in a gap, and samples are processed again "
+          f"from cycle {processed}")
+
+    # Hold the ECO revision to the same trace, so that both revisions run this folder
+    if casegen.run_model(stimulus, writes, True)[1] != result.expect:
+        raise CaseError("gating: the ECO revision's model gives another trace")
+    print("gating: the ECO revision's model gives the same trace")
+
+
 def read_expectations(name):
     folder = CASES / name
     fields = casegen.read_case_text(folder / "case.txt")
@@ -1796,6 +2010,7 @@ BUILDERS = {
     "eco_raise": eco_raise,
     "eco_guard": eco_guard,
     "workload_eco": workload_eco,
+    "gating": gating,
 }
 
 
@@ -1824,6 +2039,8 @@ def main():
         if hasattr(case, "guard_frames"):
             check_guard(case, result)
             check_landing_margin(case, result)
+        if hasattr(case, "gating"):
+            check_gating(case, result)
     print(f"wrote {len(names)} case(s)")
     return 0
 
