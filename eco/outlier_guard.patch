@@ -11,7 +11,7 @@ diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
  );
  
      localparam int GROUPS = 32;
-@@ -95,6 +96,16 @@
+@@ -104,6 +105,16 @@
          assign shadow_gain[4*lane +: 4] = gain;
      end
  
@@ -49,7 +49,7 @@ diff -ruN a/rtl/hermippe.sv b/rtl/hermippe.sv
      );
  
      // Stimulus tracker
-@@ -173,6 +175,18 @@
+@@ -174,6 +176,18 @@
      assign adc_frame_start = {adc3_frame_start, adc2_frame_start, adc1_frame_start, adc0_frame_start};
  
      // Lanes
@@ -68,7 +68,7 @@ diff -ruN a/rtl/hermippe.sv b/rtl/hermippe.sv
      for (genvar L = 0; L < LANES; L++) begin : lane
          logic [4:0]   sequence_step;
          logic         clear_active;
-@@ -245,6 +259,8 @@
+@@ -277,6 +291,8 @@
              .group_resume(group_resume[8 * L +: 8]),
              .load_enable(load_enable),
              .load_value(load_value),
@@ -125,7 +125,7 @@ diff -ruN a/rtl/outlier_guard.sv b/rtl/outlier_guard.sv
 diff -ruN a/rtl/template_engine.sv b/rtl/template_engine.sv
 --- a/rtl/template_engine.sv
 +++ b/rtl/template_engine.sv
-@@ -17,6 +17,8 @@
+@@ -19,6 +19,8 @@
      input  logic [7:0]   group_resume,
      input  logic [7:0]   load_enable,
      input  logic [31:0]  load_value,
@@ -134,7 +134,7 @@ diff -ruN a/rtl/template_engine.sv b/rtl/template_engine.sv
      output logic [127:0] template_values,
      output logic         p3_valid,
      output logic         p3_frame_start,
-@@ -38,6 +40,7 @@
+@@ -40,6 +42,7 @@
      logic [15:0] updated;
      logic        resume_selected;
      logic        freeze_selected;
@@ -142,7 +142,7 @@ diff -ruN a/rtl/template_engine.sv b/rtl/template_engine.sv
      logic        update_enable;
  
      logic [16:0] error;
-@@ -73,8 +76,18 @@
+@@ -77,8 +80,18 @@
      assign resume_selected = |(p2_group_select & group_resume);
      assign freeze_selected = |(p2_group_select & group_freeze);
  
@@ -161,8 +161,8 @@ diff -ruN a/rtl/template_engine.sv b/rtl/template_engine.sv
 +        .gated_enable(update_enable)
 +    );
  
-     // Hold the running templates behind enable multiplexers. The write enable
-     // arrives late in the cycle, too late for a clock gate.
+     // Gate the running templates while no sample is in P2 and no load is due
+     // The write enable arrives late in the cycle, too late for a clock gate, so
 diff -ruN a/rtl/threshold_mask.sv b/rtl/threshold_mask.sv
 --- a/rtl/threshold_mask.sv
 +++ b/rtl/threshold_mask.sv
