@@ -58,6 +58,49 @@ foreach inst [$block getInsts] {
         [lmap iterm $pins {[$iterm getMTerm] getName}] behind [$gate getName]"
 }
 
+# Place each register bank's clock gate at the centre of its sinks, so that
+# the tree below it is the bank's own branch and stops with it. Gates that
+# drive gates follow once those have moved.
+proc bank_centre {gate} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+            incr count
+        }
+    }
+    return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+set sram_gates [lmap fields [dict values $macros] {dict get $fields gate}]
+set bank_gates {}
+set coarse_gates {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || $inst in $sram_gates} {
+        continue
+    }
+    set drives_gates 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_gates 1
+        }
+    }
+    if {$drives_gates} {
+        lappend coarse_gates $inst
+    } else {
+        lappend bank_gates $inst
+    }
+}
+foreach gate [concat $bank_gates $coarse_gates] {
+    $gate setLocation {*}[bank_centre $gate]
+}
+keep_eco_room
+detailed_placement
+puts "Placed [llength $bank_gates] bank gates and [llength $coarse_gates] coarse gates at their sinks' centres"
+
 # Take the SRAM clock gates off clk, so that the tree is built for the registers alone
 dict for {inst fields} $macros {
     [[dict get $fields gate] findITerm CLK] disconnect
@@ -122,7 +165,7 @@ proc tree_above {clock_pin} {
 # pads what is left.
 set macro_lead 1.0
 set macro_buffer sg13g2_buf_16
-set buffer_delay 0.65
+set buffer_delay 0.85
 set buffer_master [[ord::get_db] findMaster $macro_buffer]
 proc fanout {net} {
     return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
@@ -147,6 +190,63 @@ proc pick_net {chain target} {
     }
     return $best
 }
+
+# List the nets of the free tree of clk whose drivers lie within a reach of a
+# place, each with the arrival at its driver's output
+proc free_nets_near {x y reach} {
+    set found {}
+    set nets [list [[ord::get_db_block] findNet clk]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]
+                    && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                lappend nets [$output getNet]
+                lassign [$inst getLocation] driver_x driver_y
+                if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach} {
+                    lappend found [list [$output getNet] \
+                        [arrival "[$inst getName]/[[$output getMTerm] getName]"]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Reach of the free tree's nets that may feed a macro's branch
+# The chain above the nearest interface register can be full up to its
+# early nets, and the gate, the buffer and the long wire take about 0.9 ns.
+set feed_reach [expr {1200 * $dbu}]
+
+# Start a trunk for the macros' branches beside the tree's root buffer
+# The tree reaches the far macros late, so the trunk gives each branch an
+# early net with room, which the pick takes where nothing nearer serves.
+set root_buffer {}
+foreach iterm [[$block findNet clk] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set root_buffer [$iterm getInst]
+    }
+}
+set trunk_buffer [odb::dbInst_create $block $buffer_master macro_clock_trunk_buffer]
+$trunk_buffer setLocation {*}[$root_buffer getLocation]
+$trunk_buffer setPlacementStatus PLACED
+set trunk [odb::dbNet_create $block macro_clock_trunk]
+$trunk setSigType CLOCK
+[$trunk_buffer findITerm A] connect [$block findNet clk]
+[$trunk_buffer findITerm X] connect $trunk
+estimate_parasitics -placement
+set trunk_entry [list $trunk [arrival macro_clock_trunk_buffer/X]]
+
 set count 0
 dict for {inst fields} $macros {
     set registers [dict get $fields registers]
@@ -164,7 +264,7 @@ dict for {inst fields} $macros {
             set nearest [list $distance $pin]
         }
     }
-    set chain [tree_above [lindex $nearest 1]]
+    set chain [concat [tree_above [lindex $nearest 1]] [free_nets_near $pin_x $pin_y $feed_reach] [list $trunk_entry]]
     lassign [pick_net $chain [expr {$target - $buffer_delay}]] feed feed_time
 
     # Place the gate and a buffer behind it beside the feed's driver
@@ -223,6 +323,11 @@ dict for {inst fields} $macros {
         $gate setLocation {*}[[feed_driver $better] getLocation]
         $buffer setLocation {*}[[feed_driver $better] getLocation]
     }
+}
+if {[fanout $trunk] == 0} {
+    odb::dbInst_destroy $trunk_buffer
+    odb::dbNet_destroy $trunk
+    puts "No macro took the trunk"
 }
 estimate_parasitics -placement
 dict for {inst fields} $macros {

@@ -272,7 +272,7 @@ proc report_gates {file} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set out [open $file w]
-    puts $out "gate enable_driver flops gates macros x_um y_um"
+    puts $out "gate enable_driver flops gates macros x_um y_um centre_um"
     set gates 0
     foreach inst [$block getInsts] {
         if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
@@ -297,8 +297,18 @@ proc report_gates {file} {
             }
         }
         lassign [$inst getLocation] x y
-        puts $out [format "%s %s %d %d %d %.1f %.1f" [$inst getName] $driver \
-            [dict get $counts flops] [dict get $counts gates] [dict get $counts macros] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+        foreach sink $sinks {
+            lassign [$sink getLocation] sink_x sink_y
+            set sum_x [expr {$sum_x + $sink_x}]
+            set sum_y [expr {$sum_y + $sink_y}]
+        }
+        set centre [expr {(abs($x - $sum_x / [llength $sinks]) + abs($y - $sum_y / [llength $sinks])) / $dbu}]
+        puts $out [format "%s %s %d %d %d %.1f %.1f %.0f" [$inst getName] $driver \
+            [dict get $counts flops] [dict get $counts gates] [dict get $counts macros] [expr {$x / $dbu}] [expr {$y / $dbu}] \
+            $centre]
     }
 
     # Count the flip-flops on the free part of clk
