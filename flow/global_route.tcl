@@ -43,6 +43,50 @@ repair_timing -setup
 enable_budget remove
 add_sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Buffer the SRAM data outputs that timing repair has left on long nets
+# Timing repair remapped the reader of one SRAM data output 230 um from its
+# pin, after the buffers of the placement stage were set, and sign-off then
+# read 73 fF on the pin against its limit of 64 fF.
+set sram_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set late_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set far 0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            lassign [[$load getInst] getLocation] x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) > 150 * $dbu} {
+                set far 1
+            }
+        }
+        if {!$far} {
+            continue
+        }
+        set name sram_late_buffer_$late_buffers
+        set buffer [odb::dbInst_create $block $sram_buffer $name]
+        set pin_net [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm A] connect $pin_net
+        [$buffer findITerm X] connect $net
+        $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $buffer setPlacementStatus PLACED
+        incr late_buffers
+    }
+}
+global_connect
+puts "Buffered $late_buffers SRAM data outputs whose readers moved far from the pin"
 keep_eco_room
 detailed_placement
 global_route -end_incremental
