@@ -33,6 +33,7 @@ power-table-selftest:
 # estimated from placement
 TRIAL_STAGE ?= cts
 TRIAL_DIR = $(BUILD)/trial
+TRIAL_TITLE ?= Trial after the $(TRIAL_STAGE) stage
 trial: $(TRIAL_DIR)/power_breakdown.rst
 
 $(BUILD)/$(TRIAL_STAGE)/$(DESIGN).v: $(BUILD)/$(TRIAL_STAGE)/$(DESIGN).odb flow/netlist.tcl
@@ -54,6 +55,6 @@ $(TRIAL_DIR)/instances.tsv: $(BUILD)/$(TRIAL_STAGE)/$(DESIGN).v flow/trial_power
 $(TRIAL_DIR)/power_breakdown.rst: POWER_DEF = $(BUILD)/$(TRIAL_STAGE)/$(DESIGN).def
 $(TRIAL_DIR)/power_breakdown.rst: $(TRIAL_DIR)/instances.tsv scripts/power_breakdown.py
 	$(POWER_TABLE_COMMAND) --table $< \
-		--title "Trial after the $(TRIAL_STAGE) stage" --output $@
+		--title "$(TRIAL_TITLE)" --output $@
 
 .PHONY: power-table power-table-selftest trial

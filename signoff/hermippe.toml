@@ -11,6 +11,11 @@ synth = "build/$variant/hermippe.synth.v"
 def = "build/$variant/hermippe.def"
 gds = "build/$variant/hermippe.gds"
 
+# Power on the workload, release 1.1's target for both revisions
+[[goal]]
+figure = "power_mw"
+max = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

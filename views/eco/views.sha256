@@ -1,8 +1,8 @@
-fbe6020882ff0654dd00e937184938563c2cda77ba658d7b841f7ca9253be7ff  hermippe.def
-0db18c34471b27c8afdba943143c23bf6c44f131197e7c7712256c7469663f0e  hermippe.fast.spef
-a426314337874871326c369677cad9e772535b76fcebfac90a52f6f398b1425a  hermippe.gds
-8b2a4d54219e6389f19a5e3802ad4a318502437676e8446b0557b77062296877  hermippe.odb
-efce17f9dd7b215c091a8d826ce2ee4fd6a68ee397490ef50d787632220caf13  hermippe.pg.v
-e8ea6b99b09962050336e28d2ff212bbf57c4d8f2ae60a576f210cda27135185  hermippe.slow.spef
-e5452f9c50f34bb2e58d829c237ea2bf2aa4d875fe7ab96c7a0f799d8ec3063b  hermippe.typ.spef
-2363783b2bcba4834199597d76d25ee102a1b69824196e97d9ceac11a44908ba  hermippe.v
+2b5c27694a40c4556aa4e5b928f433b2aaf3f8f723b0bbde1f461da3a69dae52  hermippe.def
+601a55c442d44e58255e04eb30729d064b1cf29d570f380c8dc9f8ce275dfe39  hermippe.fast.spef
+6a1d3a0aacf866298a55397e55733f7fecbfe936927f4b641385ff4ef3022c7d  hermippe.gds
+cf34ecca1fc9618fcf20ef63a6b7e9e387886e587ce5c2cbc3f3feb5dadb12a0  hermippe.odb
+3d2a34a77faeb10638aaaa1b0f1a8a2fb2b90645510c04506f70d9c4ddef10d1  hermippe.pg.v
+cd2a96bc80d37a1d4acc8aa221a981359535a7a72ec44efeebb877b582a0aaee  hermippe.slow.spef
+60656e824ecf025532a7ae992738582c47c40e5606075e4ab45fd2156046459a  hermippe.typ.spef
+e17c516ed34642a9db3d4f341985eb02444b5cee3a0620f9b1a9700c71b5a25b  hermippe.v
