@@ -152,6 +152,17 @@ proc report_stage {stage corners extra} {
     puts $report "clock gates $gates, free-running flip-flops $free_flops, free leaf for the ECO $eco_leaf"
     append line " | gates $gates free_flops $free_flops eco_leaf $eco_leaf"
 
+    # Report the worst enable of a clock gate at the first corner
+    # A gate's clock pin is early by its branch's insertion delay, which the
+    # enable's path must absorb.
+    set enables [get_pins -hierarchical */GATE]
+    set enable_path [lindex [find_timing_paths -path_delay max -scenes [lindex $corners 0] -to $enables -sort_by_slack] 0]
+    set enable_pin [get_full_name [get_property $enable_path endpoint]]
+    set gate_clock [get_property [get_pins [string map {/GATE /CLK} $enable_pin]] arrival_max_rise]
+    puts $report [format "worst gate enable %s: setup slack %.3f ns, gate clock pin at %.3f ns" \
+        $enable_pin [get_property $enable_path slack] $gate_clock]
+    append line [format " | gate enable %.3f" [get_property $enable_path slack]]
+
     # Report the stage's own figures
     foreach {name value} $extra {
         puts $report "$name $value"

@@ -27,3 +27,15 @@ r25,e1ed848,function,,,,,,,,"sign-off function checks of the base (--only lock,d
 r26,e1ed848,function,,,,,,,,"sign-off function checks of the ECO (--only design,bench,coverage,mutants): mutants 30 of 30 and 19 of 20; survivor 107"
 r27,6c9613a,signoff,0.393,0.000,0.095,0,0,403036,51.9,release 1.0.1 run (make signoff SIGNOFF_OPTIONS=--release in a clean clone beside the lock folder with an empty build folder): SIGNOFF PASS hermippe-base with lock passing; views rebuilt equal; record met
 r28,6c9613a,signoff,0.390,0.000,0.096,0,0,405097,52.0,release 1.0.1 run in the same clone: SIGNOFF PASS hermippe-eco with lock passing; 214 cells added and none moved or removed; 1023 s for both revisions and the own checks
+r29,cfe0346,power,,,,,,403036,51.9,"sign-off power check alone (--only power) on release 1.0.1's layouts: 10.230 mW base, 10.270 mW ECO; broken down by unit and kind in runs/power_r29_*.rst"
+r30,-,trial,,,,,,,,"intermediate RTL that was not committed, gating the plan's banks only (templates, tracker groups, strobe decode, clear count): 5.366 mW after the tree (trial), 5.220 mW routed (power check alone); clock tree 2.58 mW, of it 0.70 mW the SRAM branches"
+r31,-,trial,,,,,,,,"intermediate RTL that was not committed: SRAM clock gates at the head of each early branch and one gate per lane on the valid flags: 4.226 mW after the tree, 4.224 mW routed"
+r32,82f7279,trial,0.562,0.000,0.082,0,,412999,52.2,"coarse gates per lane and for the register file in front of the fine gates: 3.562 mW after the tree, 3.559 mW routed; 118 gates, 206 free flip-flops"
+r33,4c55ce0,signoff,0.562,0.000,0.082,0,0,412999,52.2,"first whole sign-off of the gated base, with the power goal not yet committed: every check passes but record, whose figures moved (power, area, wire length)"
+r34,cb0eeb2,signoff,1.004,0.000,0.104,0,0,410650,52.1,"whole sign-off after placing gates at their banks' centres and the SRAM branch trunk: electrical fails, lane 2 A_DOUT[51] 73 fF against 64 fF"
+r35,c86762e,trial,,,,,,,,"trial after the tree of the final flow (make trial): 3.570 mW"
+r36,4c62e4b,signoff,1.013,0.000,0.099,0,0,410901,52.2,"whole sign-off with --record: SIGNOFF PASS hermippe-base, 3.574 mW, lock passing"
+r37,4c62e4b,signoff,0.343,0.000,0.096,0,0,413155,52.2,"whole sign-off with --record: SIGNOFF PASS hermippe-eco, 3.612 mW, 225 cells added and none moved"
+r38,4c62e4b,drc,,,,,0,,,"kit's extra DRC rules on the base's GDS (make extra-drc): 862 rules, 0 markers, 869 s"
+r39,4c62e4b,drc,,,,,0,,,"kit's extra DRC rules on the ECO's GDS: 862 rules, 0 markers, 873 s"
+r40,4c62e4b,views,,,,,,,,"view checks (make check-views check-views-selftest): integration SDC meets setup and hold at every corner, worst hold 0.051 ns (base) and 0.057 ns (ECO) at fast"
