@@ -110,7 +110,12 @@ dict for {inst fields} $macros {
 # Liberty's fanout limit of 8 binds the tree too. Leaves of six sinks at most
 # leave room for the ECO's new flops beside the register file, and elsewhere.
 set cluster_size 6
+
+# Keep one load free on every net of the tree, so that the root's net can
+# take the SRAM branches' trunk below
+set_max_fanout 7 [current_design]
 clock_tree_synthesis -sink_clustering_size $cluster_size -apply_ndr none
+set_max_fanout 8 [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -230,19 +235,24 @@ set feed_reach [expr {1200 * $dbu}]
 
 # Start a trunk for the macros' branches beside the tree's root buffer
 # The tree reaches the far macros late, so the trunk gives each branch an
-# early net with room, which the pick takes where nothing nearer serves.
+# early net with room, which the pick takes where nothing nearer serves. It
+# hangs on the root buffer's output, so the clock port's load is unchanged.
 set root_buffer {}
 foreach iterm [[$block findNet clk] getITerms] {
     if {[$iterm isInputSignal]} {
         set root_buffer [$iterm getInst]
     }
 }
+set root_net [[$root_buffer findITerm X] getNet]
+if {[fanout $root_net] >= 8} {
+    error "the root net [$root_net getName] has no room for the SRAM trunk"
+}
 set trunk_buffer [odb::dbInst_create $block $buffer_master macro_clock_trunk_buffer]
 $trunk_buffer setLocation {*}[$root_buffer getLocation]
 $trunk_buffer setPlacementStatus PLACED
 set trunk [odb::dbNet_create $block macro_clock_trunk]
 $trunk setSigType CLOCK
-[$trunk_buffer findITerm A] connect [$block findNet clk]
+[$trunk_buffer findITerm A] connect $root_net
 [$trunk_buffer findITerm X] connect $trunk
 estimate_parasitics -placement
 set trunk_entry [list $trunk [arrival macro_clock_trunk_buffer/X]]

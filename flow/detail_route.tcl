@@ -16,6 +16,18 @@ set_thread_count 8
 detailed_route -output_drc $build/detail_route/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
 set_thread_count $::env(THREADS)
 
+# Repair the limits that the drawn wires break, and route the changes
+# The estimates after global route missed wires that the router led round
+# crowded places: one 730 um net drawn 1,145 um long loaded its buffer with
+# 308 fF against 300 fF in sign-off. The extracted wires show such a net.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+repair_design -cap_margin $cap_margin -slew_margin 15
+keep_eco_room
+detailed_placement
+set_thread_count 8
+detailed_route -output_drc $build/detail_route/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+set_thread_count $::env(THREADS)
+
 # Count the router's markers left in its report
 set markers 0
 if {[file exists $build/detail_route/route_drc.rpt]} {

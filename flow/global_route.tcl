@@ -44,6 +44,10 @@ enable_budget remove
 add_sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Repair the limits again behind timing repair, whose new buffers and
+# remapped cells are not held to them
+repair_design -cap_margin $cap_margin -slew_margin 15
+
 # Buffer the SRAM data outputs that timing repair has left on long nets
 # Timing repair remapped the reader of one SRAM data output 230 um from its
 # pin, after the buffers of the placement stage were set, and sign-off then
