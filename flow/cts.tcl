@@ -114,7 +114,10 @@ set cluster_size 6
 # Keep one load free on every net of the tree, so that the root's net can
 # take the SRAM branches' trunk below
 set_max_fanout 7 [current_design]
-clock_tree_synthesis -sink_clustering_size $cluster_size -apply_ndr none
+
+# Drive the tree from an sg13g2_buf_4, as in release 1.0, so that the clock
+# port's load in the timing model stays as released (6.5 fF)
+clock_tree_synthesis -sink_clustering_size $cluster_size -apply_ndr none -root_buf sg13g2_buf_4
 set_max_fanout 8 [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

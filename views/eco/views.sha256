@@ -1,8 +1,8 @@
-2b5c27694a40c4556aa4e5b928f433b2aaf3f8f723b0bbde1f461da3a69dae52  hermippe.def
-601a55c442d44e58255e04eb30729d064b1cf29d570f380c8dc9f8ce275dfe39  hermippe.fast.spef
-6a1d3a0aacf866298a55397e55733f7fecbfe936927f4b641385ff4ef3022c7d  hermippe.gds
-cf34ecca1fc9618fcf20ef63a6b7e9e387886e587ce5c2cbc3f3feb5dadb12a0  hermippe.odb
-3d2a34a77faeb10638aaaa1b0f1a8a2fb2b90645510c04506f70d9c4ddef10d1  hermippe.pg.v
-cd2a96bc80d37a1d4acc8aa221a981359535a7a72ec44efeebb877b582a0aaee  hermippe.slow.spef
-60656e824ecf025532a7ae992738582c47c40e5606075e4ab45fd2156046459a  hermippe.typ.spef
-e17c516ed34642a9db3d4f341985eb02444b5cee3a0620f9b1a9700c71b5a25b  hermippe.v
+a9be4a2dd6ef4d055ed5e7b14b13782fbc4b10246df4d090a5bb73b42554ad61  hermippe.def
+ff0a6211847e2428bcd2f5350944973e085e38f0fbbe357cd39439960aa6dedb  hermippe.fast.spef
+2c70b3ec404445d40469398200c0df4414751c20e8e82b05d02daf1e4e528310  hermippe.gds
+1c10af2a60e9d18d776c71172383b0d83defb266920f576cb841b2e23af9a6d4  hermippe.odb
+f8fa73a397f90c96bec8a62215823cb07df22134cd9685b1f715613be97b46f5  hermippe.pg.v
+1bc899e62531d3ae38842a6286341a6760601c21072a1a00b0945c62b84be68c  hermippe.slow.spef
+0a6bcd4168c7ab5ed9666ea84204e805ad372d119125a4ba41100b8d0108b6e1  hermippe.typ.spef
+d391b2b734156890ba8fbebaa5467fbcccb6e2d7c1a28a6148ef71df74688604  hermippe.v
