@@ -12,7 +12,8 @@ same way (E1 to E8), together with what the runs record showed of the base.
 Before release 1.0, the first version of the integration notes and the
 closure runs were read as the chip team would read the hand-off (H1 to H6).
 Release 1.0 was then read again as a chip team reads a hand-off before it
-accepts it (V1 to V3).
+accepts it (V1 to V3). The power plan of release 1.1 was read against the
+released RTL and flow scripts before the RTL changed (P1 to P5).
 
 The last column names the bench run, check or report that covers each
 finding. An item marked planned does not exist yet or has not been run. An
@@ -393,6 +394,67 @@ commit that marked it.
      - low
      - Release 1.0.1 runs in a clean clone placed beside the lock folder.
      - Release runs r27 and r28, with the lock check passing.
+   * - P1
+     - With ``p1_valid`` and ``p1_process`` behind the P1 gate, which
+       ``p0_valid`` opens, both stayed 1 in the first idle cycle after a
+       frame's last sample and kept the P2 gate open. The last sample was
+       then replayed through the whole gap: ``corrected_valid`` stayed high,
+       a group in RESUME rewrote its template in every cycle and the servo
+       added its step to the last channel in every cycle.
+     - high
+     - A flag sits behind a gate only if that gate is also open while the
+       flag is 1. The lane's flags share one gate whose enable is the OR of
+       ``p0_valid`` and every valid flag of the lane, so each flag falls
+       back to 0. The store's read field is gated by the boundary steps,
+       not by the read.
+     - Every bench run, whose gaps follow every frame, and the gating run,
+       whose frame ends on a group in RESUME before a 2,000-cycle gap. With
+       the flag gate's enable cut down to ``p0_valid`` by hand, the gating
+       run fails at cycle 713 and every locked run fails.
+   * - P2
+     - A strobe decode register enabled by the registered strobe alone kept
+       its last set bit, so after one strobe for site 13 group 13 restarted
+       FREEZE in every cycle and lane 1's tracker gate never closed.
+     - high
+     - The decode gate is open while the registered strobe or any bit of
+       the decode register is 1, so a bit clears in the cycle after its
+       strobe.
+     - The tracker run, and the gating run, which strobes one site in each
+       lane and then runs 68 frames without a strobe. With the decode
+       gate's enable cut down to the registered strobe by hand, the gating
+       run fails at cycle 801 and seven of the eight locked runs fail.
+   * - P3
+     - The budget counted the clock that keeps running as saved: the free
+       flip-flops, the pins of the gates, the macros' branches and the top
+       of the tree. At release 1.0's 3.8 uW a flip-flop this part alone
+       comes to about 2.0 mW.
+     - medium
+     - The target stays 4.0 mW. The power of every run is broken down by
+       unit and kind (``make power-table``), so the part that keeps running
+       can be read.
+     - The breakdown of runs r29 (release 1.0.1), the trial after the
+       clock tree and the sign-off runs of release 1.1.
+   * - P4
+     - The trial was to be judged on the placed netlist, which has no
+       clock tree, at a duty of 6.5% where the workload's is 7.2%.
+     - medium
+     - The trial runs the workload on the netlist after the clock tree, with
+       propagated clocks and wires estimated from placement (``make
+       trial``), and is priced by the same power analysis as sign-off.
+     - The trials of release 1.1 (runs r30 to r32, r35 and r41), each
+       beside the routed figure of the same RTL, and the record's table of
+       them.
+   * - P5
+     - With the register file's neighbours gated, the free leaf beside the
+       register file on which the ECO hangs its four threshold flip-flops
+       could vanish, so the new flip-flops would land where no room is kept
+       and base cells would move.
+     - medium
+     - Every stage reports the free leaf of at most six sinks nearest the
+       ECO's scan anchor (``build/STAGE/gates.rpt``).
+     - The tree stage's report of the nearest free leaf of at most six
+       sinks, and the ECO revision, which adds 236 cells, moves none and
+       passes the frozen check (run r43).
 
 Known limitations
 =================
@@ -415,12 +477,15 @@ some at k up to 5, leave no trace at the outputs. At k = 0 and 1, d = 1, and
 at k = 0, d = 0, are no-ops at a step of 1. The case generator lists each such
 probe by name and fails on any other decision that the outputs do not show.
 
-Two mutants of sign-off's draw change nothing that a legal input sequence
-can show at the ports. The first is number 31 of the base's draw:
+Four mutants of sign-off's draws change nothing that a legal input sequence
+can show at the ports. The numbers below are those of release 1.1's draws,
+which differ from release 1.0's because the RTL changed.
+
+Number 31 of the base's draw inverts bit 4 of lane 0's gap count:
 
 .. code-block:: text
 
-   rtl/sample_ingest.sv:115: lane[0].u_ingest.gap_count[4] inverted
+   rtl/sample_ingest.sv:118: lane[0].u_ingest.gap_count[4] inverted
    (Yosys's $aldff, pin Q, bit 4 of 6)
 
 Every reader of the count, the counter's own increment included, then sees
@@ -434,7 +499,38 @@ Sign-off's proof did not decide this within its time limit. The frames case
 still starts bursts after gaps of 0, 16, 24, 25, 31 and 32 empty cycles, and
 the case generator refuses the case unless only the last is processed.
 
-The second is number 107 in the control draw of both revisions:
+Number 5 of both revisions' draws drops the reset of a flag that no port
+shows:
+
+.. code-block:: text
+
+   rtl/sample_output.sv:37: lane[2].u_output.transport_valid is never reset
+
+Without its reset, ``transport_valid`` keeps its value from the assertion of
+``rst_n`` until the next ``clk`` edge, and then loads ``p3_valid``, which is
+0 in reset. The lane gate and the flag gate are open while the core reset is
+asserted, so that edge always reaches it, and the core reset lasts at least
+two ``clk`` edges, because its synchronizer releases it only then. Until that
+edge the flag drives only the port register ``valid``, which is held at 0 by
+its own reset, and the enables of gates that the reset holds open. Every
+output is therefore the same as with the reset, in every cycle. Clocks
+that stop during a reset are outside the specification (Clocks and resets).
+
+Number 96 of the control draw of both revisions keeps the lane's flag gate
+open:
+
+.. code-block:: text
+
+   rtl/offset_servo.sv:153: lane[3].u_servo.sample_valid stuck at 1 in
+   'sample_valid | dac_valid', in the logic of lane[3].u_servo.flags_busy
+
+The term holds lane 3's flag gate and lane gate open in every cycle. Every
+register behind them still takes the value of its own input at each edge,
+and those inputs are unchanged, so the outputs are the same. The mutant only
+spends power, which the power check reads on the workload, not per lane.
+
+Number 109 of the control draw of both revisions loads the bridge's held
+data at every ``link_clk`` edge:
 
 .. code-block:: text
 

@@ -574,7 +574,8 @@ engine (about 1,000), template store (770), offset servo (525) and sample
 ingest (450), and the register file (684). Scan, the clock tree and timing
 repair add to this in the layout, as the floorplan below allows for. With the
 subtractor built alone for speed (see ECO revision), synthesis gives 15,303
-cells.
+cells. The clock gates of release 1.1 bring it to 15,481 cells, of which 118
+are clock gates and 3,923 flip-flops as before.
 
 Floorplan
 =========
@@ -648,6 +649,15 @@ the pins misses by about 0.76 ns, and the early clock meets that while it adds
 the same time to the read path, the worst path of the placed design. Hold
 that is left is repaired with delay cells, which count in the area.
 
+Each SRAM's clock gate stands at the head of its branch, beside the net that
+feeds it, so the long wire to the macro stops with the gate. Where the tree
+reaches a macro too late, its branch is fed from a trunk on the root buffer's
+output, for which every net of the tree keeps one load free (a fanout of 7
+while the tree is built). The root buffer is an ``sg13g2_buf_4``, so the
+clock port carries one buffer as in release 1.0. Each register bank's gate
+is placed at the centre of the flip-flops behind it before the tree is
+built, and a coarse gate at the centre of the gates behind it.
+
 The port registers arrive within sign-off's port skew of the mean clock
 arrival, because the port budgets count from that arrival. Over all
 registers the skew of ``clk`` stays within 5% of the period (0.425 ns), the
@@ -658,9 +668,9 @@ to the tree, and each SRAM's clock pin leads its interface registers by
 RTL freeze
 ==========
 
-The RTL and the outline are frozen at commit cf66928. The RTL has not
-changed since it was first committed at full size (commit aea2f50), which
-every run of the runs record used. From here on every RTL change needs a
+The RTL and the outline are frozen at commit cf66928. Up to release 1.0.1
+the RTL did not change after it was first committed at full size (commit
+aea2f50), which runs r01 to r29 of the runs record used. From here on every RTL change needs a
 reason from a report, a review or a failing test, and changes after freeze
 are made as ECOs on the routed database. The base was later prepared for the
 ECO in synthesis and layout alone, with the RTL and the outline unchanged.
@@ -670,6 +680,11 @@ r14). For release 1.0 the stimulator pins were moved flush with the notch
 edges and each SRAM output buffer was fixed beside its pin, again without an
 RTL change. The released base holds 20,718 cells and 403,036 um2 of cells,
 51.9% over the L (run r16).
+
+Release 1.1 changes the RTL for power, with the breakdown of the power
+check as its reason (Clock gating, runs record run r29). The ports, the
+traces on every case, the outline, the pins and the macro places are those
+of release 1.0.
 
 ECO revision: outlier guard
 ===========================

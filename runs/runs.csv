@@ -34,8 +34,15 @@ r32,82f7279,trial,0.562,0.000,0.082,0,,412999,52.2,"coarse gates per lane and fo
 r33,4c55ce0,signoff,0.562,0.000,0.082,0,0,412999,52.2,"first whole sign-off of the gated base, with the power goal not yet committed: every check passes but record, whose figures moved (power, area, wire length)"
 r34,cb0eeb2,signoff,1.004,0.000,0.104,0,0,410650,52.1,"whole sign-off after placing gates at their banks' centres and the SRAM branch trunk: electrical fails, lane 2 A_DOUT[51] 73 fF against 64 fF"
 r35,c86762e,trial,,,,,,,,"trial after the tree of the final flow (make trial): 3.570 mW"
-r36,4c62e4b,signoff,1.013,0.000,0.099,0,0,410901,52.2,"whole sign-off with --record: SIGNOFF PASS hermippe-base, 3.574 mW, lock passing"
-r37,4c62e4b,signoff,0.343,0.000,0.096,0,0,413155,52.2,"whole sign-off with --record: SIGNOFF PASS hermippe-eco, 3.612 mW, 225 cells added and none moved"
+r36,4c62e4b,signoff,1.013,0.000,0.099,0,0,410901,52.2,"whole sign-off with --record: SIGNOFF PASS hermippe-base, 3.574 mW, lock passing; 148 signal pins had moved from release 1.0, which nothing froze, so the run does not stand for the release"
+r37,4c62e4b,signoff,0.343,0.000,0.096,0,0,413155,52.2,"whole sign-off with --record: SIGNOFF PASS hermippe-eco, 3.612 mW, 225 cells added and none moved; on the base with moved pins"
 r38,4c62e4b,drc,,,,,0,,,"kit's extra DRC rules on the base's GDS (make extra-drc): 862 rules, 0 markers, 869 s"
 r39,4c62e4b,drc,,,,,0,,,"kit's extra DRC rules on the ECO's GDS: 862 rules, 0 markers, 873 s"
 r40,4c62e4b,views,,,,,,,,"view checks (make check-views check-views-selftest): integration SDC meets setup and hold at every corner, worst hold 0.051 ns (base) and 0.057 ns (ECO) at fast"
+r41,30475b7,trial,,,,,,,,"trial after the tree of the final flow (make trial): 3.505 mW"
+r42,30475b7,signoff,0.614,0.000,0.074,0,0,407349,52.1,"whole sign-off with --record: SIGNOFF PASS hermippe-base, 3.455 mW, lock passing, frozen against release 1.0's pins, outline and macros with 0 changes"
+r43,30475b7,signoff,0.210,0.000,0.067,0,0,409539,52.1,"whole sign-off with --record: SIGNOFF PASS hermippe-eco, 3.494 mW, 236 cells added and none moved"
+r44,30475b7,drc,,,,,0,,,"kit's extra DRC rules on the base's GDS (make extra-drc): 862 rules, 0 markers, 879 s"
+r45,30475b7,drc,,,,,0,,,"kit's extra DRC rules on the ECO's GDS: 862 rules, 0 markers, 883 s"
+r46,30475b7,views,,,,,,,,"view checks (make check-views check-views-selftest): integration SDC meets setup and hold at every corner, worst hold 0.033 ns (base) and 0.031 ns (ECO) at fast"
+r47,30475b7,ir,,,,,,,,"static drop with the chip's straps twice as far apart (make ir-200um): 0.039% on VDD, 0.033% on VSS"

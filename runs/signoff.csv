@@ -3,34 +3,34 @@ hermippe-base,bench_cycles,56932
 hermippe-base,bench_dac_return_ns,2218.5
 hermippe-base,bench_frame_cycles,256
 hermippe-base,bench_latency_cycles,5
-hermippe-base,cell_area_um2,410902
+hermippe-base,cell_area_um2,407349
 hermippe-base,core_area_um2,5.64728e+06
 hermippe-base,die_area_um2,5.72064e+06
 hermippe-base,excepted_endpoints,1390
 hermippe-base,exceptions,10
-hermippe-base,hold_slack_ns,0.099296
+hermippe-base,hold_slack_ns,0.07353
 hermippe-base,max_delays_ns,8.5
 hermippe-base,period_ns,8.5
-hermippe-base,power_mw,3.57398
-hermippe-base,setup_slack_ns,1.01299
+hermippe-base,power_mw,3.45474
+hermippe-base,setup_slack_ns,0.613841
 hermippe-base,synth_cells,15481
 hermippe-base,timed_endpoints,22022
-hermippe-base,wire_length_um,2.21153e+06
+hermippe-base,wire_length_um,2.10979e+06
 hermippe-eco,bench_cycles,56932
 hermippe-eco,bench_dac_return_ns,2218.5
 hermippe-eco,bench_frame_cycles,256
 hermippe-eco,bench_latency_cycles,5
-hermippe-eco,cell_area_um2,413155
+hermippe-eco,cell_area_um2,409539
 hermippe-eco,core_area_um2,5.64728e+06
 hermippe-eco,die_area_um2,5.72064e+06
-hermippe-eco,eco_cells,225
+hermippe-eco,eco_cells,236
 hermippe-eco,excepted_endpoints,1406
 hermippe-eco,exceptions,10
-hermippe-eco,hold_slack_ns,0.096427
+hermippe-eco,hold_slack_ns,0.067383
 hermippe-eco,max_delays_ns,8.5
 hermippe-eco,period_ns,8.5
-hermippe-eco,power_mw,3.61156
-hermippe-eco,setup_slack_ns,0.342845
+hermippe-eco,power_mw,3.4941
+hermippe-eco,setup_slack_ns,0.209893
 hermippe-eco,synth_cells,15961
 hermippe-eco,timed_endpoints,22042
-hermippe-eco,wire_length_um,2.31662e+06
+hermippe-eco,wire_length_um,2.21473e+06

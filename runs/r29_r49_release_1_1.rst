@@ -92,7 +92,7 @@ final tree reads 3.570 mW (run r35, ``runs/power_r35_trial.rst``).
 
 The tree stage reports each gate, the flip-flops behind it, its distance
 from their centre and the free leaf nearest the ECO's scan anchor
-(``build/STAGE/gates.rpt``). On the final base:
+(``build/STAGE/gates.rpt``). On the final base of commit 30475b7:
 
 =================================  ==========================================
 Item                               Base, routed
@@ -102,16 +102,16 @@ flip-flops behind gates            3,717 of 3,923
 free-running flip-flops            206
 largest banks                      store interface 178, tracker groups 120,
                                    running templates 128 per lane
-free leaf for the ECO              6 sinks, 40 um from the scan anchor
-worst gate enable, slow corner     +1.980 ns at ``lane[3].u_lane_gate``,
-                                   whose clock pin is at 0.909 ns
-clock tree cells' power            1.293 mW (run r36), was 3.607 mW
+free leaf for the ECO              6 sinks, 22 um from the scan anchor
+worst gate enable, slow corner     +2.012 ns at ``u_tracker.u_decode_gate.u_cell``,
+                                   whose clock pin is at 1.530 ns
+clock tree cells' power            1.204 mW (run r42), was 3.607 mW
 =================================  ==========================================
 
-Sign-off's extraction gives the same gate enable 1.677 ns of slack at the
-slow corner, read with OpenROAD on run r36's parasitics. Every gate's
-enable check lies in sign-off's setup and hold items, which pass in both
-modes at every corner.
+On the layout of run r36, sign-off's extraction gave the worst gate enable
+1.677 ns of slack at the slow corner where the flow read 1.980 ns, read with
+OpenROAD on that run's parasitics. Every gate's enable check lies in
+sign-off's setup and hold items, which pass in both modes at every corner.
 
 Tests
 -----
@@ -132,7 +132,7 @@ planted by hand in a copy of the 1.1 RTL, fails it:
   (0x1)``, and seven of the eight locked runs fail.
 
 The mutant draws changed with the RTL. The base catches 28 of 30 and 18 of
-20, the ECO revision 29 of 30 and 18 of 20 (runs r36 and r37). The
+20, the ECO revision 29 of 30 and 18 of 20 (runs r42 and r43). The
 survivors are argued by name in the design review's Known limitations:
 number 31 (gap count bit 4, equivalent), number 5 (a flag's reset, which
 the gates, open in reset, restore at the next edge), number 96 (an enable
@@ -141,40 +141,87 @@ data at 20 MHz). Coverage is 100% of lines and 99.75% of branches on the
 base. The branch left out is the hold of the clear count, whose gate closes
 once the clear is done.
 
-Release 1.1 sign-off (runs r36 to r40)
+First sign-off and the pins (runs r36 to r40)
+---------------------------------------------
+
+The whole sign-off with ``--record`` then passed on both revisions with the
+lock check passing (``runs/signoff_r36.txt`` and ``runs/signoff_r37.txt``):
+3.574 mW and 3.612 mW, setup +1.013 and +0.343 ns, hold +0.099 and
++0.096 ns. The kit's extra DRC rules found no marker on either GDS (runs r38
+and r39, 869 s and 873 s), and the view checks passed (run r40,
+``runs/check_views_r40.txt``).
+
+The pin table of the integration guide, written again from that abstract,
+then showed that 148 of the 231 signal pins had moved: each stayed on its
+edge and layer, but the pin placer had placed the lane and corrected-sample
+pins differently for the gated netlist, up to 597 um along the south edge
+and out of release 1.0's order. Sign-off froze nothing on the base, so
+runs r36 and r37 did not see it, and they do not stand for release 1.1.
+Every signal pin now takes its place from ``flow/pin_places.txt``, which
+``scripts/pin_places.py`` writes from release 1.0's abstract, and the
+base's ``[frozen]`` check starts from a frame of release 1.0's DEF
+(``signoff/release_1_0_frame.def``, written by ``scripts/def_frame.py``:
+the die, the rows, the 12 macros and the pins). It compares pins, pin
+order, outline and macro places, and fails on one pin moved by 0.96 um::
+
+    fail pins: 1 changes: adc0_valid (was Metal2 486.62 0.0 486.82 0.72, is Metal2 485.66 0.0 485.86 0.72)
+
+The new placement needed three more closure fixes. The trunk on the clock
+port had raised the port's capacitance in the timing model from 6.5 fF to
+28.7 fF, so the tree now keeps one load free on every net (``set_max_fanout
+7``) and the trunk hangs on the root buffer's output, whose cell is fixed to
+``sg13g2_buf_4`` as in release 1.0 (the port now reads 8.5 fF). The router
+drew one SRAM address net 1,145 um long where global routing had estimated
+730 um, and sign-off read 308 fF on its ``sg13g2_buf_1`` against 300 fF. A
+second ``repair_design`` after timing repair at global route did not see
+it, so the routed design is now repaired once on its extracted wires and
+routed again (11 buffers and 12 resized cells in the final base).
+
+Release 1.1 sign-off (runs r41 to r47)
 --------------------------------------
 
-The whole sign-off with ``--record`` passed on both revisions with the lock
-check passing (``runs/signoff_r36.txt`` and ``runs/signoff_r37.txt``)::
+The trial on the final tree reads 3.505 mW (run r41,
+``runs/power_r41_trial.rst``). The whole sign-off with ``--record`` passed
+on both revisions on commit 30475b7, with the lock check and the base's
+frozen check passing (``runs/signoff_r42.txt`` and ``runs/signoff_r43.txt``)::
 
-    SIGNOFF PASS hermippe-base: 30 passed; not applicable: frozen, levels, faults, record
+    PASS  frozen       4 of 4 items passed, 17 s
+    SIGNOFF PASS hermippe-base: 31 passed; not applicable: levels, faults, record
+    PASS  frozen       6 of 6 items passed, 119 s
     SIGNOFF PASS hermippe-eco: 31 passed; not applicable: levels, faults, record
 
 ==========================  ======================  ======================
-Figure                      base, r27 / r36         ECO, r28 / r37
+Figure                      base, r27 / r42         ECO, r28 / r43
 ==========================  ======================  ======================
-power on the workload, mW   10.23 / 3.574           10.27 / 3.612
-setup slack, ns             +0.393 / +1.013         +0.390 / +0.343
-hold slack, ns              +0.095 / +0.099         +0.096 / +0.096
-scan shift setup, ns        +4.529 / +4.325         +3.785 / +3.949
-static IR drop              0.093% / 0.037%         0.094% / 0.037%
-placed cells                20,718 / 21,608         20,932 / 21,833
-cell area, um2              403,036 / 410,901       405,097 / 413,155
-ECO cells added, moved      --                      214, 0 / 225, 0
+power on the workload, mW   10.23 / 3.455           10.27 / 3.494
+setup slack, ns             +0.393 / +0.614         +0.390 / +0.210
+hold slack, ns              +0.095 / +0.074         +0.096 / +0.067
+scan shift setup, ns        +4.529 / +4.341         +3.785 / +3.898
+static IR drop              0.093% / 0.038%         0.094% / 0.042%
+port skew, ns               0.110 / 0.133           0.111 / 0.136
+placed cells                20,718 / 21,412         20,932 / 21,648
+cell area, um2              403,036 / 407,349       405,097 / 409,539
+ECO cells added, moved      --                      214, 0 / 236, 0
 ==========================  ======================  ======================
 
-The ECO revision's setup is set by lane 0's loop,
-which the guard lengthens, as in release 1.0. The kit's extra DRC rules ran
-once on each revision's GDS (``make extra-drc``): 862 rules and 0 markers,
-in 869 s for the base (run r38) and 873 s for the ECO revision (run r39).
-The view checks pass on both revisions (run r40,
-``runs/check_views_r40.txt``), with the integration SDC meeting setup and
-hold at every corner with its corner's model. The worst hold is at the fast
-corner, +0.051 ns on the base and +0.057 ns on the ECO revision.
+The ECO revision's setup is set by lane 3's template loop, which the guard
+lengthens, and its worst path in sign-off runs from ``p2_group_select`` into
+a running template. The power tables of both runs are
+``runs/power_r42_base.rst`` and ``runs/power_r43_eco.rst``. The kit's extra
+DRC rules ran once on each revision's GDS (``make extra-drc``): 862 rules
+and 0 markers, in 879 s for the base (run r44) and 883 s for the ECO
+revision (run r45). The view checks pass on both revisions (run r46,
+``runs/check_views_r46.txt``), with the worst hold of the integration SDC at
+the fast corner, +0.033 ns on the base and +0.031 ns on the ECO revision,
+and the self-test's single-number file failing as it must::
+
+    FAIL slack single_number slow: hold slack -0.687 ns at u_hermippe/adc1_sample[6]
+
+With the chip's straps twice as far apart (``make ir-200um``, 297 feed
+points for VDD and 227 for VSS) the drop is 0.417 mV on VDD (0.039%) and
+0.352 mV on VSS (run r47).
 
 Not run
 -------
 
-The drop with the chip's straps twice as far apart was not judged for
-release 1.1 at the time of these runs. The kit's density rules were not
-run, because the block has no metal fill.
+The kit's density rules were not run, because the block has no metal fill.
