@@ -20,7 +20,9 @@ set_thread_count $::env(THREADS)
 # The estimates after global route missed wires that the router led round
 # crowded places: one 730 um net drawn 1,145 um long loaded its buffer with
 # 308 fF against 300 fF in sign-off. The extracted wires show such a net.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/detail_route/routed.spef
+read_spef $build/detail_route/routed.spef
 repair_design -cap_margin $cap_margin -slew_margin 15
 keep_eco_room
 detailed_placement
