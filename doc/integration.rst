@@ -12,12 +12,16 @@ around the stimulator's notch, and it runs ``clk`` at 117.6 MHz (8.5 ns) and
 The block comes in two revisions. The base (``hermippe-base``) is the
 released one. The ECO revision (``hermippe-eco``) adds the outlier guard to
 it without moving a base cell, so both share the outline, the pins, the
-clock tree and the placement of every base cell. Base figures in this guide
-come from the release sign-off run r22 and ECO figures from the release run
-r23, both on commit ff9f7fa, unless another source is named with them. Both
-ended in SIGNOFF PASS. The behaviour at the ports is
-given in the Hermippe-ASE interface, and the plan behind it in the
+clock tree and the placement of every base cell. The behaviour at the ports
+is given in the Hermippe-ASE interface, and the plan behind it in the
 Hermippe-ASE specification.
+
+This guide describes release 1.1, which stops the clocks of idle logic
+inside the block (see Clock gating). Its ports, pins, pin order, outline and
+macro places are those of release 1.0, while the layout inside the outline
+and every view are new. Base figures come from the whole sign-off run r42
+and ECO figures from run r43, both on commit 30475b7, unless another source
+is named with them. Both ended in SIGNOFF PASS.
 
 Views
 =====
@@ -128,6 +132,14 @@ rectangle of 0.20 by 0.72 um on Metal2 on the south edges and of 0.72 by
 apart on Metal2 and 0.84 um on Metal3. The ECO revision has exactly the same
 pins.
 
+Every signal pin of release 1.1 stands where release 1.0 put it, on the
+same edge and layer and in the same order, and the outline and the macro
+places are release 1.0's too. Sign-off's frozen check holds the base to
+release 1.0's DEF for pins, pin order, outline and macro places, and found
+0 changes in run r42. You can therefore keep the block's place and the
+chip's routes to its pins from release 1.0, but take the antenna figures and
+the obstructions from the release 1.1 abstract.
+
 The tables below list the pins of each edge from the base abstract. A bus is
 folded into one row (``name[msb:lsb]``) where its bits stand together on the
 edge, and is listed bit by bit elsewhere. Positions are pin centres along
@@ -136,14 +148,15 @@ whether the lowest bit comes first along the edge, the highest, or neither.
 Where it is mixed, the abstract gives the place of each bit.
 
 Input pins carry ``ANTENNAGATEAREA``, the gate area that the pin's net
-reaches inside the block. Each input drives one buffer, so the figure is that
-buffer's input. For example, the 0.2132 um2 of ``stim_strobe`` is the input
-of its ``sg13g2_buf_2``, and ``rst_n`` and ``link_clk`` drive an
-``sg13g2_buf_8`` (0.7254 um2). Output pins carry ``ANTENNADIFFAREA``, the
-diffusion area of the cell that drives the pin (0.7068 um2 for an
-``sg13g2_buf_2``). Every pin also carries the partial metal areas of its net
-inside the block. The views flow writes these figures from the routed
-database, so that your router can judge the nets that cross the edge.
+reaches inside the block. Each input drives one buffer, so the figure is
+that buffer's input. Most inputs, ``stim_strobe`` and ``rst_n`` among them,
+drive an ``sg13g2_buf_2`` (0.2132 um2). ``clk`` and ``link_clk`` each drive
+only the root buffer of their tree, an ``sg13g2_buf_4`` (0.3146 um2). Output
+pins carry ``ANTENNADIFFAREA``, the diffusion area of the cell that drives
+the pin (0.7068 um2 for an ``sg13g2_buf_2``). Every pin also carries the
+partial metal areas of its net inside the block. The views flow writes these
+figures from the routed database, so that your router can judge the nets
+that cross the edge.
 
 Budgets count from the mean clock arrival at the block's port registers,
 as the Hermippe-ASE interface states in its section Ports. An input budget
@@ -189,26 +202,33 @@ takes them as ideal supplies. The feed points are written by
 Static IR drop on the workload at the slow corner, against a limit of 3% per
 rail:
 
-=====================================  ==================  ==================  =======================================
-Case                                   VDD                 VSS                 Worst point, um
-=====================================  ==================  ==================  =======================================
-base, 100 um pitch (run r22)           0.969 mV, 0.090%    1.00 mV, 0.093%     VDD ``macro_clock_buffer_2``
-                                                                               (1030.8, 18.39), VSS ``clkbuf_0_clk``
-                                                                               (1018.74, 14.81)
-ECO, 100 um pitch (run r23)            0.976 mV, 0.090%    1.02 mV, 0.094%     the same cells
-base, 200 um pitch (run r20)           0.969 mV, 0.090%    1.05 mV, 0.097%     the same cells
-=====================================  ==================  ==================  =======================================
+============================  ================  ================  =========================================
+Case                          VDD               VSS               Worst point, um
+============================  ================  ================  =========================================
+base, 100 um pitch (run r42)  0.414 mV, 0.038%  0.348 mV, 0.032%  VDD ``clkbuf_leaf_30_clk``
+                                                                  (1069.68, 494.67), VSS
+                                                                  ``clkbuf_4_0_0_clk`` (1966.04, 332.34)
+ECO, 100 um pitch (run r43)   0.450 mV, 0.042%  0.352 mV, 0.033%  VDD and VSS ``clkbuf_leaf_30_clk``
+                                                                  (1069.68, 494.67 and 491.79)
+base, 200 um pitch (run r47)  0.417 mV, 0.039%  0.352 mV, 0.033%  the same cells as the base at 100 um
+============================  ================  ================  =========================================
 
 At the 200 um pitch (``make ir-200um``) each net has a chip strap every
-400 um, with 297 feed points for VDD and 227 for VSS. The base draws
-10.23 mW on the workload (run r22) and the ECO revision 10.27 mW (run r23).
+400 um, with 297 feed points for VDD and 227 for VSS. The base's drop then
+rises by 3 uV on VDD and 4 uV on VSS. Release 1.0 read 1.00 mV (0.093%) on
+VSS at the 100 um pitch (run r22) and 1.05 mV (0.097%) at 200 um (run r20),
+with 10.23 mW on the workload. The ECO revision was not judged at the
+200 um pitch.
 
 Clocks
 ======
 
 ``clk`` enters at the elbow of the south edge and ``link_clk`` on the west
 edge. Each SRAM's clock pins take a branch of the tree that is earlier than
-their interface registers, to meet the hold time of the macro inputs.
+their interface registers, to meet the hold time of the macro inputs. The
+branches of the far SRAMs start from a trunk on the output of the root
+buffer, so ``clk``, like ``link_clk``, drives only the root buffer of its
+tree (an ``sg13g2_buf_4``).
 
 The clock report (``make clock-corners``) measures the insertion delay from
 the clock port to every register clock pin at each corner, with the wires of
@@ -217,14 +237,21 @@ the views' parasitics:
 ==========================  ========  ====================  ====================  ====================
 Clock pins                  Revision  Slow, ns              Typical, ns           Fast, ns
 ==========================  ========  ====================  ====================  ====================
-``clk``, 3,837 registers    base      1.942 to 2.130,       1.266 to 1.408,       0.861 to 0.977,
-                                      skew 0.188            skew 0.142            skew 0.116
-``clk``, 3,841 registers    ECO       1.946 to 2.142,       1.270 to 1.410,       0.863 to 0.978,
-                                      skew 0.197            skew 0.140            skew 0.115
-``link_clk``, 86 registers  both      0.591 to 0.597,       0.379 to 0.383,       0.259 to 0.263,
-                                      skew 0.005            skew 0.004            skew 0.004
-SRAM clock pins (16)        base      1.010 to 1.530        0.658 to 0.997        0.445 to 0.676
+``clk``, 3,837 registers    base      2.067 to 2.343,       1.335 to 1.529,       0.904 to 1.055,
+                                      skew 0.276            skew 0.194            skew 0.151
+``clk``, 3,841 registers    ECO       2.083 to 2.364,       1.345 to 1.543,       0.911 to 1.064,
+                                      skew 0.280            skew 0.197            skew 0.152
+``link_clk``, 86 registers  base      0.652 to 0.662,       0.419 to 0.426,       0.286 to 0.291,
+                                      skew 0.011            skew 0.007            skew 0.006
+``link_clk``, 86 registers  ECO       0.652 to 0.664,       0.419 to 0.427,       0.286 to 0.292,
+                                      skew 0.012            skew 0.008            skew 0.006
+SRAM clock pins (16)        base      1.019 to 1.362        0.663 to 0.914        0.449 to 0.652
+SRAM clock pins (16)        ECO       1.023 to 1.388        0.666 to 0.933        0.451 to 0.654
 ==========================  ========  ====================  ====================  ====================
+
+The arrivals include the clock gates, through which 3,631 of the base's
+3,837 ``clk`` registers are clocked, so they are later than in release 1.0
+(1.942 to 2.130 ns for the base at the slow corner).
 
 Sign-off measures the port registers, from which the budgets count, at each
 corner. Their port skew is their largest distance from the mean arrival,
@@ -233,26 +260,65 @@ against a limit of 0.5 ns for ``clk`` and 1.5 ns for ``link_clk`` in mode
 
 ============  =========  ==============  ==============  ===============  ===============
 Clock         Corner     Port registers  Mean arrival,   Port skew, ns,   Port skew, ns,
-                                         ns, base (r22)  base (r22)       ECO (r23)
+                                         ns, base (r42)  base (r42)       ECO (r43)
 ============  =========  ==============  ==============  ===============  ===============
-``clk``       slow       214             2.010           0.110            0.111
-``clk``       typical    214             1.282           0.063            0.064
-``clk``       fast       214             0.855           0.043            0.043
-``link_clk``  slow       11              0.583           0.008            0.008
-``link_clk``  typical    11              0.370           0.005            0.005
-``link_clk``  fast       11              0.252           0.004            0.004
+``clk``       slow       214             2.171           0.133            0.136
+``clk``       typical    214             1.367           0.091            0.094
+``clk``       fast       214             0.900           0.068            0.069
+``link_clk``  slow       11              0.638           0.012            0.012
+``link_clk``  typical    11              0.406           0.007            0.006
+``link_clk``  fast       11              0.275           0.003            0.003
 ============  =========  ==============  ==============  ===============  ===============
 
-The worst clock transition inside the block is 94.7 ps at the typical
-corner, against sign-off's 150 ps (runs r22 and r23).
+The worst clock transition inside the block is 107.3 ps in the base and
+107.4 ps in the ECO revision, both at the typical corner, against sign-off's
+150 ps (runs r42 and r43).
 
 Sign-off drives every input, ``clk`` and ``link_clk`` included, with an
 ``sg13g2_buf_2``, so drive each clock pin at least as hard as that cell. The
 constraints set no input transition on the clocks. In the slow timing model
-the ``clk`` pin has a capacitance of 6.5 fF and ``link_clk`` of 14.4 fF.
-Their ``max_transition`` of 2.507 ns is only the last index of the model's
-tables, not a checked limit, and the clock-tree delays in the model are
-tables of the transition at the pin.
+the ``clk`` pin has a capacitance of 8.5 fF and ``link_clk`` of 5.9 fF
+(6.5 fF and 14.4 fF in release 1.0). Their ``max_transition`` of 2.507 ns
+is only the last index of the model's tables, not a checked limit, and the
+clock-tree delays in the model are tables of the transition at the pin.
+
+Clock gating
+============
+
+The block stops its own clocks. It contains 118 clock gates
+(``sg13g2_slgcp_1``) on ``clk``, which stop each register bank and each SRAM
+of the core while it has nothing to do, and it gates nothing on
+``link_clk``. Every enable comes from the block's own registers, so the chip
+sees no gated clock and no enable pin. The gates sit inside the clock tree
+that the models and the clock report above describe, and sign-off times each
+enable against its gate's clock like any other path, so you add no
+constraint for them.
+
+While ``scan_en`` is 1, the test enable of every gate holds it open, so
+every flip-flop shifts at each edge of its chain's clock and the chains are
+those of Scan. The integration SDC holds ``scan_en`` at 0 in mode ``func``
+and at 1 in mode ``scan_shift``.
+
+The gates are open while ``rst_n`` is asserted, so that every flip-flop
+behind them takes its reset value at a ``clk`` edge. Keep both clocks
+running during every reset, the first one after power-up included, as
+Resets already requires.
+
+Power now follows the activity of the lanes. The sign-off workload (the case
+``workload``, and ``workload_eco`` for the ECO revision) runs eight frames
+on all four lanes at 30 kS/s, with strobes and configuration writes, so each
+lane is busy 2,048 of its 28,466 cycles. Sign-off's power check gives, at
+the slow corner:
+
+========  ============================  ============================
+Revision  Release 1.0 (runs r22, r23)   Release 1.1 (runs r42, r43)
+========  ============================  ============================
+base      10.23 mW                      3.45 mW
+ECO       10.27 mW                      3.49 mW
+========  ============================  ============================
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out. Power at other activity was not measured.
 
 Integration constraints
 =======================
@@ -264,10 +330,10 @@ output delay counts from the clock port, not from the port registers, with
 that corner's clock arrival at a reference register near the mean. Read each
 corner's SDC with the timing model of the same corner, so that your
 multi-corner timing of the chip gives each corner its own file. For example,
-``hermippe.func.slow.sdc`` gives ``adc*`` a ``-max`` input delay of 5.461 ns,
+``hermippe.func.slow.sdc`` gives ``adc*`` a ``-max`` input delay of 5.577 ns,
 which is the budget of 3.4 ns plus the slow corner's late arrival of
-2.061 ns, and a ``-min`` input delay of 1.775 ns, which is the slow corner's
-early arrival. At the fast corner the same delays are 4.306 ns and 0.770 ns.
+2.177 ns, and a ``-min`` input delay of 1.897 ns, which is the slow corner's
+early arrival. At the fast corner the same delays are 4.364 ns and 0.820 ns.
 
 The clocks are propagated, so the timer takes the block's clock latency from
 the models. Each reset gets an input delay of 0 ns on its own clock, so that
@@ -278,28 +344,30 @@ block in place.
 
 The integration check (``make check-views``) reads each SDC with the model
 of its corner, times it without a warning, and fails on a negative setup or
-hold slack. Run r24 gave these worst slacks:
+hold slack. The view check (run r46), on the views of commit 30475b7, gave
+these worst slacks:
 
 ========  ========  ===============  ===============  ===============  ===============
 Revision  Corner    ``func`` setup   ``func`` hold    ``scan_shift``   ``scan_shift``
                     slack, ns        slack, ns        setup slack, ns  hold slack, ns
 ========  ========  ===============  ===============  ===============  ===============
-base      slow      1.609            0.164            8.650            0.164
-base      typical   2.347            0.070            8.606            0.070
-base      fast      2.799            0.022            8.578            0.022
-ECO       slow      1.610            0.194            8.650            0.194
-ECO       typical   2.347            0.095            8.606            0.095
-ECO       fast      2.801            0.041            8.578            0.041
+base      slow      1.445            0.223            8.712            0.223
+base      typical   2.231            0.104            8.647            0.104
+base      fast      2.713            0.033            8.604            0.033
+ECO       slow      1.431            0.219            8.712            0.219
+ECO       typical   2.221            0.094            8.647            0.094
+ECO       fast      2.710            0.031            8.604            0.031
 ========  ========  ===============  ===============  ===============  ===============
 
 Release 1.0 gave each delay one number for all corners, the ``-max`` from
 the slow corner's arrival and the ``-min`` from the fast corner's. Read with
-the slow model, that file misses hold by 0.673 ns on ``stim_site[0]``, which
-sign-off meets at every corner. The check's self-test writes such a file and
-requires the check to fail on it.
+the slow model, that file missed hold by 0.673 ns on ``stim_site[0]`` (run
+r24), which sign-off met at every corner. The check's self-test writes such
+a file from the current arrivals and requires the check to fail on it. In
+run r46 it missed hold by 0.687 ns on ``adc1_sample[6]``.
 
-The slacks read lower with the models than in sign-off (hold 0.095 ns at the
-fast corner, run r22), because a model gives no credit for the clock path
+The slacks read lower with the models than in sign-off (hold 0.074 ns at the
+fast corner, run r42), because a model gives no credit for the clock path
 common to launch and capture. The error is on the safe side.
 
 Resets
@@ -365,7 +433,7 @@ In mode ``scan_shift`` both clocks run at 25 MHz (40 ns) and ``scan_en`` is
 path from it is timed. Change ``scan_en`` only while ``clk`` and
 ``link_clk`` are stopped, because the delay through its buffer tree is not
 reported. Sign-off's setup slack in scan shift at the slow corner is
-4.529 ns in the base (run r22) and 3.785 ns in the ECO revision (run r23).
+4.341 ns in the base (run r42) and 3.898 ns in the ECO revision (run r43).
 
 Registers
 =========
@@ -412,22 +480,24 @@ template update                       every processed sample in RESUME    skippe
                                                                           4095, or for an error ``|d|`` of
                                                                           2^k or more
 address 0x24                          reserved                            threshold k, reset 15
-flip-flops                            3,923 (run r22)                     3,927 (run r23)
+flip-flops                            3,923 (run r42)                     3,927 (run r43)
 scan chains 0 to 3                    548 each                            549 each
-cells after synthesis                 15,303 (run r22)                    15,838 (run r23)
-placed cells                          20,718 (run r22)                    20,932 (run r23)
-cells added by the ECO                                                    214 added, 0 moved or removed,
+cells after synthesis                 15,481 (run r42)                    15,961 (run r43)
+placed cells                          21,412 (run r42)                    21,648 (run r43)
+cells added by the ECO                                                    236 added, 0 moved or removed,
                                                                           240 spare gates taken (limit 300
                                                                           added or moved)
-outline, pins, clock tree, placement  as released                         the base's, 0 changes in
-                                                                          sign-off's frozen check (run r23)
-setup slack, slow corner              +0.393 ns (run r22)                 +0.390 ns (run r23)
-hold slack, fast corner               +0.095 ns (run r22)                 +0.096 ns (run r23)
-power on the workload                 10.23 mW (run r22)                  10.27 mW (run r23)
+outline, pins, clock tree, placement  outline, pins, pin order and        the base's, 0 changes in
+                                      macro places of release 1.0, 0      sign-off's frozen check (run r43)
+                                      changes in sign-off's frozen
+                                      check (run r42)
+setup slack, slow corner              +0.614 ns (run r42)                 +0.210 ns (run r43)
+hold slack, fast corner               +0.074 ns (run r42)                 +0.067 ns (run r43)
+power on the workload                 3.45 mW (run r42)                   3.49 mW (run r43)
 ====================================  ==================================  ==================================
 
 Slacks come from sign-off with extracted wires and 5% derates. Sign-off of
-run r23 counts the same 214 cells against the limit of 300.
+run r43 counts the same 236 cells against the limit of 300.
 
 Known limitations
 =================
@@ -441,19 +511,20 @@ Known limitations
   stream. You must therefore send at least six bytes other than 0xA5 after
   a link reset, before the first packet, as the Hermippe-ASE specification
   asks in its section Packets.
-* Sign-off runs the kit's main DRC rules only (0 markers in runs r22 and
-  r23), because it leaves the kit's extra rules out in a design of over
-  10,000 cells. Density is not checked either. ``make extra-drc``
-  runs the extra rules on each revision.
-
-  The extra rules ran once on each revision's GDS, together with the main
-  rules, in runs r18 (base) and r19 (ECO revision), and found no marker on
-  either.
-
+* Sign-off runs the kit's main DRC rules only (590 rules, 0 markers in
+  runs r42 and r43), because it leaves the kit's extra rules out in a
+  design of over 10,000 cells. ``make extra-drc`` runs the extra rules on
+  each revision. They ran on each revision's GDS of release 1.1, together
+  with the main rules (862 in all), in runs r44 (base) and r45 (ECO
+  revision), and found no marker on either. No run checks inside the SRAM
+  macros, which are the kit's own, and the kit's density rules were not
+  run, because the block has no metal fill.
 * The chip's TopMetal2 straps are assumed (see Supplies), because the chip's
   grid is not known yet. The feed points, the IR drop and the TopMetal2
-  spacing to the block rest on that assumption. If your grid differs, the
-  feed points must be written again for it and the drop judged again.
+  spacing to the block rest on that assumption. The drop was judged at the
+  assumed 100 um pitch on both revisions and at 200 um on the base only
+  (run r47). If your grid differs, the feed points must be written again
+  for it and the drop judged again.
 * The timing models give no credit for the clock path common to launch and
   capture, so their slacks read lower than sign-off's (see Integration
   constraints). Sign-off, not the models, is the reference for the block's
@@ -466,4 +537,4 @@ Known limitations
   k = 0. The case generator lists each such probe by name and fails on any
   other decision that the outputs do not show (Hermippe-ASE design review,
   section Known limitations). The ECO's runs reach 99.70% of its lines and
-  99.75% of its branches (run r23).
+  99.50% of its branches (run r43).

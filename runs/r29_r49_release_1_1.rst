@@ -175,10 +175,18 @@ drew one SRAM address net 1,145 um long where global routing had estimated
 730 um, and sign-off read 308 fF on its ``sg13g2_buf_1`` against 300 fF. A
 second ``repair_design`` after timing repair at global route did not see
 it, so the routed design is now repaired once on its extracted wires and
-routed again (11 buffers and 12 resized cells in the final base).
+routed again (one buffer and three resized cells in the final base).
 
 Release 1.1 sign-off (runs r41 to r47)
 --------------------------------------
+
+.. image:: ../doc/layout.png
+   :alt: Routed layout of the base revision of release 1.1
+   :width: 640
+
+The routed base of commit 30475b7, drawn by ``make pictures``. The ECO
+revision is drawn in ``doc/layout_eco.png``, with its added cells marked in
+``doc/layout_eco_changes.png``.
 
 The trial on the final tree reads 3.505 mW (run r41,
 ``runs/power_r41_trial.rst``). The whole sign-off with ``--record`` passed
