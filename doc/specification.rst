@@ -505,36 +505,36 @@ last sample through the gap. The lane's flag gate is open while any of its
 flags is 1 or the ADC port register holds a sample, so every flag falls back
 to 0 in the cycle after its predecessor does.
 
-================================  =========  ===============================================  =========
-Gate                              Flops      Enable, one cycle ahead of the edge it opens     Behind
-================================  =========  ===============================================  =========
-lane gate (``u_lane_gate``)       gates      lane flags busy, or the clear or the boundary    ``clk``
+=================================  ========  ==============================================  =========
+Gate                               Flops     Enable, one cycle ahead of the edge it opens    Behind
+=================================  ========  ==============================================  =========
+lane gate (``u_lane_gate``)        gates     lane flags busy, or the clear or the boundary   ``clk``
                                              sequence under way (``~clear_done`` or a
                                              non-zero ``sequence_step``)
-lane flags (``u_flag_gate``)      19         ``p0_valid``, ``p1_valid``, ``p2_valid``,         lane gate
+lane flags (``u_flag_gate``)       19        ``p0_valid``, ``p1_valid``, ``p2_valid``,       lane gate
                                              ``p3_valid``, the servo's ``sample_valid`` and
                                              ``dac_valid``, the transport and port valids
-running templates                 128        a sample in P2 (``p2_valid``) or a load from      lane gate
+running templates                  128       a sample in P2 (``p2_valid``) or a load from    lane gate
 (``u_template_gate``)                        the store (boundary steps 10 to 13)
-P1, P2, P3 data                   31, 58,    the previous stage's valid                        lane gate
-                                  23
-store interface                   178        the clear or the boundary sequence                lane gate
-clear count (``u_clear_gate``)    10         ``~clear_done``                                   lane gate
-servo read, sample, code, write   8, 70,     the request of each register                      lane gate
-                                  16, 40
-transport and port data           15, 15,    the previous register's valid                     lane gate
-                                  16
-SRAM clock (three per lane)       macros     the macro's own request (``sram_enable``, or      ``clk``
+P1, P2, P3 data                    31, 58,   the previous stage's valid                      lane gate
+                                   23
+store interface                    178       the clear or the boundary sequence              lane gate
+clear count (``u_clear_gate``)     10        ``~clear_done``                                 lane gate
+servo read, sample, code, write    8, 70,    the request of each register                    lane gate
+                                   16, 40
+transport and port data            15, 15,   the previous register's valid                   lane gate
+                                   16
+SRAM clock (three per lane)        macros    the macro's own request (``sram_enable``, or    ``clk``
                                              the servo's read or write enable)
-tracker groups, one per lane      120        a decoded strobe of one of the lane's groups,     ``clk``
+tracker groups, one per lane       120       a decoded strobe of one of the lane's groups,   ``clk``
 (``lane_gate[L]``)                           the lane's seen and update pulses
-strobe decode (``u_decode_gate``) 35         the registered strobe or any set bit of the       ``clk``
+strobe decode (``u_decode_gate``)  35        the registered strobe or any set bit of the     ``clk``
                                              decode register itself, so that a bit clears
                                              in the cycle after its strobe
-register file (``u_file_gate``)   gates      a write from the bridge or any lane's copy       ``clk``
+register file (``u_file_gate``)    gates     a write from the bridge or any lane's copy      ``clk``
                                              pulse
-register file banks               9, 4, 76   the bank's write or the lane's copy pulse         file gate
-================================  =========  ===============================================  =========
+register file banks                9, 4, 76  the bank's write or the lane's copy pulse       file gate
+=================================  ========  ==============================================  =========
 
 The counts are per gate and per lane, from the routed base. The running
 templates keep their enable multiplexers behind the coarse gate, so the
