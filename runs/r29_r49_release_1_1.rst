@@ -229,6 +229,30 @@ With the chip's straps twice as far apart (``make ir-200um``, 297 feed
 points for VDD and 227 for VSS) the drop is 0.417 mV on VDD (0.039%) and
 0.352 mV on VSS (run r47).
 
+
+Release runs (runs r48 and r49)
+-------------------------------
+
+Release 1.1 is commit e27b852. It was cloned into a folder beside the lock
+folder, with an empty build folder, and ``make signoff
+SIGNOFF_OPTIONS=--release`` rebuilt both revisions from the RTL, found the
+rebuilt base's view checksums equal to the committed ones (``PASS: the base
+equals the released base (8 views)``), built the ECO revision on it, and
+ran the whole sign-off of each with the release bars and the project's own
+checks. It exited 0 after 1,097 s (``runs/signoff_r48.txt`` and
+``runs/signoff_r49.txt``)::
+
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 87 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hermippe-base: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS hermippe-eco: 32 passed; not applicable: levels, faults
+
+Every figure equals that of runs r42 and r43: 3.455 mW and 3.494 mW, setup
++0.614 ns and +0.210 ns, hold +0.074 ns and +0.067 ns, and 236 ECO cells
+added and none moved.
+
 Not run
 -------
 

@@ -46,3 +46,5 @@ r44,30475b7,drc,,,,,0,,,"kit's extra DRC rules on the base's GDS (make extra-drc
 r45,30475b7,drc,,,,,0,,,"kit's extra DRC rules on the ECO's GDS: 862 rules, 0 markers, 883 s"
 r46,30475b7,views,,,,,,,,"view checks (make check-views check-views-selftest): integration SDC meets setup and hold at every corner, worst hold 0.033 ns (base) and 0.031 ns (ECO) at fast"
 r47,30475b7,ir,,,,,,,,"static drop with the chip's straps twice as far apart (make ir-200um): 0.039% on VDD, 0.033% on VSS"
+r48,e27b852,signoff,0.614,0.000,0.074,0,0,407349,52.1,"release 1.1 run (make signoff SIGNOFF_OPTIONS=--release in a clean clone beside the lock folder with an empty build folder): SIGNOFF PASS hermippe-base with lock and frozen passing; views rebuilt equal; record met"
+r49,e27b852,signoff,0.210,0.000,0.067,0,0,409539,52.1,"release 1.1 run in the same clone: SIGNOFF PASS hermippe-eco with lock passing; 236 cells added and none moved; 1097 s for both revisions and the own checks"
