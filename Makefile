@@ -159,17 +159,21 @@ final-checks: $(BUILD)/detail_route/$(DESIGN).v
 	$(MAKE) check-error-arrival check-error-arrival-selftest ERROR_STAGE=detail_route
 
 
-# Build both revisions from a clean checkout, then run sign-off on each and
-# the project's checks on the base; a failing run lets the others go on, and
+# Build the base, the ECO revision and the metal-only level from a clean
+# checkout, hold the first two to their released views, then run sign-off
+# and the project's checks on each; a failing run lets the others go on, and
 # make fails after
 SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) route base views-base released-base
-	$(MAKE) eco-rtl eco-synth eco views-eco
+	$(MAKE) eco-rtl eco-synth eco views-eco released-eco
+	$(MAKE) meco-rtl meco-synth meco views-meco
 	status=0; signoff run signoff/hermippe.toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) final-checks || status=1; \
 	signoff run signoff/hermippe.toml -D variant=eco $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) eco-final-checks || status=1; \
+	signoff run signoff/hermippe.toml -D variant=meco $(SIGNOFF_OPTIONS) || status=$$?; \
+	$(MAKE) meco-final-checks || status=1; \
 	$(MAKE) check-views check-views-selftest || status=1; \
 	exit $$status
 
@@ -181,8 +185,8 @@ released-base: $(BUILD)/views/base/views.sha256
 
 # Copy the views that the repository keeps into views/, after a change of the layout
 COMMITTED_VIEWS = $(DESIGN).lef $(DESIGN).slow.lib $(DESIGN).typ.lib $(DESIGN).fast.lib $(VIEWS_SDC) views.sha256
-update-views: views-base views-eco
-	for revision in base eco; do \
+update-views: views-base views-eco views-meco
+	for revision in base eco meco; do \
 		mkdir -p views/$$revision; \
 		for file in $(COMMITTED_VIEWS); do cp $(BUILD)/views/$$revision/$$file views/$$revision/; done; \
 	done
@@ -222,11 +226,15 @@ early: $(BUILD)/detail_place/$(DESIGN).odb
 signoff-function:
 	signoff run signoff/hermippe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
+# Bench of the metal-only level on its patched RTL
+meco-function: meco-rtl
+	signoff run signoff/hermippe.toml -D variant=meco --only design,bench -j $(THREADS) --out $(BUILD)/signoff/meco_function
+
 # Everything that runs on each landing
-ci: check-tools signoff-function layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest
+ci: check-tools signoff-function meco-function layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest
 	@echo "ci: all checks passed"
 
-.PHONY: check-placed check-placed-selftest equiv-placed early signoff-function ci final-checks eco-final-checks base \
+.PHONY: check-placed check-placed-selftest equiv-placed early signoff-function meco-function ci final-checks eco-final-checks base \
 	released-base update-views
 
 # Refresh the committed feed points of the sign-off configuration
@@ -297,7 +305,7 @@ $(ECO_DIR)/parts/%.cells: $(ECO_DIR)/parts/%.v scripts/part_cells.py
 # Bring the patch into a copy of the routed base, route it and merge its GDS
 eco: $(ECO_DIR)/$(DESIGN).gds
 
-$(ECO_DIR)/$(DESIGN).odb: $(ECO_BASE).odb $(ECO_PART_CELLS) $(ECO_DIR)/synth/$(DESIGN).v flow/eco.tcl flow/reports.tcl
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_BASE).odb $(ECO_PART_CELLS) $(ECO_DIR)/synth/$(DESIGN).v flow/eco.tcl flow/eco_common.tcl flow/reports.tcl
 	$(eco_base_check)
 	ECO_SCAN_ANCHOR='$(ECO_SCAN_ANCHOR)' $(PNR) $(PNR_OPTIONS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 
@@ -327,8 +335,73 @@ eco-check: $(ECO_DIR)/$(DESIGN).odb
 		-o $(BUILD)/detail_place/$(DESIGN).v -o $(ECO_DIR)/synth/$(DESIGN).v
 	grep -E "^cells_" $(ECO_DIR)/summary.rpt
 
+# Guard off at k = 15: a metal-only change of the released ECO revision
+MECO_DIR := $(BUILD)/meco
+MECO_DESIGN := designs/hermippe-meco.json
+MECO_RTL_FILES = $(patsubst build/meco/%,$(MECO_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_DESIGN)"))["files"]))'))
+export MECO_DIR
+
+.PHONY: meco-rtl meco-synth meco released-eco meco-final-checks
+
+# Patch a copy of the RTL with the guard, then with the change
+meco-rtl: $(MECO_DIR)/rtl/outlier_guard.sv
+
+$(MECO_DIR)/rtl/outlier_guard.sv: eco/outlier_guard.patch eco/guard_off.patch $(wildcard rtl/*)
+	rm -rf $(MECO_DIR)/rtl
+	@mkdir -p $(MECO_DIR)
+	cp -r rtl $(MECO_DIR)/rtl
+	patch -p1 -d $(MECO_DIR) < eco/outlier_guard.patch
+	patch -p1 -d $(MECO_DIR) < eco/guard_off.patch
+
+# Synthesize the changed RTL with the base's script, as the reference that
+# the rewired netlist is proved equal to
+meco-synth: $(MECO_DIR)/synth/$(DESIGN).v
+
+$(MECO_DIR)/synth/$(DESIGN).v: SYNTH_DIR = $(MECO_DIR)/synth
+$(MECO_DIR)/synth/$(DESIGN).v: RTL_FILES = $(MECO_RTL_FILES)
+$(MECO_DIR)/synth/$(DESIGN).v: $(MECO_DIR)/rtl/outlier_guard.sv $(SYNTH_SCRIPT) $(SYNTH_PART_NETLISTS) $(CONSTRAINTS) $(MECO_DESIGN)
+	@mkdir -p $(@D)
+	$(SYNTH_COMMAND) 2>&1 | tee $(@D)/synth.log
+	cp $@ $(MECO_DIR)/$(DESIGN).synth.v
+
+# Hold the ECO revision just built to the released one, whose views'
+# checksums are committed
+released-eco: $(BUILD)/views/eco/views.sha256
+	@test -f views/eco/views.sha256 || { echo "FAIL: no committed views/eco/views.sha256"; exit 1; }
+	@diff views/eco/views.sha256 $< || { echo "FAIL: the ECO revision differs from the released one"; exit 1; }
+	@echo "PASS: the ECO revision equals the released one ($$(wc -l < $<) views)"
+
+# Rewire the released ECO revision's spares and tie nets, route the changed
+# nets and merge the GDS
+meco: $(MECO_DIR)/$(DESIGN).gds
+
+$(MECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/$(DESIGN).odb flow/meco.tcl flow/eco_common.tcl flow/reports.tcl flow/settings.tcl
+	$(MAKE) --no-print-directory released-eco
+	@mkdir -p $(MECO_DIR)
+	$(PNR) $(PNR_OPTIONS) flow/meco.tcl 2>&1 | tee $(MECO_DIR)/meco.log
+
+$(MECO_DIR)/$(DESIGN).gds: $(MECO_DIR)/$(DESIGN).odb scripts/merge_gds.py
+	cd $(MECO_DIR) && klayout -zz -r $(abspath scripts/merge_gds.py) \
+		-rd design=$(DESIGN) -rd def_file=$(DESIGN).def -rd out=$(abspath $@) \
+		-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(abspath $(MECO_DIR))/merge.log
+
+# Hold the new level to the same checks as the ECO revision, whose chains it keeps
+meco-final-checks: $(MECO_DIR)/$(DESIGN).odb
+	$(MAKE) own-checks CHECK_NETLIST=$(MECO_DIR)/$(DESIGN).v CHECK_DATABASE=$(MECO_DIR)/$(DESIGN).odb \
+		SCAN_REFERENCE=$(ECO_DIR)/$(DESIGN).def CHECK_DIR=$(MECO_DIR)/checks
+	$(MAKE) check-layout LAYOUT_STAGE=meco
+
+# Count the free spares and the tied mask bits of the released ECO revision,
+# for the specification's section on release 1.2
+spare-table: $(BUILD)/views/eco/$(DESIGN).v scripts/spare_count.py scripts/netlist.py
+	@mkdir -p $(MECO_DIR)
+	python3 scripts/spare_count.py $< --output $(MECO_DIR)/spares.rst
+
+.PHONY: spare-table
+
 # Draw each routed revision, and the ECO revision with its added cells and taken spares marked
-pictures: doc/layout.png doc/layout_eco.png doc/layout_eco_changes.png
+pictures: doc/layout.png doc/layout_eco.png doc/layout_eco_changes.png doc/layout_meco_changes.png
 
 doc/layout.png: $(BUILD)/detail_route/$(DESIGN).odb flow/picture.tcl
 	STAGE=detail_route IMAGE_WIDTH=900 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
@@ -338,6 +411,10 @@ doc/layout_eco.png: $(ECO_DIR)/$(DESIGN).odb flow/picture.tcl
 
 doc/layout_eco_changes.png: $(ECO_DIR)/$(DESIGN).odb flow/picture.tcl
 	STAGE=eco IMAGE_WIDTH=900 IMAGE_FILE=$@ MARK_CELLS=$(ECO_DIR)/changed_cells.txt QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit flow/picture.tcl
+
+doc/layout_meco_changes.png: $(MECO_DIR)/$(DESIGN).odb flow/picture.tcl
+	STAGE=meco IMAGE_WIDTH=900 IMAGE_FILE=$@ MARK_CELLS=$(MECO_DIR)/changes.txt QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/picture.tcl
 
 .PHONY: pictures

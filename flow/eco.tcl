@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
 open_stage detail_route {slow fast}
 source $platform/setRC.tcl
@@ -17,13 +18,7 @@ set base {}
 foreach inst [$block getInsts] {
     dict set base [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-set base_pins {}
-foreach net [$block getNets] {
-    dict set base_pins [$net getName] [net_pins $net]
-}
+set base_pins [all_net_pins]
 puts "Recorded [dict size $base] base cells"
 
 # Return a base net by name, or a new one of that name
@@ -513,35 +508,7 @@ foreach spare $reused {
 close $listing
 
 # Unroute each net whose pins changed, and route the changes
-set touched 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $base_pins $name] && [dict get $base_pins $name] eq [net_pins $net]} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-}
-puts "Rerouting $touched nets"
-global_route -end_incremental
-set_thread_count 6
-detailed_route -output_drc $eco/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
-set_thread_count $::env(THREADS)
-
-# Count the router's markers left in its report
-set markers 0
-if {[file exists $eco/route_drc.rpt]} {
-    set drc [open $eco/route_drc.rpt]
-    foreach text [split [read $drc] \n] {
-        if {[string match "violation type:*" [string trim $text]]} {
-            incr markers
-        }
-    }
-    close $drc
-}
-puts "Router markers left: $markers"
+lassign [reroute_changed $base_pins $eco] touched markers
 set antennas [check_antennas -report_file $eco/antenna.rpt]
 
 # Fill the rows again with plain filler cells
@@ -549,17 +516,7 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 check_placement -verbose
 
-# Save the revision, then the netlist without fill
-write_db $eco/$design.odb
-write_def $eco/$design.def
-write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $eco/$design.v
-puts "Wrote $eco/$design.odb, .def and .v"
-
-# Report timing on extracted wires, read back from SPEF as sign-off reads them
-set ::build [file dirname $eco]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/$design.spef
-read_spef $eco/$design.spef
-report_stage [file tail $eco] {slow fast} [list router_markers $markers antenna_nets $antennas \
+# Save the revision and report it
+save_routed $eco [list router_markers $markers antenna_nets $antennas \
     cells_added $added cells_removed $removed cells_resized $resized cells_moved $moved]
 exit

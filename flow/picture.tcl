@@ -14,7 +14,7 @@ foreach lef $cell_lefs {
 }
 read_def $build/$stage/$design.def
 
-# Mark the cells that a change list names, added cells and taken spares in two colours
+# Mark the cells that a change list names, added or freed cells and taken spares in two colours
 # The wires are hidden then, so that the marks show.
 proc marked_cells {} {
     if {![info exists ::env(MARK_CELLS)]} {
@@ -26,8 +26,10 @@ proc marked_cells {} {
         if {![regexp {^(\S+)\s+(\S+)} $line -> kind name]} {
             continue
         }
-        set group [dict get {added 1 spare 3} $kind]
-        lappend commands [list gui::highlight_inst $name $group]
+        set groups {added 1 freed 1 spare 3}
+        if {[dict exists $groups $kind]} {
+            lappend commands [list gui::highlight_inst $name [dict get $groups $kind]]
+        }
     }
     close $list
     puts "Marked [expr {[llength $commands] - 1}] cells from $::env(MARK_CELLS)"

@@ -26,7 +26,7 @@ VIEWS_RESET_CLOCKS := rst_n=clk link_rst_n=link_clk
 VIEWS_TOOL_NAMES := $(notdir $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)) \
 	$(firstword $(OPENROAD))) klayout opensta
 
-.PHONY: views-base views-eco
+.PHONY: views-base views-eco views-meco
 
 # Write the views of one revision: $(1) names it, $(2) is its routed
 # database and DEF without their extension, $(3) its merged GDS
@@ -109,3 +109,4 @@ endef
 
 $(eval $(call views_revision,base,$(BUILD)/detail_route/$(DESIGN),$(BUILD)/gds/$(DESIGN).gds))
 $(eval $(call views_revision,eco,$(ECO_DIR)/$(DESIGN),$(ECO_DIR)/$(DESIGN).gds))
+$(eval $(call views_revision,meco,$(MECO_DIR)/$(DESIGN),$(MECO_DIR)/$(DESIGN).gds))

@@ -1,0 +1,30 @@
+# Guard off at k = 15, a metal-only change of the released ECO revision
+design = "designs/hermippe-meco.json"
+
+# Hold the base layers of the released ECO revision
+# Its DEF in build/views/eco is the released one once its checksum equals the
+# committed one (make released-eco). The change takes free spare gates and
+# rewires them, so every cell keeps its master and place, fill included, and
+# only wires and vias change.
+[frozen]
+start = "build/views/eco/hermippe.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "release 1.2 changes only wires and vias, as if the released ECO revision's base layers were on wafers"
+
+# Compare the committed views with the ones just built
+# The large views are not kept in the repository: their checksums are.
+[[rebuilt]]
+committed = "views/meco/hermippe.lef"
+built = "build/views/meco/hermippe.lef"
+
+[[rebuilt]]
+committed = "views/meco/hermippe.*.lib"
+built = "build/views/meco/hermippe.*.lib"
+
+[[rebuilt]]
+committed = "views/meco/hermippe.*.sdc"
+built = "build/views/meco/hermippe.*.sdc"
+
+[[rebuilt]]
+committed = "views/meco/views.sha256"
+built = "build/views/meco/views.sha256"
