@@ -251,7 +251,11 @@ extra-drc:
 	signoff run signoff/hermippe.toml -D decks=extra_rules --only drc --out $(BUILD)/signoff/extra_rules_base
 	signoff run signoff/hermippe.toml -D variant=eco -D decks=extra_rules --only drc --out $(BUILD)/signoff/extra_rules_eco
 
-.PHONY: power-sources ir-200um extra-drc
+# Run them once on the metal-only level
+extra-drc-meco:
+	signoff run signoff/hermippe.toml -D variant=meco -D decks=extra_rules --only drc --out $(BUILD)/signoff/extra_rules_meco
+
+.PHONY: power-sources ir-200um extra-drc extra-drc-meco
 
 # Outlier guard ECO, on a copy of the RTL and of the routed base database
 ECO_DIR := $(BUILD)/eco
@@ -391,6 +395,31 @@ meco-final-checks: $(MECO_DIR)/$(DESIGN).odb
 	$(MAKE) own-checks CHECK_NETLIST=$(MECO_DIR)/$(DESIGN).v CHECK_DATABASE=$(MECO_DIR)/$(DESIGN).odb \
 		SCAN_REFERENCE=$(ECO_DIR)/$(DESIGN).def CHECK_DIR=$(MECO_DIR)/checks
 	$(MAKE) check-layout LAYOUT_STAGE=meco
+
+# Hold the new level's own cases to two faults, release 1.1's RTL and the
+# new RTL with below[15] set from k = 14. Every case must fail on each fault
+# but the listed misses, whose outputs cannot show that fault.
+MECO_FAULT_DIR ?= $(BUILD)/meco_faults
+MECO_FAULT_CASES := workload_meco,meco_eco,meco_guard,meco_probe
+
+.PHONY: meco-case-faults meco-case-faults-selftest
+
+meco-case-faults: $(MECO_DIR)/rtl/outlier_guard.sv $(ECO_DIR)/rtl/outlier_guard.sv
+	python3 scripts/case_faults.py release_1_1 --rtl $(ECO_DIR)/rtl --cases $(MECO_FAULT_CASES) \
+		--misses workload_meco --out $(MECO_FAULT_DIR) --threads $(THREADS)
+	python3 scripts/case_faults.py below15_at_14 --rtl $(MECO_DIR)/rtl --plant below15_at_14 \
+		--cases $(MECO_FAULT_CASES) --misses workload_meco,meco_probe --out $(MECO_FAULT_DIR) --threads $(THREADS)
+
+# Run the check on the unchanged new RTL, where every case passes, and require it to fail
+meco-case-faults-selftest: $(MECO_DIR)/rtl/outlier_guard.sv
+	@mkdir -p $(MECO_FAULT_DIR)
+	@status=0; python3 scripts/case_faults.py unchanged --rtl $(MECO_DIR)/rtl --cases $(MECO_FAULT_CASES) \
+		--out $(MECO_FAULT_DIR) --threads $(THREADS) > $(MECO_FAULT_DIR)/unchanged.log || status=$$?; \
+	cat $(MECO_FAULT_DIR)/unchanged.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^unchanged: 0 of 4 cases failed" $(MECO_FAULT_DIR)/unchanged.log; then \
+		echo "FAIL: the case fault check did not fail on the unchanged RTL with every case passing"; exit 1; \
+	fi
+	@echo "PASS: the case fault check fails on the unchanged RTL"
 
 # Count the free spares and the tied mask bits of the released ECO revision,
 # for the specification's section on release 1.2

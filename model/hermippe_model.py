@@ -29,6 +29,7 @@ RESET_STEP = 4
 RESET_BLANK = 2
 RESET_GAIN = 4
 RESET_THRESHOLD = 15
+GUARD_OFF_THRESHOLD = 15
 
 IDLE, FREEZE, BLANK, RESUME = 0, 1, 2, 3
 STATE_NAMES = ("IDLE", "FREEZE", "BLANK", "RESUME")
@@ -230,8 +231,9 @@ def store_address(group, slot, phase):
 
 
 class HermippeModel:
-    def __init__(self, eco=False):
+    def __init__(self, eco=False, guard_off=False):
         self.eco = eco
+        self.guard_off = guard_off
         self.cycle = 0
         self.synchronizer = [0, 0]
         self.transitions = []
@@ -444,7 +446,7 @@ class HermippeModel:
         lane.dac_due[record.edge + DAC_DELAY] = (dac_code(word), record.channel)
 
     def guard_passes(self, sample, difference):
-        if not self.eco:
+        if not self.eco or self.guard_off and self.threshold == GUARD_OFF_THRESHOLD:
             return True
         return sample not in (0, 4095) and abs(difference) < (1 << self.threshold)
 
@@ -586,6 +588,17 @@ def self_test(broken):
     check("DAC latency", dac_latency, DAC_DELAY)
     check("corrected value of an IDLE sample", value, 100)
     check("DAC code after c = 100, gain 4", code, dac_code(100 * 16))
+
+    # Check the guard of each revision at the rails and at |d| = 2^k
+    for eco, guard_off, threshold, want in ((True, False, 15, [False, False, False, True]),
+                                            (True, True, 15, [True, True, True, True]),
+                                            (True, True, 14, [False, False, False, True]),
+                                            (False, False, 0, [True, True, True, True])):
+        model = HermippeModel(eco=eco, guard_off=guard_off)
+        model.threshold = threshold
+        got = [model.guard_passes(sample, difference) for sample, difference in
+               ((0, 0), (4095, 0), (2048, -(1 << threshold)), (2048, (1 << threshold) - 1))]
+        check(f"guard, eco={eco} guard_off={guard_off} k={threshold}", got, want)
 
     # Check that an illegal transition is refused
     try:

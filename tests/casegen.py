@@ -193,8 +193,8 @@ def is_threshold(packet, eco):
     return eco and packet.address == THRESHOLD_ADDRESS
 
 
-def run_model(stimulus, writes, eco):
-    model = HermippeModel(eco=eco)
+def run_model(stimulus, writes, eco, guard_off=False):
+    model = HermippeModel(eco=eco, guard_off=guard_off)
     by_cycle = {}
     for cycle, packet in writes:
         by_cycle.setdefault(cycle, []).append(packet)
@@ -206,7 +206,7 @@ def run_model(stimulus, writes, eco):
     return model, expect
 
 
-def simulate(stimulus, link_bytes, link_phases, period_ns=PERIOD_NS, eco=False):
+def simulate(stimulus, link_bytes, link_phases, period_ns=PERIOD_NS, eco=False, guard_off=False):
     resets = reset_intervals(stimulus, 65) + reset_intervals(stimulus, 66)
     phases = phase_offsets(link_phases)
 
@@ -239,7 +239,7 @@ def simulate(stimulus, link_bytes, link_phases, period_ns=PERIOD_NS, eco=False):
         if choice not in runs:
             runs[choice] = run_model(
                 stimulus, sorted(shadowed + [(cycle, write.packet) for cycle, write in zip(choice, threshold)],
-                                 key=lambda entry: entry[0]), eco)
+                                 key=lambda entry: entry[0]), eco, guard_off)
         return runs[choice][1]
 
     variants, landings, masks = [], [], []
@@ -294,12 +294,14 @@ def simulate(stimulus, link_bytes, link_phases, period_ns=PERIOD_NS, eco=False):
 # Case builder
 
 class Case:
-    def __init__(self, name, seed, description, link_phases=1, period_ns=PERIOD_NS, eco=False, landing=None):
+    def __init__(self, name, seed, description, link_phases=1, period_ns=PERIOD_NS, eco=False, landing=None,
+                 guard_off=False):
         self.name = name
         self.description = description
         self.link_phases = link_phases
         self.period_ns = period_ns
         self.eco = eco
+        self.guard_off = guard_off
         self.landing = landing
         self.waveform = Waveform(seed)
         self.cursor = 0
@@ -423,7 +425,7 @@ class Case:
         print(f"{self.name}: rendering {self.length or self.finish()} cycles")
         stimulus = self.stimulus()
         print(f"{self.name}: running the model at {self.link_phases} link phase(s)")
-        result = simulate(stimulus, self.link_bytes, self.link_phases, self.period_ns, self.eco)
+        result = simulate(stimulus, self.link_bytes, self.link_phases, self.period_ns, self.eco, self.guard_off)
 
         # Hold the threshold landings to what the case claims
         counts = [bin(mask).count("1") for mask in result.masks]
@@ -585,7 +587,7 @@ def expand(entries, cycle_shift, length, name):
 
 # Case checker
 
-def check_case(folder, period_ns=PERIOD_NS, eco=False):
+def check_case(folder, period_ns=PERIOD_NS, eco=False, guard_off=False):
     folder = Path(folder)
     name = folder.name
     print(f"{name}: checking the files against the format")
@@ -625,7 +627,7 @@ def check_case(folder, period_ns=PERIOD_NS, eco=False):
         raise CaseError("cmd.mem: the last line must release cmd_valid")
 
     # Rerun the model from the files
-    result = simulate(stimulus, link_bytes, fields["link_phases"], period_ns, eco)
+    result = simulate(stimulus, link_bytes, fields["link_phases"], period_ns, eco, guard_off)
     if len(result.variants) != len(expected):
         raise CaseError(f"a fresh model run gives {len(result.variants)} expectation(s), case.txt names "
                         f"{len(expected)}")

@@ -3,6 +3,7 @@
 import argparse
 import bisect
 import copy
+import itertools
 import math
 import random
 import sys
@@ -11,8 +12,8 @@ from pathlib import Path
 import casegen
 from casegen import LANES, SCAN_ORDER, Case, CaseError, check_case
 from model.hermippe_model import (BLANK, CLEAR_CYCLES, DAC_DELAY, DESTINATION, FRAME_SAMPLES, FREEZE, GAP_CYCLES,
-                                  GROUP_CHANNELS, IDLE, LANE_GROUPS, PHASES, RESUME, STATE_NAMES, SYNC_BYTE,
-                                  HermippeModel, Inputs, crc8, raw_to_x, round_corrected, update_direct)
+                                  GROUP_CHANNELS, GUARD_OFF_THRESHOLD, IDLE, LANE_GROUPS, PHASES, RESUME, STATE_NAMES,
+                                  SYNC_BYTE, HermippeModel, Inputs, crc8, raw_to_x, round_corrected, update_direct)
 
 CASES = Path(__file__).resolve().parent / "cases"
 RESET_CYCLES = 30
@@ -35,8 +36,8 @@ def smoke():
     return case
 
 
-def workload(name="workload", eco=False, note="This run gives the power activity."):
-    case = Case(name, seed=2, link_phases=2, eco=eco, description=f"""
+def workload(name="workload", eco=False, note="This run gives the power activity.", guard_off=False):
+    case = Case(name, seed=2, link_phases=2, eco=eco, guard_off=guard_off, description=f"""
         Eight full frames on all four lanes at 30 kS/s (frame periods of 3,921 and 3,922 cycles, the lanes in
         step as the front end delivers them). Strobes on groups 5, 8, 13, 19, 22,
         27 and 30 with several slots: between frames, in mid-frame inside a same-group run, at the last sample,
@@ -91,6 +92,26 @@ def workload(name="workload", eco=False, note="This run gives the power activity
 def workload_eco():
     return workload("workload_eco", eco=True, note="""The ECO revision runs the same stimulus, where the write to
         0x24 sets k = 7 in mid-frame, and this run gives its power activity.""")
+
+
+def workload_meco():
+    case = workload("workload_meco", eco=True, guard_off=True, note="""The guard-off level of release 1.2 runs the
+        same stimulus, with the guard off until the write to 0x24 sets k = 7 in mid-frame, and this run gives its
+        power activity.""")
+    case.stimulus_of = "workload_eco"
+    return case
+
+
+def check_same_stimulus(case):
+    # The power runs of the two levels must drive the same ports, so that their activities compare
+    for file in ("stim.mem", "cmd.mem"):
+        if (CASES / case.name / file).read_bytes() != (CASES / case.stimulus_of / file).read_bytes():
+            raise CaseError(f"{case.name}: {file} differs from that of {case.stimulus_of}")
+    _, own = read_expectations(case.name)
+    _, other = read_expectations(case.stimulus_of)
+    differing = sum(1 for mine, theirs in zip(own[0], other[0]) if mine != theirs)
+    print(f"{case.name}: stimulus and commands equal those of {case.stimulus_of}; the first expectations differ "
+          f"in {differing} cycle(s)")
 
 
 def data_word(step=4, blank=2):
@@ -843,11 +864,12 @@ NARROW_PROBES = {
     32720: ((4094, 16), (4093, 0)),
 }
 GUARD = HermippeModel(eco=True)
+GUARD_OFF = HermippeModel(eco=True, guard_off=True)
 
 
 class GuardLog(HermippeModel):
-    def __init__(self):
-        super().__init__(eco=True)
+    def __init__(self, guard_off=False):
+        super().__init__(eco=True, guard_off=guard_off)
         self.decisions = []
 
     def guard_passes(self, sample, difference):
@@ -857,17 +879,18 @@ class GuardLog(HermippeModel):
 
 
 class GuardProgram:
-    def __init__(self, template, step, threshold):
+    def __init__(self, template, step, threshold, guard=GUARD):
         self.template = template
         self.step = step
         self.threshold = threshold
+        self.guard = guard
         self.samples = []
         self.probes = []
 
     def take(self, raw):
-        GUARD.threshold = self.threshold
+        self.guard.threshold = self.threshold
         difference = raw_to_x(raw) - self.template
-        passed = GUARD.guard_passes(raw, difference)
+        passed = self.guard.guard_passes(raw, difference)
         if passed:
             self.template = update_direct(self.template, raw_to_x(raw), self.step)
         self.samples.append(raw)
@@ -933,18 +956,38 @@ def guard_frame(case, programs):
     return start + 255
 
 
-def eco():
-    case = Case("eco", seed=17, eco=True, landing="hidden", description="""
-        Outlier guard of the ECO revision, for the patched RTL only. All 32 groups run with B = 0 and steps 0 to 2,
-        and each is strobed before every odd frame, so that every even frame is RESUME phase 1 and reloads the
-        template that the previous one wrote back. Frame 2 runs at the reset threshold k = 15 and steers each
-        template to a value next to 0 or a rail. Then k = 0, 4 and 15 are written between frames, each landing
-        while no sample is in flight. At k = 15 raw 1 and 4094 meet errors of 32767 and 32768 of either sign and
-        raw 0 and 4095 meet errors below 2^15; at k = 4 errors of 15 and 16 of either sign meet raw 0, 1, 2, 2047,
-        2049, 4093, 4094 and 4095; at k = 0 errors of 0 and 1 of either sign meet raw 0, 1, 2048, 4094 and 4095.
-        Other samples of the k = 0 and k = 4 frames lie far from the template, so only the guard keeps it.""")
+ECO_DESCRIPTION = """
+    Outlier guard of the ECO revision, for the patched RTL only. All 32 groups run with B = 0 and steps 0 to 2,
+    and each is strobed before every odd frame, so that every even frame is RESUME phase 1 and reloads the
+    template that the previous one wrote back. Frame 2 runs at the reset threshold k = 15 and steers each
+    template to a value next to 0 or a rail. Then k = 0, 4 and 15 are written between frames, each landing
+    while no sample is in flight. At k = 15 raw 1 and 4094 meet errors of 32767 and 32768 of either sign and
+    raw 0 and 4095 meet errors below 2^15; at k = 4 errors of 15 and 16 of either sign meet raw 0, 1, 2, 2047,
+    2049, 4093, 4094 and 4095; at k = 0 errors of 0 and 1 of either sign meet raw 0, 1, 2048, 4094 and 4095.
+    Other samples of the k = 0 and k = 4 frames lie far from the template, so only the guard keeps it."""
+
+MECO_ECO_DESCRIPTION = """
+    The probes of the eco case on the guard-off level, for the RTL of release 1.2 only. All 32 groups run with
+    B = 0 and steps 0 to 2, and each is strobed before every odd frame, so that every even frame is RESUME phase 1
+    and reloads the template that the previous one wrote back. k = 14 is written with the configuration, and
+    frame 2 steers each template at k = 14 to a value next to 0 or a rail. In that frame raw 1 and 4094 meet
+    errors of 32767 and 32768 of either sign and raw 0 and 4095 meet errors below 2^15, all of which skip the
+    update at k = 14, and every third group also meets d = 2^14, 2^14 - 1, -2^14 or -2^14 + 1. Then k = 0, 4
+    and 15 are written between frames, each landing while no sample is in flight. At k = 4 errors of 15 and 16
+    of either sign meet raw 0, 1, 2, 2047, 2049, 4093, 4094 and 4095, and at k = 0 errors of 0 and 1 of either
+    sign meet raw 0, 1, 2048, 4094 and 4095. At k = 15 the guard is off, and the probes of errors of 2^15 and
+    the rails must update the template."""
+
+EDGE_PROBES_14 = ((3072, 16384), (3072, 16383), (1024, -16384), (1024, -16383))
+
+
+def eco(name="eco", guard_off=False):
+    case = Case(name, seed=17, eco=True, guard_off=guard_off, landing="hidden",
+                description=MECO_ECO_DESCRIPTION if guard_off else ECO_DESCRIPTION)
     case.reset(RESET_CYCLES)
     target = {group: GUARD_TARGETS[group % len(GUARD_TARGETS)] for group in range(32)}
+    guard = GUARD_OFF if guard_off else GUARD
+    steering = 14 if guard_off else 15
 
     # Step 1 never climbs to the top rail, so that target takes step 0
     step = {group: 0 if target[group] == 32736 else 2 if target[group] in (0, 1, -1) else 1 for group in range(32)}
@@ -955,6 +998,11 @@ def eco():
     cycle = 140
     for group in range(32):
         case.command(group, data_word(step=step[group], blank=0), cycle=cycle)
+        cycle += 40
+
+    # Leave the reset threshold before steering, because k = 15 turns the guard off on the new level
+    if steering != 15:
+        case.command(0x24, steering, cycle=cycle)
         cycle += 40
     case.advance_to(cycle + 40)
 
@@ -971,7 +1019,7 @@ def eco():
         for group in range(32):
             program = build(group, threshold)
             if len(program.samples) != 32:
-                raise CaseError(f"eco: group {group} has {len(program.samples)} samples, not 32")
+                raise CaseError(f"{name}: group {group} has {len(program.samples)} samples, not 32")
             stored[group] = program.template
             probes.extend(program.probes)
             programs.append(program)
@@ -982,13 +1030,17 @@ def eco():
         case.command(0x24, value, cycle=case.cursor)
         case.advance_to(case.cursor + 90)
 
-    # Steer every template at k = 15, with as many other samples ahead as fit
+    # Steer every template, with as many other samples ahead as fit
     def wide(group, threshold):
-        probe = WIDE_PROBES[group // 3 % len(WIDE_PROBES)] if group % 3 == 0 else None
+        chosen = []
+        if group % 3 == 0:
+            chosen.append(WIDE_PROBES[group // 3 % len(WIDE_PROBES)])
+        if group % 3 == 2 and steering != 15:
+            chosen.append(EDGE_PROBES_14[group // 3 % 4 & (2 if step[group] == 0 else 3)])
         for count in range(32, -1, -1):
-            program = GuardProgram(stored[group], step[group], threshold)
+            program = GuardProgram(stored[group], step[group], threshold, guard)
             program.fill(count)
-            if probe:
+            for probe in chosen:
                 program.steer(raw_to_x(probe[0]) - probe[1])
                 program.probe(*probe)
             try:
@@ -996,14 +1048,14 @@ def eco():
                 return program
             except CaseError:
                 continue
-        raise CaseError(f"eco: group {group} cannot reach {target[group]} in one frame")
+        raise CaseError(f"{name}: group {group} cannot reach {target[group]} in one frame")
     restart(40)
-    resume(15, wide)
+    resume(steering, wide)
 
     # Probe at k = 0 and k = 4
     def narrow(table):
         def build(group, threshold):
-            program = GuardProgram(stored[group], step[group], threshold)
+            program = GuardProgram(stored[group], step[group], threshold, guard)
             for probe in table[target[group]]:
                 program.probe(*probe)
             program.fill(32 - len(program.samples))
@@ -1016,7 +1068,7 @@ def eco():
 
     # Probe again at k = 15 from the templates that k = 4 left
     def final(group, threshold):
-        program = GuardProgram(stored[group], step[group], threshold)
+        program = GuardProgram(stored[group], step[group], threshold, guard)
         if group % 3 == 1:
             probe = WIDE_PROBES[group // 3 % len(WIDE_PROBES)]
             program.steer(raw_to_x(probe[0]) - probe[1])
@@ -1029,6 +1081,10 @@ def eco():
     case.finish(tail=60)
     case.probes = probes
     return case
+
+
+def meco_eco():
+    return eco("meco_eco", guard_off=True)
 
 
 # Threshold written in mid-frame
@@ -1046,6 +1102,20 @@ def threshold_link_cycle(earliest, period_ns, coincident):
         if casegen.threshold_landings(link_cycle, 0.0, period_ns)[0] >= earliest and on_edge == coincident:
             return link_cycle
         link_cycle += 1
+
+
+def visit_frame(case, start, value):
+    # Lay out one full frame on every lane, counting the visits of each group
+    visits = {}
+    for lane in range(LANES):
+        for position in range(256):
+            channel = SCAN_ORDER[position]
+            local = channel // GROUP_CHANNELS
+            count = visits.get((lane, local), 0)
+            visits[lane, local] = count + 1
+            case.sample(lane, start + position, value=value(lane, channel, count), frame_start=int(position == 0),
+                        channel=channel)
+    case.advance_to(start + 256)
 
 
 def landing_case(name, seed, before, after, levels, coincident, description):
@@ -1068,18 +1138,11 @@ def landing_case(name, seed, before, after, levels, coincident, description):
 
     # Alternate the sign of each group's samples so that every error stays between the two thresholds
     low, high = levels
-    visits = {}
-    for lane in range(LANES):
-        for position in range(256):
-            channel = SCAN_ORDER[position]
-            group = channel // GROUP_CHANNELS
-            count = visits.get((lane, group), 0)
-            visits[lane, group] = count + 1
-            sign = 1 if (count + lane + group) % 2 == 0 else -1
-            level = low + (high - low) * ((7 * channel + 5 * lane) % 17) // 16
-            case.sample(lane, start + position, value=2048 + sign * level, frame_start=int(position == 0),
-                        channel=channel)
-    case.advance_to(start + 256)
+
+    def value(lane, channel, count):
+        sign = 1 if (count + lane + channel // GROUP_CHANNELS) % 2 == 0 else -1
+        return 2048 + sign * (low + (high - low) * ((7 * channel + 5 * lane) % 17) // 16)
+    visit_frame(case, start, value)
     case.finish(tail=60)
     case.landing_guard = (before, after, levels)
     return case
@@ -1157,7 +1220,9 @@ def probe_differences(threshold):
     return (1 << threshold), (1 << threshold) - 1, -(1 << threshold), 1 - (1 << threshold)
 
 
-def guard_passes(raw, difference, threshold):
+def guard_passes(raw, difference, threshold, guard_off=False):
+    if guard_off and threshold == GUARD_OFF_THRESHOLD:
+        return True
     return raw not in (0, 4095) and abs(difference) < (1 << threshold)
 
 
@@ -1180,12 +1245,13 @@ class GroupPlan:
     """The samples of one group in one frame, with the template that the model holds and the one it would hold if
     the last probe had gone the other way."""
 
-    def __init__(self, lane, local, step, thresholds, neutral=frozenset()):
+    def __init__(self, lane, local, step, thresholds, neutral=frozenset(), guard_off=False):
         self.lane = lane
         self.local = local
         self.step = step
         self.thresholds = thresholds
         self.neutral = neutral
+        self.guard_off = guard_off
         self.template = 0
         self.other = None
         self.frozen_from = 32
@@ -1195,7 +1261,7 @@ class GroupPlan:
         self.rail_toggle = lane % 2
 
     def clone(self):
-        twin = GroupPlan(self.lane, self.local, self.step, self.thresholds, self.neutral)
+        twin = GroupPlan(self.lane, self.local, self.step, self.thresholds, self.neutral, self.guard_off)
         twin.__dict__.update({key: list(value) if isinstance(value, list) else value
                               for key, value in self.__dict__.items()})
         return twin
@@ -1217,14 +1283,14 @@ class GroupPlan:
         x = raw_to_x(raw)
         difference = x - self.template
         frozen = len(self.samples) >= self.frozen_from
-        passes = guard_passes(raw, difference, threshold)
+        passes = guard_passes(raw, difference, threshold, self.guard_off)
 
         # Nothing reads the template after a group's last sample of the frame, so that sample probes nothing
         if role is not None and len(self.samples) < 31:
             self.probes.append((len(self.samples), raw, difference, threshold, self.state if frozen else "RESUME",
                                 passes, role))
         if not frozen:
-            if self.other is not None and guard_passes(raw, x - self.other, threshold):
+            if self.other is not None and guard_passes(raw, x - self.other, threshold, self.guard_off):
                 self.other = update_direct(self.other, x, self.step)
             if passes:
                 self.template = update_direct(self.template, x, self.step)
@@ -1258,7 +1324,7 @@ class GroupPlan:
                 if position < end and position not in self.neutral]
 
 
-def steer_path(start, target, length, step, threshold):
+def steer_path(start, target, length, step, threshold, guard_off=False):
     # A path of exactly `length` updating samples from start to target
     frontier = {start: []}
     for depth in range(length):
@@ -1269,7 +1335,7 @@ def steer_path(start, target, length, step, threshold):
             for centre in {round(ideal / 16), round(target / 16), round(template / 16)}:
                 for offset in range(-6, 7):
                     raw = raw_of((centre + offset) * 16)
-                    if raw is None or not guard_passes(raw, raw_to_x(raw) - template, threshold):
+                    if raw is None or not guard_passes(raw, raw_to_x(raw) - template, threshold, guard_off):
                         continue
                     after = update_direct(template, raw_to_x(raw), step)
                     if abs(after - target) <= 64 << remaining and after not in following:
@@ -1286,7 +1352,7 @@ def steer(plan, target, offsets):
     for length in range(min(6, slots), slots + 1):
         trial = plan.clone()
         trial.fill_until(STEER_END, offsets, count=slots - length)
-        path = steer_path(trial.template, target, length, trial.step, 15)
+        path = steer_path(trial.template, target, length, trial.step, trial.thresholds(0), trial.guard_off)
         if path is None:
             continue
         for raw in path:
@@ -1295,10 +1361,10 @@ def steer(plan, target, offsets):
         trial.neutral_rails()
         plan.__dict__.update(trial.__dict__)
         return
-    raise CaseError(f"eco_guard: lane {plan.lane} group {plan.local} cannot reach template {target}")
+    raise CaseError(f"lane {plan.lane} group {plan.local} cannot reach template {target}")
 
 
-def reveal_path(first, second, step, threshold, depth):
+def reveal_path(first, second, step, threshold, depth, guard_off=False):
     # Samples after which the two templates give different corrected samples
     frontier = {(first, second): []}
     span = max(1, (1 << threshold) >> 4)
@@ -1315,8 +1381,8 @@ def reveal_path(first, second, step, threshold, depth):
                 if raw is None:
                     continue
                 x = raw_to_x(raw)
-                after = tuple(update_direct(value, x, step) if guard_passes(raw, x - value, threshold) else value
-                              for value in (one, two))
+                after = tuple(update_direct(value, x, step) if guard_passes(raw, x - value, threshold, guard_off)
+                              else value for value in (one, two))
                 if after[0] != after[1] and after not in following:
                     following[after] = path + [raw]
         frontier = following
@@ -1376,9 +1442,18 @@ def role_probe(plan, threshold, offsets):
         plan.rails_until(REVEAL_START)
         if not shows(plan.template, plan.other):
             path = reveal_path(plan.template, plan.other, plan.step, plan.threshold(),
-                               len(plan.slots_before(256)) - 1)
+                               len(plan.slots_before(256)) - 1, plan.guard_off)
             for raw in path or ():
                 plan.take(raw)
+        plan.fill_until(256, offsets)
+    elif plan.local < 6 and plan.guard_off and threshold == GUARD_OFF_THRESHOLD:
+        # With the guard off, a same-group run of alternating rails, every one an update of 2^15 or more but the first
+        steer(plan, 24 * (plan.lane - 1) // 16 * 16, offsets)
+        run = GROUP_POSITIONS[plan.local][16 if plan.local == 4 else 20]
+        plan.rails_until(run)
+        for index in range(4):
+            plan.take(4095 if (index + plan.local) % 2 else 0, role="run, rails")
+        plan.rails_until(REVEAL_START)
         plan.fill_until(256, offsets)
     elif plan.local < 6:
         # A same-group run at k, guarded first in group 4 and second in group 5
@@ -1403,7 +1478,7 @@ def role_probe(plan, threshold, offsets):
         slots = len(plan.slots_before(STEER_END))
         for index in range(slots - 1):
             plan.neutral_rails()
-            plan.take(2048 + (-1 if low else 1) * (50 + 37 * index))
+            plan.take(2048 + (-1 if low else 1) * ramp_level(index, slots, plan.thresholds(0)))
         plan.neutral_rails()
         plan.take(near[0])
         plan.neutral_rails()
@@ -1420,8 +1495,15 @@ def role_probe(plan, threshold, offsets):
             count += 1
 
 
-def guard_plans(threshold, reveal_threshold, generator):
-    sections = [(0, 15), (STEER_END, threshold), (REVEAL_START, reveal_threshold)]
+def ramp_level(index, slots, steering):
+    # Below k = 15 the last step to raw 1 or 4094 must stay under 2^k, so the ramp ends 1,300 codes out
+    if steering == 15:
+        return 50 + 37 * index
+    return 50 + 1250 * index // max(1, slots - 2)
+
+
+def guard_plans(threshold, reveal_threshold, generator, steering=15, guard_off=False):
+    sections = [(0, steering), (STEER_END, threshold), (REVEAL_START, reveal_threshold)]
     neutral = set()
     for (_, before), (first, after) in zip(sections, sections[1:]):
         if before != after:
@@ -1433,11 +1515,11 @@ def guard_plans(threshold, reveal_threshold, generator):
     plans = {}
     for lane in range(LANES):
         for local in range(8):
-            plan = GroupPlan(lane, local, 0 if local >= 6 else 1, thresholds, frozenset(neutral))
+            plan = GroupPlan(lane, local, 0 if local >= 6 else 1, thresholds, frozenset(neutral), guard_off)
             offsets = [generator.choice((-1, 1)) * generator.randint(2, 40) for _ in range(16)]
             role_probe(plan, threshold, offsets)
             if not plan.full():
-                raise CaseError(f"eco_guard: lane {lane} group {local} has {len(plan.samples)} samples")
+                raise CaseError(f"lane {lane} group {local} has {len(plan.samples)} samples")
             plans[lane, local] = plan
     return plans, sections
 
@@ -1463,7 +1545,7 @@ def render_guard_frame(case, plans, sections, packets):
                 link_cycle += 1
             shift = casegen.threshold_landings(link_cycle, 0.0, case.period_ns)[0] - 4 - cycle
             if shift > 6:
-                raise CaseError(f"eco_guard: the write of k = {value} would need a gap of {shift} cycles")
+                raise CaseError(f"{case.name}: the write of k = {value} would need a gap of {shift} cycles")
             case.send(link_cycle - 5, casegen.packet_bytes(casegen.THRESHOLD_ADDRESS, value))
             packets["next"] = link_cycle + 6
             cycle += min(shift, 3)
@@ -1525,7 +1607,7 @@ def state_frames(case, generator, packets):
         plans = {}
         for lane in range(LANES):
             for local in range(8):
-                plan = GroupPlan(lane, local, 0 if local >= 6 else 1, thresholds)
+                plan = GroupPlan(lane, local, 0 if local >= 6 else 1, thresholds, guard_off=case.guard_off)
                 if local == 1:
                     plan.state = stage
                     plan.frozen_from = {"FREEZE": freeze_index, "BLANK": 0, "RESUME": 32}[stage]
@@ -1559,8 +1641,8 @@ def expected_hidden(role, difference, threshold):
 class ProbeModel(HermippeModel):
     """The model with a log of every processed sample and one guard decision that can be reversed."""
 
-    def __init__(self):
-        super().__init__(eco=True)
+    def __init__(self, guard_off=False):
+        super().__init__(eco=True, guard_off=guard_off)
         self.log = {}
         self.reverse = None
         self.current = None
@@ -1594,7 +1676,7 @@ def check_guard(case, result):
         by_cycle.setdefault(landings.get(id(write), write.cycle), []).append(write.packet)
 
     # Run the model once, keeping its state every 32 cycles
-    model = ProbeModel()
+    model = ProbeModel(case.guard_off)
     snapshots = {}
     reference = []
     for cycle, word in enumerate(stimulus):
@@ -1614,8 +1696,8 @@ def check_guard(case, result):
                 edge = cycles[GROUP_POSITIONS[local][index]]
                 seen = model.log.get((lane, edge))
                 if seen != (raw, difference, threshold_value, state):
-                    raise CaseError(f"eco_guard: {label}, lane {lane} group {local} sample {index} ({role}): the model "
-                                    f"meets {seen}, the plan (raw, d, k, state) = "
+                    raise CaseError(f"{case.name}: {label}, lane {lane} group {local} sample {index} ({role}): "
+                                    f"the model meets {seen}, the plan (raw, d, k, state) = "
                                     f"{(raw, difference, threshold_value, state)}")
 
                 # Reverse the decision and look for a changed trace
@@ -1637,15 +1719,15 @@ def check_guard(case, result):
                 if not changed and (moves or state != "RESUME"):
                     hidden.append((label, lane, local, role, difference, threshold_value, state))
                     if not expected_hidden(role, difference, threshold_value):
-                        raise CaseError(f"eco_guard: {label}, lane {lane} group {local} sample {index} ({role}, "
+                        raise CaseError(f"{case.name}: {label}, lane {lane} group {local} sample {index} ({role}, "
                                         f"d = {difference}): reversing the decision leaves the trace unchanged")
         summary = "; ".join(f"{role} {verdict} {shown}/{total}" for (role, verdict), (total, shown) in sorted(counts.items()))
-        lines.append(f"eco_guard: {label}: decisions shown by the trace: {summary}")
+        lines.append(f"{case.name}: {label}: decisions shown by the trace: {summary}")
     for line in lines:
         print(line)
-    print(f"eco_guard: every planned sample meets the planned d, k and state in the model")
+    print(f"{case.name}: every planned sample meets the planned d, k and state in the model")
     for label, lane, local, role, difference, threshold_value, state in hidden:
-        print(f"eco_guard: not shown: {label}, lane {lane} group {local}, {role}, d = {difference}, {state}")
+        print(f"{case.name}: not shown: {label}, lane {lane} group {local}, {role}, d = {difference}, {state}")
     return hidden
 
 
@@ -1655,36 +1737,63 @@ def check_landing_margin(case, result, shifts=range(-1, 9)):
     for shift in shifts:
         writes = [(write.cycle + (shift if write.packet.address == casegen.THRESHOLD_ADDRESS else 0), write.packet)
                   for write in result.writes]
-        if casegen.run_model(stimulus, sorted(writes, key=lambda entry: entry[0]), True)[1] != result.expect:
+        if casegen.run_model(stimulus, sorted(writes, key=lambda entry: entry[0]), True, case.guard_off)[1] != \
+                result.expect:
             raise CaseError(f"{case.name}: the trace changes when every k lands {shift} edge(s) after the 4th")
     print(f"{case.name}: the trace holds with k landing {shifts[0]} to {shifts[-1]} edges after the 4th clk edge")
 
 
-def eco_guard():
-    case = Case("eco_guard", seed=20, eco=True, landing="hidden", description="""
-        Directed probes of the outlier guard, for the patched RTL only. Groups 0 to 5 of each lane run step 1 and
-        groups 6 and 7 step 0, all with B = 0 and in RESUME from the second frame on, so that every frame loads a
-        cleared template. Each of 16 frames probes one threshold k = 0 to 15. Its first four rounds run at
-        k = 15 and steer the templates, and k is written in mid-frame to land inside a stretch of twelve rail
-        samples before round 4. Rounds 4 and 5 run at k, and rounds 6 and 7 at k = 9 for k below 5 and at k
-        otherwise, the change again inside a stretch of rails. In round 4 groups 0 to 3 of every lane meet d = 2^k,
-        2^k - 1, -2^k and -2^k + 1, followed by rail samples, which never update, and then by samples chosen so
-        that the update or its absence shows in the corrected samples. Group 4 runs guarded, updated, guarded,
-        updated on four consecutive cycles at k and group 5 the other order. Group 6 holds its template at raw 1
-        and meets raw 0, and group 7 holds raw 4094 and meets raw 4095, so that |d| is 16 or 32, far below 2^k from
-        k = 9 on; their same-group runs in rounds 6 and 7 alternate the rail with updates. A last part runs three
-        frames at k = 8 on group 1 of every lane: strobed in the first, so that its samples from the 13th on are in
-        FREEZE, in BLANK phase 1 (B = 1) in the second and in RESUME phase 2 in the third, with guarded and
-        unguarded errors in each state. The generator checks that the model meets every planned d, k and state,
-        and that reversing each planned guard decision, or updating a FREEZE or BLANK sample, changes the
-        trace.""")
+ECO_GUARD_DESCRIPTION = """
+    Directed probes of the outlier guard, for the patched RTL only. Groups 0 to 5 of each lane run step 1 and
+    groups 6 and 7 step 0, all with B = 0 and in RESUME from the second frame on, so that every frame loads a
+    cleared template. Each of 16 frames probes one threshold k = 0 to 15. Its first four rounds run at
+    k = 15 and steer the templates, and k is written in mid-frame to land inside a stretch of twelve rail
+    samples before round 4. Rounds 4 and 5 run at k, and rounds 6 and 7 at k = 9 for k below 5 and at k
+    otherwise, the change again inside a stretch of rails. In round 4 groups 0 to 3 of every lane meet d = 2^k,
+    2^k - 1, -2^k and -2^k + 1, followed by rail samples, which never update, and then by samples chosen so
+    that the update or its absence shows in the corrected samples. Group 4 runs guarded, updated, guarded,
+    updated on four consecutive cycles at k and group 5 the other order. Group 6 holds its template at raw 1
+    and meets raw 0, and group 7 holds raw 4094 and meets raw 4095, so that |d| is 16 or 32, far below 2^k from
+    k = 9 on; their same-group runs in rounds 6 and 7 alternate the rail with updates. A last part runs three
+    frames at k = 8 on group 1 of every lane: strobed in the first, so that its samples from the 13th on are in
+    FREEZE, in BLANK phase 1 (B = 1) in the second and in RESUME phase 2 in the third, with guarded and
+    unguarded errors in each state. The generator checks that the model meets every planned d, k and state,
+    and that reversing each planned guard decision, or updating a FREEZE or BLANK sample, changes the
+    trace."""
+
+MECO_GUARD_DESCRIPTION = """
+    The directed guard probes of eco_guard on the guard-off level, for the RTL of release 1.2 only. Groups 0 to 5
+    of each lane run step 1 and groups 6 and 7 step 0, all with B = 0 and in RESUME from the second frame on, so
+    that every frame loads a cleared template. k = 14 is written with the configuration. Each of 16 frames probes
+    one threshold k = 0 to 15. For k = 0 to 14 its first four rounds run at k = 14 and steer the templates, and k
+    is written in mid-frame to land inside a stretch of twelve rail samples before round 4, which skip the update
+    at either value. Rounds 4 and 5 run at k, and rounds 6 and 7 at k = 9 for k below 5 and at k otherwise, the
+    change again inside a stretch of rails. In round 4 groups 0 to 3 of every lane meet d = 2^k, 2^k - 1, -2^k
+    and -2^k + 1, followed by rail samples, which never update below k = 15, and then by samples chosen so that
+    the update or its absence shows in the corrected samples. Group 4 runs guarded, updated, guarded, updated on
+    four consecutive cycles at k and group 5 the other order. Group 6 holds its template at raw 1 and meets raw
+    0, and group 7 holds raw 4094 and meets raw 4095. k = 15 is written before the last of the 16 frames, which
+    runs at k = 15 throughout, so that d = 2^15, 2^15 - 1, -2^15 and -2^15 + 1, the runs and every rail sample
+    update the template. A last part runs three frames at k = 8 on group 1 of every lane: strobed in the first,
+    so that its samples from the 13th on are in FREEZE, in BLANK phase 1 (B = 1) in the second and in RESUME
+    phase 2 in the third, with guarded and unguarded errors in each state. The generator checks that the model
+    meets every planned d, k and state, and that reversing each planned guard decision, or updating a FREEZE or
+    BLANK sample, changes the trace."""
+
+
+def eco_guard(name="eco_guard", guard_off=False):
+    case = Case(name, seed=20, eco=True, guard_off=guard_off, landing="hidden",
+                description=MECO_GUARD_DESCRIPTION if guard_off else ECO_GUARD_DESCRIPTION)
     generator = random.Random(20)
     case.reset(RESET_CYCLES)
     packets = {"next": 0}
+    steering = {threshold: 14 if guard_off and threshold < 15 else 15 for threshold in range(16)}
 
     # Configure steps and blank lengths, strobe every group and run one frame in FREEZE
     for group in range(32):
         queue_write(case, packets, group, data_word(step=0 if group % 8 >= 6 else 1, blank=0), 140 + 36 * group)
+    if steering[0] != 15:
+        queue_write(case, packets, casegen.THRESHOLD_ADDRESS, steering[0], 140 + 36 * 32)
     first = max(case.cursor, 140 + 36 * 32, 560)
     for group in range(32):
         case.strobe(site=group, slot=group % 8, cycle=first + group)
@@ -1696,16 +1805,185 @@ def eco_guard():
     case.guard_frames = []
     for threshold in range(16):
         reveal = REVEAL_THRESHOLD if threshold < 5 else threshold
-        plans, sections = guard_plans(threshold, reveal, generator)
+        plans, sections = guard_plans(threshold, reveal, generator, steering[threshold], guard_off)
         cycles = render_guard_frame(case, plans, sections, packets)
         case.guard_frames.append((f"k = {threshold}", plans, cycles))
-        if reveal != 15:
-            write_threshold_between(case, packets, 15, cycles[-1])
+        following = steering.get(threshold + 1, 15)
+        if reveal != following:
+            write_threshold_between(case, packets, following, cycles[-1])
         else:
             case.advance_to(case.cursor + 40)
     state_frames(case, generator, packets)
     case.finish(tail=60)
     return case
+
+
+def meco_guard():
+    return eco_guard("meco_guard", guard_off=True)
+
+
+# Guard off at k = 15
+
+RAIL_CHAIN = (2048, 0, 4095, 0, 2047, 4095, 2049, 1, 4094, 0, 2046, 4094, 2048, 4095, 4094, 4095, 0, 1, 0, 4094,
+              4095, 1, 2048, 2047, 4095, 0, 2049, 1, 2046, 4094, 1, 0)
+EDGE_PROBES_15 = ((4094, 32767), (1, -32769), (4094, 32768), (1, -32767), (1, -32768), (4094, 32769), (0, -32767),
+                  (4095, 32769), (0, -32769), (4095, 32767))
+OFF_RAMP_POSITIONS = (80, 176)
+OFF_PHASES = 3
+
+
+def off_role(raw, difference):
+    if raw in (0, 4095):
+        return "k = 15, rail"
+    return "k = 15, |d| >= 2^15" if abs(difference) >= 1 << 15 else "k = 15, |d| < 2^15"
+
+
+def off_plans(generator):
+    # Step 0 groups take a chain of rails and far samples, so every error is the step between two raw values
+    plans = {}
+    for lane in range(LANES):
+        for local in range(8):
+            plan = GroupPlan(lane, local, 0 if local < 4 else 1, lambda position: GUARD_OFF_THRESHOLD,
+                             guard_off=True)
+            if plan.step == 0:
+                shift = 5 * lane + 3 * local
+                for raw in RAIL_CHAIN[shift % 32:] + RAIL_CHAIN[:shift % 32]:
+                    plan.take(raw, role=off_role(raw, raw_to_x(raw) - plan.template))
+            else:
+                offsets = [generator.choice((-1, 1)) * generator.randint(2, 40) for _ in range(16)]
+                first = (4 * lane + 2 * local) % len(EDGE_PROBES_15)
+                for raw, difference in (EDGE_PROBES_15 * 2)[first:first + 4]:
+                    target = raw_to_x(raw) - difference
+                    path = next((path for length in range(1, 12)
+                                 if (path := steer_path(plan.template, target, length, 1, GUARD_OFF_THRESHOLD, True))),
+                                None)
+                    if path is None or len(plan.samples) + len(path) > 30:
+                        raise CaseError(f"meco_probe: lane {lane} group {local} cannot reach template {target}")
+                    for step_raw in path:
+                        plan.take(step_raw)
+                    plan.take(raw, role=off_role(raw, difference))
+                plan.fill_until(256, offsets)
+            plans[lane, local] = plan
+    return plans
+
+
+def meco_probe():
+    case = Case("meco_probe", seed=22, eco=True, guard_off=True, link_phases=OFF_PHASES, landing="shows",
+                description="""
+        The guard-off threshold of release 1.2, for its RTL only, at three link phases. Groups 0 to 3 of each
+        lane run step 0 and groups 4 to 7 step 1, all with B = 0. Every group is strobed and runs FREEZE on one
+        full frame, so that the next two frames are its RESUME phases 1 and 2 and load cleared templates. The
+        first of them runs at the reset threshold k = 15. Its step 0 groups take chains of raw 0, 1, 2046 to 2049,
+        4094 and 4095, so that rail samples meet errors of -65520 to 65520 and raw 1 and 4094 meet errors of 2^15,
+        -2^15, 65488, 65504 and -65504. Its step 1 groups are steered to templates next to 0 and meet d = 2^15 - 1,
+        2^15, 2^15 + 1 and their negatives, some of them at the rails. Every one of these samples updates the
+        template. d = -65536 cannot occur, because d lies between -65520 and 65520. k = 14 is then written
+        between frames, and the second frame is made of rail samples alone, alternating 0 and 4095 in each group.
+        k = 15 is written to land near its position 80 and k = 14 near position 176, so that the rails skip the
+        update, then update it and then skip it again. At link phase 0 the request for k = 15 is launched on a
+        clk edge. Each phase must follow the model with each k landing at the 4th or the 5th clk edge after its
+        launch. The generator checks that the model meets every planned d at k = 15 in RESUME, that reversing
+        each decision of the first frame changes the trace, that both writes of the second frame land inside it
+        at every phase and landing and that the landing edge of each shows in the trace.""")
+    generator = random.Random(22)
+    case.reset(RESET_CYCLES)
+    packets = {"next": 0}
+
+    # Configure steps and blank lengths
+    for group in range(32):
+        queue_write(case, packets, group, data_word(step=0 if group % 8 < 4 else 1, blank=0), 140 + 36 * group)
+    case.advance_to(max(case.cursor, 140 + 36 * 32) + 60)
+
+    # Strobe every group and run phase 0
+    start = case.cursor
+    for group in range(32):
+        case.strobe(site=group, slot=group % 8, cycle=start + group)
+    case.advance_to(start + 40)
+    case.frame()
+    case.advance_to(case.cursor + 60)
+
+    # Probe at the reset threshold, where the guard is off
+    plans = off_plans(generator)
+    cycles = render_guard_frame(case, plans, [(0, GUARD_OFF_THRESHOLD)], packets)
+    case.guard_frames = [("k = 15 after reset", plans, cycles)]
+    write_threshold_between(case, packets, 14, cycles[-1])
+
+    # Time the frame of rails so that k = 15 and k = 14 land near their positions
+    rise, fall = OFF_RAMP_POSITIONS
+    rise_link = threshold_link_cycle(case.cursor + 40 + rise + 2, case.period_ns, coincident=True)
+    first = case.advance_to(casegen.threshold_landings(rise_link, 0.0, case.period_ns)[0] - 2 - rise)
+    fall_link = threshold_link_cycle(first + fall + 2, case.period_ns, coincident=False)
+    if rise_link < packets["next"] or fall_link < rise_link + 6:
+        raise CaseError("meco_probe: the writes of k = 15 and k = 14 overlap another packet")
+    case.send(rise_link - 5, casegen.packet_bytes(casegen.THRESHOLD_ADDRESS, 15))
+    case.send(fall_link - 5, casegen.packet_bytes(casegen.THRESHOLD_ADDRESS, 14))
+    packets["next"] = fall_link + 6
+
+    # Alternate the rails within each group
+    visit_frame(case, first, lambda lane, channel, count: 4095 if (count + lane + channel // GROUP_CHANNELS) % 2 else 0)
+    case.rail_frame = (first, first + 255)
+    case.finish(tail=60)
+    return case
+
+
+def check_rail_frame(case, result):
+    stimulus = case.stimulus()
+    first, last = case.rail_frame
+
+    # Follow k through the frame of rails in every landing
+    for phase_ns, choice in (entry for entries in result.landings for entry in entries):
+        model = replay(ProbeModel(guard_off=True), stimulus, result.writes, choice)
+        seen = [(edge, entry) for (lane, edge), entry in sorted(model.log.items(), key=lambda item: item[0][1])
+                if first <= edge <= last]
+        if len(seen) != 4 * FRAME_SAMPLES or any(entry[0] not in (0, 4095) or entry[3] != "RESUME"
+                                                 for _, entry in seen):
+            raise CaseError(f"meco_probe: the second frame is not 1,024 rail samples in RESUME at link phase "
+                            f"{phase_ns:.2f} ns")
+        runs = [key for key, _ in itertools.groupby(entry[2] for _, entry in seen)]
+        if runs != [14, 15, 14]:
+            raise CaseError(f"meco_probe: k runs {runs} through the second frame at link phase {phase_ns:.2f} ns, "
+                            f"not 14, 15, 14")
+        if {entry[0] for _, entry in seen if entry[2] == 15} != {0, 4095}:
+            raise CaseError(f"meco_probe: raw 0 and 4095 do not both meet k = 15 at link phase {phase_ns:.2f} ns")
+    print(f"meco_probe: in every landing the second frame runs its rails at k = 14, 15 and 14 in RESUME")
+
+    # See the landing edge of each write in the trace
+    threshold = [write for write in result.writes if write.packet.address == casegen.THRESHOLD_ADDRESS]
+    inside = [write for write in threshold if first < write.cycle < last]
+    if [write.packet.data for write in inside] != [15, 14]:
+        raise CaseError("meco_probe: the writes of k = 15 and k = 14 do not land inside the second frame")
+    shadowed = [(write.cycle, write.packet) for write in result.writes if write not in threshold]
+    for write in inside:
+        traces = []
+        for edge in write.candidates:
+            writes = shadowed + [(edge if other is write else other.cycle, other.packet) for other in threshold]
+            traces.append(casegen.run_model(stimulus, sorted(writes, key=lambda entry: entry[0]), True, True)[1])
+        if all(trace == traces[0] for trace in traces):
+            raise CaseError(f"meco_probe: the landing edge of k = {write.packet.data} leaves no trace")
+        print(f"meco_probe: k = {write.packet.data} lands at edge {' or '.join(map(str, write.candidates))} "
+              f"(frame {first} to {last}) and each edge gives its own trace")
+
+
+def check_off_probes(case):
+    # The first frame must hold every kind of error that the guard would have skipped at k = 15
+    decisions = [(raw, difference, passes) for _, plans, _ in case.guard_frames for plan in plans.values()
+                 for _, raw, difference, _, _, passes, _ in plan.probes]
+    needs = {
+        "raw 0": lambda raw, difference: raw == 0,
+        "raw 4095": lambda raw, difference: raw == 4095,
+        "d = 2^15 off the rails": lambda raw, difference: difference == 1 << 15 and raw not in (0, 4095),
+        "d = -2^15 off the rails": lambda raw, difference: difference == -(1 << 15) and raw not in (0, 4095),
+        "d = -2^15 - 1": lambda raw, difference: difference == -(1 << 15) - 1,
+        "d = 65520": lambda raw, difference: difference == 65520,
+        "d = -65520": lambda raw, difference: difference == -65520,
+    }
+    for name, test in needs.items():
+        if not any(test(raw, difference) for raw, difference, _ in decisions):
+            raise CaseError(f"meco_probe: no sample of the first frame meets {name}")
+    if not all(passes for _, _, passes in decisions):
+        raise CaseError("meco_probe: a planned sample of the first frame skips the update")
+    print(f"meco_probe: {len(decisions)} planned samples at k = 15 update, among them "
+          f"{', '.join(needs)}")
 
 
 # Clock gating
@@ -1976,7 +2254,7 @@ def check_probes(case, result):
         by_cycle.setdefault(write.cycle, []).append(write.packet)
 
     # Replay the case and log every guard decision
-    model = GuardLog()
+    model = GuardLog(case.guard_off)
     for cycle, word in enumerate(stimulus):
         for packet in by_cycle.get(cycle, ()):
             model.write(packet.address, packet.data)
@@ -1990,7 +2268,7 @@ def check_probes(case, result):
     if missing:
         raise CaseError(f"{case.name}: {len(missing)} planned probes are not in the model's decisions, first "
                         f"{missing[0]}")
-    for threshold in (0, 4, 15):
+    for threshold in sorted({probe[2] for probe in case.probes}):
         chosen = [probe for probe in case.probes if probe[2] == threshold]
         skipped = sum(1 for probe in chosen if not probe[3])
         print(f"{case.name}: k = {threshold}: {len(chosen)} probes found in the model, {skipped} skip the update")
@@ -2010,14 +2288,72 @@ BUILDERS = {
     "eco_raise": eco_raise,
     "eco_guard": eco_guard,
     "workload_eco": workload_eco,
+    "workload_meco": workload_meco,
+    "meco_eco": meco_eco,
+    "meco_guard": meco_guard,
+    "meco_probe": meco_probe,
     "gating": gating,
 }
+
+
+BASE_CASES = ("smoke", "workload", "tracker", "frames", "numerics", "config", "parser", "resets", "gating")
+
+
+def threshold_windows(link_bytes):
+    # Every window of six bytes that would pass as a write to 0x24, whatever the framing after a reset
+    found = []
+    for link_cycle in sorted(link_bytes):
+        window = [link_bytes.get(link_cycle - offset) for offset in range(5, -1, -1)]
+        if None in window or window[0] != SYNC_BYTE or window[5] != crc8(window[:5]):
+            continue
+        if window[1] == DESTINATION and window[2] == casegen.THRESHOLD_ADDRESS:
+            found.append((link_cycle, window[3] << 8 | window[4]))
+    return found
+
+
+def check_base_guard_off(names=BASE_CASES):
+    # A base case runs unchanged on the guard-off level only if no write can set k below 15
+    kept = []
+    for name in names:
+        folder = CASES / name
+        fields = casegen.read_case_text(folder / "case.txt")
+        stimulus, expects = read_expectations(name)
+        entries = casegen.read_mem(folder / "cmd.mem", casegen.CMD_DIGITS)
+        link_bytes = {}
+        for index, entry in enumerate(entries):
+            end = entries[index + 1] >> 10 if index + 1 < len(entries) else (entry >> 10) + 1
+            if entry >> 8 & 1:
+                link_bytes.update({link_cycle: entry & 0xFF for link_cycle in range(entry >> 10, end)})
+        lowering = [(link_cycle, data) for link_cycle, data in threshold_windows(link_bytes) if data & 0xF != 15]
+        if lowering:
+            print(f"{name}: not for the guard-off level, the write of 0x{lowering[0][1]:04X} to 0x24 ending at link "
+                  f"cycle {lowering[0][0]} sets k = {lowering[0][1] & 0xF}")
+            continue
+
+        # Rerun the cases that the format can replay, and hold them to the base's own expectations
+        try:
+            result = casegen.simulate(stimulus, link_bytes, fields["link_phases"], eco=True, guard_off=True)
+        except CaseError as error:
+            print(f"{name}: no write to 0x24 in any window; the level's model does not replay it ({error})")
+        else:
+            if result.variants != expects:
+                raise CaseError(f"{name}: the guard-off level's model gives other traces than the base's")
+            print(f"{name}: no write to 0x24, and the guard-off level's model gives the base's "
+                  f"{len(expects)} expectation(s)")
+        kept.append(name)
+    print(f"base cases for the guard-off level: {', '.join(kept)}")
+    return kept
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases under tests/cases")
     parser.add_argument("names", nargs="*", help=f"cases to write (default: all of {', '.join(BUILDERS)})")
+    parser.add_argument("--guard-off-base", action="store_true",
+                        help="list the base cases that the guard-off level runs with their own expectations")
     arguments = parser.parse_args()
+    if arguments.guard_off_base:
+        check_base_guard_off()
+        return 0
     names = arguments.names or list(BUILDERS)
     unknown = [name for name in names if name not in BUILDERS]
     if unknown:
@@ -2027,7 +2363,7 @@ def main():
         case = BUILDERS[name]()
         result = case.save(CASES / name)
         if not isinstance(case, ResetCase):
-            check_case(CASES / name, eco=case.eco)
+            check_case(CASES / name, eco=case.eco, guard_off=case.guard_off)
         if hasattr(case, "probes"):
             check_probes(case, result)
         if hasattr(case, "landing_guard"):
@@ -2036,7 +2372,13 @@ def main():
             check_gap_starts(case)
         if hasattr(case, "busy_resets"):
             check_busy_resets(case)
-        if hasattr(case, "guard_frames"):
+        if hasattr(case, "stimulus_of"):
+            check_same_stimulus(case)
+        if hasattr(case, "rail_frame"):
+            check_off_probes(case)
+            check_guard(case, result)
+            check_rail_frame(case, result)
+        elif hasattr(case, "guard_frames"):
             check_guard(case, result)
             check_landing_margin(case, result)
         if hasattr(case, "gating"):

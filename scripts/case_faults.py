@@ -1,0 +1,159 @@
+# Case fault check
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Each fault replaces one line of one RTL file
+PLANTS = {
+    "below15_at_14": ("threshold_mask.sv", "        assign below[i] = 4'(i) < threshold;",
+                      "        assign below[i] = i == 15 ? threshold >= 4'd14 : 4'(i) < threshold;"),
+}
+
+
+class FaultError(Exception):
+    pass
+
+
+def copy_rtl(source, target, plant):
+    if not (source / "threshold_mask.sv").is_file():
+        raise FaultError(f"no RTL in {source}")
+    if target.exists():
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    if plant is None:
+        print(f"copied {source} to {target} unchanged")
+        return
+
+    # Plant the fault, refusing a file that does not hold the line exactly once
+    name, old, new = PLANTS[plant]
+    path = target / name
+    lines = path.read_text().splitlines(keepends=True)
+    matches = [index for index, line in enumerate(lines) if line.rstrip("\n") == old]
+    if len(matches) != 1:
+        raise FaultError(f"{path}: the line to replace occurs {len(matches)} times, not once")
+    lines[matches[0]] = new + "\n"
+    path.write_text("".join(lines))
+    print(f"planted {plant} in {path}: {new.strip()}")
+
+
+def runs_of(design, cases):
+    # Keep each listed case's own plusargs from the level's design file
+    runs = {}
+    for entry in design["bench"]["plusargs"]:
+        found = re.match(r"\+case=(\S+)", entry)
+        if found and found.group(1) in cases:
+            runs[found.group(1)] = entry
+    missing = [case for case in cases if case not in runs]
+    if missing:
+        raise FaultError(f"the design file has no run for {', '.join(missing)}")
+    return [runs[case] for case in cases]
+
+
+def write_inputs(folder, design_path, cases, name):
+    design = json.loads(design_path.read_text())
+    source_rtl = design["inc"][0]
+    relative = os.path.relpath(folder / "rtl", ROOT)
+
+    # Point the design at the copy and keep only the listed runs
+    design["files"] = [file.replace(source_rtl, relative, 1) if file.startswith(source_rtl + "/") else file
+                       for file in design["files"]]
+    design["inc"] = [relative if entry == source_rtl else entry for entry in design["inc"]]
+    design["bench"]["plusargs"] = runs_of(design, cases)
+    (folder / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+
+    lines = ['include = ["signoff/hermippe.limits.toml"]', f'name = "hermippe-fault-{name}"',
+             f'design = "{os.path.relpath(folder / "design.json", ROOT)}"']
+    for macro in design["macros"]:
+        lines += ["", "[[macro]]", f'name = "{macro}"']
+    config = folder / "signoff.toml"
+    config.write_text("\n".join(lines) + "\n")
+    return config
+
+
+def verdicts(report_path, cases):
+    if not report_path.is_file():
+        raise FaultError(f"no report at {report_path}")
+    checks = json.loads(report_path.read_text()).get("checks", {})
+    if checks.get("design", {}).get("status") != "pass":
+        raise FaultError("the design check did not pass, so the bench did not judge the cases")
+    items = checks.get("bench", {}).get("items")
+    if not items:
+        raise FaultError("the report has no bench items")
+    found = {}
+    for item in items:
+        run = re.match(r"run/case=([^,]+)", item.get("name", ""))
+        if run:
+            found[run.group(1)] = (item.get("status"), item.get("text", ""))
+    missing = [case for case in cases if case not in found]
+    if missing:
+        raise FaultError(f"the report has no run of {', '.join(missing)}")
+
+    # Count a failure only when the testbench itself found the trace wrong, not a crash or a time-out
+    for case in cases:
+        status, text = found[case]
+        if status not in ("pass", "fail") or status == "fail" and not text.startswith("BENCH FAIL"):
+            raise FaultError(f"the run of {case} ended without a verdict of the testbench: {status}, {text}")
+    return {case: found[case][0] for case in cases}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Require every listed case to fail on a faulty RTL copy")
+    parser.add_argument("name", help="name of the fault, and of its folder under --out")
+    parser.add_argument("--rtl", required=True, type=Path, help="RTL folder to copy")
+    parser.add_argument("--plant", choices=sorted(PLANTS), help="fault to plant in the copy")
+    parser.add_argument("--cases", required=True, help="comma-separated case names")
+    parser.add_argument("--misses", default="", help="listed cases that no output shows this fault in")
+    parser.add_argument("--design", type=Path, default=ROOT / "designs/hermippe-meco.json")
+    parser.add_argument("--out", type=Path, default=ROOT / "build/meco_faults")
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+    cases = [case for case in arguments.cases.split(",") if case]
+    misses = [case for case in arguments.misses.split(",") if case]
+    if not set(misses) <= set(cases):
+        parser.error(f"listed misses {', '.join(sorted(set(misses) - set(cases)))} are not among the cases")
+    folder = arguments.out.resolve() / arguments.name
+
+    try:
+        # Build the faulty copy and its inputs
+        folder.mkdir(parents=True, exist_ok=True)
+        copy_rtl(arguments.rtl.resolve(), folder / "rtl", arguments.plant)
+        config = write_inputs(folder, arguments.design.resolve(), cases, arguments.name)
+
+        # Run the bench on the copy
+        command = ["signoff", "run", os.path.relpath(config, ROOT), "--only", "design,bench",
+                   "-j", str(arguments.threads), "--out", str(folder / "signoff")]
+        print(f"{arguments.name}: running {' '.join(command)}", flush=True)
+        (folder / "signoff" / "report.json").unlink(missing_ok=True)
+        with open(folder / "signoff.log", "w") as log:
+            subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, check=False)
+        results = verdicts(folder / "signoff" / "report.json", cases)
+    except (FaultError, OSError, ValueError, KeyError) as error:
+        print(f"{arguments.name}: ERROR {error}")
+        return 2
+
+    # Require a failure of every case but the listed misses, and drop a listed miss once it fails
+    wrong = 0
+    for case, status in results.items():
+        if case in misses:
+            verdict = "passed, a listed miss" if status == "pass" else "failed, but is listed as a miss"
+            wrong += status != "pass"
+        else:
+            verdict = "failed, fault seen" if status == "fail" else "passed, fault missed"
+            wrong += status != "fail"
+        print(f"{arguments.name}: {case} {verdict}")
+    failed = sum(status == "fail" for status in results.values())
+    print(f"{arguments.name}: {failed} of {len(cases)} cases failed, {len(misses)} listed as misses")
+    print(f"{arguments.name}: FAULT CHECK {'PASS' if not wrong else 'FAIL'}")
+    return 1 if wrong else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
