@@ -421,6 +421,71 @@ meco-case-faults-selftest: $(MECO_DIR)/rtl/outlier_guard.sv
 	fi
 	@echo "PASS: the case fault check fails on the unchanged RTL"
 
+# List the GDS layers that the metal-only level changes, for its masks
+MASK_OLD ?= $(BUILD)/views/eco/$(DESIGN).gds
+MASK_NEW ?= $(BUILD)/views/meco/$(DESIGN).gds
+MASK_LIST ?= $(BUILD)/meco/mask_list.rst
+MASK_TEST_DIR := $(BUILD)/mask_list
+
+.PHONY: mask-list mask-list-selftest
+
+mask-list: $(MASK_OLD) $(MASK_NEW) scripts/mask_list.py
+	@mkdir -p $(dir $(MASK_LIST))
+	python3 scripts/mask_list.py --old $(MASK_OLD) --new $(MASK_NEW) --output $(MASK_LIST)
+
+# Show that the list stops on a missing file and on a cut GDS, and finds no
+# layer changed between a file and itself
+mask-list-selftest: $(MASK_OLD) scripts/mask_list.py
+	@mkdir -p $(MASK_TEST_DIR)
+	head -c 1000000 $(MASK_OLD) > $(MASK_TEST_DIR)/cut.gds
+	@if python3 scripts/mask_list.py --old $(MASK_OLD) --new $(MASK_TEST_DIR)/missing.gds \
+			> $(MASK_TEST_DIR)/missing.log 2>&1; then \
+		echo "FAIL: the list passed a missing file"; exit 1; \
+	fi
+	@grep "error: no file" $(MASK_TEST_DIR)/missing.log || { echo "FAIL: no error for the missing file"; exit 1; }
+	@if python3 scripts/mask_list.py --old $(MASK_OLD) --new $(MASK_TEST_DIR)/cut.gds \
+			> $(MASK_TEST_DIR)/cut.log 2>&1; then \
+		echo "FAIL: the list passed a cut GDS"; exit 1; \
+	fi
+	@grep "error: cannot read" $(MASK_TEST_DIR)/cut.log || { echo "FAIL: no error for the cut GDS"; exit 1; }
+	python3 scripts/mask_list.py --old $(MASK_OLD) --new $(MASK_OLD) --output $(MASK_TEST_DIR)/same.txt \
+		> $(MASK_TEST_DIR)/same.log
+	@grep -q "^0 layers differ" $(MASK_TEST_DIR)/same.txt || { echo "FAIL: a file differs from itself"; exit 1; }
+	@grep -q ", 0 placements in one of them alone" $(MASK_TEST_DIR)/same.txt || \
+		{ echo "FAIL: a file's placements differ from its own"; exit 1; }
+	@echo "PASS: the list stops on a missing file and a cut GDS, and finds a file equal to itself"
+
+# Report the template loop's worst paths and clock arrivals of release 1.0.1,
+# of both revisions of release 1.1 and of the metal-only level
+LOOP_DIR := $(BUILD)/loop_clocks
+LOOP_RELEASES := 1.0.1-base 1.1-base 1.1-eco 1.2-meco
+RELEASE_1_0_1 := 6c9613a
+LOOP_DEF_1_0_1 ?= $(BUILD)/release_1_0_1/base.def
+
+.PHONY: loop-clocks
+loop-clocks: $(addprefix $(LOOP_DIR)/,$(addsuffix .rpt,$(LOOP_RELEASES)))
+
+# Route release 1.0.1's base from its commit
+$(BUILD)/release_1_0_1/base.def:
+	rm -rf $(BUILD)/release_1_0_1/source
+	@mkdir -p $(BUILD)/release_1_0_1/source
+	git archive $(RELEASE_1_0_1) | tar -x -C $(BUILD)/release_1_0_1/source
+	$(MAKE) -C $(BUILD)/release_1_0_1/source route BUILD=build
+	cp $(BUILD)/release_1_0_1/source/build/detail_route/$(DESIGN).def $@
+
+$(LOOP_DIR)/1.0.1-base.rpt: LOOP_LAYOUT = LOOP_DEF=$(LOOP_DEF_1_0_1)
+$(LOOP_DIR)/1.0.1-base.rpt: $(LOOP_DEF_1_0_1)
+$(LOOP_DIR)/1.1-base.rpt: LOOP_LAYOUT = LOOP_DATABASE=$(BUILD)/detail_route/$(DESIGN).odb
+$(LOOP_DIR)/1.1-base.rpt: $(BUILD)/detail_route/$(DESIGN).odb
+$(LOOP_DIR)/1.1-eco.rpt: LOOP_LAYOUT = LOOP_DATABASE=$(ECO_DIR)/$(DESIGN).odb
+$(LOOP_DIR)/1.1-eco.rpt: $(ECO_DIR)/$(DESIGN).odb
+$(LOOP_DIR)/1.2-meco.rpt: LOOP_LAYOUT = LOOP_DATABASE=$(MECO_DIR)/$(DESIGN).odb
+$(LOOP_DIR)/1.2-meco.rpt: $(MECO_DIR)/$(DESIGN).odb
+
+$(LOOP_DIR)/%.rpt: scripts/loop_clocks.tcl flow/settings.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	$(LOOP_LAYOUT) LOOP_RELEASE=$* LOOP_DIR=$(@D) $(PNR) $(PNR_OPTIONS) scripts/loop_clocks.tcl
+
 # Count the free spares and the tied mask bits of the released ECO revision,
 # for the specification's section on release 1.2
 spare-table: $(BUILD)/views/eco/$(DESIGN).v scripts/spare_count.py scripts/netlist.py

@@ -34,3 +34,20 @@ hermippe-eco,setup_slack_ns,0.209893
 hermippe-eco,synth_cells,15961
 hermippe-eco,timed_endpoints,22042
 hermippe-eco,wire_length_um,2.21473e+06
+hermippe-meco,bench_cycles,56932
+hermippe-meco,bench_dac_return_ns,2218.5
+hermippe-meco,bench_frame_cycles,256
+hermippe-meco,bench_latency_cycles,5
+hermippe-meco,cell_area_um2,409539
+hermippe-meco,core_area_um2,5.64728e+06
+hermippe-meco,die_area_um2,5.72064e+06
+hermippe-meco,excepted_endpoints,1406
+hermippe-meco,exceptions,10
+hermippe-meco,hold_slack_ns,0.06748
+hermippe-meco,max_delays_ns,8.5
+hermippe-meco,period_ns,8.5
+hermippe-meco,power_mw,3.49396
+hermippe-meco,setup_slack_ns,0.208786
+hermippe-meco,synth_cells,15982
+hermippe-meco,timed_endpoints,22042
+hermippe-meco,wire_length_um,2.2147e+06

@@ -10,7 +10,8 @@ FIGURES = [
     "bench_latency_cycles", "bench_frame_cycles", "bench_dac_return_ns", "lines_percent", "branches_percent",
     "mutants_percent", "control_mutants_percent", "synth_cells", "die_area_um2", "placed_cells", "cell_area_um2",
     "router_violations", "power_mw", "ir_drop_pct", "drc_violations", "setup_slack_ns", "hold_slack_ns",
-    "clock_skew_ns", "port_skew_ns", "eco_cells", "cells_added", "cells_moved", "cells_removed",
+    "clock_skew_ns", "port_skew_ns", "eco_cells", "cells_added", "cells_moved", "cells_removed", "cells_resized",
+    "nets_rerouted",
 ]
 
 
