@@ -13,7 +13,10 @@ Before release 1.0, the first version of the integration notes and the
 closure runs were read as the chip team would read the hand-off (H1 to H6).
 Release 1.0 was then read again as a chip team reads a hand-off before it
 accepts it (V1 to V3). The power plan of release 1.1 was read against the
-released RTL and flow scripts before the RTL changed (P1 to P5).
+released RTL and flow scripts before the RTL changed (P1 to P5). Release
+1.1 was rebuilt and read as received (W1), and the plan of release 1.2, a
+metal-only change of the ECO revision, was read against the released ECO
+patch, the spare placement and the case list (M1 to M5).
 
 The last column names the bench run, check or report that covers each
 finding. An item marked planned does not exist yet or has not been run. An
@@ -455,6 +458,75 @@ commit that marked it.
      - The tree stage's report of the nearest free leaf of at most six
        sinks, and the ECO revision, which adds 236 cells, moves none and
        passes the frozen check (run r43).
+   * - W1
+     - From release 1.0.1 to 1.1 the base's template-loop slack fell on
+       every lane (lane 0 +1.229 to +0.816 ns, lane 1 +1.365 to +0.687 ns,
+       lane 2 +1.327 to +0.718 ns, lane 3 +1.212 to +0.783 ns), and lane 3
+       of the ECO revision sat at +0.154 ns, with no reason given.
+     - medium
+     - The record gives the clock arrivals at the loop's launch and capture
+       banks by lane in both releases and explains the loss, with no change
+       to the base.
+     - ``make loop-clocks``, whose reports of release 1.0.1's base, both
+       revisions of release 1.1 and the metal-only level the record of
+       release 1.2 reads. The skew between launch and capture moved by
+       -0.061 to +0.009 ns, and the data path grew by 0.366 to 0.594 ns, so
+       the loss lies in the loop's logic, synthesized anew for the gated
+       RTL, and not in the gated branches.
+   * - M1
+     - The guard reads its mask bits 15 from tie cells. Timing switches off
+       the arc from d[15] through the gate that ANDs it with the tied-low
+       below[15], so release 1.1 never timed or sized that gate for it.
+       Driving below[15] from k would open the arc in every lane, and
+       nothing may be resized.
+     - high
+     - Where a gate combines d[15] with below[15] (the a22oi of each lane),
+       both of its inputs take the k = 15 net and its d[15] pin leaves the
+       net. In the o21ai and the nand2 the tie does not block d[15], so only
+       the tie pin moves.
+     - The loop slack by lane beside release 1.1's (flow report of the new
+       level: +0.420, +0.352, +0.563, +0.153 ns against +0.434, +0.352,
+       +0.575, +0.154 ns), and sign-off's setup of +0.208 ns against
+       +0.210 ns (run r52 against r43).
+   * - M2
+     - The fallback let a spare with one more input replace the guard's
+       last gate, on the ECO revision's worst path into the write-enable
+       root. A spare is the smallest size, sits elsewhere and adds a series
+       transistor.
+     - medium
+     - The k = 15 term enters only on the rail compares and the mask nets,
+       and no gate on the path from d to the write enable is replaced.
+     - Sign-off's frozen check (no cell added, removed, moved or resized,
+       run r52), the same loop report and sign-off's setup.
+   * - M3
+     - The plan's runs came to 13 or 14 against twelve, and none was named
+       workload, so sign-off would have priced the first run.
+     - medium
+     - The specification names the twelve runs. The power run is
+       ``workload_meco``, on ``workload_eco``'s stimuli with the new
+       level's expectations. These turned out equal to the ECO revision's,
+       because no rail sample or large error meets a group in RESUME before
+       the run sets k = 7.
+     - The new level's power check, which prices ``workload_meco``
+       (run r52).
+   * - M4
+     - Dropping eco and eco_guard would lose the boundary probes below 15,
+       and a slip such as below[15] = (k >= 14) would then pass.
+     - medium
+     - ``meco_eco`` and ``meco_guard`` are generated again by the new model
+       with their templates steered at k = 14.
+     - ``make meco-case-faults``: with below[15] planted as k >= 14,
+       ``meco_eco`` and ``meco_guard`` fail, as every new case but
+       ``workload_meco`` fails on release 1.1's RTL.
+   * - M5
+     - A front-end comparison of the GDS would repeat what the frozen
+       check's base layers already hold.
+     - low
+     - ``scripts/mask_list.py`` only lists the layers that differ with their
+       shape counts, and fails only where it cannot read its input.
+     - ``make mask-list`` in the runs record, and ``make
+       mask-list-selftest``, which sees it fail on a missing and on a
+       truncated file.
 
 Known limitations
 =================
@@ -476,10 +548,14 @@ corrected sample, so the decisions for d = 2, 3, 4 and 7 at k = 1 to 3, and
 some at k up to 5, leave no trace at the outputs. At k = 0 and 1, d = 1, and
 at k = 0, d = 0, are no-ops at a step of 1. The case generator lists each such
 probe by name and fails on any other decision that the outputs do not show.
+The metal-only level's ``meco_eco`` and ``meco_guard`` keep these probes and
+these blind spots at every k below 15.
 
 Four mutants of sign-off's draws change nothing that a legal input sequence
 can show at the ports. The numbers below are those of release 1.1's draws,
-which differ from release 1.0's because the RTL changed.
+which differ from release 1.0's because the RTL changed. The metal-only
+level's draws (run r52) leave numbers 5, 96 and 109, the same mutants as
+the ECO revision's, and draw none in the guard-off logic.
 
 Number 31 of the base's draw inverts bit 4 of lane 0's gap count:
 

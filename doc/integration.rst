@@ -9,10 +9,13 @@ one flat block in IHP SG13G2 with 12 SRAM macros on an L-shaped outline
 around the stimulator's notch, and it runs ``clk`` at 117.6 MHz (8.5 ns) and
 ``link_clk`` at 20 MHz.
 
-The block comes in two revisions. The base (``hermippe-base``) is the
+The block comes in three revisions. The base (``hermippe-base``) is the
 released one. The ECO revision (``hermippe-eco``) adds the outlier guard to
 it without moving a base cell, so both share the outline, the pins, the
-clock tree and the placement of every base cell. The behaviour at the ports
+clock tree and the placement of every base cell. The metal-only revision of
+release 1.2 (``hermippe-meco``) changes only wires and vias of the ECO
+revision, so that the guard's threshold k = 15 turns the guard off (see
+Metal-only revision). The behaviour at the ports
 is given in the Hermippe-ASE interface, and the plan behind it in the
 Hermippe-ASE specification.
 
@@ -74,6 +77,11 @@ The ECO revision is built on the routed base, and only when that base equals
 the released one (``make released-base`` compares the checksums). Then run::
 
     make eco-rtl eco-synth eco views-eco
+
+The metal-only revision is built on the routed ECO revision, and only when
+that revision equals the released one (``make released-eco``). Then run::
+
+    make meco-rtl meco-synth meco views-meco
 
 The views are written at three corners. The SRAM macros have no view at
 -40 C, so the fast corner takes their -55 C view.
@@ -449,7 +457,9 @@ Address        Field                  Bits        Reset  Takes effect
 0x00 to 0x1F   group G blank length   data[13:8]  2      at the copy edge of lane G div 8, used by
                                                          the tracker update one edge later
 0x20 to 0x23   lane L servo gain      data[3:0]   4      at the copy edge of lane L
-0x24 (ECO)     outlier threshold k    data[3:0]   15     from the sample at which the write lands
+0x24 (ECO)     outlier threshold k    data[3:0]   15     from the sample at which the write lands;
+                                                         in the metal-only revision k = 15 turns
+                                                         the guard off
 0x24 (base)    reserved                                  a write is taken and has no effect
 0x25 to 0xFF   none                                      ignored
 =============  =====================  ==========  =====  ===========================================
@@ -498,6 +508,66 @@ power on the workload                 3.45 mW (run r42)                   3.49 m
 
 Slacks come from sign-off with extracted wires and 5% derates. Sign-off of
 run r43 counts the same 236 cells against the limit of 300.
+
+Metal-only revision
+===================
+
+Release 1.2 delivers a metal-only revision of the ECO revision. Its base
+layers are those of release 1.1's ECO revision: every cell keeps its master,
+place and orientation, fill included, and only wires and vias on Metal1 to
+Metal5 change. At k = 15, the reset value, the outlier guard is off, so the
+revision gives the base's traces after a core reset until you write k below
+15. k = 0 to 14 keep the ECO revision's rule, and a write of k lands in the
+same window.
+
+With the revision you receive the mask list, written by ``make mask-list``
+from the ECO revision's GDS and the new one, which counts the changed shapes
+of each layer. Nine masks change, and the front-end layers, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 do not. The counts below come from the
+views' GDS files (run r54). On the merged files, with the library cells
+drawn, the same nine layers differ and Metal1 counts 84 changed polygons
+(run r55).
+
+=========  ========  ================  ===============================================
+Layer      GDS       Changed polygons  Why it changes
+=========  ========  ================  ===============================================
+Metal1     8/0       79                pin access of the 72 moved pins and of the
+                                       rerouted nets
+Via1       19/0      95                the same pins
+Metal2     10/0      245               the rerouted nets' local wires
+Via2       29/0      272
+Metal3     30/0      193
+Via3       49/0      127               the nets of d[15] and the lane pairs'
+                                       at_or_above[14], rerouted as a whole, which
+                                       run across the lanes on Metal4 and Metal5
+Metal4     50/0      141
+Via4       66/0      141
+Metal5     67/0      68
+=========  ========  ================  ===============================================
+
+What stays and what changes in the views:
+
+======================  ==============================================================
+View                    Metal-only revision against the ECO revision
+======================  ==============================================================
+abstract (LEF)          the same outline, pins, antenna figures and obstructions; only
+                        the header line differs
+timing models           the same pins and timing arcs at every corner, with delays
+                        from the new wires
+integration SDC         the same constraints, with budgets counted from another
+                        reference register (the one nearest the mean clock arrival
+                        after extraction), so input and output delays move by up to
+                        19 ps
+netlists                20 spare gates connected and 6 tie cells left without a
+                        reader, with 72 pins moved; no instance added or removed
+======================  ==============================================================
+
+Figures of the revision come from the whole sign-off run r52 (SIGNOFF PASS):
+setup +0.209 ns at the slow corner, hold +0.067 ns at the fast corner,
+3.49 mW on the workload and an IR drop of 0.042%, all within a few
+picoseconds or microwatts of the ECO revision's. Read with the models, its
+integration SDC meets setup by 1.448 ns and hold by 0.029 ns at every corner
+(run r53).
 
 Known limitations
 =================

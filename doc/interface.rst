@@ -411,6 +411,13 @@ list are ignored.
      - a sample whose raw value is 0 or 4095, or whose error x - t has a
        magnitude of at least 2^k, does not update the template
      - from the sample at which the write lands (see below)
+   * - 0x24, metal-only revision
+     - outlier threshold k
+     - data[3:0]
+     - 15
+     - at k = 15 every sample updates the template, as in the base; at k =
+       0 to 14 as in the ECO revision
+     - from the sample at which the write lands (see below)
    * - 0x25 to 0xFF
      - none
      -

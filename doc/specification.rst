@@ -339,13 +339,16 @@ Address        Register            Field                       Reset
 0x00 to 0x1F   group G = address   step, data[2:0]             4
                                    blank length, data[13:8]    2
 0x20 to 0x23   lane L = addr-0x20  servo gain, data[3:0]       4
-0x24           outlier threshold   k, data[3:0] (ECO only)     15
+0x24           outlier threshold   k, data[3:0] (ECO levels)   15
 =============  ==================  ==========================  ===========
 
 Other addresses are ignored. A reset of the core returns the shadow registers
 and every lane's active set to the reset values, so the first frame after a
 reset runs on them. In the base revision address 0x24 is reserved:
-a write to it is accepted and has no effect.
+a write to it is accepted and has no effect. In the ECO revision k = 0 to 15
+sets the outlier guard's threshold. In the metal-only revision of release 1.2
+k = 15 turns the guard off, and k = 0 to 14 set the threshold as in the ECO
+revision.
 
 Writes land in the shadow registers. At its copy edge (F + 5) each lane copies
 the shadow fields of its eight groups and its own gain to its active set, so a
@@ -759,3 +762,177 @@ new flip-flop into the shortest core chain, after the flip-flop of that
 chain nearest to it, so the core chains stay within one flip-flop of each
 other. It then repairs only the new cells and the nets they touch, and
 routes the nets whose pins changed.
+
+Metal-only revision: guard off at k = 15
+========================================
+
+In the metal-only revision of release 1.2, k = 15 turns the outlier guard
+off. Every sample of a group in RESUME then updates its template, rail
+samples and large errors included, exactly as in the base revision. k = 0 to
+14 keep the ECO revision's rule. Because k resets to 15, the revision gives
+the base's corrected-sample and DAC traces after every core reset, until you
+write k below 15. A write that takes k to 15 or from it lands in the window
+that the ECO revision states, and no other behaviour differs from the ECO
+revision.
+
+Where it is built
+-----------------
+
+The revision is built as a metal-only change of release 1.1's ECO revision,
+as if that revision's base layers were already on wafers. Its sign-off level
+is ``hermippe-meco``. The RTL is the ECO revision's with a second patch,
+``eco/guard_off.patch``, applied after the guard's. It states the rule
+directly: a decoder output ``guard_off`` (k = 15) clears the guard's outlier
+decision. The layout is not synthesized again. ``make meco`` starts from the
+released ECO database once ``make released-eco`` finds its views equal to the
+committed ones, rewires free spare gates and the tie nets of the guard, and
+routes the changed nets.
+
+=====================  ======================================================
+                       Metal-only revision
+=====================  ======================================================
+may change             wires and vias on Metal1 to Metal5, the connections of
+                       free spare gates and of the tie cells that hold the
+                       guard's mask bits 15
+may not change         any cell, its master, place or orientation (fill
+                       included), the clock tree, the pins, their order and
+                       the outline, and the gates on the path from d through
+                       the outlier test to the write-enable root
+=====================  ======================================================
+
+Spares and ties
+---------------
+
+The guard of release 1.1 took 240 of the 336 spare gates. The free ones,
+whose outputs drive nothing, are counted below by lane and kind from release
+1.1's ECO netlist (``make spare-table``).
+
+=======  ======  ======  ======  ======
+Spare    Lane 0  Lane 1  Lane 2  Lane 3
+=======  ======  ======  ======  ======
+a21oi_1  2       2       2       2
+a22oi_1  1       1       1       1
+and2_1   1       1       1       1
+inv_1    9       9       9       9
+nand2_1  5       5       5       5
+nand3_1  1       1       1       1
+nor2_1   2       2       2       2
+nor3_1   2       2       2       2
+nor4_1   1       1       1       1
+free     24      24      24      24
+placed   84      84      84      84
+=======  ======  ======  ======  ======
+
+The guard was synthesized on its own, so it reads its mask bits 15 from tie
+cells: at_or_above[15] is held at 1 and below[15] at 0. Each lane pair's
+decoder has one tie cell of each, and repair gave lane 3 its own copies. Three
+gates of each lane read them, each beside d[15].
+
+==========================  =====  ===========  =====================  =========
+Tie cell                    Holds  Lanes        Read by                Pin
+==========================  =====  ===========  =====================  =========
+lane_pair[0].u_mask/_045_   0      0, 1         a22oi, o21ai           A2, A2
+lane_pair[0].u_mask/_046_   1      0, 1         nand2                  B
+lane_pair[1].u_mask/_045_   0      2            a22oi, o21ai           A2, A2
+lane_pair[1].u_mask/_046_   1      2            nand2                  B
+spare_lane3_1_6740          0      3            a22oi, o21ai           A2, A2
+spare_lane3_40_6741         1      3            nand2                  B
+==========================  =====  ===========  =====================  =========
+
+The change
+----------
+
+Each lane takes five free spares of its own and moves the pins below. A
+spare inverter pair carries k from the pair's decoder into the lane:
+``guard_off`` is the inverse of at_or_above[14], which is 1 exactly at
+k = 15, and ``guard_on`` is its inverse. below[14] would give k = 15 without
+an inverter, but four more loads in each lane would put 13 on lane pair 0's
+below[14], over the fanout limit of 8.
+
+=================================  =========  =====================  ==========================
+Gate                               Pin        Release 1.1            Release 1.2
+=================================  =========  =====================  ==========================
+a22oi, one of d below k, bit 15    A1, A2     d[15], below[15] (0)   ``guard_off``
+o21ai, zero of d at or above k     A2         below[15] (0)          ``guard_off``
+nand2, one of d at or above k      B          at_or_above[15] (1)    ``guard_on``
+nand4, raw 4095                    A          sign of the term,      sign inverted AND
+                                              inverted               ``guard_on`` (spare and2)
+nor4, raw 0                        D          sign of the term,      sign inverted OR
+                                              inverted               ``guard_off`` (spare nor2
+                                                                     and inverter)
+=================================  =========  =====================  ==========================
+
+At k = 15 the test then finds no one of d at or above k, no zero of d at or
+above k, and a one below k for every d, -65536 included, and neither rail
+matches, so no sample is an outlier. At k = 0 to 14 every moved pin carries
+the value that its tie held. The routed netlist is proved equal to the
+synthesized RTL of the revision by sign-off's equivalence check, and to the
+RTL itself by its RTL check.
+
+The k = 15 term enters where it is early: on the masks, which the
+configuration register drives, and on the rail compares, which read P2's
+registered term. It never enters in series on the path from d through the
+outlier test to the write-enable root, and no gate on that path is replaced.
+The a22oi ANDs d[15] with the tied-low below[15], so release 1.1's timing
+switched the arc from d[15] through it off, and repair never sized the gate
+for it. Driving below[15] from k would open that arc, so both of the gate's A
+inputs take ``guard_off`` and its d[15] pin leaves the net. In the o21ai and
+the nand2 the tie does not block d[15], so its arc was timed in release 1.1
+and only the tie pin moves. The sign register of the term also starts d, so
+the rail gating reads the sign's inverter, which had only the two rail
+compares as loads, and gives the register no new load.
+
+The six tie cells keep their nets, which now have no reader and no wire, so
+that no cell counts as removed.
+
+Bench runs
+----------
+
+The locked testbench runs the revision with new case folders and no change
+of its own, in twelve runs.
+
+===========================  ================================================
+Run                          What it shows
+===========================  ================================================
+``workload_meco``            the power workload, on ``workload_eco``'s
+                             stimuli with this revision's expectations; k
+                             stays 15 until a write sets k = 7 in mid-frame
+``meco_eco``                 the ``eco`` case's probes with the templates
+                             steered at k = 14, so that d = 2^k, 2^k - 1,
+                             -2^k and -2^k + 1 and the rails are probed at
+                             k = 0, 4 and 14, and updates at k = 15
+``meco_guard``               the ``eco_guard`` case's directed probes of every
+                             k from 0 to 14, steered at k = 14, and a last
+                             frame at k = 15 in which the boundary errors,
+                             the runs and every rail sample update
+``meco_probe``               rail samples and errors from -65520 to 65520 at
+                             k = 15, and k changed from 14 to 15 and back in
+                             mid-frame over a frame of rails, at three link
+                             phases
+``smoke``, ``tracker``,      the locked base cases that keep k at 15, with
+``frames``, ``numerics``,    the base's own expectations, so that k = 15 is
+``config``, ``parser``,      the base bit for bit
+``resets``, ``gating``
+===========================  ================================================
+
+The base's ``workload`` is not among them, because it writes k = 7. Each new
+case fails on release 1.1's ECO RTL and on the new RTL with below[15]
+planted as k >= 14 (``make meco-case-faults``), but for two listed misses.
+``workload_meco`` shows neither fault, because no rail sample or error of
+2^15 or more meets a group in RESUME before k = 7 lands, and its
+expectations equal the ECO revision's. ``meco_probe`` does not show the
+second fault, because its only samples at k = 14 are rails, which the rail
+compare skips whatever the masks hold.
+
+Masks
+-----
+
+The hand-off of the revision names the masks to make. ``make mask-list``
+compares release 1.1's ECO GDS with the revision's, layer by layer, and
+lists each layer that differs with its count of changed shapes. Metal1 to
+Metal5 and Via1 to Via4 change. Metal1 and Via1 change where the router
+lands on the moved pins, and the upper layers because the router reroutes
+each touched net as a whole, d[15] and the lane pairs' at_or_above[14]
+among them, which cross the lanes on Metal4 and Metal5. The front-end
+layers, TopVia1 and TopMetal1 do not change, and sign-off's frozen check
+holds the base layers.

@@ -185,7 +185,7 @@ def main():
     if rst:
         title = f"Layers changed in {arguments.new}"
         text += [title, "=" * len(title), "", f"Compared with {arguments.old}, top cell {arguments.top}, "
-                 f"flat and merged on each layer.", ""]
+                 f"flat and merged on each layer, by scripts/mask_list.py.", ""]
     if rows:
         text += format_table(rows, names, rst)
     else:
