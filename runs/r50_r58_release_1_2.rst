@@ -174,7 +174,7 @@ left for the chip's merge, it took 23 s (run r54,
 
 On the merged GDS files, with every library cell and SRAM drawn
 (``make mask-list MASK_OLD=build/eco/hermippe.gds
-MASK_NEW=build/meco/hermippe.gds``, run r55, 315 s), the same nine layers
+MASK_NEW=build/meco/hermippe.gds``, run r55, 288 s, ``runs/mask_list_r55.rst``), the same nine layers
 differ and the other 25 are equal, the front-end layers among them::
 
     8/0        Metal1.drawing  9932764     9932764     84                0
@@ -280,7 +280,29 @@ comes from the layout tool of the flow.
 Release runs
 ------------
 
-RELEASE_RUNS
+Release 1.2 is commit 6e2bb8c. On that commit, ``make signoff
+SIGNOFF_OPTIONS=--release`` ran in a clean clone beside the lock folder,
+with an empty build folder, and exited 0 after 1,643 s. It routed the base
+again and found it equal to the released base (8 view checksums), built the
+ECO revision on it and found it equal to the released one (8 checksums),
+then built the metal-only level, its views and its sign-off:
+
+====  ================  ==============================================================
+Run   Level             Verdict
+====  ================  ==============================================================
+r56   hermippe-base     SIGNOFF PASS, 32 checks, setup +0.614 ns, hold +0.074 ns,
+                        3.455 mW, ``runs/signoff_r56.txt``
+r57   hermippe-eco      SIGNOFF PASS, 32 checks, setup +0.210 ns, hold +0.067 ns,
+                        3.494 mW, ``runs/signoff_r57.txt``
+r58   hermippe-meco     SIGNOFF PASS, 32 checks, setup +0.209 ns, hold +0.067 ns,
+                        3.494 mW, 0 cells added, removed, moved or resized, 68 nets
+                        rerouted, ``runs/signoff_r58.txt``
+====  ================  ==============================================================
+
+The lock, frozen, rebuilt and record checks pass on all three, with the
+release bars. The project's own checks passed on each level, and the view
+checks and their self-tests on all three. Every figure equals that of the
+runs r42, r43 and r52 that the records hold.
 
 Not run
 -------

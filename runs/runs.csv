@@ -52,5 +52,8 @@ r50,66a8915,signoff,0.208,0.000,0.067,0,0,409539,52.1,"first whole sign-off of h
 r51,66a8915,drc,,,,,0,,,"kit's extra DRC rules on the metal-only level's GDS (make extra-drc-meco): 862 rules, 0 markers, 876 s"
 r52,c897a3d,signoff,0.209,0.000,0.067,0,0,409539,52.1,"whole sign-off with --record: SIGNOFF PASS hermippe-meco, 3.494 mW, 0 cells added, removed, moved or resized, 68 nets rerouted"
 r53,478ce28,views,,,,,,,,"view checks (make check-views check-views-selftest) on base, ECO and metal-only views: integration SDC meets setup and hold at every corner, worst hold 0.029 ns (metal-only) at fast"
-r54,478ce28,masks,,,,,,,,"make mask-list on the views' GDS of the ECO revision and the metal-only level: 9 layers differ (Metal1 to Metal5, Via1 to Via4), 9 equal, 0 placements differ, 23 s"
-r55,478ce28,masks,,,,,,,,"make mask-list on the merged GDS files: the same 9 layers differ, 25 equal with every front-end layer, 0 placements differ, 315 s"
+r54,6e2bb8c,masks,,,,,,,,"make mask-list on the views' GDS of the ECO revision and the metal-only level: 9 layers differ (Metal1 to Metal5, Via1 to Via4), 9 equal, 0 placements differ, 23 s"
+r55,6e2bb8c,masks,,,,,,,,"make mask-list on the merged GDS files: the same 9 layers differ, 25 equal with every front-end layer, 0 placements differ, 288 s"
+r56,6e2bb8c,signoff,0.614,0.000,0.074,0,0,407349,52.1,"release 1.2 run (make signoff SIGNOFF_OPTIONS=--release in a clean clone beside the lock folder with an empty build folder): SIGNOFF PASS hermippe-base, rebuilt equal to the released base"
+r57,6e2bb8c,signoff,0.210,0.000,0.067,0,0,409539,52.1,"release 1.2 run in the same clone: SIGNOFF PASS hermippe-eco, rebuilt equal to the released ECO revision"
+r58,6e2bb8c,signoff,0.209,0.000,0.067,0,0,409539,52.1,"release 1.2 run in the same clone: SIGNOFF PASS hermippe-meco, 0 cells added, removed, moved or resized, 68 nets rerouted; 1643 s for the three levels and the own checks"
