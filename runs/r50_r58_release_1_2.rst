@@ -62,6 +62,13 @@ The final stage takes 20 spares, moves 72 pins and reroutes 52 nets in
 about 10 s. The router's global pass moved 16 neighbouring nets out of its
 congestion, so sign-off counts 68 nets rerouted. No clock net changed.
 
+``make pictures`` marks the taken spares and the freed tie cells
+on the routed level, beside the four lanes' guards.
+
+.. image:: ../doc/layout_meco_changes.png
+   :alt: Routed metal-only level with its taken spares and freed tie cells marked
+   :width: 640
+
 Timing
 ------
 
