@@ -67,11 +67,17 @@ set_dont_touch [get_nets write_enable]
 # estimate of the layout counted the slow adders of the loop and the servo
 # as met, and they missed by up to 1 ns before repair; at 7.0 ns the same
 # cell count meets 8.5 ns. The reports still time against the SDC.
+# A level may instead aim by its own SDC (SYNTH_AIM_PERIOD=sdc), whose path
+# constraints then count, such as a tighter bound on the template loop.
 set aim_period 7.0
-if {[info exists ::env(SYNTH_AIM_PERIOD)]} {
+if {[info exists ::env(SYNTH_AIM_PERIOD)] && $::env(SYNTH_AIM_PERIOD) ne ""} {
     set aim_period $::env(SYNTH_AIM_PERIOD)
 }
-synthesize -period $aim_period -stages $out_dir/stages -removed $out_dir/removed.txt
+if {$aim_period eq "sdc"} {
+    synthesize -stages $out_dir/stages -removed $out_dir/removed.txt
+} else {
+    synthesize -period $aim_period -stages $out_dir/stages -removed $out_dir/removed.txt
+}
 write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
 
