@@ -128,6 +128,8 @@ proc arrival {pin} {
 }
 
 # List the tree nets above a register, root first, that no clock gate lies under
+# Nets met below a gate are dropped again at the gate, since an SRAM fed from
+# them would stop with the register's bank.
 # Each entry is the net and the arrival at its driver's output.
 proc tree_above {clock_pin} {
     set chain {}
@@ -150,6 +152,7 @@ proc tree_above {clock_pin} {
             set chain [linsert $chain 0 [list $net [arrival $name]]]
         }
         if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+            set chain {}
             set gated 0
             set net [[$inst findITerm CLK] getNet]
             continue
