@@ -34,16 +34,16 @@ set_input_delay {*}$link_edge -min 0.0 [get_ports cmd*]
 
 # Both resets assert asynchronously and are released by their own reset_sync,
 # so only the wire to the synchronizer is bounded and its hold check is dropped.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports link_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
 
 # The bridge carries clk and link_clk signals only into synchronizers or as
 # held data that is read after the request has passed three stages, so each
 # crossing is bounded to one core period without clock latency and its hold
 # check is dropped.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks link_clk]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks link_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]

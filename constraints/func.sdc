@@ -1,8 +1,10 @@
 # Functional mode
 
+source [file join [file dirname [info script]] clocks.tcl]
+
 # Core clock
-create_clock -name clk -period 8.5 [get_ports clk]
-set_clock_uncertainty -setup 0.255 [get_clocks clk]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Link clock

@@ -1,5 +1,7 @@
 # Scan shift mode
 
+source [file join [file dirname [info script]] clocks.tcl]
+
 # Core clock
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 1.2 [get_clocks clk]

@@ -22,7 +22,7 @@ puts "Wrote $work/$design.$corner.spef"
 # Write the timing model
 # The functional constraints are read without set_driving_cell, which would
 # otherwise count into every arc of the model.
-read_sdc $work/sdc/func.sdc
+read_sdc $work/sdc/$::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner $work/$design.$corner.lib
 puts "Wrote $work/$design.$corner.lib"

@@ -14,7 +14,7 @@ read_spef $work/$design.$corner.spef
 
 # Read the mode's constraints as sign-off does
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]
 
 # Record each clock's reference pin and the early and late arrival of its rising edge there

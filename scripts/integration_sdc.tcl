@@ -190,7 +190,8 @@ foreach pair $reset_clocks {
 lappend lines "set_propagated_clock \[all_clocks\]"
 
 # Write the constraints
-set mode [file rootname [file tail $sdc_file]]
+# A level's own constraints end in its suffix, such as func_125
+regsub {_[0-9]+$} [file rootname [file tail $sdc_file]] {} mode
 set channel [open $output w]
 if {$max_corner eq $min_corner} {
     puts $channel "# Mode $mode at the $max_corner corner, written by make views-$revision from the routed database"

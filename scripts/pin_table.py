@@ -129,6 +129,14 @@ class Constraints:
         if name == "set":
             variables[words[1]] = self.evaluate(words[2], variables)
             return
+        if name == "if":
+            default = re.fullmatch(r"\{!\[info exists (\w+)\]\}", words[1])
+            body = split_words(strip_braces(words[2])) if len(words) == 3 else []
+            if not default or body[:2] != ["set", default.group(1)]:
+                raise ValueError("only a default of the form if {![info exists NAME]} {set NAME VALUE} is read")
+            if default.group(1) not in variables:
+                self.command(body, path, mode, variables)
+            return
         if name in IGNORED_COMMANDS:
             return
         values = []

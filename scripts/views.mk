@@ -26,10 +26,11 @@ VIEWS_RESET_CLOCKS := rst_n=clk link_rst_n=link_clk
 VIEWS_TOOL_NAMES := $(notdir $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)) \
 	$(firstword $(OPENROAD))) klayout opensta
 
-.PHONY: views-base views-eco views-meco
+.PHONY: views-base views-eco views-meco views-$(LEVEL_125)
 
 # Write the views of one revision: $(1) names it, $(2) is its routed
-# database and DEF without their extension, $(3) its merged GDS
+# database and DEF without their extension, $(3) its merged GDS, and $(4)
+# ends the names of its own mode constraints, if it has them
 define views_revision
 views-$(1): $(VIEWS_DIR)/views/$(1)/views.sha256
 
@@ -44,15 +45,15 @@ $(VIEWS_DIR)/views/work/$(1)/inputs.sha256: FORCE
 	$$(call checksum,$(2).odb $(2).def $(3))
 
 # Strip the driving cells from the constraints of the timing models
-$(VIEWS_DIR)/views/work/$(1)/sdc/func.sdc: $(CONSTRAINTS)
+$(VIEWS_DIR)/views/work/$(1)/sdc/func$(4).sdc: $(CONSTRAINTS) $(if $(4),$(wildcard constraints/*$(4).sdc))
 	@mkdir -p $$(@D)
-	for file in constraints/func.sdc constraints/common.tcl; do \
+	for file in $$(sort constraints/func$(4).sdc constraints/func.sdc constraints/common.tcl constraints/clocks.tcl); do \
 		grep -v '^set_driving_cell' $$$$file > $$(@D)/$$$$(basename $$$$file); done
 
 # Extract and write the timing model at each corner, and the netlists and pins at the slow one
 $(VIEWS_DIR)/views/work/$(1)/$(DESIGN).%.lib: $(VIEWS_DIR)/views/work/$(1)/inputs.sha256 \
-		$(VIEWS_DIR)/views/work/$(1)/sdc/func.sdc flow/views.tcl flow/settings.tcl
-	VIEWS_CORNER=$$* VIEWS_WORK=$$(@D) VIEWS_DATABASE=$(2).odb \
+		$(VIEWS_DIR)/views/work/$(1)/sdc/func$(4).sdc flow/views.tcl flow/settings.tcl
+	VIEWS_CORNER=$$* VIEWS_WORK=$$(@D) VIEWS_DATABASE=$(2).odb VIEWS_SDC=func$(4).sdc \
 		$$(PNR) $$(PNR_OPTIONS) flow/views.tcl 2>&1 | tee $$(@D)/$$*.log
 
 $(VIEWS_DIR)/views/work/$(1)/$(DESIGN).%.spef: $(VIEWS_DIR)/views/work/$(1)/$(DESIGN).%.lib
@@ -63,8 +64,8 @@ $(addprefix $(VIEWS_DIR)/views/work/$(1)/$(DESIGN),.v .pg.v .pins.lef): $(VIEWS_
 
 # Find the reference pins' arrivals of each mode at each corner
 $(VIEWS_DIR)/views/work/$(1)/latency.%.tcl: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/views/work/$(1)/$(DESIGN).$(corner).lib) \
-		$(CONSTRAINTS) flow/views_latency.tcl flow/settings.tcl
-	VIEWS_MODE=$$(basename $$*) VIEWS_CORNER=$$(subst .,,$$(suffix $$*)) VIEWS_WORK=$$(@D) VIEWS_DATABASE=$(2).odb \
+		$(CONSTRAINTS) $(if $(4),$(wildcard constraints/*$(4).sdc)) flow/views_latency.tcl flow/settings.tcl
+	VIEWS_MODE=$$(basename $$*) VIEWS_MODE_SDC=constraints/$$(basename $$*)$(4).sdc VIEWS_CORNER=$$(subst .,,$$(suffix $$*)) VIEWS_WORK=$$(@D) VIEWS_DATABASE=$(2).odb \
 		$$(PNR) $$(PNR_OPTIONS) flow/views_latency.tcl 2>&1 | tee $$(@D)/latency.$$*.log
 
 # Clean the text views of their tool headers
@@ -94,9 +95,10 @@ $(VIEWS_DIR)/views/$(1)/$(DESIGN).lef: $(VIEWS_DIR)/views/work/$(1)/$(DESIGN).pi
 
 # Write the integration constraints of each mode and corner, with the budgets
 # counted from the clock ports at that corner's clock arrivals
-$(VIEWS_DIR)/views/$(1)/$(DESIGN).%.sdc: $(VIEWS_DIR)/views/work/$(1)/latency.%.tcl $(CONSTRAINTS) scripts/integration_sdc.tcl
+$(VIEWS_DIR)/views/$(1)/$(DESIGN).%.sdc: $(VIEWS_DIR)/views/work/$(1)/latency.%.tcl $(CONSTRAINTS) \
+		$(if $(4),$(wildcard constraints/*$(4).sdc)) scripts/integration_sdc.tcl
 	@mkdir -p $$(@D)
-	tclsh scripts/integration_sdc.tcl constraints/$$(basename $$*).sdc $$@ $(1) \
+	tclsh scripts/integration_sdc.tcl constraints/$$(basename $$*)$(4).sdc $$@ $(1) \
 		$$(subst .,,$$(suffix $$*)) $$< $$(subst .,,$$(suffix $$*)) $$< $(VIEWS_RESET_CLOCKS)
 
 # Check every view for tool names and paths, and pin the large ones by their checksums
@@ -110,3 +112,4 @@ endef
 $(eval $(call views_revision,base,$(BUILD)/detail_route/$(DESIGN),$(BUILD)/gds/$(DESIGN).gds))
 $(eval $(call views_revision,eco,$(ECO_DIR)/$(DESIGN),$(ECO_DIR)/$(DESIGN).gds))
 $(eval $(call views_revision,meco,$(MECO_DIR)/$(DESIGN),$(MECO_DIR)/$(DESIGN).gds))
+$(eval $(call views_revision,$(LEVEL_125),$(LEVEL_125_DIR)/route_eco/$(DESIGN),$(LEVEL_125_DIR)/gds/$(DESIGN).gds,_125))
