@@ -13,12 +13,13 @@ BUILD ?= build
 THREADS := 4
 NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/func.sdc
+LEVEL_SETTINGS ?=
 OPENROAD ?= openroad
-export BUILD THREADS NETLIST SDC
+export BUILD THREADS NETLIST SDC LEVEL_SETTINGS
 
 LAYOUT_STAGES := floorplan scan_swap pins pdn global_place scan_stitch detail_place
 ROUTE_STAGES := cts global_route detail_route
-CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+CONSTRAINTS ?= $(filter-out %_125.sdc,$(wildcard constraints/*.sdc constraints/*.tcl))
 
 .PHONY: all synth layout $(LAYOUT_STAGES) $(ROUTE_STAGES) route gds signoff picture congestion check-layout \
 	check-layout-selftest clean-layout FORCE
@@ -43,6 +44,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_PART_NETLISTS)
 	$(SYNTH_COMMAND) 2>&1 | tee $(SYNTH_LOG)
 
 # Run each layout stage from the database of the one before
+# The last routed stage is detailed routing, or a level's timing ECO after it
+FINAL_STAGE ?= detail_route
 floorplan_inputs := $(NETLIST) $(CONSTRAINTS)
 scan_swap_inputs := $(BUILD)/floorplan/$(DESIGN).odb
 pins_inputs := $(BUILD)/scan_swap/$(DESIGN).odb
@@ -53,18 +56,19 @@ detail_place_inputs := $(BUILD)/scan_stitch/$(DESIGN).odb
 cts_inputs := $(BUILD)/detail_place/$(DESIGN).odb flow/reports.tcl
 global_route_inputs := $(BUILD)/cts/$(DESIGN).odb flow/reports.tcl
 detail_route_inputs := $(BUILD)/global_route/$(DESIGN).odb flow/reports.tcl
+route_eco_inputs := $(BUILD)/detail_route/$(DESIGN).odb flow/reports.tcl flow/eco_common.tcl
 
 define layout_stage
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
 
-$(BUILD)/$(1)/inputs.sha256: FORCE flow/settings.tcl flow/$(1).tcl $$($(1)_inputs)
-	$$(call checksum,flow/settings.tcl flow/$(1).tcl $$($(1)_inputs))
+$(BUILD)/$(1)/inputs.sha256: FORCE flow/settings.tcl $(LEVEL_SETTINGS) flow/$(1).tcl $$($(1)_inputs)
+	$$(call checksum,flow/settings.tcl $(LEVEL_SETTINGS) flow/$(1).tcl $$($(1)_inputs))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 	@echo "Running $(1)"
 	$$(PNR) $$(PNR_OPTIONS) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
 endef
-$(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES),$(eval $(call layout_stage,$(stage))))
+$(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES) route_eco,$(eval $(call layout_stage,$(stage))))
 
 layout: detail_place picture
 
@@ -115,11 +119,11 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 gds: $(BUILD)/gds/$(DESIGN).gds
 
-$(BUILD)/gds/inputs.sha256: FORCE scripts/merge_gds.py $(BUILD)/detail_route/$(DESIGN).def
-	$(call checksum,scripts/merge_gds.py $(BUILD)/detail_route/$(DESIGN).def)
+$(BUILD)/gds/inputs.sha256: FORCE scripts/merge_gds.py $(BUILD)/$(FINAL_STAGE)/$(DESIGN).def
+	$(call checksum,scripts/merge_gds.py $(BUILD)/$(FINAL_STAGE)/$(DESIGN).def)
 
 $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
-	cd $(BUILD)/detail_route && klayout -zz -r $(abspath scripts/merge_gds.py) \
+	cd $(BUILD)/$(FINAL_STAGE) && klayout -zz -r $(abspath scripts/merge_gds.py) \
 		-rd design=$(DESIGN) -rd def_file=$(DESIGN).def -rd out=$(abspath $@) \
 		-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(abspath $(BUILD))/gds/merge.log
@@ -132,16 +136,16 @@ $(BUILD)/base/$(DESIGN).synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/base/$(DESIGN).def: $(BUILD)/detail_route/$(DESIGN).odb
+$(BUILD)/base/$(DESIGN).def: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/detail_route/$(DESIGN).def $@
+	cp $(BUILD)/$(FINAL_STAGE)/$(DESIGN).def $@
 
 $(BUILD)/base/$(DESIGN).gds: $(BUILD)/gds/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Write the supply feed points where the chip's straps will cross the block's
-$(BUILD)/base/power_sources.toml: $(BUILD)/detail_route/$(DESIGN).odb scripts/power_sources.tcl
+$(BUILD)/base/power_sources.toml: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).odb scripts/power_sources.tcl
 	CHIP_STRAP_PITCH=100 POWER_SOURCES=$@ $(PNR) $(PNR_OPTIONS) scripts/power_sources.tcl 2>&1 | tail -1
 
 # Write the feed points of straps twice as far apart, for the drop at that pitch
@@ -149,31 +153,34 @@ $(BUILD)/base/power_sources_200um.toml: $(BUILD)/detail_route/$(DESIGN).odb scri
 	CHIP_STRAP_PITCH=200 POWER_SOURCES=$@ $(PNR) $(PNR_OPTIONS) scripts/power_sources.tcl 2>&1 | tail -1
 
 # The routed netlist comes with the routed database
-$(BUILD)/detail_route/$(DESIGN).v: $(BUILD)/detail_route/$(DESIGN).odb
+$(BUILD)/detail_route/$(DESIGN).v $(BUILD)/route_eco/$(DESIGN).v: $(BUILD)/%/$(DESIGN).v: $(BUILD)/%/$(DESIGN).odb
 	@test -f $@
 
 # Hold the routed design to the project's own checks
-final-checks: $(BUILD)/detail_route/$(DESIGN).v
-	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/detail_route/$(DESIGN).v CHECK_DATABASE=$(BUILD)/detail_route/$(DESIGN).odb
-	$(MAKE) check-layout LAYOUT_STAGE=detail_route
-	$(MAKE) check-error-arrival check-error-arrival-selftest ERROR_STAGE=detail_route
+final-checks: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).v
+	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/$(FINAL_STAGE)/$(DESIGN).v CHECK_DATABASE=$(BUILD)/$(FINAL_STAGE)/$(DESIGN).odb
+	$(MAKE) check-layout LAYOUT_STAGE=$(FINAL_STAGE)
+	$(MAKE) check-error-arrival check-error-arrival-selftest ERROR_STAGE=$(FINAL_STAGE)
 
 
-# Build the base, the ECO revision and the metal-only level from a clean
-# checkout, hold the first two to their released views, then run sign-off
-# and the project's checks on each; a failing run lets the others go on, and
-# make fails after
+# Build the base, the ECO revision, the metal-only level and the 125 MHz
+# grade from a clean checkout, hold the first three to their released views,
+# then run sign-off and the project's checks on each; a failing run lets the
+# others go on, and make fails after
 SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) route base views-base released-base
 	$(MAKE) eco-rtl eco-synth eco views-eco released-eco
-	$(MAKE) meco-rtl meco-synth meco views-meco
+	$(MAKE) meco-rtl meco-synth meco views-meco released-meco
+	$(MAKE) level-125-route_eco level-125-gds level-125-base views-$(LEVEL_125)
 	status=0; signoff run signoff/hermippe.toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) final-checks || status=1; \
 	signoff run signoff/hermippe.toml -D variant=eco $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) eco-final-checks || status=1; \
 	signoff run signoff/hermippe.toml -D variant=meco $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) meco-final-checks || status=1; \
+	signoff run signoff/$(LEVEL_125).toml $(SIGNOFF_OPTIONS) || status=$$?; \
+	$(MAKE) level-125-final-checks || status=1; \
 	$(MAKE) check-views check-views-selftest || status=1; \
 	exit $$status
 
@@ -185,8 +192,8 @@ released-base: $(BUILD)/views/base/views.sha256
 
 # Copy the views that the repository keeps into views/, after a change of the layout
 COMMITTED_VIEWS = $(DESIGN).lef $(DESIGN).slow.lib $(DESIGN).typ.lib $(DESIGN).fast.lib $(VIEWS_SDC) views.sha256
-update-views: views-base views-eco views-meco
-	for revision in base eco meco; do \
+update-views: views-base views-eco views-meco views-$(LEVEL_125)
+	for revision in base eco meco $(LEVEL_125); do \
 		mkdir -p views/$$revision; \
 		for file in $(COMMITTED_VIEWS); do cp $(BUILD)/views/$$revision/$$file views/$$revision/; done; \
 	done
@@ -345,7 +352,7 @@ MECO_DESIGN := designs/hermippe-meco.json
 MECO_RTL_FILES = $(patsubst build/meco/%,$(MECO_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_DESIGN)"))["files"]))'))
 export MECO_DIR
 
-.PHONY: meco-rtl meco-synth meco released-eco meco-final-checks
+.PHONY: meco-rtl meco-synth meco released-eco released-meco meco-final-checks
 
 # Patch a copy of the RTL with the guard, then with the change
 meco-rtl: $(MECO_DIR)/rtl/outlier_guard.sv
@@ -368,12 +375,17 @@ $(MECO_DIR)/synth/$(DESIGN).v: $(MECO_DIR)/rtl/outlier_guard.sv $(SYNTH_SCRIPT) 
 	$(SYNTH_COMMAND) 2>&1 | tee $(@D)/synth.log
 	cp $@ $(MECO_DIR)/$(DESIGN).synth.v
 
-# Hold the ECO revision just built to the released one, whose views'
-# checksums are committed
+# Hold the ECO revision and the metal-only level just built to the released
+# ones, whose views' checksums are committed
 released-eco: $(BUILD)/views/eco/views.sha256
 	@test -f views/eco/views.sha256 || { echo "FAIL: no committed views/eco/views.sha256"; exit 1; }
 	@diff views/eco/views.sha256 $< || { echo "FAIL: the ECO revision differs from the released one"; exit 1; }
 	@echo "PASS: the ECO revision equals the released one ($$(wc -l < $<) views)"
+
+released-meco: $(BUILD)/views/meco/views.sha256
+	@test -f views/meco/views.sha256 || { echo "FAIL: no committed views/meco/views.sha256"; exit 1; }
+	@diff views/meco/views.sha256 $< || { echo "FAIL: the metal-only level differs from the released one"; exit 1; }
+	@echo "PASS: the metal-only level equals the released one ($$(wc -l < $<) views)"
 
 # Rewire the released ECO revision's spares and tie nets, route the changed
 # nets and merge the GDS
@@ -517,5 +529,6 @@ doc/layout_meco_changes.png: $(MECO_DIR)/$(DESIGN).odb flow/picture.tcl
 doc/pins.rst: views/base/$(DESIGN).lef scripts/pin_table.py scripts/check_abstract.py $(CONSTRAINTS)
 	python3 scripts/pin_table.py $< --sdc constraints/func.sdc constraints/scan_shift.sdc --output $@
 
+include scripts/level_125.mk
 include scripts/views.mk
 include scripts/power.mk

@@ -291,16 +291,18 @@ close $report
 set held_cells 0
 set held_nets 0
 foreach lane {0 1 2 3} {
-    foreach inst [insts_with_prefix "lane\\\[$lane\\\].u_engine.u_error/"] {
-        $inst setDoNotTouch 1
-        incr held_cells
-    }
     set names [list "lane\\\[$lane\\\].u_engine.update_enable"]
-    for {set i 3} {$i < 17} {incr i} {
-        lappend names "lane\\\[$lane\\\].u_engine.error\\\[$i\\\]"
-    }
-    for {set i 0} {$i < 3} {incr i} {
-        lappend names "lane\\\[$lane\\\].u_engine.selected\\\[$i\\\]"
+    if {$hold_eco_taps} {
+        foreach inst [insts_with_prefix "lane\\\[$lane\\\].u_engine.u_error/"] {
+            $inst setDoNotTouch 1
+            incr held_cells
+        }
+        for {set i 3} {$i < 17} {incr i} {
+            lappend names "lane\\\[$lane\\\].u_engine.error\\\[$i\\\]"
+        }
+        for {set i 0} {$i < 3} {incr i} {
+            lappend names "lane\\\[$lane\\\].u_engine.selected\\\[$i\\\]"
+        }
     }
     foreach name $names {
         set net [[ord::get_db_block] findNet $name]

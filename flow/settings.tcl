@@ -109,6 +109,11 @@ proc keep_eco_room {} {
     puts "Kept ECO room beside [llength $names] cells"
 }
 
+# Hold the subtractor, d and the selected template that the ECO revision
+# taps as synthesis left them. The write-enable roots are held in any case,
+# since the repairs time the tree below each root against a budget.
+set hold_eco_taps 1
+
 # Hold margins of the repairs
 # Sign-off times the fast corner with minimum RC, which the flow's one
 # extraction model does not give, and found SRAM address pins 0.10 ns short
@@ -130,6 +135,10 @@ proc add_sram_hold_margin {} {
     set_clock_uncertainty -hold [expr {0.05 + 0.2 - $::hold_margin}] [get_pins [lsort -unique $pins]]
     puts "Hold margin 0.2 ns at [llength [lsort -unique $pins]] SRAM clock pins, $::hold_margin ns elsewhere"
 }
+
+# Margins of the timing ECO on the routed design
+set route_eco_setup_margin 0.05
+set route_eco_hold_margin 0.03
 
 # Capacitance margin of the repairs
 # The SRAM data outputs are buffered at their pins, so the margin covers the
@@ -159,4 +168,10 @@ proc enable_budget {action} {
         }
     }
     puts "Enable budget of $::enable_budget ns: $action"
+}
+
+# Take a level's own settings over the released ones
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+    puts "Level settings from $::env(LEVEL_SETTINGS)"
 }

@@ -1,0 +1,78 @@
+# Worst slack by path group
+
+source flow/settings.tcl
+set layout $::env(GROUP_DATABASE)
+set output $::env(GROUP_REPORT)
+set window 0.6
+
+# Read the layout at the slow corner
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $layout
+
+# Time a placed layout on estimated wires and ideal clocks, a routed one on
+# extracted wires and its tree
+if {[info exists ::env(GROUP_PLACED)]} {
+    read_sdc $sdc_file
+    source $platform/setRC.tcl
+    source $::env(LAYOUT_HOOKS)
+    estimate_parasitics -placement
+    set wires "estimated wires, ideal clocks"
+} else {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    set spef [file rootname $output].spef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    set wires "extracted wires"
+}
+
+# Name the group of an endpoint by its lane and unit
+# The template loop ends at a lane's running templates; SRAM pins count with
+# the unit that holds the SRAM.
+proc group_of {pin} {
+    if {[regexp {^lane\[(\d)\]\.u_engine\.templates} $pin -> lane]} {
+        return "lane $lane template loop"
+    }
+    if {[regexp {^lane\[(\d)\]\.([a-z_]+)} $pin -> lane unit]} {
+        return "lane $lane $unit"
+    }
+    if {[regexp {^([a-z_]+)[.\[/]} $pin -> unit]} {
+        return $unit
+    }
+    regsub {\[\d+\]$} $pin {} port
+    return "port $port"
+}
+
+# Collect the worst path of each group that comes within the window
+set period [get_property [get_clocks clk] period]
+set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $window]
+set worst [dict create]
+foreach end $ends {
+    set pin [get_full_name [get_property $end endpoint]]
+    set group [group_of [string map {\\ {}} $pin]]
+    set slack [get_property $end slack]
+    if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
+        dict set worst $group [list $slack [get_full_name [get_property $end startpoint]] $pin]
+    }
+}
+if {[dict size $worst] == 0} {
+    error "no path of $layout comes within $window ns of failing"
+}
+
+# Write the groups, worst first
+set report [open $output w]
+puts $report "Layout $layout, slow corner, $wires, clk period [format %.3f $period] ns"
+puts $report "Groups within $window ns of failing, worst path of each"
+puts $report [format "%-28s %8s  %s" group slack "startpoint -> endpoint"]
+foreach group [lsort -command {apply {{a b} {
+        expr {[lindex [dict get $::worst $a] 0] < [lindex [dict get $::worst $b] 0] ? -1 : 1}}}} [dict keys $worst]] {
+    lassign [dict get $worst $group] slack from to
+    puts $report [format "%-28s %8.3f  %s -> %s" $group $slack $from $to]
+}
+close $report
+puts "Wrote $output with [dict size $worst] groups"
