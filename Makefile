@@ -433,6 +433,43 @@ meco-case-faults-selftest: $(MECO_DIR)/rtl/outlier_guard.sv
 	fi
 	@echo "PASS: the case fault check fails on the unchanged RTL"
 
+
+# Hold the 125 MHz grade's cases to two faults: a clk period of 8.5 ns, at
+# which every case whose traces hang on where its commands and resets land
+# must fail, and release 1.1's RTL, on which every case that probes k = 15
+# must fail. The listed misses are those whose outputs cannot show the fault.
+G125_FAULT_DIR ?= $(BUILD)/g125_faults
+G125_FAULT_CASES := workload_125,eco_125,guard_125,probe_125,smoke_125,tracker_125,frames_125,numerics_125,config_125,parser_125,resets_125,gating_125
+G125_K15_CASES := workload_125,eco_125,guard_125,probe_125,numerics_125
+G125_FAULT_OPTIONS = --design designs/hermippe-125.json --limits signoff/hermippe_125.limits.toml \
+	--out $(G125_FAULT_DIR) --threads $(THREADS)
+
+.PHONY: g125-case-faults g125-case-faults-selftest
+
+g125-case-faults: $(MECO_DIR)/rtl/outlier_guard.sv $(ECO_DIR)/rtl/outlier_guard.sv
+	python3 scripts/case_faults.py period_8_5 --rtl $(MECO_DIR)/rtl --period 8.5 --cases $(G125_FAULT_CASES) \
+		--misses smoke_125,tracker_125,frames_125,eco_125 $(G125_FAULT_OPTIONS)
+	python3 scripts/case_faults.py release_1_1 --rtl $(ECO_DIR)/rtl --cases $(G125_K15_CASES) \
+		--misses workload_125 $(G125_FAULT_OPTIONS)
+
+# Run the check at the grade's own period on the unchanged RTL, where every case passes, and require it to fail
+g125-case-faults-selftest: $(MECO_DIR)/rtl/outlier_guard.sv
+	@mkdir -p $(G125_FAULT_DIR)
+	@status=0; python3 scripts/case_faults.py period_8_0 --rtl $(MECO_DIR)/rtl --period 8.0 \
+		--cases $(G125_FAULT_CASES) $(G125_FAULT_OPTIONS) > $(G125_FAULT_DIR)/period_8_0.log || status=$$?; \
+	cat $(G125_FAULT_DIR)/period_8_0.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^period_8_0: 0 of 12 cases failed" $(G125_FAULT_DIR)/period_8_0.log; then \
+		echo "FAIL: the case fault check did not fail at 8.0 ns on the unchanged RTL with every case passing"; exit 1; \
+	fi
+	@echo "PASS: the case fault check fails at 8.0 ns on the unchanged RTL"
+
+# Show that both case generators refuse a faulty case, among them one whose
+# command bytes would land after its last cycle
+.PHONY: case-generator-selftest
+case-generator-selftest:
+	python3 tests/casegen.py --self-test
+	python3 tests/make_cases.py --self-test
+
 # List the GDS layers that the metal-only level changes, for its masks
 MASK_OLD ?= $(BUILD)/views/eco/$(DESIGN).gds
 MASK_NEW ?= $(BUILD)/views/meco/$(DESIGN).gds

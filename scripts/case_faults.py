@@ -57,7 +57,17 @@ def runs_of(design, cases):
     return [runs[case] for case in cases]
 
 
-def write_inputs(folder, design_path, cases, name):
+def at_period(run, period_ns):
+    # Replace the run's clock period, or add one where the run takes the testbench's default
+    stated = re.findall(r"\+period_ns=\S+", run)
+    if len(stated) > 1:
+        raise FaultError(f"the run {run!r} states the period more than once")
+    if stated:
+        return run.replace(stated[0], f"+period_ns={period_ns}")
+    return f"{run} +period_ns={period_ns}"
+
+
+def write_inputs(folder, design_path, cases, name, limits, period_ns=None):
     design = json.loads(design_path.read_text())
     source_rtl = design["inc"][0]
     relative = os.path.relpath(folder / "rtl", ROOT)
@@ -67,9 +77,18 @@ def write_inputs(folder, design_path, cases, name):
                        for file in design["files"]]
     design["inc"] = [relative if entry == source_rtl else entry for entry in design["inc"]]
     design["bench"]["plusargs"] = runs_of(design, cases)
+
+    # Run the cases at another clock period, and state it for sign-off's clock item
+    if period_ns is not None:
+        design["bench"]["plusargs"] = [at_period(run, period_ns) for run in design["bench"]["plusargs"]]
+        clocks = [clock for clock in design["clocks"] if clock.get("port") == "clk"]
+        if len(clocks) != 1:
+            raise FaultError(f"the design file states {len(clocks)} clocks on clk, not one")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = period_ns
+        print(f"{name}: runs at {period_ns} ns: {'; '.join(design['bench']['plusargs'])}")
     (folder / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 
-    lines = ['include = ["signoff/hermippe.limits.toml"]', f'name = "hermippe-fault-{name}"',
+    lines = [f'include = ["{limits}"]', f'name = "hermippe-fault-{name}"',
              f'design = "{os.path.relpath(folder / "design.json", ROOT)}"']
     for macro in design["macros"]:
         lines += ["", "[[macro]]", f'name = "{macro}"']
@@ -78,7 +97,7 @@ def write_inputs(folder, design_path, cases, name):
     return config
 
 
-def verdicts(report_path, cases):
+def verdicts(report_path, cases, period_ns=None):
     if not report_path.is_file():
         raise FaultError(f"no report at {report_path}")
     checks = json.loads(report_path.read_text()).get("checks", {})
@@ -87,6 +106,14 @@ def verdicts(report_path, cases):
     items = checks.get("bench", {}).get("items")
     if not items:
         raise FaultError("the report has no bench items")
+
+    # Require the testbench to have taken the period, because a run that ignored it would judge nothing
+    if period_ns is not None:
+        clock = next((item for item in items if item.get("name") == "clock/clk"), None)
+        if clock is None or clock.get("status") != "pass":
+            raise FaultError(f"the runs did not apply {period_ns} ns on clk: "
+                             f"{clock.get('text') if clock else 'no clock item in the report'}")
+        print(f"the bench reports {clock.get('text')}")
     found = {}
     for item in items:
         run = re.match(r"run/case=([^,]+)", item.get("name", ""))
@@ -109,9 +136,12 @@ def main():
     parser.add_argument("name", help="name of the fault, and of its folder under --out")
     parser.add_argument("--rtl", required=True, type=Path, help="RTL folder to copy")
     parser.add_argument("--plant", choices=sorted(PLANTS), help="fault to plant in the copy")
+    parser.add_argument("--period", type=float, help="clk period in ns at which to run the cases")
     parser.add_argument("--cases", required=True, help="comma-separated case names")
     parser.add_argument("--misses", default="", help="listed cases that no output shows this fault in")
     parser.add_argument("--design", type=Path, default=ROOT / "designs/hermippe-meco.json")
+    parser.add_argument("--limits", default="signoff/hermippe.limits.toml",
+                        help="limits that the configuration includes")
     parser.add_argument("--out", type=Path, default=ROOT / "build/meco_faults")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
@@ -119,13 +149,18 @@ def main():
     misses = [case for case in arguments.misses.split(",") if case]
     if not set(misses) <= set(cases):
         parser.error(f"listed misses {', '.join(sorted(set(misses) - set(cases)))} are not among the cases")
+    if arguments.period is not None and not arguments.period > 0:
+        parser.error("the period must be positive")
     folder = arguments.out.resolve() / arguments.name
 
     try:
         # Build the faulty copy and its inputs
         folder.mkdir(parents=True, exist_ok=True)
         copy_rtl(arguments.rtl.resolve(), folder / "rtl", arguments.plant)
-        config = write_inputs(folder, arguments.design.resolve(), cases, arguments.name)
+        if not (ROOT / arguments.limits).is_file():
+            raise FaultError(f"no limits at {arguments.limits}")
+        config = write_inputs(folder, arguments.design.resolve(), cases, arguments.name, arguments.limits,
+                              arguments.period)
 
         # Run the bench on the copy
         command = ["signoff", "run", os.path.relpath(config, ROOT), "--only", "design,bench",
@@ -134,7 +169,7 @@ def main():
         (folder / "signoff" / "report.json").unlink(missing_ok=True)
         with open(folder / "signoff.log", "w") as log:
             subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, check=False)
-        results = verdicts(folder / "signoff" / "report.json", cases)
+        results = verdicts(folder / "signoff" / "report.json", cases, arguments.period)
     except (FaultError, OSError, ValueError, KeyError) as error:
         print(f"{arguments.name}: ERROR {error}")
         return 2

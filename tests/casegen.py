@@ -5,6 +5,7 @@ import itertools
 import math
 import random
 import sys
+import tempfile
 import textwrap
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -123,6 +124,16 @@ def reset_intervals(stimulus, bit):
     return intervals
 
 
+def check_link_in_time(link_bytes, length, period_ns):
+    # Take the latest link phase, just under one link period, so that no phase of any run drops a byte
+    last_edge = clock_edge_time(length - 1, period_ns)
+    late = [link_cycle for link_cycle in sorted(link_bytes) if link_edge_time(link_cycle, LINK_PERIOD_NS) > last_edge]
+    if late:
+        raise CaseError(f"{len(late)} command byte(s) from link cycle {late[0]} on would be sampled after the last "
+                        f"clk edge of the case (cycle {length - 1}, {last_edge:.1f} ns at {period_ns} ns), where the "
+                        f"testbench drops them")
+
+
 def parse_link(link_bytes, resets, phase_ns, period_ns):
     packets = []
     window = []
@@ -207,6 +218,7 @@ def run_model(stimulus, writes, eco, guard_off=False):
 
 
 def simulate(stimulus, link_bytes, link_phases, period_ns=PERIOD_NS, eco=False, guard_off=False):
+    check_link_in_time(link_bytes, len(stimulus), period_ns)
     resets = reset_intervals(stimulus, 65) + reset_intervals(stimulus, 66)
     phases = phase_offsets(link_phases)
 
@@ -453,7 +465,7 @@ class Case:
         write_mem(folder / "transitions.mem", [f"{transition_word(*entry[1:]):0{TRANSITION_DIGITS}x}"
                                                for entry in result.transitions])
         write_case_text(folder / "case.txt", len(stimulus), self.link_phases, len(result.variants), self.description,
-                        landing_text(result))
+                        landing_text(result), self.period_ns)
 
         # Check the sizes
         sizes = {path.name: path.stat().st_size for path in sorted(folder.iterdir())}
@@ -532,11 +544,15 @@ def write_mem(path, lines):
     path.write_text("\n".join([f"// {GENERATED}"] + lines) + "\n")
 
 
-def write_case_text(path, cycles, link_phases, expectations, description, notes=""):
+def write_case_text(path, cycles, link_phases, expectations, description, notes="", period_ns=PERIOD_NS):
     body = textwrap.fill(" ".join(description.split()), width=100)
     notes = f"\n{notes}" if notes else ""
+
+    # Name the period only where it is not 8.5 ns, so that the cases made at 8.5 ns keep their bytes
+    period = f"period_ns {period_ns}\n" if period_ns != PERIOD_NS else ""
     path.write_text(f"{GENERATED} with tests/casegen.py.\n"
-                    f"cycles {cycles}\nlink_phases {link_phases}\nexpectations {expectations}\n\n{body}\n{notes}")
+                    f"cycles {cycles}\nlink_phases {link_phases}\nexpectations {expectations}\n{period}\n{body}\n"
+                    f"{notes}")
 
 
 def read_mem(path, digits):
@@ -561,6 +577,14 @@ def read_case_text(path):
         fields[key] = int(value)
     if set(fields) != {"cycles", "link_phases", "expectations"}:
         raise CaseError(f"{path.name}: expected cycles, link_phases and expectations, got {sorted(fields)}")
+    fields["period_ns"] = PERIOD_NS
+    if len(lines) > 4 and lines[4].startswith("period_ns "):
+        try:
+            fields["period_ns"] = float(lines[4].split()[1])
+        except (IndexError, ValueError):
+            raise CaseError(f"{path.name}: cannot read the period from {lines[4]!r}") from None
+        if not fields["period_ns"] > 0:
+            raise CaseError(f"{path.name}: the period must be positive, got {lines[4]!r}")
     return fields
 
 
@@ -587,12 +611,13 @@ def expand(entries, cycle_shift, length, name):
 
 # Case checker
 
-def check_case(folder, period_ns=PERIOD_NS, eco=False, guard_off=False):
+def check_case(folder, period_ns=None, eco=False, guard_off=False):
     folder = Path(folder)
     name = folder.name
     print(f"{name}: checking the files against the format")
     fields = read_case_text(folder / "case.txt")
     length = fields["cycles"]
+    period_ns = period_ns or fields["period_ns"]
 
     # Check the widths and the cycle fields
     for file in ("stim.mem", "cmd.mem", "expect.mem", "transitions.mem"):
@@ -642,24 +667,31 @@ def check_case(folder, period_ns=PERIOD_NS, eco=False, guard_off=False):
         raise CaseError("candidates.mem is present but the case has no threshold write and one expectation")
     if [transition_word(*entry[1:]) for entry in result.transitions] != transitions:
         raise CaseError("transitions.mem differs from a fresh model run")
-    print(f"{name}: format and model rerun agree ({length} cycles, {len(transitions)} transitions)")
+    print(f"{name}: format and model rerun agree ({length} cycles at {period_ns} ns, {len(transitions)} transitions)")
     return result
 
 
 # Self-test
 
+def expect_refusal(name, action, reason=None):
+    try:
+        action()
+    except CaseError as error:
+        if reason is None or reason in str(error):
+            print(f"  ok    {name} is refused: {error}")
+            return True
+        print(f"  FAIL  {name} is refused for another reason: {error}")
+        return False
+    print(f"  FAIL  {name} was accepted")
+    return False
+
+
 def self_test():
     failures = 0
 
-    def expect_error(name, action):
+    def expect_error(name, action, reason=None):
         nonlocal failures
-        try:
-            action()
-        except CaseError as error:
-            print(f"  ok    {name} is refused: {error}")
-            return
-        failures += 1
-        print(f"  FAIL  {name} was accepted")
+        failures += not expect_refusal(name, action, reason)
 
     print("self-test of the case generator")
 
@@ -733,20 +765,56 @@ def self_test():
         case.build()
     expect_error("a threshold write said to show that lands while no sample is in flight", quiet_landing)
 
-    # Refuse a damaged file
-    def damaged_file():
-        folder = Path(__file__).resolve().parent.parent / "build" / "model" / "casegen_self_test"
-        case = Case("damaged", seed=3, description="a short case with one damaged line")
+    # Refuse command bytes that the testbench would drop after the last cycle
+    late = "would be sampled after the last clk edge"
+
+    def late_bytes(period_ns, link_cycle):
+        case = Case("late_bytes", seed=3, description="packet at the end", period_ns=period_ns)
         case.reset()
         case.advance_to(600)
         case.frame(samples=20)
-        case.finish()
-        case.save(folder)
-        lines = (folder / "expect.mem").read_text().splitlines()
-        lines[5] = lines[5][:-1]
-        (folder / "expect.mem").write_text("\n".join(lines) + "\n")
-        check_case(folder)
+        case.send(link_cycle, packet_bytes(0x02, 0x0305, destination=0x3D))
+        case.finish(tail=40)
+        simulate(case.stimulus(), case.link_bytes, 1, period_ns)
+        return case
+    expect_error("a packet for another destination that ends after the case", lambda: late_bytes(8.5, 110), late)
+    expect_error("a last byte at 8.0 ns that only a late link phase samples after the case",
+                 lambda: late_bytes(8.0, 99), late)
+    try:
+        late_bytes(8.5, 99)
+        print("  ok    the same packet at 8.5 ns, which ends in time, is accepted")
+    except CaseError as error:
+        failures += 1
+        print(f"  FAIL  a packet that ends in time is refused: {error}")
+
+    # Refuse the locked resets case replayed at 8.0 ns, whose last packet falls after its end
+    resets = Path(__file__).resolve().parent / "cases" / "resets"
+    expect_error("the resets case of 8.5 ns run at 8.0 ns", lambda: check_case(resets, period_ns=8.0), late)
+
+    # Refuse a damaged file
+    def damaged_file():
+        with tempfile.TemporaryDirectory() as scratch:
+            folder = Path(scratch) / "damaged"
+            case = Case("damaged", seed=3, description="a short case with one damaged line")
+            case.reset()
+            case.advance_to(600)
+            case.frame(samples=20)
+            case.finish()
+            case.save(folder)
+            lines = (folder / "expect.mem").read_text().splitlines()
+            lines[5] = lines[5][:-1]
+            (folder / "expect.mem").write_text("\n".join(lines) + "\n")
+            check_case(folder)
     expect_error("a truncated expect.mem line", damaged_file)
+
+    # Refuse a period that does not read as a number
+    def damaged_period():
+        with tempfile.TemporaryDirectory() as scratch:
+            path = Path(scratch) / "case.txt"
+            write_case_text(path, 100, 1, 1, "a case at 8.0 ns", period_ns=8.0)
+            path.write_text(path.read_text().replace("period_ns 8.0", "period_ns 8,0"))
+            read_case_text(path)
+    expect_error("a period of 8,0 ns in case.txt", damaged_period, "cannot read the period")
 
     print(f"self-test {'FAILED' if failures else 'passed'} ({failures} failures)")
     return failures
@@ -756,11 +824,18 @@ def main():
     parser = argparse.ArgumentParser(description="Hermippe-ASE test case generator")
     parser.add_argument("--self-test", action="store_true", help="show that the generator's checks can fail")
     parser.add_argument("--check", nargs="*", default=[], help="case folders to check against the format")
+    parser.add_argument("--period", type=float, help="clock period of the check in ns (default: the case's own)")
+    parser.add_argument("--eco", action="store_true", help="check with the ECO revision's model")
+    parser.add_argument("--guard-off", action="store_true", help="check with the guard-off model of release 1.2")
     arguments = parser.parse_args()
     if arguments.self_test:
         return 1 if self_test() else 0
     for folder in arguments.check:
-        check_case(folder)
+        try:
+            check_case(folder, arguments.period, arguments.eco or arguments.guard_off, arguments.guard_off)
+        except CaseError as error:
+            print(f"{Path(folder).name}: REFUSED: {error}")
+            return 1
     return 0
 
 

@@ -3,6 +3,7 @@
 import argparse
 import bisect
 import copy
+import functools
 import itertools
 import math
 import random
@@ -18,10 +19,11 @@ from model.hermippe_model import (BLANK, CLEAR_CYCLES, DAC_DELAY, DESTINATION, F
 CASES = Path(__file__).resolve().parent / "cases"
 RESET_CYCLES = 30
 FIRST_FRAME = 700
+FRAME_RATE_HZ = 30000
 
 
-def smoke():
-    case = Case("smoke", seed=1, link_phases=2, description="""
+def smoke(name="smoke", **level):
+    case = Case(name, seed=1, link_phases=2, **level, description="""
         Both resets for 30 cycles, the SRAM clear, then three full frames on all four lanes with gaps of 40
         cycles and the default configuration. Group 10 (lane 1) is strobed with slot 3 before the first frame,
         so that frame is its phase 0 and the next two are BLANK phases 1 and 2. No packets are sent.""")
@@ -36,9 +38,17 @@ def smoke():
     return case
 
 
-def workload(name="workload", eco=False, note="This run gives the power activity.", guard_off=False):
-    case = Case(name, seed=2, link_phases=2, eco=eco, guard_off=guard_off, description=f"""
-        Eight full frames on all four lanes at 30 kS/s (frame periods of 3,921 and 3,922 cycles, the lanes in
+def frame_periods(period_ns):
+    # Alternate the two whole cycle counts around the frame period of the front end
+    cycles = 1e9 / FRAME_RATE_HZ / period_ns
+    return math.floor(cycles), math.ceil(cycles)
+
+
+def workload(name="workload", eco=False, note="This run gives the power activity.", guard_off=False,
+             period_ns=casegen.PERIOD_NS):
+    short, long = frame_periods(period_ns)
+    case = Case(name, seed=2, link_phases=2, eco=eco, guard_off=guard_off, period_ns=period_ns, description=f"""
+        Eight full frames on all four lanes at 30 kS/s (frame periods of {short:,} and {long:,} cycles, the lanes in
         step as the front end delivers them). Strobes on groups 5, 8, 13, 19, 22,
         27 and 30 with several slots: between frames, in mid-frame inside a same-group run, at the last sample,
         one cycle after it, at the tracker update edge, inside the boundary sequence, twice on consecutive
@@ -52,7 +62,7 @@ def workload(name="workload", eco=False, note="This run gives the power activity
     start = FIRST_FRAME
     for frame in range(8):
         starts.append(start)
-        start += 3921 if frame % 2 == 0 else 3922
+        start += short if frame % 2 == 0 else long
 
     # Place the frames
     for frame, start in enumerate(starts):
@@ -86,6 +96,7 @@ def workload(name="workload", eco=False, note="This run gives the power activity
     case.command(0x01, 0x3F07, cycle=starts[6] + 180, corrupt=True)
 
     case.finish(tail=60)
+    case.mid_frame_writes = True
     return case
 
 
@@ -127,8 +138,8 @@ def short_frames(case, count, samples=8, period=44):
     return spans
 
 
-def tracker():
-    case = Case("tracker", seed=11, description="""
+def tracker(name="tracker", **level):
+    case = Case(name, seed=11, **level, description="""
         Every legal tracker transition on 65 owning frames (four full frames, 59 short frames of eight samples and
         two full frames). Lanes are offset by 0, 1, 3 and 6 cycles. Groups 1, 9 and 17 have B = 0, group 3 has B = 63,
         group 10 has B = 1 and the others keep B = 2; lanes 0 and 1 run gains 15 and 13 so that held servo words
@@ -264,8 +275,8 @@ def template_sequences(case):
             frame()
 
 
-def frames():
-    case = Case("frames", seed=12, description="""
+def frames(name="frames", **level):
+    case = Case(name, seed=12, **level, description="""
         Frame and burst rules on all four lanes. A burst starts during the SRAM clear and runs past its end, so its
         first samples are ignored and the rest are stray. Groups 0, 8, 16 and 24 (B = 0) and 5, 13, 21 and 29
         (B = 2) are strobed before the first frame so that the phase shows. Frame starts come at positions 1, 2, 3
@@ -328,8 +339,8 @@ def frames():
     return case
 
 
-def numerics():
-    case = Case("numerics", seed=13, description="""
+def numerics(name="numerics", **level):
+    case = Case(name, seed=13, **level, description="""
         Loop and servo arithmetic. Lanes 0 to 2 put their 24 groups into RESUME with B = 0 and steps 0 to 7 (group
         G has step G mod 8), and run full frames whose same-group runs alternate raw samples 0 and 4095, with
         other positions at 0, 1, 2047, 2048, 4094, 4095 or the waveform, so that errors reach the ends of their
@@ -388,8 +399,8 @@ def numerics():
     return case
 
 
-def config():
-    case = Case("config", seed=14, link_phases=17, description="""
+def config(name="config", **level):
+    case = Case(name, seed=14, link_phases=17, **level, description="""
         Configuration writes of steps, blank lengths and gains around frame boundaries, run at 17 link phase
         offsets. Lanes are offset by 0, 1, 3 and 6 cycles. Every write's check byte lies at least 250 ns clear of
         every copy edge at every phase: some land just before a boundary and take effect at it, others land just
@@ -466,6 +477,7 @@ class ResetCase(Case):
         super().__init__(*arguments, **keywords)
         self.pinned = set()
         self.either = set()
+        self.around = []
 
     def set_reset(self, start, end, core=True, link=True):
         if core:
@@ -473,13 +485,37 @@ class ResetCase(Case):
         if link:
             self.link_resets.append((start, end))
 
-    def packet_at(self, crc_link_cycle, address, data, destination=DESTINATION, pinned=False, either=False):
+    def packet_at(self, crc_link_cycle, address, data, destination=DESTINATION, pinned=False, either=False,
+                  around=None):
         self.send(crc_link_cycle - 5, casegen.packet_bytes(address, data, destination))
         if pinned:
             self.pinned.add(crc_link_cycle)
         if either:
             self.either.add(crc_link_cycle)
+        if around:
+            self.around.append((crc_link_cycle, *around))
         return crc_link_cycle
+
+    def check_around(self, stimulus):
+        # Find each packet's reset edge again from the rendered resets, at this case's own clock period
+        period = self.period_ns
+        edges = {}
+        for bit in (65, 66):
+            for start, end in casegen.reset_intervals(stimulus, bit):
+                edges[start] = (first_link_edge_after(start * period + period / 2),
+                                first_link_edge_after(end * period + period / 2))
+        for link_cycle, start, kind, offset in self.around:
+            if start not in edges:
+                raise CaseError(f"{self.name}: no reset starts at cycle {start} for the packet ending at link cycle "
+                                f"{link_cycle}")
+            edge = edges[start][kind == "rise"]
+            if link_cycle - edge != offset:
+                raise CaseError(f"{self.name}: the packet ending at link cycle {link_cycle} lies {link_cycle - edge} "
+                                f"link cycle(s) from the {kind} of the reset at cycle {start} (link edge {edge}), "
+                                f"not {offset}, at {period} ns")
+        if self.around:
+            print(f"{self.name}: {len(self.around)} packets end at their planned link cycles around "
+                  f"{len({entry[1:3] for entry in self.around})} reset edges at {period} ns")
 
     def reset_windows(self, stimulus, core_enable, link_enable):
         period = self.period_ns
@@ -531,7 +567,7 @@ class ResetCase(Case):
         return outcomes
 
     def run_model(self, stimulus, writes):
-        model = HermippeModel()
+        model = HermippeModel(eco=self.eco, guard_off=self.guard_off)
         by_cycle = {}
         for cycle, address, data in writes:
             by_cycle.setdefault(cycle, []).append((address, data))
@@ -544,8 +580,10 @@ class ResetCase(Case):
 
     def build(self):
         period = self.period_ns
-        print(f"{self.name}: rendering {self.length or self.finish()} cycles")
+        print(f"{self.name}: rendering {self.length or self.finish()} cycles at {period} ns")
         stimulus = self.stimulus()
+        casegen.check_link_in_time(self.link_bytes, len(stimulus), period)
+        self.check_around(stimulus)
         outcomes = self.parse(stimulus, LINK_ENABLE_EDGE, LINK_ENABLE_EDGE)
 
         # Check that the outcome does not hang on an unstated enable edge
@@ -623,7 +661,8 @@ class ResetCase(Case):
             casegen.write_mem(folder / name, casegen.change_lines(expect, 136, casegen.EXPECT_DIGITS))
         casegen.write_mem(folder / "transitions.mem", [
             f"{casegen.transition_word(*entry[1:]):0{casegen.TRANSITION_DIGITS}x}" for entry in model.transitions])
-        casegen.write_case_text(folder / "case.txt", len(stimulus), self.link_phases, len(variants), self.description)
+        casegen.write_case_text(folder / "case.txt", len(stimulus), self.link_phases, len(variants), self.description,
+                                period_ns=self.period_ns)
 
         # Read the files back
         length = casegen.read_case_text(folder / "case.txt")["cycles"]
@@ -643,11 +682,11 @@ class ResetCase(Case):
                 raise CaseError(f"{self.name}: {path.name} has {path.stat().st_size} bytes")
 
 
-def link_cycle_before(cycle, period_ns=casegen.PERIOD_NS):
+def link_cycle_before(cycle, period_ns):
     return first_link_edge_after(cycle * period_ns) - 1
 
 
-def quiet_cycle(cycle, period_ns=casegen.PERIOD_NS):
+def quiet_cycle(cycle, period_ns):
     """The first cycle from `cycle` on whose edge both drive readings keep clear of link edges."""
     while True:
         time_ns = cycle * period_ns
@@ -657,7 +696,7 @@ def quiet_cycle(cycle, period_ns=casegen.PERIOD_NS):
         cycle += 1
 
 
-def cycle_of_link_edge(link_cycle, period_ns=casegen.PERIOD_NS):
+def cycle_of_link_edge(link_cycle, period_ns):
     return math.ceil(casegen.link_edge_time(link_cycle, 0.0) / period_ns)
 
 
@@ -670,9 +709,9 @@ def phantom_address():
     raise CaseError("no address gives a phantom packet on an observed group")
 
 
-def parser():
+def parser(name="parser", period_ns=casegen.PERIOD_NS, guard_off=False):
     first, phantom, second = phantom_address()
-    case = ResetCase("parser", seed=15, description=f"""
+    case = ResetCase(name, seed=15, period_ns=period_ns, eco=guard_off, guard_off=guard_off, description=f"""
         Packet framing. Groups 0 and 8 run in RESUME (B = 0) so that their steps show in short frames of eight
         samples. The link reset alone is released six times so that the parser's first byte is each byte
         position of a packet to group 0 whose data bytes equal the sync and destination codes; each is followed
@@ -681,7 +720,8 @@ def parser():
         followed by a packet to address 0x{second:02X}, so that the window across the two reads as a valid packet
         to group {phantom} with step 4, which must not land (group {phantom} runs in RESUME at step 1). A packet
         to destination 0x3D and one with a wrong check byte, both to group 0, are dropped.""")
-    case.reset(quiet_cycle(RESET_CYCLES))
+    period = case.period_ns
+    case.reset(quiet_cycle(RESET_CYCLES, period))
 
     # Configure and strobe the observed groups
     case.command(0x00, data_word(step=1, blank=0), cycle=160)
@@ -697,34 +737,34 @@ def parser():
     # Release the link reset at each byte position of a packet with sync and destination codes as data
     steps = [(3, 5), (6, 0), (2, 7), (5, 1), (0, 4), (7, 6)]
     for position, (step_zero, step_eight) in enumerate(steps):
-        base = link_cycle_before(case.cursor) + 4
+        base = link_cycle_before(case.cursor, period) + 4
         tricky_start = base + 8
         enable_edge = tricky_start + position
         rise_link = enable_edge - LINK_ENABLE_EDGE + 1
-        fall_cycle = quiet_cycle(cycle_of_link_edge(base) + 1)
-        rise_cycle = quiet_cycle(cycle_of_link_edge(rise_link - 1) + 1)
+        fall_cycle = quiet_cycle(cycle_of_link_edge(base, period) + 1, period)
+        rise_cycle = quiet_cycle(cycle_of_link_edge(rise_link - 1, period) + 1, period)
         case.set_reset(fall_cycle, rise_cycle, core=False)
         case.packet_at(tricky_start + 5, 0x00, 0xA53C, pinned=True)
         case.packet_at(tricky_start + 11, 0x00, data_word(step=step_zero, blank=0))
         case.packet_at(tricky_start + 17, 0x08, data_word(step=step_eight, blank=0))
-        case.advance_to(cycle_of_link_edge(tricky_start + 17) + 50)
+        case.advance_to(cycle_of_link_edge(tricky_start + 17, period) + 50)
         short_frames(case, 1)
         case.advance_to(case.cursor + 10)
 
     # Phantom packet across two valid packets
-    base = link_cycle_before(case.cursor) + 2
+    base = link_cycle_before(case.cursor, period) + 2
     case.packet_at(base + 5, first, 0xA53C)
     case.packet_at(base + 11, second, 0x0102)
-    case.advance_to(cycle_of_link_edge(base + 11) + 50)
+    case.advance_to(cycle_of_link_edge(base + 11, period) + 50)
     case.frame()
 
     # Other destination and a wrong check byte
     case.advance_to(case.cursor + 40)
-    base = link_cycle_before(case.cursor) + 2
+    base = link_cycle_before(case.cursor, period) + 2
     case.packet_at(base + 5, 0x00, data_word(step=7, blank=0), destination=0x3D)
     case.send(base + 6, casegen.packet_bytes(0x00, data_word(step=6, blank=0), corrupt=True))
     case.packet_at(base + 17, 0x08, data_word(step=3, blank=0))
-    case.advance_to(cycle_of_link_edge(base + 17) + 50)
+    case.advance_to(cycle_of_link_edge(base + 17, period) + 50)
     case.frame()
     case.advance_to(case.cursor + 40)
     short_frames(case, 1)
@@ -733,8 +773,8 @@ def parser():
 
 
 
-def resets():
-    case = ResetCase("resets", seed=16, description="""
+def resets(name="resets", period_ns=casegen.PERIOD_NS, guard_off=False):
+    case = ResetCase(name, seed=16, period_ns=period_ns, eco=guard_off, guard_off=guard_off, description="""
         Resets in mid-traffic. Part one resets the link alone 14 times for 600 ns while groups 0 and 8 run in
         RESUME: a packet to group 0 ends in each link cycle from 3 before to 3 after the falling edge, after one
         packet (to group 8) and after two, and a packet to group 8 ends in each link cycle from 3 before to 3 after
@@ -750,8 +790,8 @@ def resets():
         packet whose first byte falls on the third link edge after the rising edge must both take effect. After
         the core reset alone the link half of the bridge takes up to three link edges to leave reset, so that
         packet starts on the fourth edge.""")
-    case.reset(quiet_cycle(RESET_CYCLES))
     period = case.period_ns
+    case.reset(quiet_cycle(RESET_CYCLES, period))
     state = {"zero": 1, "eight": 2}
 
     def next_step(key):
@@ -759,10 +799,10 @@ def resets():
         return state[key]
 
     def reset_around(fall_edge, length_edges, core, link):
-        fall_cycle = quiet_cycle(cycle_of_link_edge(fall_edge - 1) + 1)
-        rise_cycle = quiet_cycle(cycle_of_link_edge(fall_edge + length_edges - 1) + 1)
+        fall_cycle = quiet_cycle(cycle_of_link_edge(fall_edge - 1, period) + 1, period)
+        rise_cycle = quiet_cycle(cycle_of_link_edge(fall_edge + length_edges - 1, period) + 1, period)
         if first_link_edge_after(fall_cycle * period + period / 2) != fall_edge:
-            raise CaseError(f"resets: no quiet cycle before link edge {fall_edge}")
+            raise CaseError(f"{name}: no quiet cycle before link edge {fall_edge}")
         case.set_reset(fall_cycle, rise_cycle, core=core, link=link)
         return fall_cycle, rise_cycle, first_link_edge_after(rise_cycle * period + period / 2)
 
@@ -783,7 +823,7 @@ def resets():
     # Part one: link reset alone
     for offset in range(-3, 4):
         for packets in (1, 2):
-            base = link_cycle_before(case.cursor) + 2
+            base = link_cycle_before(case.cursor, period) + 2
             fall_edge = base + 14
             if packets == 2:
                 case.packet_at(base + 5, 0x08, data_word(step=next_step("eight"), blank=0))
@@ -793,29 +833,30 @@ def resets():
             else:
                 data = data_word(step=next_step("zero"), blank=0)
                 either = offset < 0
-            case.packet_at(fall_edge + offset, 0x00, data, either=either)
-            _, _, rise_edge = reset_around(fall_edge, 12, core=False, link=True)
-            case.packet_at(rise_edge + offset, 0x08, data_word(step=(state["eight"] + 5) % 8, blank=0))
+            fall_cycle, _, rise_edge = reset_around(fall_edge, 12, core=False, link=True)
+            case.packet_at(fall_edge + offset, 0x00, data, either=either, around=(fall_cycle, "fall", offset))
+            case.packet_at(rise_edge + offset, 0x08, data_word(step=(state["eight"] + 5) % 8, blank=0),
+                           around=(fall_cycle, "rise", offset))
 
             # Show the state after the reset, then send one more packet
-            case.advance_to(cycle_of_link_edge(rise_edge + offset) + 40)
+            case.advance_to(cycle_of_link_edge(rise_edge + offset, period) + 40)
             observe_short()
-            after = link_cycle_before(case.cursor) + 2
+            after = link_cycle_before(case.cursor, period) + 2
             case.packet_at(after + 5, 0x00, data_word(step=next_step("zero"), blank=0))
-            case.advance_to(cycle_of_link_edge(after + 5) + 40)
+            case.advance_to(cycle_of_link_edge(after + 5, period) + 40)
             observe_short()
 
     # Part two: core reset alone
     for offset in range(-3, 4):
         for packets in (1, 2):
             case.advance_to(case.cursor + 20)
-            base = link_cycle_before(case.cursor) + 2
+            base = link_cycle_before(case.cursor, period) + 2
             fall_edge = base + 14
             if packets == 2:
                 case.packet_at(base + 5, 0x08, data_word(step=3, blank=0))
-            case.packet_at(fall_edge + offset, 0x00, data_word(step=5, blank=0))
-            _, rise_cycle, rise_edge = reset_around(fall_edge, 12, core=True, link=False)
-            case.packet_at(rise_edge + offset, 0x10, data_word(step=6, blank=0))
+            fall_cycle, rise_cycle, rise_edge = reset_around(fall_edge, 12, core=True, link=False)
+            case.packet_at(fall_edge + offset, 0x00, data_word(step=5, blank=0), around=(fall_cycle, "fall", offset))
+            case.packet_at(rise_edge + offset, 0x10, data_word(step=6, blank=0), around=(fall_cycle, "rise", offset))
             release = rise_cycle + 2
             for index, site in enumerate((0, 8, 16)):
                 case.strobe(site=site, slot=(offset + index) % 8, cycle=release + index)
@@ -828,20 +869,22 @@ def resets():
         case.advance_to(case.cursor + 40)
         start = case.cursor
         case.frame()
-        fall_cycle = quiet_cycle(start + 100)
-        rise_cycle = quiet_cycle(fall_cycle + math.ceil(length_ns / period))
+        fall_cycle = quiet_cycle(start + 100, period)
+        rise_cycle = quiet_cycle(fall_cycle + math.ceil(length_ns / period), period)
         case.set_reset(fall_cycle, rise_cycle, core=core, link=link)
         rise_edge = first_link_edge_after(rise_cycle * period + period / 2)
         first_byte = rise_edge + LINK_ENABLE_EDGE - 1 + (1 if core and not link else 0)
+        around = (fall_cycle, "rise", first_byte + 5 - rise_edge)
         if core:
             release = rise_cycle + 2
             case.strobe(site=0, slot=5, cycle=release)
-            case.packet_at(first_byte + 5, 0x00, data_word(step=2, blank=0), pinned=True)
+            case.packet_at(first_byte + 5, 0x00, data_word(step=2, blank=0), pinned=True, around=around)
             case.advance_to(release + 560)
             short_frames(case, 2)
         else:
-            case.packet_at(first_byte + 5, 0x00, data_word(step=next_step("zero"), blank=0), pinned=True)
-            case.advance_to(max(case.cursor, cycle_of_link_edge(first_byte + 5) + 50))
+            case.packet_at(first_byte + 5, 0x00, data_word(step=next_step("zero"), blank=0), pinned=True,
+                           around=around)
+            case.advance_to(max(case.cursor, cycle_of_link_edge(first_byte + 5, period) + 50))
             observe_short()
     case.finish(tail=60)
     return case
@@ -981,8 +1024,8 @@ MECO_ECO_DESCRIPTION = """
 EDGE_PROBES_14 = ((3072, 16384), (3072, 16383), (1024, -16384), (1024, -16383))
 
 
-def eco(name="eco", guard_off=False):
-    case = Case(name, seed=17, eco=True, guard_off=guard_off, landing="hidden",
+def eco(name="eco", guard_off=False, period_ns=casegen.PERIOD_NS):
+    case = Case(name, seed=17, eco=True, guard_off=guard_off, landing="hidden", period_ns=period_ns,
                 description=MECO_ECO_DESCRIPTION if guard_off else ECO_DESCRIPTION)
     case.reset(RESET_CYCLES)
     target = {group: GUARD_TARGETS[group % len(GUARD_TARGETS)] for group in range(32)}
@@ -1781,8 +1824,8 @@ MECO_GUARD_DESCRIPTION = """
     BLANK sample, changes the trace."""
 
 
-def eco_guard(name="eco_guard", guard_off=False):
-    case = Case(name, seed=20, eco=True, guard_off=guard_off, landing="hidden",
+def eco_guard(name="eco_guard", guard_off=False, period_ns=casegen.PERIOD_NS):
+    case = Case(name, seed=20, eco=True, guard_off=guard_off, landing="hidden", period_ns=period_ns,
                 description=MECO_GUARD_DESCRIPTION if guard_off else ECO_GUARD_DESCRIPTION)
     generator = random.Random(20)
     case.reset(RESET_CYCLES)
@@ -1838,7 +1881,7 @@ def off_role(raw, difference):
     return "k = 15, |d| >= 2^15" if abs(difference) >= 1 << 15 else "k = 15, |d| < 2^15"
 
 
-def off_plans(generator):
+def off_plans(generator, name):
     # Step 0 groups take a chain of rails and far samples, so every error is the step between two raw values
     plans = {}
     for lane in range(LANES):
@@ -1858,7 +1901,7 @@ def off_plans(generator):
                                  if (path := steer_path(plan.template, target, length, 1, GUARD_OFF_THRESHOLD, True))),
                                 None)
                     if path is None or len(plan.samples) + len(path) > 30:
-                        raise CaseError(f"meco_probe: lane {lane} group {local} cannot reach template {target}")
+                        raise CaseError(f"{name}: lane {lane} group {local} cannot reach template {target}")
                     for step_raw in path:
                         plan.take(step_raw)
                     plan.take(raw, role=off_role(raw, difference))
@@ -1867,8 +1910,8 @@ def off_plans(generator):
     return plans
 
 
-def meco_probe():
-    case = Case("meco_probe", seed=22, eco=True, guard_off=True, link_phases=OFF_PHASES, landing="shows",
+def meco_probe(name="meco_probe", period_ns=casegen.PERIOD_NS):
+    case = Case(name, seed=22, eco=True, guard_off=True, link_phases=OFF_PHASES, landing="shows", period_ns=period_ns,
                 description="""
         The guard-off threshold of release 1.2, for its RTL only, at three link phases. Groups 0 to 3 of each
         lane run step 0 and groups 4 to 7 step 1, all with B = 0. Every group is strobed and runs FREEZE on one
@@ -1903,7 +1946,7 @@ def meco_probe():
     case.advance_to(case.cursor + 60)
 
     # Probe at the reset threshold, where the guard is off
-    plans = off_plans(generator)
+    plans = off_plans(generator, name)
     cycles = render_guard_frame(case, plans, [(0, GUARD_OFF_THRESHOLD)], packets)
     case.guard_frames = [("k = 15 after reset", plans, cycles)]
     write_threshold_between(case, packets, 14, cycles[-1])
@@ -1914,7 +1957,7 @@ def meco_probe():
     first = case.advance_to(casegen.threshold_landings(rise_link, 0.0, case.period_ns)[0] - 2 - rise)
     fall_link = threshold_link_cycle(first + fall + 2, case.period_ns, coincident=False)
     if rise_link < packets["next"] or fall_link < rise_link + 6:
-        raise CaseError("meco_probe: the writes of k = 15 and k = 14 overlap another packet")
+        raise CaseError(f"{name}: the writes of k = 15 and k = 14 overlap another packet")
     case.send(rise_link - 5, casegen.packet_bytes(casegen.THRESHOLD_ADDRESS, 15))
     case.send(fall_link - 5, casegen.packet_bytes(casegen.THRESHOLD_ADDRESS, 14))
     packets["next"] = fall_link + 6
@@ -1937,21 +1980,21 @@ def check_rail_frame(case, result):
                 if first <= edge <= last]
         if len(seen) != 4 * FRAME_SAMPLES or any(entry[0] not in (0, 4095) or entry[3] != "RESUME"
                                                  for _, entry in seen):
-            raise CaseError(f"meco_probe: the second frame is not 1,024 rail samples in RESUME at link phase "
+            raise CaseError(f"{case.name}: the second frame is not 1,024 rail samples in RESUME at link phase "
                             f"{phase_ns:.2f} ns")
         runs = [key for key, _ in itertools.groupby(entry[2] for _, entry in seen)]
         if runs != [14, 15, 14]:
-            raise CaseError(f"meco_probe: k runs {runs} through the second frame at link phase {phase_ns:.2f} ns, "
+            raise CaseError(f"{case.name}: k runs {runs} through the second frame at link phase {phase_ns:.2f} ns, "
                             f"not 14, 15, 14")
         if {entry[0] for _, entry in seen if entry[2] == 15} != {0, 4095}:
-            raise CaseError(f"meco_probe: raw 0 and 4095 do not both meet k = 15 at link phase {phase_ns:.2f} ns")
-    print(f"meco_probe: in every landing the second frame runs its rails at k = 14, 15 and 14 in RESUME")
+            raise CaseError(f"{case.name}: raw 0 and 4095 do not both meet k = 15 at link phase {phase_ns:.2f} ns")
+    print(f"{case.name}: in every landing the second frame runs its rails at k = 14, 15 and 14 in RESUME")
 
     # See the landing edge of each write in the trace
     threshold = [write for write in result.writes if write.packet.address == casegen.THRESHOLD_ADDRESS]
     inside = [write for write in threshold if first < write.cycle < last]
     if [write.packet.data for write in inside] != [15, 14]:
-        raise CaseError("meco_probe: the writes of k = 15 and k = 14 do not land inside the second frame")
+        raise CaseError(f"{case.name}: the writes of k = 15 and k = 14 do not land inside the second frame")
     shadowed = [(write.cycle, write.packet) for write in result.writes if write not in threshold]
     for write in inside:
         traces = []
@@ -1959,8 +2002,8 @@ def check_rail_frame(case, result):
             writes = shadowed + [(edge if other is write else other.cycle, other.packet) for other in threshold]
             traces.append(casegen.run_model(stimulus, sorted(writes, key=lambda entry: entry[0]), True, True)[1])
         if all(trace == traces[0] for trace in traces):
-            raise CaseError(f"meco_probe: the landing edge of k = {write.packet.data} leaves no trace")
-        print(f"meco_probe: k = {write.packet.data} lands at edge {' or '.join(map(str, write.candidates))} "
+            raise CaseError(f"{case.name}: the landing edge of k = {write.packet.data} leaves no trace")
+        print(f"{case.name}: k = {write.packet.data} lands at edge {' or '.join(map(str, write.candidates))} "
               f"(frame {first} to {last}) and each edge gives its own trace")
 
 
@@ -1979,10 +2022,10 @@ def check_off_probes(case):
     }
     for name, test in needs.items():
         if not any(test(raw, difference) for raw, difference, _ in decisions):
-            raise CaseError(f"meco_probe: no sample of the first frame meets {name}")
+            raise CaseError(f"{case.name}: no sample of the first frame meets {name}")
     if not all(passes for _, _, passes in decisions):
-        raise CaseError("meco_probe: a planned sample of the first frame skips the update")
-    print(f"meco_probe: {len(decisions)} planned samples at k = 15 update, among them "
+        raise CaseError(f"{case.name}: a planned sample of the first frame skips the update")
+    print(f"{case.name}: {len(decisions)} planned samples at k = 15 update, among them "
           f"{', '.join(needs)}")
 
 
@@ -2010,8 +2053,8 @@ class StateLog(HermippeModel):
         super().loop(lane, record, state_before)
 
 
-def gating():
-    case = Case("gating", seed=21, description="""
+def gating(name="gating", **level):
+    case = Case(name, seed=21, **level, description="""
         Hazards of the clock gates, on all four lanes in step. Groups 13, 2, 27 and 20 (one on each lane, B = 1, 2, 5
         and 3) are each strobed once in a gap and then run 68 frames of twelve samples with no strobe to any site,
         so each walks FREEZE, BLANK and RESUME to IDLE and stays IDLE for four frames. A strobe decode that keeps
@@ -2105,28 +2148,28 @@ def check_gating(case, result):
     for lane, (_, last) in plan["resume_frame"].items():
         entry = model.log.get((lane, last))
         if entry is None or entry[1] != RESUME:
-            raise CaseError(f"gating: the last sample of lane {lane} before the gap (cycle {last}) is not processed "
-                            f"in RESUME")
+            raise CaseError(f"{case.name}: the last sample of lane {lane} before the gap (cycle {last}) is not "
+                            f"processed in RESUME")
         channel, _, difference, step = entry
         if round_corrected(difference) == 0 or difference >> step == 0:
-            raise CaseError(f"gating: a replay of lane {lane}'s last sample (d = {difference}) would move neither "
+            raise CaseError(f"{case.name}: a replay of lane {lane}'s last sample (d = {difference}) would move neither "
                             f"the servo word nor the template")
         resume = samples[lane][bisect.bisect_right(samples[lane], last)]
         if resume - last - 1 < GATING_GAP:
-            raise CaseError(f"gating: lane {lane} is idle for {resume - last - 1} cycles after cycle {last}, "
+            raise CaseError(f"{case.name}: lane {lane} is idle for {resume - last - 1} cycles after cycle {last}, "
                             f"not {GATING_GAP}")
         shown = [model.log.get((lane, cycle)) for cycle in range(resume, resume + FRAME_SAMPLES)]
         if not any(entry and entry[0] == channel for entry in shown) or \
                 not any(entry and entry[1] == RESUME and entry[0] // GROUP_CHANNELS == channel // GROUP_CHANNELS
                         for entry in shown):
-            raise CaseError(f"gating: the frame after the gap on lane {lane} does not show channel {channel} and "
+            raise CaseError(f"{case.name}: the frame after the gap on lane {lane} does not show channel {channel} and "
                             f"its group in RESUME")
-    print(f"gating: every lane ends a frame in RESUME, idles {GATING_GAP} cycles and shows the group and channel "
+    print(f"{case.name}: every lane ends a frame in RESUME, idles {GATING_GAP} cycles and shows the group and channel "
           f"again")
 
     # Follow each walk through every state with no other strobe
     if sorted(site // LANE_GROUPS for site, _ in plan["walks"]) != list(range(LANES)):
-        raise CaseError("gating: the walks do not take one group of every lane")
+        raise CaseError(f"{case.name}: the walks do not take one group of every lane")
     strobe_cycles = sorted(case.strobes)
     for site, strobe_cycle in plan["walks"]:
         lane, local = divmod(site, LANE_GROUPS)
@@ -2142,60 +2185,61 @@ def check_gating(case, result):
                 idle_frames.add(bisect.bisect_right(starts[lane], cycle))
         if states != [FREEZE, BLANK, RESUME, IDLE] or len(idle_frames) < QUIET_FRAMES:
             walk = ", ".join(STATE_NAMES[state] for state in states)
-            raise CaseError(f"gating: group {site} strobed at cycle {strobe_cycle} walks {walk} with "
+            raise CaseError(f"{case.name}: group {site} strobed at cycle {strobe_cycle} walks {walk} with "
                             f"{len(idle_frames)} IDLE frame(s) before the next strobe, not FREEZE, BLANK, RESUME, "
                             f"IDLE with {QUIET_FRAMES}")
-        print(f"gating: group {site} walks FREEZE, BLANK, RESUME and IDLE after one strobe and stays IDLE for "
+        print(f"{case.name}: group {site} walks FREEZE, BLANK, RESUME and IDLE after one strobe and stays IDLE for "
               f"{len(idle_frames)} frames with no strobe")
 
     # Place the strobes at the burst edges and in the gap, and see each in the trace
     if sorted(plan["strobes"]) != ["first", "gap", "last"]:
-        raise CaseError(f"gating: strobes for {', '.join(sorted(plan['strobes']))}, not first, gap and last")
+        raise CaseError(f"{case.name}: strobes for {', '.join(sorted(plan['strobes']))}, not first, gap and last")
     for role, cycle in plan["strobes"].items():
         lane = case.strobes[cycle][0] // LANE_GROUPS
         placed = {"first": cycle in starts[lane],
                   "last": (lane, cycle) in case.samples and (lane, cycle + 1) not in case.samples,
                   "gap": not busy_near(case, cycle, GAP_MARGIN, GAP_MARGIN)}[role]
         if not placed:
-            raise CaseError(f"gating: the {role} strobe at cycle {cycle} is not placed as its role says")
+            raise CaseError(f"{case.name}: the {role} strobe at cycle {cycle} is not placed as its role says")
         altered = list(stimulus)
         altered[cycle] &= ~(1 << 56)
         if casegen.run_model(altered, writes, case.eco)[1] == result.expect:
-            raise CaseError(f"gating: the {role} strobe at cycle {cycle} leaves no trace")
-    print(f"gating: strobes at a burst's first and last sample and in the gap each change the trace")
+            raise CaseError(f"{case.name}: the {role} strobe at cycle {cycle} leaves no trace")
+    print(f"{case.name}: strobes at a burst's first and last sample and in the gap each change the trace")
 
     # Land the writes in the gap, and see each in the trace
     if not plan["writes"]:
-        raise CaseError("gating: no write in the gap")
+        raise CaseError(f"{case.name}: no write in the gap")
     for address, data in plan["writes"]:
         landings = [cycle for cycle, packet in writes if (packet.address, packet.data) == (address, data)]
         if len(landings) != 1:
-            raise CaseError(f"gating: {len(landings)} writes of 0x{data:04X} to 0x{address:02X} land, not one")
+            raise CaseError(f"{case.name}: {len(landings)} writes of 0x{data:04X} to 0x{address:02X} land, not one")
         landing = landings[0]
         if busy_near(case, landing, GAP_MARGIN, GAP_MARGIN):
-            raise CaseError(f"gating: the write to 0x{address:02X} lands at cycle {landing}, next to a sample")
+            raise CaseError(f"{case.name}: the write to 0x{address:02X} lands at cycle {landing}, next to a sample")
         others = [entry for entry in writes if (entry[1].address, entry[1].data) != (address, data)]
         if casegen.run_model(stimulus, others, case.eco)[1] == result.expect:
-            raise CaseError(f"gating: the write to 0x{address:02X} leaves no trace")
-    print(f"gating: writes land in the gap at least {GAP_MARGIN} cycles from any sample and each changes the trace")
+            raise CaseError(f"{case.name}: the write to 0x{address:02X} leaves no trace")
+    print(f"{case.name}: writes land in the gap at least {GAP_MARGIN} cycles from any sample and each changes the "
+          f"trace")
 
     # Find the core reset in a gap and processed samples after the SRAM clear
     fall, rise = plan["reset"]
     release = min(edge for edge in model.release_log if edge >= rise)
     if any(start < rise and end > fall for start, end in case.link_resets) or \
             busy_near(case, fall, GAP_MARGIN, release + CLEAR_CYCLES + GAP_CYCLES - fall):
-        raise CaseError(f"gating: the core reset at cycles {fall} to {rise} does not fall in a quiet gap of the "
+        raise CaseError(f"{case.name}: the core reset at cycles {fall} to {rise} does not fall in a quiet gap of the "
                         f"core alone")
     processed = min((cycle for _, cycle in model.log if cycle > release), default=None)
     if processed is None:
-        raise CaseError(f"gating: no sample is processed after the core reset at cycle {fall}")
-    print(f"gating: the core reset at cycles {fall} to {rise} falls in a gap, and samples are processed again "
+        raise CaseError(f"{case.name}: no sample is processed after the core reset at cycle {fall}")
+    print(f"{case.name}: the core reset at cycles {fall} to {rise} falls in a gap, and samples are processed again "
           f"from cycle {processed}")
 
     # Hold the ECO revision to the same trace, so that both revisions run this folder
     if casegen.run_model(stimulus, writes, True)[1] != result.expect:
-        raise CaseError("gating: the ECO revision's model gives another trace")
-    print("gating: the ECO revision's model gives the same trace")
+        raise CaseError(f"{case.name}: the ECO revision's model gives another trace")
+    print(f"{case.name}: the ECO revision's model gives the same trace")
 
 
 def read_expectations(name):
@@ -2274,6 +2318,138 @@ def check_probes(case, result):
         print(f"{case.name}: k = {threshold}: {len(chosen)} probes found in the model, {skipped} skip the update")
 
 
+def check_mid_frame_writes(case, result):
+    # Hold every applied write inside a frame of lane 0, more than a link cycle from its first and last samples
+    spans = sorted((first, first + FRAME_SAMPLES - 1) for lane, first in case.frame_starts if lane == 0)
+    for write in result.writes:
+        for edge in write.candidates:
+            if not any(first + MID_FRAME_MARGIN <= edge <= last - MID_FRAME_MARGIN for first, last in spans):
+                raise CaseError(f"{case.name}: the write of 0x{write.packet.data:04X} to 0x{write.packet.address:02X} "
+                                f"lands at cycle {edge}, not in mid-frame at {case.period_ns} ns")
+    print(f"{case.name}: {len(result.writes)} writes land in mid-frame at {case.period_ns} ns")
+
+
+# The 125 MHz grade
+
+PERIOD_125_NS = 8.0
+OTHER_PERIOD_NS = casegen.PERIOD_NS
+LEVEL_125 = {"period_ns": PERIOD_125_NS, "eco": True, "guard_off": True}
+MID_FRAME_MARGIN = 8
+
+
+def grade_125(case, base=False, probes_k15=False, period_blind=None):
+    case.other_period = OTHER_PERIOD_NS
+    case.base_trace = base
+    case.probes_k15 = probes_k15
+    case.period_blind = period_blind
+    return case
+
+
+def workload_125():
+    case = workload("workload_125", eco=True, guard_off=True, period_ns=PERIOD_125_NS, note="""The 125 MHz grade
+        runs the guard-off function of release 1.2 at a clk period of 8.0 ns, with the guard off until the write to
+        0x24 sets k = 7 in mid-frame, and this run gives its power activity.""")
+    return grade_125(case)
+
+
+def base_125(builder, name):
+    if builder in (parser, resets):
+        case = builder(name, period_ns=PERIOD_125_NS, guard_off=True)
+    else:
+        case = builder(name, **LEVEL_125)
+
+    # The rails of numerics meet groups in RESUME, which the guard of release 1.1 would skip at k = 15
+    return grade_125(case, base=True, probes_k15=builder is numerics, period_blind=BLIND_125.get(name))
+
+
+# Cases whose traces are the same at 8.5 ns, with the reason that the generator holds them to
+BLIND_125 = {
+    "smoke_125": "it sends no packet, and its only reset is the first one, which the stimulus counts in clk cycles",
+    "frames_125": "its five writes land during the SRAM clear, before the first sample, at either period",
+    "eco_125": "each write of k lands 85 to 234 cycles earlier at 8.5 ns, before the first frame or in a frame whose "
+               "groups are all in FREEZE, where no template updates and the threshold cannot show",
+    "tracker_125": "the writes of its two reconfigurations land up to 450 cycles earlier at 8.5 ns, and those that "
+                   "take effect one to five frames early reach groups that are IDLE in those frames, or in RESUME past "
+                   "their blank length with the step unchanged",
+}
+
+G125_BUILDERS = {
+    "workload_125": workload_125,
+    "eco_125": lambda: grade_125(eco("eco_125", guard_off=True, period_ns=PERIOD_125_NS), probes_k15=True,
+                                 period_blind=BLIND_125["eco_125"]),
+    "guard_125": lambda: grade_125(eco_guard("guard_125", guard_off=True, period_ns=PERIOD_125_NS), probes_k15=True),
+    "probe_125": lambda: grade_125(meco_probe("probe_125", period_ns=PERIOD_125_NS), probes_k15=True),
+}
+for base_builder in (smoke, tracker, frames, numerics, config, parser, resets, gating):
+    G125_BUILDERS[f"{base_builder.__name__}_125"] = functools.partial(base_125, base_builder,
+                                                                      f"{base_builder.__name__}_125")
+
+
+def phase_traces(result):
+    return [{index for index in range(len(result.variants)) if mask >> index & 1} for mask in result.masks]
+
+
+def judge_traces(result, other):
+    # Say whether a run of other's stimulus passes against result's expectations at every link phase
+    verdicts = []
+    for own, theirs in zip(phase_traces(result), phase_traces(other)):
+        accepted = {index for index in theirs if other.variants[index] in [result.variants[mine] for mine in own]}
+        verdicts.append("pass" if accepted == theirs else "fail" if not accepted else "either")
+    return "fail" if "fail" in verdicts else "pass" if set(verdicts) == {"pass"} else "either"
+
+
+def check_other_period(case, result):
+    stimulus = case.stimulus()
+    other = case.other_period
+    try:
+        replayed = casegen.simulate(stimulus, case.link_bytes, case.link_phases, other, case.eco, case.guard_off)
+    except CaseError as error:
+        verdict, reason = "open", f"the model does not replay the files at {other} ns ({error})"
+    else:
+        verdict = judge_traces(result, replayed)
+        reason = {"pass": "every trace at that period is one of the expectations",
+                  "fail": "no trace at that period matches the expectations at some link phase",
+                  "either": "some landings at that period match the expectations"}[verdict]
+    if case.period_blind and verdict == "open":
+        print(f"{case.name}: said to run the same at {other} ns, because {case.period_blind}; {reason}, so the case "
+              f"fault check holds the claim on the testbench")
+    elif case.period_blind:
+        if verdict != "pass":
+            raise CaseError(f"{case.name}: said not to hang on the period, but at {other} ns {reason}")
+        print(f"{case.name}: runs the same at {other} ns, because {case.period_blind}")
+    elif verdict == "pass":
+        raise CaseError(f"{case.name}: the run at {other} ns cannot fail, because {reason}")
+    else:
+        outcome = "fail" if verdict == "fail" else "be judged by the testbench"
+        print(f"{case.name}: the run at {other} ns is expected to {outcome}, because {reason}")
+
+
+def check_eco_trace(case, result):
+    # Probing k = 15 means that release 1.1's guard, which is on at k = 15, gives another trace
+    stimulus = case.stimulus()
+    other = casegen.simulate(stimulus, case.link_bytes, case.link_phases, case.period_ns, True, False)
+    verdict = judge_traces(result, other)
+    if verdict != "fail":
+        raise CaseError(f"{case.name}: the ECO revision of release 1.1 gives traces that the expectations accept "
+                        f"({verdict})")
+    print(f"{case.name}: the ECO revision of release 1.1 gives another trace at every landing of some link phase")
+
+
+def check_base_trace(case, result):
+    # The level's k resets to 15, so a case that never sets k below 15 must give the base's traces
+    lowering = [(link_cycle, data) for link_cycle, data in threshold_windows(case.link_bytes) if data & 0xF != 15]
+    if lowering:
+        raise CaseError(f"{case.name}: the window ending at link cycle {lowering[0][0]} writes k = "
+                        f"{lowering[0][1] & 0xF}")
+    if result is not None:
+        base = casegen.simulate(case.stimulus(), case.link_bytes, case.link_phases, case.period_ns)
+        if base.variants != result.variants:
+            raise CaseError(f"{case.name}: the base's model gives other traces")
+        print(f"{case.name}: no window writes 0x24, and the base's model gives the same traces")
+    else:
+        print(f"{case.name}: no window writes 0x24")
+
+
 BUILDERS = {
     "smoke": smoke,
     "workload": workload,
@@ -2293,6 +2469,7 @@ BUILDERS = {
     "meco_guard": meco_guard,
     "meco_probe": meco_probe,
     "gating": gating,
+    **G125_BUILDERS,
 }
 
 
@@ -2345,12 +2522,117 @@ def check_base_guard_off(names=BASE_CASES):
     return kept
 
 
+def self_test():
+    failures = 0
+
+    def expect_error(name, action, reason):
+        nonlocal failures
+        failures += not casegen.expect_refusal(name, action, reason)
+
+    def small(name, starts=(700,), **level):
+        case = Case(name, seed=3, description="self-test", **level)
+        case.reset(RESET_CYCLES)
+        for start in starts:
+            case.advance_to(start)
+            level_frame(case, 20, lambda lane, channel, position: 2048 + 300 * (lane - 2) + position)
+        return case
+
+    def built(case, *checks):
+        case.finish()
+        stimulus, result = case.build()
+        for check in checks:
+            check(case, result)
+
+    print("self-test of the case list")
+
+    # Refuse a write in the gap of a case that must write in mid-frame
+    def gap_write():
+        case = small("gap_write", starts=(700, 800))
+        case.command(0x20, 7, cycle=760)
+        built(case, check_mid_frame_writes)
+    expect_error("a write between frames said to land in mid-frame", gap_write, "not in mid-frame")
+
+    # Refuse k written below 15 in a case that claims the base's traces
+    def lowered():
+        case = grade_125(small("lowered", **LEVEL_125), base=True)
+        case.command(casegen.THRESHOLD_ADDRESS, 7, cycle=200)
+        built(case, check_base_trace)
+    expect_error("a write of k = 7 in a case with the base's traces", lowered, "writes k = 7")
+
+    # Refuse a probe of k = 15 that the guard of release 1.1 passes too
+    def quiet_probe():
+        case = grade_125(small("quiet_probe", **LEVEL_125), probes_k15=True)
+        case.command(0x00, data_word(blank=0), cycle=200)
+        case.strobe(site=0, slot=1, cycle=560)
+        built(case, check_eco_trace)
+    expect_error("samples far from the rails said to probe k = 15", quiet_probe, "expectations accept")
+
+    # Refuse a wrong claim of the period, each way
+    def moved_gain(blind):
+        case = grade_125(small("moved_gain", starts=(700, 7700, 8200, 8700), **LEVEL_125), period_blind=blind)
+        case.command(0x20, 15, cycle=7790)
+        built(case, check_other_period)
+    expect_error("a gain write that moves a frame at 8.5 ns, said not to hang on the period",
+                 lambda: moved_gain("no reason"), "said not to hang on the period")
+    expect_error("a case without packets said to hang on the period",
+                 lambda: built(grade_125(small("no_packets", **LEVEL_125)), check_other_period), "cannot fail")
+
+    # Refuse the resets case of 8.0 ns judged at 8.5 ns, where its packets miss the reset edges
+    def drifted():
+        case = resets("resets_drifted", period_ns=PERIOD_125_NS, guard_off=True)
+        case.finish(tail=60)
+        case.period_ns = OTHER_PERIOD_NS
+        case.check_around(case.stimulus())
+    expect_error("the resets case of 8.0 ns judged at 8.5 ns", drifted, "link cycle(s) from the fall")
+
+    print(f"self-test {'FAILED' if failures else 'passed'} ({failures} failures)")
+    return failures
+
+
+def build_case(name):
+    print(f"{name}: building")
+    case = BUILDERS[name]()
+    result = case.save(CASES / name)
+    if not isinstance(case, ResetCase):
+        check_case(CASES / name, eco=case.eco, guard_off=case.guard_off)
+    if hasattr(case, "probes"):
+        check_probes(case, result)
+    if hasattr(case, "landing_guard"):
+        check_landing_guard(case, result)
+    if hasattr(case, "gap_starts"):
+        check_gap_starts(case)
+    if hasattr(case, "busy_resets"):
+        check_busy_resets(case)
+    if hasattr(case, "stimulus_of"):
+        check_same_stimulus(case)
+    if hasattr(case, "rail_frame"):
+        check_off_probes(case)
+        check_guard(case, result)
+        check_rail_frame(case, result)
+    elif hasattr(case, "guard_frames"):
+        check_guard(case, result)
+        check_landing_margin(case, result)
+    if hasattr(case, "gating"):
+        check_gating(case, result)
+    if hasattr(case, "mid_frame_writes"):
+        check_mid_frame_writes(case, result)
+    if getattr(case, "base_trace", False):
+        check_base_trace(case, result)
+    if getattr(case, "probes_k15", False):
+        check_eco_trace(case, result)
+    if hasattr(case, "other_period") and not isinstance(case, ResetCase):
+        check_other_period(case, result)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases under tests/cases")
     parser.add_argument("names", nargs="*", help=f"cases to write (default: all of {', '.join(BUILDERS)})")
     parser.add_argument("--guard-off-base", action="store_true",
                         help="list the base cases that the guard-off level runs with their own expectations")
+    parser.add_argument("--self-test", action="store_true", help="show that the checks of the case list can fail")
     arguments = parser.parse_args()
+    if arguments.self_test:
+        return 1 if self_test() else 0
     if arguments.guard_off_base:
         check_base_guard_off()
         return 0
@@ -2359,30 +2641,11 @@ def main():
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")
     for name in names:
-        print(f"{name}: building")
-        case = BUILDERS[name]()
-        result = case.save(CASES / name)
-        if not isinstance(case, ResetCase):
-            check_case(CASES / name, eco=case.eco, guard_off=case.guard_off)
-        if hasattr(case, "probes"):
-            check_probes(case, result)
-        if hasattr(case, "landing_guard"):
-            check_landing_guard(case, result)
-        if hasattr(case, "gap_starts"):
-            check_gap_starts(case)
-        if hasattr(case, "busy_resets"):
-            check_busy_resets(case)
-        if hasattr(case, "stimulus_of"):
-            check_same_stimulus(case)
-        if hasattr(case, "rail_frame"):
-            check_off_probes(case)
-            check_guard(case, result)
-            check_rail_frame(case, result)
-        elif hasattr(case, "guard_frames"):
-            check_guard(case, result)
-            check_landing_margin(case, result)
-        if hasattr(case, "gating"):
-            check_gating(case, result)
+        try:
+            build_case(name)
+        except CaseError as error:
+            print(f"{name}: REFUSED: {error}")
+            return 1
     print(f"wrote {len(names)} case(s)")
     return 0
 
