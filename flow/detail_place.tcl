@@ -149,20 +149,38 @@ proc tie_input {iterm x y} {
     $iterm connect $spare_tie_net
     incr spare_tie_loads
 }
+# A level without an ECO spreads them over the lane's logic instead, each
+# place taken from a cell of the lane in the order of rows, and gives each
+# spare a tie of its own, so that no tie net runs between them.
+set spare_total [tcl::mathop::+ {*}[lmap {kind number} $spare_kinds {set number}]]
 foreach lane {0 1 2 3} {
     lassign [centre [insts_with_prefix "lane\\\[$lane\\\].u_engine.u_error/"]] x y
+    if {$spread_spares} {
+        set lane_cells [lsort -command {apply {{a b} {
+            lassign [$a getLocation] ax ay
+            lassign [$b getLocation] bx by
+            expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}}}} \
+            [lmap inst [insts_with_prefix "lane\\\[$lane\\\]."] {
+                expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}]]
+    }
     set count 0
     foreach {kind number} $spare_kinds {
         set master [[ord::get_db] findMaster $kind]
         for {set i 0} {$i < $number} {incr i} {
             set inst [odb::dbInst_create $block $master spare_lane${lane}_$count]
-            set offset [expr {($count % 8 - 4) * 6 * $dbu}]
-            set row [expr {($count / 8 - 4) * 4 * $dbu}]
-            $inst setLocation [expr {$x + $offset}] [expr {$y + $row}]
+            if {$spread_spares} {
+                set anchor [lindex $lane_cells [expr {int(($count + 0.5) * [llength $lane_cells] / $spare_total)}]]
+                lassign [$anchor getLocation] spare_x spare_y
+                unset -nocomplain spare_tie_net
+            } else {
+                set spare_x [expr {$x + ($count % 8 - 4) * 6 * $dbu}]
+                set spare_y [expr {$y + ($count / 8 - 4) * 4 * $dbu}]
+            }
+            $inst setLocation $spare_x $spare_y
             $inst setPlacementStatus PLACED
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
-                    tie_input $iterm [expr {$x + $offset}] [expr {$y + $row}]
+                    tie_input $iterm $spare_x $spare_y
                 }
             }
             lappend spares $inst

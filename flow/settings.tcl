@@ -114,6 +114,10 @@ proc keep_eco_room {} {
 # since the repairs time the tree below each root against a budget.
 set hold_eco_taps 1
 
+# Place the spare gates of each lane in one block beside its subtractor,
+# where the ECO revision's guard takes them
+set spread_spares 0
+
 # Hold margins of the repairs
 # Sign-off times the fast corner with minimum RC, which the flow's one
 # extraction model does not give, and found SRAM address pins 0.10 ns short
