@@ -237,11 +237,15 @@ signoff-function:
 meco-function: meco-rtl
 	signoff run signoff/hermippe.toml -D variant=meco --only design,bench -j $(THREADS) --out $(BUILD)/signoff/meco_function
 
+# Bench of the 125 MHz grade at 8.0 ns on release 1.2's RTL
+function-125: meco-rtl
+	signoff run signoff/$(LEVEL_125).toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/function_125
+
 # Everything that runs on each landing
-ci: check-tools signoff-function meco-function layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest
+ci: check-tools signoff-function meco-function function-125 case-generator-selftest layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest
 	@echo "ci: all checks passed"
 
-.PHONY: check-placed check-placed-selftest equiv-placed early signoff-function meco-function ci final-checks eco-final-checks base \
+.PHONY: check-placed check-placed-selftest equiv-placed early signoff-function meco-function function-125 ci final-checks eco-final-checks base \
 	released-base update-views
 
 # Refresh the committed feed points of the sign-off configuration
@@ -262,7 +266,11 @@ extra-drc:
 extra-drc-meco:
 	signoff run signoff/hermippe.toml -D variant=meco -D decks=extra_rules --only drc --out $(BUILD)/signoff/extra_rules_meco
 
-.PHONY: power-sources ir-200um extra-drc extra-drc-meco
+# Run them once on the 125 MHz grade
+extra-drc-125:
+	signoff run signoff/$(LEVEL_125).toml -D decks=extra_rules --only drc --out $(BUILD)/signoff/extra_rules_125
+
+.PHONY: power-sources ir-200um extra-drc extra-drc-meco extra-drc-125
 
 # Outlier guard ECO, on a copy of the RTL and of the routed base database
 ECO_DIR := $(BUILD)/eco
@@ -351,6 +359,9 @@ MECO_DIR := $(BUILD)/meco
 MECO_DESIGN := designs/hermippe-meco.json
 MECO_RTL_FILES = $(patsubst build/meco/%,$(MECO_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_DESIGN)"))["files"]))'))
 export MECO_DIR
+
+# 125 MHz grade of the metal-only level's function
+include scripts/level_125.mk
 
 .PHONY: meco-rtl meco-synth meco released-eco released-meco meco-final-checks
 
@@ -544,7 +555,7 @@ spare-table: $(BUILD)/views/eco/$(DESIGN).v scripts/spare_count.py scripts/netli
 .PHONY: spare-table
 
 # Draw each routed revision, and the ECO revision with its added cells and taken spares marked
-pictures: doc/layout.png doc/layout_eco.png doc/layout_eco_changes.png doc/layout_meco_changes.png
+pictures: doc/layout.png doc/layout_eco.png doc/layout_eco_changes.png doc/layout_meco_changes.png doc/layout_125.png
 
 doc/layout.png: $(BUILD)/detail_route/$(DESIGN).odb flow/picture.tcl
 	STAGE=detail_route IMAGE_WIDTH=900 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
@@ -560,12 +571,19 @@ doc/layout_meco_changes.png: $(MECO_DIR)/$(DESIGN).odb flow/picture.tcl
 	STAGE=meco IMAGE_WIDTH=900 IMAGE_FILE=$@ MARK_CELLS=$(MECO_DIR)/changes.txt QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/picture.tcl
 
+# Draw the 125 MHz grade with its spare gates marked
+$(LEVEL_125_DIR)/route_eco/spares.txt: $(LEVEL_125_DIR)/route_eco/$(DESIGN).odb
+	grep -o '^    - spare_lane[0-9]*_[0-9]* ' $(LEVEL_125_DIR)/route_eco/$(DESIGN).def | awk '{print "spare", $$2}' > $@
+
+doc/layout_125.png: $(LEVEL_125_DIR)/route_eco/$(DESIGN).odb $(LEVEL_125_DIR)/route_eco/spares.txt flow/picture.tcl
+	BUILD=$(LEVEL_125_DIR) STAGE=route_eco IMAGE_WIDTH=900 IMAGE_FILE=$@ MARK_CELLS=$(LEVEL_125_DIR)/route_eco/spares.txt \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+
 .PHONY: pictures
 
 # Tabulate the pins of the base abstract for the integration notes
 doc/pins.rst: views/base/$(DESIGN).lef scripts/pin_table.py scripts/check_abstract.py $(CONSTRAINTS)
 	python3 scripts/pin_table.py $< --sdc constraints/func.sdc constraints/scan_shift.sdc --output $@
 
-include scripts/level_125.mk
 include scripts/views.mk
 include scripts/power.mk

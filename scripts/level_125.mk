@@ -35,7 +35,8 @@ $(GROUP_DIR)/%-8.5.rpt: GROUP_SDC = constraints/func.sdc
 $(GROUP_DIR)/%-8.0.rpt $(GROUP_DIR)/$(LEVEL_125)-%.rpt: GROUP_SDC = constraints/func_125.sdc
 $(GROUP_DIR)/$(LEVEL_125)-detail_place.rpt: GROUP_OPTIONS = GROUP_PLACED=1
 
-$(GROUP_DIR)/%.rpt: scripts/path_groups.tcl $(CONSTRAINTS) $(LEVEL_125_CONSTRAINTS)
+.SECONDEXPANSION:
+$(GROUP_DIR)/%.rpt: $$(GROUP_LAYOUT) scripts/path_groups.tcl $(CONSTRAINTS) $(LEVEL_125_CONSTRAINTS)
 	@mkdir -p $(@D)
 	$(GROUP_OPTIONS) GROUP_DATABASE=$(GROUP_LAYOUT) GROUP_REPORT=$@ SDC=$(GROUP_SDC) \
 		$(PNR) $(PNR_OPTIONS) scripts/path_groups.tcl 2>&1 | tail -1
