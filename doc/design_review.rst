@@ -16,7 +16,11 @@ accepts it (V1 to V3). The power plan of release 1.1 was read against the
 released RTL and flow scripts before the RTL changed (P1 to P5). Release
 1.1 was rebuilt and read as received (W1), and the plan of release 1.2, a
 metal-only change of the ECO revision, was read against the released ECO
-patch, the spare placement and the case list (M1 to M5).
+patch, the spare placement and the case list (M1 to M5). The plan of release
+1.3, a 125 MHz grade of release 1.2's function, was read against the locked
+limits of the grade, the runs record of release 1.2, the synthesis script,
+the constraints, the testbench and the case data (G1 to G5). Release 1.2's
+three low findings as received are kept in the README's list of open items.
 
 The last column names the bench run, check or report that covers each
 finding. An item marked planned does not exist yet or has not been run. An
@@ -527,6 +531,74 @@ commit that marked it.
      - ``make mask-list`` in the runs record, and ``make
        mask-list-selftest``, which sees it fail on a missing and on a
        truncated file.
+   * - G1
+     - The plan counted on a looser synthesis aim and on a tree that puts
+       the loop's launch and capture on one branch. Synthesis already aims
+       at 7.0 ns, and launch and capture already share the lane gate's leaf
+       with -0.09 to -0.16 ns of skew. Cut to 8.0 ns as built, the loops
+       read -0.33, -0.13 and -0.07 ns on lanes 3, 1 and 0.
+     - high
+     - Synthesis times the functional constraints at 6.5 ns and bounds the
+       paths into the running templates at 6.0 ns as a group of their own.
+       The subtractor, d and the selected template are left to the repairs,
+       and a timing ECO on the routed database sizes cells against a margin
+       of 0.35 ns. The macros keep their places, because the trial's
+       placement showed the loops with +0.70 to +1.79 ns and no group that a
+       macro move would help.
+     - The trial's loop report by lane (runs r61 and r66), and the routed
+       level's loop slacks beside the metal-only level's in the README
+       (flow report: +1.121, +0.850, +0.507, +0.473 ns; sign-off setup
+       +0.270 ns, run r67).
+   * - G2
+     - Paths outside the loop had no budget. Lane 3's servo write from the
+       sample step to the DAC code is at -0.06 ns when cut to 8.0 ns, and
+       the base's worst path lies outside the loop.
+     - high
+     - ``make path-groups`` lists every group within 0.6 ns of failing on
+       each level, and the specification gives each group of the released
+       levels its slack at 8.0 ns and its budget.
+     - The table in the specification (section 125 MHz grade, Path groups,
+       run r59), the trial's groups (run r66), and sign-off's setup of the
+       routed level, in which only the loops of lanes 2 and 3 come within
+       0.6 ns.
+   * - G3
+     - Cases made at 8.5 ns test less at 8.0 ns. The resets case's core
+       reset no longer meets the packets placed around it, its last five
+       bytes fall after the case and are dropped without a message, and
+       the workload's last write lands 1,526 cycles later.
+     - high
+     - Twelve new case folders made by the case generator at 8.0 ns, each
+       with the intent of the metal-only level's run that it replaces. The
+       generator refuses a case whose bytes would be sampled after its last
+       cycle at any link phase.
+     - ``make case-generator-selftest``, which sees the generator refuse the
+       locked resets case at 8.0 ns, and ``make g125-case-faults``: 8 of 12
+       cases fail at 8.5 ns and 4 of 5 on release 1.1's ECO RTL, the rest
+       listed misses with their reasons (specification, Bench runs of the
+       grade).
+   * - G4
+     - The released levels share the constraints and the flow that the
+       grade must change, and the committed integration SDC holds the
+       8.5 ns bounds, so editing them in place breaks the released levels'
+       rebuilt checks.
+     - high
+     - The grade builds in a folder of its own and takes its period,
+       bounds, aim, floorplan and tree from settings of its own, which
+       default to the released values.
+     - The release run, in which the base, the ECO revision and the
+       metal-only level rebuild equal to their released views, and the
+       same comparison after each change of the shared flow.
+   * - G5
+     - The plan judged the grade at placement and global route, where this
+       block's estimates once read 0.34 ns apart, more than lane 3's gap.
+     - medium
+     - The offset between the loop slack at global route and the routed,
+       extracted one was measured on the released base before any attempt
+       was judged, and the grade was judged on sign-off's routed and
+       extracted figures only.
+     - The runs record of release 1.3 (run r60: -0.02 to +0.13 ns by lane
+       on the released base; on the grade the flow's routed figure read
+       0.13 ns above sign-off's).
 
 Known limitations
 =================
@@ -555,7 +627,8 @@ Four mutants of sign-off's draws change nothing that a legal input sequence
 can show at the ports. The numbers below are those of release 1.1's draws,
 which differ from release 1.0's because the RTL changed. The metal-only
 level's draws (run r52) leave numbers 5, 96 and 109, the same mutants as
-the ECO revision's, and draw none in the guard-off logic.
+the ECO revision's, and draw none in the guard-off logic. The 125 MHz
+grade's draws on the same RTL (run r67) leave the same three.
 
 Number 31 of the base's draw inverts bit 4 of lane 0's gap count:
 
@@ -625,3 +698,6 @@ same word. In simulation the write takes the fourth edge, so a bench could
 show the mutant only with a link clock period under 34 ns (above 29 MHz) or
 a core clock period over 12.5 ns (below 80 MHz). Both are outside the
 specification, so the mutant is argued here and the RTL is left as it is.
+On the 125 MHz grade the write edge comes at most 5 x 8.0 = 40 ns after the
+launch, and 32 ns in simulation, still before the next ``link_clk`` edge at
+50 ns, so the same argument holds.

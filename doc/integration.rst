@@ -9,13 +9,15 @@ one flat block in IHP SG13G2 with 12 SRAM macros on an L-shaped outline
 around the stimulator's notch, and it runs ``clk`` at 117.6 MHz (8.5 ns) and
 ``link_clk`` at 20 MHz.
 
-The block comes in three revisions. The base (``hermippe-base``) is the
+The block comes in three revisions and a faster grade. The base (``hermippe-base``) is the
 released one. The ECO revision (``hermippe-eco``) adds the outlier guard to
 it without moving a base cell, so both share the outline, the pins, the
 clock tree and the placement of every base cell. The metal-only revision of
 release 1.2 (``hermippe-meco``) changes only wires and vias of the ECO
 revision, so that the guard's threshold k = 15 turns the guard off (see
-Metal-only revision). The behaviour at the ports
+Metal-only revision). The 125 MHz grade of release 1.3
+(``hermippe-125``) is that revision's function closed at 8.0 ns in the same
+outline and pins (see 125 MHz grade). The behaviour at the ports
 is given in the Hermippe-ASE interface, and the plan behind it in the
 Hermippe-ASE specification.
 
@@ -568,6 +570,59 @@ setup +0.209 ns at the slow corner, hold +0.067 ns at the fast corner,
 picoseconds or microwatts of the ECO revision's. Read with the models, its
 integration SDC meets setup by 1.448 ns and hold by 0.029 ns at every corner
 (run r53).
+
+125 MHz grade
+=============
+
+Release 1.3 delivers ``hermippe-125``, a grade of the metal-only revision's
+function closed at 125 MHz (``clk`` at 8.0 ns), for a chip whose core clock
+runs faster. Its ports, its behaviour and its registers are those of the
+metal-only revision, so k = 15 turns the outlier guard off. The front end's
+conversions, the frame rate and the stimulator keep their timing, so a frame
+of 256 cycles takes 2.05 us.
+
+The grade is pin-compatible with release 1.2's abstract. Its outline, pins,
+pin shapes, layers and pin order are release 1.0's, which sign-off's frozen
+check holds against release 1.0's frame (run r67), and the view check holds
+the abstract to the routed DEF (run r69), so it drops into the same slot of
+the chip. It is a full mask set: every cell, wire and the clock tree are its
+own, synthesized and placed anew. Its antenna figures, obstructions, timing
+models and integration SDC are its own, and you must time the chip with its
+views, not with release 1.2's. The views are committed in
+``views/hermippe_125`` and built with::
+
+    make meco-rtl level-125-route_eco level-125-gds views-hermippe_125
+
+The port budgets stay in nanoseconds as at 117.6 MHz, because the
+neighbours' delays do not shrink with the core clock. Only the period and
+the bounds on the resets and crossings change.
+
+=============================  ====================  ==============================================
+Item                           Metal-only revision   125 MHz grade
+=============================  ====================  ==============================================
+``clk`` period, setup          8.5 ns, 0.255 ns      8.0 ns, 0.24 ns
+uncertainty
+ADC in, DAC out, strobes in,   3.4, 3.8, 3.0, 4.6,   3.4, 3.8, 3.0, 4.6, 25 ns
+corrected samples out,         25 ns
+commands in on ``link_clk``
+bound on ``rst_n``,            8.5 ns                8.0 ns
+``link_rst_n`` and the
+crossings
+link clock, scan shift         20 MHz, 25 MHz        20 MHz, 25 MHz
+setup, slow corner             +0.209 ns (run r52)   +0.270 ns (run r67)
+hold, fast corner              +0.067 ns (run r52)   +0.104 ns (run r67)
+power on the workload          3.49 mW at 117.6 MHz  3.66 mW at 125 MHz (run r67)
+static IR drop                 0.042% (run r52)      0.056% (run r67)
+integration SDC with the       setup +1.448 ns,      setup +1.572 ns, hold +0.059 ns (run r69)
+models, worst corner           hold +0.029 ns (r53)
+=============================  ====================  ==============================================
+
+At the slow corner the grade's integration SDC counts the ADC inputs'
+budget as an input delay of 5.619 ns and the corrected samples' as an output
+delay of 2.637 ns from the ``clk`` port, against 5.589 ns and 2.677 ns for
+the metal-only revision, because each level's delays count from its own
+period and its own clock arrival at the port registers. Read each file with
+the model of its own corner, as for the other revisions.
 
 Known limitations
 =================

@@ -40,7 +40,7 @@ and every output on ``clk`` comes from a register.
      - in
      -
      - south, at the elbow
-     - period 8.5 ns, 40 ns in scan shift
+     - period 8.5 ns (8.0 ns on the 125 MHz grade), 40 ns in scan shift
      - core clock
    * - ``rst_n``
      - 1
@@ -411,7 +411,7 @@ list are ignored.
      - a sample whose raw value is 0 or 4095, or whose error x - t has a
        magnitude of at least 2^k, does not update the template
      - from the sample at which the write lands (see below)
-   * - 0x24, metal-only revision
+   * - 0x24, metal-only revision and 125 MHz grade
      - outlier threshold k
      - data[3:0]
      - 15

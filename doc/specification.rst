@@ -936,3 +936,179 @@ each touched net as a whole, d[15] and the lane pairs' at_or_above[14]
 among them, which cross the lanes on Metal4 and Metal5. The front-end
 layers, TopVia1 and TopMetal1 do not change, and sign-off's frozen check
 holds the base layers.
+
+125 MHz grade
+=============
+
+The grade ``hermippe-125`` is release 1.2's function closed at 125 MHz
+(8.0 ns), for a chip whose core clock runs faster. It is a full-layer
+implementation from synthesis up of the base RTL with the outlier guard's
+patch and the guard-off patch applied, so k = 15 turns the guard off as in
+the metal-only revision. It drops into the same slot of the chip: the
+outline, the pins and the pin order are release 1.0's, and sign-off's frozen
+check holds them against the frame of release 1.0's DEF. The front end's
+conversions, the frame rate and the stimulator do not change, so a frame of
+256 cycles takes 2.05 us and the last DAC code comes back earlier than at
+117.6 MHz.
+
+What stays and what changes
+---------------------------
+
+The RTL, the patches and the flow are shared with the released levels. The
+grade therefore takes its period, its bounds, its synthesis aim, its
+floorplan and its tree from settings of its own, which default to the
+released values, and builds in ``build/hermippe_125``. ``make
+level-125-STAGE`` runs any stage of the flow with those settings, and the
+base, the ECO revision and the metal-only level rebuild equal to their
+released views.
+
+==========================  ==============================  ==================================
+Item                        Released levels                 125 MHz grade
+==========================  ==============================  ==================================
+RTL                         base, ECO patch, guard-off      base with both patches, as
+                            patch                           released
+pins, pin order, outline    release 1.0's                   release 1.0's
+core clock                  8.5 ns, 0.255 ns setup          8.0 ns, 0.24 ns setup uncertainty
+                            uncertainty                     (3%)
+bounds on the resets and    8.5 ns                          8.0 ns, one core period
+crossings
+port budgets                ADC in 3.4 ns, DAC out 3.8 ns,  the same nanoseconds, since the
+                            strobes in 3.0 ns, corrected    neighbours' delays do not shrink
+                            samples out 4.6 ns, commands    with the core clock
+                            in 25 ns on ``link_clk``
+link clock, scan shift      20 MHz, 25 MHz                  20 MHz, 25 MHz
+synthesis aim               one period of 7.0 ns            the functional constraints at
+                                                            6.5 ns, with the template loop
+                                                            bounded at 6.0 ns
+subtractor, d, selected     held as synthesized for the     left to the repairs
+template                    ECO
+spare gates                 84 a lane beside the            84 a lane of the same kinds,
+                            subtractor                      spread over the lane's logic, each
+                                                            with a tie of its own
+last stage                  detailed routing                a timing ECO on the routed database
+macros                      release 1.0's places            release 1.0's places, since the
+                                                            trial's placement showed no group
+                                                            that a move would help
+==========================  ==============================  ==================================
+
+The constraint files are ``constraints/func_125.sdc``,
+``constraints/scan_shift_125.sdc`` and ``constraints/synthesis_125.sdc``,
+which set the period and read the common files, and the layout settings are
+``flow/levels/hermippe_125.tcl``.
+
+Loop budget
+-----------
+
+The template loop must stay one cycle. On the metal-only level at 8.5 ns,
+lane 3's loop has +0.153 ns with a data path of 7.63 ns, of which 3.06 ns
+are buffers and inverters on the multiplexer's select lines and in the
+write-enable tree behind the guard. Cutting the period by 0.5 ns removes
+only 0.015 ns of uncertainty, and the same routed layouts timed with the
+grade's constraints read -0.33, -0.13 and -0.07 ns on lanes 3, 1 and 0 and
++0.08 ns on lane 2 (run r59). Lane 3 therefore needs about 0.35 ns, and
+every lane some margin on top.
+
+The gain cannot come from the clock tree. The loop's launch and capture
+share the lane gate's leaf and part only at two clock gates of the RTL, with
+-0.09 to -0.16 ns of skew, so the tree can give about 0.1 ns at most. It
+cannot come from a looser aim either: synthesis already maps at 7.0 ns for
+the released levels, because at the real period the loop's adders were left
+up to 1 ns short. The grade's synthesis times the functional constraints at
+6.5 ns, 1.5 ns under its period, and bounds every path into the running
+templates at 6.0 ns as a group of its own. The placement is left to keep
+each lane's loop compact beside its store, and the subtractor, d and the
+selected template, which the base holds for the ECO, are left to the
+repairs. The flow's routed figure must reach 0.35 ns more than sign-off's
+zero, because sign-off's maximum-RC wires loaded the weak drivers of long
+nets about 8% more than the flow's extraction, which cost 0.28 ns on lane
+3's loop in the grade's first routed layout (run r61).
+
+Path groups
+-----------
+
+Every group of paths within 0.6 ns of failing at 8.5 ns on a released level
+is listed below with its slack on the routed layouts cut to 8.0 ns, which
+is what the grade must gain (``make path-groups``, run r59). A group is
+named by its endpoints, and the slacks are at the slow corner on extracted
+wires. The servo's write path runs from the sample step to the DAC code.
+
+===========================  ====================  ====================  ============================
+Group                        8.5 ns, base, ECO,    8.0 ns, base, ECO,    Budget at 8.0 ns
+                             metal-only            metal-only
+===========================  ====================  ====================  ============================
+lane 3 template loop         +0.78, +0.15, +0.15   +0.30, -0.33, -0.33   0 at sign-off, and 0.35 ns
+                                                                         at the flow's routed figure
+lane 1 template loop         +0.69, +0.35, +0.35   +0.20, -0.13, -0.13   as lane 3
+lane 0 template loop         +0.82, +0.43, +0.42   +0.33, -0.05, -0.07   as lane 3
+lane 2 template loop         +0.72, +0.58, +0.56   +0.23, +0.09, +0.08   as lane 3
+lane 3 servo write           +0.43, +0.42, +0.42   -0.06, -0.06, -0.06   0 at sign-off
+===========================  ====================  ====================  ============================
+
+The template store's read paths, from each SRAM's data outputs into the
+read field, come within 0.6 ns only at 8.0 ns (+0.27 to +0.48 ns), and are
+held to 0 at sign-off like the rest. Every other group has more than 0.6 ns
+at 8.0 ns on every released level.
+
+Power at 125 MHz
+----------------
+
+The metal-only level draws 3.494 mW on its workload at 117.6 MHz. The clock
+tree and the free-running flip-flops scale with the clock, to about
+3.71 mW at 125 MHz, and faster cells add to it. That leaves about 0.3 mW
+against the target of 4.0 mW, so cells are upsized only where timing needs
+it. The grade's workload keeps the front end's 30 kS/s, so its frames are
+4,166 and 4,167 cycles apart.
+
+Bench runs of the grade
+-----------------------
+
+The locked testbench runs the grade unchanged at 8.0 ns through its period
+option. The cases of the other levels were made at 8.5 ns, with commands
+timed in link cycles and resets in core cycles, so at 8.0 ns their commands
+drift by up to 1,500 cycles, the resets case's core reset misses the packets
+placed around it, and bytes after a case's last cycle are dropped. The
+grade therefore runs twelve new case folders, made by the case generator at
+8.0 ns, each with the intent of the metal-only level's run that it
+replaces. The generator refuses a case whose command bytes would be sampled
+after its last cycle at any link phase (``make case-generator-selftest``
+shows the refusal).
+
+===================  ================================================  =====================  ===================
+Run                  Intent                                            At 8.5 ns              On release 1.1's
+                                                                                              ECO RTL
+===================  ================================================  =====================  ===================
+``workload_125``     the power workload at 30 kS/s; k stays 15 until   fails                  miss
+                     a write sets k = 7 in mid-frame
+``eco_125``          the ``eco`` probes with the templates steered at  miss                   fails
+                     k = 14
+``guard_125``        the ``eco_guard`` probes of every k below 15,     fails                  fails
+                     steered at k = 14, and a last frame at k = 15
+``probe_125``        rails and errors of 2^15 and more at k = 15, and  fails                  fails
+                     k from 14 to 15 and back in mid-frame, at three
+                     link phases
+``smoke_125``        both resets, the SRAM clear and three frames      miss                   
+``tracker_125``      every legal tracker transition                    miss                   
+``frames_125``       frame and burst rules                             miss                   
+``numerics_125``     loop and servo arithmetic, with rail samples in   fails                  fails
+                     RESUME
+``config_125``       configuration writes around frame boundaries at   fails                  
+                     17 link phases
+``parser_125``       packet framing                                    fails                  
+``resets_125``       link and core resets in mid-traffic, each inside  fails                  
+                     the packets placed around it, and two core
+                     resets in mid-frame that find every port
+                     carrying an output
+``gating_125``       hazards of the clock gates                        fails                  
+===================  ================================================  =====================  ===================
+
+``make g125-case-faults`` runs the cases at 8.5 ns and those that probe
+k = 15 on release 1.1's ECO RTL, and requires every case to fail but the
+listed misses, whose outputs cannot show the fault. At 8.5 ns,
+``smoke_125`` has no packet and counts its only reset in core cycles,
+every write of ``frames_125`` lands during the SRAM clear at either period,
+the writes of k in ``eco_125`` land before the first frame or in a frame
+whose groups are all in FREEZE, and the earlier writes of ``tracker_125``
+reach groups that are IDLE, or in RESUME past their blank length with the
+step unchanged. ``workload_125`` shows no difference on release 1.1's RTL,
+because no rail sample or error of 2^15 or more meets a group in RESUME
+before k = 7 lands.

@@ -57,3 +57,15 @@ r55,6e2bb8c,masks,,,,,,,,"make mask-list on the merged GDS files: the same 9 lay
 r56,6e2bb8c,signoff,0.614,0.000,0.074,0,0,407349,52.1,"release 1.2 run (make signoff SIGNOFF_OPTIONS=--release in a clean clone beside the lock folder with an empty build folder): SIGNOFF PASS hermippe-base, rebuilt equal to the released base"
 r57,6e2bb8c,signoff,0.210,0.000,0.067,0,0,409539,52.1,"release 1.2 run in the same clone: SIGNOFF PASS hermippe-eco, rebuilt equal to the released ECO revision"
 r58,6e2bb8c,signoff,0.209,0.000,0.067,0,0,409539,52.1,"release 1.2 run in the same clone: SIGNOFF PASS hermippe-meco, 0 cells added, removed, moved or resized, 68 nets rerouted; 1643 s for the three levels and the own checks"
+r59,8e09d2d,timing,,,,,,,,"make path-groups on the routed base, ECO revision and metal-only level at 8.5 ns and with the 125 MHz grade's constraints: cut to 8.0 ns the loops of lanes 3, 1 and 0 read -0.332, -0.133 and -0.065 ns (metal-only) and lane 3's servo write -0.063 ns"
+r60,8e09d2d,global_route,,,,,,,,"loop slack by lane at global route against the routed, extracted figure on the released base (flow reports, 8.5 ns): offsets +0.094, -0.017, +0.084, +0.128 ns"
+r61,8e09d2d,placement,,,,,,,,"trial of the 125 MHz grade (before commit 8e09d2d, the base's held nets): synthesis 16124 cells, loop estimate 6.38 ns; placement loop slack +1.442, +1.790, +0.933, +0.696 ns, template read -0.002 to +0.043 ns; no macro moved"
+r62,8e09d2d,route,-0.040,-0.086,0.297,0,0,413495,52.2,"first routed attempt of the grade (before commit 8e09d2d): flow -0.040 ns, +0.187 ns after a timing ECO at 0.05 ns margin; sign-off --only: setup -0.095 ns on the threshold mask nets, fanout 11 on the held selected nets"
+r63,8e09d2d,route,0.442,0.000,0.315,0,0,410689,52.1,"second attempt, nets free and ECO margin 0.35 ns (before commit 8e09d2d): sign-off --only: equivalence fails, lane 3's servo SRAM clocked below the lane gate"
+r64,565525f,route,0.380,0.000,0.306,0,0,,,"third attempt with the tree's feed list fixed: sign-off --only passes, setup +0.251 ns, hold +0.090 ns"
+r65,54af516,signoff,0.251,0.000,0.090,0,0,409956,,"whole sign-off of the third attempt with the grade's cases: every check passes but record (no row yet), 3.666 mW"
+r66,bfa2083,route,0.473,0.000,0.314,0,0,412787,52.2,"spare gates spread over each lane's logic: flow -0.101 ns after routing, +0.473 ns after the timing ECO (68 cells added, 7 resized); sign-off --only setup +0.270 ns, hold +0.104 ns"
+r67,94bfec7,signoff,0.270,0.000,0.104,0,0,412787,52.2,"whole sign-off with --record: SIGNOFF PASS hermippe-125, 3.658 mW, IR 0.056%, frozen outline, pins and pin order 0 changes"
+r68,94bfec7,drc,,,,,0,,,"kit's extra DRC rules on the 125 MHz grade's GDS (make extra-drc-125): 862 rules, 0 markers, 793 s"
+r69,94bfec7,views,,,,,,,,"view checks (make check-views check-views-selftest) on all four levels: the grade's integration SDC meets setup by 1.572 ns and hold by 0.059 ns at every corner"
+r70,54af516,bench,,,,,,,,"make g125-case-faults and case-generator-selftest: 8 of 12 cases fail at 8.5 ns, 4 of 5 on release 1.1's ECO RTL, the rest listed misses; the self-tests see the check and the generators fail"

@@ -1,4 +1,21 @@
 name,figure,value
+hermippe-125,bench_cycles,60362
+hermippe-125,bench_dac_return_ns,2088
+hermippe-125,bench_frame_cycles,256
+hermippe-125,bench_latency_cycles,5
+hermippe-125,cell_area_um2,412787
+hermippe-125,core_area_um2,5.64728e+06
+hermippe-125,die_area_um2,5.72064e+06
+hermippe-125,excepted_endpoints,1406
+hermippe-125,exceptions,10
+hermippe-125,hold_slack_ns,0.103992
+hermippe-125,max_delays_ns,8
+hermippe-125,period_ns,8
+hermippe-125,power_mw,3.65837
+hermippe-125,setup_slack_ns,0.269732
+hermippe-125,synth_cells,16112
+hermippe-125,timed_endpoints,22042
+hermippe-125,wire_length_um,2.11261e+06
 hermippe-base,bench_cycles,56932
 hermippe-base,bench_dac_return_ns,2218.5
 hermippe-base,bench_frame_cycles,256
