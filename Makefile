@@ -209,7 +209,7 @@ check-placed: $(BUILD)/detail_place/$(DESIGN).odb
 # Show that the checks reject a constraint that matches nothing
 check-placed-selftest: $(BUILD)/detail_place/$(DESIGN).odb
 	@mkdir -p $(BUILD)/check_placed
-	sed 's#\[file join \[file dirname \[info script\]\] common.tcl\]#constraints/common.tcl#' $(SDC) > $(BUILD)/check_placed/unmatched.sdc
+	sed 's#\[file join \[file dirname \[info script\]\] \([a-z_]*\.[a-z]*\)\]#constraints/\1#' $(SDC) > $(BUILD)/check_placed/unmatched.sdc
 	echo 'set_false_path -from [get_ports no_such_port]' >> $(BUILD)/check_placed/unmatched.sdc
 	@if CHECK_STAGE=detail_place SDC=$(BUILD)/check_placed/unmatched.sdc $(PNR) $(PNR_OPTIONS) flow/ci_checks.tcl \
 			> $(BUILD)/check_placed/unmatched.log 2>&1; then \
