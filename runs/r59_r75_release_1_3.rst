@@ -158,3 +158,26 @@ After each change of the shared constraints and flow (commits 787c985,
 565525f, 8e09d2d and bfa2083), the base, the ECO revision and the
 metal-only level were rebuilt and found equal to their released views, and
 their synthesized netlist was unchanged byte for byte.
+
+Release run
+-----------
+
+CI passed on a clean checkout with an empty HOME in 176 s on commit 623e044
+(run r71), with the grade's bench and the generators' self-tests added.
+On that commit, ``make signoff SIGNOFF_OPTIONS=--release`` ran in a clean
+clone beside the lock folder with an empty build folder and exited 0 after
+2,250 s. It rebuilt the base, the ECO revision and the metal-only level equal
+to their released views (8 checksums each), then the grade from synthesis
+up, and ran the whole sign-off and the project's own checks on each:
+
+=====  ==============  ============  ============  =========  ==============================
+Run    Level           Setup (slow)  Hold          Power      Lock, rebuilt, frozen, record
+=====  ==============  ============  ============  =========  ==============================
+r72    hermippe-base   +0.614 ns     +0.074 ns     3.455 mW   pass
+r73    hermippe-eco    +0.210 ns     +0.067 ns     3.494 mW   pass
+r74    hermippe-meco   +0.209 ns     +0.067 ns     3.494 mW   pass
+r75    hermippe-125    +0.270 ns     +0.104 ns     3.658 mW   pass
+=====  ==============  ============  ============  =========  ==============================
+
+Every level ended in SIGNOFF PASS, and the grade's figures equal run r67's.
+The excerpts are ``runs/signoff_r72.txt`` to ``runs/signoff_r75.txt``.

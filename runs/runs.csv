@@ -69,3 +69,8 @@ r67,94bfec7,signoff,0.270,0.000,0.104,0,0,412787,52.2,"whole sign-off with --rec
 r68,94bfec7,drc,,,,,0,,,"kit's extra DRC rules on the 125 MHz grade's GDS (make extra-drc-125): 862 rules, 0 markers, 793 s"
 r69,94bfec7,views,,,,,,,,"view checks (make check-views check-views-selftest) on all four levels: the grade's integration SDC meets setup by 1.572 ns and hold by 0.059 ns at every corner"
 r70,54af516,bench,,,,,,,,"make g125-case-faults and case-generator-selftest: 8 of 12 cases fail at 8.5 ns, 4 of 5 on release 1.1's ECO RTL, the rest listed misses; the self-tests see the check and the generators fail"
+r71,623e044,ci,,,,,,,,"make ci through .ci/run on a clean checkout with an empty HOME: all checks passed in 176 s, the grade's bench and the generators' self-tests included"
+r72,623e044,signoff,0.614,0.000,0.074,0,0,407349,52.1,"release 1.3 run (make signoff SIGNOFF_OPTIONS=--release in a clean clone beside the lock folder with an empty build folder): SIGNOFF PASS hermippe-base, rebuilt equal to the released base"
+r73,623e044,signoff,0.210,0.000,0.067,0,0,409539,52.1,"release 1.3 run in the same clone: SIGNOFF PASS hermippe-eco, rebuilt equal to the released ECO revision"
+r74,623e044,signoff,0.209,0.000,0.067,0,0,409539,52.1,"release 1.3 run in the same clone: SIGNOFF PASS hermippe-meco, rebuilt equal to the released metal-only level"
+r75,623e044,signoff,0.270,0.000,0.104,0,0,412787,52.2,"release 1.3 run in the same clone: SIGNOFF PASS hermippe-125, frozen outline, pins and pin order 0 changes, record 19 of 19; 2250 s for the four levels and the own checks"
