@@ -4,6 +4,7 @@ import argparse
 import filecmp
 import os
 import random
+import re
 import sys
 import tempfile
 from pathlib import Path
@@ -17,7 +18,7 @@ import make_cases
 from casegen import LANES, SCAN_ORDER, Case, CaseError, check_case
 from make_cases import dac_valid, data_word, port_words, read_expectations, short_frames
 from model.hermippe_model import (CLEAR_CYCLES, DAC_BASE, DAC_BITS, FRAME_SAMPLES, GROUP_CHANNELS, LANE_GROUPS,
-                                  PHASES)
+                                  PHASES, Inputs)
 
 if LANES != 2:
     raise SystemExit(f"the model was imported with {LANES} lanes before this script could select two")
@@ -437,6 +438,38 @@ def gating():
 
 # Checks of the two-lane cases
 
+STATED_CHANNEL = re.compile(r"last sample \(channel (\d+)\)")
+
+
+def check_gap_channel(name, description, stimulus, writes, eco, guard_off):
+    # Hold the description to a frame's last channel
+    stated = STATED_CHANNEL.search(" ".join(description.split()))
+    if stated is None:
+        raise CaseError(f"{name}: the description names no channel for the last sample before the gap")
+    if int(stated.group(1)) != LAST_CHANNEL:
+        raise CaseError(f"{name}: the description states channel {stated.group(1)} for the last sample before the "
+                        f"gap, but a full frame ends on channel {LAST_CHANNEL}")
+
+    # Find the one long gap of each lane in the stream
+    inputs = [Inputs.from_word(word) for word in stimulus]
+    model = make_cases.replay(make_cases.StateLog(eco, guard_off), stimulus, writes)
+    for lane in range(LANES):
+        cycles = [cycle for cycle, entry in enumerate(inputs) if entry.valid[lane]]
+        gaps = [before for before, after in zip(cycles, cycles[1:]) if after - before - 1 >= make_cases.GATING_GAP]
+        if len(gaps) != 1:
+            raise CaseError(f"{name}: lane {lane} has {len(gaps)} idle runs of {make_cases.GATING_GAP} cycles or "
+                            f"more between samples, not one")
+
+        # Take the channel that the model gives the sample
+        entry = model.log.get((lane, gaps[0]))
+        if entry is None or entry[0] != LAST_CHANNEL:
+            found = "not processed" if entry is None else f"channel {entry[0]}"
+            raise CaseError(f"{name}: the last sample of lane {lane} before the gap (cycle {gaps[0]}) is {found}, "
+                            f"not channel {LAST_CHANNEL} as the description states")
+    print(f"{name}: the last sample of each lane before the {make_cases.GATING_GAP:,}-cycle gap is channel "
+          f"{LAST_CHANNEL}")
+
+
 def check_reserved_writes(case, result):
     # A write to 0x22 or 0x23 must change the trace if it were decoded as a gain, so its silence shows
     stimulus = case.stimulus()
@@ -505,6 +538,7 @@ def build_case(name, folder=None):
         make_cases.check_busy_resets(case, CASES)
     if hasattr(case, "gating"):
         make_cases.check_gating(case, result)
+        check_gap_channel(case.name, case.description, case.stimulus(), result.writes, case.eco, case.guard_off)
     if hasattr(case, "mid_frame_writes"):
         make_cases.check_mid_frame_writes(case, result)
     if hasattr(case, "reserved_writes"):
@@ -529,7 +563,11 @@ def check_folders(names):
         if name not in BUILDERS or not folder.is_dir():
             raise CaseError(f"{name}: no such case in the list or no folder {folder}")
         if name not in RESET_CASES:
-            check_case(folder, **LEVEL)
+            result = check_case(folder, **LEVEL)
+            if name == "gating":
+                description = (folder / "case.txt").read_text().partition("\n\n")[2]
+                stimulus, _ = read_expectations(folder)
+                check_gap_channel(name, description, stimulus, result.writes, **LEVEL)
             continue
         with tempfile.TemporaryDirectory() as scratch:
             build_case(name, Path(scratch) / name)
@@ -614,6 +652,33 @@ def self_test():
             case, result = small(Path(scratch))
             check_every_bin(case, result)
     expect_error("a short case said to reach every bin", few_bins, "miss transition bin")
+
+    # Cut the gating case's RESUME frame after channel 478, so the gap follows that channel
+    case = gating()
+    keep = SCAN_ORDER.index(LAST_CHANNEL - 1) + 1
+    for lane, (first, last) in case.gating["resume_frame"].items():
+        for cycle in range(first + keep, last + 1):
+            del case.samples[lane, cycle]
+    stimulus, result = case.build()
+
+    # Refuse the moved gap, a description that disagrees and a gap broken by a sample
+    def moved(description=case.description, extra_sample=None):
+        def action():
+            altered = list(stimulus)
+            if extra_sample is not None:
+                inputs = Inputs.from_word(altered[extra_sample])
+                inputs.valid[0] = 1
+                altered[extra_sample] = inputs.word()
+            check_gap_channel(case.name, description, altered, result.writes, case.eco, case.guard_off)
+        return action
+    expect_error(f"a gap that follows channel {LAST_CHANNEL - 1}", moved(), f"is channel {LAST_CHANNEL - 1}, not")
+    expect_error("a description that names the moved channel",
+                 moved(case.description.replace(f"(channel {LAST_CHANNEL})", f"(channel {LAST_CHANNEL - 1})")),
+                 "but a full frame ends")
+    expect_error("a description without the channel",
+                 moved(case.description.replace(f" (channel {LAST_CHANNEL})", "")), "names no channel")
+    gap_middle = case.gating["resume_frame"][0][1] + make_cases.GATING_GAP // 2
+    expect_error("a sample in the middle of the gap", moved(extra_sample=gap_middle), "0 idle runs")
 
     print(f"self-test {'FAILED' if failures else 'passed'} ({failures} failures)")
     return failures
