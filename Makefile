@@ -629,3 +629,4 @@ doc/pins.rst: views/base/$(DESIGN).lef scripts/pin_table.py scripts/check_abstra
 
 include scripts/views.mk
 include scripts/power.mk
+include scripts/stage_inputs.mk
