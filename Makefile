@@ -174,8 +174,8 @@ signoff:
 	$(MAKE) route base views-base released-base
 	$(MAKE) eco-rtl eco-synth eco views-eco released-eco
 	$(MAKE) meco-rtl meco-synth meco views-meco released-meco
-	$(MAKE) level-125-route_eco level-125-gds level-125-base views-$(LEVEL_125)
-	$(MAKE) level-2lane-route_eco level-2lane-gds level-2lane-base views-$(LEVEL_2LANE)
+	$(MAKE) level-125-route_eco level-125-gds level-125-base views-$(LEVEL_125) released-$(LEVEL_125)
+	$(MAKE) level-2lane-route_eco level-2lane-gds level-2lane-base views-$(LEVEL_2LANE) released-$(LEVEL_2LANE)
 	status=0; signoff run signoff/hermippe.toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) final-checks || status=1; \
 	signoff run signoff/hermippe.toml -D variant=eco $(SIGNOFF_OPTIONS) || status=$$?; \
@@ -186,21 +186,37 @@ signoff:
 	$(MAKE) level-125-final-checks || status=1; \
 	signoff run signoff/$(LEVEL_2LANE).toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) 2lane-final-checks || status=1; \
-	$(MAKE) check-views check-views-selftest || status=1; \
+	$(MAKE) check-views check-views-selftest check-views-spef check-views-spef-selftest || status=1; \
 	exit $$status
 
-# Hold the base just built to the released one, whose views' checksums are committed
-released-base: $(BUILD)/views/base/views.sha256
-	@test -f views/base/views.sha256 || { echo "FAIL: no committed views/base/views.sha256"; exit 1; }
-	@diff views/base/views.sha256 $< || { echo "FAIL: the base differs from the released base"; exit 1; }
-	@echo "PASS: the base equals the released base ($$(wc -l < $<) views)"
+# Hold a level just built to its committed views: the layout to the released
+# layout's checksums, which the view build never rewrites, and the timing
+# views to the committed ones
+# $(1) names the level's views, $(2) the level in words
+define released_level
+released-$(1)-layout: $$(BUILD)/views/$(1)/layout.sha256
+	@test -f views/$(1)/layout.sha256 || { echo "FAIL: no committed views/$(1)/layout.sha256"; exit 1; }
+	@diff views/$(1)/layout.sha256 $$< || { echo "FAIL: the layout of $(2) differs from the released one"; exit 1; }
+	@echo "PASS: the layout of $(2) equals the released one ($$$$(wc -l < $$<) views)"
 
-# Copy the views that the repository keeps into views/, after a change of the layout
-COMMITTED_VIEWS = $(DESIGN).lef $(DESIGN).slow.lib $(DESIGN).typ.lib $(DESIGN).fast.lib $(VIEWS_SDC) views.sha256
-update-views: views-base views-eco views-meco views-$(LEVEL_125) update-views-2lane
-	for revision in base eco meco $(LEVEL_125); do \
+released-$(1): released-$(1)-layout $$(BUILD)/views/$(1)/timing.sha256
+	@test -f views/$(1)/timing.sha256 || { echo "FAIL: no committed views/$(1)/timing.sha256"; exit 1; }
+	@diff views/$(1)/timing.sha256 $$(BUILD)/views/$(1)/timing.sha256 || \
+		{ echo "FAIL: the timing views of $(2) differ from the committed ones"; exit 1; }
+	@echo "PASS: the timing views of $(2) equal the committed ones ($$$$(wc -l < $$(BUILD)/views/$(1)/timing.sha256) views)"
+
+.PHONY: released-$(1) released-$(1)-layout
+endef
+
+# Copy the timing views that the repository keeps into views/, after a change
+# of their basis; the layout's checksums are never copied
+views_committed = $(1).lef $(call views_libs,$(1)) $(call views_sdc,$(1)) timing.sha256
+update-views:
+	$(MAKE) --no-print-directory $(addprefix views-,base eco meco $(LEVEL_125) $(LEVEL_2LANE))
+	for revision in base eco meco $(LEVEL_125) $(LEVEL_2LANE); do \
+		top=$(DESIGN); test $$revision = $(LEVEL_2LANE) && top=$(LEVEL_2LANE); \
 		mkdir -p views/$$revision; \
-		for file in $(COMMITTED_VIEWS); do cp $(BUILD)/views/$$revision/$$file views/$$revision/; done; \
+		for file in $(call views_committed,$$top); do cp $(BUILD)/views/$$revision/$$file views/$$revision/; done; \
 	done
 
 # Netlist of the placed design, scan chains included
@@ -298,7 +314,7 @@ export ECO_DIR
 ECO_BASE := $(BUILD)/detail_route/$(DESIGN)
 define eco_base_check
 	@test -f $(ECO_BASE).odb -a -f $(ECO_BASE).def -a -f $(ECO_BASE).v || { echo "No routed base in $(BUILD)/detail_route"; exit 1; }
-	$(MAKE) --no-print-directory released-base
+	$(MAKE) --no-print-directory released-base-layout
 endef
 
 .PHONY: eco-rtl eco-synth eco eco-check eco-gds
@@ -404,24 +420,12 @@ $(MECO_DIR)/synth/$(DESIGN).v: $(MECO_DIR)/rtl/outlier_guard.sv $(SYNTH_SCRIPT) 
 	$(SYNTH_COMMAND) 2>&1 | tee $(@D)/synth.log
 	cp $@ $(MECO_DIR)/$(DESIGN).synth.v
 
-# Hold the ECO revision and the metal-only level just built to the released
-# ones, whose views' checksums are committed
-released-eco: $(BUILD)/views/eco/views.sha256
-	@test -f views/eco/views.sha256 || { echo "FAIL: no committed views/eco/views.sha256"; exit 1; }
-	@diff views/eco/views.sha256 $< || { echo "FAIL: the ECO revision differs from the released one"; exit 1; }
-	@echo "PASS: the ECO revision equals the released one ($$(wc -l < $<) views)"
-
-released-meco: $(BUILD)/views/meco/views.sha256
-	@test -f views/meco/views.sha256 || { echo "FAIL: no committed views/meco/views.sha256"; exit 1; }
-	@diff views/meco/views.sha256 $< || { echo "FAIL: the metal-only level differs from the released one"; exit 1; }
-	@echo "PASS: the metal-only level equals the released one ($$(wc -l < $<) views)"
-
 # Rewire the released ECO revision's spares and tie nets, route the changed
 # nets and merge the GDS
 meco: $(MECO_DIR)/$(DESIGN).gds
 
 $(MECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/$(DESIGN).odb flow/meco.tcl flow/eco_common.tcl flow/reports.tcl flow/settings.tcl
-	$(MAKE) --no-print-directory released-eco
+	$(MAKE) --no-print-directory released-eco-layout
 	@mkdir -p $(MECO_DIR)
 	$(PNR) $(PNR_OPTIONS) flow/meco.tcl 2>&1 | tee $(MECO_DIR)/meco.log
 
@@ -629,4 +633,11 @@ doc/pins.rst: views/base/$(DESIGN).lef scripts/pin_table.py scripts/check_abstra
 
 include scripts/views.mk
 include scripts/power.mk
+include scripts/post_layout_levels.mk
 include scripts/stage_inputs.mk
+
+$(eval $(call released_level,base,the base))
+$(eval $(call released_level,eco,the ECO revision))
+$(eval $(call released_level,meco,the metal-only level))
+$(eval $(call released_level,$(LEVEL_125),the 125 MHz grade))
+$(eval $(call released_level,$(LEVEL_2LANE),the two-lane derivative))

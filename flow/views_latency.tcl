@@ -1,9 +1,11 @@
 # Clock arrival at the port budgets' reference pins
 
 source flow/settings.tcl
+source $::env(POST_LAYOUT_SETTINGS)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set work $::env(VIEWS_WORK)
+set tag [expr {$library_basis eq "kit" ? "rev[string map {. _} $library_revision]." : ""}]
 
 # Read the routed block with this corner's wires
 foreach lib [set ${corner}_libs] {
@@ -18,7 +20,7 @@ read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]
 
 # Record each clock's reference pin and the early and late arrival of its rising edge there
-set output $work/latency.$mode.$corner.tcl
+set output $work/latency.$tag$mode.$corner.tcl
 set file [open $output w]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set words [at_mean_arrival $clock]

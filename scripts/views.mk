@@ -15,12 +15,16 @@ VIEWS_MODES := func scan_shift
 VIEWS_OBSTRUCT := GatPoly Cont Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
 
 # Name the views of a top
-views_text = $(1).v $(1).pg.v $(foreach corner,$(VIEWS_CORNERS),$(1).$(corner).lib $(1).$(corner).spef)
-views_large = $(sort $(1).gds $(1).def $(1).odb $(1).v $(1).pg.v $(foreach corner,$(VIEWS_CORNERS),$(1).$(corner).spef))
-views_sdc = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(1).$(mode).$(corner).sdc))
-views_files = $(call views_large,$(1)) $(1).lef $(foreach corner,$(VIEWS_CORNERS),$(1).$(corner).lib) $(call views_sdc,$(1))
-VIEWS_TEXT := $(call views_text,$(DESIGN))
-VIEWS_LARGE := $(call views_large,$(DESIGN))
+# Beside the timing models and integration constraints of sign-off's
+# library, a second set at the kit's library revision is named by it.
+VIEWS_KIT_TAG := rev0_1_4.
+views_libs = $(foreach tag,$(if $(2),$(2),- $(VIEWS_KIT_TAG)),$(foreach corner,$(VIEWS_CORNERS),$(1).$(subst -,,$(tag))$(corner).lib))
+views_sdc = $(foreach tag,- $(VIEWS_KIT_TAG),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(1).$(subst -,,$(tag))$(mode).$(corner).sdc)))
+views_spef = $(foreach corner,$(VIEWS_CORNERS),$(1).$(corner).spef)
+views_text = $(1).v $(1).pg.v $(call views_libs,$(1)) $(call views_spef,$(1))
+views_layout = $(1).def $(1).gds $(1).odb $(1).pg.v $(1).v
+views_timing = $(call views_spef,$(1)) $(call views_libs,$(1)) $(call views_sdc,$(1))
+views_files = $(call views_layout,$(1)) $(1).lef $(call views_timing,$(1))
 VIEWS_SDC := $(call views_sdc,$(DESIGN))
 VIEWS_FILES := $(call views_files,$(DESIGN))
 
@@ -38,12 +42,11 @@ VIEWS_TOOL_NAMES := $(notdir $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstwo
 # top, $(6) the LEFs that read its DEF, and $(7) its level settings and
 # the files that they source, if the sessions must read them
 define views_revision
-views-$(1): $(VIEWS_DIR)/views/$(1)/views.sha256
+views-$(1): $(VIEWS_DIR)/views/$(1)/layout.sha256 $(VIEWS_DIR)/views/$(1)/timing.sha256
 
 # Keep the sessions' files, which pattern rules would otherwise delete
 .SECONDARY: $(addprefix $(VIEWS_DIR)/views/work/$(1)/,$(call views_text,$(5)) $(5).pins.lef \
-	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),latency.$(mode).$(corner).tcl)) \
-	$(foreach corner,$(VIEWS_CORNERS),$(5).$(corner).lib))
+	$(foreach tag,- $(VIEWS_KIT_TAG),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),latency.$(subst -,,$(tag))$(mode).$(corner).tcl))))
 
 # Restart on a change of the routed revision's content
 $(VIEWS_DIR)/views/work/$(1)/inputs.sha256: FORCE
@@ -56,24 +59,26 @@ $(VIEWS_DIR)/views/work/$(1)/sdc/func$(4).sdc: $(CONSTRAINTS) $(if $(4),$(wildca
 	for file in $$(sort constraints/func$(4).sdc constraints/func.sdc constraints/common.tcl constraints/clocks.tcl); do \
 		grep -v '^set_driving_cell' $$$$file > $$(@D)/$$$$(basename $$$$file); done
 
-# Extract and write the timing model at each corner, and the netlists and pins at the slow one
-$(VIEWS_DIR)/views/work/$(1)/$(5).%.lib: $(VIEWS_DIR)/views/work/$(1)/inputs.sha256 \
-		$(VIEWS_DIR)/views/work/$(1)/sdc/func$(4).sdc flow/views.tcl flow/settings.tcl $(7)
-	VIEWS_CORNER=$$* VIEWS_WORK=$$(@D) VIEWS_DATABASE=$(2).odb VIEWS_SDC=func$(4).sdc $(if $(7),LEVEL_SETTINGS=$(firstword $(7))) \
-		$$(PNR) $$(PNR_OPTIONS) flow/views.tcl 2>&1 | tee $$(@D)/$$*.log
-$(if $(7),$(call views_after_slow,$(VIEWS_DIR)/views/work/$(1)/$(5)))
+# Extract the wires as sign-off does and write the timing model of each
+# corner, and the netlists and pins once; the typical and fast sessions and
+# those of the kit's library read the wires that the slow session writes
+$(addprefix $(VIEWS_DIR)/views/work/$(1)/,$(call views_libs,$(5),-)): $(VIEWS_DIR)/views/work/$(1)/$(5).%.lib: \
+		$(VIEWS_DIR)/views/work/$(1)/inputs.sha256 $(VIEWS_DIR)/views/work/$(1)/sdc/func$(4).sdc $(VIEWS_SESSION_FILES) $(7)
+	$$(call views_session,$(1),$(2),$(4),$(7),signoff,$$*)
+$(VIEWS_DIR)/views/work/$(1)/$(5).typ.lib $(VIEWS_DIR)/views/work/$(1)/$(5).fast.lib: $(VIEWS_DIR)/views/work/$(1)/$(5).slow.lib
 
-$(VIEWS_DIR)/views/work/$(1)/$(5).%.spef: $(VIEWS_DIR)/views/work/$(1)/$(5).%.lib
+$(addprefix $(VIEWS_DIR)/views/work/$(1)/,$(call views_libs,$(5),$(VIEWS_KIT_TAG))): $(VIEWS_DIR)/views/work/$(1)/$(5).$(VIEWS_KIT_TAG)%.lib: \
+		$(VIEWS_DIR)/views/work/$(1)/$(5).slow.lib $(VIEWS_DIR)/views/work/$(1)/sdc/func$(4).sdc $(VIEWS_SESSION_FILES) $(7)
+	$$(call views_session,$(1),$(2),$(4),$(7),kit,$$*)
+
+$(addprefix $(VIEWS_DIR)/views/work/$(1)/,$(call views_spef,$(5))) $(addprefix $(VIEWS_DIR)/views/work/$(1)/$(5),.v .pg.v .pins.lef): \
+		$(VIEWS_DIR)/views/work/$(1)/$(5).slow.lib
 	@test -f $$@
 
-$(addprefix $(VIEWS_DIR)/views/work/$(1)/$(5),.v .pg.v .pins.lef): $(VIEWS_DIR)/views/work/$(1)/$(5).slow.lib
-	@test -f $$@
-
-# Find the reference pins' arrivals of each mode at each corner
+# Find the reference pins' arrivals of each mode at each corner, with each library
 $(VIEWS_DIR)/views/work/$(1)/latency.%.tcl: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/views/work/$(1)/$(5).$(corner).lib) \
-		$(CONSTRAINTS) $(if $(4),$(wildcard constraints/*$(4).sdc)) flow/views_latency.tcl flow/settings.tcl $(7)
-	VIEWS_MODE=$$(basename $$*) VIEWS_MODE_SDC=constraints/$$(basename $$*)$(4).sdc VIEWS_CORNER=$$(subst .,,$$(suffix $$*)) VIEWS_WORK=$$(@D) VIEWS_DATABASE=$(2).odb $(if $(7),LEVEL_SETTINGS=$(firstword $(7))) \
-		$$(PNR) $$(PNR_OPTIONS) flow/views_latency.tcl 2>&1 | tee $$(@D)/latency.$$*.log
+		$(CONSTRAINTS) $(if $(4),$(wildcard constraints/*$(4).sdc)) flow/views_latency.tcl $(VIEWS_SESSION_FILES) $(7)
+	$$(call views_latency,$(1),$(2),$(4),$(7),$$(if $$(filter $(VIEWS_KIT_TAG)%,$$*),kit,signoff),$$(patsubst $(VIEWS_KIT_TAG)%,%,$$*))
 
 # Clean the text views of their tool headers
 $(addprefix $(VIEWS_DIR)/views/$(1)/,$(call views_text,$(5))): $(VIEWS_DIR)/views/$(1)/%: $(VIEWS_DIR)/views/work/$(1)/% scripts/clean_view.py
@@ -105,27 +110,45 @@ $(VIEWS_DIR)/views/$(1)/$(5).lef: $(VIEWS_DIR)/views/work/$(1)/$(5).pins.lef \
 $(VIEWS_DIR)/views/$(1)/$(5).%.sdc: $(VIEWS_DIR)/views/work/$(1)/latency.%.tcl $(CONSTRAINTS) \
 		$(if $(4),$(wildcard constraints/*$(4).sdc)) scripts/integration_sdc.tcl
 	@mkdir -p $$(@D)
-	tclsh scripts/integration_sdc.tcl constraints/$$(basename $$*)$(4).sdc $$@ $(1) \
+	tclsh scripts/integration_sdc.tcl constraints/$$(call views_mode,$$*)$(4).sdc $$@ $(1) \
 		$$(subst .,,$$(suffix $$*)) $$< $$(subst .,,$$(suffix $$*)) $$< $(VIEWS_RESET_CLOCKS)
 
-# Check every view for tool names and paths, and pin the large ones by their checksums
-$(VIEWS_DIR)/views/$(1)/views.sha256: $(addprefix $(VIEWS_DIR)/views/$(1)/,$(call views_files,$(5))) scripts/clean_view.py
-	python3 scripts/clean_view.py scan --forbid "$(VIEWS_TOOL_NAMES)" $(addprefix $(VIEWS_DIR)/views/$(1)/,$(call views_files,$(5)))
-	cd $$(@D) && sha256sum $(call views_large,$(5)) > views.sha256
+# Pin the layout views and the timing views by their checksums, in two files
+# The layout's file stays at the released layout's values: update-views
+# copies only the timing views and their file into views/.
+$(VIEWS_DIR)/views/$(1)/layout.sha256: $(addprefix $(VIEWS_DIR)/views/$(1)/,$(call views_layout,$(5)) $(5).lef) scripts/clean_view.py
+	python3 scripts/clean_view.py scan --forbid "$(VIEWS_TOOL_NAMES)" $(addprefix $(VIEWS_DIR)/views/$(1)/,$(call views_layout,$(5)) $(5).lef)
+	cd $$(@D) && sha256sum $(call views_layout,$(5)) > layout.sha256
 	@echo "Wrote $$@"
-	@cd $$(@D) && ls -l $(call views_files,$(5)) views.sha256
+
+$(VIEWS_DIR)/views/$(1)/timing.sha256: $(addprefix $(VIEWS_DIR)/views/$(1)/,$(call views_timing,$(5))) scripts/clean_view.py
+	python3 scripts/clean_view.py scan --forbid "$(VIEWS_TOOL_NAMES)" $(addprefix $(VIEWS_DIR)/views/$(1)/,$(call views_timing,$(5)))
+	cd $$(@D) && sha256sum $(call views_timing,$(5)) > timing.sha256
+	@echo "Wrote $$@"
+	@cd $$(@D) && ls -l $(call views_files,$(5)) layout.sha256 timing.sha256
 endef
 
-# Run the typical and fast sessions after the slow one, which extracts the
-# wires of every corner as sign-off does for a level that times so
-define views_after_slow
-$(1).typ.lib $(1).fast.lib: $(1).slow.lib
-endef
+# Run a view session: $(1) revision, $(2) routed database without its
+# extension, $(3) end of its constraint names, $(4) level settings, $(5)
+# library basis, $(6) corner
+VIEWS_SESSION_FILES := flow/views.tcl flow/settings.tcl flow/post_layout.tcl flow/timing_match.tcl
+views_session = VIEWS_CORNER=$(6) VIEWS_WORK=$(VIEWS_DIR)/views/work/$(1) VIEWS_DATABASE=$(2).odb VIEWS_SDC=func$(3).sdc \
+	LEVEL_SETTINGS=$(firstword $(4)) POST_LAYOUT_SETTINGS=flow/post_layout.tcl POST_LAYOUT_LIBRARY=$(5) \
+	$(PNR) $(PNR_OPTIONS) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views/work/$(1)/$(5).$(6).log
+
+# Find the arrivals of one mode and corner: $(6) is MODE.CORNER
+views_latency = VIEWS_MODE=$(basename $(6)) VIEWS_MODE_SDC=constraints/$(basename $(6))$(3).sdc VIEWS_CORNER=$(subst .,,$(suffix $(6))) \
+	VIEWS_WORK=$(VIEWS_DIR)/views/work/$(1) VIEWS_DATABASE=$(2).odb LEVEL_SETTINGS=$(firstword $(4)) \
+	POST_LAYOUT_SETTINGS=flow/post_layout.tcl POST_LAYOUT_LIBRARY=$(5) \
+	$(PNR) $(PNR_OPTIONS) flow/views_latency.tcl 2>&1 | tee $(VIEWS_DIR)/views/work/$(1)/latency.$(5).$(6).log
+
+# Name the mode of a view's MODE.CORNER or TAG.MODE.CORNER
+views_mode = $(basename $(patsubst $(VIEWS_KIT_TAG)%,%,$(1)))
 
 $(eval $(call views_revision,base,$(BUILD)/detail_route/$(DESIGN),$(BUILD)/gds/$(DESIGN).gds,,$(DESIGN),$(GDS_LEFS)))
 $(eval $(call views_revision,eco,$(ECO_DIR)/$(DESIGN),$(ECO_DIR)/$(DESIGN).gds,,$(DESIGN),$(GDS_LEFS)))
 $(eval $(call views_revision,meco,$(MECO_DIR)/$(DESIGN),$(MECO_DIR)/$(DESIGN).gds,,$(DESIGN),$(GDS_LEFS)))
-$(eval $(call views_revision,$(LEVEL_125),$(LEVEL_125_DIR)/route_eco/$(DESIGN),$(LEVEL_125_DIR)/gds/$(DESIGN).gds,_125,$(DESIGN),$(GDS_LEFS)))
+$(eval $(call views_revision,$(LEVEL_125),$(LEVEL_125_DIR)/route_eco/$(DESIGN),$(LEVEL_125_DIR)/gds/$(DESIGN).gds,_125,$(DESIGN),$(GDS_LEFS),$(LEVEL_125_SETTINGS)))
 
 # Two-lane derivative, named after its own top and read with its own macros
 # and level settings
@@ -134,8 +157,7 @@ LEVEL_2LANE_VIEWS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/le
 $(eval $(call views_revision,$(LEVEL_2LANE),$(LEVEL_2LANE_DIR)/route_eco/$(LEVEL_2LANE),$(LEVEL_2LANE_DIR)/gds/$(LEVEL_2LANE).gds,,$(LEVEL_2LANE),$(LEVEL_2LANE_VIEWS_LEFS),$(LEVEL_2LANE_SETTINGS) flow/timing_match.tcl))
 
 # Copy the derivative's committed views into views/, after a change of its layout
-LEVEL_2LANE_COMMITTED_VIEWS := $(LEVEL_2LANE).lef $(foreach corner,$(VIEWS_CORNERS),$(LEVEL_2LANE).$(corner).lib) \
-	$(call views_sdc,$(LEVEL_2LANE)) views.sha256
+LEVEL_2LANE_COMMITTED_VIEWS = $(call views_committed,$(LEVEL_2LANE))
 
 .PHONY: update-views-2lane
 update-views-2lane: views-$(LEVEL_2LANE)

@@ -21,15 +21,15 @@ CHECK_VIEWS_DESIGN_hermippe_2lane := hermippe_2lane
 check_views_design = $(or $(CHECK_VIEWS_DESIGN_$(1)),$(DESIGN))
 
 # Run the SDC check: $(1) folder of the views, $(2) SDC, $(3) mode, $(4) corner, $(5) work folder,
-# and $(6) the top, if it is not the base's
+# $(6) the top, if it is not the base's, and $(7) the library revision's tag of the model, if any
 CHECK_VIEWS_SDC_SCRIPT ?= scripts/check_integration_sdc.tcl
-check_views_sdc = VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_LIB=$(1)/$(or $(6),$(DESIGN)).$(4).lib \
+check_views_sdc = VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_LIB=$(1)/$(or $(6),$(DESIGN)).$(7)$(4).lib \
 	VIEW_LEF=$(1)/$(or $(6),$(DESIGN)).lef VIEW_SDC=$(2) VIEW_DIR=$(5) VIEW_TOOL_NAMES="$(CHECK_VIEWS_TOOL_NAMES)" \
 	$(if $(6),VIEW_DESIGN=$(6)) $(PNR) $(PNR_OPTIONS) $(CHECK_VIEWS_SDC_SCRIPT)
 
 CHECK_VIEWS_ABSTRACT := $(addprefix check-views-abstract-,$(CHECK_VIEWS_REVISIONS))
 CHECK_VIEWS_SDC := $(addprefix check-views-sdc-,$(CHECK_VIEWS_REVISIONS))
-.PHONY: check-views check-views-selftest $(CHECK_VIEWS_ABSTRACT) $(CHECK_VIEWS_SDC)
+.PHONY: check-views check-views-selftest check-views-spef check-views-spef-selftest $(CHECK_VIEWS_ABSTRACT) $(CHECK_VIEWS_SDC)
 
 check-views: $(CHECK_VIEWS_ABSTRACT) $(CHECK_VIEWS_SDC)
 	@echo "check-views: all checks passed for $(CHECK_VIEWS_REVISIONS)"
@@ -41,23 +41,49 @@ $(CHECK_VIEWS_ABSTRACT): check-views-abstract-%:
 		$(CHECK_VIEWS_DEF_DIR)/$*/$(call check_views_design,$*).def 2>&1 | \
 		tee $(CHECK_VIEWS_WORK)/$*/abstract.log
 
-# Read, link and time each mode's SDC of each corner with that corner's model
+# Read, link and time each mode's SDC of each corner with that corner's
+# model, in the set of sign-off's library and in the kit's revision
 # Every run goes on after a failure, so that all slacks are printed, and
 # make fails after.
+CHECK_VIEWS_SETS := - rev0_1_4.
 $(CHECK_VIEWS_SDC): check-views-sdc-%:
 	@mkdir -p $(CHECK_VIEWS_WORK)/$*
 	@status=0; \
-	for mode in $(CHECK_VIEWS_MODES); do \
-		for corner in $(CHECK_VIEWS_CORNERS); do \
-			report=$(CHECK_VIEWS_WORK)/$*/sdc.$$mode.$$corner.rpt; \
-			echo "Checking $(CHECK_VIEWS)/$*/$(call check_views_design,$*).$$mode.$$corner.sdc"; \
-			$(call check_views_sdc,$(CHECK_VIEWS)/$*,$(CHECK_VIEWS)/$*/$(call check_views_design,$*).$$mode.$$corner.sdc,$$mode,$$corner,$(CHECK_VIEWS_WORK)/$*,$(CHECK_VIEWS_DESIGN_$*)) \
-				> $$report 2>&1 || status=1; \
-			grep -q "^PASS integration SDC" $$report || status=1; \
-			awk '/^FAIL/ && ++count > 20 {next} /^(FAIL|PASS|Slack|Integration)/' $$report; \
+	for set in $(CHECK_VIEWS_SETS); do \
+		tag=$${set#-}; \
+		for mode in $(CHECK_VIEWS_MODES); do \
+			for corner in $(CHECK_VIEWS_CORNERS); do \
+				report=$(CHECK_VIEWS_WORK)/$*/sdc.$$tag$$mode.$$corner.rpt; \
+				sdc=$(CHECK_VIEWS)/$*/$(call check_views_design,$*).$$tag$$mode.$$corner.sdc; \
+				echo "Checking $$sdc"; \
+				$(call check_views_sdc,$(CHECK_VIEWS)/$*,$$sdc,$$mode,$$corner,$(CHECK_VIEWS_WORK)/$*,$(CHECK_VIEWS_DESIGN_$*),$$tag) \
+					> $$report 2>&1 || status=1; \
+				grep -q "^PASS integration SDC" $$report || status=1; \
+				awk '/^FAIL/ && ++count > 20 {next} /^(FAIL|PASS|Slack|Integration)/' $$report; \
+			done; \
 		done; \
 	done; \
 	exit $$status
+
+# Hold each view SPEF to sign-off's extraction of the same DEF in the last
+# sign-off run of its level
+check_views_spef_pairs = $(foreach corner,$(CHECK_VIEWS_CORNERS),$(CHECK_VIEWS_DEF_DIR)/$(1)/$(call check_views_design,$(1)).$(corner).spef=$(post_layout_signoff_$(1))/parasitics/$(post_layout_signoff_corner_$(corner)).spef)
+check-views-spef:
+	python3 scripts/check_view_spef.py $(foreach revision,$(CHECK_VIEWS_REVISIONS),$(call check_views_spef_pairs,$(revision)))
+
+# Show that the check fails on the router's own extraction of the base and
+# on sign-off's extraction with the fast corner's capacitance scale
+check_views_spef_one = python3 scripts/check_view_spef.py \
+	$(CHECK_VIEWS_SELFTEST)/$(1).slow.spef=$(post_layout_signoff_base)/parasitics/$(post_layout_signoff_corner_slow).spef
+check-views-spef-selftest:
+	@mkdir -p $(CHECK_VIEWS_SELFTEST)
+	ROUTER_SPEF_DATABASE=$(BUILD)/detail_route/$(DESIGN).odb ROUTER_SPEF=$(CHECK_VIEWS_SELFTEST)/router.slow.spef \
+		$(PNR) $(PNR_OPTIONS) scripts/router_spef.tcl > $(CHECK_VIEWS_SELFTEST)/router.log 2>&1 || \
+		{ tail -5 $(CHECK_VIEWS_SELFTEST)/router.log; exit 1; }
+	sed '1,20s/^\*C_UNIT .*/*C_UNIT 0.88 PF/' $(post_layout_signoff_base)/parasitics/$(post_layout_signoff_corner_slow).spef \
+		> $(CHECK_VIEWS_SELFTEST)/rescaled.slow.spef
+	$(call check_views_rejects,router,$(call check_views_spef_one,router),^FAIL .*router.slow.spef: body line,a SPEF from the router's extraction)
+	$(call check_views_rejects,rescaled,$(call check_views_spef_one,rescaled),^FAIL .*rescaled.slow.spef: \*C_UNIT 0.88 PF against 1.12 PF,a SPEF with another corner's capacitance scale)
 
 # Show that the checks reject faulty copies of the base's views
 CHECK_VIEWS_GOOD = $(CHECK_VIEWS)/base

@@ -10,7 +10,8 @@ keep = ["pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 changes the RTL and the layout inside the outline, and keeps the outline, the pins and their order"
 
 # Compare the committed views with the ones just built
-# The large views are not kept in the repository: their checksums are.
+# The large views are not kept in the repository: their checksums are,
+# the layout's at the released layout's values and the timing views' apart.
 [[rebuilt]]
 committed = "views/base/hermippe.lef"
 built = "build/views/base/hermippe.lef"
@@ -24,5 +25,9 @@ committed = "views/base/hermippe.*.sdc"
 built = "build/views/base/hermippe.*.sdc"
 
 [[rebuilt]]
-committed = "views/base/views.sha256"
-built = "build/views/base/views.sha256"
+committed = "views/base/layout.sha256"
+built = "build/views/base/layout.sha256"
+
+[[rebuilt]]
+committed = "views/base/timing.sha256"
+built = "build/views/base/timing.sha256"

@@ -20,7 +20,8 @@ value = "cells_added + cells_moved"
 max = 300
 
 # Compare the committed views with the ones just built
-# The large views are not kept in the repository: their checksums are.
+# The large views are not kept in the repository: their checksums are,
+# the layout's at the released layout's values and the timing views' apart.
 [[rebuilt]]
 committed = "views/eco/hermippe.lef"
 built = "build/views/eco/hermippe.lef"
@@ -34,5 +35,9 @@ committed = "views/eco/hermippe.*.sdc"
 built = "build/views/eco/hermippe.*.sdc"
 
 [[rebuilt]]
-committed = "views/eco/views.sha256"
-built = "build/views/eco/views.sha256"
+committed = "views/eco/layout.sha256"
+built = "build/views/eco/layout.sha256"
+
+[[rebuilt]]
+committed = "views/eco/timing.sha256"
+built = "build/views/eco/timing.sha256"

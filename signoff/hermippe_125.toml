@@ -27,7 +27,8 @@ keep = ["outline", "pins", "pin_order"]
 reason = "the 125 MHz grade drops into release 1.0's slot, with the same outline, pins and pin order"
 
 # Compare the committed views with the ones just built
-# The large views are not kept in the repository: their checksums are.
+# The large views are not kept in the repository: their checksums are,
+# the layout's at the released layout's values and the timing views' apart.
 [[rebuilt]]
 committed = "views/hermippe_125/hermippe.lef"
 built = "build/views/hermippe_125/hermippe.lef"
@@ -41,5 +42,9 @@ committed = "views/hermippe_125/hermippe.*.sdc"
 built = "build/views/hermippe_125/hermippe.*.sdc"
 
 [[rebuilt]]
-committed = "views/hermippe_125/views.sha256"
-built = "build/views/hermippe_125/views.sha256"
+committed = "views/hermippe_125/layout.sha256"
+built = "build/views/hermippe_125/layout.sha256"
+
+[[rebuilt]]
+committed = "views/hermippe_125/timing.sha256"
+built = "build/views/hermippe_125/timing.sha256"

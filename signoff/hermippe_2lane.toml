@@ -21,7 +21,8 @@ name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
 # Compare the committed views with the ones just built
-# The large views are not kept in the repository: their checksums are.
+# The large views are not kept in the repository: their checksums are,
+# the layout's at the released layout's values and the timing views' apart.
 [[rebuilt]]
 committed = "views/hermippe_2lane/hermippe_2lane.lef"
 built = "build/views/hermippe_2lane/hermippe_2lane.lef"
@@ -35,8 +36,12 @@ committed = "views/hermippe_2lane/hermippe_2lane.*.sdc"
 built = "build/views/hermippe_2lane/hermippe_2lane.*.sdc"
 
 [[rebuilt]]
-committed = "views/hermippe_2lane/views.sha256"
-built = "build/views/hermippe_2lane/views.sha256"
+committed = "views/hermippe_2lane/layout.sha256"
+built = "build/views/hermippe_2lane/layout.sha256"
+
+[[rebuilt]]
+committed = "views/hermippe_2lane/timing.sha256"
+built = "build/views/hermippe_2lane/timing.sha256"
 
 # Hold the outline, the pins and their order to the derivative's own frame,
 # written at its RTL freeze

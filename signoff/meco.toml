@@ -12,7 +12,8 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 1.2 changes only wires and vias, as if the released ECO revision's base layers were on wafers"
 
 # Compare the committed views with the ones just built
-# The large views are not kept in the repository: their checksums are.
+# The large views are not kept in the repository: their checksums are,
+# the layout's at the released layout's values and the timing views' apart.
 [[rebuilt]]
 committed = "views/meco/hermippe.lef"
 built = "build/views/meco/hermippe.lef"
@@ -26,5 +27,9 @@ committed = "views/meco/hermippe.*.sdc"
 built = "build/views/meco/hermippe.*.sdc"
 
 [[rebuilt]]
-committed = "views/meco/views.sha256"
-built = "build/views/meco/views.sha256"
+committed = "views/meco/layout.sha256"
+built = "build/views/meco/layout.sha256"
+
+[[rebuilt]]
+committed = "views/meco/timing.sha256"
+built = "build/views/meco/timing.sha256"

@@ -1,0 +1,21 @@
+9f229e7785a3886d7b9f84c00351bddab4f0d56ff9e52d225dae66ae4b6fbf60  hermippe.slow.spef
+487058de30041cdde5e9af8f63a65ff40b6568c071347a42f85ab1220f5ae444  hermippe.typ.spef
+20c4a993ea7662baa53bbcbc9bbbf4c36c783bbe199235e49e1acc0f700f0aab  hermippe.fast.spef
+9909022106dc482a14cac2422edd35cf79ac93026bae5e3c29e1897321ca493b  hermippe.slow.lib
+c939528211df8999e6cdd113127073c669b1be73492612a61dd9a47cc3a7459c  hermippe.typ.lib
+5174381848e4572c65970de8039337d0798799ce3ea6db2477fbf4d88d5648eb  hermippe.fast.lib
+d727051397abdad315d5f1cff8c4097329059422129f3fa2d51fe5e43847c1fb  hermippe.rev0_1_4.slow.lib
+0bd2182e28e8e2e28e44ea5e9b496aa9810031a60f6934ce4bd2fd48de7bef1c  hermippe.rev0_1_4.typ.lib
+bef6dcce00d37d97b3c0ad4623a011fa02483ab33a576bc44c84aae65a38d84b  hermippe.rev0_1_4.fast.lib
+53d57125b3cf4d1d784e630b9e7b7d0e1fa677d5c4fc2359b8d715e7477a32a9  hermippe.func.slow.sdc
+51c3b63d9cffdb42290f41ad5b4aa2209c71da72e6440892d095136db436bf71  hermippe.func.typ.sdc
+50ab61d2bac1f3c0e4532ed472a088412c90e45a8665965418c8f9215450aaf4  hermippe.func.fast.sdc
+8ee73836b606306edb1dd4da6e59f3055b43843d5451d67bfaf1ad68f94c4e9b  hermippe.scan_shift.slow.sdc
+dd01a36fa6c94bbf756433634d20e339eb3a48abf87f1ec833aa9b82353fc95e  hermippe.scan_shift.typ.sdc
+749d62476aaa1a7f6e0930cfa891adf22177fb1f069e1d4eb4ecbe157b04bca2  hermippe.scan_shift.fast.sdc
+9efeb18503a776922150260f9202a169a0069822b790796acf1bed87ec267b74  hermippe.rev0_1_4.func.slow.sdc
+b23df87bcdc3f53aa7801f8e6d3b7511d689adf1cb17b19855e726f164e0bf51  hermippe.rev0_1_4.func.typ.sdc
+5b7c4f51d5bf07a31b586cefcabd5e93b18d813c39f7c7b77997699f31fad83a  hermippe.rev0_1_4.func.fast.sdc
+20fc063ad3a942634a68861a03f0676a49a61eeb94ab8683704b038b3d3126a3  hermippe.rev0_1_4.scan_shift.slow.sdc
+e1fac5d5724957aec121800679a20afc71268a222afe10bcaf2973cab4b6caf4  hermippe.rev0_1_4.scan_shift.typ.sdc
+596aa8f9aed2fe3b0ac8c9fef5b238d275aa414e29a3fd2e6644f4d22804a50a  hermippe.rev0_1_4.scan_shift.fast.sdc
