@@ -41,7 +41,7 @@ if {$corner eq "slow" && $library_basis eq "signoff"} {
 # otherwise count into every arc of the model.
 read_sdc $work/sdc/$::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design}_$tag$corner $work/$design.$tag$corner.lib
+write_timing_model -library_name ${design}_[string map {. _} $tag]$corner $work/$design.$tag$corner.lib
 puts "Wrote $work/$design.$tag$corner.lib at library revision $library_revision"
 
 # Write the netlists and the abstract's pins once

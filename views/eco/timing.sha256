@@ -4,9 +4,9 @@
 9909022106dc482a14cac2422edd35cf79ac93026bae5e3c29e1897321ca493b  hermippe.slow.lib
 c939528211df8999e6cdd113127073c669b1be73492612a61dd9a47cc3a7459c  hermippe.typ.lib
 5174381848e4572c65970de8039337d0798799ce3ea6db2477fbf4d88d5648eb  hermippe.fast.lib
-d727051397abdad315d5f1cff8c4097329059422129f3fa2d51fe5e43847c1fb  hermippe.rev0_1_4.slow.lib
-0bd2182e28e8e2e28e44ea5e9b496aa9810031a60f6934ce4bd2fd48de7bef1c  hermippe.rev0_1_4.typ.lib
-bef6dcce00d37d97b3c0ad4623a011fa02483ab33a576bc44c84aae65a38d84b  hermippe.rev0_1_4.fast.lib
+a55ecb611d578eadd385ddc0ed9b60ee28d86ead0d2f75d85600a52df3eca3b8  hermippe.rev0_1_4.slow.lib
+a4d08a53ff37b0079ef35428c3cf5ac7cd520c7f5f8b0365be5c38b3e6d8442b  hermippe.rev0_1_4.typ.lib
+150d9b41126db8eb469751ceffbc50e4aa51d24a79bf1f855e39527b7ce99d32  hermippe.rev0_1_4.fast.lib
 53d57125b3cf4d1d784e630b9e7b7d0e1fa677d5c4fc2359b8d715e7477a32a9  hermippe.func.slow.sdc
 51c3b63d9cffdb42290f41ad5b4aa2209c71da72e6440892d095136db436bf71  hermippe.func.typ.sdc
 50ab61d2bac1f3c0e4532ed472a088412c90e45a8665965418c8f9215450aaf4  hermippe.func.fast.sdc
