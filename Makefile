@@ -642,3 +642,4 @@ $(eval $(call released_level,meco,the metal-only level))
 $(eval $(call released_level,$(LEVEL_125),the 125 MHz grade))
 $(eval $(call released_level,$(LEVEL_2LANE),the two-lane derivative))
 include scripts/kit_revision.mk
+include scripts/post_layout.mk

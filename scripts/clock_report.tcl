@@ -1,6 +1,9 @@
 # Clock arrival report
 
 source flow/settings.tcl
+if {[info exists ::env(POST_LAYOUT_SETTINGS)] && $::env(POST_LAYOUT_SETTINGS) ne ""} {
+    source $::env(POST_LAYOUT_SETTINGS)
+}
 set database $::env(CLOCK_DATABASE)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set sram_skew_limit [expr {[info exists ::env(CLOCK_SRAM_SKEW_LIMIT)] ? $::env(CLOCK_SRAM_SKEW_LIMIT) : ""}]

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""Flow against sign-off, worst setup slack by path group"""
+"""Flow against sign-off, worst slack by path group"""
 
 import argparse
 import json
 import re
 import sys
 from pathlib import Path
+
+
+CHECKS = {"max": "setup", "min": "hold"}
 
 
 def fail(message):
@@ -48,46 +51,248 @@ def read_flow(path):
     return window, worst
 
 
-def read_signoff(folder, mode, corner):
+def read_signoff_checks(folder, mode, corner):
     facts = folder / "timing" / mode / corner / "sta.tsv"
     report = folder / "report.json"
     if not facts.is_file():
         fail(f"no sign-off timing facts {facts}")
     if not report.is_file():
         fail(f"no sign-off report {report}")
-    worst = {}
-    total = None
+    worst = {"max": {}, "min": {}}
+    totals = {}
     for line in facts.read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] == "slack" and fields[1] == "max":
+        if fields[0] == "slack" and fields[1] in worst:
             pin = fields[5].replace("\\", "")
             slack = float(fields[4])
             group = group_of(pin)
-            worst[group] = min(worst.get(group, slack), slack)
-        elif fields[0] == "worst" and fields[1] == "max":
-            total = float(fields[2])
-    if not worst or total is None:
-        fail(f"{facts} has no setup slacks")
+            worst[fields[1]][group] = min(worst[fields[1]].get(group, slack), slack)
+        elif fields[0] == "worst" and fields[1] in worst:
+            totals[fields[1]] = float(fields[2])
 
-    # Check the facts against the report's figure of the same mode and corner
-    figure = f"setup_slack_{mode}_{corner}_ns"
+    # Check the facts against the report's figures of the same mode and corner
     figures = json.loads(report.read_text()).get("figures", {})
-    if figure not in figures:
-        fail(f"{report} has no figure {figure}")
-    if abs(figures[figure] - total) > 0.0005 or abs(min(worst.values()) - total) > 0.0005:
-        fail(f"{facts} worst {total:.4f} ns disagrees with {figure} = {figures[figure]:.4f} ns")
+    for side, check in (("max", "setup"), ("min", "hold")):
+        if not worst[side] or side not in totals:
+            fail(f"{facts} has no {check} slacks")
+        figure = f"{check}_slack_{mode}_{corner}_ns"
+        if figure not in figures:
+            fail(f"{report} has no figure {figure}")
+        total = totals[side]
+        if abs(figures[figure] - total) > 0.0005 or abs(min(worst[side].values()) - total) > 0.0005:
+            fail(f"{facts} worst {total:.4f} ns disagrees with {figure} = {figures[figure]:.4f} ns")
+    return worst, totals
+
+
+def read_signoff(folder, mode, corner):
+    return read_signoff_checks(folder, mode, corner)[0]["max"]
+
+
+def read_facts(path):
+    if not path.is_file():
+        fail(f"no post-layout facts {path}")
+    facts = {"worst": {}, "slacks": {"max": [], "min": []}, "loops": {}, "settles": {}}
+    ended = False
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        kind = fields[0]
+        if ended:
+            fail(f"{path}: line after the end: {line}")
+        elif kind in ("mode", "corner", "database", "spef") and len(fields) == 2:
+            facts[kind] = fields[1]
+        elif kind == "basis" and len(fields) == 3:
+            facts["basis"] = f"{fields[1]} library, revision {fields[2]}"
+        elif kind == "worst" and len(fields) == 3 and fields[1] in ("max", "min"):
+            facts["worst"][fields[1]] = float(fields[2])
+        elif kind == "slack" and len(fields) == 5 and fields[1] in ("max", "min"):
+            facts["slacks"][fields[1]].append((float(fields[2]), fields[3], fields[4]))
+        elif kind == "loop" and len(fields) == 3:
+            facts["loops"][int(fields[1])] = float(fields[2])
+        elif kind == "settle" and len(fields) == 5:
+            facts["settles"][int(fields[1])] = (float(fields[2]), float(fields[3]), fields[4])
+        elif kind == "end" and len(fields) == 1:
+            ended = True
+        else:
+            fail(f"{path}: unread line: {line}")
+    if not ended:
+        fail(f"{path} stops before its end")
+    for key in ("mode", "corner", "basis"):
+        if key not in facts:
+            fail(f"{path} names no {key}")
+    for side in ("max", "min"):
+        if side not in facts["worst"] or not facts["slacks"][side]:
+            fail(f"{path} has no {CHECKS[side]} slacks")
+    return facts
+
+
+def worst_by_group(slacks):
+    worst = {}
+    for slack, endpoint, startpoint in slacks:
+        group = group_of(endpoint.replace("\\", ""))
+        if group not in worst or slack < worst[group][0]:
+            worst[group] = (slack, endpoint, startpoint)
     return worst
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("flow_report", type=Path, help="report of worst slack by path group")
-    parser.add_argument("signoff_folder", type=Path, help="sign-off output folder of the level")
-    parser.add_argument("--mode", default="func")
-    parser.add_argument("--corner", default="slow_1p08V_125C")
-    parser.add_argument("--tolerance", type=float, help="fail where a group differs by more, in ns")
-    options = parser.parse_args()
+def write_groups(path, facts, level, window):
+    with path.open("w") as report:
+        print(f"Post-layout worst slack by path group of {level}, mode {facts['mode']}, "
+              f"{facts['corner']} corner, {facts['basis']}", file=report)
+        print(f"Groups within {window:.1f} ns of failing, worst endpoint of each", file=report)
+        for side, check in CHECKS.items():
+            worst = worst_by_group(facts["slacks"][side])
+            near = sorted((item for item in worst.items() if item[1][0] < window), key=lambda item: item[1][0])
+            print(f"\n{check}, worst {facts['worst'][side]:.3f} ns, {len(near)} groups", file=report)
+            print(f"{'group':28} {'slack':>8}  startpoint -> endpoint", file=report)
+            for group, (slack, endpoint, startpoint) in near:
+                print(f"{group:28} {slack:8.3f}  {startpoint} -> {endpoint}", file=report)
 
+
+def read_clock(path):
+    if not path.is_file():
+        fail(f"no clock report {path}")
+    section = None
+    found = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"^Section (.+)$", line)
+        if match:
+            section = match.group(1)
+            continue
+        match = re.search(r"clock pins, insertion delay .* skew (-?[0-9.]+) ns$", line)
+        if match and section in ("registers on clk", "SRAM clock pins"):
+            found[section] = float(match.group(1))
+        match = re.match(r"^(PASS|FAIL) registers: skew [0-9.]+ ns against ([0-9.]+) ns$", line)
+        if match:
+            found["limit"] = float(match.group(2))
+        match = re.match(r"^CLOCK REPORT (PASSED|FAILED)", line)
+        if match:
+            found["verdict"] = "PASS" if match.group(1) == "PASSED" else "FAIL"
+    for key in ("registers on clk", "SRAM clock pins", "limit", "verdict"):
+        if key not in found:
+            fail(f"{path} has no line for {key}")
+    return found
+
+
+def compare_level(options):
+    folder = options.flow_report
+    corners = dict(pair.split("=", 1) for pair in options.corners)
+    for corner in options.compare:
+        if corner not in corners:
+            fail(f"no sign-off name given for the {corner} corner")
+    print(f"Reading {folder} and {options.signoff_folder}")
+    facts = {}
+    for mode in options.modes:
+        for corner in corners:
+            facts[mode, corner] = read_facts(folder / f"{mode}.{corner}" / "facts.tsv")
+            if facts[mode, corner]["mode"] != mode or facts[mode, corner]["corner"] != corner:
+                fail(f"{folder / f'{mode}.{corner}'} holds the facts of another session")
+            write_groups(folder / f"{mode}.{corner}" / "groups.rpt", facts[mode, corner], options.level, options.window)
+    bases = {each["basis"] for each in facts.values()}
+    if len(bases) != 1:
+        fail(f"the sessions of {options.level} differ in basis: {sorted(bases)}")
+    if ("func", "slow") not in facts:
+        fail("the functional mode at the slow corner is not among the sessions")
+    lanes = sorted(facts["func", "slow"]["loops"])
+    for corner in corners:
+        if not lanes or sorted(facts["func", corner]["loops"]) != lanes:
+            fail(f"{folder / f'func.{corner}'} gives the template loop of lanes "
+                 f"{sorted(facts['func', corner]['loops'])}, not {lanes}")
+    if sorted(facts["func", "slow"]["settles"]) != lanes:
+        fail(f"{folder / 'func.slow'} gives d settling of lanes {sorted(facts['func', 'slow']['settles'])}, not {lanes}")
+    clocks = {corner: read_clock(folder / f"clock.{corner}.rpt") for corner in corners}
+    problems = []
+
+    # Tabulate every group that either side puts within the window
+    widest = (0.0, "no group")
+    rows = 0
+    for mode in options.modes:
+        for corner in options.compare:
+            flow = facts[mode, corner]
+            signoff, totals = read_signoff_checks(options.signoff_folder, mode, corners[corner])
+            for side, check in CHECKS.items():
+                ours = {group: value[0] for group, value in worst_by_group(flow["slacks"][side]).items()}
+                theirs = signoff[side]
+                groups = sorted({group for group, slack in ours.items() if slack < options.window}
+                                | {group for group, slack in theirs.items() if slack < options.window},
+                                key=lambda group: min(ours.get(group, options.window), theirs.get(group, options.window)))
+                print(f"\n{mode}, {corner} ({corners[corner]}), {check}")
+                print(f"{'group':28} {'post-layout':>11} {'sign-off':>9} {'difference':>10}")
+                for group in groups + ["all endpoints"]:
+                    if group == "all endpoints":
+                        post, so = flow["worst"][side], totals[side]
+                    else:
+                        post, so = ours.get(group), theirs.get(group)
+                    if post is None or so is None:
+                        side_missing = "post-layout" if post is None else "sign-off"
+                        problems.append(f"{mode} {corner} {check}: {side_missing} has no endpoint of group {group}")
+                        post_text = "missing" if post is None else f"{post:.3f}"
+                        so_text = "missing" if so is None else f"{so:.3f}"
+                        print(f"{group:28} {post_text:>11} {so_text:>9} {'-':>10}")
+                        continue
+                    difference = post - so
+                    rows += 1
+                    if abs(difference) > widest[0]:
+                        widest = (abs(difference), f"{mode}, {corner}, {check}, {group}")
+                    print(f"{group:28} {post:11.3f} {so:9.3f} {difference:+10.3f}")
+    largest = f"largest difference {widest[0]:.3f} ns ({widest[1]}) over {rows} rows"
+    print(f"\n{largest}")
+    if options.tolerance is not None and widest[0] > options.tolerance:
+        problems.append(f"a group differs from sign-off by {widest[0]:.3f} ns, more than {options.tolerance:.3f} ns")
+
+    # Judge each lane's d against its budget where the level is held to it, and take the clock reports' verdicts
+    for lane, (settle, arrival, pin) in sorted(facts["func", "slow"]["settles"].items()):
+        if settle > options.error_budget and options.error_held:
+            problems.append(f"lane {lane}: d settles {settle:.3f} ns after its launch, budget {options.error_budget:.1f} ns")
+    for corner, clock in clocks.items():
+        if clock["verdict"] == "FAIL":
+            problems.append(f"the clock report at the {corner} corner failed (clock.{corner}.rpt)")
+
+    if options.summary:
+        write_summary(options, facts, clocks, corners, largest, problems)
+    for problem in problems:
+        print(f"FAIL: {problem}")
+    if problems:
+        sys.exit(1)
+    print("PASS" if options.tolerance is not None else "done")
+
+
+def write_summary(options, facts, clocks, corners, largest, problems):
+    first = next(iter(facts.values()))
+    lanes = sorted(facts["func", "slow"]["loops"])
+    with options.summary.open("w") as summary:
+        print(f"Post-layout timing of {options.level}, {first['basis']}, "
+              f"wires from {Path(first['spef']).parent}", file=summary)
+        print("\nWorst slack (ns)", file=summary)
+        print(f"{'mode':11} {'corner':6} {'setup':>7} {'hold':>7}", file=summary)
+        for (mode, corner), each in facts.items():
+            print(f"{mode:11} {corner:6} {each['worst']['max']:7.3f} {each['worst']['min']:7.3f}", file=summary)
+        print("\nTemplate loop setup slack by lane (ns, func)", file=summary)
+        print(f"{'lane':4} " + " ".join(f"{corner:>7}" for corner in corners), file=summary)
+        for lane in lanes:
+            print(f"{lane:4} " + " ".join(f"{facts['func', corner]['loops'][lane]:7.3f}" for corner in corners),
+                  file=summary)
+        held = "held to it" if options.error_held else "reported only"
+        print(f"\nd settling by lane (func, slow corner, budget {options.error_budget:.1f} ns, {held})", file=summary)
+        print(f"{'lane':4} {'settles':>7} {'arrival':>7} {'budget':>7}  latest bit", file=summary)
+        for lane, (settle, arrival, pin) in sorted(facts["func", "slow"]["settles"].items()):
+            verdict = "within" if settle <= options.error_budget else "over"
+            print(f"{lane:4} {settle:7.3f} {arrival:7.3f} {verdict:>7}  {pin}", file=summary)
+        print("\nClock skew of clk (ns)", file=summary)
+        print(f"{'corner':6} {'registers':>9} {'limit':>6} {'SRAMs':>6}  report", file=summary)
+        for corner, clock in clocks.items():
+            print(f"{corner:6} {clock['registers on clk']:9.3f} {clock['limit']:6.3f} {clock['SRAM clock pins']:6.3f}  "
+                  f"{clock['verdict']}", file=summary)
+        tolerance = "none set" if options.tolerance is None else f"{options.tolerance:.3f} ns"
+        print(f"\nFlow against sign-off, {' and '.join(options.compare)} corners, tolerance {tolerance}", file=summary)
+        print(largest, file=summary)
+        print("", file=summary)
+        for problem in problems:
+            print(f"FAIL: {problem}", file=summary)
+        if not problems:
+            print("PASS" if options.tolerance is not None else "done", file=summary)
+
+
+def compare_report(options):
     print(f"Reading {options.flow_report} and {options.signoff_folder}")
     window, flow = read_flow(options.flow_report)
     signoff = read_signoff(options.signoff_folder, options.mode, options.corner)
@@ -114,6 +319,33 @@ def main():
     if options.tolerance is not None and widest > options.tolerance:
         fail(f"a group differs by {widest:.3f} ns, more than {options.tolerance:.3f} ns")
     print("PASS" if options.tolerance is not None else "done")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("flow_report", type=Path,
+                        help="report of worst slack by path group, or with --post-layout a level's post-layout folder")
+    parser.add_argument("signoff_folder", type=Path, help="sign-off output folder of the level")
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--corner", default="slow_1p08V_125C")
+    parser.add_argument("--tolerance", type=float, help="fail where a group differs by more, in ns")
+    parser.add_argument("--post-layout", action="store_true",
+                        help="compare setup and hold of every mode and corner from the level's post-layout sessions")
+    parser.add_argument("--level", default="level", help="name of the level in the reports")
+    parser.add_argument("--modes", nargs="+", default=["func", "scan_shift"])
+    parser.add_argument("--corners", nargs="+", metavar="CORNER=SIGNOFF_CORNER",
+                        default=["slow=slow_1p08V_125C", "typ=typ_1p20V_25C", "fast=fast_1p32V_m40C"],
+                        help="corners of the sessions with sign-off's name of each")
+    parser.add_argument("--compare", nargs="+", default=["slow", "fast"], help="corners to compare with sign-off")
+    parser.add_argument("--window", type=float, default=3.0, help="take the groups within this many ns of failing")
+    parser.add_argument("--error-budget", type=float, default=4.0, help="latest settling of each lane's d, in ns")
+    parser.add_argument("--error-held", action="store_true", help="fail where a lane's d settles after its budget")
+    parser.add_argument("--summary", type=Path, help="write the level's summary here")
+    options = parser.parse_args()
+    if options.post_layout:
+        compare_level(options)
+    else:
+        compare_report(options)
 
 
 if __name__ == "__main__":
