@@ -166,9 +166,11 @@ final-checks: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).v
 
 
 # Build the base, the ECO revision, the metal-only level, the 125 MHz grade
-# and the two-lane derivative from a clean checkout, hold the first three to
-# their released views, then run sign-off and the project's checks on each;
-# a failing run lets the others go on, and make fails after
+# and the two-lane derivative from a clean checkout, hold each to its
+# released layout and committed timing views, then run sign-off and the
+# project's checks on each, the view checks, the post-layout reports against
+# sign-off and the report at the kit's library revision; a failing run lets
+# the others go on, and make fails after
 SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) route base views-base released-base
@@ -187,6 +189,8 @@ signoff:
 	signoff run signoff/$(LEVEL_2LANE).toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) 2lane-final-checks || status=1; \
 	$(MAKE) check-views check-views-selftest check-views-spef check-views-spef-selftest || status=1; \
+	$(MAKE) -j2 post-layout post-layout-selftest || status=1; \
+	$(MAKE) -j3 kit-revision kit-revision-selftest || status=1; \
 	exit $$status
 
 # Hold a level just built to its committed views: the layout to the released
@@ -634,6 +638,8 @@ doc/pins.rst: views/base/$(DESIGN).lef scripts/pin_table.py scripts/check_abstra
 include scripts/views.mk
 include scripts/power.mk
 include scripts/post_layout_levels.mk
+include scripts/post_layout.mk
+include scripts/kit_revision.mk
 include scripts/stage_inputs.mk
 
 $(eval $(call released_level,base,the base))
@@ -641,5 +647,3 @@ $(eval $(call released_level,eco,the ECO revision))
 $(eval $(call released_level,meco,the metal-only level))
 $(eval $(call released_level,$(LEVEL_125),the 125 MHz grade))
 $(eval $(call released_level,$(LEVEL_2LANE),the two-lane derivative))
-include scripts/kit_revision.mk
-include scripts/post_layout.mk

@@ -13,7 +13,11 @@ POST_LAYOUT_ERROR_BUDGET ?= 4.0
 # the outlier guard patched in, and their d is reported only.
 POST_LAYOUT_ERROR_HELD ?= base $(LEVEL_125) $(LEVEL_2LANE)
 POST_LAYOUT_COMPARED ?= slow fast
-POST_LAYOUT_TOLERANCE ?=
+
+# Fail a level whose group differs from sign-off's by more than 0.02 ns
+# The ECO revision and the metal-only level were measured first, at
+# 0.013 ns like the base, the grade and the derivative (run r94).
+POST_LAYOUT_TOLERANCE ?= 0.02
 POST_LAYOUT_WIRES ?=
 
 # Take a level's wires from POST_LAYOUT_WIRES where it names a folder
