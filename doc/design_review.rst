@@ -24,7 +24,11 @@ three low findings as received are kept in the README's list of open items.
 Release 1.3 was rebuilt and read as received (K1 to K3), and the plan of
 release 1.4, a two-lane derivative, was read against the requirements, the
 locked limits of the new level, the specification, the RTL, the model, the
-testbench and the SRAM abstracts of the kit (D1 to D5).
+testbench and the SRAM abstracts of the kit (D1 to D5). Release 1.4 was
+rebuilt and read as received (L1 to L3), and the plan of release 1.5, one
+timing basis for the hand-off, was read against the requirements, the flow,
+view and report scripts, the Makefile and the release 1.4 records (B1 to
+B4).
 
 The last column names the bench run, check or report that covers each
 finding. An item marked planned does not exist yet or has not been run. An
@@ -690,6 +694,88 @@ commit that marked it.
      - Trial synthesis, 12,950 cells (run r77), and the model's two-lane
        cases, whose self-test sees a flipped bit 8 of lane 1's DAC channel
        refused.
+   * - L1
+     - The four-lane levels' SPEF and timing models were written with the
+       router's own extraction (about 0.3 times sign-off's wire resistance)
+       and the kit's library (revision 0.1.4), while sign-off times with
+       the platform's copy (0.1.3) and OpenROAD's extraction of the routed
+       DEF. A chip team reading them timed the block on a basis that no
+       check used.
+     - medium
+     - Every level's views are written from sign-off's extraction of the
+       routed DEF, its capacitance scaled by corner, and with the library
+       that sign-off reads (``flow/post_layout.tcl``). The layouts are
+       unchanged.
+     - The views rebuilt on all five levels (run r92): every view SPEF
+       equals sign-off's extraction of the same DEF below its header
+       (``make check-views-spef``, which fails on the router's own
+       extraction of the base), the derivative's views are unchanged, and
+       the integration guide's section Timing bases lists the largest
+       change from release 1.4's views by level and corner.
+   * - L2
+     - The released levels' loop slack by lane was the flow's figure, up to
+       0.2 ns from sign-off's either way.
+     - medium
+     - Post-layout reports open each level's saved final database in
+       sessions of their own on sign-off's basis: path groups, the loop by
+       lane, d settling and the clock check at three corners.
+     - ``make post-layout`` (run r94) and the release run: every level's
+       loop by lane on sign-off's basis in the README's targets table, and
+       a table per level of the reports' worst slack per path group against
+       sign-off's.
+   * - L3
+     - The derivative's gating case stated that channel 479 is the last
+       sample before its gap, and its generator no longer checked it.
+     - low
+     - The generator replays the model and refuses a case whose last sample
+       before the gap is another channel.
+     - ``make cases-2lane-check``: the generator's self-test refuses a gap
+       after channel 478, a description naming 478, one naming no channel
+       and a sample inside the gap (passes).
+   * - B1
+     - Putting the new basis into the stages' settings would have repaired
+       at another library and laid every level out again, and a changed
+       base DEF stops the ECO and metal-only builds.
+     - high
+     - No input of a layout stage changes. The new basis lives in
+       ``flow/post_layout.tcl``, which only the view and post-layout
+       sessions read.
+     - ``make stage-inputs`` before the first rebuild: all 38 stages of the
+       base, the grade and the derivative on the checksums they last ran
+       on, and the ECO and metal-only inputs equal to release 1.4's commit
+       (run r92). The release run rebuilt every layout view equal to
+       release 1.4's checksums.
+   * - B2
+     - One checksum file covered the layout and the SPEFs, so committing new
+       views would have made the layout's comparison compare the build with
+       itself.
+     - high
+     - The layout views' checksums are in ``layout.sha256`` at release
+       1.4's values, which no view build rewrites, and the timing views'
+       in ``timing.sha256``. Sign-off's rebuilt check and ``make
+       released-LEVEL`` compare both.
+     - The release run, with both files compared on all five levels, and
+       the SPEF check's self-test on the router's extraction.
+   * - B3
+     - The base moved by 0.31 ns with the library alone, so the ECO revision
+       and the metal-only level, at +0.21 ns, might miss at the kit's
+       revision, and only 0.1.3 models would be handed off.
+     - medium
+     - Models and integration SDC at revision 0.1.4 on the same extraction
+       are handed off beside the others (``rev0_1_4``), and every level is
+       timed at 0.1.4 in both modes at three corners.
+     - The view checks on both sets (run r92), and ``make kit-revision``
+       (run r93): the ECO revision and the metal-only level miss setup at
+       0.1.4 by 0.106 and 0.107 ns on lane 3's loop, listed as open in the
+       README with the fix that they need.
+   * - B4
+     - The flow-to-sign-off comparison read setup in one mode at one corner
+       on two levels, while the largest differences had been in hold.
+     - medium
+     - The comparison covers setup and hold in both modes at the slow and
+       fast corners on all five levels, and its tolerance was set after the
+       ECO revision and the metal-only level were measured.
+     - ``make post-layout`` (run r94) and the release run.
 
 Known limitations
 =================

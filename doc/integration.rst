@@ -35,56 +35,72 @@ Views
 =====
 
 Each revision delivers the same views. The small ones are committed in
-``views/base`` and ``views/eco``. The large ones are not kept in the
-repository. Their SHA-256 checksums are committed in ``views/REV/views.sha256``
-instead, where ``REV`` is ``base`` or ``eco``, and you build them into
-``build/views/REV/``.
+``views/REV``, where ``REV`` is ``base``, ``eco``, ``meco`` or
+``hermippe_125``. The large ones are not kept in the repository. Their
+SHA-256 checksums are committed instead, and you build them into
+``build/views/REV/``. The layout's checksums (GDS, DEF, database and both
+netlists) are in ``layout.sha256`` and stay at the released layout's
+values, since no view build rewrites the committed file. The timing views'
+checksums (SPEF, timing models and integration SDC) are in
+``timing.sha256``.
 
 The files below are named for the base. ``CORNER`` is ``slow``, ``typ`` or
-``fast``, and ``MODE`` is ``func`` or ``scan_shift``.
+``fast``, and ``MODE`` is ``func`` or ``scan_shift``. The timing views come
+in two sets on the same wires, described in the section Timing bases.
 
-============================  ===============================================  =========
-File                          Content                                          Committed
-============================  ===============================================  =========
-``hermippe.lef``              abstract with the outline, the pins and their    yes
-                              antenna figures, and the obstructions
-``hermippe.CORNER.lib``       timing model at each corner                      yes
-``hermippe.MODE.CORNER.sdc``  integration constraints of each mode and corner  yes
-``views.sha256``              checksums of the large views                     yes
-``hermippe.gds``              layout, with the library and SRAM cells left     checksum
-                              as empty references for the chip's merge
-``hermippe.def``              routed DEF, with the L as its die area           checksum
-``hermippe.odb``              the routed DEF in a database that OpenROAD       checksum
-                              reads
-``hermippe.v``                netlist without supply pins                      checksum
-``hermippe.pg.v``             netlist with supply pins                         checksum
-``hermippe.CORNER.spef``      extracted parasitics at each corner              checksum
-============================  ===============================================  =========
+=====================================  ===============================================  =========
+File                                   Content                                          Committed
+=====================================  ===============================================  =========
+``hermippe.lef``                       abstract with the outline, the pins and their    yes
+                                       antenna figures, and the obstructions
+``hermippe.CORNER.lib``                timing model at each corner, sign-off's          yes
+                                       library (revision 0.1.3)
+``hermippe.MODE.CORNER.sdc``           integration constraints of each mode and         yes
+                                       corner, sign-off's library
+``hermippe.rev0_1_4.CORNER.lib``       timing model at each corner, the kit's library   yes
+                                       (revision 0.1.4)
+``hermippe.rev0_1_4.MODE.CORNER.sdc``  integration constraints, the kit's library       yes
+``layout.sha256``                      checksums of the layout views                    yes
+``timing.sha256``                      checksums of the timing views                    yes
+``hermippe.gds``                       layout, with the library and SRAM cells left     checksum
+                                       as empty references for the chip's merge
+``hermippe.def``                       routed DEF, with the L as its die area           checksum
+``hermippe.odb``                       the routed DEF in a database that OpenROAD       checksum
+                                       reads
+``hermippe.v``                         netlist without supply pins                      checksum
+``hermippe.pg.v``                      netlist with supply pins                         checksum
+``hermippe.CORNER.spef``               parasitics at each corner, as sign-off           checksum
+                                       extracts them
+=====================================  ===============================================  =========
 
 Neither netlist holds fill or decap cells. Your merge fills the empty cells
 of the GDS by name from the kit's standard cells and SRAM macros.
 
-``make views-base`` and ``make views-eco`` write every view of a revision
-into ``build/views/REV/``, the committed ones included, and reject a view
-that names a tool or a path of the build machine. No view carries a time
-stamp or a tool's header line, since the GDS is written without time stamps
-and the header lines of the other views are replaced by one that names the
-make target. Sign-off therefore compares the abstract, the SDC files and the
-checksum file byte for byte with the ones just built, and the Liberty files
-within its tolerance of 1% or 0.5 ps, so a view that no longer matches the
-layout fails sign-off.
+``make views-REV`` writes every view of a revision into
+``build/views/REV/``, the committed ones included, and rejects a view that
+names a tool or a path of the build machine. No view carries a time stamp
+or a tool's header line, since the GDS is written without time stamps and
+the header lines of the other views are replaced by one that names the
+make target. Sign-off therefore compares the abstract, the SDC files and
+both checksum files byte for byte with the ones just built, and the Liberty
+files within its tolerance of 1% or 0.5 ps, so a view that no longer
+matches the layout or its timing basis fails sign-off. ``make
+released-REV`` compares both checksum files with the committed ones, and
+``make update-views`` copies the timing views and ``timing.sha256`` into
+``views/``, never ``layout.sha256``.
 
 To build the base and its views, run::
 
     make route gds views-base
 
-The ECO revision is built on the routed base, and only when that base equals
-the released one (``make released-base`` compares the checksums). Then run::
+The ECO revision is built on the routed base, and only when that base's layout equals
+the released one (``make released-base-layout`` compares the checksums). Then run::
 
     make eco-rtl eco-synth eco views-eco
 
 The metal-only revision is built on the routed ECO revision, and only when
-that revision equals the released one (``make released-eco``). Then run::
+that revision's layout equals the released one (``make
+released-eco-layout``). Then run::
 
     make meco-rtl meco-synth meco views-meco
 
@@ -98,6 +114,64 @@ slow       1.08 V, 125 C     1.08 V, 125 C
 typical    1.20 V, 25 C      1.20 V, 25 C
 fast       1.32 V, -40 C     1.32 V, -55 C
 =========  ================  ================
+
+Timing bases
+============
+
+Sign-off times every level with the flow platform's copy of the
+standard-cell library, revision 0.1.3, and with OpenROAD's extraction of
+the routed DEF, whose capacitance it scales by corner. The timing views of
+every level are written on that basis, and a second set at the kit's own
+library revision, 0.1.4, is written on the same wires. The SRAM macros'
+views are the kit's in both.
+
+==============================  ================================  ================================
+Item                            Sign-off's basis                  Kit's revision
+==============================  ================================  ================================
+standard-cell library           flow platform's copy, 0.1.3       the kit's, 0.1.4
+extraction                      OpenROAD, from the routed DEF     the same SPEF
+capacitance scale, slow,        1.12, 1.0, 0.88                   the same
+typical, fast
+timing models                   ``hermippe.CORNER.lib``           ``hermippe.rev0_1_4.CORNER.lib``
+integration SDC                 ``hermippe.MODE.CORNER.sdc``      ``hermippe.rev0_1_4.MODE.CORNER.sdc``
+used by                         sign-off, every level             a flow report (``make
+                                                                  kit-revision``), not a sign-off
+==============================  ================================  ================================
+
+Each view SPEF equals, below its header, the SPEF that sign-off extracted
+from the same DEF in the same run (``make check-views-spef``). Each SPEF
+carries its corner's capacitance scale in its unit (``*C_UNIT 1.12 PF`` at
+the slow corner, ``1 PF`` at the typical one and ``0.88 PF`` at the fast
+one), so your reader must honour the unit, not assume picofarads.
+
+Until release 1.4 the four-lane levels' views were written with the kit's
+library and the router's own extraction, which gives about 0.3 times the
+wire resistance that sign-off extracts. Those views described a basis that
+no check of the project used, and release 1.5 replaces them. The layouts
+are unchanged. The four-lane layout flow still repairs on its old basis
+with its old margins, and only the views and the post-layout reports
+moved. The two-lane derivative's views were already on sign-off's basis
+and are unchanged, apart from the new set at 0.1.4.
+
+The largest change of each level's views from release 1.4's is listed
+below, corner by corner, for both sets. A model arc is compared at the new
+table's index point, with the old table interpolated there, because the
+tables' index points moved with the new wires. The figures come from
+``scripts/view_changes.py`` on the views of commit fb55f94 against release
+1.4 (d103a69). In the set on sign-off's basis, the largest arc change on
+the four-lane levels is ``scan_out[6]``'s clock-to-output delay at 0.6 pF
+in the slow model (up to +0.330 ns, metal-only level), and at the typical
+and fast corners the clock's minimum period (up to -0.301 ns, base). In the
+set at 0.1.4 it is the grade's minimum period at the slow corner
+(+0.383 ns). The largest budget change is 0.176 ns (the ``-min`` input
+delay of ``adc*`` in ``func`` at the slow corner, ECO revision), which
+follows the clock arrival that the budget counts from.
+
+.. include:: view_changes.rst
+
+The margin that each level keeps at the kit's revision is in the section
+Kit's library revision below, and the README's targets table gives both
+bases for every level.
 
 Outline and notch
 =================
@@ -356,21 +430,32 @@ limit. The file keeps sign-off's drivers and loads at the ports
 block in place.
 
 The integration check (``make check-views``) reads each SDC with the model
-of its corner, times it without a warning, and fails on a negative setup or
-hold slack. The view check (run r46), on the views of commit 30475b7, gave
-these worst slacks:
+of its corner and set, times it without a warning, and fails on a negative
+setup or hold slack. The view check (run r92), on the views of commit
+fb55f94, gave these worst slacks. The setup slack of ``scan_shift`` is the
+same at every corner to within 0.1 ns, 8.1 to 8.8 ns.
 
-========  ========  ===============  ===============  ===============  ===============
-Revision  Corner    ``func`` setup   ``func`` hold    ``scan_shift``   ``scan_shift``
-                    slack, ns        slack, ns        setup slack, ns  hold slack, ns
-========  ========  ===============  ===============  ===============  ===============
-base      slow      1.445            0.223            8.712            0.223
-base      typical   2.231            0.104            8.647            0.104
-base      fast      2.713            0.033            8.604            0.033
-ECO       slow      1.431            0.219            8.712            0.219
-ECO       typical   2.221            0.094            8.647            0.094
-ECO       fast      2.710            0.031            8.604            0.031
-========  ========  ===============  ===============  ===============  ===============
+==============  ========  ===============  ===============  ===============  ===============
+Level           Corner    ``func`` setup,  ``func`` hold,   ``func`` setup,  ``func`` hold,
+                          0.1.3, ns        0.1.3, ns        0.1.4, ns        0.1.4, ns
+==============  ========  ===============  ===============  ===============  ===============
+base            slow      1.395            0.305            1.288            0.205
+base            typical   2.312            0.158            2.228            0.081
+base            fast      2.841            0.080            2.774            0.018
+ECO             slow      1.389            0.299            1.279            0.198
+ECO             fast      2.837            0.077            2.770            0.015
+metal-only      slow      1.389            0.299            1.276            0.194
+metal-only      fast      2.837            0.077            2.770            0.015
+125 MHz grade   slow      1.539            0.309            1.480            0.247
+125 MHz grade   fast      2.514            0.068            2.476            0.034
+two-lane        slow      1.653            0.334            1.528            0.235
+two-lane        fast      2.916            0.092            2.845            0.034
+==============  ========  ===============  ===============  ===============  ===============
+
+The hold slack of ``scan_shift`` equals that of ``func`` at every corner.
+Note that a model holds only the paths through the block's ports. The
+paths inside the block are closed by sign-off, and their margin at the
+kit's revision is in the section Kit's library revision.
 
 Release 1.0 gave each delay one number for all corners, the ``-max`` from
 the slow corner's arrival and the ``-min`` from the fast corner's. Read with
@@ -382,6 +467,40 @@ run r46 it missed hold by 0.687 ns on ``adc1_sample[6]``.
 The slacks read lower with the models than in sign-off (hold 0.074 ns at the
 fast corner, run r42), because a model gives no credit for the clock path
 common to launch and capture. The error is on the safe side.
+
+Kit's library revision
+======================
+
+Every level's routed database was also timed with the kit's library,
+revision 0.1.4, on sign-off's extraction, one corner a session, in both
+modes at three corners (``make kit-revision``, run r93). This is a flow
+report, not a sign-off. Slew, capacitance and fanout stay within the
+library's limits on every level, and no level misses hold. The ECO
+revision and the metal-only level miss setup in ``func`` at the slow
+corner, on lane 3's template loop.
+
+==============  ==============================  ==============================  ============================
+Level           ``func`` setup, slow, ns        ``func`` hold, fast, ns         Loop by lane at 0.1.4, slow,
+                (0.1.4 / 0.1.3)                 (0.1.4 / 0.1.3)                 ns
+==============  ==============================  ==============================  ============================
+base            +0.313 / +0.614                 +0.045 / +0.074                 +0.714 +0.617 +0.685 +0.675
+ECO             **-0.106** / +0.209             +0.039 / +0.068                 +0.181 +0.205 +0.500 -0.106
+metal-only      **-0.107** / +0.208             +0.039 / +0.068                 +0.164 +0.172 +0.162 -0.107
+125 MHz grade   +0.090 / +0.270                 +0.068 / +0.091                 +1.015 +0.756 +0.146 +0.090
+two-lane        +0.560 / +0.677                 +0.043 / +0.092                 +1.342 +1.230
+==============  ==============================  ==============================  ============================
+
+On the ECO revision 20 endpoints fail, and 22 on the metal-only level. Every
+failing path starts at ``lane[3].u_ingest.p2_group_select[3]`` and ends at
+lane 3's templates. On the ECO revision's worst path the library alone
+takes 0.315 ns. The 30 cell arcs of its data path are 3.5% slower
+(0.265 ns, most in ``sg13g2_inv_1`` and ``sg13g2_buf_1``), and the clock
+paths take the rest, because revision 0.1.4 gives many input pins a
+capacitance range that slows the late clock and speeds the early one. If
+your chip is signed off at revision 0.1.4, the ECO revision and the
+metal-only level need a timing ECO on lane 3's loop before that sign-off,
+and their 0.1.4 models must not be taken as that sign-off's margin. The
+models of both sets show no miss, since the loop lies inside the block.
 
 Resets
 ======
@@ -821,31 +940,26 @@ Views
 
 The derivative delivers the views of every other level, named after its
 top (``hermippe_2lane.lef``, ``hermippe_2lane.CORNER.lib``,
-``hermippe_2lane.MODE.CORNER.sdc``, ``views.sha256`` and the large views
-``.gds``, ``.def``, ``.odb``, ``.v``, ``.pg.v`` and ``.CORNER.spef``). The
-small ones are committed in ``views/hermippe_2lane``. You build all of them
-into ``build/views/hermippe_2lane`` from the routed derivative with::
+``hermippe_2lane.MODE.CORNER.sdc``, the set at the kit's revision
+``hermippe_2lane.rev0_1_4.*``, ``layout.sha256``, ``timing.sha256`` and the
+large views ``.gds``, ``.def``, ``.odb``, ``.v``, ``.pg.v`` and
+``.CORNER.spef``). The small ones are committed in
+``views/hermippe_2lane``. You build all of them into
+``build/views/hermippe_2lane`` from the routed derivative with::
 
     make level-2lane-route_eco level-2lane-gds views-hermippe_2lane
 
-``make update-views-2lane`` copies the committed ones into
-``views/hermippe_2lane`` after a change of the layout, and sign-off compares
-them with the ones just built, as for the other levels. The Liberty
-libraries are named ``hermippe_2lane_slow``, ``hermippe_2lane_typ`` and
-``hermippe_2lane_fast``.
+``make update-views-2lane`` copies the committed timing views into
+``views/hermippe_2lane`` after a change of their basis, and sign-off
+compares them with the ones just built, as for the other levels. The
+Liberty libraries are named ``hermippe_2lane_slow``, ``hermippe_2lane_typ``
+and ``hermippe_2lane_fast``, and ``hermippe_2lane_rev0_1_4_slow`` and so on
+in the set at 0.1.4.
 
-The derivative's views are timed as sign-off times it, which is not how the
-other levels' views are timed. Each session reads the flow platform's copy
-of the standard-cell library, which sign-off reads, and the wires that
-OpenROAD extracts from the routed DEF with sign-off's rules. The routed
-derivative was repaired against that timing with a margin of only
-0.015 ns, while the kit's copy of the library alone moves a path by up to
-0.3 ns. Models written with the kit's library and the router's own
-extraction would therefore not describe the block that sign-off passed. The
-SRAM views are the kit's, as for the other levels. Note that each SPEF
-carries its corner's capacitance scale in its unit (``*C_UNIT 1.12 PF`` at
-the slow corner, ``1.0 PF`` at the typical one and ``0.88 PF`` at the fast
-one), so your reader must honour the unit, not assume picofarads.
+The derivative's layout flow, unlike the four-lane levels', also times its
+routed stages on sign-off's basis (section Timing bases), and it was
+repaired against that timing with a margin of only 0.015 ns. Its views on
+sign-off's basis are those of release 1.4, byte for byte.
 
 Read each corner's SDC with the model of the same corner. The view check
 (``make check-views``, run r85) read the committed views of this section
