@@ -22,12 +22,16 @@ if {$corner eq "slow" && $library_basis eq "signoff"} {
     read_signoff_parasitics $work
 
     # Blank the extraction's date and vendor, so that a rebuild gives the same files
+    # The flat names keep the slash of their module paths unescaped, so the
+    # header takes the divider that sign-off's extraction declares, under
+    # which a reader keeps each name whole.
     foreach name {slow typ fast} {
         set channel [open $work/$design.$name.spef]
         set text [read $channel]
         close $channel
         regsub -line {^\*DATE .*$} $text {*DATE ""} text
         regsub -line {^\*VENDOR .*$} $text {*VENDOR ""} text
+        regsub -line {^\*DIVIDER .*$} $text {*DIVIDER |} text
         set channel [open $work/$design.$name.spef w]
         puts -nonewline $channel $text
         close $channel

@@ -33,9 +33,11 @@ def compare(view, signoff):
     view_header, view_start = read_header(view_lines, view)
     signoff_header, signoff_start = read_header(signoff_lines, signoff)
 
-    # Hold the design and the units, the capacitance scale among them
-    if view_header.get("*DESIGN") != signoff_header.get("*DESIGN"):
-        faults.append(f"*DESIGN {view_header.get('*DESIGN')} against {signoff_header.get('*DESIGN')}")
+    # Hold the design, the name syntax and the units, the capacitance scale among them
+    for key in ("*DESIGN", "*DIVIDER", "*DELIMITER", "*BUS_DELIMITER"):
+        if view_header.get(key) != signoff_header.get(key):
+            faults.append(f"{key} {' '.join(view_header.get(key) or ['missing'])} against "
+                          f"{' '.join(signoff_header.get(key) or ['missing'])}")
     for key in UNITS:
         if key not in view_header or key not in signoff_header:
             faults.append(f"no {key} in {'the view' if key not in view_header else 'sign-off'}")

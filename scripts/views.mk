@@ -125,7 +125,7 @@ $(VIEWS_DIR)/views/$(1)/timing.sha256: $(addprefix $(VIEWS_DIR)/views/$(1)/,$(ca
 	python3 scripts/clean_view.py scan --forbid "$(VIEWS_TOOL_NAMES)" $(addprefix $(VIEWS_DIR)/views/$(1)/,$(call views_timing,$(5)))
 	cd $$(@D) && sha256sum $(call views_timing,$(5)) > timing.sha256
 	@echo "Wrote $$@"
-	@cd $$(@D) && ls -l $(call views_files,$(5)) layout.sha256 timing.sha256
+	@cd $$(@D) && ls -l $(call views_timing,$(5)) timing.sha256
 endef
 
 # Run a view session: $(1) revision, $(2) routed database without its

@@ -71,8 +71,9 @@ check_views_spef_pairs = $(foreach corner,$(CHECK_VIEWS_CORNERS),$(CHECK_VIEWS_D
 check-views-spef:
 	python3 scripts/check_view_spef.py $(foreach revision,$(CHECK_VIEWS_REVISIONS),$(call check_views_spef_pairs,$(revision)))
 
-# Show that the check fails on the router's own extraction of the base and
-# on sign-off's extraction with the fast corner's capacitance scale
+# Show that the check fails on the router's own extraction of the base, and
+# on sign-off's extraction with the fast corner's capacitance scale or with
+# a divider that splits the flat names
 check_views_spef_one = python3 scripts/check_view_spef.py \
 	$(CHECK_VIEWS_SELFTEST)/$(1).slow.spef=$(post_layout_signoff_base)/parasitics/$(post_layout_signoff_corner_slow).spef
 check-views-spef-selftest:
@@ -82,8 +83,11 @@ check-views-spef-selftest:
 		{ tail -5 $(CHECK_VIEWS_SELFTEST)/router.log; exit 1; }
 	sed '1,20s/^\*C_UNIT .*/*C_UNIT 0.88 PF/' $(post_layout_signoff_base)/parasitics/$(post_layout_signoff_corner_slow).spef \
 		> $(CHECK_VIEWS_SELFTEST)/rescaled.slow.spef
+	sed '1,20s/^\*DIVIDER .*/*DIVIDER \//' $(post_layout_signoff_base)/parasitics/$(post_layout_signoff_corner_slow).spef \
+		> $(CHECK_VIEWS_SELFTEST)/divided.slow.spef
 	$(call check_views_rejects,router,$(call check_views_spef_one,router),^FAIL .*router.slow.spef: body line,a SPEF from the router's extraction)
 	$(call check_views_rejects,rescaled,$(call check_views_spef_one,rescaled),^FAIL .*rescaled.slow.spef: \*C_UNIT 0.88 PF against 1.12 PF,a SPEF with another corner's capacitance scale)
+	$(call check_views_rejects,divided,$(call check_views_spef_one,divided),^FAIL .*divided.slow.spef: \*DIVIDER / against \|,a SPEF whose divider splits the flat names)
 
 # Show that the checks reject faulty copies of the base's views
 CHECK_VIEWS_GOOD = $(CHECK_VIEWS)/base

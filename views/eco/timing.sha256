@@ -1,6 +1,6 @@
-9f229e7785a3886d7b9f84c00351bddab4f0d56ff9e52d225dae66ae4b6fbf60  hermippe.slow.spef
-487058de30041cdde5e9af8f63a65ff40b6568c071347a42f85ab1220f5ae444  hermippe.typ.spef
-20c4a993ea7662baa53bbcbc9bbbf4c36c783bbe199235e49e1acc0f700f0aab  hermippe.fast.spef
+28675f452c0c58aaa59acf56c385ef468d22cbc8f3a39c5967afb572a6fcd531  hermippe.slow.spef
+f24634e48b4305932045f6aaf4b3179f70eee3b1cd32e4130e8f6df02eee7cdf  hermippe.typ.spef
+08544d3d101b70a202217208d0d12591e85da397f75cb61dff7aa94023fb8d6c  hermippe.fast.spef
 9909022106dc482a14cac2422edd35cf79ac93026bae5e3c29e1897321ca493b  hermippe.slow.lib
 c939528211df8999e6cdd113127073c669b1be73492612a61dd9a47cc3a7459c  hermippe.typ.lib
 5174381848e4572c65970de8039337d0798799ce3ea6db2477fbf4d88d5648eb  hermippe.fast.lib
