@@ -142,7 +142,11 @@ Each view SPEF equals, below its header, the SPEF that sign-off extracted
 from the same DEF in the same run (``make check-views-spef``). Each SPEF
 carries its corner's capacitance scale in its unit (``*C_UNIT 1.12 PF`` at
 the slow corner, ``1 PF`` at the typical one and ``0.88 PF`` at the fast
-one), so your reader must honour the unit, not assume picofarads.
+one), so your reader must honour the unit, not assume picofarads. Each
+SPEF also declares the divider ``|``, as sign-off's does, because the flat
+names keep the slash of their module paths (``lane\[0\]\.u_engine\.u_error/_208_``).
+Read under a divider ``/`` such a name would be split, and its net would
+not be found in the flat netlist.
 
 Until release 1.4 the four-lane levels' views were written with the kit's
 library and the router's own extraction, which gives about 0.3 times the

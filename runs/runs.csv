@@ -90,3 +90,11 @@ r88,d103a69,signoff,0.210,0.000,0.067,0,0,409539,52.1,"release 1.4 run in the sa
 r89,d103a69,signoff,0.209,0.000,0.067,0,0,409539,52.1,"release 1.4 run in the same clone: SIGNOFF PASS hermippe-meco, rebuilt equal to the released metal-only level"
 r90,d103a69,signoff,0.270,0.000,0.104,0,0,412787,52.2,"release 1.4 run in the same clone: SIGNOFF PASS hermippe-125, rebuilt equal to its committed views, frozen outline, pins and pin order 0 changes"
 r91,d103a69,signoff,0.666,0.000,0.092,0,0,336373,52.7,"release 1.4 run in the same clone: SIGNOFF PASS hermippe-2lane, rebuilt equal to its committed views, frozen against its own frame, record 19 of 19; 2824 s for the five levels, the own checks and the view checks"
+r92,fb55f94,views,,,,,,,,"make stage-inputs on the release 1.4 build before any rebuild: 38 stages on their checksums, ECO and metal-only inputs equal to d103a69; views of all five levels on sign-off's basis and at revision 0.1.4, layout views equal to release 1.4's checksums, view checks pass on both sets"
+r93,0a7fdf9,report,-0.106,,0.039,,,,,"make kit-revision: every level at the kit's library revision 0.1.4 on sign-off's extraction; ECO -0.106 and metal-only -0.107 ns setup in func at slow on lane 3's loop; base +0.313, grade +0.090, two-lane +0.560; no hold, slew, capacitance or fanout miss"
+r94,64fa791,report,0.209,,0.067,,,,,"make post-layout: every level on sign-off's basis against its sign-off run, setup and hold, both modes, slow and fast; every path group within 0.013 ns; tolerance then set at 0.02 ns"
+r95,160c614,signoff,0.614,0.000,0.074,0,0,407349,52.1,"release 1.5 run (make signoff SIGNOFF_OPTIONS=--release in a clean clone beside the lock folder with an empty build folder): SIGNOFF PASS hermippe-base, layout equal to release 1.4's checksums, timing views equal to the committed ones"
+r96,160c614,signoff,0.210,0.000,0.067,0,0,409539,52.1,"release 1.5 run in the same clone: SIGNOFF PASS hermippe-eco, layout equal to release 1.4's checksums"
+r97,160c614,signoff,0.209,0.000,0.067,0,0,409539,52.1,"release 1.5 run in the same clone: SIGNOFF PASS hermippe-meco, layout equal to release 1.4's checksums"
+r98,160c614,signoff,0.270,0.000,0.104,0,0,412787,52.2,"release 1.5 run in the same clone: SIGNOFF PASS hermippe-125, layout equal to release 1.4's checksums"
+r99,160c614,signoff,0.666,0.000,0.092,0,0,336373,52.7,"release 1.5 run in the same clone: SIGNOFF PASS hermippe-2lane, record 19 of 19; view SPEFs equal to the run's extraction, post-layout within 0.013 ns, kit-revision report as r93; 2763 s for the five levels and every check"
