@@ -168,19 +168,21 @@ final-checks: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).v
 # Build the base, the ECO revision, the metal-only level, the 125 MHz grade
 # and the two-lane derivative from a clean checkout, hold each to its
 # released layout and committed timing views, then run sign-off and the
-# project's checks on each, the view checks, the post-layout reports against
+# project's checks on each, the frozen check of the ECO revision's base
+# layers against release 1.5's, the view checks, the post-layout reports against
 # sign-off and the report at the kit's library revision; a failing run lets
 # the others go on, and make fails after
 SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) route base views-base released-base
-	$(MAKE) eco-rtl eco-synth eco views-eco released-eco
+	$(MAKE) eco-rtl eco-synth eco released-eco-guard released-eco-guard-selftest eco-timing-selftest views-eco released-eco
 	$(MAKE) meco-rtl meco-synth meco views-meco released-meco
 	$(MAKE) level-125-route_eco level-125-gds level-125-base views-$(LEVEL_125) released-$(LEVEL_125)
 	$(MAKE) level-2lane-route_eco level-2lane-gds level-2lane-base views-$(LEVEL_2LANE) released-$(LEVEL_2LANE)
 	status=0; signoff run signoff/hermippe.toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) final-checks || status=1; \
 	signoff run signoff/hermippe.toml -D variant=eco $(SIGNOFF_OPTIONS) || status=$$?; \
+	signoff run signoff/eco_base_layers.toml --only frozen --out $(BUILD)/signoff/eco_base_layers || status=$$?; \
 	$(MAKE) eco-final-checks || status=1; \
 	signoff run signoff/hermippe.toml -D variant=meco $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) meco-final-checks || status=1; \
@@ -309,6 +311,7 @@ extra-drc-2lane:
 
 # Outlier guard ECO, on a copy of the RTL and of the routed base database
 ECO_DIR := $(BUILD)/eco
+ECO_GUARD_DIR := $(BUILD)/eco_guard
 ECO_DESIGN := designs/hermippe-eco.json
 ECO_RTL_FILES = $(patsubst build/eco/%,$(ECO_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
 ECO_SCAN_ANCHOR := u_config.gain_shadow[0].gain[3]$$_DFF_PP0_
@@ -321,7 +324,7 @@ define eco_base_check
 	$(MAKE) --no-print-directory released-base-layout
 endef
 
-.PHONY: eco-rtl eco-synth eco eco-check eco-gds
+.PHONY: eco-rtl eco-synth eco eco-check eco-gds released-eco-guard released-eco-guard-selftest eco-path-table
 
 # Patch a copy of the RTL
 eco-rtl: $(ECO_DIR)/rtl/outlier_guard.sv
@@ -344,30 +347,115 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/rtl/outlier_guard.sv $(SYNTH_SCRIPT) $(
 
 # Build each new module of the patch alone, and list its cells for the ECO script
 ECO_PARTS := threshold_register threshold_mask outlier_guard
-ECO_PART_CELLS := $(addprefix $(ECO_DIR)/parts/,$(addsuffix .cells,$(ECO_PARTS)))
+ECO_PART_CELLS := $(addprefix $(ECO_GUARD_DIR)/parts/,$(addsuffix .cells,$(ECO_PARTS)))
 
-$(ECO_DIR)/parts/%.v: $(ECO_DIR)/rtl/outlier_guard.sv $(SYNTH_PART_SCRIPT)
+$(ECO_GUARD_DIR)/parts/%.v: $(ECO_DIR)/rtl/outlier_guard.sv $(SYNTH_PART_SCRIPT)
 	@mkdir -p $(@D)
 	$(SYNTH_PART_COMMAND) 2>&1 | tee $(@D)/$*.log
-$(ECO_DIR)/parts/%.v: PART = $*
-$(ECO_DIR)/parts/%.v: PART_DIR = $(@D)
-$(ECO_DIR)/parts/%.v: PART_RTL = $(ECO_DIR)/rtl/$*.sv
+$(ECO_GUARD_DIR)/parts/%.v: PART = $*
+$(ECO_GUARD_DIR)/parts/%.v: PART_DIR = $(@D)
+$(ECO_GUARD_DIR)/parts/%.v: PART_RTL = $(ECO_DIR)/rtl/$*.sv
 
-$(ECO_DIR)/parts/%.cells: $(ECO_DIR)/parts/%.v scripts/part_cells.py
+$(ECO_GUARD_DIR)/parts/%.cells: $(ECO_GUARD_DIR)/parts/%.v scripts/part_cells.py
 	python3 scripts/part_cells.py $< $@
 
-# Bring the patch into a copy of the routed base, route it and merge its GDS
+# Build the ECO revision in two stages: bring the patch into a copy of the
+# routed base and route it, which gives release 1.5's ECO revision in
+# $(ECO_GUARD_DIR), then change its wires for timing at the kit's library
 eco: $(ECO_DIR)/$(DESIGN).gds
 
-$(ECO_DIR)/$(DESIGN).odb: $(ECO_BASE).odb $(ECO_PART_CELLS) $(ECO_DIR)/synth/$(DESIGN).v flow/eco.tcl flow/eco_common.tcl flow/reports.tcl
+$(ECO_GUARD_DIR)/$(DESIGN).odb: $(ECO_BASE).odb $(ECO_PART_CELLS) $(ECO_DIR)/synth/$(DESIGN).v flow/eco.tcl flow/eco_common.tcl \
+		flow/reports.tcl
 	$(eco_base_check)
-	ECO_SCAN_ANCHOR='$(ECO_SCAN_ANCHOR)' $(PNR) $(PNR_OPTIONS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+	@mkdir -p $(@D)
+	ECO_DIR=$(ECO_GUARD_DIR) ECO_SCAN_ANCHOR='$(ECO_SCAN_ANCHOR)' $(PNR) $(PNR_OPTIONS) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-$(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb scripts/merge_gds.py
-	cd $(ECO_DIR) && klayout -zz -r $(abspath scripts/merge_gds.py) \
+# Hold the guard stage's DEF, GDS and netlist to release 1.5's ECO revision,
+# whose layout checksums are kept apart from the views'. The GDS is compared
+# in the form that the views take, without its timestamps.
+ECO_RELEASE_1_5 := views/eco/release_1_5_layout.sha256
+ECO_GUARD_CHECK := $(ECO_GUARD_DIR)/release_check
+released-eco-guard: $(ECO_GUARD_DIR)/$(DESIGN).odb $(ECO_GUARD_DIR)/$(DESIGN).gds scripts/clean_view.py
+	@test -f $(ECO_RELEASE_1_5) || { echo "FAIL: no $(ECO_RELEASE_1_5)"; exit 1; }
+	@rm -rf $(ECO_GUARD_CHECK)
+	@mkdir -p $(ECO_GUARD_CHECK)
+	cp $(ECO_GUARD_DIR)/$(DESIGN).def $(ECO_GUARD_DIR)/$(DESIGN).v $(ECO_GUARD_CHECK)/
+	python3 scripts/clean_view.py gds --top $(DESIGN) $(ECO_GUARD_DIR)/$(DESIGN).gds $(ECO_GUARD_CHECK)/$(DESIGN).gds
+	@grep -E ' $(DESIGN)\.(def|gds|v)$$' $(ECO_RELEASE_1_5) > $(ECO_GUARD_CHECK)/kept.sha256
+	@test $$(wc -l < $(ECO_GUARD_CHECK)/kept.sha256) -eq 3 || { echo "FAIL: $(ECO_RELEASE_1_5) lacks the DEF, GDS or netlist"; exit 1; }
+	@cd $(ECO_GUARD_CHECK) && sha256sum --check --strict kept.sha256 || \
+		{ echo "FAIL: the guard stage's layout differs from release 1.5's ECO revision"; exit 1; }
+	@echo "PASS: the guard stage's DEF, GDS and netlist equal release 1.5's ECO revision"
+
+# Change the wires of release 1.5's ECO revision for timing, once its layout
+# is shown equal to the release's
+ECO_TIMING_FILES := flow/eco_timing.tcl flow/path_stages.tcl flow/post_layout.tcl flow/timing_match.tcl flow/eco_common.tcl \
+	flow/reports.tcl flow/settings.tcl
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_GUARD_DIR)/$(DESIGN).odb $(ECO_GUARD_DIR)/$(DESIGN).gds $(ECO_TIMING_FILES)
+	$(MAKE) --no-print-directory released-eco-guard
+	@mkdir -p $(@D)
+	$(PNR) $(PNR_OPTIONS) flow/eco_timing.tcl 2>&1 | tee $(@D)/eco_timing.log
+
+# Tabulate lane 3's loop path before and after the timing change, stage by stage
+eco-path-table: $(ECO_DIR)/path_table.rst
+
+$(ECO_DIR)/path_table.rst: $(ECO_DIR)/$(DESIGN).odb scripts/path_table.py
+	python3 scripts/path_table.py $(ECO_DIR)/path_before.json $(ECO_DIR)/path_after_same.json $(ECO_DIR)/path_after.json \
+		--title "Lane 3 loop path of the ECO revision at the kit's library revision 0.1.4" --output $@
+
+# Show that the comparison fails on a guard-stage DEF with one wire moved
+released-eco-guard-selftest: released-eco-guard
+	@rm -rf $(ECO_GUARD_CHECK)_selftest
+	cp -r $(ECO_GUARD_CHECK) $(ECO_GUARD_CHECK)_selftest
+	awk '!done && /^ *\+ ROUTED Metal2 / {$$5 = $$5 + 10; done = 1} {print}' $(ECO_GUARD_CHECK)/$(DESIGN).def \
+		> $(ECO_GUARD_CHECK)_selftest/$(DESIGN).def
+	@! cmp -s $(ECO_GUARD_CHECK)/$(DESIGN).def $(ECO_GUARD_CHECK)_selftest/$(DESIGN).def || \
+		{ echo "FAIL: the self-test did not change the DEF"; exit 1; }
+	@if (cd $(ECO_GUARD_CHECK)_selftest && sha256sum --check --strict kept.sha256) > $(ECO_GUARD_CHECK)_selftest/check.log 2>&1; then \
+		echo "FAIL: the comparison passed a changed DEF"; exit 1; fi
+	@grep "^$(DESIGN).def: FAILED" $(ECO_GUARD_CHECK)_selftest/check.log || \
+		{ echo "FAIL: the comparison did not name the DEF"; exit 1; }
+	@echo "PASS: the comparison with release 1.5's ECO revision rejects a changed DEF"
+
+$(ECO_GUARD_DIR)/changed_cells.txt: $(ECO_GUARD_DIR)/$(DESIGN).odb
+	@test -f $@
+
+# Show that the timing change stops on an edit of the guard-off change's
+# cells, on a net with two drivers and on a moved cell: each case runs the
+# stage with one bad edit added before its checks
+ECO_TIMING_TEST_DIR := $(BUILD)/eco_timing_selftest
+ECO_TIMING_CASES := guard_cell two_drivers moved_cell
+eco_timing_edit_guard_cell := set net [[ord::get_db_block] findNet "lane\\\\\\[0\\\\\\].u_engine.error\\\\\\[15\\\\\\]"]; \
+	set pin [lindex [lmap iterm [$$net getITerms] {expr {[$$iterm isInputSignal] ? $$iterm : [continue]}}] 0]; \
+	bypass_buffers [[$$pin getInst] getName] [[$$pin getMTerm] getName] 1 "a probe"
+eco_timing_says_guard_cell := is a cell of the guard-off change
+eco_timing_edit_two_drivers := set pin [[[ord::get_db_block] findInst fanout4875] findITerm X]; $$pin disconnect; \
+	$$pin connect [[[[ord::get_db_block] findInst fanout5997] findITerm X] getNet]
+eco_timing_says_two_drivers := has 2 drivers
+eco_timing_edit_moved_cell := [[ord::get_db_block] findInst fanout4875] setLocation 0 0
+eco_timing_says_moved_cell := FAIL changed fanout4875
+
+.PHONY: eco-timing-selftest $(addprefix eco-timing-selftest-,$(ECO_TIMING_CASES))
+eco-timing-selftest: $(addprefix eco-timing-selftest-,$(ECO_TIMING_CASES))
+
+$(addprefix eco-timing-selftest-,$(ECO_TIMING_CASES)): eco-timing-selftest-%: $(ECO_GUARD_DIR)/$(DESIGN).odb $(ECO_TIMING_FILES)
+	@rm -rf $(ECO_TIMING_TEST_DIR)/$*
+	@mkdir -p $(ECO_TIMING_TEST_DIR)/$*
+	awk -v edit='$(eco_timing_edit_$*)' '/^# Check that no cell was added/ {print edit; print ""} {print}' flow/eco_timing.tcl \
+		> $(ECO_TIMING_TEST_DIR)/$*/eco_timing.tcl
+	@if ECO_DIR=$(ECO_TIMING_TEST_DIR)/$* $(PNR) $(PNR_OPTIONS) $(ECO_TIMING_TEST_DIR)/$*/eco_timing.tcl \
+			> $(ECO_TIMING_TEST_DIR)/$*/stage.log 2>&1; then \
+		echo "FAIL: the timing change passed the case $*"; exit 1; fi
+	@grep -q "$(eco_timing_says_$*)" $(ECO_TIMING_TEST_DIR)/$*/stage.log || \
+		{ tail -5 $(ECO_TIMING_TEST_DIR)/$*/stage.log; echo "FAIL: no '$(eco_timing_says_$*)' in the case $*"; exit 1; }
+	@echo "PASS: the timing change stops on the case $* ($(eco_timing_says_$*))"
+
+# Merge the GDS of each stage
+$(ECO_GUARD_DIR)/$(DESIGN).gds $(ECO_DIR)/$(DESIGN).gds: %/$(DESIGN).gds: %/$(DESIGN).odb scripts/merge_gds.py
+	cd $(*) && klayout -zz -r $(abspath scripts/merge_gds.py) \
 		-rd design=$(DESIGN) -rd def_file=$(DESIGN).def -rd out=$(abspath $@) \
 		-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
-		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(abspath $(ECO_DIR))/merge.log
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(abspath $(*))/merge.log
 
 # Hold the ECO revision to the same checks; its scan reference is its own
 # layout, whose chains carry the four new flip-flops
@@ -387,7 +475,7 @@ eco-check: $(ECO_DIR)/$(DESIGN).odb
 	$(MAKE) --no-print-directory equiv-placed EQUIV_NETLIST=$(ECO_DIR)/$(DESIGN).v EQUIV_DIR=$(ECO_DIR)/equiv \
 		SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDE=$(ECO_DIR)/rtl \
 		-o $(BUILD)/detail_place/$(DESIGN).v -o $(ECO_DIR)/synth/$(DESIGN).v
-	grep -E "^cells_" $(ECO_DIR)/summary.rpt
+	grep -E "^cells_" $(ECO_GUARD_DIR)/summary.rpt
 
 # Guard off at k = 15: a metal-only change of the released ECO revision
 MECO_DIR := $(BUILD)/meco
@@ -428,10 +516,13 @@ $(MECO_DIR)/synth/$(DESIGN).v: $(MECO_DIR)/rtl/outlier_guard.sv $(SYNTH_SCRIPT) 
 # nets and merge the GDS
 meco: $(MECO_DIR)/$(DESIGN).gds
 
-$(MECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/$(DESIGN).odb flow/meco.tcl flow/eco_common.tcl flow/reports.tcl flow/settings.tcl
+# The stage times its result on sign-off's basis, which flow/post_layout.tcl
+# sets as the level's settings
+$(MECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/$(DESIGN).odb flow/meco.tcl flow/eco_common.tcl flow/reports.tcl flow/settings.tcl \
+		flow/post_layout.tcl flow/timing_match.tcl
 	$(MAKE) --no-print-directory released-eco-layout
 	@mkdir -p $(MECO_DIR)
-	$(PNR) $(PNR_OPTIONS) flow/meco.tcl 2>&1 | tee $(MECO_DIR)/meco.log
+	LEVEL_SETTINGS=flow/post_layout.tcl $(PNR) $(PNR_OPTIONS) flow/meco.tcl 2>&1 | tee $(MECO_DIR)/meco.log
 
 $(MECO_DIR)/$(DESIGN).gds: $(MECO_DIR)/$(DESIGN).odb scripts/merge_gds.py
 	cd $(MECO_DIR) && klayout -zz -r $(abspath scripts/merge_gds.py) \
@@ -522,21 +613,24 @@ cases-2lane-check:
 	python3 tests/make_cases_2lane.py --self-test
 	HERMIPPE_LANES=2 python3 model/hermippe_model.py --self-test
 
-# List the GDS layers that the metal-only level changes, for its masks
-MASK_OLD ?= $(BUILD)/views/eco/$(DESIGN).gds
-MASK_NEW ?= $(BUILD)/views/meco/$(DESIGN).gds
-MASK_LIST ?= $(BUILD)/meco/mask_list.rst
+# List the GDS layers that the ECO revision's timing change and the
+# metal-only level change, for their masks, each against release 1.5's ECO
+# revision: the guard stage's GDS in the views' form, whose checksum equals
+# the kept one
+MASK_OLD ?= $(ECO_GUARD_CHECK)/$(DESIGN).gds
 MASK_TEST_DIR := $(BUILD)/mask_list
 
-.PHONY: mask-list mask-list-selftest
+.PHONY: mask-list mask-list-eco mask-list-meco mask-list-selftest
 
-mask-list: $(MASK_OLD) $(MASK_NEW) scripts/mask_list.py
-	@mkdir -p $(dir $(MASK_LIST))
-	python3 scripts/mask_list.py --old $(MASK_OLD) --new $(MASK_NEW) --output $(MASK_LIST)
+mask-list: mask-list-eco mask-list-meco
+
+mask-list-eco mask-list-meco: mask-list-%: released-eco-guard $(BUILD)/views/%/$(DESIGN).gds scripts/mask_list.py
+	@mkdir -p $(BUILD)/$*
+	python3 scripts/mask_list.py --old $(MASK_OLD) --new $(BUILD)/views/$*/$(DESIGN).gds --output $(BUILD)/$*/mask_list.rst
 
 # Show that the list stops on a missing file and on a cut GDS, and finds no
 # layer changed between a file and itself
-mask-list-selftest: $(MASK_OLD) scripts/mask_list.py
+mask-list-selftest: released-eco-guard scripts/mask_list.py
 	@mkdir -p $(MASK_TEST_DIR)
 	head -c 1000000 $(MASK_OLD) > $(MASK_TEST_DIR)/cut.gds
 	@if python3 scripts/mask_list.py --old $(MASK_OLD) --new $(MASK_TEST_DIR)/missing.gds \
@@ -605,8 +699,8 @@ doc/layout.png: $(BUILD)/detail_route/$(DESIGN).odb flow/picture.tcl
 doc/layout_eco.png: $(ECO_DIR)/$(DESIGN).odb flow/picture.tcl
 	STAGE=eco IMAGE_WIDTH=900 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
 
-doc/layout_eco_changes.png: $(ECO_DIR)/$(DESIGN).odb flow/picture.tcl
-	STAGE=eco IMAGE_WIDTH=900 IMAGE_FILE=$@ MARK_CELLS=$(ECO_DIR)/changed_cells.txt QT_QPA_PLATFORM=offscreen \
+doc/layout_eco_changes.png: $(ECO_DIR)/$(DESIGN).odb $(ECO_GUARD_DIR)/changed_cells.txt flow/picture.tcl
+	STAGE=eco IMAGE_WIDTH=900 IMAGE_FILE=$@ MARK_CELLS=$(ECO_GUARD_DIR)/changed_cells.txt QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/picture.tcl
 
 doc/layout_meco_changes.png: $(MECO_DIR)/$(DESIGN).odb flow/picture.tcl

@@ -2,26 +2,27 @@
 #
 # Sourced after flow/settings.tcl, and after a level's settings where the
 # session reads them, by the sessions that open a level's saved final
-# database for its hand-off timing views and post-layout reports. No layout
-# stage reads this file, so the layouts keep the basis they were closed on.
+# database for its hand-off timing views and post-layout reports, and by
+# the ECO revision's timing change and the metal-only stage, which time
+# their routed result on it. No other layout stage reads this file, so the
+# other layouts keep the basis they were closed on.
 #
-# The basis is sign-off's: the flow platform's copy of the standard-cell
-# library and OpenROAD's extraction of the routed DEF, its capacitance
-# scaled by corner (flow/timing_match.tcl). POST_LAYOUT_LIBRARY=kit keeps
-# that extraction and times with the kit's own library instead.
+# The basis is sign-off's: the kit's own standard-cell library (revision
+# 0.1.4), which sign-off's configuration names for every corner, and
+# OpenROAD's extraction of the routed DEF, its capacitance scaled by corner
+# (flow/timing_match.tcl). POST_LAYOUT_LIBRARY=platform keeps that
+# extraction and times with the flow platform's copy of the library
+# (revision 0.1.3), which sign-off read by default up to release 1.5.
 set match_signoff_timing 1
 source flow/timing_match.tcl
 
-# Take the kit's library where asked, and name the revision that each basis reads
+# Take the library of the basis asked for, and name its revision
 set library_basis signoff
 if {[info exists ::env(POST_LAYOUT_LIBRARY)] && $::env(POST_LAYOUT_LIBRARY) ne ""} {
     set library_basis $::env(POST_LAYOUT_LIBRARY)
 }
 switch -- $library_basis {
     signoff {
-        set library_revision 0.1.3
-    }
-    kit {
         set library_revision 0.1.4
         foreach corner {slow typ fast} {
             set libs [set ::${corner}_libs]
@@ -29,8 +30,11 @@ switch -- $library_basis {
             set ::${corner}_libs $libs
         }
     }
+    platform {
+        set library_revision 0.1.3
+    }
     default {
-        error "POST_LAYOUT_LIBRARY is '$library_basis', not signoff or kit"
+        error "POST_LAYOUT_LIBRARY is '$library_basis', not signoff or platform"
     }
 }
 

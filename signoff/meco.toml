@@ -1,15 +1,15 @@
 # Guard off at k = 15, a metal-only change of the released ECO revision
 design = "designs/hermippe-meco.json"
 
-# Hold the base layers of the released ECO revision
-# Its DEF in build/views/eco is the released one once its checksum equals the
-# committed one (make released-eco). The change takes free spare gates and
-# rewires them, so every cell keeps its master and place, fill included, and
-# only wires and vias change.
+# Hold the base layers of release 1.5's ECO revision
+# Its DEF in build/eco_guard is the released one once make released-eco-guard
+# has passed. The ECO revision's timing change moves reader pins, and the
+# guard-off change takes free spare gates and rewires them, so every cell
+# keeps its master and place, fill included, and only wires and vias change.
 [frozen]
-start = "build/views/eco/hermippe.def"
+start = "build/eco_guard/hermippe.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.2 changes only wires and vias, as if the released ECO revision's base layers were on wafers"
+reason = "the metal-only level changes only wires and vias of release 1.5's ECO revision, as if its base layers were on wafers"
 
 # Compare the committed views with the ones just built
 # The large views are not kept in the repository: their checksums are,
