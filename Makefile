@@ -170,7 +170,7 @@ final-checks: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).v
 # released layout and committed timing views, then run sign-off and the
 # project's checks on each, the frozen check of the ECO revision's base
 # layers against release 1.5's, the view checks, the post-layout reports against
-# sign-off and the report at the kit's library revision; a failing run lets
+# sign-off and the report at the flow platform's library revision; a failing run lets
 # the others go on, and make fails after
 SIGNOFF_OPTIONS ?=
 signoff:
@@ -192,7 +192,7 @@ signoff:
 	$(MAKE) 2lane-final-checks || status=1; \
 	$(MAKE) check-views check-views-selftest check-views-spef check-views-spef-selftest || status=1; \
 	$(MAKE) -j2 post-layout post-layout-selftest || status=1; \
-	$(MAKE) -j3 kit-revision kit-revision-selftest || status=1; \
+	$(MAKE) -j3 platform-revision platform-revision-selftest || status=1; \
 	exit $$status
 
 # Hold a level just built to its committed views: the layout to the released
@@ -733,7 +733,7 @@ include scripts/views.mk
 include scripts/power.mk
 include scripts/post_layout_levels.mk
 include scripts/post_layout.mk
-include scripts/kit_revision.mk
+include scripts/platform_revision.mk
 include scripts/stage_inputs.mk
 
 $(eval $(call released_level,base,the base))

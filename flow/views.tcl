@@ -4,7 +4,7 @@ source flow/settings.tcl
 source $::env(POST_LAYOUT_SETTINGS)
 set corner $::env(VIEWS_CORNER)
 set work $::env(VIEWS_WORK)
-set tag [expr {$library_basis eq "kit" ? "rev[string map {. _} $library_revision]." : ""}]
+set tag [expr {$library_basis eq "platform" ? "rev[string map {. _} $library_revision]." : ""}]
 
 # Read the routed block at this corner alone
 # A session with several corners writes slow delays into the fast model, so

@@ -5,7 +5,7 @@ source $::env(POST_LAYOUT_SETTINGS)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set work $::env(VIEWS_WORK)
-set tag [expr {$library_basis eq "kit" ? "rev[string map {. _} $library_revision]." : ""}]
+set tag [expr {$library_basis eq "platform" ? "rev[string map {. _} $library_revision]." : ""}]
 
 # Read the routed block with this corner's wires
 foreach lib [set ${corner}_libs] {

@@ -34,11 +34,12 @@ def read_flow(path):
         fail(f"no flow report {path}")
     lines = path.read_text().splitlines()
     window = None
+    corner = re.search(r", (\w+) corner,", lines[0]) if lines else None
     for line in lines[:3]:
         match = re.match(r"Groups within ([0-9.]+) ns of failing", line)
         if match:
             window = float(match.group(1))
-    if window is None or len(lines) < 3 or not lines[2].startswith("group"):
+    if window is None or corner is None or len(lines) < 3 or not lines[2].startswith("group"):
         fail(f"{path} has no group header")
     worst = {}
     for line in lines[3:]:
@@ -48,7 +49,7 @@ def read_flow(path):
         worst[match.group(1).strip()] = float(match.group(2))
     if not worst:
         fail(f"{path} lists no group")
-    return window, worst
+    return window, corner.group(1), worst
 
 
 def read_signoff_checks(folder, mode, corner):
@@ -102,6 +103,7 @@ def read_facts(path):
             facts[kind] = fields[1]
         elif kind == "basis" and len(fields) == 3:
             facts["basis"] = f"{fields[1]} library, revision {fields[2]}"
+            facts["revision"] = fields[2]
         elif kind == "worst" and len(fields) == 3 and fields[1] in ("max", "min"):
             facts["worst"][fields[1]] = float(fields[2])
         elif kind == "slack" and len(fields) == 5 and fields[1] in ("max", "min"):
@@ -190,6 +192,10 @@ def compare_level(options):
     bases = {each["basis"] for each in facts.values()}
     if len(bases) != 1:
         fail(f"the sessions of {options.level} differ in basis: {sorted(bases)}")
+    basis = bases.pop()
+    if options.revision and next(iter(facts.values()))["revision"] != options.revision:
+        fail(f"{folder} is timed with the {basis}, not at revision {options.revision}")
+    print(f"Timed with the {basis}")
     if ("func", "slow") not in facts:
         fail("the functional mode at the slow corner is not among the sessions")
     lanes = sorted(facts["func", "slow"]["loops"])
@@ -292,20 +298,38 @@ def write_summary(options, facts, clocks, corners, largest, problems):
             print("PASS" if options.tolerance is not None else "done", file=summary)
 
 
+# Worst setup slack by group of a session's endpoint slacks, at the flow's corner and the revision asked for
+def read_session(path, mode, corner, revision):
+    facts = read_facts(path)
+    if (facts["mode"], facts["corner"]) != (mode, corner):
+        fail(f"{path} holds {facts['mode']} at the {facts['corner']} corner, not {mode} at the {corner} corner")
+    if revision is None or facts["revision"] != revision:
+        fail(f"{path} is timed with the {facts['basis']}, not at revision {revision}")
+    return {group: value[0] for group, value in worst_by_group(facts["slacks"]["max"]).items()}
+
+
 def compare_report(options):
-    print(f"Reading {options.flow_report} and {options.signoff_folder}")
-    window, flow = read_flow(options.flow_report)
-    signoff = read_signoff(options.signoff_folder, options.mode, options.corner)
+    reference = options.facts or options.signoff_folder
+    if reference is None:
+        fail("give a sign-off folder or a session's endpoint slacks (--facts)")
+    print(f"Reading {options.flow_report} and {reference}")
+    window, corner, flow = read_flow(options.flow_report)
+    if options.facts:
+        other = read_session(options.facts, options.mode, corner, options.revision)
+        name, owner = f"at {options.revision}", f"the session at {options.revision}"
+    else:
+        other = read_signoff(options.signoff_folder, options.mode, options.corner)
+        name, owner = "sign-off", "sign-off"
 
     # Tabulate every group that either side puts within the window
-    groups = sorted(set(flow) | {group for group, slack in signoff.items() if slack < window},
-                    key=lambda group: min(flow.get(group, window), signoff.get(group, window)))
-    print(f"{'group':28} {'flow':>8} {'sign-off':>9} {'flow-so':>8}")
+    groups = sorted(set(flow) | {group for group, slack in other.items() if slack < window},
+                    key=lambda group: min(flow.get(group, window), other.get(group, window)))
+    print(f"{'group':28} {'flow':>8} {name:>9} {'flow-ref':>8}")
     widest = 0.0
     for group in groups:
-        if group not in signoff:
-            fail(f"sign-off has no endpoint of group {group}")
-        so_slack = signoff[group]
+        if group not in other:
+            fail(f"{owner} has no endpoint of group {group}")
+        so_slack = other[group]
         if group in flow:
             difference = flow[group] - so_slack
             flow_text = f"{flow[group]:8.3f}"
@@ -325,7 +349,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flow_report", type=Path,
                         help="report of worst slack by path group, or with --post-layout a level's post-layout folder")
-    parser.add_argument("signoff_folder", type=Path, help="sign-off output folder of the level")
+    parser.add_argument("signoff_folder", type=Path, nargs="?", help="sign-off output folder of the level")
+    parser.add_argument("--facts", type=Path,
+                        help="compare the flow's report with this session's endpoint slacks in place of sign-off's")
+    parser.add_argument("--revision", help="standard-cell library revision that the sessions or the session of --facts "
+                                           "must have")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="slow_1p08V_125C")
     parser.add_argument("--tolerance", type=float, help="fail where a group differs by more, in ns")
@@ -343,6 +371,8 @@ def main():
     parser.add_argument("--summary", type=Path, help="write the level's summary here")
     options = parser.parse_args()
     if options.post_layout:
+        if options.signoff_folder is None:
+            parser.error("--post-layout needs the sign-off folder")
         compare_level(options)
     else:
         compare_report(options)

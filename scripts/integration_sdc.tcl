@@ -196,7 +196,8 @@ set channel [open $output w]
 if {$max_corner eq $min_corner} {
     puts $channel "# Mode $mode at the $max_corner corner, written by make views-$revision from the routed database"
     puts $channel "# Input and output delays count from the clock ports with this corner's"
-    puts $channel "# clock arrivals. Time it with the block's $max_corner timing model."
+    regsub {\.[a-z_]+\.[a-z]+\.sdc$} [file tail $output] ".$max_corner.lib" model
+    puts $channel "# clock arrivals. Time it with the block's timing model $model."
 } else {
     puts $channel "# Mode $mode, written by make views-$revision from the routed database"
     puts $channel "# Input and output delays count from the clock ports, -max with the"

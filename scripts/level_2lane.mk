@@ -76,11 +76,23 @@ $(LEVEL_2LANE_GROUP_DIR)/%.rpt: $(LEVEL_2LANE_DIR)/%/$(LEVEL_2LANE).odb scripts/
 2lane-congestion: level-2lane-congestion
 	$(LEVEL_2LANE_ENVIRONMENT) $(PNR) $(PNR_OPTIONS) flow/levels/$(LEVEL_2LANE)_congestion.tcl 2>&1 | tail -6
 
-# Hold the flow's routed slack of every path group within 0.05 ns of
-# sign-off's, from the level's last sign-off run
-LEVEL_2LANE_SIGNOFF_RUN ?= $(BUILD)/signoff/hermippe-2lane
+# Hold the flow's routed slack of every path group within 0.05 ns of the
+# same groups at the flow platform's library revision 0.1.3, which the
+# level's flow times with
+# Sign-off reads the kit's revision 0.1.4, which moves a group by up to
+# 0.34 ns, so the session at 0.1.4 is compared too and must fail.
+LEVEL_2LANE_CORRELATION = $(PLATFORM_REVISION_DIR)/$(LEVEL_2LANE)
+level_2lane_correlation = python3 scripts/flow_vs_signoff.py $(LEVEL_2LANE_GROUP_DIR)/route_eco.rpt \
+	--facts $(LEVEL_2LANE_CORRELATION)/$(1).func.slow/endpoints.tsv --revision $(2) --tolerance 0.05
 2lane-correlation: LEVEL_2LANE_GROUP_WINDOW = 3.0
 2lane-correlation: $(LEVEL_2LANE_GROUP_DIR)/route_eco.rpt
-	python3 scripts/flow_vs_signoff.py $< $(LEVEL_2LANE_SIGNOFF_RUN) --tolerance 0.05
+	$(MAKE) --no-print-directory $(LEVEL_2LANE_CORRELATION)/signoff.func.slow/facts.tsv
+	$(call level_2lane_correlation,platform,0.1.3)
+	@echo "Comparing the flow with the same groups at 0.1.4"
+	@if $(call level_2lane_correlation,signoff,0.1.4) > $(LEVEL_2LANE_CORRELATION)/correlation_0_1_4.log; then \
+		echo "FAIL: the figures at 0.1.4 pass the correlation"; exit 1; fi
+	@grep -E "^FAIL: a group differs by" $(LEVEL_2LANE_CORRELATION)/correlation_0_1_4.log || \
+		{ tail -3 $(LEVEL_2LANE_CORRELATION)/correlation_0_1_4.log; echo "FAIL: the figures at 0.1.4 are not refused on a group"; exit 1; }
+	@echo "PASS: the flow follows revision 0.1.3 and is refused at 0.1.4"
 
 .PHONY: 2lane-correlation 2lane-files 2lane-pin-table 2lane-pin-table-check 2lane-power-sources 2lane-path-groups 2lane-congestion

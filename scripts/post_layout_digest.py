@@ -7,14 +7,20 @@ import sys
 from pathlib import Path
 
 SECTION = re.compile(r"^(func|scan_shift), (slow|typ|fast) \(\S+\), (setup|hold)$")
+BASIS = re.compile(r"^Timed with the (.+)$")
 ROW = re.compile(r"^(.+?)\s+(-?[0-9]+\.[0-9]+|missing)\s+(-?[0-9]+\.[0-9]+|missing)\s+([+-][0-9]+\.[0-9]+|\S+)$")
 
 
-# Read one level's comparison into sections of group rows
+# Read one level's comparison into its basis and sections of group rows
 def read(path):
     sections = {}
     current = None
+    basis = None
     for line in path.read_text().splitlines():
+        match = BASIS.match(line)
+        if match and current is None:
+            basis = match.group(1)
+            continue
         match = SECTION.match(line)
         if match:
             current = sections.setdefault(match.groups(), [])
@@ -30,7 +36,9 @@ def read(path):
         current.append(row.groups())
     if not sections:
         raise ValueError(f"{path}: no section")
-    return sections
+    if basis is None:
+        raise ValueError(f"{path}: no line naming the basis")
+    return basis, sections
 
 
 def main():
@@ -40,18 +48,26 @@ def main():
     parser.add_argument("comparisons", nargs="+", help="LEVEL=comparison.txt")
     options = parser.parse_args()
 
+    levels = []
+    for pair in options.comparisons:
+        level, _, name = pair.partition("=")
+        try:
+            levels.append((level, *read(Path(name))))
+        except (OSError, ValueError) as error:
+            print(f"FAIL {level}: {error}")
+            sys.exit(1)
+    bases = {basis for _, basis, _ in levels}
+    if len(bases) != 1:
+        print(f"FAIL: the levels are timed on different bases: {', '.join(sorted(bases))}")
+        sys.exit(1)
+
     print(f"Post-layout reports on sign-off's basis against sign-off, run {options.run}, commit {options.commit}")
+    print(f"Every level is timed with the {bases.pop()}, on sign-off's extraction.")
     print("Written by scripts/post_layout_digest.py from each level's comparison.txt (make post-layout).")
     print("Groups within 3 ns of failing on either side; slack and differences in ns.")
     print()
     print(f"{'level':15} {'mode':10} {'corner':6} {'check':5} {'groups':>6} {'worst':>7} {'sign-off':>8} {'largest':>8}  group")
-    for pair in options.comparisons:
-        level, _, name = pair.partition("=")
-        try:
-            sections = read(Path(name))
-        except (OSError, ValueError) as error:
-            print(f"FAIL {level}: {error}")
-            sys.exit(1)
+    for level, _, sections in levels:
         for (mode, corner, check), rows in sections.items():
             groups = [row for row in rows if row[0] != "all endpoints"]
             total = [row for row in rows if row[0] == "all endpoints"]

@@ -31,7 +31,7 @@ post_layout_signoff_corner_slow := slow_1p08V_125C
 post_layout_signoff_corner_typ := typ_1p20V_25C
 post_layout_signoff_corner_fast := fast_1p32V_m40C
 
-# Environment of a session on one level: $(1) level, $(2) library basis (signoff or kit)
+# Environment of a session on one level: $(1) level, $(2) library basis (signoff or platform)
 post_layout_environment = BUILD=$(BUILD) LEVEL_SETTINGS=$(call post_layout_level_settings,$(1)) \
 	POST_LAYOUT_SETTINGS=$(POST_LAYOUT_SETTINGS) POST_LAYOUT_LIBRARY=$(2) \
 	SDC=$(call post_layout_sdc,$(1),func)

@@ -5,6 +5,7 @@ if {[info exists ::env(POST_LAYOUT_SETTINGS)] && $::env(POST_LAYOUT_SETTINGS) ne
     source $::env(POST_LAYOUT_SETTINGS)
 }
 source flow/reports.tcl
+source scripts/endpoint_slacks.tcl
 set database $::env(POST_LAYOUT_DATABASE)
 set spef $::env(POST_LAYOUT_SPEF)
 set corner $::env(POST_LAYOUT_CORNER)
@@ -104,15 +105,7 @@ puts $facts "corner\t$corner"
 puts $facts "database\t$database"
 puts $facts "spef\t$spef"
 puts $facts "basis\t$library_basis\t$library_revision"
-foreach side {max min} {
-    puts $facts [format "worst\t%s\t%.6f" $side [worst_slack -$side]]
-    set ends [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1]
-    foreach end $ends {
-        puts $facts [format "slack\t%s\t%.6f\t%s\t%s" $side [get_property $end slack] \
-            [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
-    }
-    puts "[llength $ends] $side endpoints timed"
-}
+write_endpoint_slacks $facts
 
 # Write each lane's template loop, and in the functional mode at the slow corner, when its d settles
 if {$mode eq "func"} {

@@ -16,10 +16,10 @@ VIEWS_OBSTRUCT := GatPoly Cont Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 M
 
 # Name the views of a top
 # Beside the timing models and integration constraints of sign-off's
-# library, a second set at the kit's library revision is named by it.
-VIEWS_KIT_TAG := rev0_1_4.
-views_libs = $(foreach tag,$(if $(2),$(2),- $(VIEWS_KIT_TAG)),$(foreach corner,$(VIEWS_CORNERS),$(1).$(subst -,,$(tag))$(corner).lib))
-views_sdc = $(foreach tag,- $(VIEWS_KIT_TAG),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(1).$(subst -,,$(tag))$(mode).$(corner).sdc)))
+# basis, a second set at the flow platform's library revision is named by it.
+VIEWS_PLATFORM_TAG := rev0_1_3.
+views_libs = $(foreach tag,$(if $(2),$(2),- $(VIEWS_PLATFORM_TAG)),$(foreach corner,$(VIEWS_CORNERS),$(1).$(subst -,,$(tag))$(corner).lib))
+views_sdc = $(foreach tag,- $(VIEWS_PLATFORM_TAG),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(1).$(subst -,,$(tag))$(mode).$(corner).sdc)))
 views_spef = $(foreach corner,$(VIEWS_CORNERS),$(1).$(corner).spef)
 views_text = $(1).v $(1).pg.v $(call views_libs,$(1)) $(call views_spef,$(1))
 views_layout = $(1).def $(1).gds $(1).odb $(1).pg.v $(1).v
@@ -46,7 +46,7 @@ views-$(1): $(VIEWS_DIR)/views/$(1)/layout.sha256 $(VIEWS_DIR)/views/$(1)/timing
 
 # Keep the sessions' files, which pattern rules would otherwise delete
 .SECONDARY: $(addprefix $(VIEWS_DIR)/views/work/$(1)/,$(call views_text,$(5)) $(5).pins.lef \
-	$(foreach tag,- $(VIEWS_KIT_TAG),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),latency.$(subst -,,$(tag))$(mode).$(corner).tcl))))
+	$(foreach tag,- $(VIEWS_PLATFORM_TAG),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),latency.$(subst -,,$(tag))$(mode).$(corner).tcl))))
 
 # Restart on a change of the routed revision's content
 $(VIEWS_DIR)/views/work/$(1)/inputs.sha256: FORCE
@@ -61,15 +61,15 @@ $(VIEWS_DIR)/views/work/$(1)/sdc/func$(4).sdc: $(CONSTRAINTS) $(if $(4),$(wildca
 
 # Extract the wires as sign-off does and write the timing model of each
 # corner, and the netlists and pins once; the typical and fast sessions and
-# those of the kit's library read the wires that the slow session writes
+# those of the platform's library read the wires that the slow session writes
 $(addprefix $(VIEWS_DIR)/views/work/$(1)/,$(call views_libs,$(5),-)): $(VIEWS_DIR)/views/work/$(1)/$(5).%.lib: \
 		$(VIEWS_DIR)/views/work/$(1)/inputs.sha256 $(VIEWS_DIR)/views/work/$(1)/sdc/func$(4).sdc $(VIEWS_SESSION_FILES) $(7)
 	$$(call views_session,$(1),$(2),$(4),$(7),signoff,$$*)
 $(VIEWS_DIR)/views/work/$(1)/$(5).typ.lib $(VIEWS_DIR)/views/work/$(1)/$(5).fast.lib: $(VIEWS_DIR)/views/work/$(1)/$(5).slow.lib
 
-$(addprefix $(VIEWS_DIR)/views/work/$(1)/,$(call views_libs,$(5),$(VIEWS_KIT_TAG))): $(VIEWS_DIR)/views/work/$(1)/$(5).$(VIEWS_KIT_TAG)%.lib: \
+$(addprefix $(VIEWS_DIR)/views/work/$(1)/,$(call views_libs,$(5),$(VIEWS_PLATFORM_TAG))): $(VIEWS_DIR)/views/work/$(1)/$(5).$(VIEWS_PLATFORM_TAG)%.lib: \
 		$(VIEWS_DIR)/views/work/$(1)/$(5).slow.lib $(VIEWS_DIR)/views/work/$(1)/sdc/func$(4).sdc $(VIEWS_SESSION_FILES) $(7)
-	$$(call views_session,$(1),$(2),$(4),$(7),kit,$$*)
+	$$(call views_session,$(1),$(2),$(4),$(7),platform,$$*)
 
 $(addprefix $(VIEWS_DIR)/views/work/$(1)/,$(call views_spef,$(5))) $(addprefix $(VIEWS_DIR)/views/work/$(1)/$(5),.v .pg.v .pins.lef): \
 		$(VIEWS_DIR)/views/work/$(1)/$(5).slow.lib
@@ -78,7 +78,7 @@ $(addprefix $(VIEWS_DIR)/views/work/$(1)/,$(call views_spef,$(5))) $(addprefix $
 # Find the reference pins' arrivals of each mode at each corner, with each library
 $(VIEWS_DIR)/views/work/$(1)/latency.%.tcl: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/views/work/$(1)/$(5).$(corner).lib) \
 		$(CONSTRAINTS) $(if $(4),$(wildcard constraints/*$(4).sdc)) flow/views_latency.tcl $(VIEWS_SESSION_FILES) $(7)
-	$$(call views_latency,$(1),$(2),$(4),$(7),$$(if $$(filter $(VIEWS_KIT_TAG)%,$$*),kit,signoff),$$(patsubst $(VIEWS_KIT_TAG)%,%,$$*))
+	$$(call views_latency,$(1),$(2),$(4),$(7),$$(if $$(filter $(VIEWS_PLATFORM_TAG)%,$$*),platform,signoff),$$(patsubst $(VIEWS_PLATFORM_TAG)%,%,$$*))
 
 # Clean the text views of their tool headers
 $(addprefix $(VIEWS_DIR)/views/$(1)/,$(call views_text,$(5))): $(VIEWS_DIR)/views/$(1)/%: $(VIEWS_DIR)/views/work/$(1)/% scripts/clean_view.py
@@ -143,7 +143,7 @@ views_latency = VIEWS_MODE=$(basename $(6)) VIEWS_MODE_SDC=constraints/$(basenam
 	$(PNR) $(PNR_OPTIONS) flow/views_latency.tcl 2>&1 | tee $(VIEWS_DIR)/views/work/$(1)/latency.$(5).$(6).log
 
 # Name the mode of a view's MODE.CORNER or TAG.MODE.CORNER
-views_mode = $(basename $(patsubst $(VIEWS_KIT_TAG)%,%,$(1)))
+views_mode = $(basename $(patsubst $(VIEWS_PLATFORM_TAG)%,%,$(1)))
 
 $(eval $(call views_revision,base,$(BUILD)/detail_route/$(DESIGN),$(BUILD)/gds/$(DESIGN).gds,,$(DESIGN),$(GDS_LEFS)))
 $(eval $(call views_revision,eco,$(ECO_DIR)/$(DESIGN),$(ECO_DIR)/$(DESIGN).gds,,$(DESIGN),$(GDS_LEFS)))

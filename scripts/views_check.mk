@@ -29,9 +29,10 @@ check_views_sdc = VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_LIB=$(1)/$(or $(6),$(DESI
 
 CHECK_VIEWS_ABSTRACT := $(addprefix check-views-abstract-,$(CHECK_VIEWS_REVISIONS))
 CHECK_VIEWS_SDC := $(addprefix check-views-sdc-,$(CHECK_VIEWS_REVISIONS))
-.PHONY: check-views check-views-selftest check-views-spef check-views-spef-selftest $(CHECK_VIEWS_ABSTRACT) $(CHECK_VIEWS_SDC)
+.PHONY: check-views check-views-selftest check-views-spef check-views-spef-selftest check-views-sets $(CHECK_VIEWS_ABSTRACT) \
+	$(CHECK_VIEWS_SDC)
 
-check-views: $(CHECK_VIEWS_ABSTRACT) $(CHECK_VIEWS_SDC)
+check-views: check-views-sets $(CHECK_VIEWS_ABSTRACT) $(CHECK_VIEWS_SDC)
 	@echo "check-views: all checks passed for $(CHECK_VIEWS_REVISIONS)"
 
 # Hold each abstract to the routed DEF of its revision
@@ -42,10 +43,11 @@ $(CHECK_VIEWS_ABSTRACT): check-views-abstract-%:
 		tee $(CHECK_VIEWS_WORK)/$*/abstract.log
 
 # Read, link and time each mode's SDC of each corner with that corner's
-# model, in the set of sign-off's library and in the kit's revision
+# model, in the set of sign-off's basis and in the platform's revision
 # Every run goes on after a failure, so that all slacks are printed, and
 # make fails after.
-CHECK_VIEWS_SETS := - rev0_1_4.
+CHECK_VIEWS_SETS := - rev0_1_3.
+CHECK_VIEWS_PLATFORM_TAG := $(lastword $(CHECK_VIEWS_SETS))
 $(CHECK_VIEWS_SDC): check-views-sdc-%:
 	@mkdir -p $(CHECK_VIEWS_WORK)/$*
 	@status=0; \
@@ -64,6 +66,12 @@ $(CHECK_VIEWS_SDC): check-views-sdc-%:
 		done; \
 	done; \
 	exit $$status
+
+# Require both sets of every revision, each model named after its set and corner
+check_views_sets = python3 scripts/check_view_sets.py --sets $(CHECK_VIEWS_SETS) --corners $(CHECK_VIEWS_CORNERS) \
+	--modes $(CHECK_VIEWS_MODES) --levels
+check-views-sets:
+	$(check_views_sets) $(foreach revision,$(CHECK_VIEWS_REVISIONS),$(CHECK_VIEWS)/$(revision)=$(call check_views_design,$(revision)))
 
 # Hold each view SPEF to sign-off's extraction of the same DEF in the last
 # sign-off run of its level
@@ -93,6 +101,11 @@ check-views-spef-selftest:
 CHECK_VIEWS_GOOD = $(CHECK_VIEWS)/base
 check_views_abstract = python3 scripts/check_abstract.py $(CHECK_VIEWS_SELFTEST)/$(1).lef $(CHECK_VIEWS_DEF_DIR)/base/$(DESIGN).def
 check_views_faulty_sdc = $(call check_views_sdc,$(CHECK_VIEWS_GOOD),$(CHECK_VIEWS_SELFTEST)/$(1).sdc,$(1),slow,$(CHECK_VIEWS_SELFTEST))
+check_views_platform_sdc = $(call check_views_sdc,$(CHECK_VIEWS_GOOD),$(CHECK_VIEWS_SELFTEST)/$(1).sdc,$(1),slow,$(CHECK_VIEWS_SELFTEST),,$(CHECK_VIEWS_PLATFORM_TAG))
+CHECK_VIEWS_PLATFORM_LATENCY = $(CHECK_VIEWS_DEF_DIR)/work/base/latency.$(CHECK_VIEWS_PLATFORM_TAG)func
+
+# Link the base's views into a folder, all but one file: $(1) folder, $(2) file
+check_views_link_set = rm -rf $(1); mkdir -p $(1); for file in $(CHECK_VIEWS_GOOD)/*; do ln -s $$(realpath $$file) $(1)/; done; rm $(1)/$(2)
 
 # Require a check to fail on a faulty copy and to print the expected line:
 # $(1) copy, $(2) check command, $(3) expected line, $(4) fault in words
@@ -136,8 +149,30 @@ check-views-selftest:
 	$(call check_views_rejects,reference_pin,$(call check_views_faulty_sdc,reference_pin),^FAIL object reference_pin line [0-9]+: '-reference_pin',a reference pin in the SDC)
 	$(call check_views_rejects,machine_path,$(call check_views_faulty_sdc,machine_path),^FAIL path machine_path line [0-9]+: holds /opt/signoff/sdc.tcl,a path of the build machine in the SDC)
 	$(call check_views_rejects,single_number,$(call check_views_faulty_sdc,single_number),^FAIL slack single_number slow: hold slack -[0-9.]+ ns,an SDC with the fast corner's arrivals in its -min delays read at the slow corner)
+	$(MAKE) --no-print-directory check-views-selftest-sets
 	$(MAKE) --no-print-directory check-views-selftest-2lane
 	@echo "check-views-selftest: the checks reject every faulty copy"
+
+# Show that the checks reject faulty copies of the base's set at the
+# platform's revision: its slow model taken from the main set, named as it
+# is there or renamed, a missing constraint file, and an SDC with the fast
+# corner's arrivals
+.PHONY: check-views-selftest-sets
+check-views-selftest-sets:
+	@mkdir -p $(CHECK_VIEWS_SELFTEST)
+	@$(call check_views_link_set,$(CHECK_VIEWS_SELFTEST)/main_model,$(DESIGN).$(CHECK_VIEWS_PLATFORM_TAG)slow.lib)
+	cp $(CHECK_VIEWS_GOOD)/$(DESIGN).slow.lib $(CHECK_VIEWS_SELFTEST)/main_model/$(DESIGN).$(CHECK_VIEWS_PLATFORM_TAG)slow.lib
+	@$(call check_views_link_set,$(CHECK_VIEWS_SELFTEST)/renamed_model,$(DESIGN).$(CHECK_VIEWS_PLATFORM_TAG)slow.lib)
+	sed '1,5s/^library ($(DESIGN)_slow)/library ($(DESIGN)_$(subst .,_,$(CHECK_VIEWS_PLATFORM_TAG))slow)/' $(CHECK_VIEWS_GOOD)/$(DESIGN).slow.lib \
+		> $(CHECK_VIEWS_SELFTEST)/renamed_model/$(DESIGN).$(CHECK_VIEWS_PLATFORM_TAG)slow.lib
+	@$(call check_views_link_set,$(CHECK_VIEWS_SELFTEST)/missing_sdc,$(DESIGN).$(CHECK_VIEWS_PLATFORM_TAG)scan_shift.fast.sdc)
+	tclsh scripts/integration_sdc.tcl constraints/func.sdc $(CHECK_VIEWS_SELFTEST)/single_number_platform.sdc base \
+		slow $(CHECK_VIEWS_PLATFORM_LATENCY).slow.tcl fast $(CHECK_VIEWS_PLATFORM_LATENCY).fast.tcl \
+		$(VIEWS_RESET_CLOCKS) > $(CHECK_VIEWS_SELFTEST)/single_number_platform.write.log
+	$(call check_views_rejects,main_model,$(check_views_sets) $(CHECK_VIEWS_SELFTEST)/main_model=$(DESIGN),^FAIL .*main_model/$(DESIGN).$(CHECK_VIEWS_PLATFORM_TAG)slow.lib holds library $(DESIGN)_slow,the main set's model in the platform's set)
+	$(call check_views_rejects,renamed_model,$(check_views_sets) $(CHECK_VIEWS_SELFTEST)/renamed_model=$(DESIGN),^FAIL .*at slow equals the main set's,the main set's model renamed for the platform's set)
+	$(call check_views_rejects,missing_sdc,$(check_views_sets) $(CHECK_VIEWS_SELFTEST)/missing_sdc=$(DESIGN),^FAIL .*no integration SDC .*$(CHECK_VIEWS_PLATFORM_TAG)scan_shift.fast.sdc,a set without one of its SDC files)
+	$(call check_views_rejects,single_number_platform,$(call check_views_platform_sdc,single_number_platform),^FAIL slack single_number_platform slow: hold slack -[0-9.]+ ns,an SDC of the platform's set with the fast corner's arrivals read at the slow corner)
 
 # Show that the checks reject faulty copies of the two-lane derivative's
 # views, and the four-lane views in its place

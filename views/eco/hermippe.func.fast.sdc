@@ -1,6 +1,6 @@
 # Mode func at the fast corner, written by make views-eco from the routed database
 # Input and output delays count from the clock ports with this corner's
-# clock arrivals. Time it with the block's fast timing model.
+# clock arrivals. Time it with the block's timing model hermippe.fast.lib.
 
 # Core clock
 create_clock -name clk -period 8.5 [get_ports clk]
@@ -27,22 +27,22 @@ set_load 0.015 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 
 # Front end, south edge
-set_input_delay -clock clk -max 4.353 [get_ports adc*]
-set_input_delay -clock clk -min 0.862 [get_ports adc*]
-set_output_delay -clock clk -max 2.938 [get_ports dac*]
-set_output_delay -clock clk -min -0.953 [get_ports dac*]
+set_input_delay -clock clk -max 4.388 [get_ports adc*]
+set_input_delay -clock clk -min 0.838 [get_ports adc*]
+set_output_delay -clock clk -max 2.962 [get_ports dac*]
+set_output_delay -clock clk -min -0.988 [get_ports dac*]
 
 # Stimulator
-set_input_delay -clock clk -max 3.953 [get_ports stim*]
-set_input_delay -clock clk -min 0.862 [get_ports stim*]
+set_input_delay -clock clk -max 3.988 [get_ports stim*]
+set_input_delay -clock clk -min 0.838 [get_ports stim*]
 
 # Compression block, west edge
-set_output_delay -clock clk -max 3.738 [get_ports corrected*]
-set_output_delay -clock clk -min -0.953 [get_ports corrected*]
+set_output_delay -clock clk -max 3.762 [get_ports corrected*]
+set_output_delay -clock clk -min -0.988 [get_ports corrected*]
 
 # Downlink command stream
-set_input_delay -clock link_clk -max 25.288 [get_ports cmd*]
-set_input_delay -clock link_clk -min 0.261 [get_ports cmd*]
+set_input_delay -clock link_clk -max 25.300 [get_ports cmd*]
+set_input_delay -clock link_clk -min 0.254 [get_ports cmd*]
 
 # Both resets assert asynchronously and are released by their own reset_sync,
 # so only the wire to the synchronizer is bounded and its hold check is dropped.
@@ -63,16 +63,16 @@ set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
 # Scan chains on clk. Nothing drives or samples the scan ports in this mode,
 # so a budget of 1 ns keeps their paths timed without taking time from the
 # chains' last flip-flops, which also serve the function.
-set_input_delay -clock clk -max 1.953 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 0.862 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 0.138 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -0.953 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk -max 1.988 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 0.838 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 0.162 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -0.988 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Scan chain on link_clk
-set_input_delay -clock link_clk -max 1.288 [get_ports {scan_in[7]}]
-set_input_delay -clock link_clk -min 0.261 [get_ports {scan_in[7]}]
-set_output_delay -clock link_clk -max 0.739 [get_ports {scan_out[7]}]
-set_output_delay -clock link_clk -min -0.288 [get_ports {scan_out[7]}]
+set_input_delay -clock link_clk -max 1.300 [get_ports {scan_in[7]}]
+set_input_delay -clock link_clk -min 0.254 [get_ports {scan_in[7]}]
+set_output_delay -clock link_clk -max 0.746 [get_ports {scan_out[7]}]
+set_output_delay -clock link_clk -min -0.300 [get_ports {scan_out[7]}]
 
 # Clock the resets and propagate the clocks
 # A reset with no clock leaves the model's check on its pin untimed, so each

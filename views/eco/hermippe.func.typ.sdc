@@ -1,6 +1,6 @@
 # Mode func at the typ corner, written by make views-eco from the routed database
 # Input and output delays count from the clock ports with this corner's
-# clock arrivals. Time it with the block's typ timing model.
+# clock arrivals. Time it with the block's timing model hermippe.typ.lib.
 
 # Core clock
 create_clock -name clk -period 8.5 [get_ports clk]
@@ -27,22 +27,22 @@ set_load 0.015 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 
 # Front end, south edge
-set_input_delay -clock clk -max 4.847 [get_ports adc*]
-set_input_delay -clock clk -min 1.310 [get_ports adc*]
-set_output_delay -clock clk -max 2.490 [get_ports dac*]
-set_output_delay -clock clk -min -1.447 [get_ports dac*]
+set_input_delay -clock clk -max 4.891 [get_ports adc*]
+set_input_delay -clock clk -min 1.274 [get_ports adc*]
+set_output_delay -clock clk -max 2.526 [get_ports dac*]
+set_output_delay -clock clk -min -1.491 [get_ports dac*]
 
 # Stimulator
-set_input_delay -clock clk -max 4.447 [get_ports stim*]
-set_input_delay -clock clk -min 1.310 [get_ports stim*]
+set_input_delay -clock clk -max 4.491 [get_ports stim*]
+set_input_delay -clock clk -min 1.274 [get_ports stim*]
 
 # Compression block, west edge
-set_output_delay -clock clk -max 3.290 [get_ports corrected*]
-set_output_delay -clock clk -min -1.447 [get_ports corrected*]
+set_output_delay -clock clk -max 3.326 [get_ports corrected*]
+set_output_delay -clock clk -min -1.491 [get_ports corrected*]
 
 # Downlink command stream
-set_input_delay -clock link_clk -max 25.426 [get_ports cmd*]
-set_input_delay -clock link_clk -min 0.386 [get_ports cmd*]
+set_input_delay -clock link_clk -max 25.439 [get_ports cmd*]
+set_input_delay -clock link_clk -min 0.375 [get_ports cmd*]
 
 # Both resets assert asynchronously and are released by their own reset_sync,
 # so only the wire to the synchronizer is bounded and its hold check is dropped.
@@ -63,16 +63,16 @@ set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
 # Scan chains on clk. Nothing drives or samples the scan ports in this mode,
 # so a budget of 1 ns keeps their paths timed without taking time from the
 # chains' last flip-flops, which also serve the function.
-set_input_delay -clock clk -max 2.447 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 1.310 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max -0.310 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -1.447 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk -max 2.491 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 1.274 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max -0.274 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -1.491 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Scan chain on link_clk
-set_input_delay -clock link_clk -max 1.426 [get_ports {scan_in[7]}]
-set_input_delay -clock link_clk -min 0.386 [get_ports {scan_in[7]}]
-set_output_delay -clock link_clk -max 0.614 [get_ports {scan_out[7]}]
-set_output_delay -clock link_clk -min -0.426 [get_ports {scan_out[7]}]
+set_input_delay -clock link_clk -max 1.439 [get_ports {scan_in[7]}]
+set_input_delay -clock link_clk -min 0.375 [get_ports {scan_in[7]}]
+set_output_delay -clock link_clk -max 0.625 [get_ports {scan_out[7]}]
+set_output_delay -clock link_clk -min -0.439 [get_ports {scan_out[7]}]
 
 # Clock the resets and propagate the clocks
 # A reset with no clock leaves the model's check on its pin untimed, so each

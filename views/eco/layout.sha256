@@ -1,5 +1,5 @@
-a9be4a2dd6ef4d055ed5e7b14b13782fbc4b10246df4d090a5bb73b42554ad61  hermippe.def
-2c70b3ec404445d40469398200c0df4414751c20e8e82b05d02daf1e4e528310  hermippe.gds
-1c10af2a60e9d18d776c71172383b0d83defb266920f576cb841b2e23af9a6d4  hermippe.odb
-f8fa73a397f90c96bec8a62215823cb07df22134cd9685b1f715613be97b46f5  hermippe.pg.v
-d391b2b734156890ba8fbebaa5467fbcccb6e2d7c1a28a6148ef71df74688604  hermippe.v
+7e47960c1fc41668941e6157159994ad1a28a814821b71b304a7443f9ed3d57d  hermippe.def
+199453a42fc811eec21e4c7ca7d255d3318d3acfd0ec480a256ed8ed3abcfcce  hermippe.gds
+80be8fe92dfd980bd91a8b213c1ea1c7cc190b5033bf455ac3cafbb64746226c  hermippe.odb
+6d841eeaa5692f72a94c660b9c03cae6242e31fe0d1c6d4100f3995d301a3445  hermippe.pg.v
+c135410f9a4b5ceec62853774464d732cbc151a643db2878b58b1b1088030a02  hermippe.v

@@ -1,21 +1,21 @@
-28675f452c0c58aaa59acf56c385ef468d22cbc8f3a39c5967afb572a6fcd531  hermippe.slow.spef
-f24634e48b4305932045f6aaf4b3179f70eee3b1cd32e4130e8f6df02eee7cdf  hermippe.typ.spef
-08544d3d101b70a202217208d0d12591e85da397f75cb61dff7aa94023fb8d6c  hermippe.fast.spef
-9909022106dc482a14cac2422edd35cf79ac93026bae5e3c29e1897321ca493b  hermippe.slow.lib
-c939528211df8999e6cdd113127073c669b1be73492612a61dd9a47cc3a7459c  hermippe.typ.lib
-5174381848e4572c65970de8039337d0798799ce3ea6db2477fbf4d88d5648eb  hermippe.fast.lib
-a55ecb611d578eadd385ddc0ed9b60ee28d86ead0d2f75d85600a52df3eca3b8  hermippe.rev0_1_4.slow.lib
-a4d08a53ff37b0079ef35428c3cf5ac7cd520c7f5f8b0365be5c38b3e6d8442b  hermippe.rev0_1_4.typ.lib
-150d9b41126db8eb469751ceffbc50e4aa51d24a79bf1f855e39527b7ce99d32  hermippe.rev0_1_4.fast.lib
-53d57125b3cf4d1d784e630b9e7b7d0e1fa677d5c4fc2359b8d715e7477a32a9  hermippe.func.slow.sdc
-51c3b63d9cffdb42290f41ad5b4aa2209c71da72e6440892d095136db436bf71  hermippe.func.typ.sdc
-50ab61d2bac1f3c0e4532ed472a088412c90e45a8665965418c8f9215450aaf4  hermippe.func.fast.sdc
-8ee73836b606306edb1dd4da6e59f3055b43843d5451d67bfaf1ad68f94c4e9b  hermippe.scan_shift.slow.sdc
-dd01a36fa6c94bbf756433634d20e339eb3a48abf87f1ec833aa9b82353fc95e  hermippe.scan_shift.typ.sdc
-749d62476aaa1a7f6e0930cfa891adf22177fb1f069e1d4eb4ecbe157b04bca2  hermippe.scan_shift.fast.sdc
-9efeb18503a776922150260f9202a169a0069822b790796acf1bed87ec267b74  hermippe.rev0_1_4.func.slow.sdc
-b23df87bcdc3f53aa7801f8e6d3b7511d689adf1cb17b19855e726f164e0bf51  hermippe.rev0_1_4.func.typ.sdc
-5b7c4f51d5bf07a31b586cefcabd5e93b18d813c39f7c7b77997699f31fad83a  hermippe.rev0_1_4.func.fast.sdc
-20fc063ad3a942634a68861a03f0676a49a61eeb94ab8683704b038b3d3126a3  hermippe.rev0_1_4.scan_shift.slow.sdc
-e1fac5d5724957aec121800679a20afc71268a222afe10bcaf2973cab4b6caf4  hermippe.rev0_1_4.scan_shift.typ.sdc
-596aa8f9aed2fe3b0ac8c9fef5b238d275aa414e29a3fd2e6644f4d22804a50a  hermippe.rev0_1_4.scan_shift.fast.sdc
+1de96ccf64b52e74878afbee7127e4b890479884ab398d9c0cc80b8d4aca1038  hermippe.slow.spef
+4d6d30a842ac92e353c04b641b1e7ce448d5586c77b66a14bad7cc0b747cba7c  hermippe.typ.spef
+a8056502eb2a4ec2e3d3afaabf05c9b51785e7d0065818a433ce8d9099deabf8  hermippe.fast.spef
+833c45da6fc30a11a5dd1227162dd36be9166af731df4af90ce0e9bab33186f5  hermippe.slow.lib
+ef193dd3eefab073906146620ae3d708e25ebf6bcd7c6b75727574a0f7b919cb  hermippe.typ.lib
+b708cb00e47cf5190527fabbf90812fcb12a956eb87804433675d732e958ae3f  hermippe.fast.lib
+5372feaea5b699150a717583d3c34e0e5ffd53c53034e57b1ecd539af8a7520d  hermippe.rev0_1_3.slow.lib
+343eb6435e1bd4c4a802050cffa7ded562ffd063a7d4df4c664e393e479699c1  hermippe.rev0_1_3.typ.lib
+8d82cd2fd90a2875b7b9b88ccaa8aa35d5616489ecba2ef0d00fffd3b0cf2690  hermippe.rev0_1_3.fast.lib
+4888c0d976adf7fee936b8b05420a61f7c40ff28bdbd64785bdb18d894b6bfb1  hermippe.func.slow.sdc
+3d595051c95736348f4b8c11ffeb446b80ab7304593d0863d2e004d1d0632b61  hermippe.func.typ.sdc
+fd8152fc859f5a1759e1aee5318e7bdcfc6c67b2f34ee2ad0641c373705bb291  hermippe.func.fast.sdc
+7f62110171cde49d662f7722773dbb14bde995ac3446374a2df839a361771a39  hermippe.scan_shift.slow.sdc
+a756ca637ea8299175ebf1bb4d5091dd4cf96024e62a3e9037597810ea961e1b  hermippe.scan_shift.typ.sdc
+7009c8a4f184432981333ae2ba7083311babfb0516e4923c2b661cb760be40c4  hermippe.scan_shift.fast.sdc
+7489707b05eae59127988a8dbc93d2563d115fd10b5168fb277960e1a729a4f0  hermippe.rev0_1_3.func.slow.sdc
+870861665ac01db168cd78cef7c2b30e47ed82374a42d4cff59bbfb1b6cc3e7a  hermippe.rev0_1_3.func.typ.sdc
+e268b3111b65fd22ba61815d31b199e90e5299a98791e753807919b4f89939e3  hermippe.rev0_1_3.func.fast.sdc
+a79412a8c05345d5c37396b9b32a1cb45276b5d37149fa5d3d02db712a8d6740  hermippe.rev0_1_3.scan_shift.slow.sdc
+80decf2ae708a45a51b6fb4c916cda656c4d4e45edbc180287f10402e3823512  hermippe.rev0_1_3.scan_shift.typ.sdc
+620c650afff08800380ca4bc3a51178e8a8083efd249a3c6e3975999cd45e508  hermippe.rev0_1_3.scan_shift.fast.sdc

@@ -1,6 +1,6 @@
 # Mode scan_shift at the slow corner, written by make views-hermippe_125 from the routed database
 # Input and output delays count from the clock ports with this corner's
-# clock arrivals. Time it with the block's slow timing model.
+# clock arrivals. Time it with the block's timing model hermippe.slow.lib.
 
 # Core clock
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -27,22 +27,22 @@ set_load 0.015 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 
 # Front end, south edge
-set_input_delay -clock clk -max 5.704 [get_ports adc*]
-set_input_delay -clock clk -min 2.084 [get_ports adc*]
-set_output_delay -clock clk -max 1.716 [get_ports dac*]
-set_output_delay -clock clk -min -2.304 [get_ports dac*]
+set_input_delay -clock clk -max 5.729 [get_ports adc*]
+set_input_delay -clock clk -min 2.058 [get_ports adc*]
+set_output_delay -clock clk -max 1.742 [get_ports dac*]
+set_output_delay -clock clk -min -2.329 [get_ports dac*]
 
 # Stimulator
-set_input_delay -clock clk -max 5.304 [get_ports stim*]
-set_input_delay -clock clk -min 2.084 [get_ports stim*]
+set_input_delay -clock clk -max 5.329 [get_ports stim*]
+set_input_delay -clock clk -min 2.058 [get_ports stim*]
 
 # Compression block, west edge
-set_output_delay -clock clk -max 2.516 [get_ports corrected*]
-set_output_delay -clock clk -min -2.304 [get_ports corrected*]
+set_output_delay -clock clk -max 2.542 [get_ports corrected*]
+set_output_delay -clock clk -min -2.329 [get_ports corrected*]
 
 # Downlink command stream
-set_input_delay -clock link_clk -max 25.786 [get_ports cmd*]
-set_input_delay -clock link_clk -min 0.711 [get_ports cmd*]
+set_input_delay -clock link_clk -max 25.793 [get_ports cmd*]
+set_input_delay -clock link_clk -min 0.704 [get_ports cmd*]
 
 # Both resets assert asynchronously and are released by their own reset_sync,
 # so only the wire to the synchronizer is bounded and its hold check is dropped.
@@ -61,16 +61,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
 
 # Scan chains on clk
-set_input_delay -clock clk -max 10.304 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 2.084 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 5.916 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -2.304 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk -max 10.329 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 2.058 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 5.942 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -2.329 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Scan chain on link_clk
-set_input_delay -clock link_clk -max 8.786 [get_ports {scan_in[7]}]
-set_input_delay -clock link_clk -min 0.711 [get_ports {scan_in[7]}]
-set_output_delay -clock link_clk -max 7.289 [get_ports {scan_out[7]}]
-set_output_delay -clock link_clk -min -0.786 [get_ports {scan_out[7]}]
+set_input_delay -clock link_clk -max 8.793 [get_ports {scan_in[7]}]
+set_input_delay -clock link_clk -min 0.704 [get_ports {scan_in[7]}]
+set_output_delay -clock link_clk -max 7.296 [get_ports {scan_out[7]}]
+set_output_delay -clock link_clk -min -0.793 [get_ports {scan_out[7]}]
 
 # Clock the resets and propagate the clocks
 # A reset with no clock leaves the model's check on its pin untimed, so each
