@@ -170,8 +170,9 @@ final-checks: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).v
 # released layout and committed timing views, then run sign-off and the
 # project's checks on each, the frozen check of the ECO revision's base
 # layers against release 1.5's, the view checks, the post-layout reports against
-# sign-off and the report at the flow platform's library revision; a failing run lets
-# the others go on, and make fails after
+# sign-off, the report at the flow platform's library revision and the
+# derivative's flow correlation with it; a failing run lets the others go
+# on, and make fails after
 SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) route base views-base released-base
@@ -193,6 +194,7 @@ signoff:
 	$(MAKE) check-views check-views-selftest check-views-spef check-views-spef-selftest || status=1; \
 	$(MAKE) -j2 post-layout post-layout-selftest || status=1; \
 	$(MAKE) -j3 platform-revision platform-revision-selftest || status=1; \
+	$(MAKE) 2lane-correlation || status=1; \
 	exit $$status
 
 # Hold a level just built to its committed views: the layout to the released
