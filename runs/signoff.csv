@@ -8,11 +8,11 @@ hermippe-125,core_area_um2,5.64728e+06
 hermippe-125,die_area_um2,5.72064e+06
 hermippe-125,excepted_endpoints,1406
 hermippe-125,exceptions,10
-hermippe-125,hold_slack_ns,0.103992
+hermippe-125,hold_slack_ns,0.088906
 hermippe-125,max_delays_ns,8
 hermippe-125,period_ns,8
-hermippe-125,power_mw,3.65837
-hermippe-125,setup_slack_ns,0.269732
+hermippe-125,power_mw,3.6812
+hermippe-125,setup_slack_ns,0.089503
 hermippe-125,synth_cells,16112
 hermippe-125,timed_endpoints,22042
 hermippe-125,wire_length_um,2.11261e+06
@@ -25,11 +25,11 @@ hermippe-2lane,core_area_um2,5.30407e+06
 hermippe-2lane,die_area_um2,5.37552e+06
 hermippe-2lane,excepted_endpoints,1366
 hermippe-2lane,exceptions,10
-hermippe-2lane,hold_slack_ns,0.092249
+hermippe-2lane,hold_slack_ns,0.042608
 hermippe-2lane,max_delays_ns,8.5
 hermippe-2lane,period_ns,8.5
-hermippe-2lane,power_mw,3.49729
-hermippe-2lane,setup_slack_ns,0.665869
+hermippe-2lane,power_mw,3.53302
+hermippe-2lane,setup_slack_ns,0.548981
 hermippe-2lane,synth_cells,12940
 hermippe-2lane,timed_endpoints,18356
 hermippe-2lane,wire_length_um,1.70653e+06
@@ -42,11 +42,11 @@ hermippe-base,core_area_um2,5.64728e+06
 hermippe-base,die_area_um2,5.72064e+06
 hermippe-base,excepted_endpoints,1390
 hermippe-base,exceptions,10
-hermippe-base,hold_slack_ns,0.07353
+hermippe-base,hold_slack_ns,0.044815
 hermippe-base,max_delays_ns,8.5
 hermippe-base,period_ns,8.5
-hermippe-base,power_mw,3.45474
-hermippe-base,setup_slack_ns,0.613841
+hermippe-base,power_mw,3.48219
+hermippe-base,setup_slack_ns,0.312359
 hermippe-base,synth_cells,15481
 hermippe-base,timed_endpoints,22022
 hermippe-base,wire_length_um,2.10979e+06
@@ -60,14 +60,14 @@ hermippe-eco,die_area_um2,5.72064e+06
 hermippe-eco,eco_cells,236
 hermippe-eco,excepted_endpoints,1406
 hermippe-eco,exceptions,10
-hermippe-eco,hold_slack_ns,0.067383
+hermippe-eco,hold_slack_ns,0.038827
 hermippe-eco,max_delays_ns,8.5
 hermippe-eco,period_ns,8.5
-hermippe-eco,power_mw,3.4941
-hermippe-eco,setup_slack_ns,0.209893
+hermippe-eco,power_mw,3.52184
+hermippe-eco,setup_slack_ns,0.11889
 hermippe-eco,synth_cells,15961
 hermippe-eco,timed_endpoints,22042
-hermippe-eco,wire_length_um,2.21473e+06
+hermippe-eco,wire_length_um,2.21482e+06
 hermippe-meco,bench_cycles,56932
 hermippe-meco,bench_dac_return_ns,2218.5
 hermippe-meco,bench_frame_cycles,256
@@ -77,11 +77,11 @@ hermippe-meco,core_area_um2,5.64728e+06
 hermippe-meco,die_area_um2,5.72064e+06
 hermippe-meco,excepted_endpoints,1406
 hermippe-meco,exceptions,10
-hermippe-meco,hold_slack_ns,0.06748
+hermippe-meco,hold_slack_ns,0.038919
 hermippe-meco,max_delays_ns,8.5
 hermippe-meco,period_ns,8.5
-hermippe-meco,power_mw,3.49396
-hermippe-meco,setup_slack_ns,0.208786
+hermippe-meco,power_mw,3.52157
+hermippe-meco,setup_slack_ns,0.069761
 hermippe-meco,synth_cells,15982
 hermippe-meco,timed_endpoints,22042
-hermippe-meco,wire_length_um,2.2147e+06
+hermippe-meco,wire_length_um,2.21481e+06
