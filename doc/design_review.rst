@@ -28,7 +28,11 @@ testbench and the SRAM abstracts of the kit (D1 to D5). Release 1.4 was
 rebuilt and read as received (L1 to L3), and the plan of release 1.5, one
 timing basis for the hand-off, was read against the requirements, the flow,
 view and report scripts, the Makefile and the release 1.4 records (B1 to
-B4).
+B4). Release 1.5 was rebuilt and read as received (F1 and F2), and the
+plan of release 1.6, sign-off at the kit's library revision, was read
+against sign-off's help on corners and frozen checks, the level
+configurations, the ECO, metal-only and routing scripts, the Makefile and
+the release 1.5 records (T1 to T5).
 
 The last column names the bench run, check or report that covers each
 finding. An item marked planned does not exist yet or has not been run. An
@@ -765,7 +769,7 @@ commit that marked it.
        are handed off beside the others (``rev0_1_4``), and every level is
        timed at 0.1.4 in both modes at three corners.
      - The view checks on both sets (run r92), and ``make kit-revision``
-       (run r93): the ECO revision and the metal-only level miss setup at
+       (run r93, ``make platform-revision`` at 0.1.3 since release 1.6): the ECO revision and the metal-only level miss setup at
        0.1.4 by 0.106 and 0.107 ns on lane 3's loop, listed as open in the
        README with the fix that they need.
    * - B4
@@ -776,6 +780,92 @@ commit that marked it.
        fast corners on all five levels, and its tolerance was set after the
        ECO revision and the metal-only level were measured.
      - ``make post-layout`` (run r94) and the release run.
+   * - F1
+     - Sign-off timed every level with the flow platform's copy of the
+       standard-cell library (revision 0.1.3) because its configuration
+       named none, while a chip built from the kit signs off with the kit's
+       own library (0.1.4). At 0.1.4 the ECO revision and the metal-only
+       level missed setup by 0.106 and 0.107 ns.
+     - medium
+     - Every level's sign-off configuration names the kit's Liberty for the
+       slow, typical and fast corners (``signoff/block.toml``), reached
+       through ``$PDK_ROOT``. The views, the post-layout reports and the
+       ECO revision's timing change take the same basis.
+     - ``signoff run --only timing`` on release 1.5's five layouts at 0.1.4
+       (run r100): the run r93 figures within 0.011 ns setup, and the ECO
+       revision failing at -0.105 ns. The release run passes all five
+       levels at 0.1.4 (runs r107 to r112).
+   * - F2
+     - Upsizing the failing path's inverters and buffers would have undone
+       the metal-only level, whose base layers are held as if on wafers,
+       and the path's largest stages were elsewhere.
+     - medium
+     - A metal-only timing change (``flow/eco_timing.tcl``) starts from the
+       path's stage delays at 0.1.4. It moves two reader pins past three
+       single-strength repair buffers of the template select and the enable
+       tree, and changes no cell.
+     - The stage's table of the path before and after
+       (``make eco-path-table``, run r102): lane 3's failing path from
+       -0.106 to +0.495 ns, the ECO revision's worst setup +0.119 ns and
+       the metal-only level's +0.070 ns in sign-off (runs r102 and r103),
+       and sign-off's frozen check of the base layers.
+   * - T1
+     - One frozen check could not both measure the requirements' ECO bound
+       against the released base and hold the changed revision's base
+       layers, and nothing would hold the new start.
+     - high
+     - The ECO revision's own frozen check keeps its start at the released
+       base. Release 1.5's ECO layout checksums are kept in
+       ``views/eco/release_1_5_layout.sha256`` and checked on the guard
+       stage's DEF, GDS and netlist (``make released-eco-guard``) before the
+       change, and ``signoff/eco_base_layers.toml`` holds the changed
+       revision's base layers, clock tree, pins, pin order and outline
+       against that DEF.
+     - Both frozen checks in the release run: 236 cells added and 0 moved
+       against the bound of 300, and 0 base-layer changes. The comparison's
+       self-test refuses a DEF with one wire moved.
+   * - T2
+     - The metal-only level's mask list compared with the ECO revision in
+       the build, which now carries the timing change too, so its layers
+       would be missing from the list.
+     - medium
+     - Both changed levels' mask lists compare with release 1.5's ECO GDS,
+       in the views' form whose checksum is kept (``make mask-list``).
+     - The mask lists of run r104, both on Metal1 to Metal5 and Via1 to
+       Via4.
+   * - T3
+     - The derivative's flow times at 0.1.3, so its correlation check
+       against sign-off at 0.1.4 would fail, and its timing-ECO margins and
+       the grade's 0.35 ns hold only at 0.1.3.
+     - medium
+     - The derivative's correlation compares its flow with the report at
+       0.1.3 (``make 2lane-correlation``), and the README says which
+       library and extraction each layout flow times with and that those
+       margins hold only at 0.1.3.
+     - ``make 2lane-correlation`` (run r105): 24 groups within 0.000 ns of
+       the 0.1.3 report, and refused at 0.1.4 (0.336 ns).
+   * - T4
+     - The metal-only stage expects exactly the guard's gates on each lane's
+       ``error[15]`` and reroutes the nets whose pins it moves, so a timing
+       change on those nets would stop it or be undone, and the stage timed
+       on the four-lane flow's basis.
+     - medium
+     - The timing change keeps off each lane's ``error[15]`` and its readers,
+       the guard's sign net, the threshold mask nets and the spares that the
+       guard-off change takes, and stops if an edit touches them. The
+       metal-only stage runs unchanged and times its result on the new
+       basis (``flow/post_layout.tcl`` as its level settings).
+     - The metal-only stage rerun on the changed revision (run r103): the
+       same 20 spares and 72 moved pins as in release 1.5, +0.070 ns setup
+       at the slow corner in its stage report, and the timing change's
+       self-test refusing an edit of a guard-off cell.
+   * - T5
+     - A fallback for a sign-off that could not take the kit's Liberty had
+       no place to stand.
+     - low
+     - Not needed: sign-off took the kit's Liberty on every corner.
+     - Run r100, whose timing scripts read
+       ``sg13g2_stdcell_slow_1p08V_125C.lib`` from the kit.
 
 Known limitations
 =================

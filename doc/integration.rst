@@ -54,12 +54,12 @@ File                                   Content                                  
 ``hermippe.lef``                       abstract with the outline, the pins and their    yes
                                        antenna figures, and the obstructions
 ``hermippe.CORNER.lib``                timing model at each corner, sign-off's          yes
-                                       library (revision 0.1.3)
+                                       library (the kit's, revision 0.1.4)
 ``hermippe.MODE.CORNER.sdc``           integration constraints of each mode and         yes
                                        corner, sign-off's library
-``hermippe.rev0_1_4.CORNER.lib``       timing model at each corner, the kit's library   yes
-                                       (revision 0.1.4)
-``hermippe.rev0_1_4.MODE.CORNER.sdc``  integration constraints, the kit's library       yes
+``hermippe.rev0_1_3.CORNER.lib``       timing model at each corner, the flow            yes
+                                       platform's library (revision 0.1.3)
+``hermippe.rev0_1_3.MODE.CORNER.sdc``  integration constraints, the platform's library  yes
 ``layout.sha256``                      checksums of the layout views                    yes
 ``timing.sha256``                      checksums of the timing views                    yes
 ``hermippe.gds``                       layout, with the library and SRAM cells left     checksum
@@ -94,7 +94,12 @@ To build the base and its views, run::
     make route gds views-base
 
 The ECO revision is built on the routed base, and only when that base's layout equals
-the released one (``make released-base-layout`` compares the checksums). Then run::
+the released one (``make released-base-layout`` compares the checksums). It is
+built in two stages: the guard stage writes release 1.5's ECO revision into
+``build/eco_guard``, whose DEF, GDS and netlist must equal release 1.5's
+kept checksums (``make released-eco-guard``), and the timing change then
+writes the revision into ``build/eco`` (the specification's section ECO
+revision: timing change at the kit's library). Run::
 
     make eco-rtl eco-synth eco views-eco
 
@@ -118,24 +123,28 @@ fast       1.32 V, -40 C     1.32 V, -55 C
 Timing bases
 ============
 
-Sign-off times every level with the flow platform's copy of the
-standard-cell library, revision 0.1.3, and with OpenROAD's extraction of
-the routed DEF, whose capacitance it scales by corner. The timing views of
-every level are written on that basis, and a second set at the kit's own
-library revision, 0.1.4, is written on the same wires. The SRAM macros'
-views are the kit's in both.
+From release 1.6 sign-off times every level with the kit's own
+standard-cell library, revision 0.1.4, which its configuration names for
+each corner, and with OpenROAD's extraction of the routed DEF, whose
+capacitance it scales by corner. The timing views of every level are
+written on that basis, and a second set at the flow platform's copy of the
+library, revision 0.1.3, is written on the same wires for a chip that still
+signs off with that copy. Up to release 1.5 sign-off read the platform's
+copy by default, and the main set was at 0.1.3. The SRAM macros' views are
+the same in both sets.
 
 ==============================  ================================  ================================
-Item                            Sign-off's basis                  Kit's revision
+Item                            Sign-off's basis                  Platform's revision
 ==============================  ================================  ================================
-standard-cell library           flow platform's copy, 0.1.3       the kit's, 0.1.4
+standard-cell library           the kit's, 0.1.4                  flow platform's copy, 0.1.3
 extraction                      OpenROAD, from the routed DEF     the same SPEF
 capacitance scale, slow,        1.12, 1.0, 0.88                   the same
 typical, fast
-timing models                   ``hermippe.CORNER.lib``           ``hermippe.rev0_1_4.CORNER.lib``
-integration SDC                 ``hermippe.MODE.CORNER.sdc``      ``hermippe.rev0_1_4.MODE.CORNER.sdc``
+timing models                   ``hermippe.CORNER.lib``           ``hermippe.rev0_1_3.CORNER.lib``
+integration SDC                 ``hermippe.MODE.CORNER.sdc``      ``hermippe.rev0_1_3.MODE.CORNER.sdc``
 used by                         sign-off, every level             a flow report (``make
-                                                                  kit-revision``), not a sign-off
+                                                                  platform-revision``), not a
+                                                                  sign-off
 ==============================  ================================  ================================
 
 Each view SPEF equals, below its header, the SPEF that sign-off extracted
@@ -148,34 +157,47 @@ names keep the slash of their module paths (``lane\[0\]\.u_engine\.u_error/_208_
 Read under a divider ``/`` such a name would be split, and its net would
 not be found in the flat netlist.
 
-Until release 1.4 the four-lane levels' views were written with the kit's
-library and the router's own extraction, which gives about 0.3 times the
-wire resistance that sign-off extracts. Those views described a basis that
-no check of the project used, and release 1.5 replaces them. The layouts
-are unchanged. The four-lane layout flow still repairs on its old basis
-with its old margins, and only the views and the post-layout reports
-moved. The two-lane derivative's views were already on sign-off's basis
-and are unchanged, apart from the new set at 0.1.4.
+The layout flows keep the bases that their layouts were closed on:
 
-The largest change of each level's views from release 1.4's is listed
-below, corner by corner, for both sets. A model arc is compared at the new
-table's index point, with the old table interpolated there, because the
-tables' index points moved with the new wires. The figures come from
-``scripts/view_changes.py`` on the views of commit fb55f94 against release
-1.4 (d103a69). In the set on sign-off's basis, the largest arc change on
-the four-lane levels is ``scan_out[6]``'s clock-to-output delay at 0.6 pF
-in the slow model (up to +0.330 ns, metal-only level), and at the typical
-and fast corners the clock's minimum period (up to -0.301 ns, base). In the
-set at 0.1.4 it is the grade's minimum period at the slow corner
-(+0.383 ns). The largest budget change is 0.176 ns (the ``-min`` input
-delay of ``adc*`` in ``func`` at the slow corner, ECO revision), which
-follows the clock arrival that the budget counts from.
+==============================  ================================  ================================
+Layout flow                     Library                           Extraction
+==============================  ================================  ================================
+base and 125 MHz grade          the kit's, 0.1.4                  the router's own, about 0.3
+                                                                  times sign-off's wire resistance
+two-lane derivative             flow platform's copy, 0.1.3       sign-off's
+ECO revision's guard stage      the kit's, 0.1.4                  the router's own
+ECO revision's timing change    the kit's, 0.1.4                  sign-off's
+and the metal-only stage
+==============================  ================================  ================================
+
+The views, the post-layout reports and the report at 0.1.3 open each
+level's saved final database in sessions of their own, so they do not
+change a layout stage's inputs.
+
+The largest change of each level's views from release 1.5's is listed
+below, corner by corner, for both sets. The new main set (0.1.4) and the new
+set at 0.1.3 are both compared with release 1.5's main set (0.1.3), as the
+column Against names. A model arc is compared at the new table's index
+point, with the old table interpolated there. The figures come from
+``scripts/view_changes.py`` on the views of commit 6065c24 against release
+1.5 (160c614). In the main set, the largest arc change is the clock's
+minimum period at the slow corner: +0.301 ns on the base, +0.180 ns on the
+grade and +0.138 ns on the metal-only level. On the ECO revision it is the
+link clock's minimum period (+0.116 ns), because the timing change
+shortened lane 3's loop, and on the derivative the clock's minimum pulse
+width (+0.136 ns). The set at 0.1.3 equals release
+1.5's main set on the base, the grade and the derivative, apart from the
+library names, and on the ECO revision and the metal-only level it shows
+the timing change (the minimum period down by up to 0.200 ns). The largest
+budget change is 0.060 ns (the ``-min`` input delay of ``adc*`` in ``func``
+at the slow corner, derivative), which follows the clock arrival that the
+budget counts from.
 
 .. include:: view_changes.rst
 
-The margin that each level keeps at the kit's revision is in the section
-Kit's library revision below, and the README's targets table gives both
-bases for every level.
+The margin that each level keeps at the platform's revision is in the
+section Platform's library revision below, and the README's targets table
+gives both bases for every level.
 
 Outline and notch
 =================
@@ -435,31 +457,31 @@ block in place.
 
 The integration check (``make check-views``) reads each SDC with the model
 of its corner and set, times it without a warning, and fails on a negative
-setup or hold slack. The view check (run r92), on the views of commit
-fb55f94, gave these worst slacks. The setup slack of ``scan_shift`` is the
+setup or hold slack. The view check (run r105), on the views of commit
+6065c24, gave these worst slacks. The setup slack of ``scan_shift`` is the
 same at every corner to within 0.1 ns, 8.1 to 8.8 ns.
 
 ==============  ========  ===============  ===============  ===============  ===============
 Level           Corner    ``func`` setup,  ``func`` hold,   ``func`` setup,  ``func`` hold,
-                          0.1.3, ns        0.1.3, ns        0.1.4, ns        0.1.4, ns
+                          0.1.4, ns        0.1.4, ns        0.1.3, ns        0.1.3, ns
 ==============  ========  ===============  ===============  ===============  ===============
-base            slow      1.395            0.305            1.288            0.205
-base            typical   2.312            0.158            2.228            0.081
-base            fast      2.841            0.080            2.774            0.018
-ECO             slow      1.389            0.299            1.279            0.198
-ECO             fast      2.837            0.077            2.770            0.015
-metal-only      slow      1.389            0.299            1.276            0.194
-metal-only      fast      2.837            0.077            2.770            0.015
-125 MHz grade   slow      1.539            0.309            1.480            0.247
-125 MHz grade   fast      2.514            0.068            2.476            0.034
-two-lane        slow      1.653            0.334            1.528            0.235
-two-lane        fast      2.916            0.092            2.845            0.034
+base            slow      1.288            0.205            1.395            0.305
+base            typical   2.228            0.081            2.312            0.158
+base            fast      2.774            0.018            2.841            0.080
+ECO             slow      1.279            0.198            1.389            0.300
+ECO             fast      2.770            0.015            2.837            0.077
+metal-only      slow      1.275            0.194            1.389            0.299
+metal-only      fast      2.770            0.015            2.838            0.078
+125 MHz grade   slow      1.480            0.247            1.539            0.309
+125 MHz grade   fast      2.476            0.034            2.514            0.068
+two-lane        slow      1.528            0.235            1.653            0.334
+two-lane        fast      2.845            0.034            2.916            0.092
 ==============  ========  ===============  ===============  ===============  ===============
 
 The hold slack of ``scan_shift`` equals that of ``func`` at every corner.
 Note that a model holds only the paths through the block's ports. The
 paths inside the block are closed by sign-off, and their margin at the
-kit's revision is in the section Kit's library revision.
+platform's revision is in the section Platform's library revision.
 
 Release 1.0 gave each delay one number for all corners, the ``-max`` from
 the slow corner's arrival and the ``-min`` from the fast corner's. Read with
@@ -472,39 +494,36 @@ The slacks read lower with the models than in sign-off (hold 0.074 ns at the
 fast corner, run r42), because a model gives no credit for the clock path
 common to launch and capture. The error is on the safe side.
 
-Kit's library revision
-======================
+Platform's library revision
+===========================
 
-Every level's routed database was also timed with the kit's library,
-revision 0.1.4, on sign-off's extraction, one corner a session, in both
-modes at three corners (``make kit-revision``, run r93). This is a flow
-report, not a sign-off. Slew, capacitance and fanout stay within the
-library's limits on every level, and no level misses hold. The ECO
-revision and the metal-only level miss setup in ``func`` at the slow
-corner, on lane 3's template loop.
+Every level's routed database is also timed with the flow platform's copy
+of the library, revision 0.1.3, on sign-off's extraction, one corner a
+session, in both modes at three corners (``make platform-revision``, run
+r105). This is a flow report, not a sign-off, for a chip that still signs
+off with that copy. No level misses setup or hold at 0.1.3, and slew,
+capacitance and fanout stay within the library's limits.
 
 ==============  ==============================  ==============================  ============================
-Level           ``func`` setup, slow, ns        ``func`` hold, fast, ns         Loop by lane at 0.1.4, slow,
+Level           ``func`` setup, slow, ns        ``func`` hold, fast, ns         Loop by lane at 0.1.3, slow,
                 (0.1.4 / 0.1.3)                 (0.1.4 / 0.1.3)                 ns
 ==============  ==============================  ==============================  ============================
-base            +0.313 / +0.614                 +0.045 / +0.074                 +0.714 +0.617 +0.685 +0.675
-ECO             **-0.106** / +0.209             +0.039 / +0.068                 +0.181 +0.205 +0.500 -0.106
-metal-only      **-0.107** / +0.208             +0.039 / +0.068                 +0.164 +0.172 +0.162 -0.107
-125 MHz grade   +0.090 / +0.270                 +0.068 / +0.091                 +1.015 +0.756 +0.146 +0.090
-two-lane        +0.560 / +0.677                 +0.043 / +0.092                 +1.342 +1.230
+base            +0.313 / +0.614                 +0.045 / +0.074                 +0.989 +0.973 +1.025 +1.039
+ECO             +0.119 / +0.408                 +0.039 / +0.068                 +0.419 +0.474 +0.691 +0.408
+metal-only      +0.070 / +0.265                 +0.039 / +0.068                 +0.403 +0.441 +0.355 +0.265
+125 MHz grade   +0.090 / +0.270                 +0.068 / +0.091                 +1.249 +1.031 +0.331 +0.270
+two-lane        +0.560 / +0.677                 +0.043 / +0.092                 +1.603 +1.500
 ==============  ==============================  ==============================  ============================
 
-On the ECO revision 20 endpoints fail, and 22 on the metal-only level. Every
-failing path starts at ``lane[3].u_ingest.p2_group_select[3]`` and ends at
-lane 3's templates. On the ECO revision's worst path the library alone
-takes 0.315 ns. The 30 cell arcs of its data path are 3.5% slower
-(0.265 ns, most in ``sg13g2_inv_1`` and ``sg13g2_buf_1``), and the clock
-paths take the rest, because revision 0.1.4 gives many input pins a
-capacitance range that slows the late clock and speeds the early one. If
-your chip is signed off at revision 0.1.4, the ECO revision and the
-metal-only level need a timing ECO on lane 3's loop before that sign-off,
-and their 0.1.4 models must not be taken as that sign-off's margin. The
-models of both sets show no miss, since the loop lies inside the block.
+The hold column counts the output budgets' hold from the reference
+register's early arrival, so it reads lower than sign-off's, which gives
+the grade +0.089 ns at 0.1.4 against the report's +0.068 ns. Release 1.5's
+ECO revision and metal-only level missed setup at 0.1.4 by 0.106 and
+0.107 ns on lane 3's template loop, and both are closed there by the ECO
+revision's timing change, which also raises their margin at 0.1.3 from
++0.209 to +0.408 ns and from +0.208 to +0.265 ns. The library alone moves
+a loop by about 0.3 ns, so a margin at one revision says little about the
+other.
 
 Resets
 ======
@@ -944,8 +963,8 @@ Views
 
 The derivative delivers the views of every other level, named after its
 top (``hermippe_2lane.lef``, ``hermippe_2lane.CORNER.lib``,
-``hermippe_2lane.MODE.CORNER.sdc``, the set at the kit's revision
-``hermippe_2lane.rev0_1_4.*``, ``layout.sha256``, ``timing.sha256`` and the
+``hermippe_2lane.MODE.CORNER.sdc``, the set at the platform's revision
+``hermippe_2lane.rev0_1_3.*``, ``layout.sha256``, ``timing.sha256`` and the
 large views ``.gds``, ``.def``, ``.odb``, ``.v``, ``.pg.v`` and
 ``.CORNER.spef``). The small ones are committed in
 ``views/hermippe_2lane``. You build all of them into
@@ -957,25 +976,27 @@ large views ``.gds``, ``.def``, ``.odb``, ``.v``, ``.pg.v`` and
 ``views/hermippe_2lane`` after a change of their basis, and sign-off
 compares them with the ones just built, as for the other levels. The
 Liberty libraries are named ``hermippe_2lane_slow``, ``hermippe_2lane_typ``
-and ``hermippe_2lane_fast``, and ``hermippe_2lane_rev0_1_4_slow`` and so on
-in the set at 0.1.4.
+and ``hermippe_2lane_fast``, and ``hermippe_2lane_rev0_1_3_slow`` and so on
+in the set at 0.1.3.
 
-The derivative's layout flow, unlike the four-lane levels', also times its
-routed stages on sign-off's basis (section Timing bases), and it was
-repaired against that timing with a margin of only 0.015 ns. Its views on
-sign-off's basis are those of release 1.4, byte for byte.
+The derivative's layout flow times its routed stages with the platform's
+library (0.1.3) on sign-off's extraction (section Timing bases), and it was
+repaired against that timing with a margin of only 0.015 ns setup and
+0.03 ns hold. Those margins hold at 0.1.3 alone. At 0.1.4, the basis of its
+main views and of sign-off, the derivative keeps +0.560 ns of setup and
++0.043 ns of hold. Its set at 0.1.3 equals release 1.5's main set.
 
 Read each corner's SDC with the model of the same corner. The view check
-(``make check-views``, run r85) read the committed views of this section
-with their models, and gave these worst slacks:
+(``make check-views``, run r105) read the committed main views of this
+section (0.1.4) with their models, and gave these worst slacks:
 
 =========  ===============  ===============  ===============  ===============
 Corner     ``func`` setup   ``func`` hold    ``scan_shift``   ``scan_shift``
            slack, ns        slack, ns        setup slack, ns  hold slack, ns
 =========  ===============  ===============  ===============  ===============
-slow       1.653            0.334            8.211            0.334
-typical    2.461            0.181            8.331            0.181
-fast       2.916            0.092            8.389            0.092
+slow       1.528            0.235            8.162            0.235
+typical    2.366            0.112            8.297            0.112
+fast       2.845            0.034            8.365            0.034
 =========  ===============  ===============  ===============  ===============
 
 The check also held the abstract to the routed DEF (139 pins, 2 of them

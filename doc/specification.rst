@@ -1346,3 +1346,64 @@ Run            Intent
 ``guard``      the outlier guard's probes at k below 15, and k = 15 turning it
                off
 =============  ====================================================================
+
+ECO revision: timing change at the kit's library
+================================================
+
+From release 1.6 sign-off times every level with the kit's own
+standard-cell library, revision 0.1.4, in place of the flow platform's copy,
+revision 0.1.3. The same 84 cells are about 3.5% slower on the loop's
+stages at the slow corner, and release 1.5's ECO revision missed setup
+there by 0.106 ns on lane 3's template loop, from the template select
+``lane[3].u_ingest.p2_group_select[3]`` to the templates. The metal-only
+level, which keeps that loop, missed by 0.107 ns.
+
+The ECO revision is closed at 0.1.4 by a timing change that touches only
+wires and vias, as if release 1.5's ECO revision were on wafers. It is a
+stage of its own (``flow/eco_timing.tcl``) on the routed database that the
+guard stage writes into ``build/eco_guard``, and it times its result with
+the kit's library on sign-off's extraction of the routed DEF. The metal-only
+level's guard-off change then runs unchanged on the changed revision.
+
+=====================  ======================================================
+                       Timing change
+=====================  ======================================================
+may change             wires and vias on Metal1 to Metal5, and which net of a
+                       buffered signal a reader takes
+may not change         any cell, its master, place or orientation (fill
+                       included), the clock tree, the pins, their order and
+                       the outline, each lane's ``error[15]`` and the cells
+                       that read it, the guard's sign net and its readers,
+                       the threshold mask nets, and the spares that the
+                       guard-off change takes
+=====================  ======================================================
+
+The failing path at 0.1.4 spends 1.14 ns in five single-strength repair
+buffers between the template select and the a22oi mux gate that it drives,
+and ends in a single-strength buffer of the enable tree that drives a
+double-strength one beside it. Both are bypassed:
+
+================  ============================  ==============================  =========
+Reader pin        From net (driver)             To net (driver)                 Bypassed
+================  ============================  ==============================  =========
+``_13377_/A1``    ``net6329`` (``fanout6514``)  ``net6313`` (``fanout6498``)    2 buffers
+``fanout5997/A``  ``net4876`` (``fanout4875``)  ``net4220`` (``rebuffer4220``)  1 buffer
+================  ============================  ==============================  =========
+
+The select's copy two buffers up already runs past the mux gate to the next
+buffer, so the gate reads it with little more wire, and the inverter that
+drives the bypassed enable buffer has its pin beside the double-strength
+buffer. Every net of a buffer chain carries the same signal, so the logic
+is unchanged. The change takes no spare gate. The guard's own gates on the
+path (the nand4_1 ``remap5788`` at 0.68 ns and the a21oi_1
+``spare_lane3_66`` at 0.50 ns) and the error's xor2_1 keep their loads,
+because a spare inverter pair or a second copy of a gate would move a
+long wire rather than shorten it.
+
+The stage stops if an edit touches a cell of the guard-off change, leaves
+a net with two drivers, or adds, removes, moves, turns or resizes a cell.
+Sign-off's frozen check holds the changed revision's base layers, clock
+tree, pins, pin order and outline against release 1.5's ECO DEF
+(``signoff/eco_base_layers.toml``), while the ECO revision's own frozen
+check keeps measuring the patch against the released base (236 cells
+added, 0 moved, against the bound of 300).
