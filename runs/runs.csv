@@ -98,3 +98,16 @@ r96,160c614,signoff,0.210,0.000,0.067,0,0,409539,52.1,"release 1.5 run in the sa
 r97,160c614,signoff,0.209,0.000,0.067,0,0,409539,52.1,"release 1.5 run in the same clone: SIGNOFF PASS hermippe-meco, layout equal to release 1.4's checksums"
 r98,160c614,signoff,0.270,0.000,0.104,0,0,412787,52.2,"release 1.5 run in the same clone: SIGNOFF PASS hermippe-125, layout equal to release 1.4's checksums"
 r99,160c614,signoff,0.666,0.000,0.092,0,0,336373,52.7,"release 1.5 run in the same clone: SIGNOFF PASS hermippe-2lane, record 19 of 19; view SPEFs equal to the run's extraction, post-layout within 0.013 ns, kit-revision report as r93; 2763 s for the five levels and every check"
+r100,12a3e39,signoff,-0.105,,0.039,,,,,"signoff run --only timing on release 1.5's five layouts with the kit's library 0.1.4 named for every corner: base +0.312, ECO -0.105 (20 endpoints, lane 3's loop), metal-only -0.106, grade +0.090, two-lane +0.549; run r93's figures within 0.011 ns setup"
+r101,2bf8bae,views,,,,,,,,"make stage-inputs on the release 1.5 build before any rebuild: 38 stages on their checksums, ECO and metal-only inputs equal to d103a69"
+r102,aeda20e,eco_timing,0.119,0.000,0.039,,0,409539,52.1,"ECO revision's metal-only timing change: two reader pins past three repair buffers, no spare, 4 nets rerouted, 0 markers; lane 3's failing path -0.106 to +0.495 ns; sign-off --only timing +0.1189 setup, +0.0388 hold; equiv and both frozen checks pass"
+r103,aeda20e,meco,0.070,0.000,0.039,,0,409539,52.1,"metal-only stage unchanged on the changed ECO revision: same 20 spares and 72 pins; stage and sign-off --only timing +0.070 setup, +0.039 hold; equiv and frozen against release 1.5's ECO DEF pass"
+r104,aeda20e,mask_list,,,,,0,,,"mask lists of the ECO revision and the metal-only level against release 1.5's ECO GDS: nine masks each, Metal1 to Metal5 and Via1 to Via4; the kit's extra DRC rules found no marker on either"
+r105,6065c24,views,,,,,,,,"views of all five levels at 0.1.4 with a set at 0.1.3, view checks pass on both sets; post-layout within 0.013 ns but corrected3_valid at fast on ECO and metal-only (0.028, 0.029 ns), tolerance set at 0.03 ns; report at 0.1.3 finds no miss; derivative's flow within 0.000 ns of it"
+r106,b845f1b,signoff,0.070,0.000,0.039,0,0,,,"make signoff SIGNOFF_OPTIONS=--record on the working build: SIGNOFF PASS on all five levels at 0.1.4, runs/signoff.csv renewed (base setup moved 0.302 ns, grade 0.180 ns); power 3.482, 3.522, 3.522, 3.681, 3.533 mW"
+r107,4eacd55,signoff,0.312,0.000,0.045,0,0,407349,52.1,"release 1.6 run (make signoff SIGNOFF_OPTIONS=--release in a clean clone beside the lock folder with an empty build folder): SIGNOFF PASS hermippe-base at 0.1.4, layout equal to release 1.4's checksums; power 3.482 mW"
+r108,4eacd55,signoff,0.119,0.000,0.039,0,0,409539,52.1,"release 1.6 run in the same clone: SIGNOFF PASS hermippe-eco at 0.1.4 with the timing change, guard stage equal to release 1.5's ECO revision, 236 cells added, 0 moved; power 3.522 mW"
+r109,4eacd55,frozen,,,,,,,,"release 1.6 run in the same clone: frozen-only run of signoff/eco_base_layers.toml, 0 changes of base layers, clock tree, pins, pin order and outline against release 1.5's ECO DEF"
+r110,4eacd55,signoff,0.070,0.000,0.039,0,0,409539,52.1,"release 1.6 run in the same clone: SIGNOFF PASS hermippe-meco at 0.1.4 on the changed ECO revision; power 3.522 mW"
+r111,4eacd55,signoff,0.090,0.000,0.089,0,0,412787,52.2,"release 1.6 run in the same clone: SIGNOFF PASS hermippe-125 at 0.1.4, layout equal to release 1.4's checksums; power 3.681 mW"
+r112,4eacd55,signoff,0.549,0.000,0.043,0,0,336373,52.7,"release 1.6 run in the same clone: SIGNOFF PASS hermippe-2lane at 0.1.4, layout equal to release 1.4's checksums; views, post-layout (largest 0.029 ns, tolerance 0.03), report at 0.1.3 and derivative correlation pass; 3560 s for the five levels and every check"
