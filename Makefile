@@ -491,6 +491,9 @@ include scripts/level_125.mk
 # Two-lane derivative
 include scripts/level_2lane.mk
 
+# Low-power level of release 1.2's function
+include scripts/level_lp.mk
+
 .PHONY: meco-rtl meco-synth meco released-eco released-meco meco-final-checks
 
 # Patch a copy of the RTL with the guard, then with the change
