@@ -12,21 +12,19 @@ POST_LAYOUT_ERROR_BUDGET ?= 4.0
 # Hold d to its budget on the levels whose final checks hold it there
 # The ECO revision and the metal-only level keep the base's placement with
 # the outlier guard patched in, and their d is reported only.
-POST_LAYOUT_ERROR_HELD ?= base $(LEVEL_125) $(LEVEL_2LANE)
+POST_LAYOUT_ERROR_HELD ?= base $(LEVEL_125) $(LEVEL_2LANE) $(LEVEL_LP)
 POST_LAYOUT_COMPARED ?= slow fast
 
-# Fail a level whose group differs from sign-off's by more than 0.03 ns
-# At revision 0.1.4 every group of every level came within 0.013 ns of
-# sign-off's timing runs (run r105), but for the output budget of
-# corrected3_valid at the fast corner on the ECO revision and the metal-only
-# level (0.028 and 0.029 ns), whose setup counts from another reference
-# register than sign-off's, about 2.9 ns from failing.
-POST_LAYOUT_TOLERANCE ?= 0.03
+# Fail a level whose group differs from sign-off's by more than 0.02 ns
+POST_LAYOUT_TOLERANCE ?= 0.02
 POST_LAYOUT_WIRES ?=
 
 # Time with sign-off's library, and hold every session to its revision
 POST_LAYOUT_BASIS ?= signoff
 POST_LAYOUT_REVISION := 0.1.4
+
+# Take each clock's reference register from the level's sign-off run: $(1) level, $(2) mode, $(3) corner
+post_layout_references = $(post_layout_signoff_$(1))/timing/$(2)/$(post_layout_signoff_corner_$(3))/sta.tsv
 
 # Take a level's wires from POST_LAYOUT_WIRES where it names a folder
 post_layout_wires = $(if $(POST_LAYOUT_WIRES),$(POST_LAYOUT_WIRES)/$(call post_layout_design,$(1)).$(2).spef,$(call post_layout_spef,$(1),$(2)))
@@ -53,9 +51,11 @@ $(POST_LAYOUT_DIR)/$(1)/$(2).$(3)/facts.tsv: post-layout-wires-$(1)
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@test -f $(post_layout_database_$(1)) || { echo "FAIL: no $(post_layout_database_$(1))"; exit 1; }
+	@test -f $(call post_layout_references,$(1),$(2),$(3)) || { echo "FAIL: no $(call post_layout_references,$(1),$(2),$(3))"; exit 1; }
 	@start=$$$$(date +%s%N); \
 	$(filter-out SDC=%,$(call post_layout_environment,$(1),$(POST_LAYOUT_BASIS))) SDC=$(call post_layout_sdc,$(1),$(2)) \
 		POST_LAYOUT_DATABASE=$(post_layout_database_$(1)) POST_LAYOUT_SPEF=$(call post_layout_wires,$(1),$(3)) \
+		POST_LAYOUT_REFERENCES=$(call post_layout_references,$(1),$(2),$(3)) \
 		POST_LAYOUT_CORNER=$(3) POST_LAYOUT_MODE=$(2) POST_LAYOUT_FACTS=$$@ \
 		$(PNR) $(PNR_OPTIONS) scripts/post_layout_timing.tcl > $$(@D)/session.raw 2>&1; status=$$$$?; \
 	$(call post_layout_log,$$(@D)/session.raw,$$(@D)/session.log); \
@@ -166,6 +166,17 @@ post-layout-selftest: post-layout-$(POST_LAYOUT_SELFTEST_LEVEL)
 		loaded nets lack wires,a SPEF without the wires of clk)
 	@grep -ho "[0-9]* loaded nets lack wires in .*" $(POST_LAYOUT_SELFTEST_DIR)/unwired.log
 
+	@echo "Timing with a sign-off table that names no reference register"
+	@$(call post_layout_link_signoff,$(POST_LAYOUT_SELFTEST_DIR)/unreferenced/signoff,func,$(post_layout_signoff_corner_slow))
+	awk -F '\t' '$$1 != "reference"' $(post_layout_selftest_signoff)/timing/func/$(post_layout_signoff_corner_slow)/sta.tsv \
+		> $(POST_LAYOUT_SELFTEST_DIR)/unreferenced/signoff/timing/func/$(post_layout_signoff_corner_slow)/sta.tsv
+	$(call two_lane_rejects,$(POST_LAYOUT_SELFTEST_DIR)/unreferenced.log,\
+		$(MAKE) --no-print-directory $(POST_LAYOUT_SELFTEST_DIR)/unreferenced/$(POST_LAYOUT_SELFTEST_LEVEL)/func.slow/facts.tsv \
+			POST_LAYOUT_DIR=$(POST_LAYOUT_SELFTEST_DIR)/unreferenced \
+			post_layout_signoff_$(POST_LAYOUT_SELFTEST_LEVEL)=$(POST_LAYOUT_SELFTEST_DIR)/unreferenced/signoff,\
+		names no reference register,a sign-off table without reference registers)
+	@grep -ho "[^ ]* names no reference register" $(POST_LAYOUT_SELFTEST_DIR)/unreferenced.log
+
 	@echo "Comparing with sign-off at tolerances of $(POST_LAYOUT_SELFTEST_TOLERANCE) and 0 ns"
 	$(call post_layout_selftest_compare,$(post_layout_selftest_folder),$(post_layout_selftest_signoff),\
 		--tolerance $(POST_LAYOUT_SELFTEST_TOLERANCE)) > $(POST_LAYOUT_SELFTEST_DIR)/tolerance.log
@@ -220,5 +231,5 @@ post-layout-selftest: post-layout-$(POST_LAYOUT_SELFTEST_LEVEL)
 	$(call two_lane_rejects,$(POST_LAYOUT_SELFTEST_DIR)/cut_facts.log,\
 		$(call post_layout_selftest_compare,$(POST_LAYOUT_SELFTEST_DIR)/cut_facts,$(post_layout_selftest_signoff)),\
 		stops before its end,cut facts)
-	@echo "PASS: the post-layout reports reject wrong wires, the platform's library, a doctored sign-off table, a tolerance of 0,"
-	@echo "  a short budget and cut reports"
+	@echo "PASS: the post-layout reports reject wrong wires, the platform's library, sign-off's facts without reference registers,"
+	@echo "  a doctored sign-off table, a tolerance of 0, a short budget and cut reports"

@@ -1,8 +1,8 @@
 # Power by unit and kind
 
-# Break the power of a sign-off run down by unit and kind
-POWER_RUN ?= $(BUILD)/signoff/hermippe-base
-POWER_DEF ?= $(BUILD)/base/$(DESIGN).def
+# Break the power of a sign-off run down by unit and kind, by default the metal-only level's
+POWER_RUN ?= $(BUILD)/signoff/hermippe-meco
+POWER_DEF ?= $(BUILD)/meco/$(DESIGN).def
 POWER_TITLE ?= Power of $(notdir $(POWER_RUN))
 POWER_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
@@ -18,21 +18,55 @@ power-table:
 	$(MAKE) --no-print-directory power-table POWER_RUN=$(BUILD)/signoff/hermippe-2lane \
 		POWER_DEF=$(LEVEL_2LANE_DIR)/base/$(LEVEL_2LANE).def MACROS="$(LEVEL_2LANE_MACROS)"
 
+# Break down the low-power level's run
+lp-power-table:
+	$(MAKE) --no-print-directory power-table POWER_RUN=$(BUILD)/signoff/hermippe-lp \
+		POWER_DEF=$(LEVEL_LP_DIR)/base/$(DESIGN).def
+
 # Show that the breakdown reads the run's table and rejects it with one line cut short
+# The layout is then given a sleep gate at the root of clk, so that the
+# ingest's port registers run behind that gate alone.
+POWER_TABLE_DIR ?= $(BUILD)/power_table
+POWER_SLEEP_GATE := u_sleep_gate.u_cell
+POWER_SLEEP_CLOCK ?= clk
 power-table-selftest:
-	@mkdir -p $(BUILD)/power_table
+	@mkdir -p $(POWER_TABLE_DIR)
+	@echo "Reading the run's table, and the same table with line 1000 cut short"
 	$(POWER_TABLE_COMMAND) --table $(POWER_RUN)/power/instances.tsv --title "$(POWER_TITLE)" \
-		--output $(BUILD)/power_table/good.rst > $(BUILD)/power_table/good.log 2>&1 || \
-		{ echo "FAIL: the breakdown rejected the good table"; tail -3 $(BUILD)/power_table/good.log; exit 1; }
-	awk 'NR == 1000 {sub(/\t[^\t]*$$/, "")} {print}' $(POWER_RUN)/power/instances.tsv > $(BUILD)/power_table/cut.tsv
-	@if $(POWER_TABLE_COMMAND) --table $(BUILD)/power_table/cut.tsv --title "$(POWER_TITLE)" \
-			--output $(BUILD)/power_table/cut.rst > $(BUILD)/power_table/cut.log 2>&1; then \
+		--output $(POWER_TABLE_DIR)/good.rst > $(POWER_TABLE_DIR)/good.log 2>&1 || \
+		{ echo "FAIL: the breakdown rejected the good table"; tail -3 $(POWER_TABLE_DIR)/good.log; exit 1; }
+	awk 'NR == 1000 {sub(/\t[^\t]*$$/, "")} {print}' $(POWER_RUN)/power/instances.tsv > $(POWER_TABLE_DIR)/cut.tsv
+	@if $(POWER_TABLE_COMMAND) --table $(POWER_TABLE_DIR)/cut.tsv --title "$(POWER_TITLE)" \
+			--output $(POWER_TABLE_DIR)/cut.rst > $(POWER_TABLE_DIR)/cut.log 2>&1; then \
 		echo "FAIL: the breakdown passed a table with line 1000 cut short"; exit 1; \
 	fi
-	@grep -q "cut.tsv line 1000: 5 columns, expected 6" $(BUILD)/power_table/cut.log || \
-		{ echo "FAIL: the breakdown did not name line 1000"; tail -3 $(BUILD)/power_table/cut.log; exit 1; }
-	@grep "error:" $(BUILD)/power_table/cut.log
-	@echo "PASS: the breakdown reads the good table and rejects the cut one"
+	@grep -q "cut.tsv line 1000: 5 columns, expected 6" $(POWER_TABLE_DIR)/cut.log || \
+		{ echo "FAIL: the breakdown did not name line 1000"; tail -3 $(POWER_TABLE_DIR)/cut.log; exit 1; }
+	@grep "error:" $(POWER_TABLE_DIR)/cut.log
+
+	@echo "Putting a sleep gate between the $(POWER_SLEEP_CLOCK) port and its tree"
+	awk '$$1 == "COMPONENTS" && NF == 3 {print $$1, $$2 + 1, ";"; print "    - $(POWER_SLEEP_GATE) sg13g2_slgcp_1 + PLACED ( 0 0 ) N ;"; next} \
+		$$1 == "NETS" && NF == 3 {print $$1, $$2 + 1, ";"; nets = 1; next} \
+		nets && $$1 == "-" && $$2 == "$(POWER_SLEEP_CLOCK)" && /\( PIN $(POWER_SLEEP_CLOCK) \)/ { \
+			tree = $$0; sub(/^.*\( PIN $(POWER_SLEEP_CLOCK) \) /, "", tree); sub(/ *[+;].*$$/, "", tree); \
+			print "    - sleep_$(POWER_SLEEP_CLOCK) ( $(POWER_SLEEP_GATE) GCLK ) " tree " ;"; \
+			sub(/\( PIN $(POWER_SLEEP_CLOCK) \) [^+;]*/, "( PIN $(POWER_SLEEP_CLOCK) ) ( $(POWER_SLEEP_GATE) CLK ) "); moved = 1} \
+		{print} END {if (!moved) exit 1}' $(POWER_DEF) > $(POWER_TABLE_DIR)/sleep.def
+	{ cat $(POWER_RUN)/power/instances.tsv; printf '$(POWER_SLEEP_GATE)\tsg13g2_slgcp_1\t0\t0\t0\t0\n'; } > $(POWER_TABLE_DIR)/sleep.tsv
+	$(POWER_TABLE_COMMAND) --def $(POWER_TABLE_DIR)/sleep.def --table $(POWER_TABLE_DIR)/sleep.tsv \
+		--title "Sleep gate on $(POWER_SLEEP_CLOCK)" \
+		--output $(POWER_TABLE_DIR)/sleep.rst > $(POWER_TABLE_DIR)/sleep.log 2>&1 || \
+		{ echo "FAIL: the breakdown rejected the layout with a sleep gate"; tail -3 $(POWER_TABLE_DIR)/sleep.log; exit 1; }
+	@grep "^Sleep gate" $(POWER_TABLE_DIR)/sleep.log
+	@awk '/^lane [0-3] ingest / && NF == 6 {rows++; if ($$4 != $$5 || $$4 == 0) {print "FAIL: " $$0; bad = 1}} \
+		END {if (!rows) {print "FAIL: no ingest row counted"; bad = 1} exit bad}' \
+		$(POWER_TABLE_DIR)/sleep.rst || \
+		{ echo "FAIL: a flip-flop behind the sleep gate alone is not counted behind a gate"; exit 1; }
+	@grep -E "^sleep control +0 +0 +1$$" $(POWER_TABLE_DIR)/sleep.rst || \
+		{ echo "FAIL: the sleep gate is not the one clock gate of the sleep control"; exit 1; }
+	@grep -E "^(always-on clock tree|clock tree above the units) " $(POWER_TABLE_DIR)/sleep.rst | \
+		awk '{print} END {exit NR != 2}' || { echo "FAIL: the clock tree is not split at the sleep gate"; exit 1; }
+	@echo "PASS: the breakdown reads the good table, rejects the cut one and counts the flip-flops behind a sleep gate"
 
 # Judge the clock tree's power before routing: run the workload on the
 # netlist after the tree, with every net dumped, and price it with wires
@@ -40,6 +74,7 @@ power-table-selftest:
 TRIAL_STAGE ?= cts
 TRIAL_DIR = $(BUILD)/trial
 TRIAL_TITLE ?= Trial after the $(TRIAL_STAGE) stage
+TRIAL_PLUSARGS ?= +case=workload +link_phases=2
 trial: $(TRIAL_DIR)/power_breakdown.rst
 
 $(BUILD)/$(TRIAL_STAGE)/$(DESIGN).v: $(BUILD)/$(TRIAL_STAGE)/$(DESIGN).odb flow/netlist.tcl
@@ -48,7 +83,7 @@ $(BUILD)/$(TRIAL_STAGE)/$(DESIGN).v: $(BUILD)/$(TRIAL_STAGE)/$(DESIGN).odb flow/
 $(TRIAL_DIR)/instances.tsv: $(BUILD)/$(TRIAL_STAGE)/$(DESIGN).v flow/trial_power.tcl scripts/vcd_rename.py
 	@mkdir -p $(@D)
 	@echo "Running the workload on the $(TRIAL_STAGE) netlist"
-	$(SIM_MODEL_COMMAND) $< tb/hermippe_tb.sv $(SIM_TOP_OPTION) hermippe_tb +case=workload +link_phases=2 \
+	$(SIM_MODEL_COMMAND) $< tb/hermippe_tb.sv $(SIM_TOP_OPTION) hermippe_tb $(TRIAL_PLUSARGS) \
 		$(SIM_VCD_OPTION) $(@D)/raw.vcd > $(@D)/workload.log 2>&1 || { tail -5 $(@D)/workload.log; exit 1; }
 	grep -q "^BENCH PASS" $(@D)/workload.log
 	python3 scripts/vcd_rename.py $(@D)/raw.vcd $(@D)/workload.vcd
@@ -63,4 +98,4 @@ $(TRIAL_DIR)/power_breakdown.rst: $(TRIAL_DIR)/instances.tsv scripts/power_break
 	$(POWER_TABLE_COMMAND) --table $< \
 		--title "$(TRIAL_TITLE)" --output $@
 
-.PHONY: power-table 2lane-power-table power-table-selftest trial
+.PHONY: power-table 2lane-power-table lp-power-table power-table-selftest trial

@@ -30,21 +30,24 @@ UNITS += [
     ("bridge", ["u_bridge"]),
     ("parser", ["u_parser"]),
     ("reset synchronizers", ["u_core_reset", "u_link_reset"]),
+    ("sleep control", ["u_sleep", "u_sleep_gate"]),
     ("threshold mask, lanes 0 and 1", ["lane_pair[0].u_mask"]),
     ("threshold mask, lanes 2 and 3", ["lane_pair[1].u_mask"]),
 ]
 
 # Name the rows outside the units
+ALWAYS_ON_CLOCK = "always-on clock tree"
 SHARED_CLOCK = "clock tree above the units"
 SHARED_LOGIC = "shared logic"
 PORTS = "ports"
 OTHER = "other"
 OTHER_NAMES = ["spare_*", "tie_split_*", "FILLER*", "ANTENNA*", "TAP*"]
 SPARE_NAME = "spare_*"
+SLEEP_GATE = "u_sleep_gate"
 
 # Name the kinds, the clock tree by instance and the rest by cell
 KINDS = ["clock tree", "clock gates", "flip-flops", "SRAMs", "logic"]
-CLOCK_TREE_NAMES = ["clkbuf_*", "clkload*", "macro_clock_buffer_*", "macro_clock_repeater_*"]
+CLOCK_TREE_NAMES = ["clkbuf_*", "clkload*", "macro_clock_*", "sleep_clock_*", "always_on_*"]
 CELL_KINDS = [
     ("SRAMs", "RM_IHPSG13_*", "memory"),
     ("clock gates", "sg13g2_slgcp_*", "clock gate"),
@@ -350,6 +353,7 @@ class Booking:
                 self.row[name] = unit
             else:
                 self.pending.add(name)
+        self.sleep_gates = self.find_sleep_gates()
         self.load_memo = {}
         for name in sorted(self.pending):
             self.resolve(name)
@@ -378,6 +382,14 @@ class Booking:
                     used.add(name)
                     changed = True
         return used
+
+    # Find the cells of the sleep gate, which stops the whole block between frames
+    def find_sleep_gates(self):
+        cells = [name for name in self.design.cells if name.startswith((SLEEP_GATE + ".", SLEEP_GATE + "/"))]
+        gates = {name for name in cells if self.kind[name] == "clock gates"}
+        if cells and not gates:
+            fail(f"{SLEEP_GATE} holds {len(cells)} cells but no clock gate, first {sorted(cells)[0]}")
+        return gates
 
     def named_unit(self, name):
         if name in self.spares_in_use:
@@ -419,7 +431,9 @@ class Booking:
             return self.row[name]
         self.row[name] = PORTS
         units = self.load_units(name)
-        if len(units) == 1:
+        if self.kind[name] == "clock tree" and self.sleep_gates and not self.below_sleep(name):
+            row = ALWAYS_ON_CLOCK
+        elif len(units) == 1:
             row = next(iter(units))
         elif units:
             row = SHARED_CLOCK if self.kind[name] == "clock tree" else SHARED_LOGIC
@@ -441,21 +455,37 @@ class Booking:
         self.row[name] = row
         return row
 
-    # Follow a flip-flop's clock up through buffers and inverters to a clock gate
-    def behind_gate(self, name):
+    # Follow a cell's clock up through buffers, inverters and clock gates
+    # A clock gate is passed through its clock pin, so the path of a flip-flop
+    # behind a lane gate goes on up to the sleep gate where there is one.
+    def clock_path(self, name):
+        path = []
+        nets = self.clock_inputs(name)
+        if len(nets) != 1:
+            return path
+        net = nets[0]
+        for step in range(100):
+            drivers = self.design.drivers[net]
+            if len(drivers) != 1 or drivers[0] is PORT:
+                break
+            path.append(drivers[0])
+            nets = self.clock_inputs(drivers[0]) if self.kind[drivers[0]] == "clock gates" else self.inputs(drivers[0])
+            if len(nets) != 1:
+                break
+            net = nets[0]
+        return path
+
+    def clock_inputs(self, name):
         clocks = self.library.cells[self.design.cells[name]]["clocks"]
-        for net in [net for pin, direction, net in self.design.pins[name] if pin in clocks]:
-            for step in range(100):
-                drivers = self.design.drivers[net]
-                if len(drivers) != 1 or drivers[0] is PORT:
-                    break
-                if self.kind[drivers[0]] == "clock gates":
-                    return True
-                inputs = self.inputs(drivers[0])
-                if len(inputs) != 1:
-                    break
-                net = inputs[0]
-        return False
+        if clocks:
+            return [net for pin, direction, net in self.design.pins[name] if pin in clocks]
+        return self.inputs(name)
+
+    def behind_gate(self, name):
+        return any(self.kind[driver] == "clock gates" for driver in self.clock_path(name))
+
+    def below_sleep(self, name):
+        return any(driver in self.sleep_gates for driver in self.clock_path(name))
 
 
 # Write the tables
@@ -526,9 +556,16 @@ def main():
     booking = Booking(design, library)
     progress(f"Followed the nets of {len(booking.pending)} instances without a unit prefix, "
              f"{len(booking.spares_in_use)} of them spares in use")
+    if booking.sleep_gates:
+        sleeping = [name for name in compared if booking.kind[name] == "flip-flops" and booking.below_sleep(name)]
+        awake = [name for name in compared if booking.row[name] == ALWAYS_ON_CLOCK]
+        progress(f"Sleep gate {', '.join(sorted(booking.sleep_gates))}: {len(sleeping)} flip-flops behind it, "
+                 f"{len(awake)} clock tree cells outside it")
+    else:
+        progress(f"No sleep gate ({SLEEP_GATE}), so the clock tree has no always-on row")
 
     # Add up power and counts
-    rows = [unit for unit, prefixes in UNITS] + [SHARED_CLOCK, SHARED_LOGIC, PORTS, OTHER]
+    rows = [unit for unit, prefixes in UNITS] + [ALWAYS_ON_CLOCK, SHARED_CLOCK, SHARED_LOGIC, PORTS, OTHER]
     power = {row: dict.fromkeys(KINDS, 0.0) for row in rows}
     parts = {kind: [0.0, 0.0, 0.0, 0.0] for kind in KINDS}
     counts = {row: [0, 0, 0] for row in rows}
@@ -565,15 +602,21 @@ def main():
     part_rows = [[kind] + [milliwatts(value) for value in parts[kind]] for kind in KINDS]
     part_rows.append(["total"] + [milliwatts(sum(parts[kind][index] for kind in KINDS)) for index in range(4)])
 
+    if booking.sleep_gates:
+        sleep = (f"A clock tree cell whose clock does not pass through the sleep gate ``{SLEEP_GATE}`` is booked "
+                 f"with the always-on clock tree, and the tree above the units lies below that gate. ")
+    else:
+        sleep = f"The layout has no sleep gate ``{SLEEP_GATE}``, so the whole clock tree runs free. "
     lines = [arguments.title, "=" * len(arguments.title), "",
              f"The first table gives the power of each unit on the workload in mW, read from "
              f"``{arguments.table}`` for the layout ``{arguments.def_file}``. A cell without a unit prefix "
              f"is booked with the unit of its loads, or with a shared row when its loads lie in several units. "
-             f"This file is written by ``scripts/power_breakdown.py``.",
+             f"{sleep}This file is written by ``scripts/power_breakdown.py``.",
              ""]
     lines += simple_table(["Unit"] + [kind[0].upper() + kind[1:] for kind in KINDS] + ["Total"], power_rows)
-    lines += ["", "The second table counts the flip-flops and clock gates of each unit, and the flip-flops "
-              "whose clock passes through a clock gate.", ""]
+    included = ", the sleep gate included" if booking.sleep_gates else ""
+    lines += ["", f"The second table counts the flip-flops and clock gates of each unit, and the flip-flops "
+              f"whose clock passes through a clock gate{included}. The others run on the free clock.", ""]
     lines += simple_table(["Unit", "Flip-flops", "Behind a gate", "Clock gates"], count_rows)
     lines += ["", "The third table splits the power of each kind into its components, in mW.", ""]
     lines += simple_table(["Kind", "Internal", "Switching", "Leakage", "Total"], part_rows)
