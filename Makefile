@@ -740,6 +740,7 @@ include scripts/post_layout_levels.mk
 include scripts/post_layout.mk
 include scripts/platform_revision.mk
 include scripts/stage_inputs.mk
+include scripts/basis_offset.mk
 
 $(eval $(call released_level,base,the base))
 $(eval $(call released_level,eco,the ECO revision))

@@ -11,6 +11,11 @@ source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Take the level's own wire values where it sets them
+if {[info exists global_route_wire_values]} {
+    read_wire_values $global_route_wire_values
+}
+
 # Hold back track capacity for the detailed router
 # Crowded Metal2 and Metal3 slow detailed routing most, so they give up more.
 set_global_routing_layer_adjustment Metal1 0.5

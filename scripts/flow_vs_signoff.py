@@ -345,6 +345,99 @@ def compare_report(options):
     print("PASS" if options.tolerance is not None else "done")
 
 
+# Offset of the flow's worst slack from sign-off's, by group, corner and check
+def read_index(path):
+    if not path.is_file():
+        fail(f"no list of flow reports {path}")
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("Reports of "):
+        fail(f"{path} has no report header")
+    reports = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[1] not in CHECKS.values():
+            fail(f"{path}: unread line: {line}")
+        reports.append((fields[0], fields[1], path.parent / fields[2]))
+    if not reports:
+        fail(f"{path} lists no report")
+    return lines[0], reports
+
+
+def output_groups(folder, mode, corner):
+    """Groups whose endpoints are output ports in sign-off's facts"""
+    groups = set()
+    for line in (folder / "timing" / mode / corner / "sta.tsv").read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack" and "/" not in fields[5]:
+            groups.add(group_of(fields[5].replace("\\", "")))
+    return groups
+
+
+def compare_offsets(options):
+    corners = dict(pair.split("=", 1) for pair in options.corners)
+    header, reports = read_index(options.flow_report)
+    print(f"Reading {options.flow_report} and {options.signoff_folder}")
+    print(header)
+    sides = {check: side for side, check in CHECKS.items()}
+    rows = []
+    outputs = set()
+    for corner, check, path in reports:
+        if corner not in corners:
+            fail(f"no sign-off name given for the {corner} corner")
+        window, named, flow = read_flow(path)
+        if named != corner:
+            fail(f"{path} holds the {named} corner, not the {corner} corner")
+        marker = "of failing hold," if check == "hold" else "of failing,"
+        if marker not in path.read_text().splitlines()[1]:
+            fail(f"{path} does not hold the {check} check")
+        if window < options.window:
+            fail(f"{path} lists groups within {window} ns, less than the {options.window} ns compared")
+        signoff, totals = read_signoff_checks(options.signoff_folder, options.mode, corners[corner])
+        theirs = signoff[sides[check]]
+        outputs |= output_groups(options.signoff_folder, options.mode, corners[corner])
+
+        # Tabulate every group that either side puts within the window
+        groups = sorted({group for group, slack in flow.items() if slack < options.window}
+                        | {group for group, slack in theirs.items() if slack < options.window},
+                        key=lambda group: min(flow.get(group, window), theirs.get(group, window)))
+        print(f"\n{options.mode}, {corner} ({corners[corner]}), {check}")
+        print(f"{'group':28} {'flow':>8} {'sign-off':>9} {'offset':>8}")
+        for group in groups + ["all endpoints"]:
+            if group == "all endpoints":
+                ours, so = min(flow.values()), totals[sides[check]]
+            else:
+                if group not in flow:
+                    fail(f"{path} has no endpoint of group {group}")
+                if group not in theirs:
+                    fail(f"sign-off has no {check} endpoint of group {group} at the {corner} corner")
+                ours, so = flow[group], theirs[group]
+            rows.append((check, corner, group, ours - so))
+            print(f"{group:28} {ours:8.3f} {so:9.3f} {ours - so:+8.3f}")
+
+    # Give the largest offset by check and corner, and how much more slack the flow reads than sign-off,
+    # with the output ports apart, since their budgets count from a reference register
+    print(f"\nOffset from sign-off, groups within {options.window:.1f} ns")
+    print(f"{'':13} {'register groups':>19}   {'output ports':>19}")
+    print(f"{'check':6} {'corner':6} {'largest':>9} {'flow over':>9}   {'largest':>9} {'flow over':>9}")
+    for check in CHECKS.values():
+        for corner in dict.fromkeys(corner for corner, each, path in reports if each == check):
+            figures = []
+            for ports in (False, True):
+                chosen = [row[3] for row in rows if row[:2] == (check, corner) and row[2] != "all endpoints"
+                          and (row[2] in outputs) == ports]
+                if chosen:
+                    figures += [f"{max(abs(value) for value in chosen):9.3f}", f"{max(0.0, max(chosen)):9.3f}"]
+                else:
+                    figures += [f"{'-':>9}", f"{'-':>9}"]
+            print(f"{check:6} {corner:6} {figures[0]} {figures[1]}   {figures[2]} {figures[3]}")
+    widest = max(rows, key=lambda row: abs(row[3]))
+    widest = (abs(widest[3]), f"{widest[0]}, {widest[1]}, {widest[2]}")
+    print(f"largest offset {widest[0]:.3f} ns ({widest[1]}) over {len(rows)} rows")
+    if options.tolerance is not None and widest[0] > options.tolerance:
+        fail(f"a group is offset from sign-off by {widest[0]:.3f} ns, more than {options.tolerance:.3f} ns")
+    print("PASS" if options.tolerance is not None else "done")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flow_report", type=Path,
@@ -369,8 +462,15 @@ def main():
     parser.add_argument("--error-budget", type=float, default=4.0, help="latest settling of each lane's d, in ns")
     parser.add_argument("--error-held", action="store_true", help="fail where a lane's d settles after its budget")
     parser.add_argument("--summary", type=Path, help="write the level's summary here")
+    parser.add_argument("--offsets", action="store_true",
+                        help="compare the flow's reports that the given list names, setup and hold by corner, "
+                             "with sign-off")
     options = parser.parse_args()
-    if options.post_layout:
+    if options.offsets:
+        if options.signoff_folder is None:
+            parser.error("--offsets needs the sign-off folder")
+        compare_offsets(options)
+    elif options.post_layout:
         if options.signoff_folder is None:
             parser.error("--post-layout needs the sign-off folder")
         compare_level(options)

@@ -8,20 +8,42 @@ if {[info exists ::env(GROUP_WINDOW)]} {
     set window $::env(GROUP_WINDOW)
 }
 
-# Read the layout at the slow corner
-foreach lib $slow_libs {
-    read_liberty $lib
+# Read the layout at the slow corner, or at each corner of GROUP_CORNERS
+if {[info exists ::env(GROUP_CORNERS)]} {
+    set corners $::env(GROUP_CORNERS)
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [set ${corner}_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
 }
 read_db $layout
 
-# Time a placed layout on estimated wires and ideal clocks, a routed one on
-# extracted wires and its tree
+# Time a placed layout on estimated wires and ideal clocks, a global route on
+# its estimated wires and tree, and a routed one on extracted wires and its tree
 if {[info exists ::env(GROUP_PLACED)]} {
     read_sdc $sdc_file
     source $platform/setRC.tcl
     source $::env(LAYOUT_HOOKS)
     estimate_parasitics -placement
     set wires "estimated wires, ideal clocks"
+} elseif {[info exists ::env(GROUP_GLOBAL_ROUTE)]} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    source $platform/setRC.tcl
+    source $::env(LAYOUT_HOOKS)
+    set wires "global-route wires"
+    if {[info exists global_route_wire_values]} {
+        read_wire_values $global_route_wire_values
+        set wires "global-route wires of $global_route_wire_values"
+    }
+    estimate_parasitics -global_routing
 } else {
     set ::clock_tree_built 1
     read_sdc $sdc_file
@@ -55,31 +77,62 @@ proc group_of {pin} {
     return "port $port"
 }
 
-# Collect the worst path of each group that comes within the window
 set period [get_property [get_clocks clk] period]
-set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $window]
-set worst [dict create]
-foreach end $ends {
-    set pin [get_full_name [get_property $end endpoint]]
-    set group [group_of [string map {\\ {}} $pin]]
-    set slack [get_property $end slack]
-    if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
-        dict set worst $group [list $slack [get_full_name [get_property $end startpoint]] $pin]
+
+# Write the worst path of each group that comes within the window, worst first
+# A session of several corners times one of them, named in scenes, per report.
+proc write_groups {output corner check scenes} {
+    set options [list -path_delay [dict get {setup max hold min} $check]]
+    if {$scenes ne {}} {
+        lappend options -scenes $scenes
     }
-}
-if {[dict size $worst] == 0} {
-    error "no path of $layout comes within $window ns of failing"
+    set ends [find_timing_paths {*}$options -group_path_count 100000 -endpoint_path_count 1 -slack_max $::window]
+    set worst [dict create]
+    foreach end $ends {
+        set pin [get_full_name [get_property $end endpoint]]
+        set group [group_of [string map {\\ {}} $pin]]
+        set slack [get_property $end slack]
+        if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
+            dict set worst $group [list $slack [get_full_name [get_property $end startpoint]] $pin]
+        }
+    }
+    set hold [expr {$check eq "hold"}]
+    if {[dict size $worst] == 0} {
+        error "no [expr {$hold ? "hold " : ""}]path of $::layout comes within $::window ns of failing"
+    }
+    set report [open $output w]
+    puts $report "Layout $::layout, $corner corner, $::wires, clk period [format %.3f $::period] ns"
+    puts $report "Groups within $::window ns of failing[expr {$hold ? " hold" : ""}], worst path of each"
+    puts $report [format "%-28s %8s  %s" group slack "startpoint -> endpoint"]
+    foreach group [lsort -command [list apply {{worst a b} {
+            expr {[lindex [dict get $worst $a] 0] < [lindex [dict get $worst $b] 0] ? -1 : 1}}} $worst] [dict keys $worst]] {
+        lassign [dict get $worst $group] slack from to
+        puts $report [format "%-28s %8.3f  %s -> %s" $group $slack $from $to]
+    }
+    close $report
+    puts "Wrote $output with [dict size $worst] groups"
 }
 
-# Write the groups, worst first
-set report [open $output w]
-puts $report "Layout $layout, slow corner, $wires, clk period [format %.3f $period] ns"
-puts $report "Groups within $window ns of failing, worst path of each"
-puts $report [format "%-28s %8s  %s" group slack "startpoint -> endpoint"]
-foreach group [lsort -command {apply {{a b} {
-        expr {[lindex [dict get $::worst $a] 0] < [lindex [dict get $::worst $b] 0] ? -1 : 1}}}} [dict keys $worst]] {
-    lassign [dict get $worst $group] slack from to
-    puts $report [format "%-28s %8.3f  %s -> %s" $group $slack $from $to]
+# Write one report a corner and check of GROUP_CORNERS and GROUP_CHECKS,
+# named after GROUP_REPORT, which then lists them
+if {[info exists ::env(GROUP_CORNERS)]} {
+    set checks setup
+    if {[info exists ::env(GROUP_CHECKS)]} {
+        set checks $::env(GROUP_CHECKS)
+    }
+    set listing {}
+    foreach corner $corners {
+        foreach check $checks {
+            set name [file rootname $output].$corner.$check.rpt
+            write_groups $name $corner $check $corner
+            lappend listing "$corner\t$check\t[file tail $name]"
+        }
+    }
+    set index [open $output w]
+    puts $index "Reports of $layout, $wires"
+    puts $index [join $listing \n]
+    close $index
+    puts "Wrote $output with [llength $listing] reports"
+} else {
+    write_groups $output slow setup {}
 }
-close $report
-puts "Wrote $output with [dict size $worst] groups"
