@@ -11,9 +11,30 @@ source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Stand a level's sleep gate beside the clock port, and name the clock it gates
+# The tree of the gated clock then starts at the root, and the free tree of
+# clk reaches only the gate and the registers that stay awake.
+if {[info exists sleep_gate]} {
+    set gate [$block findInst $sleep_gate]
+    if {$gate eq "NULL"} {
+        error "no sleep gate $sleep_gate"
+    }
+    set box [[$block findBTerm clk] getBBox]
+    set row_y [[lindex [$block getRows] 0] getOrigin]
+    $gate setLocation [$box xMin] [lindex $row_y 1]
+    $gate setPlacementStatus PLACED
+    [[$gate findITerm GCLK] getNet] rename $sleep_clock
+    puts "Sleep gate $sleep_gate beside the clock port, gating $sleep_clock"
+}
+
+# Hang the SRAM branches on clk, or on the clock that a level names
+if {![info exists macro_clock_root]} {
+    set macro_clock_root clk
+}
+
 # Find each SRAM's interface registers while its clock pins are still on clk
 # These are the registers that launch into its inputs or capture its outputs.
-set clock_net [$block findNet clk]
+set clock_net [$block findNet $macro_clock_root]
 set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -49,7 +70,7 @@ foreach inst [$block getInsts] {
     }
     if {$gate eq {} || ![string match sg13g2_slgcp* [[$gate getMaster] getName]]
             || [[$gate findITerm CLK] getNet] ne $clock_net} {
-        error "[$inst getName]: no clock gate on clk drives its clock pins"
+        error "[$inst getName]: no clock gate on $macro_clock_root drives its clock pins"
     }
     dict set macros $inst registers $clock_pins
     dict set macros $inst pins $pins
@@ -79,7 +100,8 @@ set sram_gates [lmap fields [dict values $macros] {dict get $fields gate}]
 set bank_gates {}
 set coarse_gates {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || $inst in $sram_gates} {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || $inst in $sram_gates
+            || ([info exists sleep_gate] && [$inst getName] eq $sleep_gate)} {
         continue
     }
     set drives_gates 0
@@ -99,6 +121,9 @@ foreach gate [concat $bank_gates $coarse_gates] {
 }
 keep_eco_room
 detailed_placement
+if {[info exists sleep_gate]} {
+    [$block findInst $sleep_gate] setPlacementStatus FIRM
+}
 puts "Placed [llength $bank_gates] bank gates and [llength $coarse_gates] coarse gates at their sinks' centres"
 
 # Take the SRAM clock gates off clk, so that the tree is built for the registers alone
@@ -155,6 +180,9 @@ proc tree_above {clock_pin} {
         if {!$gated} {
             set chain [linsert $chain 0 [list $net [arrival $name]]]
         }
+        if {[$net getName] eq $::macro_clock_root} {
+            break
+        }
         if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
             set chain {}
             set gated 0
@@ -206,11 +234,11 @@ proc pick_net {chain target} {
     return $best
 }
 
-# List the nets of the free tree of clk whose drivers lie within a reach of a
-# place, each with the arrival at its driver's output
+# List the nets of the free tree below the SRAMs' root whose drivers lie
+# within a reach of a place, each with the arrival at its driver's output
 proc free_nets_near {x y reach} {
     set found {}
-    set nets [list [[ord::get_db_block] findNet clk]]
+    set nets [list [[ord::get_db_block] findNet $::macro_clock_root]]
     while {[llength $nets] > 0} {
         set nets [lassign $nets net]
         foreach iterm [$net getITerms] {
@@ -248,7 +276,7 @@ set feed_reach [expr {1200 * $dbu}]
 # early net with room, which the pick takes where nothing nearer serves. It
 # hangs on the root buffer's output, so the clock port's load is unchanged.
 set root_buffer {}
-foreach iterm [[$block findNet clk] getITerms] {
+foreach iterm [[$block findNet $macro_clock_root] getITerms] {
     if {[$iterm isInputSignal]} {
         set root_buffer [$iterm getInst]
     }

@@ -27,6 +27,9 @@ proc marked_cells {} {
             continue
         }
         set groups {added 1 freed 1 spare 3}
+        if {[info exists ::picture_mark_groups]} {
+            set groups [dict merge $groups $::picture_mark_groups]
+        }
         if {[dict exists $groups $kind]} {
             lappend commands [list gui::highlight_inst $name [dict get $groups $kind]]
         }

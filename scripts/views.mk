@@ -34,7 +34,7 @@ VIEWS_RESET_CLOCKS := rst_n=clk link_rst_n=link_clk
 VIEWS_TOOL_NAMES := $(notdir $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)) \
 	$(firstword $(OPENROAD))) klayout opensta
 
-.PHONY: views-base views-eco views-meco views-$(LEVEL_125) views-$(LEVEL_2LANE)
+.PHONY: views-base views-eco views-meco views-$(LEVEL_125) views-$(LEVEL_2LANE) views-$(LEVEL_LP)
 
 # Write the views of one revision: $(1) names it, $(2) is its routed
 # database and DEF without their extension, $(3) its merged GDS, $(4)
@@ -163,3 +163,13 @@ LEVEL_2LANE_COMMITTED_VIEWS = $(call views_committed,$(LEVEL_2LANE))
 update-views-2lane: views-$(LEVEL_2LANE)
 	mkdir -p views/$(LEVEL_2LANE)
 	for file in $(LEVEL_2LANE_COMMITTED_VIEWS); do cp $(VIEWS_DIR)/views/$(LEVEL_2LANE)/$$file views/$(LEVEL_2LANE)/; done
+
+# Low-power level, read with its own settings and timing basis
+$(eval $(call views_revision,$(LEVEL_LP),$(LEVEL_LP_DIR)/route_eco/$(DESIGN),$(LEVEL_LP_DIR)/gds/$(DESIGN).gds,,$(DESIGN),$(GDS_LEFS),$(LEVEL_LP_SETTINGS) $(LEVEL_LP_FILES)))
+$(eval $(call released_level,$(LEVEL_LP),the low-power level))
+
+# Copy the level's committed views into views/, after a change of its layout
+.PHONY: update-views-lp
+update-views-lp: views-$(LEVEL_LP)
+	mkdir -p views/$(LEVEL_LP)
+	for file in $(call views_committed,$(DESIGN)); do cp $(VIEWS_DIR)/views/$(LEVEL_LP)/$$file views/$(LEVEL_LP)/; done
