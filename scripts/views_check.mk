@@ -6,7 +6,7 @@ BUILD ?= build
 # Take the committed views of each revision, and the routed DEF beside its built views
 CHECK_VIEWS ?= views
 CHECK_VIEWS_DEF_DIR ?= $(BUILD)/views
-CHECK_VIEWS_REVISIONS ?= base eco meco hermippe_125 hermippe_2lane
+CHECK_VIEWS_REVISIONS ?= base eco meco hermippe_125 hermippe_2lane hermippe_lp
 ifeq ($(origin REV),command line)
 CHECK_VIEWS_REVISIONS := $(REV)
 endif
