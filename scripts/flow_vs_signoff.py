@@ -363,14 +363,24 @@ def read_index(path):
     return lines[0], reports
 
 
-def output_groups(folder, mode, corner):
-    """Groups whose endpoints are output ports in sign-off's facts"""
-    groups = set()
+def port_groups(folder, mode, corner):
+    """Groups whose endpoints are output ports in sign-off's facts, and the worst slack of the
+    endpoints whose worst path starts at each input port"""
+    outputs = set()
+    inputs = {"max": {}, "min": {}}
     for line in (folder / "timing" / mode / corner / "sta.tsv").read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] == "slack" and "/" not in fields[5]:
-            groups.add(group_of(fields[5].replace("\\", "")))
-    return groups
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7:
+            fail(f"{folder / 'timing' / mode / corner / 'sta.tsv'}: unread line: {line}")
+        if "/" not in fields[5]:
+            outputs.add(group_of(fields[5].replace("\\", "")))
+        if fields[1] in inputs and "/" not in fields[6]:
+            group = "from port " + re.sub(r"\[\d+\]$", "", fields[6])
+            slack = float(fields[4])
+            inputs[fields[1]][group] = min(inputs[fields[1]].get(group, slack), slack)
+    return outputs, inputs
 
 
 def compare_offsets(options):
@@ -392,9 +402,11 @@ def compare_offsets(options):
             fail(f"{path} does not hold the {check} check")
         if window < options.window:
             fail(f"{path} lists groups within {window} ns, less than the {options.window} ns compared")
+        print(path.read_text().splitlines()[0])
         signoff, totals = read_signoff_checks(options.signoff_folder, options.mode, corners[corner])
-        theirs = signoff[sides[check]]
-        outputs |= output_groups(options.signoff_folder, options.mode, corners[corner])
+        ports, inputs = port_groups(options.signoff_folder, options.mode, corners[corner])
+        theirs = {**signoff[sides[check]], **inputs[sides[check]]}
+        outputs |= ports
 
         # Tabulate every group that either side puts within the window
         groups = sorted({group for group, slack in flow.items() if slack < options.window}
@@ -415,21 +427,26 @@ def compare_offsets(options):
             print(f"{group:28} {ours:8.3f} {so:9.3f} {ours - so:+8.3f}")
 
     # Give the largest offset by check and corner, and how much more slack the flow reads than sign-off,
-    # with the output ports apart, since their budgets count from a reference register
+    # with the ports apart, since their budgets count from a reference register
+    def kind(group):
+        if group.startswith("from port "):
+            return "input ports"
+        return "output ports" if group in outputs else "register groups"
+    kinds = ("register groups", "input ports", "output ports")
     print(f"\nOffset from sign-off, groups within {options.window:.1f} ns")
-    print(f"{'':13} {'register groups':>19}   {'output ports':>19}")
-    print(f"{'check':6} {'corner':6} {'largest':>9} {'flow over':>9}   {'largest':>9} {'flow over':>9}")
+    print(f"{'':13} " + "   ".join(f"{name:>19}" for name in kinds))
+    print(f"{'check':6} {'corner':6} " + "   ".join(f"{'largest':>9} {'flow over':>9}" for name in kinds))
     for check in CHECKS.values():
         for corner in dict.fromkeys(corner for corner, each, path in reports if each == check):
             figures = []
-            for ports in (False, True):
+            for name in kinds:
                 chosen = [row[3] for row in rows if row[:2] == (check, corner) and row[2] != "all endpoints"
-                          and (row[2] in outputs) == ports]
+                          and kind(row[2]) == name]
                 if chosen:
-                    figures += [f"{max(abs(value) for value in chosen):9.3f}", f"{max(0.0, max(chosen)):9.3f}"]
+                    figures.append(f"{max(abs(value) for value in chosen):9.3f} {max(0.0, max(chosen)):9.3f}")
                 else:
-                    figures += [f"{'-':>9}", f"{'-':>9}"]
-            print(f"{check:6} {corner:6} {figures[0]} {figures[1]}   {figures[2]} {figures[3]}")
+                    figures.append(f"{'-':>9} {'-':>9}")
+            print(f"{check:6} {corner:6} " + "   ".join(figures))
     widest = max(rows, key=lambda row: abs(row[3]))
     widest = (abs(widest[3]), f"{widest[0]}, {widest[1]}, {widest[2]}")
     print(f"largest offset {widest[0]:.3f} ns ({widest[1]}) over {len(rows)} rows")
