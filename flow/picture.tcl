@@ -33,9 +33,55 @@ proc marked_cells {} {
         if {[dict exists $groups $kind]} {
             lappend commands [list gui::highlight_inst $name [dict get $groups $kind]]
         }
+        if {[info exists ::picture_net_kinds] && $kind in $::picture_net_kinds} {
+            lappend commands {*}[cell_nets $name [dict get $groups $kind]]
+        }
+        if {[info exists ::picture_labels] && [dict exists $::picture_labels $kind]} {
+            dict lappend labelled $kind $name
+        }
     }
     close $list
+    if {[info exists labelled]} {
+        lappend commands {*}[kind_labels $labelled]
+    }
     puts "Marked [expr {[llength $commands] - 1}] cells from $::env(MARK_CELLS)"
+    return $commands
+}
+
+# Highlight the signal and clock nets on a cell's pins, so that a marked tree shows its wires
+proc cell_nets {name group} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no cell $name to mark"
+    }
+    set commands {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend commands [list gui::highlight_net [$net getName] $group]
+        }
+    }
+    return $commands
+}
+
+# Label each kind of marked cell once, beside its westernmost cell
+proc kind_labels {labelled} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set commands {{gui::set_display_controls "Misc/Labels" visible true}}
+    dict for {kind names} $labelled {
+        lassign [dict get $::picture_labels $kind] text colour
+        set west {}
+        foreach name $names {
+            lassign [[$block findInst $name] getLocation] x y
+            if {$west eq {} || $x < [lindex $west 0]} {
+                set west [list $x $y]
+            }
+        }
+        lassign $west x y
+        lappend commands [list gui::add_label [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 30}] \
+            $text "bottom left" $colour 20]
+    }
     return $commands
 }
 

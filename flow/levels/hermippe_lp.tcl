@@ -13,7 +13,7 @@ source flow/levels/hermippe_lp_basis.tcl
 
 # Repair the routed design with margins over the residual against sign-off
 # On release 1.6's routed base this basis followed sign-off within 0.013 ns
-# in setup and 0.022 ns in hold in every register group.
+# in setup and 0.007 ns in hold in every path group, ports included.
 set route_eco_setup_margin 0.015
 set route_eco_hold_margin 0.03
 
@@ -26,3 +26,5 @@ set macro_clock_root core_clk
 # Mark the sleep gate and the always-on trunk in the layout picture, each in
 # a colour of its own
 set picture_mark_groups {sleep 0 trunk 2}
+set picture_net_kinds {trunk}
+set picture_labels {sleep {"sleep gate" white} trunk {"always-on trunk" cyan}}
