@@ -165,14 +165,14 @@ final-checks: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).v
 	$(MAKE) check-error-arrival check-error-arrival-selftest ERROR_STAGE=$(FINAL_STAGE)
 
 
-# Build the base, the ECO revision, the metal-only level, the 125 MHz grade
-# and the two-lane derivative from a clean checkout, hold each to its
-# released layout and committed timing views, then run sign-off and the
-# project's checks on each, the frozen check of the ECO revision's base
-# layers against release 1.5's, the view checks, the post-layout reports against
-# sign-off, the report at the flow platform's library revision and the
-# derivative's flow correlation with it; a failing run lets the others go
-# on, and make fails after
+# Build the base, the ECO revision, the metal-only level, the 125 MHz grade,
+# the two-lane derivative and the low-power level from a clean checkout,
+# hold each to its released layout and committed timing views, then run
+# sign-off and the project's checks on each, the frozen check of the ECO
+# revision's base layers against release 1.5's, the view checks, the
+# post-layout reports against sign-off, the report at the flow platform's
+# library revision and the derivative's flow correlation with it; a failing
+# run lets the others go on, and make fails after
 SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) route base views-base released-base
@@ -180,6 +180,7 @@ signoff:
 	$(MAKE) meco-rtl meco-synth meco views-meco released-meco
 	$(MAKE) level-125-route_eco level-125-gds level-125-base views-$(LEVEL_125) released-$(LEVEL_125)
 	$(MAKE) level-2lane-route_eco level-2lane-gds level-2lane-base views-$(LEVEL_2LANE) released-$(LEVEL_2LANE)
+	$(MAKE) level-lp-route_eco level-lp-gds level-lp-base views-$(LEVEL_LP) released-$(LEVEL_LP)
 	status=0; signoff run signoff/hermippe.toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) final-checks || status=1; \
 	signoff run signoff/hermippe.toml -D variant=eco $(SIGNOFF_OPTIONS) || status=$$?; \
@@ -191,9 +192,11 @@ signoff:
 	$(MAKE) level-125-final-checks || status=1; \
 	signoff run signoff/$(LEVEL_2LANE).toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) 2lane-final-checks || status=1; \
+	signoff run signoff/$(LEVEL_LP).toml $(SIGNOFF_OPTIONS) || status=$$?; \
+	$(MAKE) level-lp-final-checks lp-trunk-selftest lp-case-faults lp-case-faults-selftest || status=1; \
 	$(MAKE) check-views check-views-selftest check-views-spef check-views-spef-selftest || status=1; \
-	$(MAKE) -j2 post-layout post-layout-selftest || status=1; \
-	$(MAKE) -j3 platform-revision platform-revision-selftest || status=1; \
+	$(MAKE) -j2 post-layout post-layout-selftest POST_LAYOUT_LP=1 || status=1; \
+	$(MAKE) -j3 platform-revision platform-revision-selftest POST_LAYOUT_LP=1 || status=1; \
 	$(MAKE) 2lane-correlation || status=1; \
 	exit $$status
 
@@ -220,8 +223,8 @@ endef
 # of their basis; the layout's checksums are never copied
 views_committed = $(1).lef $(call views_libs,$(1)) $(call views_sdc,$(1)) timing.sha256
 update-views:
-	$(MAKE) --no-print-directory $(addprefix views-,base eco meco $(LEVEL_125) $(LEVEL_2LANE))
-	for revision in base eco meco $(LEVEL_125) $(LEVEL_2LANE); do \
+	$(MAKE) --no-print-directory $(addprefix views-,base eco meco $(LEVEL_125) $(LEVEL_2LANE) $(LEVEL_LP))
+	for revision in base eco meco $(LEVEL_125) $(LEVEL_2LANE) $(LEVEL_LP); do \
 		top=$(DESIGN); test $$revision = $(LEVEL_2LANE) && top=$(LEVEL_2LANE); \
 		mkdir -p views/$$revision; \
 		for file in $(call views_committed,$$top); do cp $(BUILD)/views/$$revision/$$file views/$$revision/; done; \
@@ -275,7 +278,8 @@ function-2lane: meco-rtl
 	signoff run signoff/$(LEVEL_2LANE).toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/function_2lane
 
 # Everything that runs on each landing
-ci: check-tools signoff-function meco-function function-125 function-2lane case-generator-selftest cases-2lane-check \
+ci: check-tools signoff-function meco-function function-125 function-2lane function-lp early-lp case-generator-selftest \
+	cases-2lane-check \
 	layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest \
 	level-2lane-detail_place 2lane-pin-table-check
 	@echo "ci: all checks passed"
@@ -309,7 +313,12 @@ extra-drc-125:
 extra-drc-2lane:
 	signoff run signoff/$(LEVEL_2LANE).toml -D decks=extra_rules --only drc --out $(BUILD)/signoff/extra_rules_2lane
 
-.PHONY: power-sources ir-200um extra-drc extra-drc-meco extra-drc-125 extra-drc-2lane
+# Judge the low-power level's constraints on its synthesized netlist
+early-lp: $(LEVEL_LP_RTL)
+	$(MAKE) --no-print-directory level-lp-synth
+	signoff run signoff/$(LEVEL_LP).toml --early $(LEVEL_LP_NETLIST)
+
+.PHONY: power-sources ir-200um extra-drc extra-drc-meco extra-drc-125 extra-drc-2lane early-lp
 
 # Outlier guard ECO, on a copy of the RTL and of the routed base database
 ECO_DIR := $(BUILD)/eco
@@ -493,6 +502,7 @@ include scripts/level_2lane.mk
 
 # Low-power level of release 1.2's function
 include scripts/level_lp.mk
+include scripts/cases_lp.mk
 
 .PHONY: meco-rtl meco-synth meco released-eco released-meco meco-final-checks
 
@@ -696,7 +706,7 @@ spare-table: $(BUILD)/views/eco/$(DESIGN).v scripts/spare_count.py scripts/netli
 
 # Draw each routed revision, and the ECO revision with its added cells and taken spares marked
 pictures: doc/layout.png doc/layout_eco.png doc/layout_eco_changes.png doc/layout_meco_changes.png doc/layout_125.png \
-	doc/layout_2lane.png
+	doc/layout_2lane.png doc/layout_lp.png
 
 doc/layout.png: $(BUILD)/detail_route/$(DESIGN).odb flow/picture.tcl
 	STAGE=detail_route IMAGE_WIDTH=900 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl

@@ -12,9 +12,18 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Each fault replaces one line of one RTL file
+# A wake fault of the low-power level opens its core clock one edge late. Without its start term a sample, strobe
+# or write wakes the block only through its unit's awake flag, and flags that reset to 0 stop the clock in reset.
+SLEEP_ENABLE = ("    assign enable = (|lane_awake) | tracker_awake | file_awake | (|sample_waiting) | strobe_waiting"
+                " | write_waiting;")
 PLANTS = {
     "below15_at_14": ("threshold_mask.sv", "        assign below[i] = 4'(i) < threshold;",
                       "        assign below[i] = i == 15 ? threshold >= 4'd14 : 4'(i) < threshold;"),
+    "lane_wake_late": ("sleep_control.sv", SLEEP_ENABLE, SLEEP_ENABLE.replace(" | (|sample_waiting)", "")),
+    "tracker_wake_late": ("sleep_control.sv", SLEEP_ENABLE, SLEEP_ENABLE.replace(" | strobe_waiting", "")),
+    "file_wake_late": ("sleep_control.sv", SLEEP_ENABLE, SLEEP_ENABLE.replace(" | write_waiting", "")),
+    "reset_wake_late": ("sleep_control.sv", "            file_awake <= 1'b1;",
+                        "            {lane_awake, tracker_awake, file_awake} <= '0;"),
 }
 
 

@@ -296,7 +296,8 @@ def frames(name="frames", **level):
     return case
 
 
-def frame_rules(case, observed, blanked, late_start, lost_position, burst_samples=FRAME_SAMPLES):
+def frame_rules(case, observed, blanked, late_start, lost_position, burst_samples=FRAME_SAMPLES,
+                gaps=(0, 16, 24, 25, 31, 32)):
     case.reset(RESET_CYCLES)
     for index, (group, step) in enumerate(zip(observed, (2, 3, 1, 0))):
         case.command(group, data_word(step=step, blank=0), cycle=160 + 40 * index)
@@ -320,7 +321,7 @@ def frame_rules(case, observed, blanked, late_start, lost_position, burst_sample
 
     # Gaps around the rule of 32 empty cycles and the merge window of 24
     case.gap_starts = {}
-    for gap in (0, 16, 24, 25, 31, 32):
+    for gap in gaps:
         case.advance_to(case.cursor + 40)
         case.frame()
         case.advance_to(case.cursor + gap)
@@ -479,6 +480,19 @@ def register_fields(address, data):
     return None, None
 
 
+def model_trace(case, stimulus, writes, model=None):
+    model = model or HermippeModel(eco=case.eco, guard_off=case.guard_off)
+    by_cycle = {}
+    for cycle, address, data in writes:
+        by_cycle.setdefault(cycle, []).append((address, data))
+    expect = []
+    for cycle, word in enumerate(stimulus):
+        for address, data in by_cycle.get(cycle, ()):
+            model.write(address, data)
+        expect.append(model.step(Inputs.from_word(word)).word())
+    return expect
+
+
 class ResetCase(Case):
     """A case whose packets may end next to a reset, modelled from the reset rules of the specification."""
 
@@ -577,15 +591,7 @@ class ResetCase(Case):
 
     def run_model(self, stimulus, writes):
         model = HermippeModel(eco=self.eco, guard_off=self.guard_off)
-        by_cycle = {}
-        for cycle, address, data in writes:
-            by_cycle.setdefault(cycle, []).append((address, data))
-        expect = []
-        for cycle, word in enumerate(stimulus):
-            for address, data in by_cycle.get(cycle, ()):
-                model.write(address, data)
-            expect.append(model.step(Inputs.from_word(word)).word())
-        return model, expect
+        return model, model_trace(self, stimulus, writes, model)
 
     def build(self):
         period = self.period_ns
@@ -639,7 +645,8 @@ class ResetCase(Case):
             raise CaseError(f"{self.name}: {len(open_writes)} writes may land or not, the format holds one")
 
         # Run the model for each outcome
-        model, expect = self.run_model(stimulus, sure + open_writes)
+        self.model_writes = sure + open_writes
+        model, expect = self.run_model(stimulus, self.model_writes)
         variants = [expect]
         if open_writes:
             variants.append(self.run_model(stimulus, sure)[1])
@@ -2467,6 +2474,479 @@ def check_base_trace(case, result):
         print(f"{case.name}: no window writes 0x24")
 
 
+# The low-power level
+
+LEVEL_LP = {"eco": True, "guard_off": True}
+SLEEP_TAIL = 400
+DEEP_SLEEP = 300
+WRITE_LEAD = 60
+WRITE_SPACING = 8
+WRITE_CLEARANCE = 100
+STROBE_AWAKE = 4
+FLAGS_FALL = 3
+RESET_SLEEP = 100
+LINK_RESET_NS = 600.0
+CLAIM_WORDS = {"asleep": "asleep", "first": "at its first missed edge", "falling": "as its awake flags fall",
+               "awake": "awake", "wake": "in the first cycle of a wake"}
+
+
+def sleep_timeline(stimulus, landings):
+    """Whether the low-power level's core clock takes each edge, whether a unit is busy after it, and whether a free
+    register holds a sample, a strobe or a write strobe after it."""
+    released, synchronizer = [], [0, 0]
+    for word in stimulus:
+        reset_n = word >> RST_N_BIT & 1
+        if not reset_n:
+            synchronizer = [0, 0]
+        released.append(bool(synchronizer[1]))
+        synchronizer = [1, synchronizer[0]] if reset_n else [0, 0]
+
+    # Hold a lane busy through its clear and until its gap count saturates, a strobe until its decode bit clears
+    busy, start = [True] * len(stimulus), [False] * len(stimulus)
+    last_sample, release = [None] * LANES, None
+    for edge, word in enumerate(stimulus):
+        if not released[edge]:
+            last_sample, release = [None] * LANES, None
+            continue
+        release = edge if release is None else release
+        inputs = Inputs.from_word(word)
+        for lane in range(LANES):
+            if inputs.valid[lane]:
+                last_sample[lane] = edge
+        decoding = edge > 0 and released[edge - 1] and stimulus[edge - 1] >> STROBE_BIT & 1
+        writing = edge + 1 in landings
+        lanes = edge < release + CLEAR_CYCLES or any(last is not None and edge <= last + GAP_CYCLES
+                                                      for last in last_sample)
+        busy[edge] = bool(lanes or inputs.strobe or decoding or writing)
+        start[edge] = bool(any(inputs.valid) or inputs.strobe or writing)
+
+    # Open each edge from the awake flags, set at the edge before, and from the start terms
+    runs = [edge < 2 or not released[edge] or not released[edge - 1] or busy[edge - 2] or start[edge - 1]
+            for edge in range(len(stimulus))]
+    return runs, busy, start
+
+
+def write_landings(case, stimulus):
+    # Give each write that reaches the bridge its two landing edges, at every link phase
+    # Every write crosses the bridge as a threshold write does, so the threshold's landing edges serve for all.
+    period = case.period_ns
+    if isinstance(case, ResetCase):
+        if case.link_phases != 1:
+            raise CaseError(f"{case.name}: a case with packets at resets runs one link phase")
+        outcomes = case.parse(stimulus, LINK_ENABLE_EDGE, LINK_ENABLE_EDGE)
+        found = [[entry[0] for entry in outcomes if entry[4] in ("applied", "either")]]
+        phases = [0.0]
+    else:
+        resets = casegen.reset_intervals(stimulus, RST_N_BIT) + casegen.reset_intervals(stimulus, LINK_RST_N_BIT)
+        phases = casegen.phase_offsets(case.link_phases)
+        found = [[packet.link_cycle for packet in casegen.parse_link(case.link_bytes, resets, phase, period)
+                  if packet.destination == DESTINATION] for phase in phases]
+    return [{link_cycle: casegen.threshold_landings(link_cycle, phase, period) for link_cycle in cycles}
+            for phase, cycles in zip(phases, found)]
+
+
+def timelines(case, stimulus):
+    for landings in write_landings(case, stimulus):
+        for choice in (0, 1):
+            edges = {link_cycle: candidates[choice] for link_cycle, candidates in landings.items()}
+            yield edges, sleep_timeline(stimulus, set(edges.values()))
+
+
+def sleep_state(timeline, edge):
+    # Say how the block meets an event taken at this edge, before the event's own start term
+    runs, busy, start = timeline
+    if busy[edge - 1]:
+        return "awake"
+    if busy[edge - 2]:
+        return "falling"
+    if start[edge - 1]:
+        return "woken"
+    return "first" if runs[edge - 1] else "asleep"
+
+
+def sleep_edge(case):
+    # Render the case so far with an idle tail and find the edge from which its block sleeps at every landing
+    events = [case.cursor] + [cycle + 1 for _, cycle in case.samples] + [cycle + 1 for cycle in case.strobes]
+    if case.link_bytes:
+        last_byte = casegen.link_edge_time(max(case.link_bytes) + 2, casegen.LINK_PERIOD_NS)
+        events.append(math.ceil(last_byte / case.period_ns))
+    case.length = max(events) + SLEEP_TAIL
+    stimulus = case.stimulus()
+    case.length = None
+    asleep = 0
+    for _, (runs, _, _) in timelines(case, stimulus):
+        edge = len(runs)
+        while not runs[edge - 1]:
+            edge -= 1
+        asleep = max(asleep, edge)
+    if asleep > len(stimulus) - SLEEP_TAIL // 2:
+        raise CaseError(f"{case.name}: the block does not fall asleep by cycle {asleep}")
+    return asleep
+
+
+def add_probe(case, kind, key, claim):
+    case.sleep_probes.append((kind, key, claim))
+
+
+def wake_section(case, sites, writes=(), follow=2):
+    asleep = sleep_edge(case)
+    period = case.period_ns
+    case.advance_to(max(case.cursor, asleep))
+    text = [f"After that part the block sleeps from edge {asleep:,} on."]
+
+    # Write while the block sleeps, each packet far enough behind the last for the block to sleep again
+    crc_cycles = []
+    for address, data in writes:
+        if crc_cycles:
+            crc_cycles.append(crc_cycles[-1] + WRITE_SPACING)
+            case.send(crc_cycles[-1] - 5, casegen.packet_bytes(address, data))
+        else:
+            crc_cycles.append(case.command(address, data, cycle=asleep + WRITE_LEAD))
+        add_probe(case, "write", crc_cycles[-1], "asleep")
+    named = [f"{register_name(address, data)} near cycle {casegen.threshold_landings(crc, 0.0, period)[0]:,}"
+             for (address, data), crc in zip(writes, crc_cycles)]
+    if len(named) == 1:
+        text.append(f"A write of {named[0]} lands while it sleeps.")
+    elif named:
+        text.append(f"Writes of {' and of '.join(named)} land in the same gap, each while the block sleeps, the "
+                    f"second after the first one's wake has ended.")
+
+    # Strobe alone deep in the sleep, at the first edge that the block misses and as its flags fall
+    latest = max((casegen.threshold_landings(crc, casegen.LINK_PERIOD_NS, period)[1] for crc in crc_cycles),
+                 default=asleep)
+    first = max(asleep + DEEP_SLEEP, latest + WRITE_CLEARANCE)
+    strobes = [first, first + STROBE_AWAKE, first + STROBE_AWAKE + FLAGS_FALL]
+    for (site, slot), cycle, claim in zip(sites, strobes, ("asleep", "first", "falling")):
+        case.strobe(site=site, slot=slot, cycle=cycle)
+        add_probe(case, "strobe", cycle, claim)
+    groups = [site for site, _ in sites]
+    text.append(f"Group {groups[0]} is strobed alone at cycle {strobes[0]:,}, deep in the sleep, group {groups[1]} at "
+                f"cycle {strobes[1]:,}, the first edge that the block misses after that wake, and group {groups[2]} "
+                f"at cycle {strobes[2]:,}, the edge at which the awake flags fall after the second.")
+
+    # Start every lane as the flags fall after the last strobe, then 33 empty cycles after each frame
+    starts = []
+    case.advance_to(strobes[-1] + FLAGS_FALL)
+    for index in range(follow):
+        starts.append(case.cursor)
+        case.frame()
+        add_probe(case, "sample", starts[-1], "falling")
+        case.advance_to(case.cursor + (GAP_CYCLES + 1 if index + 1 < follow else 60))
+    case.sleep_follow.extend((site, cycle, starts) for site, cycle in zip(groups, strobes))
+    later = " and ".join(f"{cycle:,}" for cycle in starts[1:])
+    effect = "writes" if len(writes) > 1 else "write"
+    text.append(f"Every lane starts a full frame at cycle {starts[0]:,}, where the flags fall after the last strobe, "
+                f"so that only the lanes' start terms open the next edge, and the three groups are in FREEZE in it.")
+    text.append(f"{'Each of the next frames starts' if follow > 2 else 'The next frame starts'} 33 empty cycles "
+                f"after the last sample, at cycle{'s' if follow > 2 else ''} {later}, again as the flags fall, and "
+                f"the groups move on to BLANK or RESUME by their blank lengths"
+                f"{f', with the {effect} in effect' if writes else ''}.")
+    return " ".join(text)
+
+
+def register_name(address, data):
+    if address < 0x20:
+        return f"step {data & 7} and B = {data >> 8 & 0x3F} for group {address}"
+    return f"gain {data & 0xF} to lane {address - 0x20}"
+
+
+def sleep_plan(case):
+    case.sleep_probes = []
+    case.sleep_follow = []
+    return case
+
+
+def lp_case(case, sections):
+    case.description = " ".join([" ".join(case.description.split())] + sections)
+    case.finish(tail=60)
+    return case
+
+
+def sleep_resets(case):
+    period = case.period_ns
+    text = []
+
+    def reset_in_sleep(core, wake):
+        asleep = sleep_edge(case)
+        fall = quiet_cycle(max(asleep, case.cursor) + RESET_SLEEP, period)
+        if wake:
+            case.advance_to(fall - 1)
+            case.frame()
+        length = RESET_CYCLES if core else math.ceil(LINK_RESET_NS / period)
+        rise = quiet_cycle(fall + length, period)
+        case.set_reset(fall, rise, core=core, link=not core)
+        add_probe(case, "core reset" if core else "link reset", fall, "wake" if wake else "asleep")
+        case.advance_to(max(case.cursor, rise))
+        return asleep, fall, rise
+
+    # Core reset alone while the block sleeps, then a burst across the end of its clear
+    asleep, fall, rise = reset_in_sleep(core=True, wake=False)
+    release = rise + 2
+    case.advance_to(release + CLEAR_CYCLES - FRAME_SAMPLES // 2)
+    burst = case.cursor
+    case.frame()
+    add_probe(case, "clear", release, "clear")
+    case.advance_to(case.cursor + 60)
+    case.frame()
+    text.append(f"Part four lets the block sleep between resets. The core reset alone falls at cycle {fall:,}, while "
+                f"the block sleeps from edge {asleep:,}, and rises at cycle {rise:,} (R = {release:,}). A full burst "
+                f"from cycle {burst:,} runs across the end of the clear, so its samples up to cycle "
+                f"{release + CLEAR_CYCLES - 1:,} are ignored and those from cycle {release + CLEAR_CYCLES:,} on are "
+                f"stray, and a frame follows.")
+
+    # Core reset in the first cycle of a wake by a frame start
+    asleep, fall, rise = reset_in_sleep(core=True, wake=True)
+    case.advance_to(rise + 2 + CLEAR_CYCLES + 40)
+    case.frame()
+    text.append(f"After the block sleeps again from edge {asleep:,}, every lane starts a frame at cycle {fall - 1:,} "
+                f"and the core reset alone falls at cycle {fall:,}, in the first cycle of that wake, so the frame is "
+                f"lost; it rises at cycle {rise:,} and a frame follows the clear.")
+
+    # Link reset alone while the block sleeps, then in the first cycle of a wake
+    asleep, fall, rise = reset_in_sleep(core=False, wake=False)
+    text.append(f"The link reset alone falls at cycle {fall:,}, while the block sleeps from edge {asleep:,}, and "
+                f"rises at cycle {rise:,}, which leaves the block asleep.")
+    asleep, fall, rise = reset_in_sleep(core=False, wake=True)
+    case.advance_to(case.cursor + 60)
+    text.append(f"Every lane then starts a frame at cycle {fall - 1:,} and the link reset alone falls at cycle "
+                f"{fall:,}, in the first cycle of that wake, and rises at cycle {rise:,}. The frame runs on, and the "
+                f"write that follows must land.")
+    return " ".join(text)
+
+
+class LateClear(HermippeModel):
+    """The model with every SRAM clear one edge longer, as when the core clock misses edge R."""
+
+    def ingest(self, lane, edge, inputs):
+        if inputs.valid[lane.index] and edge == self.release + CLEAR_CYCLES:
+            lane.gap = 0
+            return
+        super().ingest(lane, edge, inputs)
+
+
+def without(stimulus, edge, **fields):
+    altered = list(stimulus)
+    inputs = Inputs.from_word(altered[edge])
+    for name, value in fields.items():
+        setattr(inputs, name, value)
+    altered[edge] = inputs.word()
+    return altered
+
+
+def check_sleep(case, result):
+    stimulus = case.stimulus()
+    period = case.period_ns
+    if isinstance(case, ResetCase):
+        writes = list(case.model_writes)
+    else:
+        writes = [(write.cycle, write.packet.address, write.packet.data) for write in result.writes]
+    reference = model_trace(case, stimulus, writes)
+    if result is not None and reference != result.expect:
+        raise CaseError(f"{case.name}: the model replayed from the writes differs from the first expectation")
+    lines = list(timelines(case, stimulus))
+    words = [Inputs.from_word(word) for word in stimulus]
+    print(f"{case.name}: checking {len(case.sleep_probes)} sleep probes at {len(lines)} landings of the writes")
+
+    def shows(altered_stimulus, altered_writes, what):
+        if model_trace(case, altered_stimulus, altered_writes) == reference:
+            raise CaseError(f"{case.name}: {what} leaves no trace")
+
+    for kind, key, claim in case.sleep_probes:
+        if kind == "clear":
+            last, first = words[key + CLEAR_CYCLES - 1], words[key + CLEAR_CYCLES]
+            if not any(last.valid[lane] and first.valid[lane] for lane in range(LANES)):
+                raise CaseError(f"{case.name}: no burst runs across the end of the clear at cycle "
+                                f"{key + CLEAR_CYCLES} (R = {key})")
+            late = model_trace(case, stimulus, writes, LateClear(eco=case.eco, guard_off=case.guard_off))
+            if late == reference:
+                raise CaseError(f"{case.name}: a clear one edge longer after R = {key} leaves no trace")
+            print(f"{case.name}:   a burst runs across the end of the clear at cycle {key + CLEAR_CYCLES:,}, and a "
+                  f"clear one edge longer shows")
+            continue
+
+        # Find the state at every landing of the writes
+        states = set()
+        for edges, timeline in lines:
+            if kind == "write" and key not in edges:
+                raise CaseError(f"{case.name}: no write ends at link cycle {key} at every link phase")
+            edge = edges[key] - 1 if kind == "write" else key - 1 if kind.endswith("reset") else key
+            state = sleep_state(timeline, edge)
+            others = {"sample": words[edge].strobe or edge + 1 in edges.values(),
+                      "strobe": any(words[edge].valid) or edge + 1 in edges.values(),
+                      "write": any(words[edge].valid) or words[edge].strobe or
+                               list(edges.values()).count(edge + 1) > 1}.get(kind, False)
+            if kind.endswith("reset"):
+                bit = RST_N_BIT if kind == "core reset" else LINK_RST_N_BIT
+                if stimulus[key] >> bit & 1 or not stimulus[edge] >> bit & 1:
+                    raise CaseError(f"{case.name}: the {kind} does not fall at cycle {key}")
+                woken = any(words[edge].valid) or words[edge].strobe
+                if woken and state in ("asleep", "first"):
+                    state = "wake"
+                elif timeline[2][edge]:
+                    state = "written"
+            if others:
+                raise CaseError(f"{case.name}: another event meets the {kind} at cycle {key}")
+            states.add(state)
+        if states != {claim}:
+            raise CaseError(f"{case.name}: the {kind} at cycle {key} finds the block {', '.join(sorted(states))}, "
+                            f"not {claim}")
+
+        # Drop the event and require another trace
+        if kind == "sample":
+            shows(without(stimulus, key, valid=[0] * LANES), writes, f"the frame start at cycle {key}")
+        elif kind == "strobe":
+            shows(without(stimulus, key, strobe=0), writes, f"the strobe at cycle {key}")
+        elif kind == "write":
+            landing = casegen.landing_cycle(casegen.link_edge_time(key, 0.0), period)
+            kept = [entry for entry in writes if entry[0] != landing]
+            if len(kept) != len(writes) - 1:
+                raise CaseError(f"{case.name}: {len(writes) - len(kept)} writes land at cycle {landing}, not one")
+            shows(stimulus, kept, f"the write ending at link cycle {key}")
+        print(f"{case.name}:   {kind} at {'link cycle ' if kind == 'write' else 'cycle '}{key:,} finds the block "
+              f"{CLAIM_WORDS[claim]}{'' if kind.endswith('reset') else ', and its loss shows'}")
+
+    # Follow each strobed group through the frames after its strobe
+    model = StateLog(case.eco, case.guard_off)
+    model_trace(case, stimulus, writes, model)
+    for site, cycle, starts in case.sleep_follow:
+        lane, local = divmod(site, LANE_GROUPS)
+        seen = []
+        for start in starts:
+            states = {entry[1] for (entry_lane, edge), entry in model.log.items()
+                      if entry_lane == lane and start <= edge < start + FRAME_SAMPLES and
+                      entry[0] // GROUP_CHANNELS == local}
+            seen.append(states)
+        if seen[0] != {FREEZE} or any(states not in ({BLANK}, {RESUME}) for states in seen[1:]):
+            walk = "; ".join(", ".join(STATE_NAMES[state] for state in sorted(states)) for states in seen)
+            raise CaseError(f"{case.name}: group {site} strobed at cycle {cycle} walks {walk} over the frames after "
+                            f"it, not FREEZE and then BLANK or RESUME")
+        print(f"{case.name}:   group {site} strobed at cycle {cycle:,} walks "
+              f"{', '.join(STATE_NAMES[min(states)] for states in seen)}")
+
+
+def workload_lp():
+    case = workload("workload_lp", eco=True, guard_off=True, note="""The low-power level runs the stimulus and the
+        commands of workload_meco byte for byte, so that its power compares with the metal-only level's, with the
+        guard off until the write to 0x24 sets k = 7 in mid-frame. This run gives its power activity and carries no
+        sleep probes: the block sleeps in every gap between frames as the workload leaves it.""")
+    case.stimulus_of = "workload_meco"
+    return case
+
+
+def eco_lp():
+    case = sleep_plan(eco("eco_lp", guard_off=True))
+    return lp_case(case, [wake_section(case, ((3, 1), (12, 5), (26, 2)), writes=((3, data_word(step=2, blank=3)),))])
+
+
+def guard_lp():
+    case = sleep_plan(eco_guard("guard_lp", guard_off=True))
+    return lp_case(case, [wake_section(case, ((7, 4), (14, 0), (29, 6)), writes=((14, data_word(step=1, blank=2)),))])
+
+
+def probe_lp():
+    case = sleep_plan(meco_probe("probe_lp"))
+    return lp_case(case, [wake_section(case, ((1, 3), (18, 2), (30, 5)), writes=((30, data_word(step=1, blank=4)),))])
+
+
+def smoke_lp():
+    case = sleep_plan(smoke("smoke_lp", **LEVEL_LP))
+    case.description = case.description.replace("No packets are sent.", "No packets are sent in the whole run.")
+    return lp_case(case, [wake_section(case, ((10, 6), (4, 2), (21, 1)))])
+
+
+def tracker_lp():
+    case = sleep_plan(tracker("tracker_lp", **LEVEL_LP))
+    return lp_case(case, [wake_section(case, ((2, 5), (19, 3), (28, 7)), writes=((19, data_word(step=3, blank=1)),),
+                                       follow=3)])
+
+
+LP_GAPS = (0, 16, 23, 24, 25, 31, 32, 33)
+
+
+def frames_lp():
+    case = sleep_plan(Case("frames_lp", seed=12, **LEVEL_LP, description=""))
+    frame_rules(case, observed=(0, 8, 16, 24), blanked=(5, 13, 21, 29), late_start=200, lost_position=100,
+                gaps=LP_GAPS)
+    release = RESET_CYCLES + 2
+    starts = {gap: case.gap_starts[gap][0] for gap in LP_GAPS}
+    add_probe(case, "clear", release, "clear")
+    for gap, claim in ((31, "awake"), (32, "awake"), (33, "falling")):
+        add_probe(case, "sample", starts[gap], claim)
+    case.description = f"""
+        Frame and burst rules on all four lanes, with the starts that the sleep of the low-power level can
+        disturb. A burst starts during the SRAM clear at cycle 430 and runs past its end, so its samples up to
+        cycle {release + CLEAR_CYCLES - 1} are ignored and those from cycle {release + CLEAR_CYCLES} on, where
+        clear_done rises (R = {release}), are stray. Groups 0, 8, 16 and 24 (B = 0) and 5, 13, 21 and 29 (B = 2)
+        are strobed before the first frame so that the phase shows. Frame starts come at positions 1, 2, 3 and 200
+        of accepted frames, each followed by a full merged burst. Bursts follow accepted frames after gaps of
+        {", ".join(map(str, LP_GAPS[:-1]))} and {LP_GAPS[-1]} empty cycles. The starts after 0 and 16 come before
+        edge F + 24, the one after 23 at F + 24 (cycle {starts[23]:,}), which merges it, and the one after 24 at
+        F + 25 (cycle {starts[24]:,}), which gives it a sequence of its own. These and the burst after 31 empty
+        cycles break the gap rule and are rejected. The starts after 31 and 32 empty cycles (cycles
+        {starts[31]:,} and {starts[32]:,}) find the gap count at 31 and at 32, so the decision to process flips
+        between them, and both find the block awake. The start after 33 (cycle {starts[33]:,}) comes at the edge
+        at which the awake flags fall, one edge after the gap count saturates, so only the lanes' start terms open
+        the next edge. A frame loses one valid pulse (255 samples, a short frame) and is followed by a normal
+        frame; a frame start arrives in mid-frame (position 128); stray samples follow a frame after its 256th
+        sample and after its fourth empty cycle. The other frames start 40 empty cycles after the last sample,
+        while the block sleeps, which it does from the 35th edge after that sample on."""
+    return lp_case(case, [wake_section(case, ((0, 2), (13, 7), (24, 4)), writes=((0x20, 11),))])
+
+
+def numerics_lp():
+    case = sleep_plan(numerics("numerics_lp", **LEVEL_LP))
+    return lp_case(case, [wake_section(case, ((6, 1), (15, 3), (31, 0)), writes=((6, data_word(step=3, blank=2)),))])
+
+
+def config_lp():
+    case = sleep_plan(config("config_lp", **LEVEL_LP))
+    return lp_case(case, [wake_section(case, ((4, 6), (20, 1), (27, 3)), writes=((0x20, 6), (0x23, 1)))])
+
+
+def parser_lp():
+    case = sleep_plan(parser("parser_lp", guard_off=True))
+    return lp_case(case, [wake_section(case, ((9, 2), (16, 4), (23, 5)), writes=((0x21, 12),))])
+
+
+def resets_lp():
+    case = sleep_plan(resets("resets_lp", guard_off=True))
+    sections = [sleep_resets(case)]
+    sections.append(wake_section(case, ((0, 3), (11, 6), (25, 1)), writes=((0, data_word(step=4, blank=0)),)))
+    return lp_case(case, sections)
+
+
+def gating_lp():
+    case = sleep_plan(gating("gating_lp", **LEVEL_LP))
+    plan = case.gating
+    packets = {(packet.address, packet.data): packet.link_cycle
+               for packet in casegen.parse_link(case.link_bytes, [], 0.0, case.period_ns)}
+    for address, data in plan["writes"]:
+        add_probe(case, "write", packets[address, data], "asleep")
+    add_probe(case, "strobe", plan["strobes"]["gap"], "asleep")
+    add_probe(case, "core reset", plan["reset"][0], "asleep")
+    landings = [casegen.threshold_landings(packets[entry], 0.0, case.period_ns)[0] for entry in plan["writes"]]
+    text = (f"The low-power level sleeps through the long gap: the writes land near cycles {landings[0]:,} and "
+            f"{landings[1]:,}, group 3 is strobed at cycle {plan['strobes']['gap']:,}, and the core reset falls at "
+            f"cycle {plan['reset'][0]:,}, each while the block sleeps.")
+    return lp_case(case, [text, wake_section(case, ((5, 0), (22, 7), (30, 2)), writes=((0x21, 14),))])
+
+
+LP_BUILDERS = {
+    "workload_lp": workload_lp,
+    "eco_lp": eco_lp,
+    "guard_lp": guard_lp,
+    "probe_lp": probe_lp,
+    "smoke_lp": smoke_lp,
+    "tracker_lp": tracker_lp,
+    "frames_lp": frames_lp,
+    "numerics_lp": numerics_lp,
+    "config_lp": config_lp,
+    "parser_lp": parser_lp,
+    "resets_lp": resets_lp,
+    "gating_lp": gating_lp,
+}
+
+
 BUILDERS = {
     "smoke": smoke,
     "workload": workload,
@@ -2487,6 +2967,7 @@ BUILDERS = {
     "meco_probe": meco_probe,
     "gating": gating,
     **G125_BUILDERS,
+    **LP_BUILDERS,
 }
 
 
@@ -2602,6 +3083,53 @@ def self_test():
         case.check_around(case.stimulus())
     expect_error("the resets case of 8.0 ns judged at 8.5 ns", drifted, "link cycle(s) from the fall")
 
+    # Find the sleep of the low-power level at the edges that its rules give
+    def first_missed(stimulus, after):
+        runs, _, _ = sleep_timeline(stimulus, set())
+        return next(edge for edge in range(after, len(runs)) if not runs[edge])
+    quiet = small("quiet", starts=())
+    quiet.finish(tail=800)
+    words = quiet.stimulus()
+    release = RESET_CYCLES + 2
+    for name, altered, after, want in (
+            ("the end of the clear", words, 0, release + CLEAR_CYCLES + 2),
+            ("a lone strobe at cycle 600", without(words, 600, strobe=1), 601, 604),
+            ("a last sample at cycle 600", without(words, 600, valid=[1] * LANES), 601, 635)):
+        got = first_missed(altered, after)
+        failures += got != want
+        print(f"  {'ok  ' if got == want else 'FAIL'}  the block misses edge {got} first after {name}, "
+              f"expected {want}")
+
+    # Refuse a strobe said to meet the first missed edge but placed one edge later
+    def late_strobe():
+        case = sleep_plan(small("late_strobe", **LEVEL_LP))
+        case.strobe(site=2, slot=1, cycle=754 + 1)
+        add_probe(case, "strobe", 755, "first")
+        case.advance_to(800)
+        level_frame(case, 20, lambda lane, channel, position: 2048 + position)
+        built(case, check_sleep)
+    expect_error("a strobe one edge after the first edge that the block misses", late_strobe, "not first")
+
+    # Refuse a write in the sleep that leaves the register as it was
+    def same_gain():
+        case = sleep_plan(small("same_gain", **LEVEL_LP))
+        add_probe(case, "write", case.command(0x20, REGISTER_DEFAULTS["gain"], cycle=800), "asleep")
+        case.advance_to(1100)
+        for _ in range(2):
+            level_frame(case, 20, lambda lane, channel, position: 2048 + 90 * position)
+            case.advance_to(case.cursor + 60)
+        built(case, check_sleep)
+    expect_error("a write of the reset gain in the sleep", same_gain, "leaves no trace")
+
+    # Refuse a burst said to cross the end of the clear that stops one edge short of it
+    def short_burst():
+        case = sleep_plan(small("short_burst", starts=(), **LEVEL_LP))
+        for cycle in range(release + CLEAR_CYCLES - 20, release + CLEAR_CYCLES):
+            case.sample(0, cycle)
+        add_probe(case, "clear", release, "clear")
+        built(case, check_sleep)
+    expect_error("a burst that ends at the last ignored edge of the clear", short_burst, "no burst runs across")
+
     print(f"self-test {'FAILED' if failures else 'passed'} ({failures} failures)")
     return failures
 
@@ -2639,6 +3167,8 @@ def build_case(name):
         check_eco_trace(case, result)
     if hasattr(case, "other_period") and not isinstance(case, ResetCase):
         check_other_period(case, result)
+    if hasattr(case, "sleep_probes"):
+        check_sleep(case, result)
 
 
 def main():
