@@ -68,6 +68,23 @@ hermippe-eco,setup_slack_ns,0.11889
 hermippe-eco,synth_cells,15961
 hermippe-eco,timed_endpoints,22042
 hermippe-eco,wire_length_um,2.21482e+06
+hermippe-lp,bench_cycles,56932
+hermippe-lp,bench_dac_return_ns,2218.5
+hermippe-lp,bench_frame_cycles,256
+hermippe-lp,bench_latency_cycles,5
+hermippe-lp,cell_area_um2,420371
+hermippe-lp,core_area_um2,5.64728e+06
+hermippe-lp,die_area_um2,5.72064e+06
+hermippe-lp,excepted_endpoints,1406
+hermippe-lp,exceptions,10
+hermippe-lp,hold_slack_ns,0.092847
+hermippe-lp,max_delays_ns,8.5
+hermippe-lp,period_ns,8.5
+hermippe-lp,power_mw,2.34267
+hermippe-lp,setup_slack_ns,0.451351
+hermippe-lp,synth_cells,16015
+hermippe-lp,timed_endpoints,22084
+hermippe-lp,wire_length_um,2.14429e+06
 hermippe-meco,bench_cycles,56932
 hermippe-meco,bench_dac_return_ns,2218.5
 hermippe-meco,bench_frame_cycles,256
