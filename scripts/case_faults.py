@@ -16,6 +16,15 @@ ROOT = Path(__file__).resolve().parent.parent
 # or write wakes the block only through its unit's awake flag, and flags that reset to 0 stop the clock in reset.
 SLEEP_ENABLE = ("    assign enable = (|lane_awake) | tracker_awake | file_awake | (|sample_waiting) | strobe_waiting"
                 " | write_waiting;")
+
+# A quiet fault lets one lane, or every lane, go quiet as soon as its store and servo are idle, so that its gap
+# count stops wherever the block falls asleep. The other lanes' flags hide it unless that lane runs alone.
+LANE_QUIET = ("        assign lane_quiet[L] = ingest_idle & ~flags_enable & ~store_busy & ~store_request"
+              " & ~servo_request;")
+QUIET_LANES = {f"lane{lane}_quiet_early": ("hermippe.sv", LANE_QUIET,
+                                           LANE_QUIET.replace("ingest_idle & ~flags_enable &",
+                                                              f"(L == {lane} | ingest_idle & ~flags_enable) &"))
+               for lane in range(4)}
 PLANTS = {
     "below15_at_14": ("threshold_mask.sv", "        assign below[i] = 4'(i) < threshold;",
                       "        assign below[i] = i == 15 ? threshold >= 4'd14 : 4'(i) < threshold;"),
@@ -24,6 +33,8 @@ PLANTS = {
     "file_wake_late": ("sleep_control.sv", SLEEP_ENABLE, SLEEP_ENABLE.replace(" | write_waiting", "")),
     "reset_wake_late": ("sleep_control.sv", "            file_awake <= 1'b1;",
                         "            {lane_awake, tracker_awake, file_awake} <= '0;"),
+    "lanes_quiet_early": ("hermippe.sv", LANE_QUIET, LANE_QUIET.replace("ingest_idle & ~flags_enable & ", "")),
+    **QUIET_LANES,
 }
 
 

@@ -2486,13 +2486,15 @@ STROBE_AWAKE = 4
 FLAGS_FALL = 3
 RESET_SLEEP = 100
 LINK_RESET_NS = 600.0
+LONE_LEAD = 60
+LONE_GAPS = ((31, "awake"), (32, "awake"), (33, "falling"), (100, "asleep"))
 CLAIM_WORDS = {"asleep": "asleep", "first": "at its first missed edge", "falling": "as its awake flags fall",
                "awake": "awake", "wake": "in the first cycle of a wake"}
 
 
-def sleep_timeline(stimulus, landings):
-    """Whether the low-power level's core clock takes each edge, whether a unit is busy after it, and whether a free
-    register holds a sample, a strobe or a write strobe after it."""
+def busy_units(stimulus, landings):
+    """Whether the core reset is released at each edge of the low-power level, the units that are busy after it, and
+    whether a free register holds a sample, a strobe or a write strobe after it."""
     released, synchronizer = [], [0, 0]
     for word in stimulus:
         reset_n = word >> RST_N_BIT & 1
@@ -2502,7 +2504,7 @@ def sleep_timeline(stimulus, landings):
         synchronizer = [1, synchronizer[0]] if reset_n else [0, 0]
 
     # Hold a lane busy through its clear and until its gap count saturates, a strobe until its decode bit clears
-    busy, start = [True] * len(stimulus), [False] * len(stimulus)
+    units, start = [{"reset"} for _ in stimulus], [False] * len(stimulus)
     last_sample, release = [None] * LANES, None
     for edge, word in enumerate(stimulus):
         if not released[edge]:
@@ -2515,10 +2517,23 @@ def sleep_timeline(stimulus, landings):
                 last_sample[lane] = edge
         decoding = edge > 0 and released[edge - 1] and stimulus[edge - 1] >> STROBE_BIT & 1
         writing = edge + 1 in landings
-        lanes = edge < release + CLEAR_CYCLES or any(last is not None and edge <= last + GAP_CYCLES
-                                                      for last in last_sample)
-        busy[edge] = bool(lanes or inputs.strobe or decoding or writing)
+        units[edge] = {f"lane {lane}" for lane, last in enumerate(last_sample)
+                       if last is not None and edge <= last + GAP_CYCLES}
+        if edge < release + CLEAR_CYCLES:
+            units[edge].add("clear")
+        if inputs.strobe or decoding:
+            units[edge].add("tracker")
+        if writing:
+            units[edge].add("register file")
         start[edge] = bool(any(inputs.valid) or inputs.strobe or writing)
+    return released, units, start
+
+
+def sleep_timeline(stimulus, landings):
+    """Whether the low-power level's core clock takes each edge, whether a unit is busy after it, and whether a free
+    register holds a sample, a strobe or a write strobe after it."""
+    released, units, start = busy_units(stimulus, landings)
+    busy = [bool(held) for held in units]
 
     # Open each edge from the awake flags, set at the edge before, and from the start terms
     runs = [edge < 2 or not released[edge] or not released[edge - 1] or busy[edge - 2] or start[edge - 1]
@@ -2714,6 +2729,39 @@ def sleep_resets(case):
     return " ".join(text)
 
 
+def spoken(items):
+    items = list(items)
+    return items[0] if len(items) == 1 else f"{', '.join(items[:-1])} and {items[-1]}"
+
+
+def lone_lanes(case, lanes=range(LANES), gaps=LONE_GAPS):
+    # Run each lane alone from the sleep, then again after each gap, so that only its own gap count judges the gap
+    case.lone_frames = []
+    text = []
+    for lane in lanes:
+        asleep = sleep_edge(case)
+        case.advance_to(max(case.cursor, asleep + LONE_LEAD))
+        placed = [(case.cursor, None)]
+        case.frame(lanes=(lane,))
+        add_probe(case, "lone", (lane, placed[0][0]), "asleep")
+        for gap, claim in gaps:
+            case.advance_to(case.cursor + gap)
+            placed.append((case.cursor, gap))
+            case.frame(lanes=(lane,))
+            add_probe(case, "lone", (lane, placed[-1][0]), claim)
+        case.lone_frames.append((lane, placed))
+        later = spoken(f"{cycle:,}" for cycle, _ in placed[1:])
+        text.append(f"Lane {lane} starts a frame alone at cycle {placed[0][0]:,}, after the block sleeps from edge "
+                    f"{asleep:,}, and again at cycle{'s' if len(placed) > 2 else ''} {later}.")
+    empty = spoken(str(gap) for gap, _ in gaps)
+    found = spoken(CLAIM_WORDS[claim] for _, claim in gaps)
+    return " ".join(["Each lane then runs full frames alone while the other three are quiescent."] + text + [
+        f"The later starts of a lane come after {empty} empty cycles, find the block {found}, and are rejected below "
+        f"32 and processed from 32 on. Between two frames of a lane only that lane's gap count holds the block "
+        f"awake, so a lane that let the block sleep before its count saturated would reject the frames after 32 "
+        f"empty cycles or more."])
+
+
 class LateClear(HermippeModel):
     """The model with every SRAM clear one edge longer, as when the core clock misses edge R."""
 
@@ -2721,6 +2769,25 @@ class LateClear(HermippeModel):
         if inputs.valid[lane.index] and edge == self.release + CLEAR_CYCLES:
             lane.gap = 0
             return
+        super().ingest(lane, edge, inputs)
+
+
+class StoppedGap(HermippeModel):
+    """The model that logs the gap seen at every frame start, and that can hold one lane's gap count below the gap
+    rule at its frame starts in a span of edges, as when the lane lets the block sleep before its count saturates."""
+
+    def __init__(self, lane=None, span=(0, -1), eco=False, guard_off=False):
+        super().__init__(eco=eco, guard_off=guard_off)
+        self.stopped = (lane, span)
+        self.gaps = {}
+
+    def ingest(self, lane, edge, inputs):
+        number = lane.index
+        if inputs.valid[number] and inputs.frame_start[number]:
+            stopped, (first, last) = self.stopped
+            if number == stopped and first <= edge <= last:
+                lane.gap = min(lane.gap, GAP_CYCLES - 1)
+            self.gaps[number, edge] = lane.gap
         super().ingest(lane, edge, inputs)
 
 
@@ -2746,6 +2813,8 @@ def check_sleep(case, result):
     lines = list(timelines(case, stimulus))
     words = [Inputs.from_word(word) for word in stimulus]
     print(f"{case.name}: checking {len(case.sleep_probes)} sleep probes at {len(lines)} landings of the writes")
+    lone = any(kind == "lone" for kind, _, _ in case.sleep_probes)
+    held = [busy_units(stimulus, set(edges.values()))[1] if lone else None for edges, _ in lines]
 
     def shows(altered_stimulus, altered_writes, what):
         if model_trace(case, altered_stimulus, altered_writes) == reference:
@@ -2765,16 +2834,22 @@ def check_sleep(case, result):
             continue
 
         # Find the state at every landing of the writes
+        lane, cycle = key if kind == "lone" else (None, key)
+        event = f"lone start of lane {lane}" if kind == "lone" else kind
         states = set()
-        for edges, timeline in lines:
+        for (edges, timeline), units in zip(lines, held):
             if kind == "write" and key not in edges:
                 raise CaseError(f"{case.name}: no write ends at link cycle {key} at every link phase")
-            edge = edges[key] - 1 if kind == "write" else key - 1 if kind.endswith("reset") else key
+            edge = edges[key] - 1 if kind == "write" else key - 1 if kind.endswith("reset") else cycle
             state = sleep_state(timeline, edge)
             others = {"sample": words[edge].strobe or edge + 1 in edges.values(),
                       "strobe": any(words[edge].valid) or edge + 1 in edges.values(),
                       "write": any(words[edge].valid) or words[edge].strobe or
-                               list(edges.values()).count(edge + 1) > 1}.get(kind, False)
+                               list(edges.values()).count(edge + 1) > 1,
+                      "lone": sum(words[edge].valid) > 1 or words[edge].strobe or
+                              edge + 1 in edges.values()}.get(kind, False)
+            if kind == "lone":
+                alone_before(case, words, units, lane, cycle)
             if kind.endswith("reset"):
                 bit = RST_N_BIT if kind == "core reset" else LINK_RST_N_BIT
                 if stimulus[key] >> bit & 1 or not stimulus[edge] >> bit & 1:
@@ -2785,10 +2860,10 @@ def check_sleep(case, result):
                 elif timeline[2][edge]:
                     state = "written"
             if others:
-                raise CaseError(f"{case.name}: another event meets the {kind} at cycle {key}")
+                raise CaseError(f"{case.name}: another event meets the {event} at cycle {cycle}")
             states.add(state)
         if states != {claim}:
-            raise CaseError(f"{case.name}: the {kind} at cycle {key} finds the block {', '.join(sorted(states))}, "
+            raise CaseError(f"{case.name}: the {event} at cycle {cycle} finds the block {', '.join(sorted(states))}, "
                             f"not {claim}")
 
         # Drop the event and require another trace
@@ -2802,8 +2877,32 @@ def check_sleep(case, result):
             if len(kept) != len(writes) - 1:
                 raise CaseError(f"{case.name}: {len(writes) - len(kept)} writes land at cycle {landing}, not one")
             shows(stimulus, kept, f"the write ending at link cycle {key}")
-        print(f"{case.name}:   {kind} at {'link cycle ' if kind == 'write' else 'cycle '}{key:,} finds the block "
+        elif kind == "lone":
+            shows(without(stimulus, cycle, valid=[0] * LANES), writes, f"the lone frame start of lane {lane} at cycle "
+                  f"{cycle}")
+        print(f"{case.name}:   {event} at {'link cycle ' if kind == 'write' else 'cycle '}{cycle:,} finds the block "
               f"{CLAIM_WORDS[claim]}{'' if kind.endswith('reset') else ', and its loss shows'}")
+
+    # Hold each lone lane's gap count below 32 after its first frame and require another trace
+    for lane, placed in getattr(case, "lone_frames", ()):
+        log = StoppedGap(eco=case.eco, guard_off=case.guard_off)
+        model_trace(case, stimulus, writes, log)
+        for cycle, gap in placed:
+            if (lane, cycle) not in log.gaps:
+                raise CaseError(f"{case.name}: lane {lane} has no frame start at cycle {cycle}")
+            seen = log.gaps[lane, cycle]
+            if seen < GAP_CYCLES if gap is None else seen != gap:
+                raise CaseError(f"{case.name}: lane {lane}'s frame start at cycle {cycle} follows {seen} empty "
+                                f"cycles, not {'32 or more' if gap is None else gap}")
+        if len(placed) < 2:
+            raise CaseError(f"{case.name}: lane {lane} runs one frame alone, so no gap of its own is judged")
+        stopped = StoppedGap(lane, (placed[1][0], placed[-1][0]), eco=case.eco, guard_off=case.guard_off)
+        if model_trace(case, stimulus, writes, stopped) == reference:
+            raise CaseError(f"{case.name}: a gap count of lane {lane} that stops below 32 after its lone frame at "
+                            f"cycle {placed[0][0]} leaves no trace")
+        flipped = [cycle for cycle, gap in placed[1:] if gap >= GAP_CYCLES]
+        print(f"{case.name}:   lane {lane} alone: a gap count that stops below 32 rejects {len(flipped)} of its "
+              f"frames from cycle {flipped[0]:,} on, and shows")
 
     # Follow each strobed group through the frames after its strobe
     model = StateLog(case.eco, case.guard_off)
@@ -2822,6 +2921,16 @@ def check_sleep(case, result):
                             f"it, not FREEZE and then BLANK or RESUME")
         print(f"{case.name}:   group {site} strobed at cycle {cycle:,} walks "
               f"{', '.join(STATE_NAMES[min(states)] for states in seen)}")
+
+
+def alone_before(case, words, units, lane, cycle):
+    # Require the lane alone to hold the block awake over the edges that count its gap before the start
+    previous = max((edge for edge in range(cycle) if words[edge].valid[lane]), default=-1)
+    for edge in range(max(previous + 1, cycle - GAP_CYCLES - 2), cycle):
+        others = units[edge] - {f"lane {lane}"}
+        if others:
+            raise CaseError(f"{case.name}: lane {lane} is not alone before its start at cycle {cycle}: "
+                            f"{', '.join(sorted(others))} busy after edge {edge}")
 
 
 def workload_lp():
@@ -2890,7 +2999,7 @@ def frames_lp():
         frame; a frame start arrives in mid-frame (position 128); stray samples follow a frame after its 256th
         sample and after its fourth empty cycle. The other frames start 40 empty cycles after the last sample,
         while the block sleeps, which it does from the 35th edge after that sample on."""
-    return lp_case(case, [wake_section(case, ((0, 2), (13, 7), (24, 4)), writes=((0x20, 11),))])
+    return lp_case(case, [lone_lanes(case), wake_section(case, ((0, 2), (13, 7), (24, 4)), writes=((0x20, 11),))])
 
 
 def numerics_lp():
@@ -3129,6 +3238,21 @@ def self_test():
         add_probe(case, "clear", release, "clear")
         built(case, check_sleep)
     expect_error("a burst that ends at the last ignored edge of the clear", short_burst, "no burst runs across")
+
+    # Refuse a lone frame with another lane's stray sample in its gap
+    def crowded():
+        case = sleep_plan(small("crowded", **LEVEL_LP))
+        lone_lanes(case, lanes=(1,), gaps=LONE_GAPS[:2])
+        case.sample(3, case.lone_frames[0][1][-1][0] - 10)
+        built(case, check_sleep)
+    expect_error("a stray sample of lane 3 in the gap before a lone frame of lane 1", crowded, "not alone")
+
+    # Refuse lone frames whose gaps all fall short of the gap rule
+    def short_gaps():
+        case = sleep_plan(small("short_gaps", **LEVEL_LP))
+        lone_lanes(case, lanes=(2,), gaps=LONE_GAPS[:1])
+        built(case, check_sleep)
+    expect_error("lone frames of lane 2 after 31 empty cycles only", short_gaps, "leaves no trace")
 
     print(f"self-test {'FAILED' if failures else 'passed'} ({failures} failures)")
     return failures
