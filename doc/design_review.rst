@@ -32,7 +32,12 @@ B4). Release 1.5 was rebuilt and read as received (F1 and F2), and the
 plan of release 1.6, sign-off at the kit's library revision, was read
 against sign-off's help on corners and frozen checks, the level
 configurations, the ECO, metal-only and routing scripts, the Makefile and
-the release 1.5 records (T1 to T5).
+the release 1.5 records (T1 to T5). Release 1.6 was rebuilt and read as
+received (A1), and the plan of release 1.7, a low-power level that sleeps
+between frames, was read against the requirements, the specification's
+sections on frames, the boundary sequence, the tracker, clock gating and
+clocking, the RTL of the ingest, tracker, bridge, register file, store and
+servo, and the power tables of releases 1.1 and 1.6 (C1 to C5).
 
 The last column names the bench run, check or report that covers each
 finding. An item marked planned does not exist yet or has not been run. An
@@ -866,6 +871,81 @@ commit that marked it.
      - Not needed: sign-off took the kit's Liberty on every corner.
      - Run r100, whose timing scripts read
        ``sg13g2_stdcell_slow_1p08V_125C.lib`` from the kit.
+   * - A1
+     - The post-layout comparison's tolerance was widened from 0.02 to
+       0.03 ns after the ECO revision and the metal-only level read 0.028
+       and 0.029 ns on the output budget of ``corrected3_valid`` at the fast
+       corner, a difference of method, since the report counted the budget
+       from another reference register than sign-off's.
+     - low
+     - Each post-layout session takes every clock's reference register
+       from the level's sign-off run, counts the input and output budgets
+       from it, and stops if the sign-off run names none. The tolerance is
+       0.02 ns again.
+     - ``make post-layout post-layout-selftest`` on the five released
+       levels: every port group within 0.001 ns and every level within
+       0.014 ns, and the self-test refusing a sign-off table without
+       reference registers. The release run.
+   * - C1
+     - The bridge's term in the sleep enable was the synchronized request,
+       a toggle that stays 1 after an odd number of writes, so the block
+       would stay awake through about 10,900 gap cycles of the workload,
+       and a second write in one gap would be lost.
+     - high
+     - The register file's awake term and the start term that wakes the
+       block are the bridge's write strobe, ``(request_in_core ^
+       acknowledge) & link_reset_in_core``, as the file gate takes it.
+     - ``config_lp``, with two writes in one gap while asleep, and every
+       probe case's write while asleep, all equal to the metal-only RTL's
+       traces. ``make lp-case-faults``: the write wake one edge late fails
+       10 of the 12 cases. The register file is awake on 0.17% of the
+       workload's edges (run r114).
+   * - C2
+     - No term held the sleep gate open at the release of the core reset,
+       so ``clear_done`` would rise late, and a lane that read the clear's
+       SRAM writes would fall asleep with the clear count stopped.
+     - medium
+     - The awake flags reset to 1, and lane quiescence requires
+       ``clear_done``, so the gate is open through reset and the whole
+       clear.
+     - ``frames_lp`` and ``resets_lp``, each with a burst across the end of
+       the clear. ``make lp-case-faults``: awake flags that reset to 0 fail
+       10 of the 12 cases, ``frames_lp`` on the sample at R + 520.
+   * - C3
+     - The metal-only level fills sign-off's twelve runs, so sleep cases
+       would have pushed out base cases without naming them.
+     - medium
+     - Twelve new case folders (``*_lp``), each with one metal-only run's
+       intent and sleep probes, named in the specification's section
+       Low-power level.
+     - The level's bench in sign-off (run r118 and the release run), every
+       case passing on the metal-only RTL too, and the four late-wake
+       faults of ``make lp-case-faults``.
+   * - C4
+     - The budget priced the sleeping parts at the busy share of 7.2%,
+       while they are awake from a frame's first sample until the gap count
+       saturates and through reset and the clear.
+     - low
+     - The trial after clock tree synthesis was judged with propagated
+       clocks and the workload run on its netlist, and each gated part was
+       priced again at the awake share measured there.
+     - Run r114: the sleep gate open on 10.09% of the workload's edges,
+       each lane 10.04%, the tracker 7.38%, and 2.330 mW. Sign-off reads
+       2.343 mW on the routed level (run r115) against the goal of
+       2.5 mW. The power table of every run of the level is in the runs
+       record.
+   * - C5
+     - A lone strobe in a gap opened the gate for the edge at which the
+       decode register takes it, but not for the next edge, at which the
+       group enters FREEZE and the decode bit clears.
+     - low
+     - The tracker's awake term includes every bit of the strobe decode
+       register and the lanes' seen and update pulses.
+     - The probe cases' strobes deep in a gap and at the first edge that
+       the block misses, with the strobed groups followed through the next
+       frame (``tracker_lp`` through three), equal to the metal-only RTL's
+       traces. ``make lp-case-faults``: the strobe wake one edge late fails
+       all 12 cases.
 
 Known limitations
 =================
@@ -1043,3 +1123,42 @@ sees it at 0, and the gate is closed at every later edge until the next
 reset, so the count never sees ``clear_done`` at 1. Only ``scan_en`` = 1
 opens the gate then, and ``scan_en`` must be 0 in functional operation
 (Hermippe-ASE interface, section Resets).
+
+The low-power level's draws (run r118) leave three mutants that change no
+trace, and a fourth that survived until ``frames_lp`` ran each lane alone.
+Numbers 6 and 97 are the metal-only level's numbers 5 and 96 in this
+level's draw, and the arguments above hold with the sleep gate added,
+because the awake flags reset to 1 and ``sample_valid`` stuck at 1 also
+holds lane 3's awake flag, so the sleep gate stays open in every cycle.
+
+Number 16 of the draw of all modules keeps the register file's awake flag
+set:
+
+.. code-block:: text
+
+   rtl/sleep_control.sv:24: u_sleep.file_awake stuck at 1
+
+The flag then holds the sleep gate open in every cycle. A gate that is open
+at more edges than its rule needs changes no register's value, because
+every register behind it takes its own unchanged input at each extra edge.
+The mutant only spends power, which the power check reads on the workload.
+Every gate enable of the level is built to this rule, so any mutant that only
+forces an awake term or a gate enable to 1 can survive in a later draw for
+the same reason. No test can show it at the ports, and none is weakened for
+it.
+
+Number 17 of the draw of all modules lets lane 0's quiescence ignore its
+ingest and flags:
+
+.. code-block:: text
+
+   rtl/hermippe.sv:425: 'ingest_idle & ~flags_enable' stuck at 1 in
+   'ingest_idle & ~flags_enable & ~store_busy', in the logic of u_sleep.lane_quiet
+
+It survived the first version of the level's cases, which drove the four
+lanes in step, so the other lanes' awake flags kept the shared sleep gate
+open while lane 0's gap count ran on. ``frames_lp`` now runs each lane
+alone after the block sleeps, and again after 31, 32, 33 and 100 empty
+cycles, and sign-off's mutant check catches the mutant there. ``make
+lp-case-faults`` plants the same fault in every lane and in each lane alone,
+and every plant fails ``frames_lp``.

@@ -1407,3 +1407,212 @@ tree, pins, pin order and outline against release 1.5's ECO DEF
 (``signoff/eco_base_layers.toml``), while the ECO revision's own frozen
 check keeps measuring the patch against the released base (236 cells
 added, 0 moved, against the bound of 300).
+
+Low-power level
+===============
+
+The low-power level ``hermippe-lp`` is release 1.2's function, built from
+synthesis up at 8.5 ns in release 1.0's outline, pins and pin order, that
+stops the clock of the whole block between frames. Each lane is busy 2,048
+of the workload's 28,466 cycles, yet the metal-only level draws about half
+of its power in the gaps, in the flip-flops on the free-running clock and
+the tree above the units. The level's RTL is the metal-only level's with a
+third patch, ``eco/sleep.patch``, applied after the outlier guard and the
+guard-off change. Its ports behave exactly as the metal-only level's, cycle
+for cycle.
+
+Sleep gate
+----------
+
+One gate beside the clock root, ``u_sleep_gate``, gates ``clk`` into
+``core_clk``. Every unit and every gate of release 1.1 hangs on
+``core_clk``: the lane gates, the tracker's gates, the register file's gate
+and the SRAM gates. The cascade is therefore at most three gates deep (sleep
+gate, unit gate, bank gate). The gate is open during reset and in scan shift
+(test enable on ``scan_en``).
+
+The gate's enable is the OR of six awake flags and three start terms, all
+register outputs:
+
+==================  ====================================================
+Term                Set for the edge after any cycle in which
+==================  ====================================================
+lane L awake        lane L is not quiescent (one flag per lane)
+tracker awake       the tracker is not quiescent
+file awake          the register file is not quiescent
+sample waiting      lane L's ``p0_valid`` is 1 (taken directly)
+strobe waiting      the strobe register ``strobe_port`` is 1 (directly)
+write waiting       the bridge's write strobe is 1 (directly)
+==================  ====================================================
+
+The awake flags (``u_sleep``) are on ``clk`` and reset to 1, so the gate is
+open through reset and the SRAM clear until ``clear_done`` keeps each lane
+awake by itself. A flag lags its unit by one edge, so the block stays awake
+one edge after it falls quiescent. The start terms open the sleep gate at
+the same edge as the lane gate and the bank gate behind it, so a sample,
+strobe or write reaches its first gated stage at the same edge as in
+release 1.2 and no cycle is added.
+
+A register may sit behind a gate only if that gate is open at every edge at
+which the register's next value differs from its present one. A unit is
+quiescent when none of its registers behind ``core_clk`` can change:
+
+* A lane is quiescent when ``p0_valid`` is 0, the gap count is saturated at
+  32, ``clear_done`` is 1, ``in_burst`` is 0, ``sequence_step`` is 0, the copy
+  and update pulses are 0, every valid and process flag of the lane is 0,
+  and no SRAM request (template SRAM enable or write, servo read or write
+  enable) is 1. The gap count saturates 33 edges after the lane's last
+  sample, which is later than the end of any boundary sequence. Quiescence reads ``clear_done``, not the clear's SRAM
+  writes, because the clear count runs on to 520 after its last write at 512.
+* The tracker is quiescent when the strobe register and every bit of the
+  strobe decode register are 0 and no lane's seen or update pulse is 1. A
+  lone strobe in a gap thus still reaches FREEZE and clears its decode bit at
+  the following edge.
+* The register file is quiescent when the bridge's write strobe,
+  ``(request_in_core ^ acknowledge) & link_reset_in_core``, and every lane's
+  copy pulse are 0. The synchronized request itself is a toggle, which stays
+  1 after an odd number of writes, and is not used.
+
+Free and gated registers
+------------------------
+
+Only registers that must see a port in every cycle, or that take their input
+from another clock or an asynchronous reset, stay on ``clk``:
+
+=========================================  ======  ==========================================================
+Register                                   Flops   Reason
+=========================================  ======  ==========================================================
+``p0_valid``, ``p0_frame_start``, a lane   2       watch the ADC port in every cycle and wake the lane
+``p0_sample``, a lane                      12      loads through ``u_port_gate``, enabled by ``adcL_valid``
+``strobe_port``                            1       watches the stimulator port and wakes the tracker
+``site_port``, ``slot_port``               8       load through the tracker's ``u_port_gate``, enabled by
+                                                   ``stim_strobe``
+core reset synchronizer                    2       asynchronous reset input
+bridge core half                           7       link reset synchronizer, ``core_ready``, request
+                                                   synchronizer and ``acknowledge``, inputs from ``link_clk``
+awake flags (``u_sleep``)                  6       decide the sleep gate's enable
+=========================================  ======  ==========================================================
+
+The two port gates take their enable straight from the port, which arrives
+3.4 ns (``adcL_valid``) or 3.0 ns (``stim_strobe``) into the cycle and is
+timed as every gate's enable. A sample or site register holds its last value
+between valids, which no later stage reads.
+
+Every other register is behind the sleep gate. Those that were on the
+free-running clock in release 1.2 are kept by these terms:
+
+==========================================  ==============================================================
+Registers behind ``core_clk`` alone         The term that keeps the gate open while they can change
+==========================================  ==============================================================
+gap count, ``ports_live``                   lane awake: the count is below 32, or ``p0_valid``
+burst tracking, boundary sequence, copy     lane awake: ``in_burst``, a non-zero ``sequence_step``, or the
+and update pulses                           pulses themselves
+``clear_done``                              lane awake: ``clear_done`` is 0
+template SRAM requests                      lane awake: ``sram_enable`` or ``sram_write`` is 1
+servo write request                         lane awake: the servo's read or write enable is 1
+tracker decode and group registers          tracker awake, and the lanes' seen and update pulses
+register file and threshold register        file awake, write waiting, and the lanes' copy pulses
+==========================================  ==============================================================
+
+The gates of release 1.1 keep their own enables below the sleep gate.
+
+Clock tree of the low-power level
+---------------------------------
+
+The sleep gate stands at the ``clk`` pin on the south edge, in the first row,
+so that the tree of ``core_clk`` starts at the root. That tree reaches every
+gate of release 1.1 and the SRAM branches, which hang on it about 1 ns before
+their interface registers as in the other levels. A separate always-on trunk
+runs from the ``clk`` port to the sleep gate, the two port gates and the free
+flip-flops, which lie along the south edge (ADC ports), at the notch's inner
+corner (strobes) and on the west edge (bridge). In the gaps the trunk is all
+of the tree that runs.
+
+The free port registers launch into the gated first stages behind them (the
+gap count, the burst tracking and P1), so the trunk is delayed to the
+insertion delay of the gated tree, and the port registers arrive within the
+port skew of the mean clock arrival. The skew of ``clk`` over all registers
+stays within 0.425 ns, and each SRAM's clock pin leads its interface
+registers by 0.5 to 1.2 ns, as in the other levels.
+
+The wake step, at which the whole gated tree starts in one cycle, draws the
+clock power of the whole block from one edge to the next. It is a dynamic
+supply event that the static drop check does not see.
+
+Power of the low-power level
+----------------------------
+
+The metal-only level draws 3.522 mW on the workload at the slow corner at the
+kit's library revision 0.1.4. About half of it is drawn between frames, by the
+flip-flops on the free-running clock and the tree above the units. The plan
+priced the sleeping parts at the share of the workload in which they are
+awake: from a frame's first sample until the gap count saturates, and through
+reset and the clear, about 10% of the workload. The shares measured in
+simulation of the workload meet that estimate for the lanes and are lower
+for the tracker and the register file:
+
+==================  ===============
+Part                Awake share
+==================  ===============
+sleep gate          10.09%
+each lane           10.04%
+tracker             7.38%
+register file       0.17%
+==================  ===============
+
+The target is 2.5 mW on the workload in sign-off's power check. The plan's
+estimate was about 2.4 mW, and the level reads 2.343 mW (runs record). The
+always-on trunk draws more than the 0.2 mW that the plan allowed, because it
+is delayed to balance the gated tree. If more margin is needed, the gap count
+can move to the free side, so that a lane sleeps after F + 24, and the trunk
+can be built for power with fewer, weaker stages within the skew limit.
+
+Bench runs of the low-power level
+---------------------------------
+
+The locked testbench runs the level unchanged. The metal-only level fills
+sign-off's twelve runs, so the level runs twelve new case folders made by the
+case generator, each with the intent of one metal-only run and sleep probes
+added. ``workload_lp`` keeps ``workload_meco``'s stimulus, so that the power
+workload is the same. Ten of the other eleven end with a common part: a write
+that lands while the block sleeps, a lone strobe deep in the sleep, a strobe
+at the first edge that the block misses, a strobe at the edge at which the
+awake flags fall, a full frame on all lanes starting as the flags fall, and a
+second frame 33 empty cycles after it, with the strobed groups followed
+through the next frame. ``smoke_lp`` takes the same part without the write,
+so that it still sends no packet. The generator computes every sleep edge
+from the model's state and refuses a probe that does not find the state that
+it claims, or whose trace does not change when its event is dropped.
+
+==================  ==================  ===========================================================
+Run                 Intent of           Sleep probes beyond the common part
+==================  ==================  ===========================================================
+``workload_lp``     ``workload_meco``   none, the power workload
+``eco_lp``          ``meco_eco``        the common part
+``guard_lp``        ``meco_guard``      the common part
+``probe_lp``        ``meco_probe``      the common part, at three link phases
+``smoke_lp``        ``smoke``           the common part without its write
+``tracker_lp``      ``tracker``         a lone strobe followed through three frames
+``frames_lp``       ``frames``          starts after gaps of 31, 32 and 33 and at F + 24 and F + 25,
+                                        a burst across the end of the clear, a burst that breaks
+                                        the gap rule, and each lane alone after the block sleeps
+                                        and again after 31, 32, 33 and 100 empty cycles
+``numerics_lp``     ``numerics``        the common part
+``config_lp``       ``config``          two writes in one gap, both while asleep
+``parser_lp``       ``parser``          the common part
+``resets_lp``       ``resets``          each reset alone while asleep and in the first cycle of a
+                                        wake, and a burst across the end of the clear after it
+``gating_lp``       ``gating``          its gap writes, gap strobe and core reset, each while asleep
+==================  ==================  ===========================================================
+
+Every case passes on the metal-only RTL as well, so the two RTLs give the
+same traces. ``make lp-case-faults`` plants four faults, each making one wake
+come one edge late: a sample, a strobe or a write that finds the block asleep
+opens the gate only through its unit's awake flag, or the awake flags reset
+to 0. Every case fails on each fault but four misses: ``workload_lp`` and
+``smoke_lp`` on the late write, because the workload's writes land while the
+block is awake and smoke sends no packet, and ``eco_lp`` and ``guard_lp`` on
+the late reset, because no burst crosses the end of their clear and they
+write every group's step and blank length before their first frame. It also
+plants a lane quiescence that ignores the lane's ingest and flags, in every
+lane and in each lane alone, and every such plant fails ``frames_lp``.
