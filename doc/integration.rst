@@ -9,8 +9,9 @@ one flat block in IHP SG13G2 with 12 SRAM macros on an L-shaped outline
 around the stimulator's notch, and it runs ``clk`` at 117.6 MHz (8.5 ns) and
 ``link_clk`` at 20 MHz.
 
-The block comes in three revisions and a faster grade. The base (``hermippe-base``) is the
-released one. The ECO revision (``hermippe-eco``) adds the outlier guard to
+The block comes in three revisions, a faster grade, a two-lane derivative
+and a low-power level. The base (``hermippe-base``) is the released one.
+The ECO revision (``hermippe-eco``) adds the outlier guard to
 it without moving a base cell, so both share the outline, the pins, the
 clock tree and the placement of every base cell. The metal-only revision of
 release 1.2 (``hermippe-meco``) changes only wires and vias of the ECO
@@ -20,7 +21,10 @@ Metal-only revision). The 125 MHz grade of release 1.3
 outline and pins (see 125 MHz grade). The two-lane derivative of release 1.4
 (``hermippe-2lane``, top ``hermippe_2lane``) is a second product with two
 lanes of 512 channels, ten SRAM macros and an outline and pins of its own
-(see Two-lane derivative). The behaviour at the ports
+(see Two-lane derivative). The low-power level of release 1.7
+(``hermippe-lp``) is the metal-only revision's function in the same
+outline and pins, which stops the clock of the whole block between frames
+(see Low-power level). The behaviour at the ports
 is given in the Hermippe-ASE interface, and the plan behind it in the
 Hermippe-ASE specification.
 
@@ -35,10 +39,10 @@ Views
 =====
 
 Each revision delivers the same views. The small ones are committed in
-``views/REV``, where ``REV`` is ``base``, ``eco``, ``meco`` or
-``hermippe_125``. The large ones are not kept in the repository. Their
-SHA-256 checksums are committed instead, and you build them into
-``build/views/REV/``. The layout's checksums (GDS, DEF, database and both
+``views/REV``, where ``REV`` is ``base``, ``eco``, ``meco``,
+``hermippe_125`` or ``hermippe_lp``. The large ones are not kept in the
+repository. Their SHA-256 checksums are committed instead, and you build
+them into ``build/views/REV/``. The layout's checksums (GDS, DEF, database and both
 netlists) are in ``layout.sha256`` and stay at the released layout's
 values, since no view build rewrites the committed file. The timing views'
 checksums (SPEF, timing models and integration SDC) are in
@@ -168,7 +172,37 @@ two-lane derivative             flow platform's copy, 0.1.3       sign-off's
 ECO revision's guard stage      the kit's, 0.1.4                  the router's own
 ECO revision's timing change    the kit's, 0.1.4                  sign-off's
 and the metal-only stage
+low-power level                 the kit's, 0.1.4, from synthesis  sign-off's from detailed
+                                on                                routing on, and layer values
+                                                                  fitted to sign-off's
+                                                                  extraction at global routing
 ==============================  ================================  ================================
+
+The low-power level's basis was measured against sign-off before the level
+was laid out, on release 1.6's routed base, and again on the level's own
+routed layout (``make lp-basis-offset``). Every path group within 3 ns of
+failing, register groups and ports, setup and hold, at the slow and fast
+corners, was compared with sign-off's worst slack, each corner timed in a
+session of its own with every port budget counted from sign-off's
+reference register:
+
+===================  ==================  ==================  ==================
+Layout               Register groups,    Input ports, ns     Output ports, ns
+                     ns
+===================  ==================  ==================  ==================
+release 1.6's base   0.013 (setup),      0.003               0.002
+(run r113)           0.007 (hold)
+low-power level      0.006 (setup),      0.001               0.002
+(run r116)           0.011 (hold)
+===================  ==================  ==================  ==================
+
+The global route of the level is timed on per-layer wire values fitted to
+sign-off's extraction of release 1.6's base, which give 1.000 of its wire
+resistance and 0.978 of its capacitance, where the router's own estimate
+gave 0.315 of the resistance. Its slack is reported only: on the base it
+read register groups up to 0.356 ns from sign-off, and on the level lane 2's
+template loop 0.547 ns below it. The level's timing ECO repairs with
+margins of 0.015 ns setup and 0.03 ns hold.
 
 The views, the post-layout reports and the report at 0.1.3 open each
 level's saved final database in sessions of their own, so they do not
@@ -1034,6 +1068,121 @@ points must be written again for it. With these feed points the static drop
 on the workload at the slow corner is 0.039% (0.42 mV), and the block draws
 3.497 mW on the workload (run r82).
 
+Low-power level
+===============
+
+Release 1.7 delivers ``hermippe-lp``, a level of the metal-only revision's
+function that puts the whole block to sleep between frames. Its figures
+come from the whole sign-off run r118 on commit 68802a8 (SIGNOFF PASS),
+unless another source is named with them. Its ports, its behaviour and its
+registers are those of the metal-only revision, cycle for cycle, so k = 15
+turns the outlier guard off, and the chip sees no sleep at any port: no
+pin is added, and every output takes the value and the cycle that it takes
+in the metal-only revision. It runs ``clk`` at 117.6 MHz (8.5 ns) and
+``link_clk`` at 20 MHz, and keeps the port budgets of the other four-lane
+levels.
+
+The level is pin-compatible with release 1.2's abstract. Its outline, pins,
+pin shapes, layers and pin order are release 1.0's, which sign-off's frozen
+check holds against release 1.0's frame (0 changes in run r118), so it drops
+into the same slot of the chip. It is a full mask set: every cell, wire and
+the clock tree are its own, synthesized and placed anew. Its antenna
+figures, obstructions, timing models and integration SDC are its own, and
+you must time the chip with its views, not with release 1.2's.
+
+Sleep between frames
+--------------------
+
+One clock gate beside the ``clk`` pin (``u_sleep_gate``) stops the clock of
+every unit while the block is quiescent, below the gates of release 1.1.
+It opens at the edge that takes an ADC sample, a strobe or a configuration
+write, so each reaches its first gated stage at the same edge as in the
+metal-only revision, and it closes one edge after the last unit falls
+quiescent. A lane falls quiescent when its gap count saturates, 33 edges
+after its last sample, which is after the end of its boundary sequence.
+The gate is open while ``rst_n`` is asserted, through the SRAM clear after
+each reset, and while ``scan_en`` is 1, so Resets and Scan hold as for the
+other levels, and you keep both clocks running during every reset.
+
+Only the registers that must see a port, a reset or the link side at every
+edge stay on the free ``clk``: each lane's ADC valid and frame-start registers, the strobe
+register, the core reset synchronizer, the bridge's core half and six
+awake flags, 24 flip-flops in all. The ADC sample, site and slot registers
+load through gates enabled by their ports (``adcL_valid`` and
+``stim_strobe``). The 86 flip-flops on ``link_clk`` are not gated, as in
+the other levels.
+
+On the workload the sleep gate is open on 10.09% of the edges (run r114),
+and the level draws 2.343 mW, against 3.522 mW for the metal-only revision
+at the kit's library revision 0.1.4 (run r106). Of that, 0.313 mW is the
+always-on tree: the trunk from the ``clk`` port to the sleep gate, the
+five port gates and the 24 free flip-flops, and the ``link_clk`` tree.
+Power at other activity was not measured, and rises with the share of
+edges at which a lane holds samples.
+
+Views
+-----
+
+The level delivers the views of the other levels, named as the base's
+(``hermippe.lef``, ``hermippe.CORNER.lib``, ``hermippe.MODE.CORNER.sdc``,
+the set at the platform's revision ``hermippe.rev0_1_3.*``,
+``layout.sha256``, ``timing.sha256`` and the large views). The small ones
+are committed in ``views/hermippe_lp``. The main set is on sign-off's
+basis at the kit's library revision 0.1.4, and the set at 0.1.3 is written
+on the same wires (see Timing bases). Sign-off compares the committed views
+with the ones just built, and the view checks pass on the level. You build
+them into ``build/views/hermippe_lp`` with::
+
+    make level-lp-route_eco level-lp-gds views-hermippe_lp
+
+``make update-views-lp`` copies the committed timing views into
+``views/hermippe_lp`` after a change of their basis.
+
+===============================  ======================  ======================
+Item                             Metal-only revision     Low-power level
+===============================  ======================  ======================
+setup, slow corner               +0.070 ns (run r110)    +0.451 ns
+hold, fast corner                +0.039 ns (run r110)    +0.093 ns
+``clk`` pin in the slow model    8.8 fF                  5.4 fF
+``link_clk`` pin in the slow     5.9 fF                  16.6 fF
+model
+``adc*`` input delay in          5.750 ns, 2.030 ns      5.905 ns, 2.152 ns
+``hermippe.func.slow.sdc``,
+``-max`` and ``-min``
+``clk`` port registers, mean     214, 2.194 ns,          213, 2.333 ns,
+arrival and port skew, slow      0.135 ns                0.117 ns
+scan chains 0 to 6, chain 7      549, 549, 549, 549,     549, 550, 549, 550,
+                                 548, 548, 549, and 86   549, 550, 550, and 86
+flip-flops                       3,927                   3,933
+static IR drop on the workload   0.042% (run r110)       0.032%
+power on the workload            3.522 mW (run r110)     2.343 mW
+===============================  ======================  ======================
+
+The integration SDC counts each budget from the level's own clock arrival
+at a reference register, which comes later than the metal-only revision's,
+so at the slow corner its input and output delays differ from that
+revision's by 0.12 to 0.16 ns. Read each corner's SDC with the model of the
+same corner.
+
+Supplies
+--------
+
+The supply straps, their pins and the feed points are those of the
+four-lane block (see Supplies). With the assumed chip straps, the static
+drop on the workload at the slow corner is 0.345 mV (0.032%) on VDD and
+0.322 mV (0.030%) on VSS, at a buffer of the always-on trunk.
+
+The wake step is a supply event that your grid must carry. When the sleep
+gate opens, the whole gated tree and the registers behind it start within
+one cycle, from a block in which only the always-on tree, the free
+flip-flops and the link side were running. The tree under the gate draws
+0.414 mW averaged over the workload, which is about 4.1 mW over the 10.09%
+of edges at which it runs, and it stops as abruptly one edge after the
+block is quiescent. Sign-off's static drop
+check averages over the workload and does not see the step, and no dynamic
+analysis of it was run. Judge it in your own analysis of the chip's grid,
+with the block's decoupling and the straps that you lay over it.
+
 Known limitations
 =================
 
@@ -1051,9 +1200,10 @@ Known limitations
   design of over 10,000 cells. ``make extra-drc`` runs the extra rules on
   each revision. They ran on each revision's GDS of release 1.1, together
   with the main rules (862 in all), in runs r44 (base) and r45 (ECO
-  revision), and found no marker on either. No run checks inside the SRAM
-  macros, which are the kit's own, and the kit's density rules were not
-  run, because the block has no metal fill.
+  revision), and found no marker on either. They found none on the
+  low-power level's GDS either (run r117, ``make extra-drc-lp``). No run
+  checks inside the SRAM macros, which are the kit's own, and the kit's
+  density rules were not run, because the block has no metal fill.
 * The chip's TopMetal2 straps are assumed (see Supplies), because the chip's
   grid is not known yet. The feed points, the IR drop and the TopMetal2
   spacing to the block rest on that assumption. The drop was judged at the

@@ -111,3 +111,9 @@ r109,4eacd55,frozen,,,,,,,,"release 1.6 run in the same clone: frozen-only run o
 r110,4eacd55,signoff,0.070,0.000,0.039,0,0,409539,52.1,"release 1.6 run in the same clone: SIGNOFF PASS hermippe-meco at 0.1.4 on the changed ECO revision; power 3.522 mW"
 r111,4eacd55,signoff,0.090,0.000,0.089,0,0,412787,52.2,"release 1.6 run in the same clone: SIGNOFF PASS hermippe-125 at 0.1.4, layout equal to release 1.4's checksums; power 3.681 mW"
 r112,4eacd55,signoff,0.549,0.000,0.043,0,0,336373,52.7,"release 1.6 run in the same clone: SIGNOFF PASS hermippe-2lane at 0.1.4, layout equal to release 1.4's checksums; views, post-layout (largest 0.029 ns, tolerance 0.03), report at 0.1.3 and derivative correlation pass; 3560 s for the five levels and every check"
+r113,b19bcef,timing,0.313,,0.045,,,,,"make lp-basis-offset on release 1.6's routed base before the low-power level's layout, one session a corner, port budgets from sign-off's reference registers: largest offset 0.013 ns (setup, slow, lane 3 u_store) over 225 rows, PASS at 0.05 ns; register groups 0.013/0.007, input ports 0.003, output ports 0.002 ns; global route on fitted layer values (resistance 1.000, capacitance 0.978 of the extraction; router's own 0.315) up to 0.356 ns, reported only; one session for both corners had read output budgets 1.338 ns apart"
+r114,3850a32,trial,,,,,,,,"trial of the low-power level after the tree, propagated clocks, workload_meco on the tree netlist: 2.330 mW; awake share in RTL simulation of the workload (56932 edges): sleep gate 10.09%, each lane 10.04%, tracker 7.38%, register file 0.17%"
+r115,3850a32,route_eco,0.452,0.000,0.093,0,0,420371,52.4,"low-power level's first routed attempt: synthesis 16027 cells, 3933 registers; cts +0.276 ns; global route -0.096 ns (TNS -1.607) on lane 2's loop; detailed route +0.452, 0 markers; timing ECO 149 cells added, 4 resized; sign-off --only parts pass: setup +0.451, hold +0.093, skew 0.283, port skew 0.117 ns, 2.343 mW (always-on tree 0.313), IR 0.032%"
+r116,7bdb1ef,timing,0.452,,0.093,,,,,"make lp-basis-offset on r115's layout against r115's sign-off timing: largest offset 0.011 ns (hold, slow, lane 1 u_lane_gate) over 235 rows, PASS at 0.05 ns, under the timing-ECO margins of 0.015 ns setup and 0.03 ns hold; global route reported only, up to 0.547 ns (setup, slow, lane 2 template loop)"
+r117,7bdb1ef,drc,,,,,0,,,"kit's extra DRC rules on the low-power level's GDS (make extra-drc-lp): 862 rules, 0 markers, 1125 s"
+r118,68802a8,signoff,0.451,0.000,0.093,0,0,420371,52.4,"whole sign-off with --record: SIGNOFF PASS hermippe-lp on r115's layout, 2.343 mW against 2.5 mW, IR 0.032%, scan shift +4.836 ns, skew 0.283 ns, port skew 0.117 ns, frozen outline, pins and pin order 0 changes; coverage 100%/99.75%, mutants 27/30 and 19/20"
