@@ -238,7 +238,7 @@ static IR drop                3% per rail        0.032% (VDD), 0.030% (VSS)
 throughput, latency, last     256 cycles, 7      256, 5 cycles, 2,218.5 ns
 DAC code                      cycles, 6,000 ns
 coverage                      90%                100% lines, 99.75% branches
-mutants                       85% all, 70%       27 of 30, 19 of 20
+mutants                       85% all, 70%       28 of 30, 19 of 20 (r125)
                               control
 cells                         31,000             16,015 synthesized, 22,643
                                                  placed
@@ -277,16 +277,54 @@ no burst crosses the end of their clear, so neither can show a late wake
 after reset. The self-test sees the check fail on the unchanged RTL, where
 all twelve cases pass.
 
-Four mutants survive on the level: ``transport_valid`` of lane 2's output
-stage never reset, ``u_sleep.file_awake`` stuck at 1, the lane quiescence
-term ``ingest_idle & ~flags_enable`` stuck at 1, and lane 3's
+Run r118's mutant check left four survivors: ``transport_valid`` of lane
+2's output stage never reset, ``u_sleep.file_awake`` stuck at 1, lane 0's
+quiescence term ``ingest_idle & ~flags_enable`` stuck at 1, and lane 3's
 ``sample_valid`` stuck at 1 in the servo's ``flags_busy``. The file's flag
-stuck at 1 only keeps the gate open longer, so no output can show it.
+stuck at 1 only keeps the gate open longer, so no output can show it. The
+lane quiescence mutant survived because every case drove the four lanes in
+step, so the other lanes' awake flags kept the shared gate open while lane
+0's gap count ran on. Commit a4e4f1c adds to ``frames_lp`` a part in which
+each lane runs alone after the block sleeps and again after 31, 32, 33 and
+100 empty cycles, and five faults to ``make lp-case-faults`` that plant the
+term in every lane and in each lane alone; each fails ``frames_lp``, at the
+frame that follows 32 empty cycles (lane 0 at cycle 8,998). The release
+run's mutant check catches the mutant there (28 of 30).
 
 Release run
 -----------
 
-The release run (runs r119 to r125) follows.
+``make signoff SIGNOFF_OPTIONS=--release`` ran on commit a4e4f1c in a clean
+clone beside the lock folder, with an empty build folder, and ended after
+5,004 s with exit status 0. Every level ended in SIGNOFF PASS with 32 checks
+(excerpts ``runs/signoff_r119.txt`` to ``runs/signoff_r125.txt``):
+
+=====  ========================  ========  ========  ========
+Run    Level                     Setup     Hold      Power
+=====  ========================  ========  ========  ========
+r119   ``hermippe-base``         +0.312    +0.045    3.482 mW
+r120   ``hermippe-eco``          +0.119    +0.039    3.522 mW
+r122   ``hermippe-meco``         +0.070    +0.039    3.522 mW
+r123   ``hermippe-125``          +0.090    +0.089    3.681 mW
+r124   ``hermippe-2lane``        +0.549    +0.043    3.533 mW
+r125   ``hermippe-lp``           +0.451    +0.093    2.343 mW
+=====  ========================  ========  ========  ========
+
+Run r121, the frozen-only run of ``signoff/eco_base_layers.toml``, found no
+change of the ECO revision's base layers, clock tree, pins, pin order or
+outline against release 1.5's ECO DEF. The five released levels' layouts
+were rebuilt equal to release 1.6's checksums, and the low-power level's to
+the checksums committed with it; every level's timing views equal the
+committed ones. The lock, rebuilt, frozen and record checks passed on every
+level, and so did the project's own checks, among them the low-power level's
+final checks, its trunk list's self-test and ``make lp-case-faults``, whose
+nine faults each failed every case but their listed misses
+(``runs/case_faults_lp.txt``). The view checks passed on all six levels. The
+post-layout comparison passed at 0.02 ns, every level within 0.014 ns and
+the low-power level within 0.010 ns (``runs/post_layout_r119_r125.txt``).
+The report at 0.1.3 and the derivative's correlation passed. The low-power
+level's mutant check caught 28 of 30 and 19 of 20, and its survivors are
+numbers 6, 16 and 97, which the design review argues.
 
 Open and unchecked
 ------------------
@@ -296,7 +334,6 @@ Open and unchecked
   no dynamic analysis was run.
 * The always-on tree draws more than the plan allowed (see Power before
   and after).
-* No case yet fails with the lane quiescence term stuck at 1.
 * The global-route basis is reported only, and it read the level's lane 2
   loop 0.547 ns below sign-off (run r116).
 * Power was measured on the workload alone, from a simulation without cell

@@ -117,3 +117,10 @@ r115,3850a32,route_eco,0.452,0.000,0.093,0,0,420371,52.4,"low-power level's firs
 r116,7bdb1ef,timing,0.452,,0.093,,,,,"make lp-basis-offset on r115's layout against r115's sign-off timing: largest offset 0.011 ns (hold, slow, lane 1 u_lane_gate) over 235 rows, PASS at 0.05 ns, under the timing-ECO margins of 0.015 ns setup and 0.03 ns hold; global route reported only, up to 0.547 ns (setup, slow, lane 2 template loop)"
 r117,7bdb1ef,drc,,,,,0,,,"kit's extra DRC rules on the low-power level's GDS (make extra-drc-lp): 862 rules, 0 markers, 1125 s"
 r118,68802a8,signoff,0.451,0.000,0.093,0,0,420371,52.4,"whole sign-off with --record: SIGNOFF PASS hermippe-lp on r115's layout, 2.343 mW against 2.5 mW, IR 0.032%, scan shift +4.836 ns, skew 0.283 ns, port skew 0.117 ns, frozen outline, pins and pin order 0 changes; coverage 100%/99.75%, mutants 27/30 and 19/20"
+r119,a4e4f1c,signoff,0.312,0.000,0.045,0,0,407349,52.1,"release 1.7 run in a clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-base at 0.1.4, layout equal to release 1.6's checksums; power 3.482 mW"
+r120,a4e4f1c,signoff,0.119,0.000,0.039,0,0,409539,52.1,"release 1.7 run in the same clone: SIGNOFF PASS hermippe-eco at 0.1.4, guard stage equal to release 1.5's ECO revision, layout equal to release 1.6's checksums; power 3.522 mW"
+r121,a4e4f1c,frozen,,,,,,,,"release 1.7 run in the same clone: frozen-only run of signoff/eco_base_layers.toml, 0 changes of base layers, clock tree, pins, pin order and outline against release 1.5's ECO DEF"
+r122,a4e4f1c,signoff,0.070,0.000,0.039,0,0,409539,52.1,"release 1.7 run in the same clone: SIGNOFF PASS hermippe-meco at 0.1.4, layout equal to release 1.6's checksums; power 3.522 mW"
+r123,a4e4f1c,signoff,0.090,0.000,0.089,0,0,412787,52.2,"release 1.7 run in the same clone: SIGNOFF PASS hermippe-125 at 0.1.4, layout equal to release 1.6's checksums; power 3.681 mW"
+r124,a4e4f1c,signoff,0.549,0.000,0.043,0,0,336373,52.7,"release 1.7 run in the same clone: SIGNOFF PASS hermippe-2lane at 0.1.4, layout equal to release 1.6's checksums; power 3.533 mW"
+r125,a4e4f1c,signoff,0.451,0.000,0.093,0,0,420371,52.4,"release 1.7 run in the same clone: SIGNOFF PASS hermippe-lp at 0.1.4, layout equal to its committed checksums; 2.343 mW against 2.5 mW, mutants 28/30 and 19/20; views, post-layout (largest 0.014 ns, tolerance 0.02), report at 0.1.3, derivative correlation and lp-case-faults pass; 5004 s for the six levels and every check"
