@@ -140,8 +140,11 @@ global_connect
 check_placement -verbose
 set antennas [check_antennas -report_file $build/global_route/antenna.rpt]
 
-# Report timing on the global routes
+# Report timing on the global routes, on the level's forecast of the routed wires where it sets one
 estimate_parasitics -global_routing
+if {[info exists global_route_forecast]} {
+    forecast_routed_wires $build/global_route
+}
 report_stage global_route {slow fast} [list overflow 0 crowded_edges $crowded longest_sram_net_um [format %.0f $longest] \
     antenna_nets $antennas]
 
