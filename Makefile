@@ -223,9 +223,9 @@ endef
 # of their basis; the layout's checksums are never copied
 views_committed = $(1).lef $(call views_libs,$(1)) $(call views_sdc,$(1)) timing.sha256
 update-views:
-	$(MAKE) --no-print-directory $(addprefix views-,base eco meco $(LEVEL_125) $(LEVEL_2LANE) $(LEVEL_LP))
-	for revision in base eco meco $(LEVEL_125) $(LEVEL_2LANE) $(LEVEL_LP); do \
-		top=$(DESIGN); test $$revision = $(LEVEL_2LANE) && top=$(LEVEL_2LANE); \
+	$(MAKE) --no-print-directory $(addprefix views-,base eco meco $(LEVEL_125) $(LEVEL_2LANE) $(LEVEL_LP) $(LEVEL_1K))
+	for revision in base eco meco $(LEVEL_125) $(LEVEL_2LANE) $(LEVEL_LP) $(LEVEL_1K); do \
+		top=$(DESIGN); test $$revision = $(LEVEL_2LANE) -o $$revision = $(LEVEL_1K) && top=$$revision; \
 		mkdir -p views/$$revision; \
 		for file in $(call views_committed,$$top); do cp $(BUILD)/views/$$revision/$$file views/$$revision/; done; \
 	done
@@ -504,6 +504,9 @@ include scripts/level_2lane.mk
 include scripts/level_lp.mk
 include scripts/cases_lp.mk
 
+# One-macro derivative of the low-power level
+include scripts/level_1k.mk
+
 .PHONY: meco-rtl meco-synth meco released-eco released-meco meco-final-checks
 
 # Patch a copy of the RTL with the guard, then with the change
@@ -706,7 +709,7 @@ spare-table: $(BUILD)/views/eco/$(DESIGN).v scripts/spare_count.py scripts/netli
 
 # Draw each routed revision, and the ECO revision with its added cells and taken spares marked
 pictures: doc/layout.png doc/layout_eco.png doc/layout_eco_changes.png doc/layout_meco_changes.png doc/layout_125.png \
-	doc/layout_2lane.png doc/layout_lp.png
+	doc/layout_2lane.png doc/layout_lp.png doc/layout_1k.png
 
 doc/layout.png: $(BUILD)/detail_route/$(DESIGN).odb flow/picture.tcl
 	STAGE=detail_route IMAGE_WIDTH=900 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
@@ -751,6 +754,7 @@ include scripts/post_layout.mk
 include scripts/platform_revision.mk
 include scripts/stage_inputs.mk
 include scripts/basis_offset.mk
+include scripts/route_basis.mk
 
 $(eval $(call released_level,base,the base))
 $(eval $(call released_level,eco,the ECO revision))

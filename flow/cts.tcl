@@ -384,6 +384,11 @@ dict for {inst fields} $macros {
         [$inst getName] [arrival $pin] [dict get $fields mean] [expr {[dict get $fields mean] - [arrival $pin]}]]
 }
 
+# Build the always-on trunk again by a level's own plan
+if {[info exists trunk_plan]} {
+    source $trunk_plan
+}
+
 # Time the port budgets against the tree
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -281,11 +281,15 @@ report_checks -path_delay max -group_path_count 10 -format end > $build/detail_p
 report_checks -path_delay max -fields {cap slew fanout} -digits 3 >> $build/detail_place/timing.rpt
 
 # Report the template loop and the SRAM reads of each lane
+# A level whose store names its SRAMs otherwise gives their pattern.
+if {![info exists store_macro_pattern]} {
+    set store_macro_pattern u_store.macro*.u_sram.u_macro
+}
 set report [open $build/detail_place/lanes.rpt w]
 puts $report "lane  loop slack  template read slack  servo read slack (ns)"
 foreach lane $lanes {
     set loop [find_timing_paths -path_delay max -to [get_pins "lane\\\[$lane\\\].u_engine.templates*/D"]]
-    set store [find_timing_paths -path_delay max -from [get_cells "lane\\\[$lane\\\].u_store.macro*.u_sram.u_macro"]]
+    set store [find_timing_paths -path_delay max -from [get_cells "lane\\\[$lane\\\].$store_macro_pattern"]]
     set servo [find_timing_paths -path_delay max -from [get_cells "lane\\\[$lane\\\].u_servo.u_sram.u_macro"]]
     puts $report [format "%4d  %10.3f  %19.3f  %16.3f" $lane \
         [get_property $loop slack] [get_property $store slack] [get_property $servo slack]]

@@ -204,3 +204,15 @@ lp-wire-calibration-selftest: $(WIRE_DIR)/probes.txt $(BASIS_DIR)/routed/wires.t
 			--output $(BASIS_TEST_DIR)/slow_wires.tcl --source test,\
 		^FAIL: .* has a capacitance unit of 1.12 pF,the slow corner's extraction)
 	@echo "PASS: the fit refuses the slow corner's extraction"
+
+# Compare the one-macro derivative's flow with sign-off on its first routed
+# attempt, at the same tolerance of 0.05 ns, fixed before that attempt
+# LEVEL_1K_BASIS_SIGNOFF names the sign-off run that times the attempt
+# (one with --only slack will do).
+LEVEL_1K_BASIS_SIGNOFF ?= $(BUILD)/signoff/hermippe-1k
+.PHONY: 1k-basis-offset
+1k-basis-offset:
+	$(MAKE) --no-print-directory lp-basis-offset DESIGN=$(LEVEL_1K) BASIS_DIR=$(LEVEL_1K_DIR)/basis_offset \
+		BASIS_ROUTED=$(LEVEL_1K_DIR)/route_eco/$(LEVEL_1K).odb BASIS_GLOBAL=$(LEVEL_1K_DIR)/global_route/$(LEVEL_1K).odb \
+		BASIS_SIGNOFF=$(LEVEL_1K_BASIS_SIGNOFF) BASIS_SETTINGS=$(LEVEL_1K_SETTINGS) \
+		BASIS_FILES="$(BASIS_FILES) $(LEVEL_1K_FILES)"

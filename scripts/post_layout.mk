@@ -12,7 +12,7 @@ POST_LAYOUT_ERROR_BUDGET ?= 4.0
 # Hold d to its budget on the levels whose final checks hold it there
 # The ECO revision and the metal-only level keep the base's placement with
 # the outlier guard patched in, and their d is reported only.
-POST_LAYOUT_ERROR_HELD ?= base $(LEVEL_125) $(LEVEL_2LANE) $(LEVEL_LP)
+POST_LAYOUT_ERROR_HELD ?= base $(LEVEL_125) $(LEVEL_2LANE) $(LEVEL_LP) $(LEVEL_1K)
 POST_LAYOUT_COMPARED ?= slow fast
 
 # Fail a level whose group differs from sign-off's by more than 0.02 ns

@@ -23,6 +23,12 @@ lp-power-table:
 	$(MAKE) --no-print-directory power-table POWER_RUN=$(BUILD)/signoff/hermippe-lp \
 		POWER_DEF=$(LEVEL_LP_DIR)/base/$(DESIGN).def
 
+# Break down the one-macro derivative's run, with its own DEF and macros
+LEVEL_1K_POWER_RUN ?= $(BUILD)/signoff/hermippe-1k
+1k-power-table:
+	$(MAKE) --no-print-directory power-table POWER_RUN=$(LEVEL_1K_POWER_RUN) \
+		POWER_DEF=$(LEVEL_1K_DIR)/base/$(LEVEL_1K).def MACROS="$(LEVEL_1K_MACROS)"
+
 # Show that the breakdown reads the run's table and rejects it with one line cut short
 # The layout is then given a sleep gate at the root of clk, so that the
 # ingest's port registers run behind that gate alone.
@@ -98,4 +104,34 @@ $(TRIAL_DIR)/power_breakdown.rst: $(TRIAL_DIR)/instances.tsv scripts/power_break
 	$(POWER_TABLE_COMMAND) --table $< \
 		--title "$(TRIAL_TITLE)" --output $@
 
-.PHONY: power-table 2lane-power-table lp-power-table power-table-selftest trial
+# Price the one-macro derivative's tree before routing in the same way, on
+# its own bench and SRAM models
+LEVEL_1K_TRIAL_DIR = $(LEVEL_1K_DIR)/trial
+LEVEL_1K_TRIAL_STAGE ?= cts
+LEVEL_1K_TRIAL_PLUSARGS ?= +case=workload_1k +link_phases=2
+LEVEL_1K_TRIAL_NETLIST = $(LEVEL_1K_DIR)/$(LEVEL_1K_TRIAL_STAGE)/$(LEVEL_1K).v
+1k-trial: $(LEVEL_1K_TRIAL_DIR)/power_breakdown.rst
+
+$(LEVEL_1K_TRIAL_NETLIST): $(LEVEL_1K_DIR)/$(LEVEL_1K_TRIAL_STAGE)/$(LEVEL_1K).odb flow/netlist.tcl
+	$(LEVEL_1K_ENVIRONMENT) NETLIST_STAGE=$(LEVEL_1K_TRIAL_STAGE) $(PNR) $(PNR_OPTIONS) flow/netlist.tcl 2>&1 | tail -1
+
+$(LEVEL_1K_TRIAL_DIR)/instances.tsv: $(LEVEL_1K_TRIAL_NETLIST) $(BENCH_1K_DIR)/hermippe_tb.sv flow/trial_power.tcl \
+		scripts/vcd_rename.py
+	@mkdir -p $(@D)
+	@echo "Running the workload on the $(LEVEL_1K_TRIAL_STAGE) netlist"
+	$(ONE_K_SIMULATE) $< $(BENCH_1K_DIR)/hermippe_tb.sv $(SIM_TOP_OPTION) hermippe_tb $(LEVEL_1K_TRIAL_PLUSARGS) \
+		$(SIM_VCD_OPTION) $(@D)/raw.vcd > $(@D)/workload.log 2>&1 || { tail -5 $(@D)/workload.log; exit 1; }
+	grep -q "^BENCH PASS" $(@D)/workload.log
+	python3 scripts/vcd_rename.py $(@D)/raw.vcd $(@D)/workload.vcd
+	rm $(@D)/raw.vcd
+	$(LEVEL_1K_ENVIRONMENT) TRIAL_STAGE=$(LEVEL_1K_TRIAL_STAGE) TRIAL_VCD=$(@D)/workload.vcd TRIAL_TABLE=$@.new \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/trial_power.tcl 2>&1 | tee $(@D)/power.log | tail -12
+	rm $(@D)/workload.vcd
+	mv $@.new $@
+
+$(LEVEL_1K_TRIAL_DIR)/power_breakdown.rst: POWER_DEF = $(LEVEL_1K_DIR)/$(LEVEL_1K_TRIAL_STAGE)/$(LEVEL_1K).def
+$(LEVEL_1K_TRIAL_DIR)/power_breakdown.rst: MACROS = $(LEVEL_1K_MACROS)
+$(LEVEL_1K_TRIAL_DIR)/power_breakdown.rst: $(LEVEL_1K_TRIAL_DIR)/instances.tsv scripts/power_breakdown.py
+	$(POWER_TABLE_COMMAND) --table $< --title "Trial after the $(LEVEL_1K_TRIAL_STAGE) stage" --output $@
+
+.PHONY: power-table 2lane-power-table lp-power-table power-table-selftest trial 1k-power-table 1k-trial

@@ -173,3 +173,16 @@ $(eval $(call released_level,$(LEVEL_LP),the low-power level))
 update-views-lp: views-$(LEVEL_LP)
 	mkdir -p views/$(LEVEL_LP)
 	for file in $(call views_committed,$(DESIGN)); do cp $(VIEWS_DIR)/views/$(LEVEL_LP)/$$file views/$(LEVEL_LP)/; done
+
+# One-macro derivative, named after its own top and read with its own macros,
+# settings and timing basis
+LEVEL_1K_VIEWS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(LEVEL_1K_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+$(eval $(call views_revision,$(LEVEL_1K),$(LEVEL_1K_DIR)/route_eco/$(LEVEL_1K),$(LEVEL_1K_DIR)/gds/$(LEVEL_1K).gds,,$(LEVEL_1K),$(LEVEL_1K_VIEWS_LEFS),$(LEVEL_1K_SETTINGS) $(LEVEL_1K_FILES)))
+$(eval $(call released_level,$(LEVEL_1K),the one-macro derivative))
+
+# Copy the level's committed views into views/, after a change of its layout
+.PHONY: update-views-1k
+update-views-1k: views-$(LEVEL_1K)
+	mkdir -p views/$(LEVEL_1K)
+	for file in $(call views_committed,$(LEVEL_1K)); do cp $(VIEWS_DIR)/views/$(LEVEL_1K)/$$file views/$(LEVEL_1K)/; done

@@ -6,7 +6,7 @@ BUILD ?= build
 # Take the committed views of each revision, and the routed DEF beside its built views
 CHECK_VIEWS ?= views
 CHECK_VIEWS_DEF_DIR ?= $(BUILD)/views
-CHECK_VIEWS_REVISIONS ?= base eco meco hermippe_125 hermippe_2lane hermippe_lp
+CHECK_VIEWS_REVISIONS ?= base eco meco hermippe_125 hermippe_2lane hermippe_lp hermippe_1k
 ifeq ($(origin REV),command line)
 CHECK_VIEWS_REVISIONS := $(REV)
 endif
@@ -18,6 +18,7 @@ CHECK_VIEWS_TOOL_NAMES = $(notdir $(SYNTH) $(PNR) $(SIM) $(EQUIV)) openroad open
 
 # Name the views of a revision after its top
 CHECK_VIEWS_DESIGN_hermippe_2lane := hermippe_2lane
+CHECK_VIEWS_DESIGN_hermippe_1k := hermippe_1k
 check_views_design = $(or $(CHECK_VIEWS_DESIGN_$(1)),$(DESIGN))
 
 # Run the SDC check: $(1) folder of the views, $(2) SDC, $(3) mode, $(4) corner, $(5) work folder,
