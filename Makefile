@@ -506,6 +506,8 @@ include scripts/cases_lp.mk
 
 # One-macro derivative of the low-power level
 include scripts/level_1k.mk
+include scripts/bench_1k.mk
+include scripts/cases_1k.mk
 
 .PHONY: meco-rtl meco-synth meco released-eco released-meco meco-final-checks
 

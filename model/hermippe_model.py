@@ -33,7 +33,13 @@ STROBE_DELAY = 2
 P2_DELAY = 2
 CORRECTED_DELAY = 5
 DAC_DELAY = 6
-CLEAR_CYCLES = 520
+
+# Select the clear of the one-macro derivative with HERMIPPE_CLEAR_WORDS=1024; clear_done follows the last word by 8
+CLEAR_WORDS = int(os.environ.get("HERMIPPE_CLEAR_WORDS", "512"))
+if CLEAR_WORDS not in (512, 1024):
+    raise SystemExit(f"HERMIPPE_CLEAR_WORDS must be 512 or 1024, not {CLEAR_WORDS}")
+CLEAR_TAIL = 8
+CLEAR_CYCLES = CLEAR_WORDS + CLEAR_TAIL
 
 RESET_STEP = 4
 RESET_BLANK = 2
@@ -252,9 +258,13 @@ def store_address(group, slot, phase):
 
 
 class HermippeModel:
-    def __init__(self, eco=False, guard_off=False):
+    default_clear_words = CLEAR_WORDS
+
+    def __init__(self, eco=False, guard_off=False, clear_words=None):
         self.eco = eco
         self.guard_off = guard_off
+        self.clear_words = clear_words or HermippeModel.default_clear_words
+        self.clear_cycles = self.clear_words + CLEAR_TAIL
         self.cycle = 0
         self.synchronizer = [0, 0]
         self.transitions = []
@@ -400,7 +410,7 @@ class HermippeModel:
         frame_start = inputs.frame_start[number]
         gap = lane.gap
         lane.gap = 0
-        if edge < self.release + CLEAR_CYCLES:
+        if edge < self.release + self.clear_cycles:
             return
 
         # Classify against the burst rules
@@ -559,7 +569,7 @@ def latency_scenario():
     model = HermippeModel()
     steps = [Inputs(rst_n=0, link_rst_n=0) for _ in range(4)]
     release = len(steps) + 2
-    first = release + CLEAR_CYCLES + 40
+    first = release + model.clear_cycles + 40
     steps += [Inputs() for _ in range(first - len(steps))]
     sample = Inputs()
     sample.valid[1], sample.frame_start[1], sample.sample[1] = 1, 1, 2048 + 100
@@ -568,6 +578,21 @@ def latency_scenario():
     corrected = next(k for k, outputs in enumerate(trace) if outputs.corrected_valid[1])
     dac = next(k for k, outputs in enumerate(trace) if outputs.dac_valid[1])
     return model.release, corrected - first, dac - first, trace[dac].dac_code[1], trace[corrected].corrected_sample[1]
+
+
+def clear_end_scenario(clear_words):
+    # Offer one sample in the last cycle of the clear and one at the edge at which clear_done is seen
+    model = HermippeModel(clear_words=clear_words)
+    steps = [Inputs(rst_n=0, link_rst_n=0) for _ in range(4)]
+    end = len(steps) + 2 + model.clear_cycles
+    steps += [Inputs() for _ in range(end - 1 - len(steps))]
+    for _ in range(2):
+        sample = Inputs()
+        sample.valid[0], sample.sample[0] = 1, 2048 + 7
+        steps.append(sample)
+    steps += [Inputs() for _ in range(10)]
+    trace = edge_trace(model, steps)
+    return end, [k for k, outputs in enumerate(trace) if outputs.corrected_valid[0]]
 
 
 def self_test(broken):
@@ -622,6 +647,12 @@ def self_test(broken):
     check("corrected-sample latency", corrected_latency, CORRECTED_DELAY)
     check("DAC latency", dac_latency, DAC_DELAY)
     check("corrected value of an IDLE sample", value, 100)
+
+    # Check the end of the clear at both macro depths
+    for words in (512, 1024):
+        end, outputs = clear_end_scenario(words)
+        check(f"clear of {words} words: first judged edge R + {end - 6}, one output", (end - 6, outputs),
+              (words + CLEAR_TAIL, [end + CORRECTED_DELAY]))
     check("DAC code after c = 100, gain 4", code, dac_code(100 * 16))
 
     # Check the guard of each revision at the rails and at |d| = 2^k

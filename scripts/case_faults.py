@@ -37,9 +37,70 @@ PLANTS = {
     **QUIET_LANES,
 }
 
+# A fault of the one-macro store is a list of edits, each of one line found by its pattern, so that the plant
+# survives changes of spacing and fails when the line is gone
+STEP = r"sequence_step\s*==\s*5'd"
+
+
+# Hold every load of the engine back by a number of edges
+def late_loads(delay):
+    return [
+        ("template_engine.sv", r"\s*assign template_enable = p2_valid \| \(\|load_enable\) \| ~reset_n;",
+         "\n".join([
+             f"    logic [7:0]  late_enable [{delay}];",
+             f"    logic [31:0] late_value [{delay}];",
+             "    always_ff @(posedge clk or negedge reset_n) begin",
+             "        if (!reset_n) begin",
+             f"            for (int k = 0; k < {delay}; k++) late_enable[k] <= 8'd0;",
+             "        end else begin",
+             "            late_enable[0] <= load_enable;",
+             f"            for (int k = 1; k < {delay}; k++) late_enable[k] <= late_enable[k - 1];",
+             "        end",
+             "    end",
+             "    always_ff @(posedge clk) begin",
+             "        late_value[0] <= load_value;",
+             f"        for (int k = 1; k < {delay}; k++) late_value[k] <= late_value[k - 1];",
+             "    end",
+             f"    assign template_enable = p2_valid | (|late_enable[{delay - 1}]) | ~reset_n;"])),
+        ("template_engine.sv", r"(\s*end else if \()load_enable(\[j\]\) begin)", rf"\g<1>late_enable[{delay - 1}]\g<2>"),
+        ("template_engine.sv", r"(\s*templates\[j\] <= )load_value(\[16 \* \(j / 4\) \+: 16\];)",
+         rf"\g<1>late_value[{delay - 1}]\g<2>"),
+    ]
+
+
+# Hold the sleep gate and every lane gate open, so that a held-back load
+# still lands after the lane's boundary sequence ends. Open gates change no
+# trace by themselves.
+OPEN_GATES = [
+    ("sleep_control.sv", r"(\s*assign enable = ).*;", r"\g<1>1'b1;"),
+    ("hermippe.sv", r"(\s*\.enable\()flags_enable \| store_busy(\),)", r"\g<1>1'b1\g<2>"),
+]
+
+STORE_PLANTS = {
+    "capture_at_step_10": [
+        ("template_store.sv", rf"(\s*assign capture = ){STEP}6;", r"\g<1>sequence_step == 5'd10;"),
+        ("template_store.sv", rf"(\s*assign handover = ){STEP}10;", r"\g<1>sequence_step == 5'd11;"),
+    ],
+    "loads_end_f32": late_loads(9),
+    "first_load_f32": late_loads(16) + OPEN_GATES,
+}
+
 
 class FaultError(Exception):
     pass
+
+
+def plant_edits(target, plant):
+    # Replace each line that its pattern matches, refusing a pattern that matches any other number of lines
+    for name, pattern, replacement in STORE_PLANTS[plant]:
+        path = target / name
+        lines = path.read_text().splitlines(keepends=True)
+        matches = [index for index, line in enumerate(lines) if re.fullmatch(pattern, line.rstrip("\n"))]
+        if len(matches) != 1:
+            raise FaultError(f"{path}: the pattern {pattern!r} matches {len(matches)} lines, not one")
+        lines[matches[0]] = re.sub(pattern, replacement, lines[matches[0]].rstrip("\n")) + "\n"
+        path.write_text("".join(lines))
+        print(f"planted {plant} in {path}: {lines[matches[0]].strip().splitlines()[-1]}")
 
 
 def copy_rtl(source, target, plant):
@@ -50,6 +111,10 @@ def copy_rtl(source, target, plant):
     shutil.copytree(source, target)
     if plant is None:
         print(f"copied {source} to {target} unchanged")
+        return
+
+    if plant in STORE_PLANTS:
+        plant_edits(target, plant)
         return
 
     # Plant the fault, refusing a file that does not hold the line exactly once
@@ -87,7 +152,7 @@ def at_period(run, period_ns):
     return f"{run} +period_ns={period_ns}"
 
 
-def write_inputs(folder, design_path, cases, name, limits, period_ns=None):
+def write_inputs(folder, design_path, cases, name, limits, period_ns=None, runs_from=None, build=None):
     design = json.loads(design_path.read_text())
     source_rtl = design["inc"][0]
     relative = os.path.relpath(folder / "rtl", ROOT)
@@ -96,7 +161,16 @@ def write_inputs(folder, design_path, cases, name, limits, period_ns=None):
     design["files"] = [file.replace(source_rtl, relative, 1) if file.startswith(source_rtl + "/") else file
                        for file in design["files"]]
     design["inc"] = [relative if entry == source_rtl else entry for entry in design["inc"]]
-    design["bench"]["plusargs"] = runs_of(design, cases)
+    design["bench"]["plusargs"] = runs_of(json.loads(runs_from.read_text()) if runs_from else design, cases)
+
+    # Take the generated bench from the build folder in use
+    if build is not None:
+        built = os.path.relpath(build, ROOT)
+        design["bench"]["files"] = [built + file[len("build"):] if file.startswith("build/") else file
+                                    for file in design["bench"]["files"]]
+    missing = [file for file in design["bench"]["files"] if not (ROOT / file).is_file()]
+    if missing:
+        raise FaultError(f"no bench file {', '.join(missing)}")
 
     # Run the cases at another clock period, and state it for sign-off's clock item
     if period_ns is not None:
@@ -155,7 +229,7 @@ def main():
     parser = argparse.ArgumentParser(description="Require every listed case to fail on a faulty RTL copy")
     parser.add_argument("name", help="name of the fault, and of its folder under --out")
     parser.add_argument("--rtl", required=True, type=Path, help="RTL folder to copy")
-    parser.add_argument("--plant", choices=sorted(PLANTS), help="fault to plant in the copy")
+    parser.add_argument("--plant", choices=sorted(PLANTS) + sorted(STORE_PLANTS), help="fault to plant in the copy")
     parser.add_argument("--period", type=float, help="clk period in ns at which to run the cases")
     parser.add_argument("--cases", required=True, help="comma-separated case names")
     parser.add_argument("--misses", default="", help="listed cases that no output shows this fault in")
@@ -164,9 +238,14 @@ def main():
                         help="limits that the configuration includes")
     parser.add_argument("--out", type=Path, default=ROOT / "build/meco_faults")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--runs-from", type=Path, help="design file whose bench runs name the cases")
+    parser.add_argument("--build", type=Path, help="build folder that holds the design file's generated bench")
+    parser.add_argument("--all-pass", action="store_true", help="require every case to pass, with no fault planted")
     arguments = parser.parse_args()
     cases = [case for case in arguments.cases.split(",") if case]
     misses = [case for case in arguments.misses.split(",") if case]
+    if arguments.all_pass and (arguments.plant or misses):
+        parser.error("--all-pass takes no fault and no misses")
     if not set(misses) <= set(cases):
         parser.error(f"listed misses {', '.join(sorted(set(misses) - set(cases)))} are not among the cases")
     if arguments.period is not None and not arguments.period > 0:
@@ -180,7 +259,7 @@ def main():
         if not (ROOT / arguments.limits).is_file():
             raise FaultError(f"no limits at {arguments.limits}")
         config = write_inputs(folder, arguments.design.resolve(), cases, arguments.name, arguments.limits,
-                              arguments.period)
+                              arguments.period, arguments.runs_from, arguments.build and arguments.build.resolve())
 
         # Run the bench on the copy
         command = ["signoff", "run", os.path.relpath(config, ROOT), "--only", "design,bench",
@@ -193,6 +272,15 @@ def main():
     except (FaultError, OSError, ValueError, KeyError) as error:
         print(f"{arguments.name}: ERROR {error}")
         return 2
+
+    # Require every case to pass on an unchanged copy
+    if arguments.all_pass:
+        failing = [case for case, status in results.items() if status != "pass"]
+        for case, status in results.items():
+            print(f"{arguments.name}: {case} {'passed' if status == 'pass' else 'FAILED'}")
+        print(f"{arguments.name}: {len(cases) - len(failing)} of {len(cases)} cases passed")
+        print(f"{arguments.name}: BENCH RUN {'PASS' if not failing else 'FAIL'}")
+        return 1 if failing else 0
 
     # Require a failure of every case but the listed misses, and drop a listed miss once it fails
     wrong = 0

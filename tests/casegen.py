@@ -1,6 +1,7 @@
 # Test case generator
 
 import argparse
+import contextlib
 import itertools
 import math
 import random
@@ -13,7 +14,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.hermippe_model import (
-    DESTINATION, FRAME_SAMPLES, GROUP_CHANNELS, INPUT_BITS, LANE_CHANNELS, LANE_GROUPS, LANES, LEGAL_TRANSITIONS,
+    CLEAR_WORDS, DESTINATION, FRAME_SAMPLES, GROUP_CHANNELS, INPUT_BITS, LANE_CHANNELS, LANE_GROUPS, LANES, LEGAL_TRANSITIONS,
     LINK_RST_N_BIT, OUTPUT_BITS, RST_N_BIT, SCAN_ORDER, STATE_NAMES, SYNC_BYTE, HermippeModel, Inputs, crc8)
 
 PERIOD_NS = 8.5
@@ -41,6 +42,17 @@ CANDIDATE_DIGITS = 4
 
 class CaseError(Exception):
     pass
+
+
+@contextlib.contextmanager
+def clear_of(words):
+    # Give every model made inside the block the clear of a macro of this many words
+    saved = HermippeModel.default_clear_words
+    HermippeModel.default_clear_words = words or CLEAR_WORDS
+    try:
+        yield
+    finally:
+        HermippeModel.default_clear_words = saved
 
 
 # Waveforms
@@ -326,6 +338,7 @@ class Case:
         self.link_resets = []
         self.link_bytes = {}
         self.frame_starts = []
+        self.clear_words = CLEAR_WORDS
 
     def reset(self, cycles=30, core=True, link=True):
         if core:
@@ -467,7 +480,7 @@ class Case:
         write_mem(folder / "transitions.mem", [f"{transition_word(*entry[1:]):0{TRANSITION_DIGITS}x}"
                                                for entry in result.transitions])
         write_case_text(folder / "case.txt", len(stimulus), self.link_phases, len(result.variants), self.description,
-                        landing_text(result), self.period_ns)
+                        landing_text(result) + getattr(self, "notes", ""), self.period_ns, self.clear_words)
 
         # Check the sizes
         sizes = {path.name: path.stat().st_size for path in sorted(folder.iterdir())}
@@ -546,15 +559,18 @@ def write_mem(path, lines):
     path.write_text("\n".join([f"// {GENERATED}"] + lines) + "\n")
 
 
-def write_case_text(path, cycles, link_phases, expectations, description, notes="", period_ns=PERIOD_NS):
+def write_case_text(path, cycles, link_phases, expectations, description, notes="", period_ns=PERIOD_NS,
+                    clear_words=CLEAR_WORDS):
     body = textwrap.fill(" ".join(description.split()), width=100)
     notes = f"\n{notes}" if notes else ""
 
-    # Name the period only where it is not 8.5 ns, so that the cases made at 8.5 ns keep their bytes
+    # Name the period and the clear only where they differ from 8.5 ns and 512 words, so that the other cases keep
+    # their bytes
     period = f"period_ns {period_ns}\n" if period_ns != PERIOD_NS else ""
+    clear = f"clear_words {clear_words}\n" if clear_words != CLEAR_WORDS else ""
     path.write_text(f"{GENERATED} with tests/casegen.py.\n"
-                    f"cycles {cycles}\nlink_phases {link_phases}\nexpectations {expectations}\n{period}\n{body}\n"
-                    f"{notes}")
+                    f"cycles {cycles}\nlink_phases {link_phases}\nexpectations {expectations}\n{period}{clear}\n"
+                    f"{body}\n{notes}")
 
 
 def read_mem(path, digits):
@@ -580,13 +596,20 @@ def read_case_text(path):
     if set(fields) != {"cycles", "link_phases", "expectations"}:
         raise CaseError(f"{path.name}: expected cycles, link_phases and expectations, got {sorted(fields)}")
     fields["period_ns"] = PERIOD_NS
-    if len(lines) > 4 and lines[4].startswith("period_ns "):
+    fields["clear_words"] = CLEAR_WORDS
+    for line in itertools.takewhile(bool, lines[4:6]):
+        key, _, value = line.partition(" ")
         try:
-            fields["period_ns"] = float(lines[4].split()[1])
-        except (IndexError, ValueError):
-            raise CaseError(f"{path.name}: cannot read the period from {lines[4]!r}") from None
-        if not fields["period_ns"] > 0:
-            raise CaseError(f"{path.name}: the period must be positive, got {lines[4]!r}")
+            if key == "period_ns":
+                fields[key] = float(value)
+            elif key == "clear_words":
+                fields[key] = int(value)
+            else:
+                raise ValueError
+        except ValueError:
+            raise CaseError(f"{path.name}: cannot read the period or the clear from {line!r}") from None
+        if not fields[key] > 0:
+            raise CaseError(f"{path.name}: the {key.replace('_', ' ')} must be positive, got {line!r}")
     return fields
 
 
@@ -654,7 +677,8 @@ def check_case(folder, period_ns=None, eco=False, guard_off=False):
         raise CaseError("cmd.mem: the last line must release cmd_valid")
 
     # Rerun the model from the files
-    result = simulate(stimulus, link_bytes, fields["link_phases"], period_ns, eco, guard_off)
+    with clear_of(fields["clear_words"]):
+        result = simulate(stimulus, link_bytes, fields["link_phases"], period_ns, eco, guard_off)
     if len(result.variants) != len(expected):
         raise CaseError(f"a fresh model run gives {len(result.variants)} expectation(s), case.txt names "
                         f"{len(expected)}")
@@ -669,7 +693,8 @@ def check_case(folder, period_ns=None, eco=False, guard_off=False):
         raise CaseError("candidates.mem is present but the case has no threshold write and one expectation")
     if [transition_word(*entry[1:]) for entry in result.transitions] != transitions:
         raise CaseError("transitions.mem differs from a fresh model run")
-    print(f"{name}: format and model rerun agree ({length} cycles at {period_ns} ns, {len(transitions)} transitions)")
+    print(f"{name}: format and model rerun agree ({length} cycles at {period_ns} ns, {len(transitions)} transitions, "
+          f"a clear of {fields['clear_words']} words)")
     return result
 
 

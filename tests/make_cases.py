@@ -8,17 +8,24 @@ import itertools
 import math
 import random
 import sys
+import tempfile
 from pathlib import Path
 
 import casegen
 from casegen import LANES, SCAN_ORDER, Case, CaseError, check_case
-from model.hermippe_model import (BLANK, CHANNEL_BITS, CLEAR_CYCLES, CORRECTED_BITS, DAC_BASE, DAC_BITS, DAC_DELAY,
-                                  DESTINATION, FRAME_SAMPLES, FREEZE, GAP_CYCLES, GROUP_CHANNELS, GUARD_OFF_THRESHOLD,
-                                  IDLE, INPUT_BITS, LANE_GROUPS, LINK_RST_N_BIT, OUTPUT_BITS, PHASES, RESUME,
-                                  RST_N_BIT, STATE_NAMES, STROBE_BIT, SYNC_BYTE, HermippeModel, Inputs, crc8, raw_to_x,
-                                  round_corrected, update_direct)
+from model.hermippe_model import (BLANK, CHANNEL_BITS, CLEAR_CYCLES, CLEAR_TAIL, CLEAR_WORDS, CORRECTED_BITS,
+                                  DAC_BASE, DAC_BITS, DAC_DELAY, DESTINATION, FRAME_SAMPLES, FREEZE, GAP_CYCLES,
+                                  GROUP_CHANNELS, GUARD_OFF_THRESHOLD, IDLE, INPUT_BITS, LANE_GROUPS, LINK_RST_N_BIT,
+                                  OUTPUT_BITS, PHASES, RESUME, RST_N_BIT, STATE_NAMES, STROBE_BIT, STROBE_DELAY,
+                                  SYNC_BYTE, UPDATE_DELAY, HermippeModel, Inputs, crc8, raw_to_x, round_corrected,
+                                  store_address, update_direct)
 
 CASES = Path(__file__).resolve().parent / "cases"
+
+
+def clear_cycles():
+    # The edges from R to clear_done of the clear that the model runs now
+    return HermippeModel.default_clear_words + CLEAR_TAIL
 RESET_CYCLES = 30
 FIRST_FRAME = 700
 FRAME_RATE_HZ = 30000
@@ -679,7 +686,7 @@ class ResetCase(Case):
         casegen.write_mem(folder / "transitions.mem", [
             f"{casegen.transition_word(*entry[1:]):0{casegen.TRANSITION_DIGITS}x}" for entry in model.transitions])
         casegen.write_case_text(folder / "case.txt", len(stimulus), self.link_phases, len(variants), self.description,
-                                period_ns=self.period_ns)
+                                getattr(self, "notes", ""), self.period_ns, self.clear_words)
 
         # Read the files back
         stored_stimulus, stored = read_expectations(folder)
@@ -2246,7 +2253,7 @@ def check_gating(case, result):
     fall, rise = plan["reset"]
     release = min(edge for edge in model.release_log if edge >= rise)
     if any(start < rise and end > fall for start, end in case.link_resets) or \
-            busy_near(case, fall, GAP_MARGIN, release + CLEAR_CYCLES + GAP_CYCLES - fall):
+            busy_near(case, fall, GAP_MARGIN, release + clear_cycles() + GAP_CYCLES - fall):
         raise CaseError(f"{case.name}: the core reset at cycles {fall} to {rise} does not fall in a quiet gap of the "
                         f"core alone")
     processed = min((cycle for _, cycle in model.log if cycle > release), default=None)
@@ -2519,7 +2526,7 @@ def busy_units(stimulus, landings):
         writing = edge + 1 in landings
         units[edge] = {f"lane {lane}" for lane, last in enumerate(last_sample)
                        if last is not None and edge <= last + GAP_CYCLES}
-        if edge < release + CLEAR_CYCLES:
+        if edge < release + clear_cycles():
             units[edge].add("clear")
         if inputs.strobe or decoding:
             units[edge].add("tracker")
@@ -2766,7 +2773,7 @@ class LateClear(HermippeModel):
     """The model with every SRAM clear one edge longer, as when the core clock misses edge R."""
 
     def ingest(self, lane, edge, inputs):
-        if inputs.valid[lane.index] and edge == self.release + CLEAR_CYCLES:
+        if inputs.valid[lane.index] and edge == self.release + self.clear_cycles:
             lane.gap = 0
             return
         super().ingest(lane, edge, inputs)
@@ -2822,14 +2829,14 @@ def check_sleep(case, result):
 
     for kind, key, claim in case.sleep_probes:
         if kind == "clear":
-            last, first = words[key + CLEAR_CYCLES - 1], words[key + CLEAR_CYCLES]
+            end = key + clear_cycles()
+            last, first = words[end - 1], words[end]
             if not any(last.valid[lane] and first.valid[lane] for lane in range(LANES)):
-                raise CaseError(f"{case.name}: no burst runs across the end of the clear at cycle "
-                                f"{key + CLEAR_CYCLES} (R = {key})")
+                raise CaseError(f"{case.name}: no burst runs across the end of the clear at cycle {end} (R = {key})")
             late = model_trace(case, stimulus, writes, LateClear(eco=case.eco, guard_off=case.guard_off))
             if late == reference:
                 raise CaseError(f"{case.name}: a clear one edge longer after R = {key} leaves no trace")
-            print(f"{case.name}:   a burst runs across the end of the clear at cycle {key + CLEAR_CYCLES:,}, and a "
+            print(f"{case.name}:   a burst runs across the end of the clear at cycle {end:,}, and a "
                   f"clear one edge longer shows")
             continue
 
@@ -3056,6 +3063,481 @@ LP_BUILDERS = {
 }
 
 
+# One-macro derivative
+
+ONE_K_WORDS = 1024
+
+# Each clear grows by 600 cycles, the 512 cycles of the longer clear and 88 more, because 600 cycles of 8.5 ns are
+# 102 link cycles exactly and every packet keeps its phase to clk
+CLEAR_STRETCH = 600
+STRETCH_LINK_CYCLES = 102
+STRETCH_SEARCH = 400
+QUIET_SAMPLES = 40
+QUIET_STROBES = 8
+QUIET_LINK_NS = 400.0
+STORE_SAMPLES = 12
+STORE_GAP = 40
+STORE_SLOTS = (1, 6, 3, 0, 5, 2, 7, 4)
+STORE_FIRST_PASS = 12
+STORE_PROBE_FRAME = 8
+STORE_STROBES = ((0, 2, 4), (1, 3, 5), (2, 4, 6), (3, 5, 7), (0, 6, 8), (1, 1, 9))
+END_EMPTY_CYCLES = 4
+LATE_LOAD_EDGE = 32
+LATE_CAPTURE_STEPS = (5, 10)
+
+
+class Stretch:
+    """The cycle map of a case whose clears grow, each from a quiet cycle inside it."""
+
+    def __init__(self, points, period_ns):
+        if CLEAR_STRETCH * period_ns != STRETCH_LINK_CYCLES * casegen.LINK_PERIOD_NS:
+            raise CaseError(f"a stretch of {CLEAR_STRETCH} cycles at {period_ns} ns is no whole number of link cycles")
+        self.points = sorted(points)
+        self.times = [casegen.clock_edge_time(point, period_ns) for point in self.points]
+
+    def cycle(self, cycle):
+        return cycle + CLEAR_STRETCH * bisect.bisect_right(self.points, cycle)
+
+    def link(self, link_cycle):
+        return link_cycle + STRETCH_LINK_CYCLES * bisect.bisect_right(self.times, casegen.link_edge_time(link_cycle, 0.0))
+
+
+def stretch_points(case):
+    # Find a quiet cycle in each clear after whatever its release brings
+    period = case.period_ns
+    byte_times = [casegen.link_edge_time(link_cycle, 0.0) for link_cycle in case.link_bytes]
+    points = []
+    for _, rise in sorted(case.core_resets):
+        release = rise + 2
+        for point in range(release + QUIET_STROBES, release + STRETCH_SEARCH):
+            time_ns = casegen.clock_edge_time(point, period)
+            if any((lane, cycle) in case.samples for lane in range(LANES)
+                   for cycle in range(point - QUIET_SAMPLES, point + QUIET_SAMPLES)) or \
+                    any(abs(cycle - point) <= QUIET_STROBES for cycle in case.strobes) or \
+                    any(abs(byte - time_ns) <= QUIET_LINK_NS for byte in byte_times):
+                continue
+            points.append(point)
+            break
+        else:
+            raise CaseError(f"{case.name}: no quiet cycle in the clear after R = {release}")
+    return points
+
+
+def stretch_case(case):
+    # Fix every sample's value first, so that the samples keep the values that the low-power case gives them
+    stimulus = case.stimulus()
+    for (lane, cycle), (frame_start, channel, value) in list(case.samples.items()):
+        if value is None:
+            case.samples[lane, cycle] = (frame_start, channel, Inputs.from_word(stimulus[cycle]).sample[lane])
+    stretch = Stretch(stretch_points(case), case.period_ns)
+    at, link = stretch.cycle, stretch.link
+
+    # Move every event, then every cycle that the checks read
+    case.samples = {(lane, at(cycle)): entry for (lane, cycle), entry in case.samples.items()}
+    case.strobes = {at(cycle): entry for cycle, entry in case.strobes.items()}
+    case.core_resets = [(at(start), at(end)) for start, end in case.core_resets]
+    case.link_resets = [(at(start), at(end)) for start, end in case.link_resets]
+    case.link_bytes = {link(link_cycle): byte for link_cycle, byte in case.link_bytes.items()}
+    case.frame_starts = [(lane, at(first)) for lane, first in case.frame_starts]
+    case.cursor = at(case.cursor)
+    case.length = at(case.length) if case.length is not None else None
+    if hasattr(case, "gap_starts"):
+        case.gap_starts = {gap: {lane: at(first) for lane, first in starts.items()}
+                           for gap, starts in case.gap_starts.items()}
+    if hasattr(case, "sleep_probes"):
+        case.sleep_probes = [(kind, link(key) if kind == "write" else (key[0], at(key[1])) if kind == "lone" else
+                              at(key), claim) for kind, key, claim in case.sleep_probes]
+        case.sleep_follow = [(site, at(cycle), [at(start) for start in starts])
+                             for site, cycle, starts in case.sleep_follow]
+    if hasattr(case, "lone_frames"):
+        case.lone_frames = [(lane, [(at(cycle), gap) for cycle, gap in placed]) for lane, placed in case.lone_frames]
+    if hasattr(case, "guard_frames"):
+        case.guard_frames = [(label, plans, [at(cycle) for cycle in cycles]) for label, plans, cycles in
+                             case.guard_frames]
+    if hasattr(case, "rail_frame"):
+        case.rail_frame = tuple(at(cycle) for cycle in case.rail_frame)
+    if hasattr(case, "gating"):
+        plan = case.gating
+        plan["strobes"] = {role: at(cycle) for role, cycle in plan["strobes"].items()}
+        plan["walks"] = [(site, at(cycle)) for site, cycle in plan["walks"]]
+        plan["resume_frame"] = {lane: (at(first), at(last)) for lane, (first, last) in plan["resume_frame"].items()}
+        plan["reset"] = tuple(at(cycle) for cycle in plan["reset"])
+    if isinstance(case, ResetCase):
+        case.pinned = {link(link_cycle) for link_cycle in case.pinned}
+        case.either = {link(link_cycle) for link_cycle in case.either}
+        case.around = [(link(link_cycle), at(start), kind, offset) for link_cycle, start, kind, offset in case.around]
+    return stretch
+
+
+def samples_in_clear(stimulus, words):
+    # Edges from R up to clear_done at which any lane offers a sample
+    releases = [end + 2 for _, end in casegen.reset_intervals(stimulus, RST_N_BIT)]
+    return [edge for release in releases for edge in range(release, min(release + words + CLEAR_TAIL, len(stimulus)))
+            if any(Inputs.from_word(stimulus[edge]).valid)]
+
+
+class StoreLog(HermippeModel):
+    """The model with every boundary's write-backs and loads, and the state of each processed sample."""
+
+    def __init__(self, eco=False, guard_off=False):
+        super().__init__(eco=eco, guard_off=guard_off)
+        self.boundaries = {}
+        self.processed = {}
+
+    def clock_edge(self, edge, inputs):
+        self.edge = edge
+        super().clock_edge(edge, inputs)
+
+    def loop(self, lane, record, state_before):
+        if record.processed:
+            local = record.channel // GROUP_CHANNELS
+            self.processed[lane.index, record.edge] = (local, state_before[lane.index * LANE_GROUPS + local],
+                                                       lane.running[local])
+        super().loop(lane, record, state_before)
+
+    def boundary_templates(self, lane):
+        written = dict(lane.loaded)
+        super().boundary_templates(lane)
+        groups = self.groups[lane.index * LANE_GROUPS:(lane.index + 1) * LANE_GROUPS]
+        self.boundaries[lane.index, self.edge - UPDATE_DELAY] = {
+            "written": written, "loaded": dict(lane.loaded), "values": list(lane.running),
+            "states": [(group.state, group.slot, group.phase) for group in groups]}
+
+
+class LateStore(HermippeModel):
+    """The model with each boundary's loads captured, or landed in the running templates, later than the tracker
+    update, as a store whose capture or loads come late."""
+
+    def __init__(self, capture=UPDATE_DELAY, landing=UPDATE_DELAY, eco=False, guard_off=False):
+        super().__init__(eco=eco, guard_off=guard_off)
+        self.capture, self.landing = capture, max(capture, landing)
+        self.due = {}
+
+    def clock_edge(self, edge, inputs):
+        self.edge = edge
+        super().clock_edge(edge, inputs)
+        for lane in self.lanes:
+            step = self.due.pop((lane.index, edge), None)
+            if step == "capture":
+                self.capture_loads(lane)
+            elif step == "landing":
+                self.land_loads(lane)
+
+    def boundary_templates(self, lane):
+        for local, address in lane.loaded.items():
+            lane.store[address] = lane.running[local]
+        lane.loaded = {}
+        boundary = self.edge - UPDATE_DELAY
+        self.due[lane.index, boundary + self.capture] = "capture"
+        if self.capture == UPDATE_DELAY:
+            self.capture_loads(lane)
+            del self.due[lane.index, self.edge]
+
+    def capture_loads(self, lane):
+        for local in range(LANE_GROUPS):
+            group = self.groups[lane.index * LANE_GROUPS + local]
+            if group.state == RESUME:
+                lane.loaded[local] = store_address(local, group.slot, group.phase)
+        boundary = self.edge - self.capture
+        if self.landing == self.capture:
+            self.land_loads(lane)
+        else:
+            self.due[lane.index, boundary + self.landing] = "landing"
+
+    def land_loads(self, lane):
+        for local in range(LANE_GROUPS):
+            address = lane.loaded.get(local)
+            lane.running[local] = lane.store[address] if address is not None else 0
+
+
+def store_section(case, probe_gap=GAP_CYCLES):
+    """Two passes of staggered restarts on every lane, so that each group reloads templates that it wrote back, then
+    a frame with all eight groups of each lane in RESUME followed by the next frame at the earliest start, and
+    strobes at edges F + 4 to F + 9 of two boundaries."""
+    asleep = sleep_edge(case)
+    cycle = case.advance_to(max(case.cursor, asleep) + 60)
+
+    # Give every group B = 0 and steps 1 to 3
+    for site in range(32):
+        case.command(site, data_word(step=1 + site % 3, blank=0), cycle=cycle)
+        cycle += 40
+    case.advance_to(cycle + 40)
+
+    # Restart group g of every lane before frame g, first to write the templates and then to read them back
+    frames = {}
+    for first_pass, count in ((True, STORE_FIRST_PASS), (False, STORE_PROBE_FRAME + 3)):
+        for index in range(count):
+            if index < LANE_GROUPS:
+                for lane in range(LANES):
+                    case.strobe(site=LANE_GROUPS * lane + index, slot=STORE_SLOTS[index], cycle=case.cursor - 20 + lane)
+            start = case.cursor
+            spans = case.frame(samples=STORE_SAMPLES)
+            if not first_pass:
+                frames[index] = (start, spans)
+            gap = probe_gap if not first_pass and index == STORE_PROBE_FRAME else STORE_GAP
+            case.advance_to(case.cursor + gap)
+        case.advance_to(case.cursor + 20)
+
+    # Strobe one RESUME group of a lane at each edge from F + 4 to F + 9
+    case.store_strobes = []
+    for lane, local, offset in STORE_STROBES:
+        index = STORE_PROBE_FRAME + 1 + (offset >= 8)
+        boundary = frames[index][1][lane][1] + END_EMPTY_CYCLES
+        case.strobe(site=LANE_GROUPS * lane + local, slot=(STORE_SLOTS[local] + 3) % 8, cycle=boundary + offset)
+        case.store_strobes.append((LANE_GROUPS * lane + local, boundary + offset, offset))
+    case.advance_to(case.cursor + STORE_GAP)
+    case.frame(samples=STORE_SAMPLES)
+    case.advance_to(case.cursor + STORE_GAP)
+    case.frame(samples=STORE_SAMPLES)
+    probe_start, probe_spans = frames[STORE_PROBE_FRAME]
+    case.store_loads = frames[STORE_PROBE_FRAME + 1][0]
+    strobed = ", ".join(f"group {site} at F + {offset}" for site, _, offset in case.store_strobes)
+    return (f"A last part runs the template store hard. Every group gets B = 0, and group g of every lane is "
+            f"restarted before the g-th of twelve frames of twelve samples on slot {', '.join(map(str, STORE_SLOTS))} "
+            f"for g = 0 to 7, and then again on the same slots, so that each reloads templates that it wrote back. "
+            f"In the frame from cycle {probe_start:,} all eight groups of every lane run RESUME with phases 8 down to 1, "
+            f"so its boundary writes back eight templates and loads eight, and the next frame starts 32 empty cycles "
+            f"after its last sample, at cycle {case.store_loads:,}, the earliest start that the gap rule accepts, "
+            f"where the first samples need the loaded templates. Strobes for groups in RESUME then fall at the "
+            f"boundaries of the next two frames: {strobed}. The strobe at F + 4 takes effect with the tracker "
+            f"update and keeps its group from being loaded, and the later ones come after the capture, so the next "
+            f"frame shows the loaded templates of groups frozen in it.")
+
+
+def check_store(case, result):
+    stimulus = case.stimulus()
+    writes = [(write.cycle, write.packet.address, write.packet.data) for write in result.writes]
+    reference = model_trace(case, stimulus, writes)
+    if reference != result.expect:
+        raise CaseError(f"{case.name}: the model replayed from the writes differs from the first expectation")
+    log = StoreLog(case.eco, case.guard_off)
+    model_trace(case, stimulus, writes, log)
+    words = [Inputs.from_word(word) for word in stimulus]
+    level = {"eco": case.eco, "guard_off": case.guard_off}
+
+    # Find eight write-backs and eight loads of distinct slots and phases before the earliest accepted start
+    start = case.store_loads
+    for lane in range(LANES):
+        last = max(edge for edge in range(start) if words[edge].valid[lane])
+        boundary = last + END_EMPTY_CYCLES
+        entry = log.boundaries.get((lane, boundary))
+        if entry is None:
+            raise CaseError(f"{case.name}: lane {lane} has no boundary at edge {boundary}")
+        states = entry["states"]
+        if len(entry["written"]) != LANE_GROUPS or len(entry["loaded"]) != LANE_GROUPS or \
+                any(state != RESUME for state, _, _ in states) or \
+                len({slot for _, slot, _ in states}) != LANE_GROUPS or \
+                len({phase for _, _, phase in states}) != LANE_GROUPS:
+            raise CaseError(f"{case.name}: lane {lane}'s boundary at F = {boundary} writes back "
+                            f"{len(entry['written'])} and loads {len(entry['loaded'])} groups, not eight of eight "
+                            f"distinct slots and phases in RESUME")
+        if 0 in entry["values"]:
+            raise CaseError(f"{case.name}: lane {lane} loads a zero template at F = {boundary}")
+        if any(words[edge].valid[lane] for edge in range(last + 1, start)) or start - last - 1 != GAP_CYCLES:
+            raise CaseError(f"{case.name}: lane {lane}'s next frame at cycle {start} does not follow exactly "
+                            f"{GAP_CYCLES} empty cycles")
+        first = log.processed.get((lane, start))
+        if first is None or first[1] != RESUME or first[2] != entry["values"][first[0]]:
+            raise CaseError(f"{case.name}: lane {lane}'s first sample at cycle {start} does not run RESUME on its "
+                            f"loaded template")
+    if model_trace(case, stimulus, writes, LateStore(landing=LATE_LOAD_EDGE, **level)) == reference:
+        raise CaseError(f"{case.name}: loads that land at F + {LATE_LOAD_EDGE} leave no trace")
+    print(f"{case.name}:   every lane writes back and loads eight templates of distinct slots and phases at "
+          f"F = {start - GAP_CYCLES - 1 + END_EMPTY_CYCLES:,}, its next frame starts at F + "
+          f"{GAP_CYCLES + 1 - END_EMPTY_CYCLES} on the loaded templates, and loads that land at "
+          f"F + {LATE_LOAD_EDGE} show")
+
+    # Hold each strobe to its edge, a RESUME group that it freezes, and a trace of its own
+    offsets = set()
+    for site, cycle, offset in case.store_strobes:
+        lane, local = divmod(site, LANE_GROUPS)
+        boundary = cycle - offset
+        if (lane, boundary) not in log.boundaries:
+            raise CaseError(f"{case.name}: the strobe of group {site} at cycle {cycle} is not at F + {offset}")
+        found = [entry for entry in log.transitions if entry[0] == cycle + STROBE_DELAY and entry[1] == site]
+        if [entry[2:] for entry in found] != [(RESUME, FREEZE)]:
+            raise CaseError(f"{case.name}: the strobe of group {site} at cycle {cycle} does not move it from RESUME "
+                            f"to FREEZE")
+        loaded = log.boundaries[lane, boundary]["loaded"]
+        if (local in loaded) != (offset > 4):
+            raise CaseError(f"{case.name}: group {site} strobed at F + {offset} is "
+                            f"{'' if local in loaded else 'not '}loaded")
+        if offset > 4 and log.boundaries[lane, boundary]["values"][local] == 0:
+            raise CaseError(f"{case.name}: group {site} strobed at F + {offset} loads a zero template")
+        if model_trace(case, without(stimulus, cycle, strobe=0), writes) == reference:
+            raise CaseError(f"{case.name}: the strobe of group {site} at F + {offset} leaves no trace")
+        offsets.add(offset)
+    if offsets != set(range(4, 10)):
+        raise CaseError(f"{case.name}: strobes at F + {sorted(offsets)}, not at F + 4 to F + 9")
+    for step in LATE_CAPTURE_STEPS:
+        if model_trace(case, stimulus, writes, LateStore(capture=step, **level)) == reference:
+            raise CaseError(f"{case.name}: a capture at step {step} leaves no trace")
+    print(f"{case.name}:   strobes at F + 4 to F + 9 each freeze a RESUME group and show, and a capture at step "
+          f"{' or '.join(map(str, LATE_CAPTURE_STEPS))} shows")
+
+
+class EarlyClear(HermippeModel):
+    """The model with every SRAM clear one edge shorter."""
+
+    def ingest(self, lane, edge, inputs):
+        if edge == self.release + self.clear_cycles - 1:
+            self.release -= 1
+            super().ingest(lane, edge, inputs)
+            self.release += 1
+            return
+        super().ingest(lane, edge, inputs)
+
+
+def check_clear_ends(case, result):
+    # A sample in the last cycle of each probed clear and one at clear_done, both ending the clear at their edges
+    stimulus = case.stimulus()
+    words = [Inputs.from_word(word) for word in stimulus]
+    if isinstance(case, ResetCase):
+        writes = list(case.model_writes)
+    else:
+        writes = [(write.cycle, write.packet.address, write.packet.data) for write in result.writes]
+    reference = model_trace(case, stimulus, writes)
+    ends = [key + clear_cycles() for kind, key, _ in case.sleep_probes if kind == "clear"]
+    if not ends:
+        raise CaseError(f"{case.name}: no clear is probed")
+    for end in ends:
+        if not any(words[end - 1].valid[lane] and words[end].valid[lane] for lane in range(LANES)):
+            raise CaseError(f"{case.name}: no lane offers samples at cycles {end - 1} and {end}")
+    for model, how in ((LateClear(case.eco, case.guard_off), "longer"),
+                       (EarlyClear(case.eco, case.guard_off), "shorter")):
+        if model_trace(case, stimulus, writes, model) == reference:
+            raise CaseError(f"{case.name}: a clear one edge {how} leaves no trace")
+    print(f"{case.name}:   samples in the last cycle of the clear and at clear_done (cycle"
+          f"{'s' if len(ends) > 1 else ''} {', '.join(f'{end:,}' for end in ends)}), and a clear one edge longer "
+          f"or shorter shows")
+
+
+def one_k(lp_name, extra=None, clear_probe=False):
+    """The derivative's case of a low-power intent: the low-power case with every clear stretched, and the
+    expectations of the model at 1,024 words."""
+    if CLEAR_WORDS != 512:
+        raise CaseError("the derivative's cases are made from the low-power cases at a clear of 512 words")
+    case = LP_BUILDERS[lp_name]()
+    name = lp_name.replace("_lp", "_1k")
+    case.name = name
+    case.stretched_from = lp_name
+    case.lp_length = case.length
+    stretch = stretch_case(case)
+    case.stretch = stretch
+    case.clear_words = ONE_K_WORDS
+    if hasattr(case, "stimulus_of"):
+        del case.stimulus_of
+    moved = ", ".join(f"{point:,}" for point in stretch.points)
+    sections = [f"This is the one-macro derivative's run of the intent of {lp_name}, whose SRAM clear writes "
+                f"{ONE_K_WORDS:,} words, so clear_done rises at R + {ONE_K_WORDS + CLEAR_TAIL:,}. It runs the stimulus "
+                f"and commands of {lp_name} with {CLEAR_STRETCH} empty cycles added inside each clear (at cycle "
+                f"{moved}), the clear's 512 more cycles and 88 that keep the link clock's phase to clk, so every cycle "
+                f"named above from there on lies {CLEAR_STRETCH} cycles later for each clear before it."]
+    if clear_probe:
+        sections.append("Its burst across the end of each clear puts a sample in the last cycle of the clear, the one "
+                        "before clear_done is seen, and the next at clear_done, so a clear one edge longer or shorter "
+                        "shows.")
+    with casegen.clear_of(ONE_K_WORDS):
+        if extra:
+            case.length = None
+            sections.append(extra(case))
+            case.finish(tail=60)
+        case.clear_probe = clear_probe
+        stimulus = case.stimulus()
+    in_clear = samples_in_clear(stimulus, ONE_K_WORDS)
+    case.lp_compare = not in_clear
+    case.description = " ".join([" ".join(case.description.split())] + sections)
+    if lp_name == "workload_lp":
+        case.description += (f" The first sample of {lp_name}, at cycle {FIRST_FRAME}, falls inside this clear, so the "
+                             f"power workload is that of {lp_name} shifted by {CLEAR_STRETCH} cycles.")
+    case.notes = ("Low-power comparison: runs on the low-power level's RTL with the locked testbench.\n"
+                  if case.lp_compare else
+                  f"Low-power comparison: left out, because samples arrive during the derivative's clear (edges R to "
+                  f"R + {ONE_K_WORDS + CLEAR_TAIL - 1:,}, first at cycle {in_clear[0]:,}), which the low-power level "
+                  f"judges from R + {CLEAR_CYCLES}.\n")
+    return case
+
+
+def check_stretch(case):
+    # Hold the run to the low-power case's expectations with the added cycles, where no sample reaches the clear
+    folder = CASES / case.name
+    lp_stimulus, lp_expects = read_expectations(CASES / case.stretched_from)
+    stimulus, expects = read_expectations(folder)
+    stretch = case.stretch
+    prefix = stretch.cycle(len(lp_stimulus) - 1) + 1
+
+    def stretched(words):
+        result = []
+        for cycle, word in enumerate(words):
+            while len(result) < stretch.cycle(cycle):
+                result.append(result[-1])
+            result.append(word)
+        return result
+
+    def idle_inputs(words):
+        result = []
+        for cycle, word in enumerate(words):
+            while len(result) < stretch.cycle(cycle):
+                held = Inputs.from_word(result[-1])
+                held.valid, held.frame_start, held.strobe = [0] * LANES, [0] * LANES, 0
+                result.append(held.word())
+            result.append(word)
+        return result
+
+    if idle_inputs(lp_stimulus) != stimulus[:prefix]:
+        raise CaseError(f"{case.name}: stim.mem is not the stimulus of {case.stretched_from} with the added cycles")
+    lp_clear = samples_in_clear(lp_stimulus, CLEAR_WORDS)
+    one_k_clear = set(samples_in_clear(stimulus[:prefix], ONE_K_WORDS))
+    moved = [edge for edge in range(len(lp_stimulus)) if any(Inputs.from_word(lp_stimulus[edge]).valid)
+             and stretch.cycle(edge) in one_k_clear]
+    if len(moved) != len(lp_clear) or len(expects) != len(lp_expects):
+        print(f"{case.name}: {len(lp_clear)} samples of {case.stretched_from} fall in its clear and "
+              f"{len(moved)} in the derivative's, so the expectations are the model's alone")
+        return
+    for index, (mine, theirs) in enumerate(zip(expects, lp_expects)):
+        if mine[:prefix] != stretched(theirs):
+            cycle = next(k for k, (got, want) in enumerate(zip(mine, stretched(theirs))) if got != want)
+            raise CaseError(f"{case.name}: {casegen.variant_name(index)} differs from that of {case.stretched_from} "
+                            f"with the added cycles at cycle {cycle}")
+    print(f"{case.name}: stimulus and {len(expects)} expectation(s) equal those of {case.stretched_from} with "
+          f"{CLEAR_STRETCH} cycles added in each of {len(stretch.points)} clear(s), up to cycle {prefix:,}")
+
+
+def check_lp_statements(names):
+    # A case runs on the low-power RTL exactly when no sample reaches the derivative's clear
+    for name in names:
+        folder = CASES / name
+        fields = casegen.read_case_text(folder / "case.txt")
+        stimulus, _ = read_expectations(folder)
+        in_clear = samples_in_clear(stimulus, fields["clear_words"])
+        statement = [line for line in (folder / "case.txt").read_text().splitlines()
+                     if line.startswith("Low-power comparison: ")]
+        if len(statement) != 1:
+            raise CaseError(f"{name}: case.txt has {len(statement)} low-power comparison lines, not one")
+        runs = statement[0].startswith("Low-power comparison: runs")
+        if runs == bool(in_clear):
+            raise CaseError(f"{name}: case.txt says it {'runs' if runs else 'is left out'}, but {len(in_clear)} "
+                            f"samples reach the clear")
+        print(f"{name}: {'runs on the low-power RTL' if runs else 'left out'}, {len(in_clear)} samples in the "
+              f"clear of {fields['clear_words']} words")
+
+
+ONE_K_BUILDERS = {
+    "workload_1k": lambda: one_k("workload_lp"),
+    "eco_1k": lambda: one_k("eco_lp"),
+    "guard_1k": lambda: one_k("guard_lp"),
+    "probe_1k": lambda: one_k("probe_lp"),
+    "smoke_1k": lambda: one_k("smoke_lp"),
+    "tracker_1k": lambda: one_k("tracker_lp", extra=store_section),
+    "frames_1k": lambda: one_k("frames_lp", clear_probe=True),
+    "numerics_1k": lambda: one_k("numerics_lp"),
+    "config_1k": lambda: one_k("config_lp"),
+    "parser_1k": lambda: one_k("parser_lp"),
+    "resets_1k": lambda: one_k("resets_lp", clear_probe=True),
+    "gating_1k": lambda: one_k("gating_lp"),
+}
+
+
 BUILDERS = {
     "smoke": smoke,
     "workload": workload,
@@ -3077,6 +3559,7 @@ BUILDERS = {
     "gating": gating,
     **G125_BUILDERS,
     **LP_BUILDERS,
+    **ONE_K_BUILDERS,
 }
 
 
@@ -3247,6 +3730,28 @@ def self_test():
         built(case, check_sleep)
     expect_error("a stray sample of lane 3 in the gap before a lone frame of lane 1", crowded, "not alone")
 
+    # Refuse a store probe whose next frame comes one cycle after the earliest start
+    def late_start():
+        case = sleep_plan(small("late_start", starts=(), **LEVEL_LP))
+        case.clear_words = ONE_K_WORDS
+        case.advance_to(release + ONE_K_WORDS + CLEAR_TAIL)
+        with casegen.clear_of(ONE_K_WORDS):
+            store_section(case, probe_gap=GAP_CYCLES + 1)
+            built(case, check_store)
+    expect_error("a frame 33 empty cycles after the store probe's frame", late_start, "exactly 32 empty cycles")
+
+    # Refuse a clear probe whose burst ends in the last cycle of the clear
+    def short_clear_burst():
+        case = sleep_plan(small("short_clear_burst", starts=(), **LEVEL_LP))
+        case.clear_words = ONE_K_WORDS
+        end = release + ONE_K_WORDS + CLEAR_TAIL
+        for cycle in range(end - 20, end):
+            case.sample(0, cycle)
+        add_probe(case, "clear", release, "clear")
+        with casegen.clear_of(ONE_K_WORDS):
+            built(case, check_clear_ends)
+    expect_error("a burst that ends in the last cycle of the clear", short_clear_burst, "no lane offers samples")
+
     # Refuse lone frames whose gaps all fall short of the gap rule
     def short_gaps():
         case = sleep_plan(small("short_gaps", **LEVEL_LP))
@@ -3258,20 +3763,25 @@ def self_test():
     return failures
 
 
-def build_case(name):
+def build_case(name, cases=CASES):
     print(f"{name}: building")
     case = BUILDERS[name]()
-    result = case.save(CASES / name)
+    with casegen.clear_of(case.clear_words):
+        result = case.save(cases / name)
+        check_built(case, result, cases)
+
+
+def check_built(case, result, cases=CASES):
     if not isinstance(case, ResetCase):
-        check_case(CASES / name, eco=case.eco, guard_off=case.guard_off)
+        check_case(cases / case.name, eco=case.eco, guard_off=case.guard_off)
     if hasattr(case, "probes"):
-        check_probes(case, result)
+        check_probes(case, result, cases)
     if hasattr(case, "landing_guard"):
         check_landing_guard(case, result)
     if hasattr(case, "gap_starts"):
-        check_gap_starts(case)
+        check_gap_starts(case, cases)
     if hasattr(case, "busy_resets"):
-        check_busy_resets(case)
+        check_busy_resets(case, cases)
     if hasattr(case, "stimulus_of"):
         check_same_stimulus(case)
     if hasattr(case, "rail_frame"):
@@ -3293,6 +3803,35 @@ def build_case(name):
         check_other_period(case, result)
     if hasattr(case, "sleep_probes"):
         check_sleep(case, result)
+    if hasattr(case, "stretched_from"):
+        check_stretch(case)
+    if getattr(case, "clear_probe", False):
+        check_clear_ends(case, result)
+    if hasattr(case, "store_strobes"):
+        check_store(case, result)
+
+
+def check_folders(names):
+    # Write each case again in a scratch folder and hold every file to the committed one
+    failed = []
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in names:
+            print(f"{name}: writing again to compare")
+            case = BUILDERS[name]()
+            with casegen.clear_of(case.clear_words):
+                case.save(Path(scratch) / name)
+            committed = CASES / name
+            made = Path(scratch) / name
+            files = sorted({path.name for path in committed.iterdir()} | {path.name for path in made.iterdir()})
+            differing = [file for file in files if not (committed / file).is_file() or not (made / file).is_file()
+                         or (committed / file).read_bytes() != (made / file).read_bytes()]
+            if differing:
+                failed.append(name)
+                print(f"{name}: DIFFERS in {', '.join(differing)}")
+            else:
+                print(f"{name}: all {len(files)} files equal the committed ones")
+    if failed:
+        raise CaseError(f"{len(failed)} of {len(names)} case(s) differ from the committed folders: {', '.join(failed)}")
 
 
 def main():
@@ -3301,6 +3840,10 @@ def main():
     parser.add_argument("--guard-off-base", action="store_true",
                         help="list the base cases that the guard-off level runs with their own expectations")
     parser.add_argument("--self-test", action="store_true", help="show that the checks of the case list can fail")
+    parser.add_argument("--check", action="store_true",
+                        help="write the cases again in a scratch folder and compare them with the committed ones")
+    parser.add_argument("--lp-compare", action="store_true",
+                        help="hold each derivative's case.txt to whether samples reach its clear")
     arguments = parser.parse_args()
     if arguments.self_test:
         return 1 if self_test() else 0
@@ -3311,6 +3854,21 @@ def main():
     unknown = [name for name in names if name not in BUILDERS]
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")
+    if arguments.lp_compare:
+        try:
+            check_lp_statements(names)
+        except CaseError as error:
+            print(f"REFUSED: {error}")
+            return 1
+        return 0
+    if arguments.check:
+        try:
+            check_folders(names)
+        except CaseError as error:
+            print(f"REFUSED: {error}")
+            return 1
+        print(f"checked {len(names)} case(s) against the committed folders")
+        return 0
     for name in names:
         try:
             build_case(name)
