@@ -508,6 +508,7 @@ include scripts/cases_lp.mk
 include scripts/level_1k.mk
 include scripts/bench_1k.mk
 include scripts/cases_1k.mk
+include scripts/gate_activity.mk
 
 .PHONY: meco-rtl meco-synth meco released-eco released-meco meco-final-checks
 
