@@ -166,13 +166,13 @@ final-checks: $(BUILD)/$(FINAL_STAGE)/$(DESIGN).v
 
 
 # Build the base, the ECO revision, the metal-only level, the 125 MHz grade,
-# the two-lane derivative and the low-power level from a clean checkout,
-# hold each to its released layout and committed timing views, then run
-# sign-off and the project's checks on each, the frozen check of the ECO
-# revision's base layers against release 1.5's, the view checks, the
-# post-layout reports against sign-off, the report at the flow platform's
-# library revision and the derivative's flow correlation with it; a failing
-# run lets the others go on, and make fails after
+# the two-lane derivative, the low-power level and the one-macro derivative
+# from a clean checkout, hold each to its released layout and committed
+# timing views, then run sign-off and the project's checks on each, the
+# frozen check of the ECO revision's base layers against release 1.5's, the
+# view checks, the post-layout reports against sign-off, the report at the
+# flow platform's library revision and the derivative's flow correlation
+# with it; a failing run lets the others go on, and make fails after
 SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) route base views-base released-base
@@ -181,6 +181,7 @@ signoff:
 	$(MAKE) level-125-route_eco level-125-gds level-125-base views-$(LEVEL_125) released-$(LEVEL_125)
 	$(MAKE) level-2lane-route_eco level-2lane-gds level-2lane-base views-$(LEVEL_2LANE) released-$(LEVEL_2LANE)
 	$(MAKE) level-lp-route_eco level-lp-gds level-lp-base views-$(LEVEL_LP) released-$(LEVEL_LP)
+	$(MAKE) 1k-rtl 1k-bench level-1k-route_eco level-1k-gds level-1k-base views-$(LEVEL_1K) released-$(LEVEL_1K)
 	status=0; signoff run signoff/hermippe.toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) final-checks || status=1; \
 	signoff run signoff/hermippe.toml -D variant=eco $(SIGNOFF_OPTIONS) || status=$$?; \
@@ -194,9 +195,12 @@ signoff:
 	$(MAKE) 2lane-final-checks || status=1; \
 	signoff run signoff/$(LEVEL_LP).toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) level-lp-final-checks lp-trunk-selftest lp-case-faults lp-case-faults-selftest || status=1; \
+	signoff run signoff/$(LEVEL_1K).toml $(SIGNOFF_OPTIONS) || status=$$?; \
+	$(MAKE) level-1k-final-checks 1k-bench-check 1k-bench-check-selftest 1k-cases-check 1k-model-check 1k-lp-compare \
+		1k-case-faults 1k-case-faults-selftest gate-activity-lp gate-activity-1k gate-activity-selftest || status=1; \
 	$(MAKE) check-views check-views-selftest check-views-spef check-views-spef-selftest || status=1; \
-	$(MAKE) -j2 post-layout post-layout-selftest POST_LAYOUT_LP=1 || status=1; \
-	$(MAKE) -j3 platform-revision platform-revision-selftest POST_LAYOUT_LP=1 || status=1; \
+	$(MAKE) -j2 post-layout post-layout-selftest POST_LAYOUT_LP=1 POST_LAYOUT_1K=1 || status=1; \
+	$(MAKE) -j3 platform-revision platform-revision-selftest POST_LAYOUT_LP=1 POST_LAYOUT_1K=1 || status=1; \
 	$(MAKE) 2lane-correlation || status=1; \
 	exit $$status
 
@@ -279,7 +283,8 @@ function-2lane: meco-rtl
 
 # Everything that runs on each landing
 ci: check-tools signoff-function meco-function function-125 function-2lane function-lp early-lp case-generator-selftest \
-	cases-2lane-check \
+	cases-2lane-check gate-activity-lp gate-activity-selftest function-1k 1k-bench-check 1k-bench-check-selftest \
+	1k-cases-check 1k-model-check \
 	layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest \
 	level-2lane-detail_place 2lane-pin-table-check
 	@echo "ci: all checks passed"
