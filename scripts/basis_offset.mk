@@ -210,9 +210,9 @@ lp-wire-calibration-selftest: $(WIRE_DIR)/probes.txt $(BASIS_DIR)/routed/wires.t
 # LEVEL_1K_BASIS_SIGNOFF names the sign-off run that times the attempt
 # (one with --only slack will do).
 LEVEL_1K_BASIS_SIGNOFF ?= $(BUILD)/signoff/hermippe-1k
+LEVEL_1K_BASIS_VARIABLES = DESIGN=$(LEVEL_1K) BASIS_DIR=$(LEVEL_1K_DIR)/basis_offset \
+	BASIS_ROUTED=$(LEVEL_1K_DIR)/route_eco/$(LEVEL_1K).odb BASIS_GLOBAL=$(LEVEL_1K_DIR)/global_route/$(LEVEL_1K).odb \
+	BASIS_SIGNOFF=$(LEVEL_1K_BASIS_SIGNOFF) BASIS_SETTINGS=$(LEVEL_1K_SETTINGS) BASIS_FILES="$(BASIS_FILES) $(LEVEL_1K_FILES)"
 .PHONY: 1k-basis-offset
 1k-basis-offset:
-	$(MAKE) --no-print-directory lp-basis-offset DESIGN=$(LEVEL_1K) BASIS_DIR=$(LEVEL_1K_DIR)/basis_offset \
-		BASIS_ROUTED=$(LEVEL_1K_DIR)/route_eco/$(LEVEL_1K).odb BASIS_GLOBAL=$(LEVEL_1K_DIR)/global_route/$(LEVEL_1K).odb \
-		BASIS_SIGNOFF=$(LEVEL_1K_BASIS_SIGNOFF) BASIS_SETTINGS=$(LEVEL_1K_SETTINGS) \
-		BASIS_FILES="$(BASIS_FILES) $(LEVEL_1K_FILES)"
+	$(MAKE) --no-print-directory lp-basis-offset $(LEVEL_1K_BASIS_VARIABLES)

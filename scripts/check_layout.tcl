@@ -24,6 +24,13 @@ if {[llength $lanes] == 2} {
     set signal_port_count 137
 }
 
+# A level with the 1024x64 template SRAM has one a lane, in a column with its servo SRAM
+set one_macro [expr {"RM_IHPSG13_1P_1024x64_c2_bm_bist" in $macro_cells}]
+if {$one_macro} {
+    set lane_templates 1
+    set macro_words {eight one}
+}
+
 # Read the placed design
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -128,7 +135,7 @@ foreach lane $lanes {
         && [llength [lindex [array get unit_macros u_servo,$lane] 1]] == 1}]
 }
 verdict [expr {$found && [llength $macros] == $macro_count}] macros \
-    "[llength $macros] macros, [lindex $macro_words 1] template macros and one servo macro in each lane"
+    "[llength $macros] macros, [lindex $macro_words 1] template [expr {$lane_templates == 1 ? "macro" : "macros"}] and one servo macro in each lane"
 if {!$found} {
     puts "Stopped: the rest of the check needs the [lindex $macro_words 0] macros"
     exit 1
@@ -187,6 +194,22 @@ if {[llength $lanes] == 2} {
     verdict [expr {[lindex $ss01 1] >= $halo - 0.01 && [lindex $ss01 1] <= $halo + 2
         && [lindex $ss01 2] + $street <= $notch_x + 0.01 && [lindex $ss01 2] + $street >= $notch_x - 2}] ring \
         [format "servo pair on the south edge, %.2f um from the elbow's street" [expr {$notch_x - $street - [lindex $ss01 2]}]]
+} elseif {$one_macro} {
+    foreach lane $lanes {
+        set column($lane) [pair "lane $lane column" [concat $unit_macros(u_store,$lane) $unit_macros(u_servo,$lane)]]
+    }
+    set pair_boxes [lmap lane $lanes {set column($lane)}]
+    set tt2 $column(2)
+    set tt3 $column(3)
+
+    # Check lanes 1 above 0 in the west leg, lanes 2 and 3 side by side under the notch
+    verdict [expr {[above $column(1) $column(0)] >= $halo - 0.01 && abs([lindex $column(1) 0] - [lindex $column(0) 0]) < 1}] ring \
+        [format "west leg: lane 1's column %.2f um above lane 0's" [above $column(1) $column(0)]]
+    verdict [expr {[lindex $column(0) 2] + $street <= $notch_x + 0.01 && [lindex $column(1) 2] + $street <= $notch_x + 0.01}] ring \
+        "west leg's columns beside the notch, with a street to its west edge"
+    verdict [expr {[lindex $column(2) 0] >= $notch_x + $street - 0.01 && [lindex $column(2) 3] <= $notch_y - $halo + 0.01
+        && [lindex $column(3) 0] >= [lindex $column(2) 2] + $street - 0.01 && [lindex $column(3) 3] <= $notch_y - $halo + 0.01}] ring \
+        "columns of lanes 2 and 3 under the notch, streets between them"
 } else {
     set tt0 [pair TT0 $unit_macros(u_store,0)]
     set tt1 [pair TT1 $unit_macros(u_store,1)]

@@ -85,3 +85,9 @@ route-basis-selftest: route-basis
 		$(call route_basis_compare,$(ROUTE_BASIS_TEST_DIR)/no_group,$(ROUTE_BASIS_TEST_DIR)/no_group/slow/groups.txt),\
 		^FAIL: the global route has no setup endpoint of group lane 2 template loop,a group report without lane 2's loop)
 	@echo "PASS: the comparison stops on a missing database, a missing loop and a missing group"
+
+# Take the one-macro derivative's global route apart in the same way, on
+# its own forecast
+.PHONY: 1k-route-basis
+1k-route-basis:
+	$(MAKE) --no-print-directory route-basis $(LEVEL_1K_BASIS_VARIABLES)
