@@ -30,6 +30,11 @@ foreach inst [$block getInsts] {
 set routed_pins [all_net_pins]
 global_route -start_incremental
 
+# Repair the register skew by a level's own plan, before the timing repairs see the clock
+if {[info exists route_eco_clock_plan]} {
+    source $route_eco_clock_plan
+}
+
 # Size cells on the failing paths, then mend any hold that the sizing broke
 # Sizing alone keeps the nets as routed, so only the resized cells' wires
 # change. The flow's hold margins are spent already: repeating them on

@@ -38,7 +38,7 @@ LEVEL_1K_PINS := flow/levels/$(LEVEL_1K)_pins.txt
 LEVEL_1K_NETLIST := $(LEVEL_1K_DIR)/synth/$(LEVEL_1K).v
 LEVEL_1K_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 LEVEL_1K_FILES = flow/post_layout.tcl flow/timing_match.tcl flow/levels/$(LEVEL_LP)_basis.tcl \
-	flow/levels/$(LEVEL_LP)_wire_rc.tcl flow/levels/$(LEVEL_1K)_tree.tcl scripts/route_basis_wires.tcl \
+	flow/levels/$(LEVEL_LP)_wire_rc.tcl flow/levels/$(LEVEL_1K)_tree.tcl flow/levels/$(LEVEL_1K)_skew.tcl scripts/route_basis_wires.tcl \
 	$(wildcard flow/levels/$(LEVEL_1K)_basis.tcl flow/levels/$(LEVEL_1K)_wire_rc.tcl)
 LEVEL_1K_VARIABLES = DESIGN=$(LEVEL_1K) SYNTH_TOP=$(LEVEL_1K) BUILD=$(LEVEL_1K_DIR) SYNTH_DIR=$(LEVEL_1K_DIR)/synth \
 	SYNTH_NETLIST=$(LEVEL_1K_NETLIST) NETLIST=$(LEVEL_1K_NETLIST) SYNTH_MACROS="$(LEVEL_1K_MACROS)" \

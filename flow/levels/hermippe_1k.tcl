@@ -39,6 +39,10 @@ if {[file exists flow/levels/hermippe_1k_basis.tcl]} {
 set route_eco_setup_margin 0.015
 set route_eco_hold_margin 0.03
 
+# Repair the skew of clk over the registers as well, to 0.03 ns inside the limit of 0.425 ns
+set route_eco_clock_plan flow/levels/hermippe_1k_skew.tcl
+set clock_skew_aim 0.395
+
 # Stop the clock of every unit between frames at one gate beside the clock
 # port, and hang the SRAM branches on the tree below it
 set sleep_gate u_sleep_gate.u_cell
