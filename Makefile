@@ -196,7 +196,7 @@ signoff:
 	signoff run signoff/$(LEVEL_LP).toml $(SIGNOFF_OPTIONS) || status=$$?; \
 	$(MAKE) level-lp-final-checks lp-trunk-selftest lp-case-faults lp-case-faults-selftest || status=1; \
 	signoff run signoff/$(LEVEL_1K).toml $(SIGNOFF_OPTIONS) || status=$$?; \
-	$(MAKE) level-1k-final-checks 1k-bench-check 1k-bench-check-selftest 1k-cases-check 1k-model-check 1k-lp-compare \
+	$(MAKE) level-1k-final-checks 1k-pin-table-check 1k-bench-check 1k-bench-check-selftest 1k-cases-check 1k-model-check 1k-lp-compare \
 		1k-case-faults 1k-case-faults-selftest gate-activity-lp gate-activity-1k gate-activity-selftest || status=1; \
 	$(MAKE) check-views check-views-selftest check-views-spef check-views-spef-selftest || status=1; \
 	$(MAKE) -j2 post-layout post-layout-selftest POST_LAYOUT_LP=1 POST_LAYOUT_1K=1 || status=1; \
