@@ -27,18 +27,18 @@ set_load 0.015 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 
 # Front end, south edge
-set_input_delay -clock clk -max 4.886 [get_ports adc*]
-set_input_delay -clock clk -min 1.292 [get_ports adc*]
-set_output_delay -clock clk -max 2.508 [get_ports dac*]
-set_output_delay -clock clk -min -1.486 [get_ports dac*]
+set_input_delay -clock clk -max 4.892 [get_ports adc*]
+set_input_delay -clock clk -min 1.286 [get_ports adc*]
+set_output_delay -clock clk -max 2.514 [get_ports dac*]
+set_output_delay -clock clk -min -1.492 [get_ports dac*]
 
 # Stimulator
-set_input_delay -clock clk -max 4.486 [get_ports stim*]
-set_input_delay -clock clk -min 1.292 [get_ports stim*]
+set_input_delay -clock clk -max 4.492 [get_ports stim*]
+set_input_delay -clock clk -min 1.286 [get_ports stim*]
 
 # Compression block, west edge
-set_output_delay -clock clk -max 3.308 [get_ports corrected*]
-set_output_delay -clock clk -min -1.486 [get_ports corrected*]
+set_output_delay -clock clk -max 3.314 [get_ports corrected*]
+set_output_delay -clock clk -min -1.492 [get_ports corrected*]
 
 # Downlink command stream
 set_input_delay -clock link_clk -max 25.495 [get_ports cmd*]
@@ -61,10 +61,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
 
 # Scan chains on clk
-set_input_delay -clock clk -max 9.486 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 1.292 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 6.708 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -1.486 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk -max 9.492 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 1.286 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 6.714 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -1.492 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Scan chain on link_clk
 set_input_delay -clock link_clk -max 8.495 [get_ports {scan_in[7]}]
