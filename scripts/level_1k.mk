@@ -127,13 +127,15 @@ LEVEL_1K_FREEZE ?= RTL of commit 90f93eb, layout of run r126
 .PHONY: 1k-frame
 
 # Hold the routed level to the project's own checks: the scan shift and the
-# four-state reset on the level's own tops, the clock tree, the floorplan,
-# the arrival of d, and the always-on trunk with its self-test
+# four-state reset on the level's own tops, the clock tree on the routed
+# wires as sign-off extracts them, the floorplan, the arrival of d, and the
+# always-on trunk with its self-test
 LEVEL_1K_FINAL = $(LEVEL_1K_DIR)/route_eco/$(LEVEL_1K)
 .PHONY: level-1k-final-checks
 level-1k-final-checks: $(LEVEL_1K_RTL)
 	$(MAKE) --no-print-directory own-checks-1k ONE_K_STAGE=route_eco
-	$(MAKE) --no-print-directory $(LEVEL_1K_VARIABLES) check-clock check-clock-selftest CHECK_DATABASE=$(LEVEL_1K_FINAL).odb
+	$(MAKE) --no-print-directory $(LEVEL_1K_VARIABLES) check-clock check-clock-selftest CHECK_DATABASE=$(LEVEL_1K_FINAL).odb \
+		CLOCK_SPEF=$(LEVEL_1K_FINAL).slow.spef
 	$(MAKE) --no-print-directory $(LEVEL_1K_VARIABLES) check-layout LAYOUT_STAGE=route_eco
 	$(MAKE) --no-print-directory $(LEVEL_1K_VARIABLES) check-error-arrival check-error-arrival-selftest ERROR_STAGE=route_eco
 	$(MAKE) --no-print-directory 1k-trunk 1k-trunk-selftest
