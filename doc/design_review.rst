@@ -37,7 +37,11 @@ received (A1), and the plan of release 1.7, a low-power level that sleeps
 between frames, was read against the requirements, the specification's
 sections on frames, the boundary sequence, the tracker, clock gating and
 clocking, the RTL of the ingest, tracker, bridge, register file, store and
-servo, and the power tables of releases 1.1 and 1.6 (C1 to C5).
+servo, and the power tables of releases 1.1 and 1.6 (C1 to C5). Release
+1.7 was read as received (I1 to I3), and the plan of release 1.8, a
+derivative of the low-power level with one 1024x64 template SRAM a lane, was
+read against the low-power level's specification, RTL, floorplan, power
+tables and bench (J1 to J4).
 
 The last column names the bench run, check or report that covers each
 finding. An item marked planned does not exist yet or has not been run. An
@@ -946,6 +950,126 @@ commit that marked it.
        frame (``tracker_lp`` through three), equal to the metal-only RTL's
        traces. ``make lp-case-faults``: the strobe wake one edge late fails
        all 12 cases.
+   * - I1
+     - The low-power level's always-on tree drew 0.313 mW against the
+       0.2 mW planned (runs r115 and r118). Its trunk of 28 buffers drew
+       0.274 mW to clock 24 flip-flops, five port gates and the sleep gate,
+       because it was delayed to the gated tree's insertion delay of 2.26
+       to 2.47 ns, of which about 1 ns is the lead of the SRAM branches.
+     - medium
+     - The derivative's tree gives the trunk its delay with the fewest
+       cells, one delay line at the root and a star to the port gates and
+       the free flip-flops (``flow/levels/hermippe_1k_tree.tcl``). The
+       gated tree's insertion delay is left as the tree builder makes it.
+       Its SRAM branches lead their registers by 0.9 to 1.2 ns, so it
+       stands 0.4 to 0.7 ns above what the lead of 0.5 ns needs, and
+       shortening it stays open.
+     - The always-on tree's row in the derivative's power table (``make
+       1k-power-table``, run r132): 0.228 mW against the budget of
+       0.2 mW, missed by 0.028 mW. The trunk of ``clk``, 17 cells, draws
+       0.174 mW, of which 0.103 mW is the three star drivers' wires to the
+       port gates and flip-flops across the die, and the ``link_clk`` tree
+       0.051 mW. On sign-off's extraction the registers' insertion delay
+       is 2.207 to 2.615 ns, with SRAM leads of 0.898 to 1.193 ns (clock
+       check, run r133).
+   * - I2
+     - The low-power level's global route read lane 2's loop 0.547 ns below
+       sign-off (run r116), so the level's timing before detailed routing
+       could not judge the loop.
+     - low
+     - The offset was taken apart path by path on that layout: +0.034 ns
+       from the clock nets, which the estimate makes 14% heavier than the
+       extraction, +0.284 ns from 21 late nets that the timing-driven router
+       drew on Metal1 and Metal2 where their guides lay higher, and
+       +0.230 ns from the other 1,021 late nets. The derivative's global
+       route reports with the capacitance of clock nets scaled by 0.879 and
+       of long late nets by 0.903 (``flow/levels/hermippe_1k_basis.tcl``).
+       On the low-power level's own database that puts lane 2's loop
+       0.162 ns from sign-off, and lanes 0, 1 and 3 within 0.15 ns.
+     - The derivative's first routed attempt (``make 1k-basis-offset``
+       and ``make 1k-route-basis``, run r129): the routed layout is within
+       0.006 ns of sign-off. On the global route lanes 0 and 1's loops are
+       within 0.06 ns of the routed layout, but lanes 2 and 3's read 0.339
+       and 0.281 ns low. Their long late nets from the threshold register
+       come out 11 to 19% lighter than estimated, where the forecast
+       assumes 9.7%, so the aim of 0.15 ns is missed for these two lanes
+       (Known limitations).
+   * - I3
+     - No check counted the edges at which a gate is open. The low-power
+       level's survivors 16 and 97 only hold a gate open, which changes no
+       trace, so neither the bench nor sign-off's mutant check can show
+       them.
+     - low
+     - The gate activity check (``make gate-activity-lp``, ``make
+       gate-activity-1k``) counts the open edges of the sleep gate and of
+       each lane gate in RTL simulation of every case, and holds them edge
+       for edge to the model's count from the specification's sleep rules.
+     - ``make gate-activity-selftest``: the check fails on the register
+       file's awake flag stuck at 1 and on lane 3's servo busy term stuck
+       at 1, the faults of mutants 16 and 97, and names the sleep gate and
+       lane 3's gate (run r128).
+   * - J1
+     - A capture of the groups to load at step 10, after the last
+       write-back, would let a strobe sampled at F + 5 to F + 8 change the
+       loads. Lane 0's group 3 in RESUME at slot 2, updated to phase 10 at
+       F + 6 and strobed at F + 6, is captured by the low-power level at
+       F + 7 and loads T(3, 2, 10). A capture at F + 11 sees FREEZE and
+       loads 0, so each of the group's 32 samples in frame N + 1 leaves as
+       (x + 8) >>> 4 instead of (x - T + 8) >>> 4.
+     - high
+     - The capture stays at step 6. Groups 0 to 3, whose write-backs are
+       issued by then, go straight into the frame set, and groups 4 to 7
+       into a next set, which the frame set takes at step 10 with group 7's
+       write-back command.
+     - ``tracker_1k``, with strobes for groups in RESUME at each edge from
+       F + 4 to F + 9. ``make 1k-case-faults``: ``capture_at_step_10``
+       fails ``tracker_1k`` (run r128).
+   * - J2
+     - The plan sized the box for 53% over the die, not over the project's
+       core, which is the die less its margins and the notch. Over the core,
+       53% needs about 5.40 to 5.49 mm2 of box, not 5.32 mm2, and a ceiling
+       of 5.45 mm2 would have left room for only 6% more cell area.
+     - medium
+     - The floorplan sizes the L over the core (specification, section
+       One-macro derivative), and sign-off's die-area goal for the level
+       is 5.6 mm2.
+     - The layout check's utilization and sign-off's die area on every run
+       (52.7% and 5,417,348 um2, run
+       r132).
+   * - J3
+     - The doubled clear was not priced. With the low-power level's gating,
+       in which every register of the store runs through the clear, it adds
+       about 0.15 mW, which puts the workload at about 2.49 mW against the
+       limit of 2.5 mW.
+     - medium
+     - Each register of the store is gated by what loads it, so only the
+       enable, address, data, mask and count registers, about 45 a lane,
+       run through the clear (48 in the RTL), and the estimate is about
+       2.35 mW.
+     - The first trial after the clock tree, with the workload run on
+       its netlist (``make 1k-trial``, run r130): 2.172 mW, the four
+       stores 0.122 mW against 0.184 mW on the low-power level (run
+       r118). Sign-off's power on every run (2.168 mW, run r132).
+   * - J4
+     - Three of the plan's test statements failed on its own cases. A burst
+       across the end of the clear is taken by the low-power level from
+       R + 520 and by the derivative only from R + 1,032, so it cannot give
+       one trace on both RTLs. The reset top judged 640 edges, about 390
+       short of ``clear_done``. Loads up to 8 edges late would still pass a
+       probe at the earliest start.
+     - medium
+     - The expectations come from the model at a clear of 1,024 words.
+       Only the cases with no sample before R + 1,032 are compared with the
+       low-power RTL, the reset top's checked edges follow the clear
+       (1,152), and the earliest-start probe is seen failing with the
+       first load at F + 32.
+     - The derivative's bench (run r132), ``make
+       1k-bench-check`` and its self-test, ``make 1k-lp-compare`` on ten
+       cases, and ``make 1k-case-faults`` (run r128): ``first_load_f32``
+       fails ``tracker_1k`` at its earliest-start frame. Loads that end
+       at F + 32 with a uniform delay (``loads_end_f32``) fail 9 runs, but
+       because a late load is lost when the lane's clock stops, not
+       through the probe (Known limitations).
 
 Known limitations
 =================
@@ -1147,6 +1271,16 @@ forces an awake term or a gate enable to 1 can survive in a later draw for
 the same reason. No test can show it at the ports, and none is weakened for
 it.
 
+Numbers 16 and 97 are shown by the gate activity check instead, which holds
+the open edges of the sleep gate and of each lane gate to the model's count
+on every case (specification, section One-macro derivative). ``make
+gate-activity-selftest`` plants the register file's awake flag stuck at 1
+and lane 3's servo busy term stuck at 1 in copies of the low-power level's
+RTL, and the check fails on each (run r128). Sign-off's mutant
+check still counts both as survivors, because it runs only the bench.
+Number 6 holds no gate open after the reset, which opens every gate, and
+stays argued as above.
+
 Number 17 of the draw of all modules lets lane 0's quiescence ignore its
 ingest and flags:
 
@@ -1162,3 +1296,41 @@ alone after the block sleeps, and again after 31, 32, 33 and 100 empty
 cycles, and sign-off's mutant check catches the mutant there. ``make
 lp-case-faults`` plants the same fault in every lane and in each lane alone,
 and every plant fails ``frames_lp``.
+
+The one-macro derivative's draws (runs r127 and r132) leave four mutants, each in a
+unit or term that the derivative takes unchanged from the low-power level.
+Numbers 6 and 97 are the low-power level's numbers 6 and 97, number 15
+(``u_sleep.file_awake`` stuck at 1) is its number 16, and number 107
+(``u_bridge.launch`` stuck at 1) is the metal-only level's number 109, with
+the same 8.5 ns core clock and 20 MHz link clock. The arguments above hold
+for each. The gate activity check passes on the derivative's twelve cases
+(``make gate-activity-1k``, run r128), but its self-test plants the two
+gate faults in the low-power level's RTL only. Coverage reaches every line
+and all branches but the hold branch of the clear count (line 81 of the
+derivative's ``template_store.sv``), for the reason given above for the
+two-lane derivative.
+
+Four aims of the derivative are missed and stay open:
+
+* The always-on tree draws 0.228 mW against the 0.2 mW planned (run r132).
+  The trunk of ``clk`` is down from 0.274 to 0.174 mW, but three star
+  drivers at the root still drive wires to the five port gates and 24
+  free flip-flops, which lie near their lanes' pins across the south edge
+  and near the bridge on the west edge, and the ``link_clk`` tree draws
+  0.051 mW. Only moving those sinks or their ports would shorten the
+  wires.
+* On the global route lanes 2 and 3's loops read 0.339 and 0.281 ns below
+  the routed layout (run r129), against the aim of 0.15 ns. The forecast
+  scales long late nets by the low-power level's ratio of 0.903, and on the
+  derivative these nets, which cross from the threshold register to the
+  two lanes under the notch, come out at 0.836 of their estimate.
+* The gated tree's insertion delay, 2.207 to 2.615 ns on sign-off's
+  extraction (run r133), is the tree builder's. Its SRAM branches lead
+  their registers by 0.898 to 1.193 ns, 0.4 to 0.7 ns more than the lead
+  of 0.5 ns needs, and the trunk is delayed to match it.
+* The earliest-start probe judges the first load, not the last. Loads held
+  back uniformly so that the last lands at F + 32 put the first at F + 25,
+  before the frame's first read at F + 31, and fail 9 of the 12 runs only
+  because a late load is lost when the lane's clock stops. The probe is
+  shown failing with the first load at F + 32 and the gates held open
+  (``first_load_f32``, run r128).

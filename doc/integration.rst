@@ -9,8 +9,8 @@ one flat block in IHP SG13G2 with 12 SRAM macros on an L-shaped outline
 around the stimulator's notch, and it runs ``clk`` at 117.6 MHz (8.5 ns) and
 ``link_clk`` at 20 MHz.
 
-The block comes in three revisions, a faster grade, a two-lane derivative
-and a low-power level. The base (``hermippe-base``) is the released one.
+The block comes in three revisions, a faster grade, a two-lane derivative,
+a low-power level and a one-macro derivative of that level. The base (``hermippe-base``) is the released one.
 The ECO revision (``hermippe-eco``) adds the outlier guard to
 it without moving a base cell, so both share the outline, the pins, the
 clock tree and the placement of every base cell. The metal-only revision of
@@ -24,7 +24,10 @@ lanes of 512 channels, ten SRAM macros and an outline and pins of its own
 (see Two-lane derivative). The low-power level of release 1.7
 (``hermippe-lp``) is the metal-only revision's function in the same
 outline and pins, which stops the clock of the whole block between frames
-(see Low-power level). The behaviour at the ports
+(see Low-power level). The one-macro derivative of release 1.8
+(``hermippe-1k``, top ``hermippe_1k``) is the low-power level with one
+1024x64 template SRAM a lane, eight SRAM macros and an outline and pins of
+its own (see One-macro derivative). The behaviour at the ports
 is given in the Hermippe-ASE interface, and the plan behind it in the
 Hermippe-ASE specification.
 
@@ -1182,6 +1185,167 @@ block is quiescent. Sign-off's static drop
 check averages over the workload and does not see the step, and no dynamic
 analysis of it was run. Judge it in your own analysis of the chip's grid,
 with the block's decoupling and the straps that you lay over it.
+
+One-macro derivative
+====================
+
+Release 1.8 delivers ``hermippe-1k``, the low-power level with one template
+SRAM a lane in place of two. Its figures come from the whole sign-off run
+r132 on commit dae5ec5, unless another source is
+named with them. Its top module is ``hermippe_1k``, and every view is named
+after it, so your chip library can hold it beside the four-lane block. It
+keeps the four-lane block's 231 ports, their clocks, budgets and edges, and
+every output takes the value and the cycle that it takes on the low-power
+level, so k = 15 turns the outlier guard off. The one exception is the SRAM
+clear after reset (see Clear after reset below). It runs ``clk`` at
+117.6 MHz (8.5 ns) and ``link_clk`` at 20 MHz.
+
+The derivative is not pin-compatible with the other four-lane levels. Its
+outline and its pin positions are its own, frozen at its RTL freeze in a
+frame of its own that sign-off's frozen check holds, so you must place it
+and route to it from its own abstract. It is a full mask set: every cell,
+wire and macro place and the clock tree are its own. The Hermippe-ASE
+specification gives its store, clear, floorplan and bench in section
+One-macro derivative.
+
+What differs from the low-power level
+-------------------------------------
+
+=============================  ====================================  ====================================
+Item                           Low-power level                       One-macro derivative
+=============================  ====================================  ====================================
+top module, view names         ``hermippe``                          ``hermippe_1k``
+template SRAM                  ``RM_IHPSG13_1P_512x64_c2_bm_bist``   ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+template SRAMs a lane          2                                     1
+SRAM macros                    12                                    8
+SRAM clear after a core reset  512 cycles                            1,024 cycles
+first sample judged            edge R + 520                          edge R + 1,032
+outline, pins and pin order    release 1.0's                         its own
+bounding box                   2,766.72 x 2,067.66 um                2,766.72 x 1,958.04 um
+cells at synthesis             16,015 (run r125)                     15,091 (run r126)
+flip-flops                     3,933 (run r118)                      4,169 (run r126)
+setup, slow corner             +0.451 ns (run r125)                  +0.906 ns
+hold, fast corner              +0.093 ns (run r125)                  +0.092 ns
+power on the workload          2.343 mW (run r125)                   2.168 mW
+=============================  ====================================  ====================================
+
+The offset servo keeps one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` a lane. Your
+merge must hold the 1024x64 macro's layout, which no other level uses.
+
+Sleep and the clear
+-------------------
+
+The derivative sleeps between frames exactly as the low-power level does
+(see Low-power level). ``u_sleep_gate`` beside the ``clk`` pin stops every
+unit while the block is quiescent, it opens at the edge that takes an ADC
+sample, a strobe or a configuration write, and the chip sees no sleep at
+any port.
+
+After each core reset every lane clears the 1,024 words of its template
+SRAM, which takes 1,024 cycles. Samples taken at edges R to R + 1,031 are
+ignored and give no output, and the first sample that the frame rules judge
+is taken at edge R + 1,032 (Hermippe-ASE interface, section Resets). An
+ignored sample restarts the gap count, so the first frame after a reset is
+accepted only when it starts at R + 1,032 or later after 32 empty cycles.
+Strobes are taken from edge R as on the other levels. The sleep gate stays
+open through reset and the whole clear.
+
+Outline and notch
+-----------------
+
+The DEF carries the L as its die area, and the abstract gives it as the
+``OVERLAP`` polygon. Its corners are, in um:
+
+    (0, 0), (2766.72, 0), (2766.72, 918.54), (1017.12, 918.54),
+    (1017.12, 1958.04), (0, 1958.04)
+
+The notch is the north-east rectangle from (1017.12, 918.54) to
+(2766.72, 1958.04), 1,749.60 by 1,039.50 um, the size of the
+four-lane block's. The abstract's ``SIZE`` is the bounding box, 2,766.72 by
+1,958.04 um. Obstructions, pin openings and the layers left to the
+chip follow the rules of Outline and notch.
+
+Each lane's template SRAM stands above its servo SRAM in a column of its
+own (lower-left corners from the routed DEF):
+
+===========================  ===========  ==================================  ===========================
+Macros                       x, um        y, um (template, servo)             Place
+===========================  ===========  ==================================  ===========================
+lane 1                       172.32       1,580.04, 1,391.04                  west leg, at the top
+lane 0                       172.32       1,013.04, 824.04                    west leg, below lane 1
+lane 2                       1,077.12     540.54, 351.54                      below the notch
+lane 3                       1,921.92     540.54, 351.54                      below the notch
+===========================  ===========  ==================================  ===========================
+
+The servo SRAM stands 40.8 um further east than its template SRAM, centred
+under it.
+
+Pins
+----
+
+The 231 signal pins lie on the same edges as the four-lane block's, in
+places of the derivative's own. Each lane's ADC and DAC pins are on the
+south edge, lane 0 furthest west, ``clk`` and ``rst_n`` at the elbow of the
+south edge, the corrected samples, the command stream, ``link_clk``,
+``link_rst_n`` and the scan ports on the west edge, and the stimulator's
+pins on the notch's south and west edges at its inner corner. A pin is a
+rectangle of 0.20 by 0.72 um on Metal2 on the south edges and of 0.72 by
+0.20 um on Metal3 on the west edges, and every pin touches the outline. The
+places come from the level's pin table
+(``flow/levels/hermippe_1k_pins.txt``). ``make 1k-pin-table-check`` finds
+all 231 in the floorplan where the table puts them (run r128), and
+sign-off's frozen check holds them to the level's frame (run r132).
+
+Views
+-----
+
+The derivative delivers the views of every other level, named after its
+top and committed in ``views/hermippe_1k``:
+
+===========================================  ==============================================
+File                                         Content
+===========================================  ==============================================
+``hermippe_1k.lef``                          abstract with the outline, the pins, their
+                                             antenna figures and the obstructions
+``hermippe_1k.CORNER.lib``                   timing model at each corner at the kit's
+                                             library revision 0.1.4
+``hermippe_1k.MODE.CORNER.sdc``              integration constraints of each mode and
+                                             corner at 0.1.4
+``hermippe_1k.rev0_1_3.CORNER.lib``          timing model at each corner at the flow
+                                             platform's revision 0.1.3, on the same wires
+``hermippe_1k.rev0_1_3.MODE.CORNER.sdc``     integration constraints at 0.1.3
+``layout.sha256``, ``timing.sha256``         checksums of the layout and timing views
+===========================================  ==============================================
+
+The Liberty libraries are named ``hermippe_1k_slow``, ``hermippe_1k_typ``
+and ``hermippe_1k_fast``, and ``hermippe_1k_rev0_1_3_slow`` and so on in the
+set at 0.1.3. The large views (``.gds``, ``.def``, ``.odb``, ``.v``,
+``.pg.v`` and ``.CORNER.spef``) are kept as checksums. You build all of
+them into ``build/views/hermippe_1k`` from the routed derivative with::
+
+    make level-1k-route_eco level-1k-gds views-hermippe_1k
+
+``make update-views-1k`` copies the committed timing views into
+``views/hermippe_1k`` after a change of their basis, and sign-off compares
+them with the ones just built, as for the other levels. Read each corner's
+SDC with the model of the same corner. The integration SDC counts each
+budget from the derivative's own clock arrival at a reference register, so
+its input and output delays differ from the low-power level's.
+
+Supplies
+--------
+
+The supply straps follow the four-lane block's rules over the derivative's
+own outline. With the chip's TopMetal2 straps assumed as in Supplies, the
+feed points are those that ``signoff/hermippe_1k.power.toml`` lists, written
+by ``make 1k-power-sources`` from the derivative's own grid. If your grid
+differs, the feed points must be written again for it. With these feed
+points the static drop on the workload at the slow corner is
+0.056% (run r132).
+
+The wake step is a supply event that your grid must carry, as on the
+low-power level (see Low-power level, Supplies), and no dynamic analysis of
+it was run.
 
 Known limitations
 =================

@@ -486,6 +486,12 @@ that the frame rules judge is taken at edge R + 520. The gap rule counts
 empty cycles from edge R, and an ignored sample restarts the count like any
 other sample.
 
+The one-macro derivative (``hermippe_1k``) clears 1,024 template words a
+lane, so its ``clear_done`` rises at edge R + 1,032. Its samples taken at
+edges R to R + 1,031 are ignored, and its first sample that the frame rules
+judge is taken at edge R + 1,032. This is the one change at its ports
+against the low-power level, whose ports are the metal-only revision's.
+
 On the link side, let T be the later rise of the two resets. The parser
 takes every byte sampled at the fifth ``link_clk`` edge after T or later,
 never one sampled at the first or second edge after T, and may or may not

@@ -39,7 +39,9 @@ Wrappers                ``sram_512x64``, ``sram_256x32``,           every macro,
 
 The template engine, template store, offset servo and output stage are
 instantiated once per lane. ``sram_512x32`` serves the servo of a two-lane
-build (512 channels per lane) and is not instantiated at four lanes.
+build (512 channels per lane) and is not instantiated at four lanes. The
+one-macro derivative's store holds one 1024x64 SRAM in the wrapper
+``sram_1024x64`` in place of the two 512x64 (see One-macro derivative).
 
 Number formats
 ==============
@@ -289,8 +291,10 @@ the template that it had reached.
 Template store
 ==============
 
-Each lane keeps a template for every group, slot (8) and phase (64) in two
-512x64 single-port SRAMs. Template (group, slot, phase) lies in macro
+On the four-lane levels up to the low-power level, each lane keeps a
+template for every group, slot (8) and phase (64) in two 512x64 single-port
+SRAMs, and the one-macro derivative keeps them in one 1024x64 SRAM (see
+One-macro derivative). Template (group, slot, phase) lies in macro
 ``group[2]``, at word ``{group[1:0], slot, phase[5:2]}``, in the 16-bit field
 ``phase[1:0]`` (bits 16 f + 15 to 16 f). Writes use the bit mask to change one
 field.
@@ -466,9 +470,12 @@ When ``rst_n`` rises at least a setup time before a ``clk`` edge, the
 synchronizer's stages take the rise at that edge and the next one, and the
 third edge after the rise, called R, is the first that samples the ports and
 the first at which the core's registers change. Strobes are accepted from edge
-R. The lanes then clear every SRAM word to zero, which takes 512 cycles. ADC
-samples taken at edges R to R + 519 are ignored and produce no output, and the
-first sample that is judged by the frame rules is taken at edge R + 520. The
+R. The lanes then clear every SRAM word to zero, which takes 512 cycles on
+the four-lane levels up to the low-power level. ADC samples taken at edges R
+to R + 519 are ignored and produce no output, and the first sample that is
+judged by the frame rules is taken at edge R + 520. The one-macro
+derivative clears 1,024 words and judges samples from edge R + 1,032 (see
+One-macro derivative). The
 gap rule counts from edge R, and an ignored sample restarts the count like any
 other sample. On the link side, let T be the later of the two rises. A byte sampled at the
 fifth ``link_clk`` edge after T or later is taken by the parser, a byte sampled
@@ -1228,7 +1235,8 @@ Sequence step      Action in each of the four macros
 
 The sequence therefore takes the same 24 edges. After reset each lane clears
 all 512 words of its four template macros and of its servo macro in the
-first 512 cycles and takes samples from edge R + 520, as at four lanes.
+first 512 cycles and takes samples from edge R + 520, as the four-lane
+levels up to the low-power level do.
 
 The register file keeps the steps and blank lengths of the 32 groups. The
 gains of lanes 0 and 1 are at 0x20 and 0x21, and 0x22 and 0x23 are reserved
@@ -1616,3 +1624,428 @@ the late reset, because no burst crosses the end of their clear and they
 write every group's step and blank length before their first frame. It also
 plants a lane quiescence that ignores the lane's ingest and flags, in every
 lane and in each lane alone, and every such plant fails ``frames_lp``.
+
+One-macro derivative
+====================
+
+The one-macro derivative ``hermippe-1k`` is the low-power level with one
+template SRAM a lane. Each lane's two 512x64 template macros are replaced by
+one ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um), so the block
+holds eight macros, four 1024x64 and the four 256x32 two-port servo macros,
+instead of twelve. It is laid out in an L of its own around the stimulator's
+unchanged notch. Its top module is ``hermippe_1k``. The RTL is the low-power
+level's with a fourth patch, ``eco/one_macro.patch``, applied after the
+sleep patch. It changes the template store and the servo's clear address,
+adds the wrapper ``sram_1024x64`` and renames the top. ``make 1k-rtl``
+writes it into ``build/hermippe_1k/rtl``, and ``make level-1k-STAGE`` builds
+the level from synthesis up in ``build/hermippe_1k``. The released units and
+the three earlier patches are unchanged, so the six released levels keep
+their layouts.
+
+The derivative has the four-lane block's 231 ports. Every output takes the
+value and the cycle that it takes on the low-power level, with one
+exception: the SRAM clear after reset writes 1,024 words and ends 512 edges
+later (see Clear after reset). The rest of this specification holds for the
+derivative, with the numbers that this section changes.
+
+Template store at one macro
+---------------------------
+
+Each lane keeps its 4,096 templates in one 1024x64 single-port SRAM.
+Template (group, slot, phase) lies at the 10-bit word
+``{group[2:0], slot[2:0], phase[5:2]}`` in the 16-bit field ``phase[1:0]``,
+and writes change one field through the bit mask, as in the two-macro store.
+
+One macro takes one access a cycle, so the boundary sequence issues the
+eight write-backs and the eight loads one group at a time, where the
+two-macro store ran two groups together. The sequence keeps its 24 steps
+and its observable edges (copy at F + 5, tracker update at F + 6, end by
+F + 24). Step s is the cycle after edge F + s, in which ``sequence_step`` is
+s, and a register that the store loads in step s takes its value at edge
+F + s + 1. For group g = 0 to 7:
+
+=============================================  ============  ===============
+Action                                         Step          Edge
+=============================================  ============  ===============
+write-back command of group g                  3 + g         F + 4 + g
+macro write of group g                                       F + 5 + g
+capture of the tracker update                  6             F + 7
+handover of groups 4 to 7 to the frame set     10            F + 11
+load command of group g                        11 + g        F + 12 + g
+macro read of group g                                        F + 13 + g
+read word (``read_word``)                                    F + 14 + g
+field select and field (``read_field``)                      F + 15 + g
+load into the running template of group g      15 + g        F + 16 + g
+=============================================  ============  ===============
+
+The last template is loaded at step 22 (edge F + 23), before the sequence
+ends.
+
+A write-back must use the slot and phase that its group was loaded with
+for the frame that just ended, and a load those fixed by the tracker
+update. The write-backs of groups 4 to 7 come after the capture, so the
+capture writes groups 0 to 3, whose write-backs are issued by then, straight
+into the frame set, and holds groups 4 to 7 in a next set of 40 flip-flops
+(``next_mark``, ``next_slot``, ``next_phase``). The frame set takes them at
+step 10, at the same edge as group 7's write-back command. A group that is
+not marked gets no macro access, and its field and its loaded template are
+0.
+
+The read register ``read_word`` stands at the macro's pins and takes the
+whole 64-bit word. The 16-bit field is selected into ``read_field`` by the
+registered ``field_select`` in the next cycle, so the macro's output drives
+only a register.
+
+The 1024x64 macro's clock-to-output at the slow corner is 7.27 to 7.41 ns,
+against 6.42 to 6.56 ns for the 512x64, so the read path is the store's
+tightest. With ideal clocks at placement it has about 0.25 ns of slack; the
+SRAM branch's lead over its interface registers adds about 0.8 ns once the
+tree is built. Each lane's slack at the slow corner (``make
+1k-lanes-STAGE``):
+
+======  =====================  =====================  ======================
+Lane    Loop, placed / routed  Template read, placed  Template read, routed
+======  =====================  =====================  ======================
+0       1.381 / 1.071 ns       0.252 ns               1.090 ns
+1       1.392 / 1.099 ns       0.261 ns               1.080 ns
+2       1.492 / 1.071 ns       0.263 ns               1.008 ns
+3       1.911 / 1.182 ns       0.264 ns               0.905 ns
+======  =====================  =====================  ======================
+
+The placed figures are the first trial's (run r126), with ideal clocks, and
+the routed ones are on sign-off's extraction (run r131).
+
+The capture stays at step 6, where the two-macro store has it, so a strobe
+changes the loads by the same rule as on the other four-lane levels. A
+strobe sampled at edge F + 4 takes effect at F + 6 and wins over the
+tracker update, so its group is not marked. A strobe sampled at F + 5 or
+later takes effect at F + 7 or later, after the capture, and changes
+neither the write-backs nor the loads of that sequence. Its group's next
+frame is frozen and corrected with the template loaded for it. A capture at
+step 10, which would need no next set, would let a strobe sampled at F + 5
+to F + 8 change the loads.
+
+Clear after reset
+-----------------
+
+The clear writes every word of the 1,024-word macro, with an 11-bit count.
+``clear_done`` rises at edge R + 1,032, as the two-macro store's rises at R
++ 520 after 512 words. ADC samples taken at edges R to R + 1,031 are ignored
+and give no output, and the first sample that the frame rules judge is taken
+at edge R + 1,032. This is the one change at the ports against the low-power
+level. Strobes are still taken from edge R, and the gap rule still counts
+from R.
+
+The servo keeps its clear of 256 words in the first 256 cycles. It takes
+the clear address as ``{|clear_address[9:8], clear_address[7:0]}``, because
+with the plain count its bit 8 would be 0 again in cycles 512 to 767 and
+the servo would clear its words a second time.
+
+The sleep scheme is the low-power level's, unchanged. The awake flags reset
+to 1, and a lane is quiescent only with ``clear_done`` set, so the sleep gate
+and the lane gates stay open through the longer clear without a new term.
+
+Gating of the store
+-------------------
+
+The store's registers are clocked only while they can take a new value.
+Its gates hang on the lane gate, and the two command flags and
+``clear_done`` are on ``core_clk``:
+
+=====================  ==================================  =====  ==============================================
+Gate                   Registers                           Flops  Enable, one cycle ahead of the edge it opens
+=====================  ==================================  =====  ==============================================
+``u_clear_gate``       clear count                         11     ``~clear_done``, or reset
+``u_store_gate``       address, field mask, data, read     34     the clear or the boundary sequence under way
+                       select
+``u_capture_gate``     frame set of groups 0 to 3, next    80     step 6, or reset
+                       set
+``u_handover_gate``    frame set of groups 4 to 7          40     step 10, or reset
+``u_read_gate``        ``read_word``                       64     a read in flight (``|read_select``)
+``u_field_gate``       ``field_select``, ``read_field``    20     steps 13 to 22, or reset
+none (``core_clk``)    SRAM enable and write,              3
+                       ``clear_done``
+SRAM clock             the macro                           macro  the macro's own request (``sram_enable``)
+=====================  ==================================  =====  ==============================================
+
+These are the 252 flip-flops of each lane's store in synthesis (run
+r126). The field gate stays open at step 22, one edge after the
+last field is taken, so that the select and the field are 0 again when the
+sequence ends and the lane may sleep. The running templates' gate opens on a
+load, so at steps 15 to 22.
+
+Through the clear a lane clocks 48 flip-flops of its store: the 34 on the
+store gate, the 11 of the clear count and the 3 on ``core_clk``. The
+low-power level clocks all 193 of its store's flip-flops through its clear.
+The plan priced the doubled clear at about 0.15 mW with the low-power
+level's gating, and at about 45 flip-flops a lane through the clear it
+estimated about 2.35 mW on the workload, against the limit of 2.5 mW.
+Sign-off reads 2.168 mW (run r132).
+
+Floorplan of the derivative
+---------------------------
+
+The derivative keeps the rules of the four-lane floorplan: facing pairs
+around 50 um pin channels that open onto 60 um streets, 40 um halos, and
+release 1.0's notch of 1,749.6 x 1,039.5 um in the north-east, with the
+strobe pins on its edges. Each lane has a column of its own, its template
+macro (R0) above its servo macro (MX) across the pin channel, the servo
+centred under the template.
+
+==========  =========  ==========================================================
+Column      x, um      Place
+==========  =========  ==========================================================
+lane 1      172.32     west leg, 40 um below the north edge
+lane 0      172.32     west leg, 40 um below lane 1's column
+lane 2      1,077.12   under the notch, 40 um below it
+lane 3      1,921.92   under the notch, beside lane 2's column
+==========  =========  ==========================================================
+
+The width follows from the streets. Release 1.0's west band of 112.32 um
+and a street put the west column at x = 172.32 um, and the macro and a
+street put the notch's west edge at 1,017.12 um, each on the site grid of
+the core. The two columns under the notch, with a street on each side and
+one between them, need 2 x 784.48 + 3 x 60 = 1,748.96 um, which the site
+grid rounds up to the notch's 1,749.60 um. The die therefore keeps release
+1.0's width of 2,766.72 um. The 1024x64 macro is as wide as the 512x64.
+
+The height is the lowest on the row grid at which cells and macros fill 53%
+of the core. The core is the die less a margin of 7.68 um (16 sites) on the
+west and east and 7.56 um (two rows) on the south and north, less the
+notch, which is counted whole. For a die of height H,
+
+    core = (2,766.72 - 2 x 7.68) x (H - 2 x 7.56) - 1,749.60 x 1,039.50
+         = 2,751.36 x (H - 15.12) - 1,818,709 um2
+
+and the core must reach (macros + projected cells) / 0.53. The macros take
+4 x 263,946 + 4 x 96,267 = 1,440,851 um2. The projected cells are the
+synthesized netlist with its scan flip-flops, times 1.165, the growth of
+the low-power level from its floorplan (360,811 um2) to its routed design
+(420,371 um2, run r115). They come to 427,519 um2, so the
+core must reach 3,525,226 um2 and the die is 1,958.04 um
+high (run r126). Sized over the die instead of the core,
+the same figures give a box of about 5.32 mm2, which misses 53% over the
+core. Over the range of cell areas that the plan projected, the box comes
+to about 5.40 to 5.49 mm2. Sign-off's die-area goal for the level is
+5.6 mm2, which leaves about 12% more cell area and stays below the
+four-lane box (5,720,636 um2, run r125).
+
+==============================  ===========================================
+Figure                          Value
+==============================  ===========================================
+die polygon (um)                (0, 0), (0, 1958.04),
+                                (1017.12, 1958.04),
+                                (1017.12, 918.54),
+                                (2766.72, 918.54), (2766.72, 0)
+bounding box                    2,766.72 x 1,958.04 um
+                                (5,417,348 um2)
+notch                           1,749.60 x 1,039.50 um
+L-shaped core                   3,526,963 um2
+macros                          1,440,851 um2
+routed cells (20,764)           417,045 um2 (run r131)
+utilization over the L          52.7%
+logic bands                     311.5 um under lanes 2 and 3,
+                                784.0 um under lane 0's column
+==============================  ===========================================
+
+The 231 pins lie on the four-lane block's edges: the ADC and DAC pins of
+each lane on the south edge, lane 0 furthest west, ``clk`` and ``rst_n`` at
+the elbow, the corrected samples, the command stream and the scan ports on
+the west edge, and the strobe pins on the notch's edges. Their places come
+from the level's pin table (``flow/levels/hermippe_1k_pins.txt``). The
+outline, the pins and the pin order are frozen at the level's RTL freeze in
+a frame DEF of its own (``signoff/hermippe_1k_frame.def``, written by
+``make 1k-frame``), which sign-off's frozen check holds on every run.
+
+Clock tree of the derivative
+----------------------------
+
+The derivative takes the low-power level's clock scheme. ``u_sleep_gate``
+stands beside the ``clk`` pin and gates ``clk`` into ``core_clk``, the lane,
+bank and SRAM gates hang below it as in the low-power RTL, and each SRAM's
+branch leaves the tree ahead of its interface registers. The free tree of
+``clk`` reaches only the sleep gate, the five port gates and the 24 free
+flip-flops.
+
+The tree builder delays that free trunk to the gated tree's insertion delay
+with a balanced tree of its own, 25 buffers on this layout, whose cells and
+long wires switch at every edge. The clock tree stage therefore builds it
+again (``flow/levels/hermippe_1k_tree.tcl``): a delay line of four cells at
+the root, one star of ``sg13g2_buf_8`` drivers to the port gates and two to
+buffers beside clusters of free flip-flops. Each sink keeps its arrival
+within 0.03 ns on the fitted wire values, and the trunk has 17 cells with
+the root buffer.
+
+The routed skew over the registers must stay within 0.425 ns on sign-off's
+extraction. The timing ECO tries one size up and one down for each inverter
+and buffer above the late registers, and keeps the single change that
+lowers the skew most, until the skew is within 0.395 ns or no change helps
+(``flow/levels/hermippe_1k_skew.tcl``). On this layout it sized the two
+inverters at the end of lane 1's servo write branch, which runs 770 um back
+down the west leg, from ``sg13g2_inv_1`` to ``sg13g2_inv_2``.
+
+=================================  ===========================================
+Figure (slow corner, run r133)     Value
+=================================  ===========================================
+register insertion delay           2.207 to 2.615 ns
+skew over the registers            0.408 ns, limit 0.425 ns
+SRAM clock pins                    1.220 to 1.415 ns
+SRAM lead over its registers       0.898 to 1.193 ns, limits 0.5 and 1.2 ns
+always-on tree on the workload     0.228 mW, of it the ``clk`` trunk
+                                   0.174 mW and the ``link_clk`` tree
+                                   0.051 mW (run r132)
+=================================  ===========================================
+
+Before the repair the skew was 0.437 ns (run r128). The always-on tree
+misses the plan's 0.2 mW. The three star drivers' wires to the port gates
+and free flip-flops, which lie near their lanes' pins along the south edge
+and near the bridge on the west edge, draw 0.103 mW of it.
+
+Size of the derivative
+----------------------
+
+The plan estimated about 16,400 cells at synthesis. Synthesis of the
+derivative gives 15,091 cells besides its eight macros, of which 4,169 are
+flip-flops and 136 clock gates (run r126), against 16,015 cells
+(run r125), 3,933 flip-flops and 124 clock gates on the low-power level. The
+planned size is therefore corrected here to about 15,100 cells. Each lane's
+store holds 59 more flip-flops:
+
+=======================================  =======
+Registers of a lane's store              Change
+=======================================  =======
+next set of groups 4 to 7                +40
+read word at the macro's pins            +64
+field select                             +4
+clear count, address                     +1, +1
+the second macro's interface             -51
+**total**                                **+59**
+=======================================  =======
+
+Synthesis comes out below the plan, because each lane has one read path, an
+8:1 selection of the group's entry into one macro's command registers, where
+the low-power level had one for each macro, and because the capture sets
+load through their own clock gates, without enable multiplexers. Each lane
+has three more clock gates: the capture, handover, read and field gates,
+less the second macro's gate.
+
+The routed design holds 20,764 cells and 417,045 um2 of
+cells, with scan, the clock tree, repair and spares (run r131).
+
+Bench runs of the derivative
+----------------------------
+
+The locked testbench waits 520 edges for the clear (``CLEAR_EDGES``), so
+the derivative runs copies of the locked tops with their module name and
+the clear changed. ``make 1k-bench`` writes them into
+``build/hermippe_1k/tb``: the testbench with ``CLEAR_EDGES`` = 1032, the
+reset top with 1,152 checked edges, 120 past ``clear_done`` as the locked
+640 are past 520, and the scan-shift top. ``make 1k-bench-check`` holds each
+copy to its locked source line by line, and its self-test requires it to
+fail on a copy with one more changed line and on one that keeps the locked
+clear.
+
+The twelve runs are the low-power level's, made again by the case
+generator at a clear of 1,024 words, with their expectations from the model
+at that clear. Each runs its low-power case's stimulus and commands with
+600 empty cycles added inside each clear: the clear's 512 more cycles and
+88 that keep the link clock's phase to ``clk`` (600 cycles are 5,100 ns,
+102 link cycles).
+
+=================  ===============  ============================================================
+Run                Intent of        Probes beyond the low-power run
+=================  ===============  ============================================================
+``workload_1k``    ``workload_lp``  none, the power workload 600 cycles later
+``eco_1k``         ``eco_lp``       none
+``guard_1k``       ``guard_lp``     none
+``probe_1k``       ``probe_lp``     none
+``smoke_1k``       ``smoke_lp``     none
+``tracker_1k``     ``tracker_lp``   a frame with all eight groups of every lane in RESUME at
+                                    different slots and phases, followed by the next frame at
+                                    the earliest start that the gap rule accepts, and strobes
+                                    for groups in RESUME at each edge from F + 4 to F + 9
+``frames_1k``      ``frames_lp``    a burst across the end of the clear with a sample in its
+                                    last cycle and the next at ``clear_done``
+``numerics_1k``    ``numerics_lp``  none
+``config_1k``      ``config_lp``    none
+``parser_1k``      ``parser_lp``    none
+``resets_1k``      ``resets_lp``    a burst across the end of a clear, as in ``frames_1k``
+``gating_1k``      ``gating_lp``    none
+=================  ===============  ============================================================
+
+A clear one edge longer or shorter shows in ``frames_1k`` and
+``resets_1k``. Ten runs take no sample before R + 1,032, so they must give
+the same traces on the low-power level's RTL with the locked testbench, and
+``make 1k-lp-compare`` runs them there. ``frames_1k`` and ``resets_1k``
+are left out, because their bursts put samples at edges R + 520 to
+R + 1,031, which the low-power level judges and the derivative ignores.
+Each case's description states whether it is compared and why.
+
+``make 1k-case-faults`` plants three faults of the store's sequence in
+copies of the derivative's RTL, and every run but the listed misses must
+fail on each:
+
+======================  ==========================================  ========================================
+Fault                   Change                                      Result (run r128)
+======================  ==========================================  ========================================
+``capture_at_step_10``  the groups to load are captured at step 10  ``tracker_1k`` fails, 11 listed misses
+``loads_end_f32``       every load held back nine edges, the last   9 runs fail, ``smoke_1k``, ``parser_1k``
+                        reaching the running templates at F + 32    and ``resets_1k`` listed misses
+``first_load_f32``      every load held back sixteen edges, group   ``tracker_1k`` fails at cycle 14,507,
+                        0's reaching the templates at F + 32, with  11 listed misses
+                        the sleep gate and the lane gates held open
+======================  ==========================================  ========================================
+
+Only ``tracker_1k`` strobes a group in RESUME between F + 5 and F + 8, so
+the capture at step 10 shows in that run alone. The loads held back nine
+edges fail most runs for another reason than the earliest start: the lane
+gate closes once the lane is quiescent, and a load that has not landed by
+then is lost. That fault therefore does not show that the earliest-start
+probe judges the loads. With the gates held open every held-back load
+lands, and only the frame that ``tracker_1k`` starts at the earliest edge
+that the ingest accepts (cycle 14,502) reads group 0's template before its
+load, and fails five cycles later. Note that the probe's margin counts from
+the first load: a uniform delay that puts the last load at F + 32 puts the
+first at F + 25, before that frame's first read at F + 31.
+
+Gate activity
+-------------
+
+A gate that is open at more edges than its rule needs changes no register's
+value, so no trace shows it. ``make gate-activity-lp`` and ``make
+gate-activity-1k`` therefore count, in RTL simulation of every run of the
+low-power level and of the derivative, the edges at which the sleep gate
+and each lane gate are open, and hold them edge for edge to the count that
+the model derives from the rules of section Low-power level.
+
+The model steps the reference model through the run's stimulus and writes,
+and sets each term for the cycle after each edge:
+
+================  ==========================================================================
+Term              Set while
+================  ==========================================================================
+lane L awake      a sample is in lane L's port register, its gap count is below 32, its clear
+                  runs (until R plus the clear's words plus 8), a burst is open, its boundary
+                  sequence runs (F + 1 to F + 24 of an owning burst), a copy or update pulse
+                  is due, a sample is in flight or an output owed, or the servo reads or writes
+tracker awake     a strobe is in the strobe register or the decode, or a lane's seen or update
+                  pulse is due
+file awake        a write lands, or a lane's copy pulse is due
+start terms       a sample in a lane's port register, a strobe in the strobe register, a
+                  write that lands
+lane gate L       the sleep gate's terms, and a sample in the port register, a flag, the
+                  clear or the boundary sequence of lane L
+================  ==========================================================================
+
+The awake flags take the unit terms one edge late and are 1 at edge R. The
+sleep gate is open at an edge when an awake flag or a start term is set in
+the cycle before it, and every gate is open in reset and in scan shift.
+Writes land at the edges that the case generator's link rules give, and
+where those rules leave a packet open beside a reset, at the edge seen in
+simulation. The check fails on a count that differs from the model's, on an
+opening off a ``clk`` edge and on an unknown value, and names the first
+differing edge with the model's terms. ``make gate-activity-selftest``
+plants the register file's awake flag stuck at 1 and lane 3's servo busy
+term stuck at 1 in copies of the low-power level's RTL, and requires the
+check to fail on each and to name the sleep gate and lane 3's gate
+(run r128).

@@ -124,3 +124,11 @@ r122,a4e4f1c,signoff,0.070,0.000,0.039,0,0,409539,52.1,"release 1.7 run in the s
 r123,a4e4f1c,signoff,0.090,0.000,0.089,0,0,412787,52.2,"release 1.7 run in the same clone: SIGNOFF PASS hermippe-125 at 0.1.4, layout equal to release 1.6's checksums; power 3.681 mW"
 r124,a4e4f1c,signoff,0.549,0.000,0.043,0,0,336373,52.7,"release 1.7 run in the same clone: SIGNOFF PASS hermippe-2lane at 0.1.4, layout equal to release 1.6's checksums; power 3.533 mW"
 r125,a4e4f1c,signoff,0.451,0.000,0.093,0,0,420371,52.4,"release 1.7 run in the same clone: SIGNOFF PASS hermippe-lp at 0.1.4, layout equal to its committed checksums; 2.343 mW against 2.5 mW, mutants 28/30 and 19/20; views, post-layout (largest 0.014 ns, tolerance 0.02), report at 0.1.3, derivative correlation and lp-case-faults pass; 5004 s for the six levels and every check"
+r126,d3a4ecb,route_eco,0.905,0.000,0.092,0,0,417042,52.7,"one-macro derivative's first routed attempt, from synthesis (15091 cells, 4169 flip-flops, 136 gates) through the timing ECO: outline 2766.72 x 1958.04 um, box 5417348 um2, 52.7% over the L; trunk rebuilt as 16 cells for 25 buffers; 0 overflow at global route, 0 router markers, 65 cells added by the ECO; clk insertion 2.207-2.644 ns on sign-off's extraction; repeated at fa75439 with the same routed DEF"
+r127,fa75439,signoff,0.906,0.000,0.092,0,0,417042,52.7,"whole sign-off with --record: SIGNOFF PASS hermippe-1k on r126's layout, 2.168 mW against 2.5 mW, IR 0.056%, skew 0.383 ns by sign-off's measure, port skew 0.122 ns, mutants 28/30 and 18/20, frozen outline, pins and pin order against the level's frame"
+r128,8faee99,checks,,,,,,,,"checks of r126 and the derivative's RTL: 1k-case-faults (capture_at_step_10 and first_load_f32 fail tracker_1k, loads_end_f32 fails 9 of 12), gate activity on 12+12 cases and its self-test, bench derivation and case checks, 1k-lp-compare on 10 cases, final checks and pin table pass; post-layout clock report FAILS: skew 0.437 ns against 0.425 ns on sign-off's extraction"
+r129,8faee99,timing,0.905,,0.092,,,,,"make 1k-basis-offset on r126 against r127: routed basis within 0.006 ns (PASS at 0.05 ns); make 1k-route-basis: global route with the forecast reads the loops of lanes 0-3 +0.057, -0.035, +0.339, +0.281 ns from the routed layout"
+r130,8faee99,trial,,,,,,,,"trial of the derivative after the clock tree, workload_1k on the cts netlist: 2.172 mW, four stores 0.122 mW; power table of r127: always-on tree 0.228 mW against 0.2 mW planned"
+r131,7f11126,route_eco,0.905,0.000,0.092,0,0,417045,52.7,"second routed attempt: the timing ECO's skew plan sizes two inverters of lane 1's servo write branch from inv_1 to inv_2; clk insertion 2.207-2.615 ns, skew 0.408 ns on sign-off's extraction; same synthesis, placement, tree and global route as r126; frame unchanged"
+r132,dae5ec5,signoff,0.906,0.000,0.092,0,0,417045,52.7,"whole sign-off with --record: SIGNOFF PASS hermippe-1k on r131's layout, 2.168 mW against 2.5 mW, IR 0.056%, skew 0.358 ns by sign-off's measure, port skew 0.122 ns, mutants 28/30 and 18/20, coverage 100% lines and 99.75% branches"
+r133,761dae1,checks,0.905,,0.092,,,,,"checks of r131: level-1k-final-checks with the clock check on sign-off's extraction (skew 0.408 ns), post-layout against r132 (largest 0.006 ns, clock skew 0.408/0.372/0.308 ns at slow/typ/fast), view checks and view SPEFs, report at 0.1.3 and 1k-basis-offset pass"

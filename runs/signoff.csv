@@ -16,6 +16,23 @@ hermippe-125,setup_slack_ns,0.089503
 hermippe-125,synth_cells,16112
 hermippe-125,timed_endpoints,22042
 hermippe-125,wire_length_um,2.11261e+06
+hermippe-1k,bench_cycles,58132
+hermippe-1k,bench_dac_return_ns,2218.5
+hermippe-1k,bench_frame_cycles,256
+hermippe-1k,bench_latency_cycles,5
+hermippe-1k,cell_area_um2,417045
+hermippe-1k,core_area_um2,5.34567e+06
+hermippe-1k,die_area_um2,5.41735e+06
+hermippe-1k,excepted_endpoints,1406
+hermippe-1k,exceptions,10
+hermippe-1k,hold_slack_ns,0.09202
+hermippe-1k,max_delays_ns,8.5
+hermippe-1k,period_ns,8.5
+hermippe-1k,power_mw,2.16809
+hermippe-1k,setup_slack_ns,0.905676
+hermippe-1k,synth_cells,15091
+hermippe-1k,timed_endpoints,21936
+hermippe-1k,wire_length_um,1.70387e+06
 hermippe-2lane,bench_cycles,57444
 hermippe-2lane,bench_dac_return_ns,4394.5
 hermippe-2lane,bench_frame_cycles,512
