@@ -998,7 +998,9 @@ commit that marked it.
      - No check counted the edges at which a gate is open. The low-power
        level's survivors 16 and 97 only hold a gate open, which changes no
        trace, so neither the bench nor sign-off's mutant check can show
-       them.
+       them. The plan calls the first of them number 6, but in the level's
+       draw (run r118) ``u_sleep.file_awake`` stuck at 1 is number 16, and
+       number 6 is lane 2's ``transport_valid`` never reset.
      - low
      - The gate activity check (``make gate-activity-lp``, ``make
        gate-activity-1k``) counts the open edges of the sleep gate and of
@@ -1034,8 +1036,7 @@ commit that marked it.
        One-macro derivative), and sign-off's die-area goal for the level
        is 5.6 mm2.
      - The layout check's utilization and sign-off's die area on every run
-       (52.7% and 5,417,348 um2, run
-       r132).
+       (52.7% and 5,417,348 um2, run r132).
    * - J3
      - The doubled clear was not priced. With the low-power level's gating,
        in which every register of the store runs through the clear, it adds

@@ -132,3 +132,12 @@ r130,8faee99,trial,,,,,,,,"trial of the derivative after the clock tree, workloa
 r131,7f11126,route_eco,0.905,0.000,0.092,0,0,417045,52.7,"second routed attempt: the timing ECO's skew plan sizes two inverters of lane 1's servo write branch from inv_1 to inv_2; clk insertion 2.207-2.615 ns, skew 0.408 ns on sign-off's extraction; same synthesis, placement, tree and global route as r126; frame unchanged"
 r132,dae5ec5,signoff,0.906,0.000,0.092,0,0,417045,52.7,"whole sign-off with --record: SIGNOFF PASS hermippe-1k on r131's layout, 2.168 mW against 2.5 mW, IR 0.056%, skew 0.358 ns by sign-off's measure, port skew 0.122 ns, mutants 28/30 and 18/20, coverage 100% lines and 99.75% branches"
 r133,761dae1,checks,0.905,,0.092,,,,,"checks of r131: level-1k-final-checks with the clock check on sign-off's extraction (skew 0.408 ns), post-layout against r132 (largest 0.006 ns, clock skew 0.408/0.372/0.308 ns at slow/typ/fast), view checks and view SPEFs, report at 0.1.3 and 1k-basis-offset pass"
+r134,dae5ec5,drc,,,,,0,,,"kit's extra DRC rules on the GDS of r131 (make extra-drc-1k): 862 rules, 0 markers, 1150 s"
+r135,cf41d09,signoff,0.312,0.000,0.045,0,0,407349,52.1,"release 1.8 run in a clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-base at 0.1.4, layout equal to release 1.7's checksums; power 3.482 mW"
+r136,cf41d09,signoff,0.119,0.000,0.039,0,0,409539,52.1,"release 1.8 run in the same clone: SIGNOFF PASS hermippe-eco at 0.1.4, layout equal to release 1.7's checksums; power 3.522 mW"
+r137,cf41d09,frozen,,,,,,,,"release 1.8 run in the same clone: frozen-only run of signoff/eco_base_layers.toml, 0 changes of base layers, clock tree, pins, pin order and outline against release 1.5's ECO DEF"
+r138,cf41d09,signoff,0.070,0.000,0.039,0,0,409539,52.1,"release 1.8 run in the same clone: SIGNOFF PASS hermippe-meco at 0.1.4, layout equal to release 1.7's checksums; power 3.522 mW"
+r139,cf41d09,signoff,0.090,0.000,0.089,0,0,412787,52.2,"release 1.8 run in the same clone: SIGNOFF PASS hermippe-125 at 0.1.4, layout equal to release 1.7's checksums; power 3.681 mW"
+r140,cf41d09,signoff,0.549,0.000,0.043,0,0,336373,52.7,"release 1.8 run in the same clone: SIGNOFF PASS hermippe-2lane at 0.1.4, layout equal to release 1.7's checksums; power 3.533 mW"
+r141,cf41d09,signoff,0.451,0.000,0.093,0,0,420371,52.4,"release 1.8 run in the same clone: SIGNOFF PASS hermippe-lp at 0.1.4, layout equal to release 1.7's checksums; 2.343 mW; lp-case-faults pass"
+r142,cf41d09,signoff,0.906,0.000,0.092,0,0,417045,52.7,"release 1.8 run in the same clone: SIGNOFF PASS hermippe-1k at 0.1.4, layout equal to its committed checksums; 2.168 mW against 2.5 mW, mutants 28/30 and 18/20; final checks, 1k-case-faults, gate activity, views, post-layout (largest 0.014 ns, tolerance 0.02), report at 0.1.3 and derivative correlation pass; 5768 s for the seven levels and every check"
