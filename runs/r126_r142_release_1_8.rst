@@ -255,6 +255,26 @@ derivative's correlation passed. The derivative's mutant check caught 28 of
 30 and 18 of 20, and its survivors are numbers 6, 15, 97 and 107, which the
 design review argues.
 
+Repeat of the release run
+-------------------------
+
+The build machine was replaced after the release run. On the replacement,
+``make signoff SIGNOFF_OPTIONS=--release`` ran again on commit 20a8a50,
+whose changes since cf41d09 are documents, the runs record and the tools
+notes, in a clean clone beside the lock folder with an empty build folder.
+It ended with exit status 0 after 10,149 s on this machine's 15 cores.
+Every level ended in SIGNOFF PASS with 32 checks: r143 ``hermippe-base``,
+r144 ``hermippe-eco``, r146 ``hermippe-meco``, r147 ``hermippe-125``,
+r148 ``hermippe-2lane``, r149 ``hermippe-lp`` and r150 ``hermippe-1k``.
+Run r145 was the frozen-only run of the ECO base layers. The excerpts
+``runs/signoff_r143.txt`` to ``runs/signoff_r150.txt`` hold the same check
+lines and figures as r135 to r142, and differ only in the order in which
+checks finished and in their times. Every layout and timing view was again
+rebuilt equal to its checksums, and every project check and self-test
+passed. The post-layout digest ``runs/post_layout_r143_r150.txt`` equals
+r135 to r142's below its first line. ``.ci/run`` passed on the same commit
+in a clean clone with an empty HOME in 813 s on this machine.
+
 Open and unchecked
 ------------------
 

@@ -141,3 +141,11 @@ r139,cf41d09,signoff,0.090,0.000,0.089,0,0,412787,52.2,"release 1.8 run in the s
 r140,cf41d09,signoff,0.549,0.000,0.043,0,0,336373,52.7,"release 1.8 run in the same clone: SIGNOFF PASS hermippe-2lane at 0.1.4, layout equal to release 1.7's checksums; power 3.533 mW"
 r141,cf41d09,signoff,0.451,0.000,0.093,0,0,420371,52.4,"release 1.8 run in the same clone: SIGNOFF PASS hermippe-lp at 0.1.4, layout equal to release 1.7's checksums; 2.343 mW; lp-case-faults pass"
 r142,cf41d09,signoff,0.906,0.000,0.092,0,0,417045,52.7,"release 1.8 run in the same clone: SIGNOFF PASS hermippe-1k at 0.1.4, layout equal to its committed checksums; 2.168 mW against 2.5 mW, mutants 28/30 and 18/20; final checks, 1k-case-faults, gate activity, views, post-layout (largest 0.014 ns, tolerance 0.02), report at 0.1.3 and derivative correlation pass; 5768 s for the seven levels and every check"
+r143,20a8a50,signoff,0.312,0.000,0.045,0,0,407349,52.1,"repeat of the release 1.8 run on a replaced machine, clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-base at 0.1.4, figures and layout checksums equal to the release run's; power 3.482 mW"
+r144,20a8a50,signoff,0.119,0.000,0.039,0,0,409539,52.1,"repeat of the release 1.8 run on a replaced machine, clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-eco at 0.1.4, figures and layout checksums equal to the release run's; power 3.522 mW"
+r145,20a8a50,frozen,,,,,,,,"repeat of the release 1.8 run on a replaced machine: frozen-only run of signoff/eco_base_layers.toml, 0 changes against release 1.5's ECO DEF, as r137"
+r146,20a8a50,signoff,0.070,0.000,0.039,0,0,409539,52.1,"repeat of the release 1.8 run on a replaced machine, clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-meco at 0.1.4, figures and layout checksums equal to the release run's; power 3.522 mW"
+r147,20a8a50,signoff,0.090,0.000,0.089,0,0,412787,52.2,"repeat of the release 1.8 run on a replaced machine, clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-125 at 0.1.4, figures and layout checksums equal to the release run's; power 3.681 mW"
+r148,20a8a50,signoff,0.549,0.000,0.043,0,0,336373,52.7,"repeat of the release 1.8 run on a replaced machine, clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-2lane at 0.1.4, figures and layout checksums equal to the release run's; power 3.533 mW"
+r149,20a8a50,signoff,0.451,0.000,0.093,0,0,420371,52.4,"repeat of the release 1.8 run on a replaced machine, clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-lp at 0.1.4, figures and layout checksums equal to the release run's; 2.343 mW; lp-case-faults pass"
+r150,20a8a50,signoff,0.906,0.000,0.092,0,0,417045,52.7,"repeat of the release 1.8 run on a replaced machine, clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-1k at 0.1.4, figures and layout checksums equal to the release run's; 2.168 mW; 1k-case-faults, gate activity, views and post-layout pass; 10149 s for the seven levels and every check"
