@@ -1075,16 +1075,13 @@ commit that marked it.
 Known limitations
 =================
 
-One hazard of the command stream remains by design and has no test that
-passes for every value. After a link reset in mid-packet the parser sees the
-tail of the cut packet. When that tail holds 0xA5 at the right place, the
-window made of the tail and the head of the next packet passes the CRC-8 by
-chance for 1 in 256 values of the next packet's address, and is then applied
-as a write that was never sent while the next packet is lost. The parser
-cannot tell such a window from a packet without codes reserved in the
-stream. The specification therefore asks for six bytes other than 0xA5 after
-a link reset. The bench run parser checks the specification's rule, not the
-absence of such a match, so it does not show the hazard.
+The parser's chance CRC match has no test that passes for every value. It
+can follow either reset, which can restart the parser in the middle of a
+packet, and any packet received with a byte corrupted, lost or added, as the
+Hermippe-ASE interface, section Packets, states with the six bytes other
+than 0xA5 that the sender sends after either reset. The bench run parser
+checks the framing rule of that section, not the absence of such a match,
+so it does not show the match.
 
 The ECO bench cannot show every decision of the guard. At a step of 1 the
 template moves by one or two codes, within one rounding step of the

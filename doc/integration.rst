@@ -567,8 +567,8 @@ Resets
 
 ``rst_n`` and ``link_rst_n`` are active low, asserted asynchronously and
 released through a two-stage synchronizer of their own clock. Both clocks
-must run while either reset is asserted, because each reset reaches the far
-half of the clock-crossing bridge through that half's clock.
+must run continuously, in and out of reset: each reset reaches the far half
+of the clock-crossing bridge through that half's clock.
 
 ================  ===========  ==============================================
 Reset             Minimum low  Clears
@@ -1350,15 +1350,14 @@ it was run.
 Known limitations
 =================
 
-* After a link reset in mid-packet the parser can take a chance CRC match.
-  The tail of the cut packet and the head of the next one form a window that
-  starts with 0xA5 whenever the tail carries it, and that window passes the
-  CRC-8 for 1 in 256 values of the next packet's address. It is then applied
-  as a write that was never sent, and the next packet is lost. The parser
-  cannot tell such a window from a packet without codes reserved in the
-  stream. You must therefore send at least six bytes other than 0xA5 after
-  a link reset, before the first packet, as the Hermippe-ASE specification
-  asks in its section Packets.
+* The parser can take a chance CRC match wherever the bytes it sees are not
+  whole packets: after either reset, which can restart it in the middle of
+  a packet, and after a packet received with a byte corrupted, lost or
+  added. Such a match passes as a packet, which writes a value that was
+  never sent when its destination byte is 0x3C, and the next packet is
+  lost. No CRC-8 framing without codes reserved in the stream can avoid
+  it. Send at least six bytes other than 0xA5 after either reset, before
+  the first packet, as the Hermippe-ASE interface, section Packets, asks.
 * Sign-off runs the kit's main DRC rules only (590 rules, 0 markers in
   runs r42 and r43), because it leaves the kit's extra rules out in a
   design of over 10,000 cells. ``make extra-drc`` runs the extra rules on

@@ -356,11 +356,16 @@ valid packet whatever its destination, and the count returns to 0, so none
 of its bytes is tested again. A valid packet for 0x3C is a write, and every
 other packet is dropped. There is no read command.
 
-After a link reset the parser can start in the middle of a packet. The
-tail of that packet and the head of the next one can then form a window
-that passes the check by chance (1 in 256 when the tail holds 0xA5), which
-writes a value that was never sent and loses the next packet. Send at least
-six bytes other than 0xA5 after a link reset, before the first packet.
+The parser tests windows on every byte it takes, so a window can pass by
+chance wherever the bytes it sees are not whole packets: after either reset,
+which can restart the parser in the middle of a packet, and after a packet
+received with a byte corrupted, lost or added. When the tail of such a
+packet holds 0xA5, the window that spans its tail and the head of the next
+packet passes the check 1 time in 256. That window is a valid packet, so it
+writes a value that was never sent when its destination byte is 0x3C, and
+in every case the count returns to 0 and the next packet is lost. No CRC-8
+framing without codes reserved in the stream can avoid this. Send at least
+six bytes other than 0xA5 after either reset, before the first packet.
 
 Registers
 ---------
@@ -439,8 +444,8 @@ Resets
 Both resets are active low and asserted asynchronously. Each is released
 through a two-stage synchronizer of its own clock. The bridge between the
 clocks is one reset domain, in which each reset clears its own half at once
-and reaches the other half through that half's clock, so both clocks must
-run while a reset is asserted.
+and reaches the other half through that half's clock. Both clocks must run
+continuously, while a reset is asserted and outside it.
 
 .. list-table::
    :header-rows: 1
@@ -453,8 +458,9 @@ run while a reset is asserted.
    * - ``rst_n`` alone
      - 200 ns
      - at once every core register and output (the ports to 0, the
-       pipelines, the tracker, the register file to its reset values and
-       the bridge's core half), then the bridge's link half within three
+       pipelines, the tracker with every group to IDLE and every running
+       template to 0, the register file to its reset values and the
+       bridge's core half), then the bridge's link half within three
        ``link_clk`` edges, which holds the parser in reset. After the
        release the lanes clear their SRAMs.
      - the parser's state until the bridge's link half is cleared
@@ -469,9 +475,14 @@ run while a reset is asserted.
      - all of the above
      -
 
-A packet in flight at either reset is dropped and never applied later, and
-a link reset during a write leaves the register with either its old value
-or the value that was sent.
+A packet in flight at either reset is dropped and never applied later. The
+parser then starts afresh in the middle of the stream, so the six bytes of
+Packets are needed after either reset. The bridge launches a write two
+``link_clk`` edges (100 ns) after the edge that samples its check byte, and
+the write lands in the register file at the fourth or fifth ``clk`` edge
+after the launch, by 143 ns after the check byte. A link reset that falls
+less than 150 ns after a write's check byte leaves the register with either
+its old value or the value that was sent, and an earlier write has landed.
 
 Release
 -------

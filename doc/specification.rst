@@ -395,14 +395,12 @@ every byte position means that a false lock on data cannot hold the parser
 beyond one window, and the discard after a valid packet means that two valid
 packets cannot overlap.
 
-One hazard remains by design. When the parser starts in the middle of a packet,
-after a link reset, the tail of the cut packet and the head of the next packet
-form windows that start with a sync byte whenever the cut packet's data carry
-one. Such a window passes the CRC by chance, with a probability of 1 in 256, and
-is then applied as a write that was never sent, and the next packet is lost.
-You avoid it by sending at least six bytes that are not 0xA5 (for example
-0x00) after a link reset before the first packet. The parser cannot tell a
-chance match from a packet without reserved codes in the stream.
+Because the test runs on every byte taken, a window can pass by chance
+wherever the bytes are not whole packets: after either reset, which can
+restart the parser in the middle of a packet, and after a packet received
+with a byte corrupted, lost or added. The Hermippe-ASE interface, section
+Packets, gives this chance match, what it writes and loses, and the rule
+that the sender follows after either reset.
 
 Clock crossing
 --------------
@@ -437,7 +435,7 @@ Reset                  Clears                             Leaves
 both                   everything above
 =====================  =================================  =================================
 
-Both clocks must run while either reset is asserted.
+Both clocks must run continuously, while a reset is asserted and outside it.
 
 The bridge is one reset domain. Each reset clears its own half of the bridge
 asynchronously and reaches the other half only through that half's clock
@@ -448,7 +446,10 @@ reach the register file before the synchronized reset blocks it. The held
 address and data have no reset and stay stable while a write completes. The
 parser takes no byte until both halves are out of reset, so a packet in flight
 at either reset is dropped and never applied later, and the register file
-holds either its old value or the value that was sent.
+holds either its old value or the value that was sent. The parser then starts
+afresh in the middle of the stream, so the interface's rule for the bytes
+after a reset (Hermippe-ASE interface, section Packets) holds after either
+reset.
 
 Minimum reset lengths
 ---------------------
