@@ -265,6 +265,36 @@ equiv-placed: $(BUILD)/detail_place/$(DESIGN).v $(SYNTH_NETLIST)
 early: $(BUILD)/detail_place/$(DESIGN).odb
 	signoff run signoff/hermippe.toml --early $(BUILD)/detail_place/$(DESIGN).def
 
+# Judge each other level's constraints in every mode before routing: the
+# two-lane derivative on the DEF that CI places, the others, which CI does
+# not place, on their synthesized netlists, where no taps are judged
+early-eco: eco-synth
+	signoff run signoff/hermippe.toml -D variant=eco --early $(ECO_DIR)/synth/$(DESIGN).v
+
+early-meco: meco-synth
+	signoff run signoff/hermippe.toml -D variant=meco --early $(MECO_DIR)/synth/$(DESIGN).v
+
+early-125:
+	$(MAKE) --no-print-directory level-125-synth
+	signoff run signoff/$(LEVEL_125).toml --early $(LEVEL_125_NETLIST)
+
+early-2lane:
+	$(MAKE) --no-print-directory level-2lane-detail_place
+	signoff run signoff/$(LEVEL_2LANE).toml --early $(LEVEL_2LANE_DIR)/detail_place/$(LEVEL_2LANE).def
+
+early-1k:
+	$(MAKE) --no-print-directory level-1k-synth
+	signoff run signoff/$(LEVEL_1K).toml --early $(LEVEL_1K_NETLIST)
+
+# The early run on all seven levels. The patched RTL and the subtractor that
+# the netlists share are written first, so that the five levels that CI does
+# not place can be synthesized and judged four at a time.
+EARLY_JOBS := 4
+early-levels: early early-2lane eco-rtl meco-rtl lp-rtl 1k-rtl $(SYNTH_PART_NETLISTS)
+	$(MAKE) --no-print-directory -j$(EARLY_JOBS) --output-sync=target early-eco early-meco early-125 early-lp early-1k
+
+.PHONY: early-eco early-meco early-125 early-2lane early-1k early-levels
+
 # Bench, coverage and mutants on the RTL
 signoff-function:
 	signoff run signoff/hermippe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
@@ -282,11 +312,11 @@ function-2lane: meco-rtl
 	signoff run signoff/$(LEVEL_2LANE).toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/function_2lane
 
 # Everything that runs on each landing
-ci: check-tools signoff-function meco-function function-125 function-2lane function-lp early-lp case-generator-selftest \
+ci: check-tools signoff-function meco-function function-125 function-2lane function-lp case-generator-selftest \
 	cases-2lane-check gate-activity-lp gate-activity-selftest function-1k 1k-bench-check 1k-bench-check-selftest \
 	1k-cases-check 1k-model-check \
-	layout check-placed check-placed-selftest equiv-placed early check-layout check-layout-selftest \
-	level-2lane-detail_place 2lane-pin-table-check
+	layout check-placed check-placed-selftest equiv-placed check-layout check-layout-selftest \
+	level-2lane-detail_place 2lane-pin-table-check early-levels
 	@echo "ci: all checks passed"
 
 .PHONY: check-placed check-placed-selftest equiv-placed early signoff-function meco-function function-125 function-2lane ci final-checks eco-final-checks base \
