@@ -149,3 +149,7 @@ r147,20a8a50,signoff,0.090,0.000,0.089,0,0,412787,52.2,"repeat of the release 1.
 r148,20a8a50,signoff,0.549,0.000,0.043,0,0,336373,52.7,"repeat of the release 1.8 run on a replaced machine, clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-2lane at 0.1.4, figures and layout checksums equal to the release run's; power 3.533 mW"
 r149,20a8a50,signoff,0.451,0.000,0.093,0,0,420371,52.4,"repeat of the release 1.8 run on a replaced machine, clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-lp at 0.1.4, figures and layout checksums equal to the release run's; 2.343 mW; lp-case-faults pass"
 r150,20a8a50,signoff,0.906,0.000,0.092,0,0,417045,52.7,"repeat of the release 1.8 run on a replaced machine, clean clone beside the lock, empty build folder: SIGNOFF PASS hermippe-1k at 0.1.4, figures and layout checksums equal to the release run's; 2.168 mW; 1k-case-faults, gate activity, views and post-layout pass; 10149 s for the seven levels and every check"
+r151,3a17b0c,ci,,,,,,,,"make ci through .ci/run on a clean checkout with an empty HOME: all checks passed in 845 s, the early sign-off run on all seven levels included (SIGNOFF PARTIAL, 4 passed on each; about 90 s of the 845 s)"
+r152,3a17b0c,ci,,,,,,,,"bad input for make early-levels: the 125 MHz grade's setup uncertainty set to 0.0; its early run fails sdc (clk setup 0 ns, at least 0.24) and make stops with status 2"
+r153,3a17b0c,ci,,,,,,,,"bad input for make early-levels: an input delay of 3.0 ns max on adc3_sample[0] in the shared constraints; the base's early run fails sdc (below 3.4 ns) and make stops with status 2"
+r154,3a17b0c,ci,,,,,,,,"bad input for make early-levels: the same input delay at 3.4 ns; the base passes, the two-lane derivative's early run fails sdc (port adc3_sample[0] not found) and make stops with status 2; its placement had passed"
