@@ -566,9 +566,10 @@ Resets
 ======
 
 ``rst_n`` and ``link_rst_n`` are active low, asserted asynchronously and
-released through a two-stage synchronizer of their own clock. Both clocks
-must run continuously, in and out of reset: each reset reaches the far half
-of the clock-crossing bridge through that half's clock.
+released through a two-stage synchronizer of their own clock. Each reset
+reaches the far half of the clock-crossing bridge through that half's clock,
+so both clocks must run as the Hermippe-ASE interface states in its section
+Resets.
 
 ================  ===========  ==============================================
 Reset             Minimum low  Clears

@@ -444,8 +444,10 @@ Resets
 Both resets are active low and asserted asynchronously. Each is released
 through a two-stage synchronizer of its own clock. The bridge between the
 clocks is one reset domain, in which each reset clears its own half at once
-and reaches the other half through that half's clock. Both clocks must run
-continuously, while a reset is asserted and outside it.
+and reaches the other half through that half's clock. While ``scan_en`` is
+0, both clocks must run continuously, in and out of reset. They stop only
+around a change of ``scan_en`` (Hermippe-ASE integration notes, section
+Scan).
 
 .. list-table::
    :header-rows: 1

@@ -435,7 +435,8 @@ Reset                  Clears                             Leaves
 both                   everything above
 =====================  =================================  =================================
 
-Both clocks must run continuously, while a reset is asserted and outside it.
+The Hermippe-ASE interface, section Resets, states when the clocks must run
+and when they may stop.
 
 The bridge is one reset domain. Each reset clears its own half of the bridge
 asynchronously and reaches the other half only through that half's clock
